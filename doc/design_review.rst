@@ -1,0 +1,158 @@
+Hyacinth-PIC design review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+row gives the failing case, its severity, the fix now in the specification and
+the testbench run or flow run that covers it. Runs named ``+test=NAME`` are runs
+of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The long scrambling code never restarted at the radio frame, so every
+       user's chips stopped matching after 10 ms, and a user enabled in mid-frame
+       was wrong from its first block.
+     - high
+     - Frame timing from ``fe_frame_sync``, a block-in-frame counter, a
+       frame-start block per user, reload of both generators there, advance by
+       256 chips for every block, enable only at the frame-start block.
+     - ``+test=frame`` (users at different frame-start blocks, realignment).
+       The wrap from block 149 to 0 is exercised only by the model, because a
+       whole frame (1.15 million cycles) does not fit the testbench's time.
+   * - R2
+     - The bits of block b+1 are needed before step 126 of block b, before its
+       antenna samples can have been received, so every block was zeros.
+     - high
+     - The interface states the decoder deadline and the front end's delay of
+       the antenna streams; late users are zeroed and counted.
+     - ``+test=late`` (bits on time and late, counter read back)
+   * - R3
+     - Saturating read-add-write made the stored word depend on the order of
+       the lanes' updates.
+     - medium
+     - Wrapping bank adders; saturation only at the readout. The lane output
+       always fits 16 bits, so it needs none.
+     - ``+test=collide`` (three lanes on one word in every order, model comparison)
+   * - R4
+     - After a core reset the banks held stale sums, so the first 1,024 samples
+       carried garbage and a four-state simulation showed X on ``dm_*``.
+     - medium
+     - Post-reset clear of all 1,024 words, samples passed unchanged and no
+       credit until it is done.
+     - ``+test=reset_core``; the four-state simulation script
+   * - R5
+     - The credit round-trip probe measured queueing (11 cycles at full load).
+     - low
+     - Probe only while the lane holds both credits in every partition; its
+       credit returns on arrival.
+     - ``+test=workload`` prints ``credit_rtt_cycles`` from the status of all four partitions
+   * - R6
+     - A 10-bit index cannot tell a late update from an aliased one, and the
+       delay bound was enforced nowhere.
+     - high
+     - Paths with delay + ``L_max`` + 4 of 508 chips or more are left out and
+       counted, ``L_max`` is at most 56, steps below ``L_min`` are dropped and
+       counted.
+     - ``+test=bounds`` (delays 0 and 447 7/8, a path over the bound, a forced
+       lead change below ``L_min``)
+   * - R7
+     - A late decoder word stayed at the head of the FIFO, so the user ran one
+       block behind and blocked the users behind it.
+     - high
+     - Words carry user and block; a word for a block already written is
+       discarded and counted with ``dec_ready`` high.
+     - ``+test=late`` (stale words, the following blocks match the model)
+   * - R8
+     - An APB access to a core resource during a core reset never completed; an
+       APB reset in mid-commit desynchronized a crossing; ``dec_ready`` could
+       accept words into a FIFO in reset.
+     - high
+     - Core-in-reset flag ends such accesses with PSLVERR; both halves of each
+       crossing reset by either reset; handshake outputs from flops that reset
+       low; minimum reset lengths specified.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_mix``
+   * - R9
+     - Unconditional swaps made host edits revert every other slot, and a write
+       between the list rebuild and the swap ran a path with old geometry and
+       new weight.
+     - high
+     - Swap at the first slot start after a commit; table writes refused until
+       the swap; swap reported; current table copied into the next.
+     - ``+test=swap``
+   * - R10
+     - Loading each user's window before its jobs cost 68 cycles for a 60-cycle
+       step.
+     - high
+     - Next user's window fetched while the current user's jobs issue; elastic
+       lead.
+     - ``+test=workload`` (smallest lead seen)
+   * - R11
+     - Path memories mirrored would face their pins into ``u_part0``.
+     - medium
+     - Path memories in R0, chip memories in MX.
+     - floorplan check in CI (macro orientation)
+   * - R12
+     - In-order lane FIFOs lose throughput to head-of-line collisions (76 per
+       chip, 67 with a short FIFO).
+     - high
+     - One queue per lane and bank.
+     - ``+test=workload`` (``updates_per_chip``), ``+test=collide``
+   * - R13
+     - The nearest instance's hold budget left out unshared-clock OCV (-0.14 ns
+       at the fast corner); the antenna latency was miscounted.
+     - medium
+     - Minimum input budget less 0.45 ns, padded link registers, scheduler's
+       link registers on the trunk tap beside ``u_part0``; readout pre-reads
+       word w when sample w-1 is accepted (2 cycles).
+     - flat timing of both modes across all four instances; ``+test=workload``
+       prints ``latency_cycles``
+   * - S1
+     - The copy after a table swap could overwrite a host write accepted after
+       the swap interrupt, and the next commit applied the old entry.
+     - high
+     - Table writes and commits refused until the copy is finished; swap status
+       and interrupt raised only then.
+     - ``+test=swap`` (write inside the refusal window, partial edit over two commits)
+   * - S2
+     - Paths of a user not yet enabled subtracted a former user's chips, and
+       memories start random in silicon.
+     - high
+     - Every block writes zeros for each disabled or not yet active user; both
+       chip memories are zeroed after reset and at every restart.
+     - ``+test=frame`` (user enabled with paths before its frame-start block);
+       gate-level runs from random memory contents
+   * - S3
+     - The geometry list changed at the commit and the weights at the swap, so
+       for up to a slot jobs mixed new geometry with old weights.
+     - high
+     - A second list built from the next table; list and weights switch
+       together at the first slot-start step after the list is complete.
+     - ``+test=swap``
+   * - S4
+     - Random valid bits in the path memories after power-up filled the list.
+     - high
+     - Both tables cleared after each core reset before any table access or
+       commit; a core reset empties the tables.
+     - ``+test=swap`` and gate-level runs from random memory contents
+   * - S5
+     - A partition could not recover its sample index after a mid-slot reset or
+       a lost sample.
+     - medium
+     - Index 0 at every slot start; on a change, words 0 and 1 are cleared and
+       nothing is subtracted for 1,024 samples.
+     - ``+test=resync``
+   * - S6
+     - An early decoder word at the head of the FIFO blocked another user's word
+       that was on time.
+     - high
+     - Each word goes at once into a per-user store for the next two blocks;
+       earlier words are discarded and counted as early.
+     - ``+test=late`` (early word of one user ahead of an on-time word of another)

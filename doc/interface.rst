@@ -1,0 +1,264 @@
+Hyacinth-PIC interface
+======================
+
+This document states what you see at the ports and registers of ``hpic_top``
+and of the partition ``hpic_part``, fully enough to verify the design from it.
+The formulas of the datapath are those of the specification (Hyacinth-PIC
+specification, Arithmetic).
+
+Top-level ports
+---------------
+
+===========================  =====  =====  ========================================================
+Port                         Dir    Width  Meaning
+===========================  =====  =====  ========================================================
+``clk``                      in     1      core clock, 115.2 MHz
+``pclk``                     in     1      APB clock, 50 MHz, asynchronous to ``clk``
+``rst_n``                    in     1      core reset, active low, asynchronous assertion
+``presetn``                  in     1      APB reset, active low, asynchronous assertion
+``scan_en``                  in     1      scan shift enable
+``scan_mode``                in     1      test mode, holds both reset synchronizers inactive
+``scan_in``, ``scan_out``    in/out 10     scan chains: bits 2k and 2k+1 of partition k, bit 8 the
+                                           top's ``clk`` chain, bit 9 its ``pclk`` chain
+``fe_frame_sync``            in     1      first sample of a radio frame, with ``fe_ant0_valid``
+``fe_antK_i``, ``fe_antK_q`` in     24     antenna K sample, two's complement
+``fe_antK_valid``            in     1      sample strobe, one cycle per sample
+``fe_antK_sync``             in     1      slot start, with the sample's valid
+``dm_antK_i``, ``dm_antK_q`` out    24     cleaned sample
+``dm_antK_valid``            out    1      cleaned sample strobe
+``dm_antK_sync``             out    1      slot-start flag carried with the sample
+``dec_data``                 in     32     decoder word
+``dec_valid``                in     1      word valid
+``dec_ready``                out    1      word accepted when high with ``dec_valid``
+``apb_*``                    --     --     APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+                                           ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                                           ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+``apb_irq``                  out    1      interrupt, level, high while an enabled status bit is set
+===========================  =====  =====  ========================================================
+
+Antenna streams
+---------------
+
+Each antenna presents one sample per 15 cycles of ``clk`` (two per chip); the
+design requires at least 8 cycles between samples. The four antennas are aligned
+and present their samples in the same cycle. The cleaned sample of an input
+appears on ``dm_antK_*`` exactly 2 cycles after the input's valid cycle,
+``dm_antK_sync`` equal to the input's ``fe_antK_sync``. The value is
+``sat(in - (held << scale), 24)`` on I and Q, where ``held`` is the
+reconstruction buffer word for the sample's index. The sample passes unchanged,
+with the same latency, while the canceller is disabled (``CTRL.enable`` = 0),
+during the partition's clear after a core reset, and for 1,024 samples after a
+slot-start resync.
+
+The slot-start flag marks index 0 of the partition's readout index. A flag on a
+sample whose running index is not 0 counts a sync error (``CNT_SYNC``), sets the
+index to 0, clears words 0 and 1 and suppresses the subtraction for 1,024
+samples starting with this sample.
+
+``fe_frame_sync`` marks sample 0 of a radio frame. The first frame sync after a
+core reset aligns the timing generator. A frame sync on a sample that is not
+the expected sample 0 realigns it and counts ``CNT_REALIGN``. After an alignment
+or realignment block 0 is not cancelled and cancellation starts with block 1.
+Until the first frame sync nothing is scheduled and samples pass with nothing
+subtracted.
+
+Decoder link
+------------
+
+A word is transferred in each cycle in which ``dec_valid`` and ``dec_ready``
+are both high. ``dec_ready`` is low during a core reset and high at all other
+times, because every word goes at once into the per-user store.
+
+=======  =================================================
+Bits     Field
+=======  =================================================
+7:0      block in the frame, 0 to 149
+10:8     user
+16       DPCCH bit
+17       DPCCH present (0 is DTX)
+18       HS-DPCCH bit
+19       HS-DPCCH present (0 is DTX)
+others   ignored
+=======  =================================================
+
+Let ``W`` be the block that the regenerator writes next (or is writing) and
+``delta = (block - W) mod 150``. A word with ``delta`` of 0 or 1 is stored for
+its user and block. A second word for the same user and block replaces the
+first. A word with ``delta`` from 2 to 74 is discarded and counted in
+``CNT_EARLY_WORD``, and one with ``delta`` from 75 to 149 is discarded and
+counted in ``CNT_LATE_WORD``, because its block is already written. Words of
+different users are independent, so the order between users is free.
+
+The regenerator writes block ``B`` while the scheduler works on block ``B-1``,
+starting after its step 1. Send the bits of block ``B`` after the antenna
+samples of block ``B-2`` have started and before the sample of chip
+``256 (B-1) - L_max - 4`` arrives (counting chips from the frame sync). An
+active user whose bits are missing when its block is written gets a zero block
+and counts ``CNT_LATE_USER``. Its scrambling code still advances.
+
+Credits and jobs between the scheduler and a partition
+------------------------------------------------------
+
+These ports are internal to ``hpic_top`` but form the hardened partition's
+boundary, so they are specified here.
+
+=======================  =====  =====  ==============================================
+Partition port           Dir    Width  Meaning
+=======================  =====  =====  ==============================================
+``job_valid``            in     1      a job or probe in this cycle
+``job_probe``            in     1      the job is a probe (no output)
+``job_lane``             in     2      target lane, 0 to 2
+``job_pos``              in     10     first sample index of the four outputs
+``job_phase``            in     3      eighth-chip phase of the path
+``job_chips``            in     128    chip ``n-3+i`` in bits [16i+15:16i], {I, Q}
+``job_weight``           in     16     this antenna's weight {I, Q}
+``job_credit``           out    3      one-cycle pulse per returned credit, per lane
+``cfg_enable``           in     1      canceller enable
+``cfg_scale``            in     4      left shift of the held word before subtraction
+``sts_sat``              out    1      pulse per sample with a saturated output
+``sts_sync``             out    1      pulse per slot-start flag at a nonzero index
+=======================  =====  =====  ==============================================
+
+Each lane has a two-entry queue, and each partition grants two credits per lane
+after its post-reset clear (256 cycles). The scheduler sends a job on lane ``l``
+only when all four partitions hold a credit for ``l``. A job's credit returns
+when its lane takes it from the queue, 3 cycles after the scheduler's job
+register launched it, and a probe's returns at the queue, 2 cycles after. The
+round trip to the next job that can use the credit is 6 cycles for a job and 5
+for a probe.
+
+Collisions and ordering
+-----------------------
+
+=====================================  ===================================================================
+Requests that meet                     Outcome
+=====================================  ===================================================================
+Lanes updating one buffer word         Order is free: the adders wrap, so the word is the two's
+                                       complement sum of all updates in any order.
+Readout and update on one word         The readout has priority. An update for sample ``w`` is issued at
+                                       least ``L_min`` chips before sample ``w``, so it always lands before
+                                       the readout reads ``w``; the readout of ``w`` then clears the word
+                                       for the next lap.
+Lanes on one bank                      Round robin between lanes; no effect on the result.
+APB write to the next table and        Host writes go only to the next table, and the scheduler reads only
+scheduler read of a path table         the current one, so they never meet. From a commit until the copy
+                                       after the swap is finished, table writes end with PSLVERR.
+Table commit and slot boundary         The swap happens at the first slot-start step after the list of
+                                       the committed table is complete (the list takes at most 2,048
+                                       cycles). A commit closer than that to a slot start swaps at the
+                                       next one. Steps are counted in the scheduler, which runs up to
+                                       ``L_max`` chips ahead of the antenna samples.
+Decoder word for a written block       Discarded and counted as late, ``dec_ready`` stays high.
+Decoder word two or more blocks ahead  Discarded and counted as early.
+Settings commit and the datapath       Gains, codes, frame-start blocks and enables are latched by the
+                                       regenerator at the start of each block; a commit in the middle of
+                                       block ``m`` applies from block ``m+2``. ``CTRL`` and ``LEAD`` apply
+                                       within a few cycles of the commit.
+=====================================  ===================================================================
+
+Registers
+---------
+
+The register block is an APB3 slave with 12-bit byte addresses and 32-bit data.
+Accesses that reach the ``clk`` domain (the commands and the path-table data
+registers) hold ``apb_pready`` low until the core answers. Every access to a
+core-side resource ends with PSLVERR, without waiting, while the core is in
+reset. Unmapped addresses read 0 and ignore writes.
+
+=========  ===============  ======  ===============================================================
+Address    Name             Access  Fields
+=========  ===============  ======  ===============================================================
+0x000      CTRL             RW      [0] enable, [7:4] scale
+0x004      LEAD             RW      [5:0] ``L_min`` (default 8), [13:8] ``L_max`` (default 48)
+0x008      CMD              W       [0] commit settings, [1] commit table, [2] snapshot counters
+0x00C      STATUS           R       [0] core in reset, [1] settings commit pending, [2] table busy,
+                                    [3] swap done (write 1 to clear), [4] aligned
+0x010      IRQ_EN           RW      interrupt enables, bits as IRQ_STATUS
+0x014      IRQ_STATUS       R/W1C   [0] swap done, [1] late step, [2] late user, [3] late or early
+                                    word, [4] saturation, [5] sync error or realignment
+0x020      CNT_LATE_STEP    R       steps dropped below ``L_min``
+0x024      CNT_LATE_USER    R       user blocks zeroed for missing bits
+0x028      CNT_LATE_WORD    R       decoder words for blocks already written
+0x02C      CNT_EARLY_WORD   R       decoder words two or more blocks ahead
+0x030      CNT_EXCLUDED     R       paths left out at the last list build
+0x034      CNT_LIST         R       paths in the current list
+0x038      CNT_SAT          R       saturated samples, one byte per partition (saturating at 255)
+0x03C      CNT_SYNC         R       slot-start errors, one byte per partition (saturating at 255)
+0x040      CNT_REALIGN      R       realignments
+0x044      RTT              R       last probe round trip in cycles, one byte per partition
+0x048      LEAD_MIN         R       [7:0] smallest lead in chips since the last snapshot (signed),
+                                    0x7F if no step started
+0x04C      PERF_JOBS        R       jobs issued since the core reset
+0x050      PERF_BUSY        R       cycles in which the scheduler worked on a step
+0x100+16u  USER_CODE        RW      [23:0] scrambling code number of user u
+0x104+16u  USER_TIMING      RW      [7:0] frame-start block
+0x108+16u  USER_GAIN        RW      [5:0] ``beta_c``, [13:8] ``beta_hs``, [23:16] HS-DPCCH code,
+                                    [24] HS-DPCCH on Q
+0x10C+16u  USER_ENABLE      RW      [0] enable
+0x200      PT_ADDR          RW      [7:0] word address in the next path table
+0x204      PT_DATA_LO       RW      write: bits 31:0 of the next word; read: reads the next table at
+                                    ``PT_ADDR`` and returns bits 31:0, latching bits 63:32
+0x208      PT_DATA_HI       RW      write: writes {HI, LO} to the next table at ``PT_ADDR``;
+                                    read: the latched bits 63:32
+=========  ===============  ======  ===============================================================
+
+The counters at 0x020 to 0x050 are snapshots: write ``CMD[2]`` and read them
+once the write has completed. Counters are 32 bits and wrap, except the bytes
+of ``CNT_SAT`` and ``CNT_SYNC``. All count from the last core reset.
+
+Settings
+~~~~~~~~
+
+``CTRL``, ``LEAD`` and the user table are copied into the core by a settings
+commit (``CMD[0]``). While a commit is pending, writes to these registers end
+with PSLVERR. A write to ``LEAD`` with ``L_max`` above 56, ``L_min`` below 2 or
+``L_min`` not below ``L_max`` ends with PSLVERR and changes nothing.
+
+A user becomes active when the regenerator writes its frame-start block with
+its committed enable set, and inactive at the first block written with the
+enable clear. Its scrambling code restarts at the frame-start block of every
+frame.
+
+Path tables
+~~~~~~~~~~~
+
+Word ``2p`` of a table is the geometry of path ``p`` and word ``2p+1`` its
+weights.
+
+===========  ============================================
+Bits         Geometry word
+===========  ============================================
+31           valid
+18:16        user
+11:3         delay in chips
+2:0          phase in eighth chips
+===========  ============================================
+
+Bits [16k+15:16k] of the weight word are the weight of antenna k, I in the
+upper byte. The host writes the next table and commits it with ``CMD[1]``.
+``STATUS[2]`` (table busy) is set from the commit until the copy of the new
+current table into the next one is finished. Then ``STATUS[3]`` and
+``IRQ_STATUS[0]`` are set. While the table is busy, writes to ``PT_DATA_HI``
+and table commits end with PSLVERR, and reads return the next table.
+
+A core reset clears both tables (256 cycles), during which table accesses and
+commits end with PSLVERR. The list holds at most 36 valid paths in user order,
+then path order. A path with ``delay + L_max + 4`` of 508 or more is left out,
+as are valid paths beyond 36, and both count in ``CNT_EXCLUDED``.
+
+Resets
+------
+
+=========================  ===================================================================
+Event                      What you see
+=========================  ===================================================================
+``rst_n`` asserted         ``dec_ready`` low; ``dm_antK_*`` carry the inputs unchanged once the
+                           reset is released and until the clear is done; ``STATUS[0]`` set
+                           after synchronization; core accesses end with PSLVERR
+``rst_n`` released         shadows at defaults, tables cleared, counters zero, users inactive,
+                           timing generator unaligned until the next ``fe_frame_sync``; you
+                           must commit the settings and tables again
+``presetn`` asserted       APB registers to defaults; a transfer in flight is abandoned; the
+                           core runs on with its settings
+Minimum length             ``rst_n`` 16 ``clk`` cycles, ``presetn`` 16 ``pclk`` cycles
+=========================  ===================================================================
