@@ -90,6 +90,7 @@ module hpic_apb (
 
   logic [12:0][31:0]                          snapshot;
   logic                                       table_busy;
+  logic                                       table_idle;
   logic                                       aligned;
 
   // carry each reset into the other domain
@@ -174,12 +175,16 @@ module hpic_apb (
   );
 
   // status levels into pclk
-  hpic_sync u_table_busy_sync (
+  // Carry the table state as idle, so that the reset value of the synchronizer reads as busy and a
+  // host never sees an idle table between a core reset and the start of the table clear.
+  hpic_sync u_table_idle_sync (
     .clk   (pclk),
     .rst_n (pclk_crossing_rst_n),
-    .d     (pt_busy),
-    .q     (table_busy)
+    .d     (~pt_busy),
+    .q     (table_idle)
   );
+
+  assign table_busy = ~table_idle;
 
   hpic_sync u_aligned_sync (
     .clk   (pclk),

@@ -106,6 +106,7 @@ module hpic_apb_regs (
   logic [5:0]   irq_clear;
   logic [5:0]   irq_set;
   logic         swap_done;
+  logic         swap_wait;
 
   // decode the address
   assign word = apb_paddr[11:2];
@@ -249,7 +250,7 @@ module hpic_apb_regs (
     if (hit_status) begin
       read_value[0] = core_in_reset;
       read_value[1] = settings_pending;
-      read_value[2] = table_busy;
+      read_value[2] = table_busy | swap_wait;
       read_value[3] = swap_done;
       read_value[4] = aligned;
     end
@@ -337,6 +338,17 @@ module hpic_apb_regs (
       end else if (write && hit_status && apb_pwdata[3]) begin
         swap_done <= 1'b0;
       end
+    end
+  end
+
+  // hold busy from an accepted commit until its swap event has arrived
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_wait <= 1'b0;
+    end else if (core_in_reset || irq_set[0]) begin
+      swap_wait <= 1'b0;
+    end else if (access_done && op_commit && !answer_err) begin
+      swap_wait <= 1'b1;
     end
   end
 
