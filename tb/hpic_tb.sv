@@ -1,0 +1,1509 @@
+// Hyacinth-PIC top-level testbench
+
+`timescale 1ns/1ps
+
+module hpic_tb;
+  import hpic_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real clk_period = 8.680;
+  real pclk_offset = 0.0;
+
+  // front end
+  logic [23:0] fe_i [4];
+  logic [23:0] fe_q [4];
+  logic [3:0] fe_valid = '0;
+  logic [3:0] fe_sync = '0;
+  logic fe_frame_sync = 1'b0;
+
+  // demodulators
+  logic [23:0] dm_i [4];
+  logic [23:0] dm_q [4];
+  logic [3:0] dm_valid;
+  logic [3:0] dm_sync;
+
+  // decoder link
+  logic [31:0] dec_data = '0;
+  logic dec_valid = 1'b0;
+  logic dec_ready;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+
+  // test
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  hpic_top dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .fe_frame_sync (fe_frame_sync),
+    .fe_ant0_i     (fe_i[0]),
+    .fe_ant0_q     (fe_q[0]),
+    .fe_ant0_valid (fe_valid[0]),
+    .fe_ant0_sync  (fe_sync[0]),
+    .fe_ant1_i     (fe_i[1]),
+    .fe_ant1_q     (fe_q[1]),
+    .fe_ant1_valid (fe_valid[1]),
+    .fe_ant1_sync  (fe_sync[1]),
+    .fe_ant2_i     (fe_i[2]),
+    .fe_ant2_q     (fe_q[2]),
+    .fe_ant2_valid (fe_valid[2]),
+    .fe_ant2_sync  (fe_sync[2]),
+    .fe_ant3_i     (fe_i[3]),
+    .fe_ant3_q     (fe_q[3]),
+    .fe_ant3_valid (fe_valid[3]),
+    .fe_ant3_sync  (fe_sync[3]),
+    .dm_ant0_i     (dm_i[0]),
+    .dm_ant0_q     (dm_q[0]),
+    .dm_ant0_valid (dm_valid[0]),
+    .dm_ant0_sync  (dm_sync[0]),
+    .dm_ant1_i     (dm_i[1]),
+    .dm_ant1_q     (dm_q[1]),
+    .dm_ant1_valid (dm_valid[1]),
+    .dm_ant1_sync  (dm_sync[1]),
+    .dm_ant2_i     (dm_i[2]),
+    .dm_ant2_q     (dm_q[2]),
+    .dm_ant2_valid (dm_valid[2]),
+    .dm_ant2_sync  (dm_sync[2]),
+    .dm_ant3_i     (dm_i[3]),
+    .dm_ant3_q     (dm_q[3]),
+    .dm_ant3_valid (dm_valid[3]),
+    .dm_ant3_sync  (dm_sync[3]),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .apb_irq       (apb_irq)
+  );
+
+  hpic_tb_apb host (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // clock generators
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.680;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Start pclk at a seed-dependent phase so that runs cover different clock alignments.
+  initial begin
+    int unsigned start_seed;
+    if (!$value$plusargs("seed=%d", start_seed)) start_seed = 1;
+    pclk_offset = real'((start_seed * 7919) % 20000) / 1000.0;
+    #(pclk_offset);
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // clk edge counter
+  int unsigned cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // run bookkeeping
+  string test_name = "";
+  int unsigned seed = 1;
+  logic [31:0] random_state = 32'h1;
+  int errors = 0;
+  int unsigned sample_checks = 0;
+  int unsigned register_checks = 0;
+  int unsigned decoder_words = 0;
+  int unsigned watchdog_cycles = 0;
+
+  function automatic logic [31:0] random_word();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] value;
+    value = random_word();
+    return low + int'(value % (high - low + 1));
+  endfunction
+
+  // End the run with the verdict. BENCH PASS only with no error and at least one comparison.
+  task automatic finish_run();
+    $display("summary: %0d sample comparisons, %0d register checks, %0d APB transfers, %0d decoder words, %0d errors",
+             sample_checks, register_checks, host.transfers, decoder_words, errors);
+    if (errors == 0 && sample_checks + register_checks == 0) begin
+      $display("BENCH FAIL: test %s made no comparison", test_name);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (test %s, cycle %0d)", message, test_name, cycle);
+    errors++;
+  endfunction
+
+  // Stop a run that keeps failing, so that its log stays short.
+  always @(posedge clk) begin
+    if (errors >= 8) begin
+      $display("BENCH FAIL: too many errors, run stopped");
+      $fatal(1, "too many errors");
+    end
+  end
+
+  // global watchdog
+  always @(posedge clk) begin
+    if (watchdog_cycles != 0 && cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog expired at cycle %0d in test %s", cycle, test_name);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  task automatic arm_watchdog(int unsigned cycles);
+    watchdog_cycles = cycle + cycles;
+  endtask
+
+  // wait for the clk edge with the given number; the count is read just after the edge
+  task automatic wait_edge(int unsigned target);
+    while (cycle <= target) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+    #0.1;
+  endtask
+
+  // case files
+
+  logic [SAMPLE_BITS-1:0] case_samples [MAX_SAMPLES];
+  logic [EXPECT_BITS-1:0] case_expect [MAX_SAMPLES];
+  logic [EVENT_BITS-1:0] case_events [MAX_EVENTS];
+  logic [31:0] case_info [INFO_WORDS];
+  int case_sample_count = 0;
+  int case_event_count = 0;
+  int case_setup_count = 0;
+  string case_name = "";
+
+  task automatic load_case(string name);
+    string folder;
+    int handle;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (case_info[i]) case_info[i] = '0;
+    handle = $fopen({folder, "info.hex"}, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: case file %sinfo.hex is missing", folder);
+      $fatal(1, "missing case");
+    end
+    $fclose(handle);
+    $readmemh({folder, "info.hex"}, case_info);
+    case_sample_count = int'(case_info[0]);
+    case_event_count = int'(case_info[1]);
+    case_setup_count = int'(case_info[2]);
+    if (case_sample_count < 1 || case_sample_count > MAX_SAMPLES || case_event_count < 1 ||
+        case_event_count > MAX_EVENTS || case_setup_count >= case_event_count) begin
+      $display("BENCH FAIL: case %s has %0d samples, %0d events and %0d set-up events, outside the bench's limits",
+               name, case_sample_count, case_event_count, case_setup_count);
+      $fatal(1, "case size");
+    end
+    // Mark the last entries with values that no file holds (flag bit 3, op 0) to catch short files.
+    case_samples[case_sample_count - 1] = '1;
+    case_expect[case_sample_count - 1] = '1;
+    case_events[case_event_count - 1] = '1;
+    $readmemh({folder, "samples.hex"}, case_samples, 0, case_sample_count - 1);
+    $readmemh({folder, "expect.hex"}, case_expect, 0, case_sample_count - 1);
+    $readmemh({folder, "events.hex"}, case_events, 0, case_event_count - 1);
+    if ($isunknown(case_samples[case_sample_count - 1]) || case_samples[case_sample_count - 1][195] ||
+        $isunknown(case_expect[case_sample_count - 1]) || case_expect[case_sample_count - 1] == '1 ||
+        $isunknown(case_events[case_event_count - 1]) || case_events[case_event_count - 1][119:112] == 8'hFF) begin
+      $display("BENCH FAIL: case %s files are shorter than info.hex says", name);
+      $fatal(1, "case files");
+    end
+    if (case_events[case_setup_count][119:112] != OP_START) begin
+      $display("BENCH FAIL: case %s has no start event after its %0d set-up events", name, case_setup_count);
+      $fatal(1, "case start");
+    end
+    $display("case %s: %0d samples, %0d events", name, case_sample_count, case_event_count);
+  endtask
+
+  // sample driver and expectation queue
+
+  bit drive_on = 1'b0;
+  bit drive_random = 1'b0;
+  int drive_gap = 0;
+  int drive_next = 0;
+  int drive_end = 0;
+  int random_serial = 0;
+  int random_end = 0;
+  logic [1:0] random_mode = CHECK_NONE;
+  bit random_frame_sync = 1'b0;
+  int presented = 0;
+  int unsigned t0_cycle = 0;
+  bit t0_valid = 1'b0;
+  logic [1:0] case_mode = CHECK_MODEL;
+
+  // one entry per presented sample, shared by the four antennas
+  int unsigned queue_cycle [RING];
+  int queue_index [RING];
+  logic [1:0] queue_mode [RING];
+  logic [191:0] queue_data [RING];
+  logic [3:0] queue_sync [RING];
+  bit queue_drop_ok [RING];
+  int queue_tail = 0;
+  int queue_head [4] = '{0, 0, 0, 0};
+
+  bit core_window = 1'b0;
+
+  task automatic push_sample(int index, logic [1:0] mode, logic [191:0] data, logic [3:0] sync, logic frame);
+    int slot;
+    slot = queue_tail % RING;
+    for (int k = 0; k < 4; k++) begin
+      fe_i[k] <= data[48*k +: 24];
+      fe_q[k] <= data[48*k+24 +: 24];
+    end
+    fe_valid <= 4'hF;
+    fe_sync <= sync;
+    fe_frame_sync <= frame;
+    queue_cycle[slot] = cycle;
+    queue_index[slot] = index;
+    queue_mode[slot] = mode;
+    queue_data[slot] = data;
+    queue_sync[slot] = sync;
+    queue_drop_ok[slot] = core_window;
+    queue_tail = queue_tail + 1;
+  endtask
+
+  always @(posedge clk) begin
+    logic [SAMPLE_BITS-1:0] line;
+    logic [191:0] data;
+    logic [3:0] sync;
+    fe_valid <= 4'h0;
+    fe_sync <= 4'h0;
+    fe_frame_sync <= 1'b0;
+    if (drive_on) begin
+      if (drive_gap == 0) begin
+        drive_gap = SAMPLE_INTERVAL - 1;
+        if (drive_random) begin
+          if (random_end == 0 || random_serial < random_end) begin
+            for (int w = 0; w < 6; w++) data[32*w +: 32] = random_word();
+            sync = random_frame_sync ? 4'hF : 4'h0;
+            push_sample(random_serial, random_mode, data, sync, random_frame_sync);
+            random_frame_sync = 1'b0;
+            random_serial = random_serial + 1;
+          end
+        end else if (drive_next < drive_end) begin
+          line = case_samples[drive_next];
+          if (drive_next == 0) begin
+            t0_cycle = cycle;
+            t0_valid = 1'b1;
+          end
+          if (!line[194]) begin
+            for (int k = 0; k < 4; k++) sync[k] = line[192] | line[196 + k];
+            push_sample(drive_next, case_mode, line[191:0], sync, line[193]);
+          end
+          drive_next = drive_next + 1;
+          presented = drive_next;
+        end
+      end else begin
+        drive_gap = drive_gap - 1;
+      end
+    end
+  end
+
+  // output monitor
+
+  int latency = -1;
+  int first_serial_after_reset = -1;
+  bit watch_first_serial = 1'b0;
+
+  function automatic string signed_text(logic [23:0] value);
+    return $sformatf("%0d (0x%06h)", $signed(value), value);
+  endfunction
+
+  task automatic report_mismatch(int antenna, int index, logic [1:0] mode, logic [23:0] want_i, logic [23:0] want_q);
+    fail($sformatf("%s sample %0d antenna %0d: expected I %s Q %s, seen I %s Q %s",
+                   mode == CHECK_MODEL ? "model" : "pass-through", index, antenna,
+                   signed_text(want_i), signed_text(want_q), signed_text(dm_i[antenna]), signed_text(dm_q[antenna])));
+  endtask
+
+  always @(posedge clk) begin
+    int slot;
+    int age;
+    int limit;
+    logic [EXPECT_BITS-1:0] want;
+    for (int k = 0; k < 4; k++) begin
+
+      // check one output against its sample
+      if (dm_valid[k] === 1'b1) begin
+        if (queue_head[k] == queue_tail) begin
+          fail($sformatf("antenna %0d gave an output with no sample presented", k));
+        end else begin
+          slot = queue_head[k] % RING;
+          age = int'(cycle) - 1 - int'(queue_cycle[slot]);
+          if (latency < 0) begin
+            if (age < 1 || age > LATENCY_LIMIT) fail($sformatf("antenna %0d first output after %0d cycles", k, age));
+            latency = age;
+            $display("latency: %0d cycles from fe to dm", latency);
+          end else if (age != latency) begin
+            fail($sformatf("sample %0d antenna %0d came out after %0d cycles instead of %0d",
+                           queue_index[slot], k, age, latency));
+          end
+          if ($isunknown({dm_i[k], dm_q[k]})) begin
+            fail($sformatf("sample %0d antenna %0d output is unknown", queue_index[slot], k));
+          end
+          if (dm_sync[k] !== queue_sync[slot][k]) begin
+            fail($sformatf("sample %0d antenna %0d: dm_sync %b, fe_sync was %b",
+                           queue_index[slot], k, dm_sync[k], queue_sync[slot][k]));
+          end
+          if (queue_mode[slot] == CHECK_MODEL) begin
+            want = case_expect[queue_index[slot]];
+            if (want[192 + k]) begin
+              sample_checks++;
+              if (dm_i[k] !== want[48*k +: 24] || dm_q[k] !== want[48*k+24 +: 24]) begin
+                report_mismatch(k, queue_index[slot], CHECK_MODEL, want[48*k +: 24], want[48*k+24 +: 24]);
+              end
+            end
+          end else if (queue_mode[slot] == CHECK_PASS) begin
+            sample_checks++;
+            if (dm_i[k] !== queue_data[slot][48*k +: 24] || dm_q[k] !== queue_data[slot][48*k+24 +: 24]) begin
+              report_mismatch(k, queue_index[slot], CHECK_PASS, queue_data[slot][48*k +: 24],
+                              queue_data[slot][48*k+24 +: 24]);
+            end
+          end
+          if (k == 0 && watch_first_serial && drive_random) begin
+            first_serial_after_reset = queue_index[slot];
+            watch_first_serial = 1'b0;
+          end
+          queue_head[k]++;
+        end
+      end
+
+      // samples that never came out
+      limit = (latency < 0) ? LATENCY_LIMIT : latency;
+      while (queue_head[k] != queue_tail &&
+             int'(cycle) - 1 - int'(queue_cycle[queue_head[k] % RING]) > limit) begin
+        slot = queue_head[k] % RING;
+        if (!(queue_drop_ok[slot] || core_window)) begin
+          fail($sformatf("sample %0d antenna %0d presented at cycle %0d never came out",
+                         queue_index[slot], k, queue_cycle[slot]));
+        end
+        queue_head[k]++;
+      end
+    end
+  end
+
+  // reset and handshake checks at the ports
+
+  bit core_reset_seen = 1'b0;
+  bit core_low_last = 1'b0;
+  int unsigned core_low_edges = 0;
+  int unsigned core_release_cycle = 0;
+  bit dec_ready_due = 1'b0;
+  int unsigned core_resets = 0;
+
+  // The first reset is judged only from its third edge, because a netlist that starts
+  // from a random state sees no reset edge at time zero and resets at the first clock edge.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!core_low_last) begin
+        core_resets++;
+        core_low_edges = 0;
+      end
+      core_low_edges++;
+      core_low_last = 1'b1;
+      core_window = 1'b1;
+      dec_ready_due = 1'b0;
+      if (core_low_edges >= 3) core_reset_seen = 1'b1;
+      if (core_reset_seen) begin
+        if (dec_ready !== 1'b0) fail($sformatf("dec_ready is %b while rst_n is low", dec_ready));
+        if (dm_valid !== 4'h0) fail($sformatf("dm valid is %b while rst_n is low", dm_valid));
+        if (dm_sync !== 4'h0) fail($sformatf("dm sync is %b while rst_n is low", dm_sync));
+      end
+    end else begin
+      if (core_low_last) core_release_cycle = cycle;
+      core_low_last = 1'b0;
+      if (core_window && cycle >= core_release_cycle + RESET_GRACE + LATENCY_LIMIT) core_window = 1'b0;
+      if (core_reset_seen && cycle >= core_release_cycle + RESET_GRACE) dec_ready_due = 1'b1;
+      if (dec_ready_due && dec_ready !== 1'b1) fail($sformatf("dec_ready is %b with the core out of reset", dec_ready));
+    end
+    if (core_reset_seen && $isunknown({dec_ready, dm_valid, dm_sync})) begin
+      fail($sformatf("unknown control output: dec_ready %b dm_valid %b dm_sync %b", dec_ready, dm_valid, dm_sync));
+    end
+  end
+
+  bit apb_reset_seen = 1'b0;
+  int unsigned apb_resets = 0;
+  int unsigned apb_low_edges = 0;
+  bit apb_low_last = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (!apb_low_last) begin
+        apb_resets++;
+        apb_low_edges = 0;
+      end
+      apb_low_edges++;
+      apb_low_last = 1'b1;
+      if (apb_low_edges >= 3) apb_reset_seen = 1'b1;
+      if (apb_reset_seen && apb_irq !== 1'b0) fail($sformatf("apb_irq is %b while presetn is low", apb_irq));
+    end else begin
+      apb_low_last = 1'b0;
+    end
+    if (apb_reset_seen && $isunknown({apb_pready, apb_pslverr, apb_irq})) begin
+      fail($sformatf("unknown APB output: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, apb_irq));
+    end
+  end
+
+  // The bench holds the APB signals stable through an access; this checks the completion side.
+  property completion_known;
+    @(posedge pclk) disable iff (!presetn) (apb_psel && apb_penable && apb_pready) |-> !$isunknown(apb_pslverr);
+  endproperty
+  assert property (completion_known) else $error("PSLVERR unknown at the end of an APB access");
+
+  // bus helpers
+
+  bit bus_busy = 1'b0;
+
+  // shadows of what the case wrote, used by the reset runs
+  logic [31:0] written_value [1024];
+  bit written_valid [1024];
+  logic [7:0] table_address = '0;
+  logic [31:0] table_low = '0;
+  logic [63:0] table_value [256];
+  bit table_valid [256];
+
+  // figure snapshots read by the case
+  int figure_pairs = 0;
+  logic [31:0] first_jobs = '0;
+  logic [31:0] first_busy = '0;
+  logic [31:0] last_jobs = '0;
+  logic [31:0] last_busy = '0;
+  logic [31:0] pending_jobs = '0;
+  bit pending_jobs_valid = 1'b0;
+  logic [31:0] last_rtt = '0;
+  logic [31:0] earlier_rtt = '0;
+  bit rtt_valid = 1'b0;
+  logic [31:0] last_lead_min = 32'h7F;
+  bit lead_min_valid = 1'b0;
+  logic [31:0] irq_enable = '0;
+  int lead_low = 8;
+  int lead_high = 48;
+
+  task automatic bus(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic error, output logic done);
+    wait (!bus_busy);
+    bus_busy = 1'b1;
+    host.transfer(write, addr, wdata, rdata, error, done);
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic note_write(logic [11:0] addr, logic [31:0] data);
+    written_value[addr[11:2]] = data;
+    written_valid[addr[11:2]] = 1'b1;
+    if (addr == REG_PT_ADDR) table_address = data[7:0];
+    if (addr == REG_PT_DATA_LO) table_low = data;
+    if (addr == REG_PT_DATA_HI) begin
+      table_value[table_address] = {data, table_low};
+      table_valid[table_address] = 1'b1;
+    end
+    if (addr == REG_IRQ_EN) irq_enable = data;
+    if (addr == REG_LEAD) begin
+      lead_low = int'(data[5:0]);
+      lead_high = int'(data[13:8]);
+    end
+  endtask
+
+  // write that must complete with the given PSLVERR
+  task automatic write_expect(logic [11:0] addr, logic [31:0] data, logic want_error, string what);
+    logic [31:0] rdata;
+    logic error;
+    logic done;
+    bus(1'b1, addr, data, rdata, error, done);
+    register_checks++;
+    if (!done) fail($sformatf("%s: write of 0x%03h was abandoned", what, addr));
+    else if (error !== want_error) fail($sformatf("%s: write of 0x%08h to 0x%03h ended with PSLVERR %b, expected %b",
+                                                  what, data, addr, error, want_error));
+    else if (!error) note_write(addr, data);
+  endtask
+
+  // read that must complete with the given PSLVERR and, where mask is set, the given data
+  task automatic read_expect(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, logic want_error,
+                             string what, output logic [31:0] value);
+    logic error;
+    logic done;
+    bus(1'b0, addr, '0, value, error, done);
+    register_checks++;
+    if (!done) fail($sformatf("%s: read of 0x%03h was abandoned", what, addr));
+    else if (error !== want_error) fail($sformatf("%s: read of 0x%03h ended with PSLVERR %b, expected %b",
+                                                  what, addr, error, want_error));
+    else if ((value & mask) !== (want & mask)) fail($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                                                             what, addr, value, want, mask));
+    if (addr == REG_IRQ_STATUS && done && !error && |(value & irq_enable) && apb_irq !== 1'b1) begin
+      fail($sformatf("%s: IRQ_STATUS 0x%02h with IRQ_EN 0x%02h but apb_irq is %b", what, value, irq_enable, apb_irq));
+    end
+  endtask
+
+  task automatic read_value(logic [11:0] addr, string what, output logic [31:0] value);
+    read_expect(addr, '0, '0, 1'b0, what, value);
+  endtask
+
+  // poll STATUS until (STATUS & mask) == want
+  task automatic wait_status(logic [31:0] mask, logic [31:0] want, int reads, string what);
+    logic [31:0] value;
+    logic error;
+    logic done;
+    for (int n = 0; n < reads; n++) begin
+      bus(1'b0, REG_STATUS, '0, value, error, done);
+      if (done && !error && (value & mask) == want) begin
+        register_checks++;
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS stayed at 0x%02h, waiting for 0x%02h under mask 0x%02h", what, value, want, mask));
+  endtask
+
+  task automatic wait_idle(string what);
+    wait_status(32'h7, 32'h0, 4000, what);
+  endtask
+
+  // After a core reset STATUS must stay busy or in reset until the clear is done, then stay
+  // idle: a host that sees it idle goes on with table accesses at once.
+  task automatic wait_settled(string what);
+    logic [31:0] value;
+    logic error;
+    logic done;
+    int unsigned idle_cycle;
+    int idle_reads;
+    idle_reads = 0;
+    idle_cycle = 0;
+    for (int n = 0; n < 4000 && idle_reads < 8; n++) begin
+      bus(1'b0, REG_STATUS, '0, value, error, done);
+      if (!done || error) begin
+        fail($sformatf("%s: STATUS read ended with PSLVERR %b done %b", what, error, done));
+        return;
+      end
+      if (value[2:0] == 3'b000) begin
+        if (idle_reads == 0) idle_cycle = cycle;
+        idle_reads++;
+      end else if (idle_reads > 0) begin
+        fail($sformatf("%s: STATUS was idle at cycle %0d, then 0x%02h at cycle %0d", what, idle_cycle, value, cycle));
+        return;
+      end
+    end
+    register_checks++;
+    if (idle_reads < 8) fail($sformatf("%s: STATUS stayed at 0x%02h", what, value));
+  endtask
+
+  task automatic dec_send(logic [31:0] word);
+    int unsigned waited;
+    waited = 0;
+    @(posedge clk);
+    dec_data <= word;
+    dec_valid <= 1'b1;
+    forever begin
+      @(posedge clk);
+      if (dec_ready === 1'b1) break;
+      waited++;
+      if (waited > 200000) begin
+        $display("BENCH FAIL: decoder word 0x%08h not taken in %0d cycles", word, waited);
+        $fatal(1, "decoder hang");
+      end
+    end
+    dec_valid <= 1'b0;
+    decoder_words++;
+  endtask
+
+  // case events
+
+  localparam int PLAY_ALL = 0;
+  localparam int PLAY_DECODER_ONLY = 1;
+  localparam int PLAY_SKIP_SETTINGS = 2;
+  localparam int PLAY_NO_COMMIT = 3;
+
+  int event_next = 0;
+
+  function automatic int trailing_zeros(logic [31:0] value);
+    for (int b = 0; b < 32; b++) if (value[b]) return b;
+    return 0;
+  endfunction
+
+  task automatic note_figure_read(logic [11:0] addr, logic [31:0] value);
+    case (addr)
+      REG_PERF_JOBS: begin
+        pending_jobs = value;
+        pending_jobs_valid = 1'b1;
+      end
+      REG_PERF_BUSY: begin
+        if (pending_jobs_valid) begin
+          if (figure_pairs == 0) begin
+            first_jobs = pending_jobs;
+            first_busy = value;
+          end
+          last_jobs = pending_jobs;
+          last_busy = value;
+          figure_pairs++;
+          pending_jobs_valid = 1'b0;
+        end
+      end
+      REG_RTT: begin
+        if (rtt_valid) earlier_rtt = last_rtt;
+        last_rtt = value;
+        rtt_valid = 1'b1;
+      end
+      REG_LEAD_MIN: begin
+        last_lead_min = value;
+        lead_min_valid = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_event(int number, int play);
+    logic [EVENT_BITS-1:0] line;
+    int sample;
+    logic [7:0] op;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] aux;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic error;
+    logic done;
+    string what;
+    int unsigned target;
+    int field;
+
+    line = case_events[number];
+    sample = int'(line[143:120]);
+    op = line[119:112];
+    addr = line[107:96];
+    data = line[95:64];
+    aux = line[63:32];
+    mask = line[31:0];
+    what = $sformatf("event %0d (sample %0d, op %0d)", number, sample, op);
+
+    // wait for the event's sample
+    if (number > case_setup_count && op != OP_DEADLINE && op != OP_CORE_RESET) begin
+      wait (presented > sample);
+    end
+
+    if (play == PLAY_DECODER_ONLY && op != OP_DECODER && op != OP_DEADLINE) begin
+      if (op == OP_WRITE && (addr == REG_CMD && data[1:0] != 2'b00 || is_settings_register(addr) ||
+                             addr == REG_PT_DATA_HI)) begin
+        fail($sformatf("%s changes settings or tables and cannot be skipped", what));
+      end
+      if (op == OP_CORE_RESET) fail($sformatf("%s is a core reset and cannot be skipped", what));
+      return;
+    end
+    if (play == PLAY_SKIP_SETTINGS && number < case_setup_count && op == OP_WRITE && is_settings_register(addr)) begin
+      return;
+    end
+
+    // Leave out settings commits and the model's reads, which assume the committed settings.
+    if (play == PLAY_NO_COMMIT) begin
+      if (op == OP_READ || op == OP_RANGE || op == OP_IRQ) return;
+      if (op == OP_WRITE && addr == REG_CMD) begin
+        data[0] = 1'b0;
+        if (data == 0) return;
+      end
+    end
+
+    case (op)
+      OP_WRITE: begin
+        write_expect(addr, data, aux[0], what);
+      end
+      OP_READ: begin
+        read_expect(addr, aux, mask, data[0], what, value);
+        note_figure_read(addr, value);
+      end
+      OP_DECODER: begin
+        dec_send(data);
+      end
+      OP_RANGE: begin
+        read_expect(addr, '0, '0, 1'b0, what, value);
+        note_figure_read(addr, value);
+        field = int'((value & mask) >> trailing_zeros(mask));
+        if (field < int'(data) || field > int'(aux)) begin
+          fail($sformatf("%s: field of 0x%03h is %0d, expected %0d to %0d", what, addr, field, data, aux));
+        end
+      end
+      OP_POLL: begin
+        bit matched;
+        matched = 1'b0;
+        for (int n = 0; n < int'(data) && !matched; n++) begin
+          bus(1'b0, addr, '0, value, error, done);
+          if (!done || error) fail($sformatf("%s: poll read of 0x%03h ended with PSLVERR %b done %b", what, addr, error, done));
+          if ((value & mask) == aux) matched = 1'b1;
+        end
+        register_checks++;
+        if (!matched) fail($sformatf("%s: 0x%03h stayed at 0x%08h after %0d reads, waiting for 0x%08h under 0x%08h",
+                                     what, addr, value, data, aux, mask));
+      end
+      OP_START: ;
+      OP_DEADLINE: begin
+        if (presented > sample) fail($sformatf("%s: the bench reached the deadline after sample %0d", what, sample));
+      end
+      OP_CORE_RESET: begin
+        target = t0_cycle + SAMPLE_INTERVAL * sample + aux;
+        if (!t0_valid || cycle > target) fail($sformatf("%s: core reset at cycle %0d is already past", what, target));
+        wait_edge(target);
+        rst_n = 1'b0;
+        wait_cycles(data);
+        rst_n = 1'b1;
+      end
+      OP_IRQ: begin
+        register_checks++;
+        if (apb_irq !== data[0]) fail($sformatf("%s: apb_irq is %b, expected %b", what, apb_irq, data[0]));
+      end
+      default: fail($sformatf("%s: unknown op", what));
+    endcase
+  endtask
+
+  // play the set-up, then start the samples
+  task automatic start_case(int play);
+    event_next = 0;
+    while (event_next < case_setup_count) begin
+      run_event(event_next, play);
+      event_next++;
+    end
+    event_next = case_setup_count + 1;
+    wait_cycles(4);
+    drive_random = 1'b0;
+    drive_next = 0;
+    presented = 0;
+    t0_valid = 1'b0;
+    drive_end = case_sample_count;
+    @(posedge clk);
+    drive_gap = 0;
+    drive_on = 1'b1;
+  endtask
+
+  // play events until the samples reach end_sample
+  task automatic play_until(int end_sample, int play);
+    while (event_next < case_event_count && int'(case_events[event_next][143:120]) < end_sample) begin
+      run_event(event_next, play);
+      event_next++;
+    end
+    wait (presented >= end_sample);
+  endtask
+
+  // wait until every presented sample has come out
+  task automatic drain();
+    wait_cycles(LATENCY_LIMIT + SAMPLE_INTERVAL + 4);
+    for (int k = 0; k < 4; k++) begin
+      if (queue_head[k] != queue_tail) fail($sformatf("antenna %0d: %0d samples still owed", k, queue_tail - queue_head[k]));
+    end
+  endtask
+
+  task automatic stop_samples();
+    drive_on = 1'b0;
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  // resets
+
+  // assert a reset at a random point inside a clock period, hold it for whole periods
+  task automatic pulse_core_reset(int cycles);
+    @(posedge clk);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int cycles);
+    @(posedge pclk);
+    #(20.0 * real'(random_range(5, 95)) / 100.0);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #(20.0 * real'(random_range(5, 95)) / 100.0);
+    presetn = 1'b1;
+  endtask
+
+  task automatic initial_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_MIN + 8) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_MIN + 4) @(posedge pclk);
+        #7.0;
+        presetn = 1'b1;
+      end
+    join
+    wait_cycles(RESET_GRACE);
+  endtask
+
+  // APB registers after an APB reset
+  task automatic check_apb_defaults(string what);
+    logic [31:0] value;
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_LEAD, LEAD_DEFAULT, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_STATUS, 32'h0, 32'h0000_000A, 1'b0, what, value);
+    register_checks++;
+    if (apb_irq !== 1'b0) fail($sformatf("%s: apb_irq is %b with IRQ_EN at its default", what, apb_irq));
+    read_expect(REG_PT_ADDR, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    for (int u = 0; u < 8; u++) begin
+      read_expect(REG_USER_CODE + 12'(16 * u), 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+      read_expect(REG_USER_TIMING + 12'(16 * u), 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+      read_expect(REG_USER_GAIN + 12'(16 * u), 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+      read_expect(REG_USER_ENABLE + 12'(16 * u), 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    end
+    irq_enable = '0;
+  endtask
+
+  // core-side state after a core reset, with no frame sync since
+  task automatic check_core_cleared(string what);
+    logic [31:0] value;
+    read_expect(REG_STATUS, 32'h0, 32'h0000_0017, 1'b0, what, value);
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+    read_expect(REG_CNT_LATE_STEP, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_CNT_LATE_USER, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_CNT_EXCLUDED, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_CNT_LIST, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_CNT_SAT, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_CNT_REALIGN, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_LEAD_MIN, 32'h7F, 32'hFF, 1'b0, what, value);
+    read_expect(REG_PERF_JOBS, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_PERF_BUSY, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+  endtask
+
+  // one path-table word through PT_ADDR, PT_DATA_LO and PT_DATA_HI
+  task automatic table_write(logic [7:0] addr, logic [63:0] value, string what);
+    write_expect(REG_PT_ADDR, {24'h0, addr}, 1'b0, what);
+    write_expect(REG_PT_DATA_LO, value[31:0], 1'b0, what);
+    write_expect(REG_PT_DATA_HI, value[63:32], 1'b0, what);
+  endtask
+
+  task automatic table_read_expect(logic [7:0] addr, logic [63:0] want, string what);
+    logic [31:0] value;
+    write_expect(REG_PT_ADDR, {24'h0, addr}, 1'b0, what);
+    read_expect(REG_PT_DATA_LO, want[31:0], 32'hFFFF_FFFF, 1'b0, what, value);
+    read_expect(REG_PT_DATA_HI, want[63:32], 32'hFFFF_FFFF, 1'b0, what, value);
+  endtask
+
+  // runs
+
+  // model case from set-up to its last sample
+  task automatic run_model_case(string name);
+    load_case(name);
+    arm_watchdog(40000 + 20 * case_sample_count + 4000 * case_setup_count);
+    $display("phase: set-up of %s", name);
+    start_case(PLAY_ALL);
+    $display("phase: samples of %s", name);
+    play_until(case_sample_count, PLAY_ALL);
+    while (event_next < case_event_count) begin
+      run_event(event_next, PLAY_ALL);
+      event_next++;
+    end
+    stop_samples();
+    drain();
+  endtask
+
+  // own snapshot for the figures, where the case gives none
+  task automatic bench_snapshot(string what);
+    logic [31:0] value;
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+    read_value(REG_PERF_JOBS, what, value);
+    note_figure_read(REG_PERF_JOBS, value);
+    read_value(REG_PERF_BUSY, what, value);
+    note_figure_read(REG_PERF_BUSY, value);
+    read_value(REG_LEAD_MIN, what, value);
+    note_figure_read(REG_LEAD_MIN, value);
+    read_value(REG_RTT, what, value);
+    note_figure_read(REG_RTT, value);
+  endtask
+
+  task automatic run_workload();
+    longint unsigned jobs;
+    longint unsigned busy;
+    longint unsigned updates;
+    int rtt_max;
+    int rtt_byte;
+    int lead;
+    bit own_window;
+
+    load_case("workload");
+    arm_watchdog(40000 + 20 * case_sample_count + 4000 * case_setup_count);
+    $display("phase: set-up of workload");
+    start_case(PLAY_ALL);
+    $display("phase: samples of workload");
+
+    // Take the bench's own snapshots only when the case reads no busy count.
+    own_window = 1'b1;
+    for (int n = 0; n < case_event_count; n++) begin
+      if ((case_events[n][119:112] == OP_READ || case_events[n][119:112] == OP_RANGE) &&
+          case_events[n][107:96] == REG_PERF_BUSY) begin
+        own_window = 1'b0;
+      end
+    end
+    if (own_window) begin
+      play_until(case_sample_count / 3, PLAY_ALL);
+      bench_snapshot("window start");
+    end
+    play_until(case_sample_count, PLAY_ALL);
+    while (event_next < case_event_count) begin
+      run_event(event_next, PLAY_ALL);
+      event_next++;
+    end
+    if (own_window) bench_snapshot("window end");
+    stop_samples();
+    drain();
+
+    // figures
+    $display("phase: figures");
+    if (latency < 0) fail("latency_cycles could not be measured: no output");
+    else $display("FIGURE latency_cycles %0d", latency);
+
+    if (figure_pairs < 2) begin
+      fail("updates_per_chip could not be measured: fewer than two counter snapshots");
+    end else begin
+      jobs = longint'(last_jobs - first_jobs);
+      busy = longint'(last_busy - first_busy);
+      $display("window: %0d jobs in %0d busy cycles", jobs, busy);
+      if (jobs == 0 || busy == 0) fail("updates_per_chip could not be measured: no jobs or no busy cycles in the window");
+      else if (jobs > busy) fail($sformatf("more jobs (%0d) than busy cycles (%0d)", jobs, busy));
+      else begin
+        updates = (4 * 30 * jobs) / busy;
+        $display("FIGURE updates_per_chip %0d", updates);
+      end
+    end
+
+    if (!rtt_valid) begin
+      fail("credit_rtt_cycles could not be measured: RTT was never read");
+    end else begin
+      rtt_max = 0;
+      for (int p = 0; p < 4; p++) begin
+        rtt_byte = int'(last_rtt[8*p +: 8]);
+        $display("credit round trip, partition %0d: %0d cycles", p, rtt_byte);
+        if (rtt_byte == 0) fail($sformatf("no probe has returned from partition %0d", p));
+        if (rtt_byte > rtt_max) rtt_max = rtt_byte;
+        if (rtt_byte != int'(last_rtt[7:0])) fail($sformatf("partition %0d round trip %0d differs from partition 0", p, rtt_byte));
+      end
+      if (earlier_rtt != 0 && earlier_rtt != last_rtt) begin
+        fail($sformatf("RTT changed from 0x%08h to 0x%08h between snapshots", earlier_rtt, last_rtt));
+      end
+      if (rtt_max > 0) $display("FIGURE credit_rtt_cycles %0d", rtt_max);
+    end
+
+    lead = int'($signed(last_lead_min[7:0]));
+    if (!lead_min_valid || last_lead_min[7:0] == 8'h7F) begin
+      fail("lead_min_chips could not be measured: no step in the window");
+    end else begin
+      if (lead > lead_high) fail($sformatf("smallest lead %0d is above L_max %0d", lead, lead_high));
+      $display("FIGURE lead_min_chips %0d", lead);
+    end
+  endtask
+
+  // both resets with no traffic, and the bench's own records cleared
+  task automatic quiet_resets();
+    stop_samples();
+    drain();
+    fork
+      pulse_core_reset(CORE_RESET_MIN + 4);
+      pulse_apb_reset(APB_RESET_MIN + 2);
+    join
+    wait_settled("after the quiet resets");
+    foreach (written_valid[i]) written_valid[i] = 1'b0;
+    foreach (table_valid[i]) table_valid[i] = 1'b0;
+    irq_enable = '0;
+    lead_low = 8;
+    lead_high = 48;
+  endtask
+
+  // the model's core-reset case, then a core reset alone in mid-traffic and a restart of the workload
+  task automatic run_reset_core();
+    int reset_sample;
+    int replay_end;
+    int unsigned released;
+    logic [31:0] value;
+    logic error;
+    logic done;
+
+    run_model_case("reset_core");
+    quiet_resets();
+
+    load_case("workload");
+    reset_sample = (case_sample_count > 2048) ? 1792 : case_sample_count / 2;
+    replay_end = (case_sample_count > 2560) ? 2560 : case_sample_count;
+    arm_watchdog(400000 + 20 * (reset_sample + replay_end) + 8000 * case_setup_count);
+
+    $display("phase: workload up to sample %0d", reset_sample);
+    start_case(PLAY_ALL);
+    play_until(reset_sample, PLAY_ALL);
+
+    // reset in mid-traffic, a decoder word waiting and samples still arriving
+    $display("phase: core reset in mid-traffic");
+    random_mode = CHECK_PASS;
+    random_end = 0;
+    drive_random = 1'b1;
+    @(posedge clk);
+    dec_data <= random_word();
+    dec_valid <= 1'b1;
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    wait_status(32'h1, 32'h1, 200, "core in reset flag");
+
+    // core resources refuse, APB registers answer
+    read_expect(REG_PT_DATA_LO, '0, '0, 1'b1, "table read in core reset", value);
+    write_expect(REG_PT_DATA_HI, 32'h0, 1'b1, "table write in core reset");
+    write_expect(REG_CMD, CMD_SETTINGS, 1'b1, "settings commit in core reset");
+    write_expect(REG_CMD, CMD_TABLE, 1'b1, "table commit in core reset");
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b1, "snapshot in core reset");
+    if (written_valid[REG_CTRL >> 2]) begin
+      read_expect(REG_CTRL, written_value[REG_CTRL >> 2], 32'hFFFF_FFFF, 1'b0, "CTRL in core reset", value);
+    end
+    read_expect(REG_STATUS, 32'h1, 32'h1, 1'b0, "STATUS in core reset", value);
+
+    // release without samples in the synchronizer, so that the first accepted sample is known
+    drive_on = 1'b0;
+    @(posedge clk);
+    dec_valid <= 1'b0;
+    wait_cycles(CORE_RESET_MIN);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b1;
+    released = cycle;
+    fork
+      begin
+        bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+        register_checks++;
+        if (!done) fail("table read in the first cycle after the core reset was abandoned");
+        else if (!error && value != 0) fail($sformatf("table read just after the core reset gave 0x%08h, tables must be empty", value));
+      end
+      begin
+        // samples pass unchanged through the clear and after it
+        wait_edge(released + RESET_GRACE);
+        watch_first_serial = 1'b1;
+        random_serial = 0;
+        random_end = 2048;
+        drive_gap = 0;
+        drive_on = 1'b1;
+      end
+    join
+    wait_settled("clear after the core reset");
+    check_core_cleared("after the core reset");
+    for (int a = 0; a < 256; a++) begin
+      if (table_valid[a] && table_value[a] != 0) begin
+        table_read_expect(8'(a), 64'h0, "table after the core reset");
+        break;
+      end
+    end
+    table_write(8'd255, 64'h0123_4567_89AB_CDEF, "table write after the core reset");
+    table_read_expect(8'd255, 64'h0123_4567_89AB_CDEF, "table write after the core reset");
+    table_write(8'd255, 64'h0, "table write after the core reset");
+    for (int a = 0; a < 256; a++) table_valid[a] = 1'b0;
+
+    // clear sticky status so that the restart reads what a fresh start reads
+    write_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "IRQ_STATUS clear");
+    write_expect(REG_STATUS, 32'h8, 1'b0, "STATUS swap-done clear");
+
+    // restart the case with the settings the APB side kept
+    wait (random_serial >= random_end);
+    wait (queue_head[0] == queue_tail);
+    if (first_serial_after_reset != 0) begin
+      fail($sformatf("first sample after the core reset was random sample %0d, not 0", first_serial_after_reset));
+    end
+    drive_on = 1'b0;
+    drive_random = 1'b0;
+    random_end = 0;
+    $display("phase: workload restarted after the core reset, up to sample %0d", replay_end);
+    start_case(PLAY_SKIP_SETTINGS);
+    play_until(replay_end, PLAY_ALL);
+    stop_samples();
+    drain();
+
+    // Without a new settings commit the core runs on its defaults (canceller off), so
+    // the workload's table and decoder words must leave every sample unchanged.
+    $display("phase: core reset, workload with its table and without a settings commit");
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_settled("after the quiet core reset");
+    case_mode = CHECK_PASS;
+    start_case(PLAY_NO_COMMIT);
+    play_until(replay_end * 3 / 4, PLAY_NO_COMMIT);
+    stop_samples();
+    drain();
+    case_mode = CHECK_MODEL;
+  endtask
+
+  // APB reset alone in a settings commit and in table accesses, with the core running
+  task automatic run_reset_apb();
+    int commit_sample;
+    int table_sample;
+    int end_sample;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic error;
+    logic done;
+    logic [63:0] word;
+
+    load_case("workload");
+    commit_sample = (case_sample_count > 2048) ? 1280 : case_sample_count / 3;
+    table_sample = (case_sample_count > 2048) ? 1792 : (2 * case_sample_count) / 3;
+    end_sample = (case_sample_count > 2560) ? 2560 : case_sample_count;
+    arm_watchdog(200000 + 20 * end_sample + 4000 * case_setup_count);
+
+    $display("phase: workload up to sample %0d", commit_sample);
+    start_case(PLAY_ALL);
+    play_until(commit_sample, PLAY_ALL);
+
+    // APB reset during a settings commit that repeats the settings in force
+    $display("phase: APB reset during a settings commit");
+    fork
+      begin
+        bus(1'b1, REG_CMD, CMD_SETTINGS, value, error, done);
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (random_range(0, 3)) @(posedge pclk);
+        pulse_apb_reset(APB_RESET_MIN + random_range(0, 4));
+      end
+    join
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL in the first cycle after the APB reset", value);
+    check_apb_defaults("after the APB reset");
+    read_expect(REG_STATUS, 32'h10, 32'h1F, 1'b0, "STATUS after the APB reset", value);
+
+    // the core runs on with its own settings
+    play_until(table_sample, PLAY_DECODER_ONLY);
+
+    // APB reset during a table write that repeats the word in the table
+    $display("phase: APB reset during a table write");
+    write_expect(REG_PT_ADDR, 32'h0, 1'b0, "table address");
+    read_value(REG_PT_DATA_LO, "table word before the APB reset", low);
+    read_value(REG_PT_DATA_HI, "table word before the APB reset", high);
+    word = {high, low};
+    if (table_valid[0]) begin
+      register_checks++;
+      if (word != table_value[0]) fail($sformatf("table word 0 is 0x%016h, the case wrote 0x%016h", word, table_value[0]));
+    end
+    write_expect(REG_PT_DATA_LO, low, 1'b0, "table low word");
+    fork
+      begin
+        bus(1'b1, REG_PT_DATA_HI, high, value, error, done);
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (random_range(0, 2)) @(posedge pclk);
+        pulse_apb_reset(APB_RESET_MIN);
+      end
+    join
+    write_expect(REG_PT_ADDR, 32'h0, 1'b0, "table address in the first cycle after the APB reset");
+    read_expect(REG_PT_DATA_LO, low, 32'hFFFF_FFFF, 1'b0, "table word after the APB reset", value);
+    read_expect(REG_PT_DATA_HI, high, 32'hFFFF_FFFF, 1'b0, "table word after the APB reset", value);
+
+    // APB reset during a table read
+    $display("phase: APB reset during a table read");
+    fork
+      begin
+        bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (random_range(0, 2)) @(posedge pclk);
+        pulse_apb_reset(APB_RESET_MIN);
+      end
+    join
+    read_expect(REG_PT_DATA_LO, low, 32'hFFFF_FFFF, 1'b0, "table read in the first cycle after the APB reset", value);
+    read_expect(REG_PT_DATA_HI, high, 32'hFFFF_FFFF, 1'b0, "table read after the APB reset", value);
+    read_expect(REG_STATUS, 32'h10, 32'h1F, 1'b0, "STATUS after the APB resets", value);
+
+    $display("phase: workload to sample %0d with the core on its own settings", end_sample);
+    play_until(end_sample, PLAY_DECODER_ONLY);
+    stop_samples();
+    drain();
+  endtask
+
+  // mixed resets without a model
+
+  bit decoder_noise = 1'b0;
+
+  // random decoder words for any user and block
+  initial begin
+    logic [31:0] noise_bits;
+    wait (decoder_noise);
+    while (decoder_noise) begin
+      wait_cycles(random_range(20, 400));
+      if (decoder_noise) begin
+        noise_bits = random_word();
+        dec_send({12'h0, noise_bits[3:0], 5'h0, noise_bits[6:4], 8'(random_range(0, 149))});
+      end
+    end
+  end
+
+  // settings, table and alignment drawn at random, so that the core cancels with unknown values
+  task automatic random_start_state(bit with_table, string what);
+    int paths;
+    logic [63:0] geometry;
+    logic [63:0] weights;
+    random_mode = CHECK_NONE;
+    write_expect(REG_CTRL, {24'h0, 4'(random_range(0, 3)), 3'h0, 1'b1}, 1'b0, what);
+    for (int u = 0; u < 8; u++) begin
+      write_expect(REG_USER_CODE + 12'(16 * u), random_word() & 32'h00FF_FFFF, 1'b0, what);
+      write_expect(REG_USER_TIMING + 12'(16 * u), 32'(random_range(0, 2)), 1'b0, what);
+      write_expect(REG_USER_GAIN + 12'(16 * u), random_word() & 32'h01FF_3F3F, 1'b0, what);
+      write_expect(REG_USER_ENABLE + 12'(16 * u), 32'(random_range(0, 1)), 1'b0, what);
+    end
+    write_expect(REG_CMD, CMD_SETTINGS, 1'b0, what);
+    wait_status(32'h2, 32'h0, 200, what);
+    if (!with_table) return;
+    paths = random_range(4, 36);
+    for (int p = 0; p < paths; p++) begin
+      geometry = {32'h0, 1'b1, 12'h0, 3'(random_range(0, 7)), 4'h0, 9'(random_range(0, 400)), 3'(random_range(0, 7))};
+      weights = {random_word(), random_word()};
+      table_write(8'(2 * p), geometry, what);
+      table_write(8'(2 * p + 1), weights, what);
+    end
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, what);
+    wait_idle(what);
+    random_frame_sync = 1'b1;
+  endtask
+
+  // the kinds of transfer that cross to the core
+  localparam int XFER_TABLE_WRITE = 0;
+  localparam int XFER_TABLE_READ = 1;
+  localparam int XFER_COMMIT = 2;
+  localparam int XFER_SNAPSHOT = 3;
+
+  task automatic crossing_transfer(int kind, output logic error, output logic done);
+    logic [31:0] value;
+    case (kind)
+      XFER_TABLE_WRITE: bus(1'b1, REG_PT_DATA_HI, random_word(), value, error, done);
+      XFER_TABLE_READ: bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+      XFER_COMMIT: bus(1'b1, REG_CMD, CMD_SETTINGS, value, error, done);
+      default: bus(1'b1, REG_CMD, CMD_SNAPSHOT, value, error, done);
+    endcase
+  endtask
+
+  // check that the kind of transfer works again
+  task automatic crossing_check(int kind, bit core_was_reset, logic [63:0] known, string what);
+    logic [31:0] value;
+    logic [63:0] fresh;
+    case (kind)
+      XFER_TABLE_WRITE: begin
+        fresh = {random_word(), random_word()};
+        table_write(8'd7, fresh, what);
+        table_read_expect(8'd7, fresh, what);
+      end
+      XFER_TABLE_READ: begin
+        table_read_expect(8'd0, core_was_reset ? 64'h0 : known, what);
+      end
+      XFER_COMMIT: begin
+        write_expect(REG_CMD, CMD_SETTINGS, 1'b0, what);
+        wait_status(32'h2, 32'h0, 200, what);
+      end
+      default: begin
+        write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+        read_expect(REG_PERF_JOBS, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+        read_expect(REG_CNT_LIST, 32'h0, 32'hFFFF_FFFF, 1'b0, what, value);
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_mix();
+    int unsigned span;
+    realtime started;
+    realtime finished;
+    logic error;
+    logic done;
+    logic [31:0] value;
+    logic [63:0] known;
+    string what;
+    int offsets;
+
+    arm_watchdog(3000000);
+    random_mode = CHECK_NONE;
+    random_end = 0;
+    random_serial = 0;
+    drive_random = 1'b1;
+    drive_gap = 0;
+    drive_on = 1'b1;
+    decoder_noise = 1'b1;
+
+    // core reset alone at its minimum length
+    $display("phase: random start state, core reset of %0d cycles", CORE_RESET_MIN);
+    random_start_state(1'b1, "random start state");
+    wait_cycles(random_range(2000, 12000));
+    random_mode = CHECK_PASS;
+    // Poll STATUS from the first cycle after each reset; the releases fall at different
+    // phases of pclk, so that a short idle window before the clear cannot slip between reads.
+    for (int trial = 0; trial < 12; trial++) begin
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_settled($sformatf("STATUS from the first cycle after short core reset %0d", trial));
+      bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+      register_checks++;
+      if (!done || error) fail($sformatf("table read after short core reset %0d ended with PSLVERR %b done %b", trial, error, done));
+      wait_cycles(random_range(20, 400));
+    end
+    pulse_core_reset(CORE_RESET_MIN);
+    bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+    register_checks++;
+    if (!done) fail("table read in the first cycle after the short core reset was abandoned");
+    wait_settled("after the short core reset");
+    check_core_cleared("after the short core reset");
+    table_read_expect(8'd0, 64'h0, "table after the short core reset");
+    wait_cycles(random_range(3000, 6000));
+
+    // APB reset alone at its minimum length
+    $display("phase: random start state, APB reset of %0d cycles", APB_RESET_MIN);
+    random_start_state(1'b1, "random start state");
+    wait_cycles(random_range(2000, 12000));
+    pulse_apb_reset(APB_RESET_MIN);
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL in the first cycle after the short APB reset", value);
+    check_apb_defaults("after the short APB reset");
+    read_expect(REG_STATUS, 32'h10, 32'h1F, 1'b0, "STATUS after the short APB reset", value);
+    wait_cycles(random_range(1000, 3000));
+
+    // both resets together at their minimum lengths, in random order
+    // Keep the table in force: a new one would wait for the next slot start to swap.
+    $display("phase: random start state, both resets together");
+    random_start_state(1'b0, "random start state");
+    wait_cycles(random_range(2000, 12000));
+    random_mode = CHECK_PASS;
+    fork
+      begin
+        #(real'(random_range(0, 200)));
+        pulse_core_reset(CORE_RESET_MIN);
+      end
+      begin
+        #(real'(random_range(0, 200)));
+        pulse_apb_reset(APB_RESET_MIN);
+      end
+    join
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0, "CTRL in the first cycle after both resets", value);
+    wait_settled("after both resets");
+    check_apb_defaults("after both resets");
+    check_core_cleared("after both resets");
+    table_read_expect(8'd0, 64'h0, "table after both resets");
+
+    // a reset in each cycle of each kind of crossing transfer
+    for (int kind = 0; kind < 4; kind++) begin
+      known = {random_word(), random_word()};
+      table_write(8'd0, known, "table word 0");
+      started = $realtime;
+      crossing_transfer(kind, error, done);
+      finished = $realtime;
+      register_checks++;
+      if (!done || error) fail($sformatf("crossing transfer %0d ended with PSLVERR %b done %b without a reset", kind, error, done));
+      span = int'((finished - started) / clk_period) + 1;
+      offsets = int'(span) + 24;
+      $display("phase: resets across transfer kind %0d (%0d clk cycles, %0d offsets)", kind, span, offsets);
+      for (int reset_kind = 0; reset_kind < 3; reset_kind++) begin
+        for (int offset = 0; offset < offsets; offset++) begin
+          what = $sformatf("transfer kind %0d, reset kind %0d, offset %0d", kind, reset_kind, offset);
+          table_write(8'd0, known, what);
+          if (kind == XFER_TABLE_WRITE) begin
+            write_expect(REG_PT_ADDR, 32'h1, 1'b0, what);
+            write_expect(REG_PT_DATA_LO, random_word(), 1'b0, what);
+          end
+          fork
+            begin
+              crossing_transfer(kind, error, done);
+            end
+            begin
+              wait (apb_psel === 1'b1);
+              repeat (offset) @(posedge clk);
+              case (reset_kind)
+                0: pulse_core_reset(CORE_RESET_MIN);
+                1: pulse_apb_reset(APB_RESET_MIN);
+                default: begin
+                  fork
+                    pulse_core_reset(CORE_RESET_MIN);
+                    pulse_apb_reset(APB_RESET_MIN);
+                  join
+                end
+              endcase
+            end
+          join
+
+          // the next access right after the reset ends, then the transfer once more
+          crossing_transfer(kind, error, done);
+          register_checks++;
+          if (!done) fail($sformatf("%s: access after the reset was abandoned", what));
+          if (reset_kind == 1 && error) fail($sformatf("%s: access after the APB reset ended with PSLVERR", what));
+          if (reset_kind != 1) wait_settled(what);
+          crossing_check(kind, reset_kind != 1, known, what);
+        end
+      end
+    end
+    decoder_noise = 1'b0;
+    wait_cycles(500);
+    stop_samples();
+    drain();
+  endtask
+
+  // test selection
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      fe_i[i] = '0;
+      fe_q[i] = '0;
+    end
+    foreach (written_valid[i]) written_valid[i] = 1'b0;
+    foreach (table_valid[i]) table_valid[i] = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = next_random(32'h9E37_79B9 ^ seed);
+    arm_watchdog(200000);
+    $display("test %s, seed %0d, clk %.3f ns, pclk 20 ns from %.3f ns", test_name, seed, clk_period, pclk_offset);
+
+    initial_resets();
+    case (test_name)
+      "workload": run_workload();
+      "frame", "late", "collide", "bounds", "swap", "saturate_enable", "resync": run_model_case(test_name);
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_mix": run_reset_mix();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("phase: done at cycle %0d, %0d core resets, %0d APB resets", cycle, core_resets, apb_resets);
+    finish_run();
+  end
+
+endmodule

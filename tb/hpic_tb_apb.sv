@@ -1,0 +1,111 @@
+// Hyacinth-PIC testbench APB master
+
+`timescale 1ns/1ps
+
+module hpic_tb_apb
+  import hpic_tb_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  int unsigned transfers;
+  int unsigned abandoned;
+  int unsigned longest_wait;
+  logic active;
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    transfers = 0;
+    abandoned = 0;
+    longest_wait = 0;
+    active = 1'b0;
+  end
+
+  // One APB3 transfer. An APB reset ends it at once (done = 0); a transfer that
+  // gets no PREADY within APB_TIMEOUT cycles ends the run, since APB3 has no time-out.
+  task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output logic error, output logic done);
+    int unsigned waited;
+    rdata = '0;
+    error = 1'b0;
+    done = 1'b0;
+    waited = 0;
+
+    // setup phase
+    @(posedge pclk);
+    if (!presetn) begin
+      abandoned++;
+      return;
+    end
+    active = 1'b1;
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= addr;
+    pwdata <= wdata;
+
+    // access phase
+    @(posedge pclk or negedge presetn);
+    if (presetn) begin
+      penable <= 1'b1;
+      forever begin
+        @(posedge pclk or negedge presetn);
+        if (!presetn) break;
+        if (pready === 1'b1) begin
+          rdata = prdata;
+          error = pslverr;
+          done = 1'b1;
+          break;
+        end
+        if (pready !== 1'b0) begin
+          $display("BENCH FAIL: APB PREADY is %b during the access to 0x%03h", pready, addr);
+          $fatal(1, "APB PREADY unknown");
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          $display("BENCH FAIL: APB %s of 0x%03h got no PREADY in %0d cycles",
+                   write ? "write" : "read", addr, APB_TIMEOUT);
+          $fatal(1, "APB hang");
+        end
+      end
+    end
+
+    // idle
+    if (presetn) begin
+      psel <= 1'b0;
+      penable <= 1'b0;
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+    active = 1'b0;
+    if (done) begin
+      transfers++;
+      if (waited > longest_wait) longest_wait = waited;
+      if (!write && $isunknown(rdata)) begin
+        $display("BENCH FAIL: APB read of 0x%03h returned %h", addr, rdata);
+        $fatal(1, "APB read data unknown");
+      end
+      if ($isunknown(error)) begin
+        $display("BENCH FAIL: APB PSLVERR unknown at 0x%03h", addr);
+        $fatal(1, "APB PSLVERR unknown");
+      end
+    end else begin
+      abandoned++;
+    end
+  endtask
+
+endmodule
