@@ -129,8 +129,6 @@ module hpic_core_regs (
       pt_wr_req <= 1'b0;
       pt_rd_req <= 1'b0;
       pt_commit_req <= 1'b0;
-      pt_addr <= '0;
-      pt_wr_data <= '0;
       answer_err <= 1'b0;
     end else begin
       pt_wr_req <= access_start & op_write;
@@ -138,16 +136,22 @@ module hpic_core_regs (
       pt_commit_req <= access_start & op_commit;
       if (access_start) begin
         table_request <= op_write | op_read | op_commit;
-        pt_addr <= table_addr;
-        pt_wr_data <= table_data;
         answer_err <= 1'b0;
       end else if (table_answer) begin
         table_request <= 1'b0;
         answer_err <= op_commit ? pt_commit_err : pt_err;
-        if (op_read) begin
-          pt_wr_data <= pt_rd_data;
-        end
       end
+    end
+  end
+
+  // Keep the table address and data out of the crossing reset, because the table takes them until its
+  // answer and an APB reset in between would otherwise write zeros.
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      pt_addr <= table_addr;
+      pt_wr_data <= table_data;
+    end else if (table_answer && op_read) begin
+      pt_wr_data <= pt_rd_data;
     end
   end
 
