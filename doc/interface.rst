@@ -258,7 +258,8 @@ Event                      What you see
 ``rst_n`` released         shadows at defaults, tables cleared, counters zero, users inactive,
                            timing generator unaligned until the next ``fe_frame_sync``; you
                            must commit the settings and tables again
-``presetn`` asserted       APB registers to defaults; a transfer in flight is abandoned; the
-                           core runs on with its settings
+``presetn`` asserted       APB registers to defaults; a transfer in flight ends without an
+                           answer, but a table write that has reached the core completes there
+                           with its own data; the core runs on with its settings
 Minimum length             ``rst_n`` 16 ``clk`` cycles, ``presetn`` 16 ``pclk`` cycles
 =========================  ===================================================================
