@@ -33,6 +33,22 @@ module hpic_bank_arbiter
   logic [3:0][LANE_W-1:0]       chosen_lane;
   logic [3:0]                   lane_grant;
 
+  localparam int SLOTS = 2 ** LANE_W;
+
+  logic [SLOTS-1:0][3:0]        valid_slot;
+  logic [SLOTS-1:0][3:0][7:0]   address_slot;
+  logic [SLOTS-1:0][3:0][31:0]  data_slot;
+
+  // pad the lanes to a power of two, so that every lane index reads a defined value
+  always_comb begin
+    valid_slot = '0;
+    address_slot = '0;
+    data_slot = '0;
+    valid_slot[LANES-1:0] = lane_valid;
+    address_slot[LANES-1:0] = lane_address;
+    data_slot[LANES-1:0] = lane_data;
+  end
+
   // clear every word after reset, four banks at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,12 +62,17 @@ module hpic_bank_arbiter
 
   // pick the next lane after the last one served
   always_comb begin
+    logic [LANE_W:0] candidate;
     for (int bank = 0; bank < 4; bank++) begin
       chosen_lane[bank] = '0;
       lane_grant[bank] = 1'b0;
       for (int distance = LANES; distance >= 1; distance--) begin
-        if (lane_valid[(int'(last_lane[bank]) + distance) % LANES][bank]) begin
-          chosen_lane[bank] = LANE_W'((int'(last_lane[bank]) + distance) % LANES);
+        candidate = {1'b0, last_lane[bank]} + (LANE_W + 1)'(distance);
+        if (candidate >= (LANE_W + 1)'(LANES)) begin
+          candidate = candidate - (LANE_W + 1)'(LANES);
+        end
+        if (valid_slot[candidate[LANE_W-1:0]][bank]) begin
+          chosen_lane[bank] = candidate[LANE_W-1:0];
           lane_grant[bank] = !clear_busy && !read_request[bank];
         end
       end
@@ -91,9 +112,9 @@ module hpic_bank_arbiter
       end else if (read_request[bank]) begin
         op_address[bank] <= read_address;
       end else begin
-        op_address[bank] <= lane_address[chosen_lane[bank]][bank];
+        op_address[bank] <= address_slot[chosen_lane[bank]][bank];
       end
-      op_data[bank] <= lane_data[chosen_lane[bank]][bank];
+      op_data[bank] <= data_slot[chosen_lane[bank]][bank];
     end
   end
 

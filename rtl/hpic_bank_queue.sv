@@ -59,7 +59,15 @@ module hpic_bank_queue #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data = entry[read_pointer];
+  // select the head by compare, since the pointer can name a slot past the last entry
+  always_comb begin
+    head_data = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (read_pointer == POINTER_W'(slot)) begin
+        head_data = entry[slot];
+      end
+    end
+  end
 
   // the owner reserves space, so the queue never overflows or underflows
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_W'(DEPTH)));

@@ -36,7 +36,7 @@ module hpic_part_link
   logic [1:0]       link_lane;
   logic             link_clock;
   logic [JOB_W-1:0] link_job;
-  logic [1:0]       initial_credits;
+  logic [1:0]       granted_credits;
   logic             initial_grant;
 
   // register the pins
@@ -81,13 +81,13 @@ module hpic_part_link
   end
 
   // grant two credits per lane once the buffer is clear
-  assign initial_grant = !clear_busy && (initial_credits != 2'd0);
+  assign initial_grant = !clear_busy && (granted_credits != 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      initial_credits <= 2'd2;
+      granted_credits <= 2'd0;
     end else if (initial_grant) begin
-      initial_credits <= initial_credits - 2'd1;
+      granted_credits <= granted_credits + 2'd1;
     end
   end
 
