@@ -571,6 +571,8 @@ def case_resync():
     case = Case("resync", 5 * hm.SAMPLES_PER_BLOCK, 8)
     wrong = 1124
     case.flags[wrong] |= hm.FLAG_SLOT_ANT << 2
+    # index 256 on antenna 3, where only one index bit is set
+    case.flags[wrong + 156] |= hm.FLAG_SLOT_ANT << 3
     realistic_users(case, 4, [1, 1, 2, 2])
     split = [3, 3, 2, 2]
     delays = [case.rng.randint(10, 30) for _ in range(sum(split))]
@@ -602,6 +604,9 @@ def case_reset_core():
     case.plan_bits(0, 4, range(4))
     case.plan_bits(restart, 6, range(4))
     case.send_bits()
+
+    # late word so that a counter is nonzero before the reset
+    case.word(reset - 120, hm.encode_word(1, 0, 0, 1, 0, 1))
 
     # core reset of minimum length in mid-traffic
     case.core_reset(reset, RESET_CYCLES)
