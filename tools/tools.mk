@@ -1,0 +1,28 @@
+# Tool command lines of the flow
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# Cells that synthesis must leave alone: flops other than the one the scan swap
+# expects, scan flops, latch-based gates and delay cells
+SYNTH_DONT_USE = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate*
+
+# $(call synth_run,LOG)
+synth_run = $(SYNTH_EXE) tools/synth.tcl > $(1) 2>&1
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
+
+# Equivalence of a layout netlist to the RTL, inputs held low and scan outputs removed
+# $(call equiv_run,TOP,FILE_LIST,NETLIST,STAGES,LIBS,CLOCKS,LOW_INPUTS,REMOVED_PORTS,FOLDER,PROVED,LOG)
+equiv_run = python3 tools/equivalence/prove.py --top $(1) --file-list $(2) --netlist $(3) --stages $(4) \
+  $(foreach lib,$(5),--lib $(lib)) $(foreach clock,$(6),--clock $(clock)) $(foreach input,$(7),--low $(input)) \
+  $(foreach port,$(8),--remove-port $(port)) --folder $(9) --proved $(10) --threads $(THREADS) > $(11) 2>&1
+
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(PNR_EXE) --version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
