@@ -1,0 +1,213 @@
+# Hyacinth-PIC implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 8
+PYTHON ?= python3
+STAMP := $(PYTHON) scripts/stamp.py
+SIGNOFF_SDC_DIR := /opt/signoff
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+include tools/tools.mk
+include tools/checks.mk
+
+# Views of a macro, from the platform or else from the kit
+macro_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
+macro_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(1)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib))
+
+# Sources, packages first
+RTL := rtl/hpic_pkg.sv $(filter-out rtl/hpic_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Run a stage unless the stamp beside its output matches its inputs.
+# $(call stage,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))logs
+	@if $(STAMP) check $(1) --note '$(strip $(3))' $(2); then :; else \
+	  echo "flow: making $(1)"; start=$$(date +%s); rm -f $(1).sha256; \
+	  if $(3); then \
+	    $(STAMP) write $(1) --note '$(strip $(3))' $(2); \
+	    echo "flow: $(1) made in $$(( $$(date +%s) - start )) s" | tee -a $(dir $(1))logs/runtime.txt; \
+	  else \
+	    echo "flow: $(1) failed, see $(dir $(1))logs"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# Partition
+PART := hpic_part
+PART_DIR := build/$(PART)
+PART_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+PART_SDC := constraints/$(PART).func.sdc
+PART_SDC_FILES := $(PART_SDC) constraints/$(PART).sdc
+PART_SETTINGS := flow/settings/$(PART).tcl
+PART_NETLIST := $(PART_DIR)/1_synth.v
+PART_FLOORPLAN := $(PART_DIR)/2_floorplan
+PART_PLACE := $(PART_DIR)/3_place
+PART_ABSTRACT_SOURCE := $(PART_PLACE)
+CORNERS := slow typ fast
+
+part_env = DESIGN=$(PART) SETTINGS=$(PART_SETTINGS) SDC_FILE=$(PART_SDC) REPORTS=$(PART_DIR)/reports THREADS=$(THREADS)
+part_synth_env = THREADS=$(THREADS) SYNTH_TOP=$(PART) SYNTH_FILE_LIST=$(PART_DIR)/rtl.f SYNTH_BLACKBOXES= \
+  SYNTH_LIBS="$(CELL_LIB_SLOW) $(foreach macro,$(PART_MACROS),$(call macro_lib,$(macro)))" \
+  SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_STAGES=$(PART_DIR)/synth_stages \
+  SYNTH_NETLIST=$(PART_NETLIST) SYNTH_REPORT=$(PART_DIR)/reports/1_synth_cells.rpt
+log_check = $(PYTHON) scripts/check_log.py tools/log_rules.txt
+
+.PHONY: synth-part floorplan-part place-part abstract-part check-floorplan-part check-floorplan-bad equivalence-part picture-part
+
+$(PART_DIR)/rtl.f: FORCE
+	@mkdir -p $(PART_DIR)
+	@printf '%s\n' $(RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth-part: $(PART_DIR)/rtl.f
+	@mkdir -p $(PART_DIR)/reports
+	$(call stage,$(PART_NETLIST),$(RTL) $(PART_SDC_FILES) $(PART_DIR)/rtl.f tools/synth.tcl tools/tools.mk,\
+	  $(part_synth_env) $(call synth_run,$(PART_DIR)/logs/1_synth.log) && $(log_check) synth $(PART_DIR)/logs/1_synth.log)
+
+PART_FLOORPLAN_SCRIPTS := flow/common.tcl flow/part/floorplan.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl
+floorplan-part: synth-part
+	$(call stage,$(PART_FLOORPLAN).odb,$(PART_FLOORPLAN_SCRIPTS) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_NETLIST),\
+	  $(part_env) NETLIST=$(PART_NETLIST) DB_IN= STAGE_OUT=$(PART_FLOORPLAN) \
+	  $(call pnr_run,flow/part/floorplan.tcl,$(PART_DIR)/logs/2_floorplan.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/2_floorplan.log)
+
+PART_PLACE_SCRIPTS := flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/scan_enable_tree.tcl
+place-part: floorplan-part
+	$(call stage,$(PART_PLACE).odb,$(PART_PLACE_SCRIPTS) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_FLOORPLAN).odb,\
+	  $(part_env) DB_IN=$(PART_FLOORPLAN).odb STAGE_OUT=$(PART_PLACE) \
+	  $(call pnr_run,flow/part/place.tcl,$(PART_DIR)/logs/3_place.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/3_place.log)
+
+# Write each corner's view in a session of its own, since a session with several
+# corners gives the fast view the slow corner's clock-to-output
+define abstract_corner
+.PHONY: abstract-part-$(1)
+abstract-part-$(1): place-part
+	$$(call stage,$(PART_DIR)/$(PART)_$(1).lib,flow/common.tcl flow/part/abstract.tcl $(PART_SETTINGS) \
+	  $(PART_SDC_FILES) $(PART_ABSTRACT_SOURCE).odb,\
+	  $(part_env) SDC_PORT_DRIVERS=0 CORNER=$(1) DB_IN=$(PART_ABSTRACT_SOURCE).odb STAGE_OUT=$(PART_DIR)/$(PART) \
+	  $$(call pnr_run,flow/part/abstract.tcl,$(PART_DIR)/logs/4_abstract_$(1).log) && \
+	  $$(log_check) layout $(PART_DIR)/logs/4_abstract_$(1).log)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call abstract_corner,$(corner))))
+
+abstract-part: $(foreach corner,$(CORNERS),abstract-part-$(corner))
+
+check-floorplan-part: place-part
+	$(PYTHON) scripts/floorplan_check.py --settings $(PART_SETTINGS) --limits signoff/$(PART).limits.toml \
+	  --def $(PART_PLACE).def \
+	  --macro-lef $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(CELL_LEF)
+
+# The check must fail on a copy of the placed DEF with known faults
+check-floorplan-bad: place-part
+	@mkdir -p build/flow/floorplan_bad
+	$(PYTHON) tests/cases/floorplan_bad/make_bad.py $(PART_PLACE).def build/flow/floorplan_bad/bad.def
+	@if $(PYTHON) scripts/floorplan_check.py --settings $(PART_SETTINGS) --limits signoff/$(PART).limits.toml \
+	    --def build/flow/floorplan_bad/bad.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	    --macro-lef $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))) > build/flow/floorplan_bad/check.log; \
+	then echo "check-floorplan-bad: the check passed a faulty layout"; exit 1; fi
+	@cat build/flow/floorplan_bad/check.log
+	@while read -r line; do \
+	  grep -qF -- "$$line" build/flow/floorplan_bad/check.log || { echo "check-floorplan-bad: missed '$$line'"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check-floorplan-bad: every planted fault was found"
+
+PART_EQUIV := $(PART_DIR)/equivalence
+equivalence-part: place-part
+	$(call stage,$(PART_DIR)/5_equivalence.proved,$(RTL) $(PART_DIR)/rtl.f $(PART_PLACE).v tools/equivalence/prove.py tools/tools.mk,\
+	  $(call equiv_run,$(PART),$(PART_DIR)/rtl.f,$(PART_PLACE).v,$(PART_DIR)/synth_stages,\
+	    $(CELL_LIB_SLOW) $(foreach macro,$(PART_MACROS),$(call macro_lib,$(macro))),clk,scan_en,scan_out,\
+	    $(PART_EQUIV),$(PART_DIR)/5_equivalence.proved,$(PART_DIR)/logs/5_equivalence.log))
+
+picture-part: place-part
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_PLACE).def PICTURE_IMAGE=$(PART_DIR)/reports/3_place.png \
+	  PICTURE_LEFS="$(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Top
+TOP := hpic_top
+TOP_DIR := build/$(TOP)
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/$(TOP).sdc
+TOP_SETTINGS := flow/settings/$(TOP).tcl
+TOP_NETLIST := $(TOP_DIR)/1_synth.v
+TOP_FLOORPLAN := $(TOP_DIR)/2_floorplan
+TOP_PLACE := $(TOP_DIR)/3_place
+PART_VIEW_LEF := $(PART_DIR)/$(PART).lef
+PART_VIEW_LIB = $(PART_DIR)/$(PART)_$(1).lib
+
+top_env = DESIGN=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports THREADS=$(THREADS) \
+  EXTRA_LEFS=$(PART_VIEW_LEF) EXTRA_LIBS=$(call PART_VIEW_LIB,slow)
+top_synth_env = THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(TOP_DIR)/rtl.f SYNTH_BLACKBOXES=$(PART) \
+  SYNTH_LIBS="$(CELL_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(call PART_VIEW_LIB,slow)" \
+  SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_STAGES=$(TOP_DIR)/synth_stages \
+  SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORT=$(TOP_DIR)/reports/1_synth_cells.rpt
+
+.PHONY: synth-top floorplan-top place-top
+
+$(TOP_DIR)/rtl.f: FORCE
+	@mkdir -p $(TOP_DIR)
+	@printf '%s\n' $(RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth-top: $(TOP_DIR)/rtl.f abstract-part
+	@mkdir -p $(TOP_DIR)/reports
+	$(call stage,$(TOP_NETLIST),$(RTL) $(TOP_SDC_FILES) $(TOP_DIR)/rtl.f tools/synth.tcl tools/tools.mk $(PART_VIEW_LEF) $(call PART_VIEW_LIB,slow),\
+	  $(top_synth_env) $(call synth_run,$(TOP_DIR)/logs/1_synth.log) && $(log_check) synth $(TOP_DIR)/logs/1_synth.log)
+
+TOP_FLOORPLAN_SCRIPTS := flow/common.tcl $(wildcard flow/top/*.tcl) flow/part/scan_swap.tcl
+floorplan-top: synth-top
+	$(call stage,$(TOP_FLOORPLAN).odb,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_NETLIST) $(PART_VIEW_LEF),\
+	  $(top_env) NETLIST=$(TOP_NETLIST) DB_IN= STAGE_OUT=$(TOP_FLOORPLAN) \
+	  $(call pnr_run,flow/top/floorplan.tcl,$(TOP_DIR)/logs/2_floorplan.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/2_floorplan.log)
+
+place-top: floorplan-top
+	$(call stage,$(TOP_PLACE).odb,flow/common.tcl $(wildcard flow/top/*.tcl) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_FLOORPLAN).odb,\
+	  $(top_env) DB_IN=$(TOP_FLOORPLAN).odb STAGE_OUT=$(TOP_PLACE) \
+	  $(call pnr_run,flow/top/place.tcl,$(TOP_DIR)/logs/3_place.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/3_place.log)
+
+# Continuous integration
+.PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
+
+ci-part-place: place-part
+
+ci-part-equivalence: equivalence-part
+
+ci-part-early: place-part
+	signoff run signoff/$(PART).toml --early $(PART_PLACE).def
+
+ci-floorplan-check: check-floorplan-part
+
+# The test command: model, testbench and mutants, the partition through placement, equivalence,
+# early sign-off of both levels, the floorplan check and the four-state run
+.PHONY: ci ci-model ci-function ci-top-early
+
+ci-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/generate.py --check
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(PART).toml --only lock,design,bench
+
+ci-top-early: synth-top
+	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
+
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check xcheck
+	@echo "ci: every step passed"
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,129 @@
+# Subsystem constraints
+
+# The mode files set the periods and the test-input case analysis, then source this file.
+if {![info exists hpic_clock_period]} {
+  set hpic_clock_period 8.680
+}
+if {![info exists hpic_apb_clock_period]} {
+  set hpic_apb_clock_period 20.0
+}
+
+# Core clock
+create_clock -name clk -period $hpic_clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period $hpic_apb_clock_period [get_ports pclk]
+set_clock_uncertainty -setup 0.26 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port groups
+set front_end_inputs [get_ports {fe_frame_sync fe_ant*_i[*] fe_ant*_q[*] fe_ant*_valid fe_ant*_sync}]
+set demodulator_outputs [get_ports {dm_ant*_i[*] dm_ant*_q[*] dm_ant*_valid dm_ant*_sync}]
+set decoder_inputs [get_ports {dec_data[*] dec_valid}]
+set decoder_outputs [get_ports dec_ready]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set reset_inputs [get_ports {rst_n presetn}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set apb_scan_inputs [get_ports {scan_in[9]}]
+set apb_scan_outputs [get_ports {scan_out[9]}]
+set test_inputs [get_ports {scan_en scan_mode}]
+
+# Drive every input from a mid-size buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk pclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $front_end_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $decoder_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $reset_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $core_scan_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_scan_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $test_inputs
+
+# Load the outputs with the neighbour's input and a short wire
+set_load 0.010 $demodulator_outputs
+set_load 0.020 $decoder_outputs
+set_load 0.020 $apb_outputs
+set_load 0.020 $core_scan_outputs
+set_load 0.020 $apb_scan_outputs
+
+# Budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Front end, adjacent on the west
+set_input_delay {*}$core_outside -max 3.90 $front_end_inputs
+set_input_delay {*}$core_outside -min 0.00 $front_end_inputs
+
+# Demodulators, adjacent on the east
+set_output_delay {*}$core_outside -max 3.90 $demodulator_outputs
+set_output_delay {*}$core_outside -min 0.00 $demodulator_outputs
+
+# Decoder link, across the die
+set_input_delay {*}$core_outside -max 4.70 $decoder_inputs
+set_input_delay {*}$core_outside -min 0.00 $decoder_inputs
+set_output_delay {*}$core_outside -max 4.70 $decoder_outputs
+set_output_delay {*}$core_outside -min 0.00 $decoder_outputs
+
+# APB
+set_input_delay {*}$apb_outside -max 10.00 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.00 $apb_inputs
+set_output_delay {*}$apb_outside -max 10.00 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.00 $apb_outputs
+
+# Scan chains of the core clock (partitions and top) and of the APB clock
+set_input_delay {*}$core_outside -max 2.00 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.00 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2.00 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.00 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 2.00 $apb_scan_inputs
+set_input_delay {*}$apb_outside -min 0.00 $apb_scan_inputs
+set_output_delay {*}$apb_outside -max 2.00 $apb_scan_outputs
+set_output_delay {*}$apb_outside -min 0.00 $apb_scan_outputs
+
+# Raw resets
+# Bound rst_n and presetn to one core clock period instead of a clocked budget, because both are asynchronous
+# and reach only the reset synchronizers, which release them in their own domain.
+set_max_delay 8.68 -ignore_clock_latency -from $reset_inputs
+# Remove their hold checks, because an asynchronous input has no launching edge to hold against.
+set_false_path -hold -from $reset_inputs
+
+# Crossings from pclk to clk
+set core_side_crossings [get_cells {
+  u_apb.u_access_crossing.u_request_sync.stage*
+  u_apb.u_access_crossing.acknowledge*
+  u_apb.u_event_crossing.u_acknowledge_sync.stage*
+  u_apb.u_apb_alive_sync.u_sync.*
+  u_apb.u_core.*
+}]
+# Bound the request and acknowledge synchronizers, the APB reset carried into clk, the access acknowledge toggle
+# and the access and settings data, which the clk side reads only on a synchronized request, to one core clock period. The two clocks are
+# unrelated, and the held data is stable for at least two clk cycles before it is loaded.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to $core_side_crossings
+# Remove the hold checks on the same paths, because their first stages resolve or ignore a late change.
+set_false_path -hold -from [get_clocks pclk] -to $core_side_crossings
+
+# Crossings from clk to pclk
+set apb_side_crossings [get_cells {
+  u_apb.u_access_crossing.u_acknowledge_sync.stage*
+  u_apb.u_event_crossing.u_request_sync.stage*
+  u_apb.u_table_idle_sync.stage*
+  u_apb.u_aligned_sync.stage*
+  u_apb.u_core_alive_sync.u_sync.*
+  u_apb.u_regs.*
+}]
+# Bound the acknowledge, event and status synchronizers, the core reset carried into pclk, and the answer,
+# event and snapshot data that u_apb.u_regs reads only after a synchronized acknowledge or event, to one
+# core clock period. The held data is stable for at least two pclk cycles before it is read.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to $apb_side_crossings
+# Remove the hold checks on the same paths, because their first stages resolve or ignore a late change.
+set_false_path -hold -from [get_clocks clk] -to $apb_side_crossings

@@ -1,0 +1,95 @@
+{
+  "top": "hpic_part",
+  "files": [
+    "rtl/hpic_pkg.sv",
+    "rtl/hpic_coeff_pkg.sv",
+    "rtl/hpic_clock_gate.sv",
+    "rtl/hpic_sram_2p_256x32.sv",
+    "rtl/hpic_bank.sv",
+    "rtl/hpic_bank_queue.sv",
+    "rtl/hpic_bank_arbiter.sv",
+    "rtl/hpic_lane.sv",
+    "rtl/hpic_part_link.sv",
+    "rtl/hpic_readout.sv",
+    "rtl/hpic_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hpic_tb",
+    "files": [
+      "rtl/hpic_apb.sv",
+      "rtl/hpic_apb_regs.sv",
+      "rtl/hpic_cdc_handshake.sv",
+      "rtl/hpic_core_regs.sv",
+      "rtl/hpic_credit.sv",
+      "rtl/hpic_dec_store.sv",
+      "rtl/hpic_long_code.sv",
+      "rtl/hpic_path_list.sv",
+      "rtl/hpic_path_table.sv",
+      "rtl/hpic_regen.sv",
+      "rtl/hpic_reset_sync.sv",
+      "rtl/hpic_sched.sv",
+      "rtl/hpic_sram_1p_256x64.sv",
+      "rtl/hpic_sram_1p_512x64.sv",
+      "rtl/hpic_sync.sv",
+      "rtl/hpic_timing.sv",
+      "rtl/hpic_top.sv",
+      "tb/hpic_tb_pkg.sv",
+      "tb/hpic_tb_apb.sv",
+      "tb/hpic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=frame",
+      "+test=late",
+      "+test=collide",
+      "+test=bounds",
+      "+test=swap",
+      "+test=saturate_enable",
+      "+test=resync",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_mix"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hpic_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hpic_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_chip",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

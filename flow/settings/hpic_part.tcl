@@ -1,0 +1,66 @@
+# Partition settings
+
+# libraries and layers
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set top_signal_layer Metal5
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set track_pitches {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+}
+
+# floorplan: standard-cell area of the first synthesis, which sizes the outline
+set first_synthesis_cell_area 465175.9
+set utilization 0.53
+set aspect_ratio 2.0
+set site CoreSite
+set core_margin {4.8 7.56}
+
+# macros: bank, corner and orientation; pins face the middle band
+set macro_pattern {^(u_bank[0-3])[./]u_mem[./]u_sram$}
+set macro_plan {
+  u_bank0 {north west R0}
+  u_bank1 {north east R0}
+  u_bank2 {south west MX}
+  u_bank3 {south east MX}
+}
+set macro_halo 5.0
+set row_min_width 20.0
+
+# pins by edge
+set pin_sides {
+  west  {ant_in_*}
+  east  {ant_out_*}
+  south {job_* clk rst_n cfg_* sts_* scan_*}
+}
+
+# power grid
+set rail_width 0.44
+set metal4_strap_width 1.2
+set metal4_strap_pitch 40.32
+set metal4_strap_offset 10.08
+set metal5_strap_width 1.8
+set metal5_strap_pitch 22.68
+set metal5_strap_offset 5.67
+set top_strap_width 4.0
+set top_strap_pitch 50.0
+set top_strap_offset 10.0
+set corridor_width 820.0
+set corridor_min_width 800.0
+set corridor_min_tracks 240
+
+# scan: chains per clock domain, by scan port index
+set scan_flop sg13g2_sdfrbp_1
+set scan_chains {clk {0 1}}
+set sync_first_stage_patterns {*u_sync*.stage*}
+
+# global placement
+set placement_density 0.62
+set placed_utilization_max 0.70

@@ -1,0 +1,32 @@
+# Top placement
+
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
+
+# Spread the cells once, then stitch the chains by location
+global_placement -density $placement_density
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Buffer the ports and repair slew, capacitance and fanout on the placed wires
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Repair setup on the placed wires before the tree is built
+repair_timing -setup
+
+# Legalize and check
+detailed_placement
+check_placement -verbose -report_file_name [report_file place_legality.rpt]
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_stage_timing place
+report_placement_figures detailed
+
+# Fail on a supply pin of any cell or macro that the grid does not reach
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file [report_file place_grid_$net.rpt]
+}
+
+save_stage

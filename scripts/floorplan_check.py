@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan plan.
+
+    floorplan_check.py --settings flow/settings/hpic_part.tcl --limits signoff/hpic_part.limits.toml
+                       --def build/hpic_part/3_place.def --tech-lef T --cell-lef C --macro-lef M..
+
+Checks utilization and outline, macro corners and orientations, keep-outs,
+pin sides and layers, the TopMetal1 corridor, the macros' supply vias,
+the scan chains and the routing layers. Exits 1 on any finding, and 2 when
+an input cannot be read.
+"""
+import argparse
+import math
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name {utilization aspect_ratio first_synthesis_cell_area macro_halo corridor_width corridor_min_tracks
+              corridor_min_width placed_utilization_max top_signal_layer macro_pattern scan_flop} {
+  puts "value\t$name\t[set $name]"
+}
+puts "list\tsignal_layers\t[join $signal_layers { }]"
+puts "list\tpin_layers\t[join [concat $pin_layers_horizontal $pin_layers_vertical] { }]"
+puts "list\tsync_first_stage_patterns\t[join $sync_first_stage_patterns { }]"
+dict for {bank plan} $macro_plan { puts "macro\t$bank\t[join $plan { }]" }
+dict for {side patterns} $pin_sides { puts "side\t$side\t[join $patterns { }]" }
+dict for {root chains} $scan_chains { puts "chains\t$root\t[join $chains { }]" }
+foreach {layer x y} $track_pitches { puts "pitch\t$layer\t$x $y" }
+"""
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(path):
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, text=True,
+                            capture_output=True)
+    if result.returncode != 0:
+        raise Unreadable(f"settings {path}: {result.stderr.strip()}")
+    settings = {"macro": {}, "side": {}, "chains": {}, "pitch": {}}
+    for line in result.stdout.splitlines():
+        kind, name, value = line.split("\t")
+        if kind == "value":
+            settings[name] = value
+        elif kind == "list":
+            settings[name] = value.split()
+        elif kind == "pitch":
+            settings["pitch"][name] = [float(word) for word in value.split()]
+        else:
+            settings[kind][name] = value.split()
+    return settings
+
+
+def read_lef_macros(paths):
+    """Sizes of macros and cells, and the rectangles of their supply pins."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "pins": {}}
+            elif name and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = []
+            elif name and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif name and pin and words[0] == "RECT" and layer:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                macros[name]["pins"][pin].append((layer, x1, y1, x2, y2))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def read_tech(path):
+    """Layer order and via definitions of the technology LEF."""
+    layers = []
+    vias = {}
+    current_via = None
+    text = Path(path).read_text()
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and current_via is None:
+            layers.append(words[1])
+        elif words[0] == "VIA" and len(words) >= 2:
+            current_via = words[1]
+            vias[current_via] = set()
+        elif current_via and words[0] == "LAYER":
+            vias[current_via].add(words[1])
+        elif current_via and words[0] == "END" and len(words) > 1 and words[1] == current_via:
+            current_via = None
+    routing = [layer for layer in dict.fromkeys(layers) if re.match(r"^(Metal\d|TopMetal\d)$", layer)]
+    return routing, vias
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "vias": {}, "special": {}, "blockages": [],
+              "rows": [], "specials_connections": {}}
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["scale"] = scale
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    def section(name):
+        match = re.search(r"^" + name + r" \d+ ;\n(.*?)^END " + name, text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+
+    for entry in section("VIAS").split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
+            design["vias"][match.group(1)] = set(layers.groups()) if layers else set(
+                re.findall(r"\+ RECT (\S+)", entry))
+
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = unescape(match.group(1)), match.group(2), match.group(3)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for entry in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", entry)
+        if not match:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][unescape(match.group(1))] = {
+            "net": unescape(match.group(2)),
+            "special": "+ SPECIAL" in entry,
+            "layers": [layer[0] for layer in layers],
+            "shapes": [(layer[0],) + tuple(int(value) / scale for value in layer[1:]) for layer in layers],
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+        }
+
+    for entry in section("NETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        head = match.group(2).split("+")[0]
+        design["nets"][unescape(match.group(1))] = [
+            (unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+
+    for entry in section("SPECIALNETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, body = match.group(1), match.group(2)
+        head = body.split("+")[0]
+        design["specials_connections"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        wires = []
+        vias = []
+        for wire in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? \( (-?\d+) (-?\d+)(?: \d+)? \)"
+                                r"(?: \( (\S+) (\S+)(?: \d+)? \))?(?: (\w+))?", body):
+            layer, width, x1, y1, x2, y2, via = wire.groups()
+            x1, y1 = int(x1) / scale, int(y1) / scale
+            if x2 is not None:
+                x2 = x1 if x2 == "*" else int(x2) / scale
+                y2 = y1 if y2 == "*" else int(y2) / scale
+                wires.append((layer, int(width) / scale, x1, y1, x2, y2))
+            if via:
+                vias.append((via, x1, y1))
+        for shape in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
+            layer = shape.group(1)
+            x1, y1, x2, y2 = (int(value) / scale for value in shape.groups()[1:])
+            wires.append((layer, None, x1, y1, x2, y2))
+        design["special"][name] = {"wires": wires, "vias": vias}
+    for match in re.finditer(r"- PLACEMENT(?: \+ \S+(?: \S+)?)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                             section("BLOCKAGES")):
+        design["blockages"].append(tuple(int(value) / scale for value in match.groups()))
+    return design
+
+
+def transform(rect, x, y, width, height, orient):
+    """Place a master rectangle at (x, y) in orientation R0 or MX."""
+    x1, y1, x2, y2 = rect
+    if orient == "FS":
+        y1, y2 = height - y2, height - y1
+    elif orient != "N":
+        raise ValueError(orient)
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(box, outer, tolerance=1e-3):
+    return (box[0] >= outer[0] - tolerance and box[1] >= outer[1] - tolerance
+            and box[2] <= outer[2] + tolerance and box[3] <= outer[3] + tolerance)
+
+
+class Check:
+    def __init__(self):
+        self.findings = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.findings.append(message)
+            print(f"floorplan_check: FAIL {message}")
+        return condition
+
+    def note(self, message):
+        print(f"floorplan_check: {message}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--macro-lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        limits = tomllib.loads(Path(args.limits).read_text())
+        masters = read_lef_macros([args.cell_lef] + args.macro_lef)
+        routing_layers, tech_vias = read_tech(args.tech_lef)
+        design = read_def(args.def_file)
+    except (OSError, Unreadable, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"floorplan_check: cannot read the inputs: {error}")
+        return 2
+    check = Check()
+    check.note(f"reading {args.def_file}")
+    components = design["components"]
+    for name, component in components.items():
+        if component["master"] not in masters:
+            print(f"floorplan_check: no LEF view of {component['master']} ({name})")
+            return 2
+
+    # Outline and utilization
+    die = design["die"]
+    rows = design["rows"]
+    if not rows:
+        print("floorplan_check: the DEF has no rows")
+        return 2
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 3.78)
+    core_from_die = None
+    macro_boxes = {}
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, component in components.items():
+        width, height = masters[component["master"]]["size"]
+        if component["master"] in [Path(path).stem for path in args.macro_lef]:
+            macro_area += width * height
+            macro_boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += width * height
+    # The core is the die less the margins that the rows leave; macros sit flush in its corners
+    corners = [box for box in macro_boxes.values()]
+    if corners:
+        core = (min(core[0], min(box[0] for box in corners)), min(core[1], min(box[1] for box in corners)),
+                max(core[2], max(box[2] for box in corners)), max(core[3], max(box[3] for box in corners)))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    core_area = core_width * core_height
+    start = (float(settings["first_synthesis_cell_area"]) + macro_area) / core_area
+    placed = (cell_area + macro_area) / core_area
+    check.note(f"core {core_width:.2f} x {core_height:.2f} um, aspect {core_width / core_height:.3f}, "
+               f"start utilization {start:.3f}, placed {placed:.3f} ({cell_area:.0f} um2 cells, "
+               f"{macro_area:.0f} um2 macros)")
+    check.expect(abs(start - float(settings["utilization"])) <= 0.01,
+                 f"start utilization {start:.3f} is not {settings['utilization']}")
+    check.expect(abs(core_width / core_height - float(settings["aspect_ratio"])) <= 0.05,
+                 f"aspect {core_width / core_height:.3f} is not {settings['aspect_ratio']}")
+    check.expect(placed <= float(settings["placed_utilization_max"]),
+                 f"placed utilization {placed:.3f} is over {settings['placed_utilization_max']}")
+
+    # Macros: each in its planned corner and orientation, fixed
+    pattern = re.compile(settings["macro_pattern"])
+    seen = set()
+    for name, box in macro_boxes.items():
+        match = pattern.match(name)
+        if not check.expect(match and match.group(1) in settings["macro"], f"macro {name} is not in the plan"):
+            continue
+        bank = match.group(1)
+        seen.add(bank)
+        vertical, horizontal, orientation = settings["macro"][bank]
+        component = components[name]
+        actual = ORIENTATIONS.get(component["orient"], component["orient"])
+        check.expect(actual == orientation, f"macro {name} is {actual}, planned {orientation}")
+        check.expect(actual in ("R0", "MX"), f"macro {name} is in {actual}, only R0 and MX are allowed")
+        check.expect(component["status"] in ("FIXED", "FIRM"), f"macro {name} is {component['status']}, not fixed")
+        site = 0.48
+        row = 3.78
+        near_x = abs(box[0] - core[0]) <= site if horizontal == "west" else abs(core[2] - box[2]) <= site
+        near_y = abs(box[1] - core[1]) <= row if vertical == "south" else abs(core[3] - box[3]) <= row
+        check.expect(near_x and near_y, f"macro {name} at ({box[0]:.2f}, {box[1]:.2f}) is not in the "
+                                        f"{vertical}-{horizontal} corner")
+    check.expect(seen == set(settings["macro"]), f"planned macros missing: {sorted(set(settings['macro']) - seen)}")
+
+    # Keep-outs: the halo of each macro is blocked and holds no cell
+    halo = float(settings["macro_halo"])
+    for name, box in macro_boxes.items():
+        grown = (max(core[0], box[0] - halo), max(core[1], box[1] - halo),
+                 min(core[2], box[2] + halo), min(core[3], box[3] + halo))
+        covered = any(inside(grown, blockage, 0.5) for blockage in design["blockages"])
+        check.expect(covered, f"no placement blockage covers {name} and its {halo} um halo")
+        intruders = []
+        for other, component in components.items():
+            if other in macro_boxes or component["x"] is None:
+                continue
+            width, height = masters[component["master"]]["size"]
+            cell = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+            if overlaps(cell, grown):
+                intruders.append(other)
+        check.expect(not intruders, f"{len(intruders)} cells lie in the keep-out of {name}, such as "
+                                    f"{intruders[:3]}")
+    for row in rows:
+        box = (row[0], row[1], row[0] + row[2], row[1] + 3.78)
+        check.expect(not any(overlaps(box, macro) for macro in macro_boxes.values()),
+                     f"a row at ({row[0]:.2f}, {row[1]:.2f}) runs under a macro")
+
+    # Pin sides: the middle band for the antenna samples, the gap between the south banks for the rest
+    banks = {re.match(settings["macro_pattern"], name).group(1): box for name, box in macro_boxes.items()
+             if re.match(settings["macro_pattern"], name)}
+    south = [banks[bank] for bank, plan in settings["macro"].items() if plan[0] == "south" and bank in banks]
+    north = [banks[bank] for bank, plan in settings["macro"].items() if plan[0] == "north" and bank in banks]
+    band = (max(box[3] for box in south) + halo, min(box[1] for box in north) - halo) if south and north else None
+    gap = (min(box[2] for box in south) + halo, max(box[0] for box in south) - halo) if len(south) == 2 else None
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    assigned = {}
+    for side, patterns in settings["side"].items():
+        for name in signal_pins:
+            if any(re.fullmatch(pattern.replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), name)
+                   for pattern in patterns):
+                check.expect(name not in assigned, f"pin {name} is named for two sides")
+                assigned[name] = side
+    check.expect(set(assigned) == set(signal_pins),
+                 f"pins with no side in the settings: {sorted(set(signal_pins) - set(assigned))[:5]}")
+    wrong = []
+    for name, side in assigned.items():
+        pin = signal_pins[name]
+        x, y = pin["x"], pin["y"]
+        if side == "west":
+            good = abs(x - die[0]) < 1.0 and band and band[0] <= y <= band[1]
+        elif side == "east":
+            good = abs(x - die[2]) < 1.0 and band and band[0] <= y <= band[1]
+        elif side == "south":
+            good = abs(y - die[1]) < 1.0 and gap and gap[0] <= x <= gap[1]
+        else:
+            good = abs(y - die[3]) < 1.0
+        if not good:
+            wrong.append(f"{name} at ({x}, {y})")
+        layers_ok = all(layer in settings["pin_layers"] for layer in pin["layers"])
+        check.expect(layers_ok, f"pin {name} is on {pin['layers']}, not on {settings['pin_layers']}")
+    check.expect(not wrong, f"{len(wrong)} pins off their planned edge stretch, such as {wrong[:3]}")
+    check.note(f"{len(assigned)} signal pins: " + ", ".join(
+        f"{side} {sum(1 for value in assigned.values() if value == side)}" for side in settings["side"]))
+
+    # Routing layers: the settings, the limits and the layout agree
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    check.expect(settings["top_signal_layer"] == top_layer,
+                 f"settings route signals up to {settings['top_signal_layer']}, the limits say {top_layer}")
+    check.expect(settings["signal_layers"][-1] == top_layer,
+                 f"signal layers {settings['signal_layers']} do not end on {top_layer}")
+    allowed = routing_layers[:routing_layers.index(top_layer) + 1]
+    check.expect(all(layer in allowed for layer in settings["signal_layers"] + settings["pin_layers"]),
+                 f"signal or pin layers above {top_layer}")
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            check.expect(set(pin["layers"]) == {supply_layer},
+                         f"supply pin {name} is on {sorted(set(pin['layers']))}, not {supply_layer}")
+    for net, special in design["special"].items():
+        layers = {wire[0] for wire in special["wires"]}
+        over = layers - set(routing_layers[:routing_layers.index(supply_layer) + 1])
+        check.expect(not over, f"supply net {net} has shapes on {sorted(over)}, above {supply_layer}")
+
+    # Corridor: no TopMetal1 in the middle of the core
+    straps = []
+    for special in design["special"].values():
+        for layer, width, x1, y1, x2, y2 in special["wires"]:
+            if layer == "TopMetal1":
+                half = (width or 0) / 2
+                straps.append((min(x1, x2) - half, max(x1, x2) + half))
+    centre = (core[0] + core[2]) / 2
+    left = max([strap[1] for strap in straps if strap[1] <= centre], default=core[0])
+    right = min([strap[0] for strap in straps if strap[0] >= centre], default=core[2])
+    crossing = [strap for strap in straps if strap[0] < centre < strap[1]]
+    corridor = right - left if not crossing else 0.0
+    pitch = settings["pitch"]["TopMetal1"][0]
+    tracks = int(corridor / pitch)
+    check.note(f"TopMetal1 corridor {left:.2f} to {right:.2f} um, {corridor:.2f} um, {tracks} tracks at {pitch} um")
+    check.expect(bool(straps), "no TopMetal1 straps")
+    check.expect(corridor >= float(settings["corridor_min_width"]),
+                 f"TopMetal1 corridor {corridor:.2f} um is under {settings['corridor_min_width']} um")
+    check.expect(tracks >= int(settings["corridor_min_tracks"]),
+                 f"TopMetal1 corridor holds {tracks} tracks, under {settings['corridor_min_tracks']}")
+
+    # Supplies: every supply pin of every macro meets a via of its net to Metal5
+    supply_nets = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+    via_layers = {**tech_vias, **design["vias"]}
+    for name, box in macro_boxes.items():
+        component = components[name]
+        master = masters[component["master"]]
+        width, height = master["size"]
+        for pin, net in supply_nets.items():
+            connections = design["specials_connections"].get(net, [])
+            joined = ("*", pin) in connections or (name, pin) in connections
+            check.expect(joined, f"{name} {pin} is not connected to {net}")
+            vias = [(x, y) for via, x, y in design["special"].get(net, {"vias": []})["vias"]
+                    if {"Metal4", "Metal5"} <= via_layers.get(via, set())]
+            rects = [transform(rect[1:], component["x"], component["y"], width, height, component["orient"])
+                     for rect in master["pins"].get(pin, []) if rect[0] == "Metal4"]
+            check.expect(bool(rects), f"{component['master']} has no Metal4 shape of {pin}")
+            bare = [rect for rect in rects
+                    if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for x, y in vias)]
+            check.expect(not bare, f"{len(bare)} of {len(rects)} {pin} shapes of {name} have no via to Metal5")
+
+    # Scan: each chain runs from scan_in through flops, and buffers, to scan_out
+    loads = {}
+    drivers = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            loads.setdefault(net, []).append((instance, pin))
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith(settings["scan_flop"].rsplit("_", 1)[0])}
+
+    def next_scan_pins(net, depth=0):
+        found = []
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN":
+                found.append(("PIN", pin))
+            elif pin == "SCD":
+                found.append((instance, pin))
+            elif depth < 16 and pin == "A" and re.match(r"sg13g2_(buf|dlygate)", components[instance]["master"]):
+                output = pin_net.get((instance, "X"))
+                if output:
+                    found += next_scan_pins(output, depth + 1)
+        return found
+
+    on_chain = set()
+    patterns = settings["sync_first_stage_patterns"]
+    for root, indexes in settings["chains"].items():
+        for index in indexes:
+            start = f"scan_in[{index}]"
+            end = f"scan_out[{index}]"
+            if not check.expect(start in signal_pins and end in signal_pins, f"chain {index}: no {start} or {end}"):
+                continue
+            net = signal_pins[start]["net"]
+            members = []
+            ended = False
+            while True:
+                following = [item for item in next_scan_pins(net) if item != ("PIN", start)]
+                scan_pins = [item for item in following if item[1] == "SCD"]
+                outputs = [item for item in following if item == ("PIN", end)]
+                if outputs and not scan_pins:
+                    ended = True
+                    break
+                if len(scan_pins) != 1 or scan_pins[0][0] in on_chain:
+                    check.expect(False, f"chain {index}: after {len(members)} flops the link fans out to "
+                                        f"{len(scan_pins)} scan inputs")
+                    break
+                flop = scan_pins[0][0]
+                members.append(flop)
+                on_chain.add(flop)
+                net = pin_net.get((flop, "Q"))
+                if net is None:
+                    check.expect(False, f"chain {index}: {flop} has no Q net")
+                    break
+            check.expect(ended, f"chain {index} does not reach {end}")
+            if members:
+                last = members[-1]
+                check.expect(not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), last)
+                                     for pattern in patterns),
+                             f"chain {index} ends on a synchronizer's first stage, {last}")
+            check.note(f"chain {index} of clock {root}: {len(members)} flops, {start} to {end}")
+    loose = scan_flops - on_chain
+    check.expect(not loose, f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[:3]}")
+
+    verdict = "PASS" if not check.findings else "FAIL"
+    print(f"floorplan_check: {verdict}, {check.passes} checks passed, {len(check.findings)} failed")
+    return 0 if not check.findings else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,95 @@
+include = "signoff/hpic_part.limits.toml"
+design = "designs/hpic_part.json"
+
+[files]
+synth = "build/hpic_part/1_synth.v"
+def = "build/hpic_part/6_final.def"
+gds = "build/hpic_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpic_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpic_part.shift.sdc"]
+
+# port budgets, derived from the top's floorplan
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ant_in_*"
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "ant_out_*"
+output_ns = [0.0, 4.2]
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "job_credit*"
+output_ns = [-0.4, 2.3]
+load_ff = 40
+against = "mean"
+
+[[timing.port]]
+name = "job_*"
+input_ns = [-0.2, 2.5]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.2, 3.1]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [-0.4, 3.0]
+load_ff = 40
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.2, 3.1]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.4, 4.8]
+load_ff = 40
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [-0.4, 4.8]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are inserted after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer, so scan_mode has no load here; the port keeps the partition's test interface equal to the top's"

@@ -1,0 +1,170 @@
+include = "signoff/hpic_top.limits.toml"
+design = "design.json"
+
+# the build outputs of both levels
+[vars]
+top = "build/hpic_top"
+part = "build/hpic_part"
+
+[files]
+synth = "$top/1_synth.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpic_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpic_top.shift.sdc"]
+
+# drivers, loads and the scan budgets, which the specification leaves to the implementation
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "fe_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "dm_*"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_4"
+
+# the specification's budgets, kept in the shift mode too
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# chip and path memories at the top, bank memories inside every partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the partition, hardened once and placed four times
+[[macro]]
+name = "hpic_part"
+lef = "$part/hpic_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/hpic_part_slow.lib", typical = "$part/hpic_part_typ.lib", fast = "$part/hpic_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are inserted after synthesis; the RTL ties the scan outputs that it does not drive low"
+
+# raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released by u_core_reset_sync and u_apb_reset_sync in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode holds both reset synchronizer outputs inactive during the shift, so the raw resets reach only the synchronizer flops"
+
+# each synchronized reset carried into the other domain
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.q*", "u_apb_reset_sync.u_sync.q*"]
+modes = ["func"]
+reason = "the core reset reaches pclk only through u_apb.u_core_alive_sync and the APB reset reaches clk only through u_apb.u_apb_alive_sync, which release them in the receiving domain"
+
+# request and acknowledge toggles, status levels
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb.u_access_crossing.request*",
+  "u_apb.u_access_crossing.acknowledge*",
+  "u_apb.u_event_crossing.request*",
+  "u_apb.u_event_crossing.acknowledge*",
+  "u_sched.u_path_table.pt_busy*",
+  "u_timing.tg_aligned*",
+]
+reason = "toggles of the access and event handshakes and two slow status levels, each into a two-flop synchronizer of the receiving clock"
+
+# data held for the handshakes
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_apb.u_regs.op_*",
+  "u_apb.u_regs.set_*",
+  "u_apb.u_regs.table_*",
+  "u_apb.u_core.answer_err*",
+  "u_apb.u_core.pt_wr_data*",
+  "u_apb.u_core.event_sent*",
+]
+reason = "the access operation, settings and table word are held in pclk until u_apb.u_core loads them on the synchronized request; the answer and the event bits are held in clk until u_apb.u_regs takes them on the synchronized acknowledge or event"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.u_core.snap_*"]
+reason = "the snapshot registers change only inside a snapshot access, while the APB bus is stalled, and are read by later APB accesses; the host cannot read them while they change"
