@@ -179,6 +179,21 @@ place-top: floorplan-top
 	  $(call pnr_run,flow/top/place.tcl,$(TOP_DIR)/logs/3_place.log) && \
 	  $(log_check) layout $(TOP_DIR)/logs/3_place.log)
 
+picture-top: place-top
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=$(TOP_DIR)/reports/3_place.png \
+	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Small pictures of both placed levels for the run records
+.PHONY: run-pictures
+run-pictures: place-part place-top
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DEF=$(PART_PLACE).def PICTURE_IMAGE=runs/hpic_part_place.png \
+	  PICTURE_LEFS="$(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=runs/hpic_top_place.png \
+	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
 

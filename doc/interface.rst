@@ -9,32 +9,32 @@ specification, Arithmetic).
 Top-level ports
 ---------------
 
-===========================  =====  =====  ========================================================
-Port                         Dir    Width  Meaning
-===========================  =====  =====  ========================================================
-``clk``                      in     1      core clock, 115.2 MHz
-``pclk``                     in     1      APB clock, 50 MHz, asynchronous to ``clk``
-``rst_n``                    in     1      core reset, active low, asynchronous assertion
-``presetn``                  in     1      APB reset, active low, asynchronous assertion
-``scan_en``                  in     1      scan shift enable
-``scan_mode``                in     1      test mode, holds both reset synchronizers inactive
-``scan_in``, ``scan_out``    in/out 10     scan chains: bits 2k and 2k+1 of partition k, bit 8 the
-                                           top's ``clk`` chain, bit 9 its ``pclk`` chain
-``fe_frame_sync``            in     1      first sample of a radio frame, with ``fe_ant0_valid``
-``fe_antK_i``, ``fe_antK_q`` in     24     antenna K sample, two's complement
-``fe_antK_valid``            in     1      sample strobe, one cycle per sample
-``fe_antK_sync``             in     1      slot start, with the sample's valid
-``dm_antK_i``, ``dm_antK_q`` out    24     cleaned sample
-``dm_antK_valid``            out    1      cleaned sample strobe
-``dm_antK_sync``             out    1      slot-start flag carried with the sample
-``dec_data``                 in     32     decoder word
-``dec_valid``                in     1      word valid
-``dec_ready``                out    1      word accepted when high with ``dec_valid``
-``apb_*``                    --     --     APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-                                           ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-                                           ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
-``apb_irq``                  out    1      interrupt, level, high while an enabled status bit is set
-===========================  =====  =====  ========================================================
+============================  ======  =====  ========================================================
+Port                          Dir     Width  Meaning
+============================  ======  =====  ========================================================
+``clk``                       in      1      core clock, 115.2 MHz
+``pclk``                      in      1      APB clock, 50 MHz, asynchronous to ``clk``
+``rst_n``                     in      1      core reset, active low, asynchronous assertion
+``presetn``                   in      1      APB reset, active low, asynchronous assertion
+``scan_en``                   in      1      scan shift enable
+``scan_mode``                 in      1      test mode, holds both reset synchronizers inactive
+``scan_in``, ``scan_out``     in/out  10     scan chains: bits 2k and 2k+1 of partition k, bit 8 the
+                                             top's ``clk`` chain, bit 9 its ``pclk`` chain
+``fe_frame_sync``             in      1      first sample of a radio frame, with ``fe_ant0_valid``
+``fe_antK_i``, ``fe_antK_q``  in      24     antenna K sample, two's complement
+``fe_antK_valid``             in      1      sample strobe, one cycle per sample
+``fe_antK_sync``              in      1      slot start, with the sample's valid
+``dm_antK_i``, ``dm_antK_q``  out     24     cleaned sample
+``dm_antK_valid``             out     1      cleaned sample strobe
+``dm_antK_sync``              out     1      slot-start flag carried with the sample
+``dec_data``                  in      32     decoder word
+``dec_valid``                 in      1      word valid
+``dec_ready``                 out     1      word accepted when high with ``dec_valid``
+``apb_*``                     --      --     APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+                                             ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                                             ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+``apb_irq``                   out     1      interrupt, level, high while an enabled status bit is set
+============================  ======  =====  ========================================================
 
 Antenna streams
 ---------------

@@ -10,4 +10,4 @@ read_def $::env(PICTURE_DEF)
 
 # Draw the whole die
 puts "picture: writing $::env(PICTURE_IMAGE)"
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_IMAGE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_IMAGE)

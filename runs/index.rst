@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at the slow corner (1.08 V, 125 C) in ``func``, with ideal
+clocks before the clock tree. Overflow and DRC count are given from global
+routing on; no run has reached it yet. Area is the standard-cell area after the
+stage, memories excluded.
+
+==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
+Run                             Level      Stage         WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)   Record
+==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
+part-place-1                    hpic_part  placement     +1.484     0          -0.440     not run   n/r    580,087      `Partition placement <part-place.rst>`_
+part-place-2                    hpic_part  placement     +1.580     0          -0.406     not run   n/r    579,588      `Partition placement <part-place.rst>`_
+top-place-1                     hpic_top   placement     -9.453     -1,052     -0.397     not run   n/r    642,016      `Top placement <top-place.rst>`_
+top-place-2                     hpic_top   placement     -1.441     -1.441     -0.368     not run   n/r    594,499      `Top placement <top-place.rst>`_
+top-place-3                     hpic_top   placement     -0.258     -0.417     -0.309     not run   n/r    596,306      `Top placement <top-place.rst>`_
+top-function-1                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
+
+Hold is not repaired before the clock tree, so the negative hold figures above
+are expected at this stage.
