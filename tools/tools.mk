@@ -15,6 +15,14 @@ synth_run = $(SYNTH_EXE) tools/synth.tcl > $(1) 2>&1
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
 
+# Stream a routed database to GDS, with the layouts of its cells and macros; the
+# SRAMs' empty bit-cell kit cells are allowed
+# $(call gds_run,DATABASE,GDS,CELL_GDS_FILES,LOG)
+GDS_TECH ?= $(PLATFORM)/sg13g2.lyt
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_.P_BITKIT_.*
+gds_run = GDS_DATABASE=$(1) GDS_OUT=$(2) GDS_CELLS="$(3)" GDS_TECH=$(GDS_TECH) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+  $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit -log $(4) tools/gds.tcl > /dev/null
+
 # Equivalence of a layout netlist to the RTL, inputs held low and scan outputs removed
 # $(call equiv_run,TOP,FILE_LIST,NETLIST,STAGES,LIBS,CLOCKS,LOW_INPUTS,REMOVED_PORTS,FOLDER,PROVED,LOG)
 equiv_run = python3 tools/equivalence/prove.py --top $(1) --file-list $(2) --netlist $(3) --stages $(4) \
