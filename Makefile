@@ -11,14 +11,17 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
 CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 include tools/tools.mk
 include tools/checks.mk
 
-# Views of a macro, from the platform or else from the kit
+# Views of a macro: layouts from the platform or else from the kit, timing from
+# the kit first, whose 512x64 view has a readable output capacitance limit
 macro_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
-macro_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(1)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib))
+macro_gds = $(firstword $(wildcard $(PLATFORM)/gds/$(1).gds $(SRAM_DIR)/gds/$(1).gds))
+macro_lib = $(firstword $(wildcard $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib $(PLATFORM)/lib/$(1)_slow_1p08V_125C.lib))
 
 # Sources, packages first
 RTL := rtl/hpic_pkg.sv $(filter-out rtl/hpic_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
@@ -49,7 +52,6 @@ PART_SETTINGS := flow/settings/$(PART).tcl
 PART_NETLIST := $(PART_DIR)/1_synth.v
 PART_FLOORPLAN := $(PART_DIR)/2_floorplan
 PART_PLACE := $(PART_DIR)/3_place
-PART_ABSTRACT_SOURCE := $(PART_PLACE)
 CORNERS := slow typ fast
 
 part_env = DESIGN=$(PART) SETTINGS=$(PART_SETTINGS) SDC_FILE=$(PART_SDC) REPORTS=$(PART_DIR)/reports THREADS=$(THREADS)
@@ -86,11 +88,46 @@ place-part: floorplan-part
 	  $(call pnr_run,flow/part/place.tcl,$(PART_DIR)/logs/3_place.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/3_place.log)
 
+# Stages after placement repair setup and hold at the slow and fast corners together
+REPAIR_CORNERS := slow fast
+PART_CTS := $(PART_DIR)/4_cts
+PART_ROUTE := $(PART_DIR)/5_route
+PART_FINAL := $(PART_DIR)/6_final
+
+.PHONY: cts-part route-part final-part final-part-layout
+
+cts-part: place-part
+	$(call stage,$(PART_CTS).odb,flow/common.tcl flow/part/cts.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_PLACE).odb,\
+	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_PLACE).odb STAGE_OUT=$(PART_CTS) \
+	  $(call pnr_run,flow/part/cts.tcl,$(PART_DIR)/logs/4_cts.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/4_cts.log)
+
+route-part: cts-part
+	$(call stage,$(PART_ROUTE).odb,flow/common.tcl flow/part/route.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_CTS).odb,\
+	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_CTS).odb STAGE_OUT=$(PART_ROUTE) \
+	  $(call pnr_run,flow/part/route.tcl,$(PART_DIR)/logs/5_route.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/5_route.log)
+
+final-part-layout: route-part
+	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb,\
+	  $(part_env) DB_IN=$(PART_ROUTE).odb STAGE_OUT=$(PART_FINAL) \
+	  $(call pnr_run,flow/part/finish.tcl,$(PART_DIR)/logs/6_final.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/6_final.log)
+	$(call stage,$(PART_FINAL).gds,$(PART_FINAL).odb tools/gds.tcl tools/tools.mk,\
+	  $(call gds_run,$(PART_FINAL).odb,$(PART_FINAL).gds,$(CELL_GDS) $(foreach macro,$(PART_MACROS),$(call macro_gds,$(macro))),$(PART_DIR)/logs/6_gds.log))
+
+# The top's clock tree, routing and sign-off read the routed partition's views;
+# synthesis and placement of the top, and CI, read the placed partition's
+TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top final-top signoff picture-top-final
+PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
+PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
+PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
+
 # Write each corner's view in a session of its own, since a session with several
 # corners gives the fast view the slow corner's clock-to-output
 define abstract_corner
 .PHONY: abstract-part-$(1)
-abstract-part-$(1): place-part
+abstract-part-$(1): $(PART_ABSTRACT_STAGE)
 	$$(call stage,$(PART_DIR)/$(PART)_$(1).lib,flow/common.tcl flow/part/abstract.tcl $(PART_SETTINGS) \
 	  $(PART_SDC_FILES) $(PART_ABSTRACT_SOURCE).odb,\
 	  $(part_env) SDC_PORT_DRIVERS=0 CORNER=$(1) DB_IN=$(PART_ABSTRACT_SOURCE).odb STAGE_OUT=$(PART_DIR)/$(PART) \
@@ -100,6 +137,9 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call abstract_corner,$(corner))))
 
 abstract-part: $(foreach corner,$(CORNERS),abstract-part-$(corner))
+
+# Final layout, GDS and the views for the top
+final-part: final-part-layout abstract-part
 
 check-floorplan-part: place-part
 	$(PYTHON) scripts/floorplan_check.py --settings $(PART_SETTINGS) --limits signoff/$(PART).limits.toml \
@@ -166,7 +206,9 @@ synth-top: $(TOP_DIR)/rtl.f abstract-part
 	$(call stage,$(TOP_NETLIST),$(RTL) $(TOP_SDC_FILES) $(TOP_DIR)/rtl.f tools/synth.tcl tools/tools.mk $(PART_VIEW_LEF) $(call PART_VIEW_LIB,slow),\
 	  $(top_synth_env) $(call synth_run,$(TOP_DIR)/logs/1_synth.log) && $(log_check) synth $(TOP_DIR)/logs/1_synth.log)
 
-TOP_FLOORPLAN_SCRIPTS := flow/common.tcl $(wildcard flow/top/*.tcl) flow/part/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS := flow/common.tcl flow/top/floorplan.tcl flow/top/settings.tcl flow/top/pdn.tcl \
+  flow/part/scan_swap.tcl
+TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl
 floorplan-top: synth-top
 	$(call stage,$(TOP_FLOORPLAN).odb,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_NETLIST) $(PART_VIEW_LEF),\
 	  $(top_env) NETLIST=$(TOP_NETLIST) DB_IN= STAGE_OUT=$(TOP_FLOORPLAN) \
@@ -174,13 +216,55 @@ floorplan-top: synth-top
 	  $(log_check) layout $(TOP_DIR)/logs/2_floorplan.log)
 
 place-top: floorplan-top
-	$(call stage,$(TOP_PLACE).odb,flow/common.tcl $(wildcard flow/top/*.tcl) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_FLOORPLAN).odb,\
+	$(call stage,$(TOP_PLACE).odb,$(TOP_PLACE_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_FLOORPLAN).odb,\
 	  $(top_env) DB_IN=$(TOP_FLOORPLAN).odb STAGE_OUT=$(TOP_PLACE) \
 	  $(call pnr_run,flow/top/place.tcl,$(TOP_DIR)/logs/3_place.log) && \
 	  $(log_check) layout $(TOP_DIR)/logs/3_place.log)
 
+TOP_CTS := $(TOP_DIR)/4_cts
+TOP_ROUTE := $(TOP_DIR)/5_route
+TOP_FINAL := $(TOP_DIR)/6_final
+top_repair_env = CORNERS="$(REPAIR_CORNERS)" $(foreach corner,$(REPAIR_CORNERS),EXTRA_LIBS_$(corner)=$(call PART_VIEW_LIB,$(corner)))
+TOP_STAGE_INPUTS = flow/common.tcl flow/top/settings.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(PART_VIEW_LEF) \
+  $(foreach corner,$(REPAIR_CORNERS),$(call PART_VIEW_LIB,$(corner)))
+
+.PHONY: cts-top route-top final-top
+
+cts-top: place-top
+	$(call stage,$(TOP_CTS).odb,flow/top/cts.tcl $(TOP_STAGE_INPUTS) $(TOP_PLACE).odb,\
+	  $(top_env) $(top_repair_env) DB_IN=$(TOP_PLACE).odb STAGE_OUT=$(TOP_CTS) \
+	  $(call pnr_run,flow/top/cts.tcl,$(TOP_DIR)/logs/4_cts.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/4_cts.log)
+
+route-top: cts-top
+	$(call stage,$(TOP_ROUTE).odb,flow/top/route.tcl flow/top/block_antennas.tcl $(TOP_STAGE_INPUTS) $(TOP_CTS).odb,\
+	  $(top_env) $(top_repair_env) DB_IN=$(TOP_CTS).odb STAGE_OUT=$(TOP_ROUTE) \
+	  $(call pnr_run,flow/top/route.tcl,$(TOP_DIR)/logs/5_route.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/5_route.log)
+
+final-top: route-top
+	$(call stage,$(TOP_FINAL).odb,flow/top/finish.tcl $(TOP_STAGE_INPUTS) $(TOP_ROUTE).odb,\
+	  $(top_env) DB_IN=$(TOP_ROUTE).odb STAGE_OUT=$(TOP_FINAL) \
+	  $(call pnr_run,flow/top/finish.tcl,$(TOP_DIR)/logs/6_final.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/6_final.log)
+	$(call stage,$(TOP_FINAL).gds,$(TOP_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\
+	  $(call gds_run,$(TOP_FINAL).odb,$(TOP_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
+	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(TOP_DIR)/logs/6_gds.log))
+
 picture-top: place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=$(TOP_DIR)/reports/3_place.png \
+	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Pictures of both routed levels
+.PHONY: picture-part-final picture-top-final
+picture-part-final: final-part-layout
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL).def PICTURE_IMAGE=$(PART_DIR)/reports/6_final.png \
+	  PICTURE_LEFS="$(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+picture-top-final: final-top
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL).def PICTURE_IMAGE=$(TOP_DIR)/reports/6_final.png \
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
@@ -193,6 +277,16 @@ run-pictures: place-part place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=runs/hpic_top_place.png \
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Sign-off: every level rebuilt to GDS, the sign-off command at each level, then
+# the project's own checks on the final netlists
+.PHONY: signoff
+signoff: final-part final-top
+	signoff run signoff/$(PART).toml
+	signoff run signoff/$(TOP).toml
+	$(MAKE) xcheck
+	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
+	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
 
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions

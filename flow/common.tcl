@@ -16,17 +16,23 @@ array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m5
 
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set cell_lib $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 
-# Find a macro's view in the platform first, then in the kit
-proc macro_view {master kind} {
+# Find a macro's physical view in the platform first, then in the kit. Take its
+# timing view from the kit first, since the platform's copy of the 512x64 view
+# quotes the output pins' capacitance limit, which then reads as zero.
+proc macro_view {master kind {view_corner ""}} {
   global platform sram_dir sram_corner corner
+  if {$view_corner eq ""} {
+    set view_corner $corner
+  }
   if {$kind eq "lef"} {
     set name $master.lef
+    set dirs [list $platform/lef $sram_dir/lef]
   } else {
-    set name ${master}_$sram_corner($corner).lib
+    set name ${master}_$sram_corner($view_corner).lib
+    set dirs [list $sram_dir/lib $platform/lib]
   }
-  foreach dir [list $platform/$kind $sram_dir/$kind] {
+  foreach dir $dirs {
     if {[file exists $dir/$name]} {
       return $dir/$name
     }
@@ -42,14 +48,34 @@ proc env_list {name} {
   return {}
 }
 
-proc read_libraries {} {
-  global cell_lib macro_masters
-  read_liberty $cell_lib
+# Read one corner's cell, macro and block views; a block's view of the
+# corner comes from EXTRA_LIBS_<corner>, else from EXTRA_LIBS
+proc read_corner_libraries {view_corner args} {
+  global platform cell_corner macro_masters
+  read_liberty {*}$args $platform/lib/sg13g2_stdcell_$cell_corner($view_corner).lib
   foreach master $macro_masters {
-    read_liberty [macro_view $master lib]
+    read_liberty {*}$args [macro_view $master lib $view_corner]
   }
-  foreach lib [env_list EXTRA_LIBS] {
-    read_liberty $lib
+  set extra [env_list EXTRA_LIBS_$view_corner]
+  if {$extra eq ""} {
+    set extra [env_list EXTRA_LIBS]
+  }
+  foreach lib $extra {
+    read_liberty {*}$args $lib
+  }
+}
+
+# Load one corner, or several where CORNERS names them for repair
+proc read_libraries {} {
+  global corner
+  set corners [env_list CORNERS]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach name $corners {
+      read_corner_libraries $name -corner $name
+    }
+  } else {
+    read_corner_libraries $corner
   }
 }
 
@@ -147,6 +173,34 @@ proc report_placement_figures {label} {
   close $file
 }
 
+# Drop input ports that drive nothing from the unconstrained endpoints. Once
+# the tree is built, input delays name a reference pin, and the timer then
+# counts an unread input as an endpoint; such a port has no path to constrain.
+proc unloaded_inputs_removed {findings} {
+  set block [ord::get_db_block]
+  set kept {}
+  set dropped 0
+  foreach line [split $findings "\n"] {
+    set name [string trim $line]
+    set bterm [$block findBTerm $name]
+    if {[string match " *" $line] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped > 0} {
+    puts "timing: $dropped unread input ports left out of the unconstrained endpoints"
+  }
+  set kept [lsearch -all -inline -not -regexp $kept {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
+  set text [string trim [join $kept "\n"]]
+  if {$text ne "" || $dropped == 0} {
+    return [string trim $findings]
+  }
+  return ""
+}
+
 # Report setup and hold at this stage, and fail on gaps in the constraints
 proc report_stage_timing {label} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [report_file ${label}_setup.rpt]
@@ -155,21 +209,42 @@ proc report_stage_timing {label} {
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set hold [sta::worst_slack -min]
-  set text [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $wns $tns $hold]
-  puts "timing $text"
+  set lines [list [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $wns $tns $hold]]
+  set corners [env_list CORNERS]
+  if {[llength $corners] > 1} {
+    foreach name $corners {
+      lappend lines [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $label $name \
+        [sta::worst_slack -max -corner $name] [sta::total_negative_slack -max -corner $name] \
+        [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
+    }
+  }
   set file [open [report_file timing.txt] a]
-  puts $file $text
+  foreach text $lines {
+    puts "timing $text"
+    puts $file $text
+  }
   close $file
 
   set setup_file [report_file ${label}_check_setup.rpt]
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_file
   set file [open $setup_file]
-  set findings [string trim [read $file]]
+  set findings [unloaded_inputs_removed [string trim [read $file]]]
   close $file
   if {$findings ne ""} {
     puts $findings
     error "constraints leave gaps, see $setup_file"
   }
+}
+
+# Report the clock's insertion delay and skew at each loaded corner
+proc report_clock_figures {label} {
+  set file [report_file ${label}_clock.rpt]
+  report_clock_latency -digits 3 > $file
+  report_clock_skew -setup -digits 3 >> $file
+  report_clock_skew -hold -digits 3 >> $file
+  set handle [open $file]
+  puts [read $handle]
+  close $handle
 }
 
 open_stage

@@ -119,6 +119,10 @@ dict for {side patterns} $pin_sides {
   set_io_pin_constraint -pin_names $ports -region [dict get $regions $side]
   puts "floorplan: [llength $ports] ports on the $side edge, [dict get $regions $side]"
 }
+
+# Draw the pins long enough that the top's wires land clear of the stubs that
+# join them inside, which the abstract shows as obstructions
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 10
 
 source [file dirname [info script]]/scan_swap.tcl

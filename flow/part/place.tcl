@@ -8,8 +8,13 @@ report_placement_figures global
 
 source [file dirname [info script]]/scan_stitch.tcl
 
-# Repair slew, load and fanout, which also buffers the scan links and scan_en
+# Buffer the ports, then repair slew, load and fanout, which also buffers the
+# scan links and scan_en. The scan inputs stay unbuffered, so that each chain
+# starts on its port's own net; they are held in the functional mode.
 estimate_parasitics -placement
+set_dont_touch [get_nets {scan_in[*]}]
+buffer_ports
+unset_dont_touch [get_nets {scan_in[*]}]
 repair_design
 source [file dirname [info script]]/scan_enable_tree.tcl
 

@@ -34,7 +34,8 @@ set macro_plan {
 set macro_halo 5.0
 set row_min_width 20.0
 
-# pins by edge
+# pins by edge, and their length
+set pin_length 1.5
 set pin_sides {
   west  {ant_in_*}
   east  {ant_out_*}
@@ -64,3 +65,26 @@ set sync_first_stage_patterns {*u_sync*.stage*}
 # global placement
 set placement_density 0.62
 set placed_utilization_max 0.70
+
+# clock tree: clusters and buffer spacing within the cells' fanout limit of 8
+set clock_cluster_size 8
+set clock_buffer_distance 160.0
+set clock_max_skew 0.15
+set clock_max_slew 0.15
+set hold_margin 0.1
+set routed_hold_margin 0.03
+
+# global routing: capacity kept back on the crowded lower layers
+set routing_adjustments {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# abstract for the top: shapes grown by one unit only, which keeps the gaps
+# between the TopMetal1 straps open
+set abstract_bloat_factor 1

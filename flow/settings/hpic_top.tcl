@@ -18,3 +18,25 @@ set track_pitches {
 
 # floorplan
 set site CoreSite
+
+# clock tree: clusters and buffer spacing within the cells' fanout limit of 8; the
+# partitions' own insertion delay comes from their timing views
+set clock_cluster_size 8
+set clock_buffer_distance 160.0
+set clock_max_skew 0.15
+set clock_max_slew 0.15
+set hold_margin 0.1
+set routed_hold_margin 0.03
+
+# global routing: less capacity kept back on the lower layers than in the
+# partition, since the top region's edge is crowded
+set routing_adjustments {
+  Metal2 0.3
+  Metal3 0.3
+  Metal4 0.1
+  Metal5 0.1
+  TopMetal1 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

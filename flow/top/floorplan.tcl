@@ -69,10 +69,15 @@ dict for {index inst} $partitions {
 }
 
 # Keep the top's wires and straps off the partitions' own layers, so that only the
-# TopMetal1 corridor and TopMetal2 pass over them
+# TopMetal1 corridor and TopMetal2 pass over them. Stop the obstructions short of
+# the edges, since the partitions' pins lie on them and must stay reachable.
 set tech [ord::get_db_tech]
 dict for {index box} $partition_boxes {
   lassign $box x1 y1 x2 y2
+  set x1 [expr {$x1 + $partition_pin_clearance}]
+  set y1 [expr {$y1 + $partition_pin_clearance}]
+  set x2 [expr {$x2 - $partition_pin_clearance}]
+  set y2 [expr {$y2 - $partition_pin_clearance}]
   foreach name $partition_layers {
     odb::dbObstruction_create $block [$tech findLayer $name] [expr {round($x1 * $dbu)}] \
       [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]

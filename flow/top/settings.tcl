@@ -11,6 +11,7 @@ set core_margin {4.8 7.56}
 set partition_pattern {^u_part([0-3])$}
 set partition_count 4
 set partition_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set partition_pin_clearance 2.5
 
 # memories of the top region: corner and orientation, pins toward the logic between them
 set memory_pattern {^(u_regen[./]u_chip_mem[01]|u_sched[./]u_path_mem[01])[./]u_sram$}
