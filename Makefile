@@ -287,6 +287,31 @@ signoff: final-part final-top
 	$(MAKE) xcheck
 	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
 	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
+	@status=0; $(MAKE) flat-timing || status=1; $(MAKE) targets-check || status=1; exit $$status
+
+# Flat timing across both levels and the targets that sign-off does not measure
+.PHONY: flat-timing flat-timing-placed targets-check targets-check-bad
+
+flat-timing:
+	@mkdir -p build/flat
+	$(PYTHON) scripts/flat_timing.py --stage final 2>&1 | tee build/flat/final.log
+
+flat-timing-placed: place-part place-top
+	@mkdir -p build/flat
+	$(PYTHON) scripts/flat_timing.py --stage placed 2>&1 | tee build/flat/placed.log
+
+targets-check:
+	@mkdir -p build/targets
+	@status=0; \
+	for check in insertion channels ir_share; do \
+	  $(PYTHON) scripts/targets_check.py $$check 2>&1 | tee build/targets/$$check.log || status=1; \
+	done; \
+	$(PYTHON) scripts/targets_check.py utilization --cell-lef $(CELL_LEF) \
+	  --macro-lef $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))) 2>&1 | tee build/targets/utilization.log || status=1; \
+	exit $$status
+
+targets-check-bad:
+	$(PYTHON) tests/cases/targets_bad/run_bad.py
 
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
@@ -315,7 +340,7 @@ ci-function:
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
