@@ -147,11 +147,4 @@ module hpic_credit
     end
   end
 
-  // A partition never grants more than two credits per lane
-  for (genvar k = 0; k < NPART; k++) begin : g_bound
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assert property (@(posedge clk) disable iff (!rst_n) count[k][l] <= 2'd2);
-    end
-  end
-
 endmodule

@@ -168,3 +168,9 @@ reason = "the access operation, settings and table word are held in pclk until u
 scheme = "other"
 from = ["u_apb.u_core.snap_*"]
 reason = "the snapshot registers change only inside a snapshot access, while the APB bus is stalled, and are read by later APB accesses; the host cannot read them while they change"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "dec_data[11]", "dec_data[12]", "dec_data[13]", "dec_data[14]", "dec_data[15]", "dec_data[20]", "dec_data[21]", "dec_data[22]", "dec_data[23]", "dec_data[24]", "dec_data[25]", "dec_data[26]", "dec_data[27]", "dec_data[28]", "dec_data[29]", "dec_data[30]", "dec_data[31]"]
+reason = "registers are word aligned, so the byte address bits are not decoded; the decoder word's bits 11 to 15 and 20 to 31 are reserved and ignored"
