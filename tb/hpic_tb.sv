@@ -366,6 +366,9 @@ module hpic_tb;
                    signed_text(want_i), signed_text(want_q), signed_text(dm_i[antenna]), signed_text(dm_q[antenna])));
   endtask
 
+  // judge no output before the core reset has acted, since the design may start in any state
+  bit core_reset_seen = 1'b0;
+
   always @(posedge clk) begin
     int slot;
     int age;
@@ -374,7 +377,7 @@ module hpic_tb;
     for (int k = 0; k < 4; k++) begin
 
       // check one output against its sample
-      if (dm_valid[k] === 1'b1) begin
+      if (core_reset_seen && dm_valid[k] === 1'b1) begin
         if (queue_head[k] == queue_tail) begin
           fail($sformatf("antenna %0d gave an output with no sample presented", k));
         end else begin
@@ -434,7 +437,6 @@ module hpic_tb;
 
   // reset and handshake checks at the ports
 
-  bit core_reset_seen = 1'b0;
   bit core_low_last = 1'b0;
   int unsigned core_low_edges = 0;
   int unsigned core_release_cycle = 0;
