@@ -72,23 +72,83 @@ the south edge, about 3.5 mm from ``u_part3``. The antenna ports receive the
 top's 3.9 ns plus 0.2 ns for the port buffer and the 40 um margin and 0.1 ns
 for the balance between the two levels' mean arrivals.
 
-The table lists each port's budget, and will list its worst flat slack over
-the four instances before and after the rebudget. Flat timing across both
-levels has not been run yet, so those columns are empty.
+The table lists each port group's budget and its worst slack in flat timing
+across both levels with extracted parasitics, over the four instances, in
+``func`` (setup at the slow corner, hold at the fast corner). The flat run
+(``make flat-timing``, run flat-1 in the run records) read the routed
+layouts of both levels. No port group has negative flat slack, so the
+rebudget has not been made yet and the "after" columns repeat the budgets in
+force.
 
-=========================  ====  ==========  ==========  =====================  ==========  ==========
-Port                       Dir   Max before  Min before  Worst flat slack       Max after   Min after
-=========================  ====  ==========  ==========  =====================  ==========  ==========
-``ant_in_*``               in    4.20        0.00        not run
-``ant_out_*``              out   4.20        0.00        not run
-``job_*`` (inputs)         in    2.50        -0.20       not run
-``job_credit``             out   2.30        -0.40       not run
-``cfg_enable``,            in    3.10        -0.20       not run
-``cfg_scale``, ``rst_n``
-``sts_sat``, ``sts_sync``  out   3.00        -0.40       not run
-``scan_en``, ``scan_in``   in    4.80        -0.40       not run
-``scan_out``               out   4.80        -0.40       not run
-=========================  ====  ==========  ==========  =====================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Dir
+     - Budget max / min
+     - Worst flat setup slack
+     - Worst flat hold slack
+     - Budget after rebudget
+   * - ``ant_in_*``
+     - in
+     - 4.20 / 0.00
+     - 1.914 (``u_part3``)
+     - 0.147 (``u_part0``)
+     - not made
+   * - ``ant_out_*``
+     - out
+     - 4.20 / 0.00
+     - 2.153 (``u_part0``)
+     - 0.420 (``u_part0``)
+     - not made
+   * - ``job_*`` inputs
+     - in
+     - 2.50 / -0.20
+     - 0.581 (``u_part3``)
+     - 0.468 (``u_part0``)
+     - not made
+   * - ``job_credit``
+     - out
+     - 2.30 / -0.40
+     - 3.064 (``u_part3``)
+     - 0.532 (``u_part1``)
+     - not made
+   * - ``cfg_enable``, ``cfg_scale``
+     - in
+     - 3.10 / -0.20
+     - 1.044 (``u_part3``)
+     - 0.639 (``u_part0``)
+     - not made
+   * - ``sts_sat``, ``sts_sync``
+     - out
+     - 3.00 / -0.40
+     - 2.368 (``u_part3``)
+     - 0.668 (``u_part1``)
+     - not made
+   * - ``rst_n``
+     - in
+     - 3.10 / -0.20
+     - 1.567 (``u_part3``)
+     - 0.998 (``u_part0``)
+     - not made
+   * - ``scan_in``, ``scan_en``
+     - in
+     - 4.80 / -0.40
+     - 1.405 (``u_part1``)
+     - 0.741 (``u_part0``)
+     - not made
+   * - ``scan_out``
+     - out
+     - 4.80 / -0.40
+     - 2.271 (``u_part3``)
+     - 0.821 (``u_part1``)
+     - not made
+
+As expected, the worst setup slack of the job link and the settings is on the
+farthest instance, ``u_part3``, and the worst hold slack on the nearest. The
+flat run itself misses hold by 5 ps at the fast corner on a top input
+(``dec_data[16]`` into the decoder store), which the top's own sign-off run
+timed at +0.065 ns.
 
 The top gives its own scan ports 2.0 ns each way, because the requirements
 give no scan budget.

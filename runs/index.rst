@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Timing is at the slow corner (1.08 V, 125 C) in ``func``, with ideal
 clocks before the clock tree. Overflow and DRC count are given from global
-routing on; no run has reached it yet. Area is the standard-cell area after the
+routing on. Area is the standard-cell area after the
 stage, memories excluded.
 
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
@@ -16,6 +16,12 @@ top-place-1                     hpic_top   placement     -9.453     -1,052     -
 top-place-2                     hpic_top   placement     -1.441     -1.441     -0.368     not run   n/r    594,499      `Top placement <top-place.rst>`_
 top-place-3                     hpic_top   placement     -0.258     -0.417     -0.309     not run   n/r    596,306      `Top placement <top-place.rst>`_
 top-function-1                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+part-route-final                hpic_part  GDS           +1.416     0          +0.042     0         0      607,519      `Partition clock tree and routing <part-route.rst>`_
+top-route-T6                    hpic_top   GDS           +0.111     0          +0.065     0         0      602,308      `Top clock tree and routing <top-route.rst>`_
+top-route-channels              hpic_top   route         +0.258     0          +0.110     0         23     --           `Top clock tree and routing <top-route.rst>`_
+part-signoff-1                  hpic_part  sign-off      +1.416     0          +0.042     0         0      607,519      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-1                   hpic_top   sign-off      +0.111     0          +0.065     0         --     602,308      `Sign-off runs <signoff-runs.rst>`_
+flat-1                          both       flat timing   +0.111     0          -0.005     --        --     --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
