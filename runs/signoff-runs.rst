@@ -25,6 +25,19 @@ the partition's row of ``runs/signoff.csv``:
   PASS  gatesim      22 of 22 items passed, 177 s
   N/A   record       9 figures were written to runs/signoff.csv, not compared
 
+A second whole run of the partition then passed 28 checks, gate-level runs,
+mutants, DRC and LVS included, and failed only ``record``, because the
+recorded row lacked the testbench and constraint figures of the partial run.
+A run of those checks with ``--record`` completed the row; no whole run has
+been made since.
+
+::
+
+  PASS  gatesim      22 of 22 items passed, 216 s
+  PASS  drc          3 of 3 items passed, 982 s
+  FAIL  record       10 of 11 items passed, 0 s
+  SIGNOFF FAIL hpic_part (not signed off): 28 passed; failed: record
+
 The top was run on its layout, timing, power and IR checks. ``structure``
 failed on 19 unread inputs, the byte address bits of the APB bus and the
 reserved bits of the decoder word, which are now listed with their reason.

@@ -1,10 +1,17 @@
 name,figure,value
+hpic_part,bench_credit_rtt_cycles,5
+hpic_part,bench_latency_cycles,2
+hpic_part,bench_lead_min_chips,48
+hpic_part,bench_updates_per_chip,84
 hpic_part,cell_area_um2,607519
 hpic_part,core_area_um2,1.60481e+06
 hpic_part,die_area_um2,1.64064e+06
+hpic_part,excepted_endpoints,0
+hpic_part,exceptions,2
 hpic_part,hold_slack_ns,0.042172
 hpic_part,period_ns,8.68
 hpic_part,power_mw,34.5602
 hpic_part,setup_slack_ns,1.4164
 hpic_part,synth_cells,24278
+hpic_part,timed_endpoints,22600
 hpic_part,wire_length_um,1.83957e+06
