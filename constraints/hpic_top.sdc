@@ -57,12 +57,22 @@ set_load 0.020 $apb_scan_outputs
 
 # Budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+
+# Extra hold margin on the clocked inputs, which only the flow asks for (SDC_PORT_HOLD_MARGIN, ns).
+# The top's own mean arrival counts its registers alone; across both levels the partitions'
+# registers take part too, and at the fast corner that mean came out 70 ps earlier (run flat-1),
+# which moves every input's hold budget by as much.
+set port_hold_margin 0.0
+if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
+  set port_hold_margin $::env(SDC_PORT_HOLD_MARGIN)
+}
+set input_min [expr {0.0 - $port_hold_margin}]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # Front end, adjacent on the west
 set_input_delay {*}$core_outside -max 3.90 $front_end_inputs
-set_input_delay {*}$core_outside -min 0.00 $front_end_inputs
+set_input_delay {*}$core_outside -min $input_min $front_end_inputs
 
 # Demodulators, adjacent on the east
 set_output_delay {*}$core_outside -max 3.90 $demodulator_outputs
@@ -70,23 +80,23 @@ set_output_delay {*}$core_outside -min 0.00 $demodulator_outputs
 
 # Decoder link, across the die
 set_input_delay {*}$core_outside -max 4.70 $decoder_inputs
-set_input_delay {*}$core_outside -min 0.00 $decoder_inputs
+set_input_delay {*}$core_outside -min $input_min $decoder_inputs
 set_output_delay {*}$core_outside -max 4.70 $decoder_outputs
 set_output_delay {*}$core_outside -min 0.00 $decoder_outputs
 
 # APB
 set_input_delay {*}$apb_outside -max 10.00 $apb_inputs
-set_input_delay {*}$apb_outside -min 0.00 $apb_inputs
+set_input_delay {*}$apb_outside -min $input_min $apb_inputs
 set_output_delay {*}$apb_outside -max 10.00 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.00 $apb_outputs
 
 # Scan chains of the core clock (partitions and top) and of the APB clock
 set_input_delay {*}$core_outside -max 2.00 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0.00 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_min $core_scan_inputs
 set_output_delay {*}$core_outside -max 2.00 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.00 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 2.00 $apb_scan_inputs
-set_input_delay {*}$apb_outside -min 0.00 $apb_scan_inputs
+set_input_delay {*}$apb_outside -min $input_min $apb_scan_inputs
 set_output_delay {*}$apb_outside -max 2.00 $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0.00 $apb_scan_outputs
 

@@ -27,6 +27,10 @@ set clock_max_skew 0.15
 set clock_max_slew 0.15
 set hold_margin 0.1
 set routed_hold_margin 0.03
+# further hold margin on the clocked inputs, read by the constraints as SDC_PORT_HOLD_MARGIN:
+# flat timing counts the inputs' budgets from a mean arrival 70 ps earlier at the fast corner
+# than the top's own (run flat-1)
+set port_hold_margin 0.1
 
 # global routing: less capacity kept back on the lower layers than in the
 # partition, since the top region's edge is crowded

@@ -12,8 +12,9 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
 report_cts -out_file [report_file cts_tree.rpt]
 
 # Read the constraints again, so that the port budgets count from the mean
-# arrival of the built tree
+# arrival of the built tree, with the inputs' further hold margin for the repairs
 set ::clock_tree_built 1
+set ::env(SDC_PORT_HOLD_MARGIN) $port_hold_margin
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -27,7 +28,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts_legality.rpt]
 
-# Report timing and the tree
+# Report timing and the tree against the constraints as sign-off reads them
+unset ::env(SDC_PORT_HOLD_MARGIN)
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing cts
 report_clock_figures cts

@@ -55,12 +55,98 @@ set core_urx [expr {$margin_x + $core_width}]
 set core_ury [expr {$margin_y + $core_height}]
 set region_top [expr {$core_lly + [snap [expr {$top_region_height - $margin_y}] $row_height]}]
 
-# Stack the partitions north of the top region, u_part0 lowest
+# Step of the partitions' positions in y: the routing tracks' pitch of the
+# layers that carry their pins, so that every pin stays on a track of the top.
+# Whole rows would force channels of 37.80 or 41.58 um; tracks allow 39.90.
+set track_step ""
+foreach {layer x_pitch y_pitch} $track_pitches {
+  if {$layer ni $partition_layers} {
+    continue
+  }
+  if {$track_step ne "" && abs($y_pitch - $track_step) > 1e-6} {
+    error "the partition's layers have tracks of $track_step and $y_pitch um in y"
+  }
+  set track_step $y_pitch
+}
+set channel_step [snap $channel $track_step]
+
+# Span in y of the partition's TopMetal1 supply pins, which the top's
+# TopMetal2 straps cross and join by vias
+set supply_low ""
+set supply_high ""
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set low [expr {[$box yMin] / double($dbu)}]
+      set high [expr {[$box yMax] / double($dbu)}]
+      set supply_low [expr {$supply_low eq "" ? $low : min($supply_low, $low)}]
+      set supply_high [expr {$supply_high eq "" ? $high : max($supply_high, $high)}]
+    }
+  }
+}
+if {$supply_low eq ""} {
+  error "[$partition_master getName] has no TopMetal1 supply pin"
+}
+
+# A TopMetal2 strap (see the grid's settings) that only partly covers the end
+# of a partition's TopMetal1 pin puts its via at the pin's end; keep every
+# strap either clear of both pin ends or wholly on the pins
+proc strap_clear_of_pin_ends {y} {
+  global core_lly top2_strap_offset top2_strap_pitch top2_strap_width supply_low supply_high strap_pin_clearance
+  set step [expr {$top2_strap_pitch / 2.0}]
+  foreach end [list [expr {$y + $supply_low}] [expr {$y + $supply_high}]] {
+    # strap centres lie at core_lly + offset + k * step
+    set k [expr {floor(($end - $core_lly - $top2_strap_offset) / $step)}]
+    foreach centre [list [expr {$core_lly + $top2_strap_offset + $k * $step}] \
+      [expr {$core_lly + $top2_strap_offset + ($k + 1) * $step}]] {
+      set distance [expr {abs($centre - $end)}]
+      if {$distance < $top2_strap_width / 2.0 + $strap_pin_clearance} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Stack the partitions north of the top region, u_part0 lowest, with equal
+# channels of whole track steps. Move the whole stack north by the fewest
+# track steps that keep the TopMetal2 straps off the supply pins' ends.
 set partition_x [expr {$core_llx + [snap [expr {$side_margin - $margin_x}] $site_width]}]
+set stack_base [expr {$core_lly + [snap [expr {$region_top - $core_lly + $channel_step}] $track_step]}]
+set stack_shift ""
+for {set step 0} {$step * $track_step <= $top2_strap_pitch} {incr step} {
+  set fits 1
+  for {set index 0} {$index < $partition_count} {incr index} {
+    set y [expr {$stack_base + $step * $track_step + $index * ($partition_height + $channel_step)}]
+    if {![strap_clear_of_pin_ends $y]} {
+      set fits 0
+      break
+    }
+  }
+  if {$fits} {
+    set stack_shift [expr {$step * $track_step}]
+    break
+  }
+}
+if {$stack_shift eq ""} {
+  error "no position of the partition stack keeps the TopMetal2 straps off the supply pins' ends"
+}
+set stack_top [expr {$stack_base + $stack_shift + $partition_count * $partition_height \
+  + ($partition_count - 1) * $channel_step}]
+if {$stack_top > $core_ury} {
+  error [format "the partition stack ends at %.2f um, beyond the core's top at %.2f um" $stack_top $core_ury]
+}
+puts [format "floorplan: channels of %.2f um, stack moved north by %.2f um" $channel_step $stack_shift]
 set partition_boxes {}
 dict for {index inst} $partitions {
-  set offset [expr {$region_top - $core_lly + $channel + $index * ($partition_height + $channel)}]
-  set y [expr {$core_lly + [snap $offset $row_height]}]
+  set y [expr {$stack_base + $stack_shift + $index * ($partition_height + $channel_step)}]
+  set y [expr {round($y / $track_step) * $track_step}]
   place_macro -macro_name [$inst getName] -location [list $partition_x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   dict set partition_boxes $index [list $partition_x $y \

@@ -86,6 +86,51 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Fail where a TopMetal2 strap only partly covers the end of a partition's TopMetal1
+# supply pin, as the floorplan's placement of the stack is meant to prevent
+set supply_ends {}
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend supply_ends [$box yMin] [$box yMax]
+      }
+    }
+  }
+}
+set supply_ends [lsort -integer -unique $supply_ends]
+set clearance [expr {round($strap_pin_clearance * $dbu)}]
+set strap_faults 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $partition_master} {
+    continue
+  }
+  set origin [lindex [$inst getLocation] 1]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        foreach end $supply_ends {
+          set y [expr {$origin + $end}]
+          if {[$box yMin] - $clearance < $y && $y < [$box yMax] + $clearance} {
+            puts [format "pdn: a TopMetal2 strap of %s at %.2f um ends within %.2f um of a supply pin end of %s at %.2f um" \
+              $net [expr {[$box yMin] / double($dbu)}] $strap_pin_clearance [$inst getName] [expr {$y / double($dbu)}]]
+            incr strap_faults
+          }
+        }
+      }
+    }
+  }
+}
+if {$strap_faults} {
+  error "$strap_faults TopMetal2 straps meet the ends of the partitions' supply pins"
+}
+
 # Fail on a supply net that the grid leaves in pieces
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file [report_file pdn_$net.rpt]

@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
+
+# Repair against the inputs' further hold margin
+set ::env(SDC_PORT_HOLD_MARGIN) $port_hold_margin
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Protect the partitions' pins with diodes
@@ -61,7 +65,10 @@ global_connect
 check_placement -verbose -report_file_name [report_file route_legality.rpt]
 check_antennas -report_file [report_file route_antenna.rpt]
 
-# Report timing on the extracted wires
+# Report timing on the extracted wires, against the constraints as sign-off reads them
+unset ::env(SDC_PORT_HOLD_MARGIN)
+read_constraints
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage_timing route
 report_clock_figures route

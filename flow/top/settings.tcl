@@ -42,6 +42,8 @@ set top1_strap_offset 10.0
 set top2_strap_width 4.0
 set top2_strap_pitch 50.0
 set top2_strap_offset 20.0
+# clearance between a TopMetal2 strap and the end of a partition's TopMetal1 supply pin
+set strap_pin_clearance 1.0
 
 # global placement
 set placement_density 0.55
