@@ -325,7 +325,7 @@ ci-part-early: place-part
 
 ci-floorplan-check: check-floorplan-part
 
-# The test command: model, testbench and mutants, the partition through placement, equivalence,
+# The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
 # early sign-off of both levels, the floorplan check and the four-state run
 .PHONY: ci ci-model ci-function ci-top-early
 
@@ -334,8 +334,8 @@ ci-model:
 	$(PYTHON) model/generate.py --check
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
-	signoff run signoff/$(PART).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(PART).toml --only lock,design,bench,coverage
 
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
