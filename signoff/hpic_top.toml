@@ -2,6 +2,13 @@ include = "signoff/hpic_top.limits.toml"
 design = "design.json"
 
 # the build outputs of both levels
+# The die is 8.6 mm2 with 31,000 cells: give the tools three times their time, and run
+# the kit's main rules as a release run of over 10,000 cells does
+patience = 3
+
+[decks]
+extra_rules = false
+
 [vars]
 top = "build/hpic_top"
 part = "build/hpic_part"
