@@ -78,7 +78,8 @@
       "+test=resync",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_mix"
+      "+test=reset_mix",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -277,6 +277,7 @@ module hpic_tb;
   int random_end = 0;
   logic [1:0] random_mode = CHECK_NONE;
   bit random_frame_sync = 1'b0;
+  int sync_due [4] = '{0, 0, 0, 0};
   int presented = 0;
   int unsigned t0_cycle = 0;
   bit t0_valid = 1'b0;
@@ -327,6 +328,13 @@ module hpic_tb;
           if (random_end == 0 || random_serial < random_end) begin
             for (int w = 0; w < 6; w++) data[32*w +: 32] = random_word();
             sync = random_frame_sync ? 4'hF : 4'h0;
+            // Flag every other sample, so that each flag meets a nonzero index.
+            for (int k = 0; k < 4; k++) begin
+              if (random_serial % 2 == 1 && sync_due[k] > 0) begin
+                sync[k] = 1'b1;
+                sync_due[k]--;
+              end
+            end
             push_sample(random_serial, random_mode, data, sync, random_frame_sync);
             random_frame_sync = 1'b0;
             random_serial = random_serial + 1;
@@ -1480,6 +1488,157 @@ module hpic_tb;
     drain();
   endtask
 
+  // status counters, list counts and a full path load
+
+  // per-partition count bytes, saturating at 255 as CNT_SAT and CNT_SYNC do
+  function automatic logic [31:0] count_bytes(int counts [4]);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) value[8*k +: 8] = (counts[k] > 255) ? 8'hFF : 8'(counts[k]);
+    return value;
+  endfunction
+
+  function automatic logic [63:0] geometry_word(int user, int delay, int phase);
+    return {32'h0, 1'b1, 12'h0, 3'(user), 4'h0, 9'(delay), 3'(phase)};
+  endfunction
+
+  task automatic inject_sync_errors(int counts [4]);
+    for (int k = 0; k < 4; k++) sync_due[k] = counts[k];
+    while (sync_due[0] + sync_due[1] + sync_due[2] + sync_due[3] > 0) wait_cycles(SAMPLE_INTERVAL);
+    // let the last flag reach its counter
+    wait_cycles(4 * SAMPLE_INTERVAL);
+  endtask
+
+  task automatic snapshot_expect(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, string what);
+    logic [31:0] value;
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+    read_expect(addr, want, mask, 1'b0, what, value);
+  endtask
+
+  // 36 paths, the first four users with eight each, so that the users with most paths come first
+  task automatic full_table(string what);
+    int row;
+    row = 0;
+    for (int u = 0; u < 8; u++) begin
+      for (int f = 0; f < ((u < 4) ? 8 : 1); f++) begin
+        table_write(8'(2 * row), geometry_word(u, random_range(0, 400), random_range(0, 7)), what);
+        table_write(8'(2 * row + 1), {random_word(), random_word()}, what);
+        row++;
+      end
+    end
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, what);
+    wait_idle(what);
+    snapshot_expect(REG_CNT_LIST, 32'd36, '1, what);
+  endtask
+
+  // Align the timing generator and judge the steps after block 0, which is never scheduled.
+  task automatic full_load(int samples, string what);
+    logic [31:0] value;
+    logic [31:0] jobs;
+    logic [31:0] busy;
+    int start;
+    int lead;
+    start = random_serial;
+    random_frame_sync = 1'b1;
+    wait (random_serial > start + 512 + 32);
+
+    // restart the smallest lead, then judge the window
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+    wait (random_serial > start + 512 + 32 + samples);
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+    read_expect(REG_CNT_LATE_STEP, 32'h0, '1, 1'b0, {what, ": no step dropped"}, value);
+    read_expect(REG_LEAD_MIN, '0, '0, 1'b0, what, value);
+    lead = int'($signed(value[7:0]));
+    register_checks++;
+    if (lead < lead_low || lead > lead_high) begin
+      fail($sformatf("%s: smallest lead %0d chips, outside %0d to %0d", what, lead, lead_low, lead_high));
+    end
+    read_value(REG_PERF_JOBS, what, jobs);
+    register_checks++;
+    if (jobs == 0) fail($sformatf("%s: no job issued", what));
+    read_value(REG_PERF_BUSY, what, busy);
+    read_expect(REG_RTT, 32'h0505_0505, '1, 1'b0, {what, ": probe round trip of 5 cycles"}, value);
+    $display("%s: %0d jobs in %0d busy cycles, smallest lead %0d chips", what, jobs, busy, lead);
+  endtask
+
+  task automatic run_status();
+    int first [4] = '{20, 150, 50, 3};
+    int total [4] = '{45, 300, 96, 7};
+    int more [4];
+    logic [31:0] value;
+
+    arm_watchdog(150000);
+    wait_settled("after the first resets");
+
+    // samples pass unchanged: the canceller is off and the buffer is clear
+    random_mode = CHECK_PASS;
+    random_end = 0;
+    random_serial = 0;
+    drive_random = 1'b1;
+    drive_gap = 0;
+    drive_on = 1'b1;
+
+    // count slot-start errors per antenna, held by the snapshot between requests
+    $display("phase: slot-start errors per antenna");
+    inject_sync_errors(first);
+    snapshot_expect(REG_CNT_SYNC, count_bytes(first), '1, "CNT_SYNC after the first errors");
+    for (int k = 0; k < 4; k++) more[k] = total[k] - first[k];
+    inject_sync_errors(more);
+    read_expect(REG_CNT_SYNC, count_bytes(first), '1, 1'b0, "CNT_SYNC before the next snapshot", value);
+    snapshot_expect(REG_CNT_SYNC, count_bytes(total), '1, "CNT_SYNC saturating at 255");
+    read_expect(REG_CNT_REALIGN, 32'h0, '1, 1'b0, "CNT_REALIGN without a frame sync", value);
+    read_expect(REG_IRQ_STATUS, 32'h20, 32'h20, 1'b0, "IRQ_STATUS after sync errors", value);
+
+    // list counts change at the swap and reach CNT_LIST only with a snapshot
+    $display("phase: list counts across a table swap");
+    for (int p = 0; p < 5; p++) begin
+      table_write(8'(2 * p), geometry_word(p % 3, 20 + 50 * p, p), "first table");
+      table_write(8'(2 * p + 1), {random_word(), random_word()}, "first table");
+    end
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, "first table commit");
+    wait_idle("first table swap");
+    snapshot_expect(REG_CNT_LIST, 32'd5, '1, "CNT_LIST of the first table");
+    read_expect(REG_CNT_EXCLUDED, 32'd0, '1, 1'b0, "CNT_EXCLUDED of the first table", value);
+
+    // four more paths and one that reaches past the buffer with L_max at 48
+    for (int p = 5; p < 9; p++) begin
+      table_write(8'(2 * p), geometry_word(3 + p % 5, 30 + 40 * p, p % 8), "second table");
+      table_write(8'(2 * p + 1), {random_word(), random_word()}, "second table");
+    end
+    table_write(8'd18, geometry_word(1, 470, 2), "second table");
+    table_write(8'd19, {random_word(), random_word()}, "second table");
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, "second table commit");
+    wait_idle("second table swap");
+    read_expect(REG_CNT_LIST, 32'd5, '1, 1'b0, "CNT_LIST before the next snapshot", value);
+    read_expect(REG_CNT_EXCLUDED, 32'd0, '1, 1'b0, "CNT_EXCLUDED before the next snapshot", value);
+    snapshot_expect(REG_CNT_LIST, 32'd9, '1, "CNT_LIST of the second table");
+    read_expect(REG_CNT_EXCLUDED, 32'd1, '1, 1'b0, "CNT_EXCLUDED of the second table", value);
+
+    // Leave the scheduler idle with every credit returned, then reset the core. The
+    // scheduler must start again from zero credits and count the partitions' grants.
+    $display("phase: core reset with every credit returned");
+    wait_cycles(2500);
+    snapshot_expect(REG_RTT, 32'h0505_0505, '1, "probe round trip while idle");
+    stop_samples();
+    drain();
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_settled("clear after the core reset");
+    check_core_cleared("after the core reset");
+    random_serial = 0;
+    drive_gap = 0;
+    drive_on = 1'b1;
+
+    // 36 paths in a narrow lead window, so that a slow step shows as a dropped one
+    $display("phase: 36 paths with the lead between 8 and 12 chips");
+    write_expect(REG_LEAD, 32'h0000_0C08, 1'b0, "narrow lead window");
+    write_expect(REG_CMD, CMD_SETTINGS, 1'b0, "narrow lead window");
+    wait_status(32'h2, 32'h0, 200, "narrow lead window");
+    full_table("full table");
+    full_load(768, "full load");
+
+    stop_samples();
+    drain();
+  endtask
+
   // test selection
 
   initial begin
@@ -1502,6 +1661,7 @@ module hpic_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_mix": run_reset_mix();
+      "status": run_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("phase: done at cycle %0d, %0d core resets, %0d APB resets", cycle, core_resets, apb_resets);
