@@ -15,3 +15,20 @@ hpic_part,setup_slack_ns,1.4164
 hpic_part,synth_cells,24278
 hpic_part,timed_endpoints,22600
 hpic_part,wire_length_um,1.83957e+06
+hpic_top,bench_credit_rtt_cycles,5
+hpic_top,bench_latency_cycles,2
+hpic_top,bench_lead_min_chips,48
+hpic_top,bench_updates_per_chip,84
+hpic_top,cell_area_um2,596546
+hpic_top,core_area_um2,8.57898e+06
+hpic_top,die_area_um2,8.65143e+06
+hpic_top,excepted_endpoints,3856
+hpic_top,exceptions,10
+hpic_top,hold_slack_ns,0.074539
+hpic_top,max_delays_ns,8.68
+hpic_top,period_ns,8.68
+hpic_top,power_mw,175.145
+hpic_top,setup_slack_ns,0.571757
+hpic_top,synth_cells,23690
+hpic_top,timed_endpoints,29966
+hpic_top,wire_length_um,3.61801e+06
