@@ -70,25 +70,33 @@ foreach {layer x_pitch y_pitch} $track_pitches {
 }
 set channel_step [snap $channel $track_step]
 
+# Boxes of a master's supply pins on one layer, in database units
+proc supply_pin_boxes {master layer} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # Span in y of the partition's TopMetal1 supply pins, which the top's
 # TopMetal2 straps cross and join by vias
 set supply_low ""
 set supply_high ""
-foreach mterm [$partition_master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        continue
-      }
-      set low [expr {[$box yMin] / double($dbu)}]
-      set high [expr {[$box yMax] / double($dbu)}]
-      set supply_low [expr {$supply_low eq "" ? $low : min($supply_low, $low)}]
-      set supply_high [expr {$supply_high eq "" ? $high : max($supply_high, $high)}]
-    }
-  }
+foreach box [supply_pin_boxes $partition_master TopMetal1] {
+  set low [expr {[lindex $box 1] / double($dbu)}]
+  set high [expr {[lindex $box 3] / double($dbu)}]
+  set supply_low [expr {$supply_low eq "" ? $low : min($supply_low, $low)}]
+  set supply_high [expr {$supply_high eq "" ? $high : max($supply_high, $high)}]
 }
 if {$supply_low eq ""} {
   error "[$partition_master getName] has no TopMetal1 supply pin"

@@ -17,25 +17,15 @@ set partition_x [expr {[[[$block findInst u_part0] getBBox] xMin] / double($dbu)
 set partition_middle [expr {[$partition_master getWidth] / 2.0 / $dbu}]
 set corridor_left 0.0
 set corridor_right [expr {2 * $partition_middle}]
-foreach mterm [$partition_master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        continue
-      }
-      set x1 [expr {[$box xMin] / double($dbu)}]
-      set x2 [expr {[$box xMax] / double($dbu)}]
-      if {$x2 <= $partition_middle} {
-        set corridor_left [expr {max($corridor_left, $x2)}]
-      } elseif {$x1 >= $partition_middle} {
-        set corridor_right [expr {min($corridor_right, $x1)}]
-      } else {
-        error "a TopMetal1 supply pin of [$partition_master getName] crosses its centre"
-      }
-    }
+foreach box [supply_pin_boxes $partition_master TopMetal1] {
+  set x1 [expr {[lindex $box 0] / double($dbu)}]
+  set x2 [expr {[lindex $box 2] / double($dbu)}]
+  if {$x2 <= $partition_middle} {
+    set corridor_left [expr {max($corridor_left, $x2)}]
+  } elseif {$x1 >= $partition_middle} {
+    set corridor_right [expr {min($corridor_right, $x1)}]
+  } else {
+    error "a TopMetal1 supply pin of [$partition_master getName] crosses its centre"
   }
 }
 set corridor_left [expr {$partition_x + $corridor_left}]
@@ -89,17 +79,8 @@ pdngen
 # Fail where a TopMetal2 strap only partly covers the end of a partition's TopMetal1
 # supply pin, as the floorplan's placement of the stack is meant to prevent
 set supply_ends {}
-foreach mterm [$partition_master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend supply_ends [$box yMin] [$box yMax]
-      }
-    }
-  }
+foreach box [supply_pin_boxes $partition_master TopMetal1] {
+  lappend supply_ends [lindex $box 1] [lindex $box 3]
 }
 set supply_ends [lsort -integer -unique $supply_ends]
 set clearance [expr {round($strap_pin_clearance * $dbu)}]
