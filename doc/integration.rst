@@ -75,8 +75,8 @@ for the balance between the two levels' mean arrivals.
 The table lists each port group's budget and its worst slack in flat timing
 across both levels with extracted parasitics, over the four instances, in
 ``func`` (setup at the slow corner, hold at the fast corner). The flat run
-(``make flat-timing``, run flat-1 in the run records) read the routed
-layouts of both levels. No port group has negative flat slack, so the
+(``make flat-timing``, run flat-2 in the run records) read the routed
+layouts of both levels as their sign-off runs extracted them. No port group has negative flat slack, so the
 rebudget has not been made yet and the "after" columns repeat the budgets in
 force.
 
@@ -92,63 +92,64 @@ force.
    * - ``ant_in_*``
      - in
      - 4.20 / 0.00
-     - 1.914 (``u_part3``)
-     - 0.147 (``u_part0``)
+     - 1.640 (``u_part3``)
+     - 0.149 (``u_part0``)
      - not made
    * - ``ant_out_*``
      - out
      - 4.20 / 0.00
-     - 2.153 (``u_part0``)
-     - 0.420 (``u_part0``)
+     - 2.351 (``u_part0``)
+     - 0.302 (``u_part0``)
      - not made
    * - ``job_*`` inputs
      - in
      - 2.50 / -0.20
-     - 0.581 (``u_part3``)
-     - 0.468 (``u_part0``)
+     - 1.065 (``u_part3``)
+     - 0.484 (``u_part0``)
      - not made
    * - ``job_credit``
      - out
      - 2.30 / -0.40
-     - 3.064 (``u_part3``)
-     - 0.532 (``u_part1``)
+     - 2.704 (``u_part2``)
+     - 0.663 (``u_part1``)
      - not made
    * - ``cfg_enable``, ``cfg_scale``
      - in
      - 3.10 / -0.20
-     - 1.044 (``u_part3``)
-     - 0.639 (``u_part0``)
+     - 1.945 (``u_part3``)
+     - 0.765 (``u_part0``)
      - not made
    * - ``sts_sat``, ``sts_sync``
      - out
      - 3.00 / -0.40
-     - 2.368 (``u_part3``)
-     - 0.668 (``u_part1``)
+     - 1.903 (``u_part2``)
+     - 0.771 (``u_part0``)
      - not made
    * - ``rst_n``
      - in
      - 3.10 / -0.20
-     - 1.567 (``u_part3``)
-     - 0.998 (``u_part0``)
+     - 2.634 (``u_part3``)
+     - 1.017 (``u_part0``)
      - not made
    * - ``scan_in``, ``scan_en``
      - in
      - 4.80 / -0.40
-     - 1.405 (``u_part1``)
-     - 0.741 (``u_part0``)
+     - 1.365 (``u_part2``)
+     - 0.920 (``u_part0``)
      - not made
    * - ``scan_out``
      - out
      - 4.80 / -0.40
-     - 2.271 (``u_part3``)
-     - 0.821 (``u_part1``)
+     - 2.394 (``u_part2``)
+     - 0.965 (``u_part0``)
      - not made
 
-As expected, the worst setup slack of the job link and the settings is on the
-farthest instance, ``u_part3``, and the worst hold slack on the nearest. The
-flat run itself misses hold by 5 ps at the fast corner on a top input
-(``dec_data[16]`` into the decoder store), which the top's own sign-off run
-timed at +0.065 ns.
+The worst setup slack of the job link and the settings is on the far
+instances, ``u_part2`` and ``u_part3``, and the worst hold slack on the
+nearest, ``u_part0``, as the budgets assume. The flat run's worst hold path,
++0.042 ns at the fast corner, lies inside ``u_part0`` and equals the
+partition's own; its worst setup path, +0.572 ns, is the top's chip memory
+read.
 
 The top gives its own scan ports 2.0 ns each way, because the requirements
 give no scan budget.

@@ -22,6 +22,11 @@ top-route-channels              hpic_top   route         +0.258     0          +
 part-signoff-1                  hpic_part  sign-off      +1.416     0          +0.042     0         0      607,519      `Sign-off runs <signoff-runs.rst>`_
 top-signoff-1                   hpic_top   sign-off      +0.111     0          +0.065     0         --     602,308      `Sign-off runs <signoff-runs.rst>`_
 flat-1                          both       flat timing   +0.111     0          -0.005     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+top-route-T7                    hpic_top   GDS           +0.571     0          +0.091     0         0      596,546      `Top clock tree and routing <top-route.rst>`_
+part-signoff-3                  hpic_part  sign-off      +1.416     0          +0.042     0         0      607,519      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-2                   hpic_top   sign-off      +0.572     0          +0.075     0         0      596,546      `Sign-off runs <signoff-runs.rst>`_
+flat-2                          both       flat timing   +0.572     0          +0.042     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+top-function-2                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -1,6 +1,59 @@
 Sign-off runs on the routed layouts
 ===================================
 
+Both levels are signed off on the T7 layouts. The partition's whole run
+(part-signoff-3) and the top's whole run (top-signoff-2) each ended in
+SIGNOFF PASS. The top's run wrote its row of ``runs/signoff.csv``, so its
+``record`` check was not applicable there, and the partition's run compared
+its figures with the recorded row.
+
+::
+
+  PASS  drc          3 of 3 items passed, 1032 s
+  PASS  mutants      2 of 2 items passed, 974 s
+  figures: ... setup_slack_ns=1.4164 hold_slack_ns=0.042172 power_mw=34.56 ...
+  SIGNOFF PASS hpic_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+  PASS  power        4 of 4 items passed, 3552 s
+  PASS  lvs          12 of 12 items passed, 3708 s
+  PASS  drc          3 of 3 items passed, 3744 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  PASS  routing      6 of 6 items passed, 3913 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: ... synth_cells=23690 ... power_mw=175.15 period_ns=8.68 setup_slack_ns=0.57176 hold_slack_ns=0.074539 ...
+  SIGNOFF PASS hpic_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+At the top, DRC and LVS take each partition as a black box, on the strength
+of the partition's own passing run on the same GDS, and the kit's SRAMs as
+black boxes too. The deck ran its main rules only, as a release run of over
+10,000 cells does; the extra rules were not run at the top. The partition ran
+both. The top's run took 65 minutes, most of it in power, IR, DRC and LVS.
+
+The testbench changed while the top's run was going: a status run was added
+after the top's bench check had passed but before its gate-level and mutant
+checks ran, so those two checks may have run the new testbench. The whole
+runs of both levels from a clean checkout (``make signoff``, below) settle
+this.
+
+Flat timing of the T7 layouts (run flat-2, ``make flat-timing`` on both
+sign-off runs' netlists and parasitics) has no negative slack: setup
++0.572 ns at the slow corner and hold +0.042 ns at the fast corner, in both
+modes. The worst hold path lies inside ``u_part0`` and equals the
+partition's own. The top's inputs, which missed hold by 5 ps in flat-1, now
+have at least 0.1 ns more.
+
+::
+
+  mode   corner check     WNS ns     TNS ns  worst path
+  func   slow   setup      0.572      0.000  u_regen.u_chip_mem1.u_sram/A_DOUT[44] to u_sched.chip_data[44]$_DFF_PP0_/D
+  func   fast   hold       0.042      0.000  u_part0/u_bank1.write_data[25]$_DFF_P_/Q to u_part0/u_bank1.u_mem.u_sram/B_DIN[25]
+  shift  slow   setup      2.282      0.000  u_apb.u_regs.op_snapshot$_DFFE_PP0P_/Q to u_apb.u_core.snap_rtt[16]$_DFFE_PP0P_/D
+  shift  fast   hold       0.042      0.000  u_part0/u_bank1.write_data[25]$_DFF_P_/Q to u_part0/u_bank1.u_mem.u_sram/B_DIN[25]
+  flat timing PASS
+
+Earlier runs
+------------
+
 The partition was run whole. It failed two checks: ``gatesim``, because the
 testbench judged the outputs before the reset had acted in runs from an
 all-ones start (and, before that, an assertion on the credit counters fired at
