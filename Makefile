@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 THREADS ?= 8
 PYTHON ?= python3
+# a Python with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAMP := $(PYTHON) scripts/stamp.py
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -118,7 +120,7 @@ final-part-layout: route-part
 
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
-TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top final-top signoff picture-top-final
+TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top final-top signoff picture-top-final antenna-strict
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -287,7 +289,8 @@ signoff: final-part final-top
 	$(MAKE) xcheck
 	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
 	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
-	@status=0; $(MAKE) flat-timing || status=1; $(MAKE) targets-check || status=1; exit $$status
+	@status=0; $(MAKE) flat-timing || status=1; $(MAKE) targets-check || status=1; \
+	  $(MAKE) antenna-strict || status=1; exit $$status
 
 # Flat timing across both levels and the targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-placed targets-check targets-check-bad
@@ -313,6 +316,15 @@ targets-check:
 targets-check-bad:
 	$(PYTHON) tests/cases/targets_bad/run_bad.py
 
+# Antennas of the merged top, partitions included, with no credit for a diode
+# that only a higher metal reaches
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: final-top
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP_FINAL).gds --top $(TOP) --out build/antenna
+
+antenna-strict-bad:
+	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
+
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
 
@@ -326,7 +338,7 @@ ci-part-early: place-part
 ci-floorplan-check: check-floorplan-part
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
-# early sign-off of both levels, the floorplan check and the four-state run
+# early sign-off of both levels, the floorplan check, the bad inputs of the own checks and the four-state run
 .PHONY: ci ci-model ci-function ci-top-early
 
 ci-model:
@@ -340,7 +352,7 @@ ci-function:
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
