@@ -72,7 +72,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=5400)
     args = parser.parse_args()
 
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     report = out / "antenna_strict.lyrdb"
     report.unlink(missing_ok=True)
@@ -83,7 +83,7 @@ def main():
 
         # Run the deck on the whole merged layout
         say(f"running {deck} on {args.gds} ({args.top})")
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd", f"topcell={args.top}",
                    "-rd", f"report={report}"]
         with open(out / "antenna_strict.log", "w") as log:
             try:
