@@ -26,6 +26,8 @@ top-route-T7                    hpic_top   GDS           +0.571     0          +
 part-signoff-3                  hpic_part  sign-off      +1.416     0          +0.042     0         0      607,519      `Sign-off runs <signoff-runs.rst>`_
 top-signoff-2                   hpic_top   sign-off      +0.572     0          +0.075     0         0      596,546      `Sign-off runs <signoff-runs.rst>`_
 flat-2                          both       flat timing   +0.572     0          +0.042     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+top-drc-extra                   hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
+release-1                       both       make signoff  +0.572     0          +0.042     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 top-function-2                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 

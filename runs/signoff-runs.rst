@@ -26,14 +26,53 @@ its figures with the recorded row.
 At the top, DRC and LVS take each partition as a black box, on the strength
 of the partition's own passing run on the same GDS, and the kit's SRAMs as
 black boxes too. The deck ran its main rules only, as a release run of over
-10,000 cells does; the extra rules were not run at the top. The partition ran
-both. The top's run took 65 minutes, most of it in power, IR, DRC and LVS.
+10,000 cells does. The top's run took 65 minutes, most of it in power, IR,
+DRC and LVS.
+
+The extra rules were then run once at the top (top-drc-extra), by the
+sign-off command's ``drc`` check alone on a copy of the top's configuration
+without ``extra_rules = false``, kept in the build folder. They passed, in
+74 minutes:
+
+::
+
+  PASS  drc          3 of 3 items passed, 4442 s
+          note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
+          note: density was not checked
 
 The testbench changed while the top's run was going: a status run was added
 after the top's bench check had passed but before its gate-level and mutant
-checks ran, so those two checks may have run the new testbench. The whole
-runs of both levels from a clean checkout (``make signoff``, below) settle
-this.
+checks ran, so those two checks may have run the new testbench. The run from
+a clean checkout below settles this.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` was run once in a fresh clone of commit ``1d6f720``, which
+holds the status run and both recorded rows, with an empty build folder
+(run release-1). It rebuilt both levels to GDS, and the GDS, DEF, netlist and
+views of both levels came out byte for byte equal to those of the runs
+above. Both whole sign-off runs then compared their figures with
+``runs/signoff.csv`` and passed, and so did the project's own checks. It
+took 100 minutes on this machine, most of it in the two sign-off runs.
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hpic_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS hpic_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops
+  SCAN PASS hpic_top: 10 chains hold all 26860 scan flops
+  flat timing PASS
+  targets_check insertion: PASS
+  targets_check channels: PASS
+
+The clone lay outside the folder that holds the locked limits, so ``lock``
+was not applicable there; it passed in the runs above. The strict antenna
+check joined ``make signoff`` after this run and was run on its own on the
+same GDS (``make antenna-strict``: 31 rules read, 0 markers).
 
 Flat timing of the T7 layouts (run flat-2, ``make flat-timing`` on both
 sign-off runs' netlists and parasitics) has no negative slack: setup
@@ -50,6 +89,23 @@ have at least 0.1 ns more.
   shift  slow   setup      2.282      0.000  u_apb.u_regs.op_snapshot$_DFFE_PP0P_/Q to u_apb.u_core.snap_rtt[16]$_DFFE_PP0P_/D
   shift  fast   hold       0.042      0.000  u_part0/u_bank1.write_data[25]$_DFF_P_/Q to u_part0/u_bank1.u_mem.u_sram/B_DIN[25]
   flat timing PASS
+
+Antennas across the partitions' edges
+-------------------------------------
+
+The sign-off command reads the partition as a black box at the top, so no
+deck of either level sees a net that crosses a partition's edge whole. The top's flow puts a diode
+beside each partition input and each gate that a partition drives (1,116 in
+T7). The merged top GDS of T7, partitions included, is also run through a
+stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal reaches (``make antenna-strict``, ``scripts/antenna_strict.py``;
+the copy is made at run time in the build folder from the kit's deck, by
+three edits that must each match once). The first such run, by the same
+three edits as a ``sed`` command, took 24 minutes and reported no marker in
+any of its 31 rule categories. The check fails on a bad input
+(``make antenna-strict-bad``, in CI): an inverter whose input carries 130 um2
+of Metal1 and no diode gives markers on every metal, the same inverter with a
+2 um wire passes, and a missing layout fails.
 
 Earlier runs
 ------------
