@@ -39,3 +39,14 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline from 53% starting utilization of the first synthesis and the four banks, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 1650000
+
+[[goal]]
+figure = "width_to_height"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2

@@ -91,3 +91,14 @@ max = 5
 [[goal]]
 figure = "bench_credit_rtt_cycles"
 max = 8
+
+# outline: four partitions stacked north of the top logic, channels of at most 40 um, portrait about 2:5
+[[goal]]
+figure = "die_area_um2"
+max = 8700000
+
+[[goal]]
+figure = "height_to_width"
+value = "die_height_um / die_width_um"
+min = 2.25
+max = 2.75
