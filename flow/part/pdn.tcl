@@ -9,14 +9,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, Metal4 straps across them, Metal5 straps over the whole core
-# and TopMetal1 straps as the pins
+# Core grid: rails and TopMetal1 straps, which are also the pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal4 -width $metal4_strap_width -pitch $metal4_strap_pitch \
-  -offset $metal4_strap_offset
-add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
-  -offset $metal5_strap_offset
 
 # Keep the TopMetal1 straps out of the central corridor, which the top uses to
 # reach the partitions above
@@ -36,13 +31,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
   -offset $east_offset -number_of_straps $side_pairs
 puts [format "pdn: %d TopMetal1 strap pairs each side, corridor %.2f to %.2f um" $side_pairs $corridor_left $corridor_right]
 
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# Join the rails to the TopMetal1 straps by narrow via stacks. Metal1 and Metal5
+# both run east-west here, so no Metal5 strap can cross a rail; the rails in the
+# corridor are fed from its two sides.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 
-# SRAMs: their Metal4 supply pins join the Metal5 straps that cross them
+# SRAMs: Metal5 straps cross their Metal4 supply pins and reach the TopMetal1 straps
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+  -offset $metal5_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 

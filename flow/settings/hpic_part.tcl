@@ -44,9 +44,7 @@ set pin_sides {
 
 # power grid
 set rail_width 0.44
-set metal4_strap_width 1.2
-set metal4_strap_pitch 40.32
-set metal4_strap_offset 10.08
+set rail_stack_columns 3
 set metal5_strap_width 1.8
 set metal5_strap_pitch 22.68
 set metal5_strap_offset 5.67
@@ -66,9 +64,12 @@ set sync_first_stage_patterns {*u_sync*.stage*}
 set placement_density 0.62
 set placed_utilization_max 0.70
 
-# clock tree: clusters and buffer spacing within the cells' fanout limit of 8
+# clock tree: clusters within the cells' fanout limit of 8
 set clock_cluster_size 8
-set clock_buffer_distance 160.0
+
+# Space the tree's repeaters 320 um apart. At 160 um the builder strung repeater
+# chains on every branch behind the clock gates: 1,609 cells in 15 to 20 levels.
+set clock_buffer_distance 320.0
 set clock_max_skew 0.15
 set clock_max_slew 0.15
 set hold_margin 0.1
