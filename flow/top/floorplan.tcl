@@ -88,27 +88,24 @@ proc supply_pin_boxes {master layer} {
   return $boxes
 }
 
-# Span in y of the partition's TopMetal1 supply pins, which the top's
+# Ends in y of the partition's TopMetal1 supply pins, which the top's
 # TopMetal2 straps cross and join by vias
-set supply_low ""
-set supply_high ""
+set supply_ends {}
 foreach box [supply_pin_boxes $partition_master TopMetal1] {
-  set low [expr {[lindex $box 1] / double($dbu)}]
-  set high [expr {[lindex $box 3] / double($dbu)}]
-  set supply_low [expr {$supply_low eq "" ? $low : min($supply_low, $low)}]
-  set supply_high [expr {$supply_high eq "" ? $high : max($supply_high, $high)}]
+  lappend supply_ends [expr {[lindex $box 1] / double($dbu)}] [expr {[lindex $box 3] / double($dbu)}]
 }
-if {$supply_low eq ""} {
+set supply_ends [lsort -real -unique $supply_ends]
+if {![llength $supply_ends]} {
   error "[$partition_master getName] has no TopMetal1 supply pin"
 }
 
 # A TopMetal2 strap (see the grid's settings) that only partly covers the end
 # of a partition's TopMetal1 pin puts its via at the pin's end; keep every
-# strap either clear of both pin ends or wholly on the pins
+# strap either clear of every pin end or wholly on the pins
 proc strap_clear_of_pin_ends {y} {
-  global core_lly top2_strap_offset top2_strap_pitch top2_strap_width supply_low supply_high strap_pin_clearance
+  global core_lly top2_strap_offset top2_strap_pitch top2_strap_width supply_ends strap_pin_clearance
   set step [expr {$top2_strap_pitch / 2.0}]
-  foreach end [list [expr {$y + $supply_low}] [expr {$y + $supply_high}]] {
+  foreach end [lmap pin_end $supply_ends { expr {$y + $pin_end} }] {
     # strap centres lie at core_lly + offset + k * step
     set k [expr {floor(($end - $core_lly - $top2_strap_offset) / $step)}]
     foreach centre [list [expr {$core_lly + $top2_strap_offset + $k * $step}] \
