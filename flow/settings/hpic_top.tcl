@@ -22,7 +22,7 @@ set site CoreSite
 # clock tree: clusters and buffer spacing within the cells' fanout limit of 8; the
 # partitions' own insertion delay comes from their timing views
 set clock_cluster_size 8
-set clock_buffer_distance 160.0
+set clock_buffer_distance 320.0
 set clock_max_skew 0.15
 set clock_max_slew 0.15
 set hold_margin 0.1
