@@ -306,7 +306,7 @@ flat-timing-placed: place-part place-top
 targets-check:
 	@mkdir -p build/targets
 	@status=0; \
-	for check in insertion channels ir_share; do \
+	for check in insertion clock_tree channels ir_share; do \
 	  $(PYTHON) scripts/targets_check.py $$check 2>&1 | tee build/targets/$$check.log || status=1; \
 	done; \
 	$(PYTHON) scripts/targets_check.py utilization --cell-lef $(CELL_LEF) \

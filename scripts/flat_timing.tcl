@@ -13,6 +13,7 @@ proc setting {name {default ""}} {
 
 set top_design [setting FLAT_TOP hpic_top]
 set part_design [setting FLAT_PART hpic_part]
+set part_clock [setting FLAT_PART_CLOCK clk]
 set top_netlist [setting FLAT_TOP_NETLIST]
 set part_netlist [setting FLAT_PART_NETLIST]
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
@@ -193,7 +194,7 @@ puts "flat_timing: $count port pins timed"
 
 # Write the latency of every register and memory clock pin
 # Take the latency midway between early and late, since the 5% derates spread both ways from the tree's own delay.
-if {$clocks eq "propagated" && $corner eq "slow"} {
+if {$clocks eq "propagated"} {
   set file [open $out/latency.tsv w]
   puts $file "clock\tpin\tcell\tlatency_ns\tlate_ns"
   set pins 0
@@ -221,6 +222,32 @@ if {$clocks eq "propagated" && $corner eq "slow"} {
   }
   close $file
   puts "flat_timing: latency of $pins clock pins written"
+
+  # Write where the clock enters each partition: the earliest leaf pin on its clock net
+  set file [open $out/entry.tsv w]
+  puts $file "instance\tpin\tlatency_ns"
+  foreach instance $partitions {
+    set entry ""
+    foreach pin [get_pins -of_objects [get_nets $instance/$part_clock]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      with_output_to_variable report [list report_arrival -digits 4 $pin]
+      if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> clock early late]} {
+        continue
+      }
+      set latency [expr {($early + $late) / 2 - [lindex [[get_clocks $clock] waveform] 0]}]
+      if {$entry eq "" || $latency < [lindex $entry 1]} {
+        set entry [list [get_full_name $pin] $latency]
+      }
+    }
+    if {$entry eq ""} {
+      error "flat_timing: found no clock pin on $instance/$part_clock"
+    }
+    puts $file [join [list $instance [lindex $entry 0] [format %.4f [lindex $entry 1]]] \t]
+  }
+  close $file
+  puts "flat_timing: clock entry of [llength $partitions] partitions written"
 }
 
 # Write the summary last, so that its final line shows a finished run

@@ -16,6 +16,9 @@ INSERTION_LIMIT_NS = 5.1
 CHANNEL_LIMIT_UM = 40.0
 START_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+PART_INSERTION_LIMIT_NS = 2.5
+TOP_INSERTION_LIMIT_NS = 2.6
+SKEW_LIMIT_NS = {"slow": 0.20, "fast": 0.09}
 IR_TOTAL_LIMIT_PCT = 3.0
 IR_LEVEL_SHARE_PCT = 1.5
 
@@ -298,6 +301,43 @@ def ir_share(args, check):
                                                   f"over {IR_TOTAL_LIMIT_PCT}%")
 
 
+def clock_tree(args, check):
+    """Each partition's own insertion and register skew, and the top's share, at the slow and fast corners."""
+    for corner, folder in (("slow", Path(args.slow)), ("fast", Path(args.fast))):
+        summary = read_summary(folder / "summary.tsv")
+        if summary.get("clocks") != "propagated" or summary.get("corner") != corner:
+            raise Unreadable(f"{folder} has no propagated clocks at the {corner} corner")
+        instances = summary.get("instances", "").split()
+        if not instances:
+            raise Unreadable(f"{folder / 'summary.tsv'} names no partition instance")
+        try:
+            pins = [(row["pin"], row["cell"], float(row["latency_ns"])) for row in read_tsv(folder / "latency.tsv")]
+            entries = {row["instance"]: float(row["latency_ns"]) for row in read_tsv(folder / "entry.tsv")}
+        except (KeyError, ValueError) as error:
+            raise Unreadable(f"{folder}: unparsed row ({error})")
+        check.say(f"reading {folder} ({summary.get('mode')} {corner}, {len(pins)} clock pins)")
+        for instance in instances:
+            registers = [latency for pin, cell, latency in pins
+                         if pin.startswith(instance + "/") and not cell.startswith("RM_")]
+            memories = [latency for pin, cell, latency in pins
+                        if pin.startswith(instance + "/") and cell.startswith("RM_")]
+            if instance not in entries or not registers or not memories:
+                raise Unreadable(f"{folder}: no clock entry, register or memory clock pin for {instance}")
+            entry = entries[instance]
+            own = max(registers + memories) - entry
+            skew = max(registers) - min(registers)
+            check.say(f"{corner} {instance}: clock enters at {entry:.3f} ns, registers {min(registers):.3f} to "
+                      f"{max(registers):.3f} ns (skew {skew:.3f}, at most {SKEW_LIMIT_NS[corner]}), memories "
+                      f"{min(memories):.3f} to {max(memories):.3f} ns, own insertion {own:.3f} ns")
+            check.expect(skew <= SKEW_LIMIT_NS[corner],
+                         f"{corner} {instance}: register skew {skew:.3f} ns, over {SKEW_LIMIT_NS[corner]} ns")
+            if corner == "slow":
+                check.expect(own <= PART_INSERTION_LIMIT_NS,
+                             f"{instance}: own insertion {own:.3f} ns, over {PART_INSERTION_LIMIT_NS} ns")
+                check.expect(entry <= TOP_INSERTION_LIMIT_NS,
+                             f"{instance}: the top's tree takes {entry:.3f} ns, over {TOP_INSERTION_LIMIT_NS} ns")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Targets that sign-off does not measure")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -306,6 +346,11 @@ def main():
     command.add_argument("--flat", default="build/flat/final/func_slow",
                          help="a flat timing session's folder, with propagated clocks at the slow corner")
     command.set_defaults(run=insertion)
+
+    command = commands.add_parser("clock_tree", help="each partition's insertion and skew, slow and fast")
+    command.add_argument("--slow", default="build/flat/final/func_slow")
+    command.add_argument("--fast", default="build/flat/final/func_fast")
+    command.set_defaults(run=clock_tree)
 
     command = commands.add_parser("channels", help="channels between the partitions and their order")
     command.add_argument("--def", dest="def_file", default="build/hpic_top/6_final.def")
