@@ -316,6 +316,39 @@ targets-check:
 targets-check-bad:
 	$(PYTHON) tests/cases/targets_bad/run_bad.py
 
+# Port budget table of the partition against flat timing: "before" on the runs
+# named below, "after" once both have been redone on the new budgets
+BUDGET_PART_RUN ?= part-signoff-3
+BUDGET_FLAT_RUN ?= flat-2
+.PHONY: budget-table budget-table-after budget-table-bad
+
+budget-table:
+	@mkdir -p build/budget
+	$(PYTHON) scripts/budget_table.py before --part-name $(BUDGET_PART_RUN) --flat-name $(BUDGET_FLAT_RUN) \
+	  --threads $(THREADS) 2>&1 | tee build/budget/before.log
+
+budget-table-after:
+	@mkdir -p build/budget
+	$(PYTHON) scripts/budget_table.py after --part-name $(BUDGET_PART_RUN) --flat-name $(BUDGET_FLAT_RUN) \
+	  --threads $(THREADS) 2>&1 | tee build/budget/after.log
+
+# The table must refuse a flat run that lacks one port of one instance
+BUDGET_BAD := build/budget/bad
+budget-table-bad:
+	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)/flat
+	@ln -s $(abspath build/flat/final/inputs) $(BUDGET_BAD)/flat/inputs
+	@for session in func_slow func_fast shift_slow shift_fast; do \
+	  mkdir -p $(BUDGET_BAD)/flat/$$session; \
+	  cp build/flat/final/$$session/summary.tsv $(BUDGET_BAD)/flat/$$session/; \
+	  grep -v -P '^u_part2\tjob_valid\t' build/flat/final/$$session/ports.tsv > $(BUDGET_BAD)/flat/$$session/ports.tsv; \
+	done
+	@if $(PYTHON) scripts/budget_table.py before --tables-only --flat $(BUDGET_BAD)/flat --table $(BUDGET_BAD)/table.csv \
+	    --part-name $(BUDGET_PART_RUN) --flat-name bad > $(BUDGET_BAD)/table.log 2>&1; \
+	then echo "budget-table-bad: a flat run without u_part2/job_valid passed"; exit 1; fi
+	@grep -F 'FAIL' $(BUDGET_BAD)/table.log
+	@grep -qF 'has no row for u_part2/job_valid' $(BUDGET_BAD)/table.log
+	@echo "budget-table-bad: the bad input was refused"
+
 # Antennas of the merged top, partitions included, with no credit for a diode
 # that only a higher metal reaches
 .PHONY: antenna-strict antenna-strict-bad

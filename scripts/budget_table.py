@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# Partition port budget table
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from flat_timing import Unreadable, group_of, read_budgets  # noqa: E402
+
+PART = "hpic_part"
+MODES = ("func", "shift")
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CHECKS = {"slow": "setup", "fast": "hold"}
+INSTANCES = ("u_part0", "u_part1", "u_part2", "u_part3")
+
+# Figures that no timed path can give, by port, mode and level ("part" alone or "flat").
+# Every other figure must be found, and each of these must stay absent, so that the list cannot go stale.
+NO_PATH = {
+    ("clk", "*", "*"): "clock port, whose arrival the clock tree sets",
+    ("scan_mode", "*", "*"): "no load in the partition, which has no reset synchronizer",
+    ("scan_en", "*", "*"): "held by case analysis in both modes",
+    ("rst_n", "shift", "flat"): "in shift, scan_mode holds the top's reset synchronizer output inactive",
+}
+
+FIGURES = ("part_setup_ns", "part_hold_ns", "flat_setup_ns", "flat_setup_instance", "flat_hold_ns",
+           "flat_hold_instance", "top_setup_share_ns", "top_hold_share_ns")
+
+
+def say(text):
+    print(f"budget_table: {text}", flush=True)
+
+
+def no_path_reason(port, mode, level):
+    for (name, in_mode, in_level), reason in NO_PATH.items():
+        if name == port and in_mode in ("*", mode) and in_level in ("*", level):
+            return reason
+    return None
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def columns():
+    header = ["port", "group", "direction", "budget_max_ns", "budget_min_ns"]
+    for stage in ("", "after_"):
+        if stage:
+            header += ["after_budget_max_ns", "after_budget_min_ns"]
+        header += [f"{stage}{mode}_{figure}" for mode in MODES for figure in FIGURES]
+    return header + ["note"]
+
+
+def read_tsv(path):
+    with open(path) as stream:
+        return list(csv.DictReader(stream, delimiter="\t"))
+
+
+def read_summary(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    summary = dict(line.split("\t", 1) for line in path.read_text().splitlines() if "\t" in line)
+    if summary.get("complete") != "yes":
+        raise Unreadable(f"{path} is not complete")
+    return summary
+
+
+def slack_value(text, where):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise Unreadable(f"{where}: unreadable slack '{text}'")
+
+
+def run_partition(part_run, sdc_dir, work, threads, timeout):
+    """Time the partition alone on its sign-off run's netlist and parasitics, one session per mode and corner."""
+    netlist = part_run / "layout/final.v"
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    pending = list(sessions)
+    running = {}
+    failed = []
+    while pending or running:
+        while pending and len(running) < threads:
+            mode, corner = pending.pop(0)
+            folder = work / f"{mode}_{corner}"
+            folder.mkdir(parents=True, exist_ok=True)
+            environment = dict(os.environ, PORT_DESIGN=PART, PORT_NETLIST=str(netlist),
+                               PORT_SPEF=str(part_run / f"parasitics/{CORNERS[corner]}.spef"),
+                               PORT_SDC=str(sdc_dir / f"{PART}.{mode}.sdc"), PORT_CORNER=corner,
+                               PORT_OUT=str(folder), PORT_SETTINGS=f"flow/settings/{PART}.tcl")
+            log = open(folder / "sta.log", "w")
+            process = subprocess.Popen(["sta", "-no_splash", "-exit", "scripts/budget_table.tcl"],
+                                       env=environment, stdout=log, stderr=subprocess.STDOUT)
+            running[(mode, corner)] = (process, log, time.time())
+            say(f"started {PART} {mode} {corner}, log {folder / 'sta.log'}")
+        time.sleep(1)
+        for session, (process, log, start) in list(running.items()):
+            status = process.poll()
+            if status is None and time.time() - start > timeout:
+                process.kill()
+                status = "timed out"
+            if status is None:
+                continue
+            log.close()
+            del running[session]
+            say(f"{PART} {session[0]} {session[1]} ended ({status}) after {time.time() - start:.0f} s")
+            if status != 0:
+                failed.append(f"{session[0]} {session[1]} ({status})")
+    if failed:
+        raise Unreadable(f"partition sessions did not finish: {', '.join(failed)}")
+
+
+def read_partition(part_run, work):
+    """Each port's own slack by mode and check, held to the sign-off run's worst slack."""
+    report = json.loads((part_run / "report.json").read_text())
+    figures = report.get("figures", {})
+    slack = {}
+    directions = {}
+    for mode in MODES:
+        for corner, check in CHECKS.items():
+            folder = work / f"{mode}_{corner}"
+            summary = read_summary(folder / "summary.tsv")
+            key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+            if key not in figures:
+                raise Unreadable(f"{part_run / 'report.json'} has no figure {key}")
+            if abs(float(summary["wns_ns"]) - figures[key]) > 0.0005:
+                raise Unreadable(f"the {mode} {corner} session's worst {check} slack {summary['wns_ns']} ns is not "
+                                 f"the sign-off run's {figures[key]:.4f} ns, so its port figures do not stand for that run")
+            rows = read_tsv(folder / "ports.tsv")
+            if len(rows) != int(summary["ports"]):
+                raise Unreadable(f"{folder / 'ports.tsv'} has {len(rows)} rows, the session timed {summary['ports']}")
+            for row in rows:
+                directions[row["port"]] = row["direction"]
+                slack[(row["port"], mode, check)] = slack_value(row[f"{check}_slack_ns"], folder / "ports.tsv")
+            say(f"{PART} {mode} {corner}: {len(rows)} ports, worst {check} {float(summary['wns_ns']):.4f} ns "
+                f"(sign-off run {figures[key]:.4f} ns)")
+    return slack, directions, report.get("verdict", "unknown")
+
+
+def read_flat(flat, part_run, ports):
+    """Each port's worst flat slack over the instances, with the instance, by mode and check."""
+    for corner, full in CORNERS.items():
+        pairs = [(part_run / "layout/final.v", flat / "inputs/part/layout_final.v"),
+                 (part_run / f"parasitics/{full}.spef", flat / f"inputs/part/parasitics_{full}.spef")]
+        for ours, theirs in pairs:
+            if not theirs.is_file():
+                raise Unreadable(f"{theirs} is missing, so the partition layout of the flat run is unknown")
+            if digest(ours) != digest(theirs):
+                raise Unreadable(f"the flat run read {theirs}, which differs from {ours}")
+    worst = {}
+    for mode in MODES:
+        for corner, check in CHECKS.items():
+            folder = flat / f"{mode}_{corner}"
+            summary = read_summary(folder / "summary.tsv")
+            if summary.get("check") != check or summary.get("clocks") != "propagated":
+                raise Unreadable(f"{folder / 'summary.tsv'} is not a {check} run with propagated clocks")
+            seen = {}
+            for row in read_tsv(folder / "ports.tsv"):
+                value = slack_value(row[f"{check}_slack_ns"], folder / "ports.tsv")
+                seen[(row["port"], row["instance"])] = value
+            for port in ports:
+                for instance in INSTANCES:
+                    if (port, instance) not in seen:
+                        raise Unreadable(f"{folder / 'ports.tsv'} has no row for {instance}/{port}")
+                timed = [(seen[(port, instance)], instance) for instance in INSTANCES
+                         if seen[(port, instance)] is not None]
+                if timed and len(timed) != len(INSTANCES):
+                    raise Unreadable(f"{folder / 'ports.tsv'}: {port} is timed in only {len(timed)} instances")
+                worst[(port, mode, check)] = min(timed) if timed else (None, "")
+            extra = {port for port, _ in seen} - set(ports)
+            if extra:
+                raise Unreadable(f"{folder / 'ports.tsv'} has ports that the partition lacks: {sorted(extra)[:3]}")
+            say(f"flat {mode} {corner}: {len(ports)} ports in {len(INSTANCES)} instances")
+    return worst
+
+
+def lef_pins(path):
+    text = Path(path).read_text()
+    pins = set()
+    for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", text, re.M | re.S):
+        if not re.search(r"^\s*USE (POWER|GROUND)", match.group(2), re.M):
+            pins.add(match.group(1))
+    return pins
+
+
+def check_run_budgets(part_run, groups, port_group):
+    """The budgets that the sign-off run applied must be the SDC's."""
+    for mode in MODES:
+        applied = part_run / f"timing/{mode}/{CORNERS['slow']}/effective.sdc"
+        if not applied.is_file():
+            raise Unreadable(f"{applied} is missing")
+        pattern = re.compile(r"^set_(input|output)_delay (\S+) .*-(min|max) .*\[get_ports \{(\S+)\}\]\s*$")
+        found = 0
+        for line in applied.read_text().splitlines():
+            match = pattern.match(line)
+            if not match:
+                continue
+            _, value, side, port = match.groups()
+            budget = groups[port_group[port]]["budget"][side]
+            if abs(float(value) - budget) > 1e-6:
+                raise Unreadable(f"the sign-off run applied {side} {float(value):.3f} ns to {port} in {mode}, "
+                                 f"the SDC gives {budget:.3f} ns")
+            found += 1
+        if not found:
+            raise Unreadable(f"{applied} sets no port delay")
+
+
+def measure(args, work):
+    """Every figure of the table for one pair of runs, by port."""
+    part_run = Path(args.part_run)
+    flat = Path(args.flat)
+    groups, clocks = read_budgets(args.sdc)
+    if not args.tables_only:
+        run_partition(part_run, Path(args.sdc).parent, work, args.threads, args.timeout)
+    part_slack, directions, verdict = read_partition(part_run, work)
+    ports = sorted(directions)
+    if args.lef:
+        pins = lef_pins(args.lef)
+        if pins != set(ports):
+            raise Unreadable(f"{args.lef} and the netlist differ in {sorted(pins ^ set(ports))[:5]}")
+        say(f"{args.lef}: the same {len(pins)} signal pins as the netlist")
+    port_group = {port: group_of(port, groups, clocks) for port in ports}
+    order = list(groups) + ["clock"]
+    ports.sort(key=lambda port: (order.index(port_group[port]), port))
+    check_run_budgets(part_run, groups, port_group)
+    flat_slack = read_flat(flat, part_run, ports)
+
+    rows = {}
+    missing = []
+    for port in ports:
+        group = groups.get(port_group[port])
+        row = {"port": port, "group": port_group[port], "direction": directions[port],
+               "budget_max_ns": "" if group is None else f"{group['budget']['max']:.2f}",
+               "budget_min_ns": "" if group is None else f"{group['budget']['min']:.2f}"}
+        notes = set()
+        for mode in MODES:
+            figures = {"part_setup_ns": part_slack[(port, mode, "setup")],
+                       "part_hold_ns": part_slack[(port, mode, "hold")]}
+            for check in ("setup", "hold"):
+                value, instance = flat_slack[(port, mode, check)]
+                figures[f"flat_{check}_ns"] = value
+                figures[f"flat_{check}_instance"] = instance
+            for level in ("part", "flat"):
+                reason = no_path_reason(port, mode, level)
+                for check in ("setup", "hold"):
+                    present = figures[f"{level}_{check}_ns"] is not None
+                    if reason and present:
+                        missing.append(f"{port} {mode} {level} {check} has a path, but is listed as having none")
+                    elif not reason and not present:
+                        missing.append(f"{port} {mode} {level} {check}: no timed path")
+                if reason:
+                    notes.add(reason)
+            if group is not None and None not in (figures["part_setup_ns"], figures["flat_setup_ns"]):
+                figures["top_setup_share_ns"] = group["budget"]["max"] + figures["part_setup_ns"] \
+                    - figures["flat_setup_ns"]
+            if group is not None and None not in (figures["part_hold_ns"], figures["flat_hold_ns"]):
+                figures["top_hold_share_ns"] = group["budget"]["min"] + figures["flat_hold_ns"] \
+                    - figures["part_hold_ns"]
+            for figure in FIGURES:
+                value = figures.get(figure)
+                row[f"{mode}_{figure}"] = "" if value is None else value
+        row["note"] = "; ".join(sorted(notes))
+        rows[port] = row
+    if missing:
+        raise Unreadable(f"{len(missing)} figures are missing or unexpected, such as: " + "; ".join(missing[:4]))
+    say(f"{len(rows)} ports measured; the partition's sign-off run ended in {verdict}")
+    return rows
+
+
+def text(value):
+    return f"{value:.4f}" if isinstance(value, float) else str(value)
+
+
+def read_table(path):
+    lines = Path(path).read_text().splitlines()
+    comments = [line for line in lines if line.startswith("#")]
+    body = [line for line in lines if not line.startswith("#")]
+    rows = list(csv.DictReader(body))
+    if not rows or list(rows[0]) != columns():
+        raise Unreadable(f"{path} does not have the table's columns")
+    return comments, rows
+
+
+def write_table(path, comments, rows):
+    with open(path, "w", newline="") as stream:
+        for line in comments:
+            stream.write(line + "\n")
+        writer = csv.DictWriter(stream, fieldnames=columns(), lineterminator="\n")
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: text(row.get(key, "")) for key in columns()})
+
+
+def summary_by_group(rows, stage=""):
+    """Worst figures of each port group over its ports and both modes."""
+    groups = {}
+    for row in rows:
+        groups.setdefault(row["group"], []).append(row)
+    lines = [f"{'group':16} {'dir':6} {'max':>6} {'min':>6} {'part su':>8} {'flat su':>8} {'share su':>9} "
+             f"{'part ho':>8} {'flat ho':>8} {'share ho':>9}  worst setup / worst hold"]
+    for name, members in groups.items():
+        def pick(figure, choose):
+            found = [(float(row[f"{stage}{mode}_{figure}"]), row["port"], mode, row)
+                     for row in members for mode in MODES if row[f"{stage}{mode}_{figure}"] != ""]
+            # Name the func mode where both modes give the same figure
+            if choose is max:
+                return max(found, key=lambda entry: (entry[0], entry[2] == "func")) if found else None
+            return min(found, key=lambda entry: (entry[0], entry[2] != "func")) if found else None
+        part_setup = pick("part_setup_ns", min)
+        part_hold = pick("part_hold_ns", min)
+        flat_setup = pick("flat_setup_ns", min)
+        flat_hold = pick("flat_hold_ns", min)
+        share_setup = pick("top_setup_share_ns", max)
+        share_hold = pick("top_hold_share_ns", min)
+        if stage:
+            budget = (members[0]["after_budget_max_ns"], members[0]["after_budget_min_ns"])
+        else:
+            budget = (members[0]["budget_max_ns"], members[0]["budget_min_ns"])
+
+        def show(entry):
+            return "-" if entry is None else f"{entry[0]:.3f}"
+
+        def where(entry, figure):
+            if entry is None:
+                return "-"
+            return f"{entry[3][f'{stage}{entry[2]}_{figure}_instance']}/{entry[1]} {entry[2]}"
+        lines.append(f"{name:16} {members[0]['direction']:6} {str(budget[0]):>6} {str(budget[1]):>6} "
+                     f"{show(part_setup):>8} {show(flat_setup):>8} {show(share_setup):>9} "
+                     f"{show(part_hold):>8} {show(flat_hold):>8} {show(share_hold):>9}  "
+                     f"{where(flat_setup, 'flat_setup')} / {where(flat_hold, 'flat_hold')}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Budget, own slack and flat slack of every partition port")
+    parser.add_argument("stage", choices=["before", "after"],
+                        help="before: write the table; after: fill its after columns from the runs on the new budgets")
+    parser.add_argument("--sdc", default=f"constraints/{PART}.sdc")
+    parser.add_argument("--part-run", default=f"build/signoff/{PART}", help="the partition's sign-off run folder")
+    parser.add_argument("--flat", default="build/flat/final", help="the flat timing run folder")
+    parser.add_argument("--part-name", required=True, help="the partition run's name in the run records")
+    parser.add_argument("--flat-name", required=True, help="the flat run's name in the run records")
+    parser.add_argument("--lef", default=f"build/{PART}/{PART}.lef")
+    parser.add_argument("--table", default="runs/budget-table.csv")
+    parser.add_argument("--work", default="build/budget")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--tables-only", action="store_true", help="reuse the partition sessions of an earlier run")
+    args = parser.parse_args()
+
+    work = Path(args.work) / args.stage
+    try:
+        measured = measure(args, work)
+        if args.stage == "before":
+            comments = [f"# Generated by scripts/budget_table.py (make budget-table) from runs {args.part_name} "
+                        f"and {args.flat_name}; do not edit."]
+            rows = []
+            for port, row in measured.items():
+                rows.append(dict(row, **{key: "" for key in columns() if key.startswith("after_")}))
+        else:
+            comments, rows = read_table(args.table)
+            if {row["port"] for row in rows} != set(measured):
+                raise Unreadable(f"{args.table} and the new runs differ in their ports")
+            for row in rows:
+                new = measured[row["port"]]
+                if new["group"] != row["group"] or new["direction"] != row["direction"]:
+                    raise Unreadable(f"{row['port']} changed group or direction since the table was written")
+                row["after_budget_max_ns"] = new["budget_max_ns"]
+                row["after_budget_min_ns"] = new["budget_min_ns"]
+                for mode in MODES:
+                    for figure in FIGURES:
+                        row[f"after_{mode}_{figure}"] = new[f"{mode}_{figure}"]
+            comments = [line for line in comments if not line.startswith("# After:")]
+            comments.append(f"# After: runs {args.part_name} and {args.flat_name}, by scripts/budget_table.py after.")
+    except (OSError, KeyError, ValueError, Unreadable) as error:
+        say(f"FAIL {error}")
+        return 1
+
+    Path(args.table).parent.mkdir(parents=True, exist_ok=True)
+    write_table(args.table, comments, rows)
+    say(f"{len(rows)} rows written to {args.table}")
+    _, rows = read_table(args.table)
+    lines = ["Worst figures of each port group over its ports and both modes, ns "
+             "(setup at the slow corner, hold at the fast corner)", ""]
+    lines += summary_by_group(rows, "after_" if args.stage == "after" else "")
+    print("\n".join(lines), flush=True)
+    (Path(args.work) / f"summary_{args.stage}.txt").write_text("\n".join(lines) + "\n")
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

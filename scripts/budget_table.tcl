@@ -1,0 +1,118 @@
+# Partition port slack
+
+# Read the session's settings
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "budget_table: $name is not set"
+  }
+  return $::env($name)
+}
+
+set design [setting PORT_DESIGN]
+set netlist [setting PORT_NETLIST]
+set spef [setting PORT_SPEF]
+set sdc [setting PORT_SDC]
+set corner [setting PORT_CORNER]
+set out [setting PORT_OUT]
+set settings_file [setting PORT_SETTINGS]
+file mkdir $out
+file delete -force $out/summary.tsv $out/ports.tsv
+
+# Check every input before the long steps
+foreach file [list $netlist $spef $sdc $settings_file] {
+  if {![file readable $file]} {
+    error "budget_table: cannot read $file"
+  }
+}
+if {$corner ni {slow fast}} {
+  error "budget_table: corner $corner is neither slow nor fast"
+}
+
+# Read the corner's libraries
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+set reader [interp create]
+$reader eval [list source $settings_file]
+set masters [$reader eval {set macro_masters}]
+interp delete $reader
+foreach master $masters {
+  set view $sram_dir/lib/${master}_$sram_corner($corner).lib
+  if {![file readable $view]} {
+    error "budget_table: no $corner Liberty view of $master"
+  }
+  read_liberty $view
+}
+
+# Link the layout netlist and annotate its wires
+puts "budget_table: reading $netlist and $spef"
+read_verilog $netlist
+link_design $design
+read_spef $spef
+
+# Apply the constraints with a built clock tree
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, because the reduced net models that the budgets'
+# clock arrival query builds miss the SDC's later set_load until they are rebuilt.
+read_spef $spef
+
+# Time setup at the slow corner and hold at the fast one
+if {$corner eq "slow"} {
+  set check setup
+  set side max
+} else {
+  set check hold
+  set side min
+}
+set worst [sta::worst_slack -$side]
+puts [format "budget_table: %s %s WNS %.4f ns" $corner $check $worst]
+
+# Find the worst path from every input and to every output
+set file [open $out/ports.tsv w]
+puts $file "port\tdirection\t${check}_slack_ns\tstartpoint\tendpoint"
+set count 0
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  set slack none
+  set start -
+  set end -
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "none" || $value < $slack} {
+      set slack $value
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$slack ne "none"} {
+    set slack [format %.4f $slack]
+  }
+  puts $file [join [list [get_full_name $port] $direction $slack $start $end] \t]
+  incr count
+}
+close $file
+puts "budget_table: $count ports timed"
+
+# Write the summary last, so that it shows a finished session
+set file [open $out/summary.tsv w]
+puts $file "netlist\t$netlist"
+puts $file "spef\t$spef"
+puts $file "sdc\t$sdc"
+puts $file "corner\t$corner"
+puts $file "check\t$check"
+puts $file "wns_ns\t[format %.4f $worst]"
+puts $file "ports\t$count"
+puts $file "complete\tyes"
+close $file
