@@ -320,7 +320,7 @@ targets-check-bad:
 # named below, "after" once both have been redone on the new budgets
 BUDGET_PART_RUN ?= part-signoff-3
 BUDGET_FLAT_RUN ?= flat-2
-.PHONY: budget-table budget-table-after budget-table-bad
+.PHONY: budget-table budget-table-after budget-table-bad rebudget
 
 budget-table:
 	@mkdir -p build/budget
@@ -332,7 +332,11 @@ budget-table-after:
 	$(PYTHON) scripts/budget_table.py after --part-name $(BUDGET_PART_RUN) --flat-name $(BUDGET_FLAT_RUN) \
 	  --threads $(THREADS) 2>&1 | tee build/budget/after.log
 
-# The table must refuse a flat run that lacks one port of one instance
+rebudget:
+	$(PYTHON) scripts/rebudget.py $(REBUDGET_ARGS)
+
+# Both scripts must refuse a flat run that lacks one port of one instance, and a
+# table whose budgets are no longer the SDC's
 BUDGET_BAD := build/budget/bad
 budget-table-bad:
 	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)/flat
@@ -347,7 +351,12 @@ budget-table-bad:
 	then echo "budget-table-bad: a flat run without u_part2/job_valid passed"; exit 1; fi
 	@grep -F 'FAIL' $(BUDGET_BAD)/table.log
 	@grep -qF 'has no row for u_part2/job_valid' $(BUDGET_BAD)/table.log
-	@echo "budget-table-bad: the bad input was refused"
+	@sed -e '/^job_valid,/s/,2\.50,/,2.60,/' runs/budget-table.csv > $(BUDGET_BAD)/stale.csv
+	@if $(PYTHON) scripts/rebudget.py --table $(BUDGET_BAD)/stale.csv > $(BUDGET_BAD)/rebudget.log 2>&1; \
+	then echo "budget-table-bad: a stale table passed"; exit 1; fi
+	@grep -F 'FAIL' $(BUDGET_BAD)/rebudget.log
+	@grep -qF 'job_valid: the table' $(BUDGET_BAD)/rebudget.log
+	@echo "budget-table-bad: both bad inputs were refused"
 
 # Antennas of the merged top, partitions included, with no credit for a diode
 # that only a higher metal reaches
