@@ -319,17 +319,18 @@ targets-check-bad:
 # Port budget table of the partition against flat timing: "before" on the runs
 # named below, "after" once both have been redone on the new budgets
 BUDGET_PART_RUN ?= part-signoff-3
+BUDGET_TOP_RUN ?= top-signoff-2
 BUDGET_FLAT_RUN ?= flat-2
 .PHONY: budget-table budget-table-after budget-table-bad rebudget
 
 budget-table:
 	@mkdir -p build/budget
-	$(PYTHON) scripts/budget_table.py before --part-name $(BUDGET_PART_RUN) --flat-name $(BUDGET_FLAT_RUN) \
+	$(PYTHON) scripts/budget_table.py before --part-name $(BUDGET_PART_RUN) --top-name $(BUDGET_TOP_RUN) --flat-name $(BUDGET_FLAT_RUN) \
 	  --threads $(THREADS) 2>&1 | tee build/budget/before.log
 
 budget-table-after:
 	@mkdir -p build/budget
-	$(PYTHON) scripts/budget_table.py after --part-name $(BUDGET_PART_RUN) --flat-name $(BUDGET_FLAT_RUN) \
+	$(PYTHON) scripts/budget_table.py after --part-name $(BUDGET_PART_RUN) --top-name $(BUDGET_TOP_RUN) --flat-name $(BUDGET_FLAT_RUN) \
 	  --threads $(THREADS) 2>&1 | tee build/budget/after.log
 
 rebudget:
@@ -347,7 +348,7 @@ budget-table-bad:
 	  grep -v -P '^u_part2\tjob_valid\t' build/flat/final/$$session/ports.tsv > $(BUDGET_BAD)/flat/$$session/ports.tsv; \
 	done
 	@if $(PYTHON) scripts/budget_table.py before --tables-only --flat $(BUDGET_BAD)/flat --table $(BUDGET_BAD)/table.csv \
-	    --part-name $(BUDGET_PART_RUN) --flat-name bad > $(BUDGET_BAD)/table.log 2>&1; \
+	    --part-name $(BUDGET_PART_RUN) --top-name $(BUDGET_TOP_RUN) --flat-name bad > $(BUDGET_BAD)/table.log 2>&1; \
 	then echo "budget-table-bad: a flat run without u_part2/job_valid passed"; exit 1; fi
 	@grep -F 'FAIL' $(BUDGET_BAD)/table.log
 	@grep -qF 'has no row for u_part2/job_valid' $(BUDGET_BAD)/table.log

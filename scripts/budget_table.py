@@ -16,22 +16,27 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from flat_timing import Unreadable, group_of, read_budgets  # noqa: E402
 
 PART = "hpic_part"
+TOP = "hpic_top"
 MODES = ("func", "shift")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 CHECKS = {"slow": "setup", "fast": "hold"}
 INSTANCES = ("u_part0", "u_part1", "u_part2", "u_part3")
 
-# Figures that no timed path can give, by port, mode and level ("part" alone or "flat").
-# Every other figure must be found, and each of these must stay absent, so that the list cannot go stale.
+# Figures that no timed path can give, by port, mode and level: the partition alone ("part"), the top
+# on the partition's timing views ("view") or both levels flat ("flat"). Every other figure must be
+# found, and each of these must stay absent, so that the list cannot go stale.
 NO_PATH = {
-    ("clk", "*", "*"): "clock port, whose arrival the clock tree sets",
     ("scan_mode", "*", "*"): "no load in the partition, which has no reset synchronizer",
     ("scan_en", "*", "*"): "held by case analysis in both modes",
-    ("rst_n", "shift", "flat"): "in shift, scan_mode holds the top's reset synchronizer output inactive",
+    ("rst_n", "shift", "view flat"): "in shift, scan_mode holds the top's reset synchronizer output inactive",
 }
+LEVELS = ("part", "view", "flat")
 
-FIGURES = ("part_setup_ns", "part_hold_ns", "flat_setup_ns", "flat_setup_instance", "flat_hold_ns",
-           "flat_hold_instance", "top_setup_share_ns", "top_hold_share_ns")
+# Clock pins carry no port budget, so their figures are left out at every level
+CLOCK_NOTE = "clock port, whose arrival the clock tree sets"
+
+FIGURES = ("part_setup_ns", "part_hold_ns", "view_setup_ns", "view_hold_ns", "flat_setup_ns", "flat_setup_instance",
+           "flat_hold_ns", "flat_hold_instance", "top_setup_share_ns", "top_hold_share_ns")
 
 
 def say(text):
@@ -40,7 +45,7 @@ def say(text):
 
 def no_path_reason(port, mode, level):
     for (name, in_mode, in_level), reason in NO_PATH.items():
-        if name == port and in_mode in ("*", mode) and in_level in ("*", level):
+        if name == port and in_mode in ("*", mode) and (in_level == "*" or level in in_level.split()):
             return reason
     return None
 
@@ -81,27 +86,40 @@ def slack_value(text, where):
         raise Unreadable(f"{where}: unreadable slack '{text}'")
 
 
-def run_partition(part_run, sdc_dir, work, threads, timeout):
-    """Time the partition alone on its sign-off run's netlist and parasitics, one session per mode and corner."""
-    netlist = part_run / "layout/final.v"
-    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
-    pending = list(sessions)
+def session_specs(part_run, top_run, sdc_dir, work):
+    """The partition alone on its sign-off run's layout, and the top on the partition's timing views."""
+    specs = []
+    for mode in MODES:
+        for corner in CORNERS:
+            specs.append(("part", mode, corner, dict(
+                PORT_DESIGN=PART, PORT_NETLIST=str(part_run / "layout/final.v"),
+                PORT_SPEF=str(part_run / f"parasitics/{CORNERS[corner]}.spef"),
+                PORT_SDC=str(sdc_dir / f"{PART}.{mode}.sdc"), PORT_CORNER=corner,
+                PORT_OUT=str(work / f"part_{mode}_{corner}"), PORT_SETTINGS=f"flow/settings/{PART}.tcl")))
+            specs.append(("view", mode, corner, dict(
+                PORT_DESIGN=TOP, PORT_NETLIST=str(top_run / "layout/final.v"),
+                PORT_SPEF=str(top_run / f"parasitics/{CORNERS[corner]}.spef"),
+                PORT_SDC=str(sdc_dir / f"{TOP}.{mode}.sdc"), PORT_CORNER=corner,
+                PORT_OUT=str(work / f"view_{mode}_{corner}"), PORT_SETTINGS=f"flow/settings/{TOP}.tcl",
+                PORT_VIEWS=f"build/{PART}/{PART}_{corner}.lib", PORT_BLOCK=PART)))
+    return specs
+
+
+def run_sessions(specs, threads, timeout):
+    """Run the timing sessions, at most threads at a time."""
+    pending = list(specs)
     running = {}
     failed = []
     while pending or running:
         while pending and len(running) < threads:
-            mode, corner = pending.pop(0)
-            folder = work / f"{mode}_{corner}"
+            level, mode, corner, settings = pending.pop(0)
+            folder = Path(settings["PORT_OUT"])
             folder.mkdir(parents=True, exist_ok=True)
-            environment = dict(os.environ, PORT_DESIGN=PART, PORT_NETLIST=str(netlist),
-                               PORT_SPEF=str(part_run / f"parasitics/{CORNERS[corner]}.spef"),
-                               PORT_SDC=str(sdc_dir / f"{PART}.{mode}.sdc"), PORT_CORNER=corner,
-                               PORT_OUT=str(folder), PORT_SETTINGS=f"flow/settings/{PART}.tcl")
             log = open(folder / "sta.log", "w")
             process = subprocess.Popen(["sta", "-no_splash", "-exit", "scripts/budget_table.tcl"],
-                                       env=environment, stdout=log, stderr=subprocess.STDOUT)
-            running[(mode, corner)] = (process, log, time.time())
-            say(f"started {PART} {mode} {corner}, log {folder / 'sta.log'}")
+                                       env=dict(os.environ, **settings), stdout=log, stderr=subprocess.STDOUT)
+            running[(level, mode, corner)] = (process, log, time.time())
+            say(f"started {level} {mode} {corner}, log {folder / 'sta.log'}")
         time.sleep(1)
         for session, (process, log, start) in list(running.items()):
             status = process.poll()
@@ -112,48 +130,58 @@ def run_partition(part_run, sdc_dir, work, threads, timeout):
                 continue
             log.close()
             del running[session]
-            say(f"{PART} {session[0]} {session[1]} ended ({status}) after {time.time() - start:.0f} s")
+            say(f"{' '.join(session)} ended ({status}) after {time.time() - start:.0f} s")
             if status != 0:
-                failed.append(f"{session[0]} {session[1]} ({status})")
+                failed.append(f"{' '.join(session)} ({status})")
     if failed:
-        raise Unreadable(f"partition sessions did not finish: {', '.join(failed)}")
+        raise Unreadable(f"timing sessions did not finish: {', '.join(failed)}")
 
 
-def read_partition(part_run, work):
-    """Each port's own slack by mode and check, held to the sign-off run's worst slack."""
-    report = json.loads((part_run / "report.json").read_text())
+def read_sessions(level, run, work, instances):
+    """Each port's slack by mode and check, worst over the instances, held to the run's own worst slack."""
+    report = json.loads((run / "report.json").read_text())
     figures = report.get("figures", {})
     slack = {}
     directions = {}
     for mode in MODES:
         for corner, check in CHECKS.items():
-            folder = work / f"{mode}_{corner}"
+            folder = work / f"{level}_{mode}_{corner}"
             summary = read_summary(folder / "summary.tsv")
             key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
             if key not in figures:
-                raise Unreadable(f"{part_run / 'report.json'} has no figure {key}")
+                raise Unreadable(f"{run / 'report.json'} has no figure {key}")
             if abs(float(summary["wns_ns"]) - figures[key]) > 0.0005:
-                raise Unreadable(f"the {mode} {corner} session's worst {check} slack {summary['wns_ns']} ns is not "
-                                 f"the sign-off run's {figures[key]:.4f} ns, so its port figures do not stand for that run")
+                raise Unreadable(f"the {level} {mode} {corner} session's worst {check} slack {summary['wns_ns']} ns "
+                                 f"is not the sign-off run's {figures[key]:.4f} ns, so its port figures do not "
+                                 f"stand for that run")
             rows = read_tsv(folder / "ports.tsv")
             if len(rows) != int(summary["ports"]):
                 raise Unreadable(f"{folder / 'ports.tsv'} has {len(rows)} rows, the session timed {summary['ports']}")
+            seen = {}
             for row in rows:
                 directions[row["port"]] = row["direction"]
-                slack[(row["port"], mode, check)] = slack_value(row[f"{check}_slack_ns"], folder / "ports.tsv")
-            say(f"{PART} {mode} {corner}: {len(rows)} ports, worst {check} {float(summary['wns_ns']):.4f} ns "
+                seen[(row["port"], row["instance"])] = slack_value(row[f"{check}_slack_ns"], folder / "ports.tsv")
+            for port in {port for port, _ in seen}:
+                for instance in instances:
+                    if (port, instance) not in seen:
+                        raise Unreadable(f"{folder / 'ports.tsv'} has no row for {instance}/{port}")
+                timed = [seen[(port, instance)] for instance in instances if seen[(port, instance)] is not None]
+                if timed and len(timed) != len(instances):
+                    raise Unreadable(f"{folder / 'ports.tsv'}: {port} is timed in only {len(timed)} instances")
+                slack[(port, mode, check)] = min(timed) if timed else None
+            say(f"{level} {mode} {corner}: {len(seen)} port pins, worst {check} {float(summary['wns_ns']):.4f} ns "
                 f"(sign-off run {figures[key]:.4f} ns)")
     return slack, directions, report.get("verdict", "unknown")
 
 
-def read_flat(flat, part_run, ports):
+def read_flat(flat, runs, ports):
     """Each port's worst flat slack over the instances, with the instance, by mode and check."""
-    for corner, full in CORNERS.items():
-        pairs = [(part_run / "layout/final.v", flat / "inputs/part/layout_final.v"),
-                 (part_run / f"parasitics/{full}.spef", flat / f"inputs/part/parasitics_{full}.spef")]
+    for (level, run), full in ((pair, full) for pair in runs.items() for full in CORNERS.values()):
+        pairs = [(run / "layout/final.v", flat / f"inputs/{level}/layout_final.v"),
+                 (run / f"parasitics/{full}.spef", flat / f"inputs/{level}/parasitics_{full}.spef")]
         for ours, theirs in pairs:
             if not theirs.is_file():
-                raise Unreadable(f"{theirs} is missing, so the partition layout of the flat run is unknown")
+                raise Unreadable(f"{theirs} is missing, so the layout that the flat run read is unknown")
             if digest(ours) != digest(theirs):
                 raise Unreadable(f"the flat run read {theirs}, which differs from {ours}")
     worst = {}
@@ -217,11 +245,15 @@ def check_run_budgets(part_run, groups, port_group):
 def measure(args, work):
     """Every figure of the table for one pair of runs, by port."""
     part_run = Path(args.part_run)
+    top_run = Path(args.top_run)
     flat = Path(args.flat)
     groups, clocks = read_budgets(args.sdc)
     if not args.tables_only:
-        run_partition(part_run, Path(args.sdc).parent, work, args.threads, args.timeout)
-    part_slack, directions, verdict = read_partition(part_run, work)
+        run_sessions(session_specs(part_run, top_run, Path(args.sdc).parent, work), args.threads, args.timeout)
+    part_slack, directions, verdict = read_sessions("part", part_run, work, ["-"])
+    view_slack, view_directions, _ = read_sessions("view", top_run, work, INSTANCES)
+    if view_directions != directions:
+        raise Unreadable("the partition's ports and the pins of its instances at the top differ")
     ports = sorted(directions)
     if args.lef:
         pins = lef_pins(args.lef)
@@ -232,7 +264,7 @@ def measure(args, work):
     order = list(groups) + ["clock"]
     ports.sort(key=lambda port: (order.index(port_group[port]), port))
     check_run_budgets(part_run, groups, port_group)
-    flat_slack = read_flat(flat, part_run, ports)
+    flat_slack = read_flat(flat, {"part": part_run, "top": top_run}, ports)
 
     rows = {}
     missing = []
@@ -242,14 +274,20 @@ def measure(args, work):
                "budget_max_ns": "" if group is None else f"{group['budget']['max']:.2f}",
                "budget_min_ns": "" if group is None else f"{group['budget']['min']:.2f}"}
         notes = set()
+        if group is None:
+            row.update({f"{mode}_{figure}": "" for mode in MODES for figure in FIGURES}, note=CLOCK_NOTE)
+            rows[port] = row
+            continue
         for mode in MODES:
             figures = {"part_setup_ns": part_slack[(port, mode, "setup")],
-                       "part_hold_ns": part_slack[(port, mode, "hold")]}
+                       "part_hold_ns": part_slack[(port, mode, "hold")],
+                       "view_setup_ns": view_slack[(port, mode, "setup")],
+                       "view_hold_ns": view_slack[(port, mode, "hold")]}
             for check in ("setup", "hold"):
                 value, instance = flat_slack[(port, mode, check)]
                 figures[f"flat_{check}_ns"] = value
                 figures[f"flat_{check}_instance"] = instance
-            for level in ("part", "flat"):
+            for level in LEVELS:
                 reason = no_path_reason(port, mode, level)
                 for check in ("setup", "hold"):
                     present = figures[f"{level}_{check}_ns"] is not None
@@ -305,8 +343,8 @@ def summary_by_group(rows, stage=""):
     groups = {}
     for row in rows:
         groups.setdefault(row["group"], []).append(row)
-    lines = [f"{'group':16} {'dir':6} {'max':>6} {'min':>6} {'part su':>8} {'flat su':>8} {'share su':>9} "
-             f"{'part ho':>8} {'flat ho':>8} {'share ho':>9}  worst setup / worst hold"]
+    lines = [f"{'group':16} {'dir':6} {'max':>6} {'min':>6} {'part su':>8} {'view su':>8} {'flat su':>8} {'share su':>9} "
+             f"{'part ho':>8} {'view ho':>8} {'flat ho':>8} {'share ho':>9}  worst flat setup / worst flat hold"]
     for name, members in groups.items():
         def pick(figure, choose):
             found = [(float(row[f"{stage}{mode}_{figure}"]), row["port"], mode, row)
@@ -317,6 +355,8 @@ def summary_by_group(rows, stage=""):
             return min(found, key=lambda entry: (entry[0], entry[2] != "func")) if found else None
         part_setup = pick("part_setup_ns", min)
         part_hold = pick("part_hold_ns", min)
+        view_setup = pick("view_setup_ns", min)
+        view_hold = pick("view_hold_ns", min)
         flat_setup = pick("flat_setup_ns", min)
         flat_hold = pick("flat_hold_ns", min)
         share_setup = pick("top_setup_share_ns", max)
@@ -334,8 +374,8 @@ def summary_by_group(rows, stage=""):
                 return "-"
             return f"{entry[3][f'{stage}{entry[2]}_{figure}_instance']}/{entry[1]} {entry[2]}"
         lines.append(f"{name:16} {members[0]['direction']:6} {str(budget[0]):>6} {str(budget[1]):>6} "
-                     f"{show(part_setup):>8} {show(flat_setup):>8} {show(share_setup):>9} "
-                     f"{show(part_hold):>8} {show(flat_hold):>8} {show(share_hold):>9}  "
+                     f"{show(part_setup):>8} {show(view_setup):>8} {show(flat_setup):>8} {show(share_setup):>9} "
+                     f"{show(part_hold):>8} {show(view_hold):>8} {show(flat_hold):>8} {show(share_hold):>9}  "
                      f"{where(flat_setup, 'flat_setup')} / {where(flat_hold, 'flat_hold')}")
     return lines
 
@@ -346,23 +386,25 @@ def main():
                         help="before: write the table; after: fill its after columns from the runs on the new budgets")
     parser.add_argument("--sdc", default=f"constraints/{PART}.sdc")
     parser.add_argument("--part-run", default=f"build/signoff/{PART}", help="the partition's sign-off run folder")
+    parser.add_argument("--top-run", default=f"build/signoff/{TOP}", help="the top's sign-off run folder")
     parser.add_argument("--flat", default="build/flat/final", help="the flat timing run folder")
     parser.add_argument("--part-name", required=True, help="the partition run's name in the run records")
+    parser.add_argument("--top-name", required=True, help="the top run's name in the run records")
     parser.add_argument("--flat-name", required=True, help="the flat run's name in the run records")
     parser.add_argument("--lef", default=f"build/{PART}/{PART}.lef")
     parser.add_argument("--table", default="runs/budget-table.csv")
     parser.add_argument("--work", default="build/budget")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--tables-only", action="store_true", help="reuse the partition sessions of an earlier run")
+    parser.add_argument("--tables-only", action="store_true", help="reuse the timing sessions of an earlier run")
     args = parser.parse_args()
 
     work = Path(args.work) / args.stage
     try:
         measured = measure(args, work)
         if args.stage == "before":
-            comments = [f"# Generated by scripts/budget_table.py (make budget-table) from runs {args.part_name} "
-                        f"and {args.flat_name}; do not edit."]
+            comments = [f"# Generated by scripts/budget_table.py (make budget-table) from runs {args.part_name}, "
+                        f"{args.top_name} and {args.flat_name}; do not edit."]
             rows = []
             for port, row in measured.items():
                 rows.append(dict(row, **{key: "" for key in columns() if key.startswith("after_")}))
@@ -380,7 +422,8 @@ def main():
                     for figure in FIGURES:
                         row[f"after_{mode}_{figure}"] = new[f"{mode}_{figure}"]
             comments = [line for line in comments if not line.startswith("# After:")]
-            comments.append(f"# After: runs {args.part_name} and {args.flat_name}, by scripts/budget_table.py after.")
+            comments.append(f"# After: runs {args.part_name}, {args.top_name} and {args.flat_name}, "
+                            f"by scripts/budget_table.py after.")
     except (OSError, KeyError, ValueError, Unreadable) as error:
         say(f"FAIL {error}")
         return 1

@@ -1,4 +1,4 @@
-# Partition port slack
+# Port slack of one level
 
 # Read the session's settings
 proc setting {name} {
@@ -15,11 +15,13 @@ set sdc [setting PORT_SDC]
 set corner [setting PORT_CORNER]
 set out [setting PORT_OUT]
 set settings_file [setting PORT_SETTINGS]
+set views [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : ""}]
+set block [expr {[info exists ::env(PORT_BLOCK)] ? $::env(PORT_BLOCK) : ""}]
 file mkdir $out
 file delete -force $out/summary.tsv $out/ports.tsv
 
 # Check every input before the long steps
-foreach file [list $netlist $spef $sdc $settings_file] {
+foreach file [concat [list $netlist $spef $sdc $settings_file] $views] {
   if {![file readable $file]} {
     error "budget_table: cannot read $file"
   }
@@ -27,8 +29,11 @@ foreach file [list $netlist $spef $sdc $settings_file] {
 if {$corner ni {slow fast}} {
   error "budget_table: corner $corner is neither slow nor fast"
 }
+if {($views eq "") != ($block eq "")} {
+  error "budget_table: give a block's timing views and its name together"
+}
 
-# Read the corner's libraries
+# Read the corner's libraries, then the timing views of a hardened block
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -43,6 +48,9 @@ foreach master $masters {
   if {![file readable $view]} {
     error "budget_table: no $corner Liberty view of $master"
   }
+  read_liberty $view
+}
+foreach view $views {
   read_liberty $view
 }
 
@@ -74,19 +82,38 @@ if {$corner eq "slow"} {
 set worst [sta::worst_slack -$side]
 puts [format "budget_table: %s %s WNS %.4f ns" $corner $check $worst]
 
-# Find the worst path from every input and to every output
+# Find the worst path through every port, or through every pin of the block's instances
 set file [open $out/ports.tsv w]
-puts $file "port\tdirection\t${check}_slack_ns\tstartpoint\tendpoint"
+puts $file "instance\tport\tdirection\t${check}_slack_ns\tstartpoint\tendpoint"
+if {$block eq ""} {
+  set targets [lmap port [get_ports *] { list - $port }]
+} else {
+  set targets {}
+  foreach cell [get_cells -filter "ref_name == $block" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      lappend targets [list [get_full_name $cell] $pin]
+    }
+  }
+  if {![llength $targets]} {
+    error "budget_table: $design holds no instance of $block"
+  }
+}
 set count 0
-foreach port [get_ports *] {
-  set direction [get_property $port direction]
+foreach target $targets {
+  lassign $target instance object
+  set direction [get_property $object direction]
   set slack none
   set start -
   set end -
-  if {$direction eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {$instance ne "-"} {
+    set paths [find_timing_paths -through $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set name [get_property $object lib_pin_name]
+  } elseif {$direction eq "input"} {
+    set paths [find_timing_paths -from $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set name [get_full_name $object]
   } else {
-    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set name [get_full_name $object]
   }
   foreach path $paths {
     set value [get_property $path slack]
@@ -99,7 +126,7 @@ foreach port [get_ports *] {
   if {$slack ne "none"} {
     set slack [format %.4f $slack]
   }
-  puts $file [join [list [get_full_name $port] $direction $slack $start $end] \t]
+  puts $file [join [list $instance $name $direction $slack $start $end] \t]
   incr count
 }
 close $file
@@ -107,9 +134,11 @@ puts "budget_table: $count ports timed"
 
 # Write the summary last, so that it shows a finished session
 set file [open $out/summary.tsv w]
+puts $file "design\t$design"
 puts $file "netlist\t$netlist"
 puts $file "spef\t$spef"
 puts $file "sdc\t$sdc"
+puts $file "views\t$views"
 puts $file "corner\t$corner"
 puts $file "check\t$check"
 puts $file "wns_ns\t[format %.4f $worst]"
