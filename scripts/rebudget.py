@@ -30,8 +30,8 @@ def read_table(path):
         raise Unreadable(f"{path} holds no rows")
     needed = ["port", "group", "direction", "budget_max_ns", "budget_min_ns"] + \
         [f"{mode}_{figure}" for mode in MODES for figure in
-         ("part_setup_ns", "part_hold_ns", "flat_setup_instance", "flat_hold_instance",
-          "top_setup_share_ns", "top_hold_share_ns")]
+         ("part_setup_ns", "part_hold_ns", "view_setup_ns", "view_hold_ns", "flat_setup_ns", "flat_hold_ns",
+          "flat_setup_instance", "flat_hold_instance", "top_setup_share_ns", "top_hold_share_ns")]
     absent = [column for column in needed if column not in rows[0]]
     if absent:
         raise Unreadable(f"{path} lacks the columns {', '.join(absent)}")
@@ -124,8 +124,18 @@ def derive(rows, groups, args):
             raise Unreadable(f"group {name} has no measured share of the top")
         share_setup = max(setup, key=lambda entry: (entry[0], entry[2] == "func"))
         share_hold = min(hold, key=lambda entry: (entry[0], entry[2] != "func"))
-        new_max = step_up(share_setup[0] + args.margin_setup, args.step)
-        new_min = step_down(share_hold[0] - args.margin_hold, args.step)
+
+        # Add what the top's own timing, on the partition's views, would not see of a later change
+        hidden = {}
+        for check in ("setup", "hold"):
+            differences = [number(row, f"{mode}_view_{check}_ns") - number(row, f"{mode}_flat_{check}_ns")
+                           for row in members for mode in MODES
+                           if row[f"{mode}_view_{check}_ns"] != "" and row[f"{mode}_flat_{check}_ns"] != ""]
+            hidden[check] = max([0.0] + differences)
+        margin_setup = args.change_setup + hidden["setup"]
+        margin_hold = args.change_hold + hidden["hold"]
+        new_max = step_up(share_setup[0] + margin_setup, args.step)
+        new_min = step_down(share_hold[0] - margin_hold, args.step)
         if name in CHIP_DELAYS and new_max < CHIP_DELAYS[name]:
             raise Unreadable(f"{name}: {new_max:.2f} ns would leave less than the chip's {CHIP_DELAYS[name]} ns outside")
         if new_min > new_max:
@@ -139,6 +149,7 @@ def derive(rows, groups, args):
         proposals.append({
             "group": name, "direction": group["direction"], "old_max": old_max, "old_min": old_min,
             "share_setup": share_setup, "share_hold": share_hold, "new_max": new_max, "new_min": new_min,
+            "margin_setup": margin_setup, "margin_hold": margin_hold,
             "part_setup_after": (part_setup[0] - (new_max - old_max),) + part_setup[1:],
             "part_hold_after": (part_hold[0] + (new_min - old_min),) + part_hold[1:],
         })
@@ -154,17 +165,18 @@ def verdict(old, new, tighter_when_larger):
 
 
 def show(proposals, args):
-    say(f"margins: setup {args.margin_setup:.2f} ns, hold {args.margin_hold:.2f} ns, step {args.step:.2f} ns")
-    print(f"{'group':16} {'dir':6} {'old max':>7} {'share':>6} {'new max':>7} {'part':>7}   "
-          f"{'old min':>7} {'share':>6} {'new min':>7} {'part':>7}   worst setup share / worst hold share")
+    say(f"margins: a later top change of {args.change_setup:.2f} ns (setup) and {args.change_hold:.2f} ns (hold), "
+        f"plus what the partition's views hide; step {args.step:.2f} ns")
+    print(f"{'group':16} {'dir':6} {'old max':>7} {'share':>6} {'margin':>6} {'new max':>7} {'part':>7}   "
+          f"{'old min':>7} {'share':>6} {'margin':>6} {'new min':>7} {'part':>7}   worst setup share / worst hold share")
     short = []
     for item in proposals:
         where_setup = f"{item['share_setup'][3]}/{item['share_setup'][1]} {item['share_setup'][2]}"
         where_hold = f"{item['share_hold'][3]}/{item['share_hold'][1]} {item['share_hold'][2]}"
         print(f"{item['group']:16} {item['direction']:6} {item['old_max']:7.2f} {item['share_setup'][0]:6.3f} "
-              f"{item['new_max']:7.2f} {item['part_setup_after'][0]:7.3f}   {item['old_min']:7.2f} "
-              f"{item['share_hold'][0]:6.3f} {item['new_min']:7.2f} {item['part_hold_after'][0]:7.3f}   "
-              f"{where_setup} / {where_hold}")
+              f"{item['margin_setup']:6.3f} {item['new_max']:7.2f} {item['part_setup_after'][0]:7.3f}   "
+              f"{item['old_min']:7.2f} {item['share_hold'][0]:6.3f} {item['margin_hold']:6.3f} "
+              f"{item['new_min']:7.2f} {item['part_hold_after'][0]:7.3f}   {where_setup} / {where_hold}")
         for check, key in (("setup", "part_setup_after"), ("hold", "part_hold_after")):
             value, port, mode = item[key]
             if value < 0:
@@ -220,8 +232,10 @@ def main():
     parser.add_argument("--table", default="runs/budget-table.csv")
     parser.add_argument("--sdc", default="constraints/hpic_part.sdc")
     parser.add_argument("--config", default="signoff/hpic_part.toml")
-    parser.add_argument("--margin-setup", type=float, default=0.5)
-    parser.add_argument("--margin-hold", type=float, default=0.15)
+    parser.add_argument("--change-setup", type=float, default=0.75,
+                        help="growth of the top's setup share that a later top-level change may bring, ns")
+    parser.add_argument("--change-hold", type=float, default=0.05,
+                        help="fall of the top's hold share that a later top-level change may bring, ns")
     parser.add_argument("--step", type=float, default=0.05)
     parser.add_argument("--write", action="store_true", help="write the new budgets into the SDC and the configuration")
     parser.add_argument("--accept-short", action="store_true",
