@@ -359,6 +359,14 @@ budget-table-bad:
 	@grep -qF 'job_valid: the table' $(BUDGET_BAD)/rebudget.log
 	@echo "budget-table-bad: both bad inputs were refused"
 
+# Figures of the integration notes, from the final layouts and their runs
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p build/integration
+	$(MAKE) -s scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v > build/integration/scan_part.log
+	$(MAKE) -s scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v > build/integration/scan_top.log
+	$(PYTHON) scripts/integration_figures.py 2>&1 | tee build/integration/figures.txt
+
 # Antennas of the merged top, partitions included, with no credit for a diode
 # that only a higher metal reaches
 .PHONY: antenna-strict antenna-strict-bad
