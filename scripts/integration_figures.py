@@ -163,8 +163,13 @@ def show_straps(title, pins, orientation):
 
 
 def widest_gap(pins, orientation):
-    centres = sorted(centre for net in ("VDD", "VSS") for centre in straps(pins, net, orientation)[4])
-    gaps = [(b - a, a, b) for a, b in zip(centres, centres[1:])]
+    """The widest clear space between neighbouring straps of either net, edge to edge."""
+    edges = []
+    for net in ("VDD", "VSS"):
+        layers, widths, steps, count, centres, span = straps(pins, net, orientation)
+        edges += [(centre - max(widths) / 2, centre + max(widths) / 2) for centre in centres]
+    edges.sort()
+    gaps = [(following[0] - present[1], present[1], following[0]) for present, following in zip(edges, edges[1:])]
     return max(gaps)
 
 
@@ -230,7 +235,7 @@ def main():
         show_pins("Partition pins by group and edge (origin at the lower left corner):", rows)
         show_straps("Partition supply pins:", pins, "vertical")
         gap = widest_gap(pins, "vertical")
-        say(f"  widest space between supply straps: {gap[0]:.2f} um, from {gap[1]:.2f} to {gap[2]:.2f} um")
+        say(f"  widest clear space between supply straps: {gap[0]:.2f} um, from {gap[1]:.2f} to {gap[2]:.2f} um")
         say("")
 
         # Top outline, pins and supply straps from its final layout
