@@ -227,7 +227,7 @@ def check_run_budgets(part_run, groups, port_group):
         if not applied.is_file():
             raise Unreadable(f"{applied} is missing")
         pattern = re.compile(r"^set_(input|output)_delay (\S+) .*-(min|max) .*\[get_ports \{(\S+)\}\]\s*$")
-        found = 0
+        found = set()
         for line in applied.read_text().splitlines():
             match = pattern.match(line)
             if not match:
@@ -237,13 +237,15 @@ def check_run_budgets(part_run, groups, port_group):
             if abs(float(value) - budget) > 1e-6:
                 raise Unreadable(f"the sign-off run applied {side} {float(value):.3f} ns to {port} in {mode}, "
                                  f"the SDC gives {budget:.3f} ns")
-            found += 1
-        if not found:
-            raise Unreadable(f"{applied} sets no port delay")
+            found.add((port, side))
+        budgeted = {(port, side) for port, group in port_group.items() if group in groups for side in ("min", "max")}
+        if found != budgeted:
+            raise Unreadable(f"{applied} sets no budget on {sorted(budgeted - found)[:3]}, "
+                             f"or one on a port the SDC leaves free: {sorted(found - budgeted)[:3]}")
 
 
 def measure(args, work):
-    """Every figure of the table for one pair of runs, by port."""
+    """Every figure of the table from the two sign-off runs and the flat run, by port."""
     part_run = Path(args.part_run)
     top_run = Path(args.top_run)
     flat = Path(args.flat)
