@@ -337,7 +337,8 @@ rebudget:
 	$(PYTHON) scripts/rebudget.py $(REBUDGET_ARGS)
 
 # Both scripts must refuse a flat run that lacks one port of one instance, and a
-# table whose budgets are no longer the SDC's
+# table whose budgets are no longer the SDC's (run after make budget-table,
+# whose timing sessions the first case reuses)
 BUDGET_BAD := build/budget/bad
 budget-table-bad:
 	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)/flat

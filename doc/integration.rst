@@ -11,8 +11,8 @@ the surrounding logic must keep.
 
 The figures come from the signed-off layouts of commit ``865b821`` (top route
 T7 and the partition as routed before it) and from the runs that the run
-table names. Both levels will be rebuilt with a new partition grid and clock
-tree. Figures marked † change with the layouts and must be refreshed then.
+table names. Both levels are to be rebuilt with a new partition grid and
+clock tree. Figures marked † change with the layouts and must be refreshed then.
 ``make integration-figures`` prints every † figure of the outline, pin, supply,
 clock and scan sections from the built layouts and sign-off runs, and
 ``make budget-table`` and ``make rebudget`` redo the budget tables.
@@ -232,11 +232,11 @@ The power comes from the activity of the testbench's workload run (8 users,
 36 paths) without cell delays, so glitch power is left out, and no peak
 current was measured. The static drop was computed with every TopMetal2
 strap held at its ideal voltage, so it does not include any drop in your
-grid. The requirements allow 3% per rail across the block, 1.5% for each
-level. Of that, 0.32%† is used, which leaves 2.68%† for the drop from your
-supply to the TopMetal2 straps if you count it within the same 3%. If the
-block's levels are ever allowed their full 1.5% each, nothing is left, so
-budget your own drop on top of the block's 3%.
+grid. The specification limits the drop to 3% per rail, 1.5% for each
+level, counted from the TopMetal2 straps. The present layouts use 0.32%†, so
+a chip that counts its own drop to the straps within the same 3% per rail
+has 2.68%† left. That share is not guaranteed, because each level may use up
+to its 1.5% when it is rebuilt.
 
 Clocks
 ------
@@ -313,7 +313,7 @@ Ports          Input      Output     Clock     Note
 ``dm_*``                  3.9 ns     ``clk``   demodulators adjacent
 ``dec_*``      4.7 ns     4.7 ns     ``clk``   crosses the die
 ``apb_*``      10 ns      10 ns      ``pclk``
-``scan_*``     2.0 ns     2.0 ns     both      no budget in the requirements
+``scan_*``     2.0 ns     2.0 ns     both      no budget in the specification
 =============  =========  =========  ========  ===============================
 
 The minimum input and output delays are 0 ns. The crossings between ``clk``
