@@ -32,8 +32,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
 puts [format "pdn: %d TopMetal1 strap pairs each side, corridor %.2f to %.2f um" $side_pairs $corridor_left $corridor_right]
 
 # Join the rails to the TopMetal1 straps by narrow via stacks. Metal1 and Metal5
-# both run east-west here, so no Metal5 strap can cross a rail; the rails in the
-# corridor are fed from its two sides.
+# both run east-west here, so no Metal5 strap can cross a rail. The rails in the
+# corridor are fed from its two sides; between two banks, where the memories cut
+# them off from the sides, the grid generator adds a TopMetal1 pair of its own.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 
 # SRAMs: Metal5 straps cross their Metal4 supply pins and reach the TopMetal1 straps
