@@ -51,7 +51,11 @@ def no_path_reason(port, mode, level):
 
 
 def digest(path):
-    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    """Hash of a file's content; a SPEF's *DATE line only says when it was written, so it is left out."""
+    data = Path(path).read_bytes()
+    if Path(path).suffix == ".spef":
+        data = re.sub(rb"^\*DATE [^\n]*\n", b"", data, count=1, flags=re.M)
+    return hashlib.sha256(data).hexdigest()
 
 
 def columns():

@@ -1,0 +1,93 @@
+Partition clock tree
+====================
+
+The flow asked the tree builder for 0.15 ns of skew, and nothing measured what
+the routed tree reached. The signed-off partition (part-signoff-3) had 179 ps of
+register skew at the slow corner in flat timing (flat-2), 1,609 tree cells over
+5,363 sinks and 946 hold cells. The specification now sets targets for the
+partition's own insertion (2.5 ns) and register skew (0.20 ns slow, 0.09 ns
+fast), derived in its clocking section, and the ``clock_tree`` target check
+measures them in flat timing at both corners and fails on a miss (seen to fail
+on ``tests/cases/targets_bad/clock_tree_over``).
+
+What set the skew and the cell count
+------------------------------------
+
+The tree was read level by level from the routed database (extracted, slow
+corner): cell, fanout, sinks, wire and arrival of every tree cell.
+
+=========================  =====================  =====================
+Tree                       Before (160 um)        After (320 um)
+=========================  =====================  =====================
+Tree cells (without gates) 1,609                  1,217
+Inverters / buffers        1,078 / 531            784 / 433
+Cells of fanout 1          364                    94
+Leaf drivers (of 8 sinks)  810 (364)              811 (328)
+Levels, root to register   20                     13
+Clock gates                57, each driving one   the same
+                           buffer
+Tree wire                  201,873 um             194,771 um
+=========================  =====================  =====================
+
+Each of the 57 clock gates (sg13g2_slgcp_1) starts a branch of its own, and
+the gates sit at levels 9 to 13. The builder balances the free branches
+against the gated ones, which reach the gate 1.18 ns before its last register
+(CTS-0927), and it had to place a repeater at least every 160 um on every
+branch. That gave 364 cells of fanout 1 in chains, eight levels above the first
+branching, and the latest registers were all behind gates (a lane's
+``sample_index`` and queue entry gates), the earliest on free leaves with
+small drivers. The sinks' own clusters were not the cause: 810 leaf drivers for
+5,355 registers is near the 670 that clusters of eight would need, since gated
+groups rarely fill a cluster.
+
+The memories' clock pins sit at the early end of the tree, 10 to 50 ps before
+the earliest register of the same partition, which favours their read paths.
+The clock is routed on Metal2 to Metal5 like the signals. Keeping it on Metal3
+to Metal5 was tried and raised the skew (run part-tree-L35 below).
+
+Trials
+------
+
+Each trial ran the partition flow from the clock tree to GDS (about 30 s) and
+was measured on the routed database with extracted wires, one corner per
+session. Skew is over the registers alone.
+
+==================  ==========================  ======  =====  =====  =====  ======  =======
+Run                 Change                      Cells   Depth  Skew   Skew   Hold    Setup
+                                                                slow   fast   cells   (ns)
+==================  ==========================  ======  =====  =====  =====  ======  =======
+part-route-G2       grid only (reference)       1,609   15-20  0.147  0.074  930     +1.076
+part-tree-S10       -max_skew 0.10              1,648   18-24  0.183  0.071  792     +1.257
+part-tree-NI        no inverters                1,622   18-20  0.156  0.066  1,354   +1.081
+part-tree-S10NI     both                        1,704   17-21  0.168  0.072  1,188   +1.373
+part-tree-R         repair_clock_tree after     1,609   15-20  0.184  0.087  941     +1.436
+part-tree-NT        -no_timing                  1,710   --     0.226  0.085  1,474   +1.002
+part-tree-D120      cluster diameter 120 um     2,117   18-23  0.182  0.067  726     +1.238
+part-tree-L35       clock on Metal3 to Metal5   1,671   18-23  0.196  0.082  865     +1.326
+part-tree-D320      repeaters 320 um apart      1,217   9-13   0.159  0.074  452     +1.591
+part-tree-D480      repeaters 480 um apart      1,046   7-9    0.186  0.073  487     +1.531
+==================  ==========================  ======  =====  =====  =====  ======  =======
+
+A tighter skew limit, a repair pass or other cells moved the routed skew little
+or made it worse, since the builder's own estimate (CTS-0901) and the routed
+tree differ by up to 0.1 ns either way. Spacing the repeaters further apart
+removed the chains: at 320 um the tree lost 392 cells and seven levels, its
+insertion fell by 0.49 ns, and the hold cells halved, because less insertion
+means less on-chip variation between the branches. At 480 um the longest
+unbuffered runs raised the skew again. The flow now uses 320 um at both levels.
+
+Result
+------
+
+Flat timing of the closure layouts (run flat-C2, ``targets_check.py
+clock_tree``)::
+
+  slow u_part0: clock enters at 1.800 ns, registers 3.246 to 3.396 ns (skew 0.150, at most 0.2),
+                memories 3.197 to 3.240 ns, own insertion 1.596 ns
+  fast u_part0: clock enters at 0.658 ns, registers 1.242 to 1.320 ns (skew 0.078, at most 0.09),
+                memories 1.220 to 1.255 ns, own insertion 0.662 ns
+  targets_check clock_tree: PASS
+
+The four instances agree within 40 ps. Clock power, from the router's
+``report_power`` at the typical corner with its default activity (an estimate,
+not the sign-off figure): 5.50 mW in the tree before and 5.25 mW after.
