@@ -325,6 +325,32 @@ antenna-strict: final-top
 antenna-strict-bad:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
 
+# Worst paths of one level's sign-off run by class, and the bad inputs of that listing
+# (make worst-paths LEVEL=hpic_part RUN=part-signoff-3)
+LEVEL ?= hpic_top
+RUN ?=
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(LEVEL) --jobs $(THREADS) $(if $(RUN),--run-name $(RUN)) \
+	  2>&1 | tee build/worst_paths_$(LEVEL).log
+
+worst-paths-bad:
+	$(PYTHON) tests/cases/worst_paths_bad/run_bad.py --level $(LEVEL)
+
+# Cell counts of each level's synthesis by unit, from a build that keeps the modules
+.PHONY: synth-units-part synth-units-top
+synth-units-part: $(PART_DIR)/rtl.f
+	@mkdir -p $(PART_DIR)/reports $(PART_DIR)/logs
+	$(part_synth_env) SYNTH_UNITS_REPORT=$(PART_DIR)/reports/1_synth_units.rpt \
+	  $(call synth_units_run,$(PART_DIR)/logs/1_synth_units.log)
+	@cat $(PART_DIR)/reports/1_synth_units.rpt.tsv
+
+synth-units-top: $(TOP_DIR)/rtl.f abstract-part
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	$(top_synth_env) SYNTH_UNITS_REPORT=$(TOP_DIR)/reports/1_synth_units.rpt \
+	  $(call synth_units_run,$(TOP_DIR)/logs/1_synth_units.log)
+	@cat $(TOP_DIR)/reports/1_synth_units.rpt.tsv
+
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
 
