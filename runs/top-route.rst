@@ -80,7 +80,11 @@ than the top's own, and the input budgets count from it. Flat timing of T7
   timing route fast: setup WNS 2.929 ns, TNS 0.000 ns, hold WNS 0.091 ns
   figures route: cells 31237, cell area 596545.7 um2, ... utilization 0.891, row density 0.440
 
-Setup improved from +0.111 to +0.571 ns in the same run, on the chip memory
-read paths; the changes above do not explain it, and the path was not
-studied further. The sign-off command's whole run of T7 (top-signoff-2)
-timed setup at +0.572 ns and hold at +0.075 ns, and passed.
+Setup rose from +0.111 to +0.571 ns in the same run, on the chip memory read
+paths. The new position of the stack moved the top's own cells, and with them
+the clock tree's trunk and the repair of the read data. The memories' timing
+views and the inputs' hold margin played no part. `Worst paths <paths.rst>`_
+reads both paths stage by stage and shows that one more track step to the
+north lowers the worst setup slack by 0.28 ns. The sign-off command's whole run
+of T7 (top-signoff-2) timed setup at +0.572 ns and hold at +0.075 ns, and
+passed.
