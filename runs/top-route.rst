@@ -83,8 +83,8 @@ than the top's own, and the input budgets count from it. Flat timing of T7
 Setup rose from +0.111 to +0.571 ns in the same run, on the chip memory read
 paths. The new position of the stack moved the top's own cells, and with them
 the clock tree's trunk and the repair of the read data. The memories' timing
-views and the inputs' hold margin played no part. `Worst paths <paths.rst>`_
-reads both paths stage by stage and shows that one more track step to the
-north lowers the worst setup slack by 0.28 ns. The sign-off command's whole run
-of T7 (top-signoff-2) timed setup at +0.572 ns and hold at +0.075 ns, and
-passed.
+views and the inputs' hold margin played no part. The record
+`Worst paths and the top's setup change <paths.rst>`_ reads both paths stage
+by stage and shows that one more track step to the north lowers the worst
+setup slack by 0.28 ns. The sign-off command's whole run of T7
+(top-signoff-2) timed setup at +0.572 ns and hold at +0.075 ns, and passed.
