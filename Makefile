@@ -337,7 +337,8 @@ worst-paths:
 worst-paths-bad:
 	$(PYTHON) tests/cases/worst_paths_bad/run_bad.py --level $(LEVEL)
 
-# Cell counts of each level's synthesis by unit, from a build that keeps the modules
+# Cell counts of each level's synthesis by unit, from a build that keeps the modules.
+# The signed-off top was synthesized on the routed partition's views: give PART_VIEWS=final.
 .PHONY: synth-units-part synth-units-top
 synth-units-part: $(PART_DIR)/rtl.f
 	@mkdir -p $(PART_DIR)/reports $(PART_DIR)/logs

@@ -50,7 +50,7 @@ foreach file $sdc_files {
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance fF
 
-# Count loaded nets without parasitics, which would make the figures meaningless
+# Stop on loaded nets without parasitics, whose delays would be guesses
 with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
 set bare 0
 set bare_names {}
@@ -69,7 +69,10 @@ foreach line [lrange [split $unannotated \n] 1 end] {
     lappend bare_names $name
   }
 }
-puts "worst_paths: $bare loaded nets have no parasitics [lrange $bare_names 0 4]"
+if {$bare > 0} {
+  error "worst_paths: $bare loaded nets have no parasitics, among them [lrange $bare_names 0 4]"
+}
+puts "worst_paths: every loaded net has parasitics"
 
 # Sort the pins at the ends of a path into ports, memories, blocks and registers
 proc pin_kind {pin} {

@@ -88,6 +88,28 @@ def main():
                 print(f"    {line}")
         missed += not caught
 
+    # A sign-off run that lost half of its nets' parasitics
+    cut = scratch / "cut_parasitics"
+    (cut / "layout").mkdir(parents=True)
+    (cut / "parasitics").mkdir()
+    source = Path(f"build/signoff/{args.level}")
+    shutil.copy(source / "report.json", cut)
+    shutil.copy(source / "layout/final.v", cut / "layout")
+    for spef in sorted((source / "parasitics").glob("*.spef")):
+        # Cut at a net's first line, so that the file still reads and only nets are missing
+        lines = spef.read_text().splitlines(keepends=True)
+        end = next(index for index in range(len(lines) // 2, len(lines)) if lines[index].startswith("*D_NET"))
+        (cut / "parasitics" / spef.name).write_text("".join(lines[:end]))
+    status, output = run([args.level, "--folder", str(cut), "--out", str(scratch / "cut_parasitics_out")])
+    caught = status != 0 and "ended with" in output
+    print(f"worst_paths_bad: {'caught' if caught else 'MISSED'} half of the parasitics missing (exit {status})", flush=True)
+    for line in output.splitlines():
+        if "FAIL" in line:
+            print(f"    {line}")
+    for log in sorted((scratch / "cut_parasitics_out").glob("*/sta.log")):
+        print(f"    {log.parent.name}: {log.read_text().strip().splitlines()[-1]}")
+    missed += not caught
+
     # A folder that the sign-off command did not write
     empty = scratch / "no_signoff_run"
     empty.mkdir(parents=True)
@@ -96,7 +118,7 @@ def main():
     print(f"worst_paths_bad: {'caught' if caught else 'MISSED'} a folder without a sign-off run (exit {status})")
     missed += not caught
 
-    total = len(CASES) + 1
+    total = len(CASES) + 2
     print(f"worst_paths_bad: {total - missed} of {total} bad inputs caught")
     return 1 if missed else 0
 
