@@ -89,9 +89,10 @@ output capacitance limit is written as a string that reads as zero. Built with
 the PDK's views, which the flow has read since commit ``00bbbf7``, the same
 commit gives 23,290 cells, 811 fewer, most of them inverters and buffers
 (1,564 inverters and 187 buffers more with the platform's views, the logic
-mapped differently). The rest of the way to 23,690 comes from later changes
-of the top's constraints and of the partition's timing view, which were not
-split further.
+mapped differently). The other 400 cells of the way to 23,690 come from the
+partition's timing view, which the top's synthesis reads. The current RTL and
+constraints give 23,290 cells on the view of the partition as placed at
+``cafc12b``, and 23,690 on the current partition's view, placed or routed.
 
 The specification's first figures, 24,359 cells for the partition and 24,109
 for the top, were not counted the same way. The top's figure includes its four
