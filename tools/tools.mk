@@ -12,10 +12,6 @@ SYNTH_DONT_USE = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_lgcp_1 sg13g2
 # $(call synth_run,LOG)
 synth_run = $(SYNTH_EXE) tools/synth.tcl > $(1) 2>&1
 
-# Cell counts by unit, from a build that keeps the modules; SYNTH_UNITS_REPORT names the report
-# $(call synth_units_run,LOG)
-synth_units_run = $(SYNTH_EXE) tools/synth_units.tcl > $(1) 2>&1
-
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
 
