@@ -18,6 +18,7 @@ CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/units.mk
 
 # Views of a macro: layouts from the platform or else from the kit, timing from
 # the kit first, whose 512x64 view has a readable output capacitance limit
