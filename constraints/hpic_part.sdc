@@ -49,35 +49,35 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Antenna samples from the front end ports on the west edge
-set_input_delay {*}$outside -max 4.20 $antenna_inputs
-set_input_delay {*}$outside -min 0.00 $antenna_inputs
+set_input_delay {*}$outside -max 5.55 $antenna_inputs
+set_input_delay {*}$outside -min -0.15 $antenna_inputs
 
 # Cleaned samples to the demodulator ports on the east edge
-set_output_delay {*}$outside -max 4.20 $antenna_outputs
-set_output_delay {*}$outside -min 0.00 $antenna_outputs
+set_output_delay {*}$outside -max 5.70 $antenna_outputs
+set_output_delay {*}$outside -min -0.05 $antenna_outputs
 
 # Job link from the scheduler, sized by the farthest and the nearest instance
-set_input_delay {*}$outside -max 2.50 $job_inputs
-set_input_delay {*}$outside -min -0.20 $job_inputs
+set_input_delay {*}$outside -max 6.40 $job_inputs
+set_input_delay {*}$outside -min 0.10 $job_inputs
 
 # Credits back to the scheduler
-set_output_delay {*}$outside -max 2.30 $credit_outputs
-set_output_delay {*}$outside -min -0.40 $credit_outputs
+set_output_delay {*}$outside -max 5.40 $credit_outputs
+set_output_delay {*}$outside -min -0.10 $credit_outputs
 
 # Settings from the top's shadow registers
-set_input_delay {*}$outside -max 3.10 $setting_inputs
-set_input_delay {*}$outside -min -0.20 $setting_inputs
+set_input_delay {*}$outside -max 6.20 $setting_inputs
+set_input_delay {*}$outside -min 0.20 $setting_inputs
 
 # Status pulses to the top's counters
-set_output_delay {*}$outside -max 3.00 $status_outputs
-set_output_delay {*}$outside -min -0.40 $status_outputs
+set_output_delay {*}$outside -max 5.25 $status_outputs
+set_output_delay {*}$outside -min -0.15 $status_outputs
 
 # Synchronized core reset from the top, timed for recovery and removal
-set_input_delay {*}$outside -max 3.10 $reset_inputs
-set_input_delay {*}$outside -min -0.20 $reset_inputs
+set_input_delay {*}$outside -max 5.20 $reset_inputs
+set_input_delay {*}$outside -min 1.10 $reset_inputs
 
 # Scan ports, wired straight to the top's south edge
-set_input_delay {*}$outside -max 4.80 $test_inputs
-set_input_delay {*}$outside -min -0.40 $test_inputs
-set_output_delay {*}$outside -max 4.80 $test_outputs
-set_output_delay {*}$outside -min -0.40 $test_outputs
+set_input_delay {*}$outside -max 5.65 $test_inputs
+set_input_delay {*}$outside -min 0.20 $test_inputs
+set_output_delay {*}$outside -max 5.75 $test_outputs
+set_output_delay {*}$outside -min 0.35 $test_outputs

@@ -21,55 +21,55 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "ant_in_*"
-input_ns = [0.0, 4.2]
+input_ns = [-0.15, 5.55]
 driver = "sg13g2_buf_4"
 against = "mean"
 
 [[timing.port]]
 name = "ant_out_*"
-output_ns = [0.0, 4.2]
+output_ns = [-0.05, 5.7]
 load_ff = 15
 against = "mean"
 
 [[timing.port]]
 name = "job_credit*"
-output_ns = [-0.4, 2.3]
+output_ns = [-0.1, 5.4]
 load_ff = 40
 against = "mean"
 
 [[timing.port]]
 name = "job_*"
-input_ns = [-0.2, 2.5]
+input_ns = [0.1, 6.4]
 driver = "sg13g2_buf_4"
 against = "mean"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [-0.2, 3.1]
+input_ns = [0.2, 6.2]
 driver = "sg13g2_buf_4"
 against = "mean"
 
 [[timing.port]]
 name = "sts_*"
-output_ns = [-0.4, 3.0]
+output_ns = [-0.15, 5.25]
 load_ff = 40
 against = "mean"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.2, 3.1]
+input_ns = [1.1, 5.2]
 driver = "sg13g2_buf_4"
 against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [-0.4, 4.8]
+output_ns = [0.35, 5.75]
 load_ff = 40
 against = "mean"
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [-0.4, 4.8]
+input_ns = [0.2, 5.65]
 driver = "sg13g2_buf_4"
 against = "mean"
 
