@@ -247,6 +247,266 @@ proc report_clock_figures {label} {
   close $handle
 }
 
+# Cut resistances of the technology LEF, by layer
+proc lef_cut_resistances {} {
+  global tech_lef
+  set values [dict create]
+  set layer ""
+  set type ""
+  set handle [open $tech_lef]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+      set type ""
+    }
+  }
+  close $handle
+  if {[dict size $values] == 0} {
+    error "no cut resistance in $tech_lef"
+  }
+  return $values
+}
+
+# Extract the routed wires and write one SPEF for every loaded corner, each
+# with the capacitance that capacitance_scale gives it against the nominal
+# rules. The platform's estimate script leaves a tenth of the LEF's cut
+# resistance in the database, so the cuts take the LEF's values for the
+# extraction and get their own back after it.
+proc extract_corner_parasitics {spef} {
+  global platform capacitance_scale
+  set tech [ord::get_db_tech]
+  set kept [dict create]
+  dict for {name ohms} [lef_cut_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  file mkdir [file dirname $spef]
+  write_spef $spef
+
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)$} $text line unit scale_unit]} {
+    error "no C_UNIT line in $spef"
+  }
+  foreach name [timing_corners] {
+    if {![dict exists $capacitance_scale $name]} {
+      error "no capacitance scale for corner $name"
+    }
+    set scale [dict get $capacitance_scale $name]
+    set handle [open [file rootname $spef]_$name.spef w]
+    puts -nonewline $handle [string map [list $line "*C_UNIT [expr {$unit * $scale}] $scale_unit"] $text]
+    close $handle
+    puts "parasitics: corner $name written with capacitance x$scale"
+  }
+  read_corner_parasitics $spef
+}
+
+# Read the SPEF of every loaded corner
+proc read_corner_parasitics {spef} {
+  global corner
+  if {[llength [env_list CORNERS]] > 1} {
+    foreach name [env_list CORNERS] {
+      read_spef -corner $name [file rootname $spef]_$name.spef
+    }
+  } else {
+    read_spef [file rootname $spef]_$corner.spef
+  }
+}
+
+# Corners of the session, as read_libraries loaded them
+proc timing_corners {} {
+  global corner
+  set corners [env_list CORNERS]
+  if {[llength $corners] > 1} {
+    return $corners
+  }
+  return [list $corner]
+}
+
+# Count the endpoints under each margin at every loaded corner, and the pins
+# over their slew, capacitance or fanout limit
+proc count_misses {setup_margin hold_margin} {
+  set misses [dict create]
+  set several [expr {[llength [env_list CORNERS]] > 1}]
+  foreach name [timing_corners] {
+    set corner_option {}
+    if {$several} {
+      set corner_option [list -corner [sta::find_corner $name]]
+    }
+    dict set misses setup_$name [llength [sta::find_timing_paths -path_delay max {*}$corner_option \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max $setup_margin]]
+    dict set misses hold_$name [llength [sta::find_timing_paths -path_delay min {*}$corner_option \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin]]
+  }
+  dict set misses slew [sta::max_slew_violation_count]
+  dict set misses capacitance [sta::max_capacitance_violation_count]
+  dict set misses fanout [sta::max_fanout_violation_count]
+  return $misses
+}
+
+proc total_misses {misses} {
+  set total 0
+  dict for {kind count} $misses {
+    incr total $count
+  }
+  return $total
+}
+
+# Master, place, orientation and nets of every cell but fill
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# Sort the cells into added, resized, moved or reconnected, and removed
+proc cell_changes {before after} {
+  set changes [dict create added {} resized {} moved {} removed {}]
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict lappend changes added $name
+    } elseif {[lindex $state 0] ne [lindex [dict get $before $name] 0]} {
+      dict lappend changes resized $name
+    } elseif {$state ne [dict get $before $name]} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+# Lock every placed cell that is not named, and return the locked cells
+proc lock_cells_except {names} {
+  set free [dict create]
+  foreach name $names {
+    dict set free $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets that the named cells touch now or touched in a snapshot
+proc nets_of_cells {names snapshot} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+    if {[dict exists $snapshot $name]} {
+      foreach net_name [lindex [dict get $snapshot $name] 3] {
+        if {$net_name ne ""} {
+          dict set nets $net_name 1
+        }
+      }
+    }
+  }
+  set found {}
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Count the markers in a report of the detailed router
+proc count_route_markers {file} {
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers == 0 && [string trim $text] ne ""} {
+    error "router report $file has no marker that can be read"
+  }
+  return $markers
+}
+
+# Compare two text files, such as the DEF of a stage and of its input
+proc same_file_content {first second} {
+  foreach file [list $first $second] {
+    if {![file exists $file]} {
+      error "no file $file to compare"
+    }
+  }
+  set handle [open $first]
+  set text_first [read $handle]
+  close $handle
+  set handle [open $second]
+  set text_second [read $handle]
+  close $handle
+  return [expr {$text_first eq $text_second}]
+}
+
+# Print an ECO finding and add it to the stage's record
+proc eco_note {text} {
+  puts "eco: $text"
+  set handle [open [report_file eco.txt] a]
+  puts $handle $text
+  close $handle
+}
+
+proc misses_text {misses} {
+  set parts {}
+  dict for {kind count} $misses {
+    lappend parts "[string map {_ " "} $kind] $count"
+  }
+  return [join $parts ", "]
+}
+
 open_stage
 read_constraints
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
