@@ -110,9 +110,19 @@ route-part: cts-part
 	  $(call pnr_run,flow/part/route.tcl,$(PART_DIR)/logs/5_route.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_route.log)
 
-final-part-layout: route-part
-	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb,\
-	  $(part_env) DB_IN=$(PART_ROUTE).odb STAGE_OUT=$(PART_FINAL) \
+# Repair on the extracted wires what still misses after routing; a stage that
+# finds nothing leaves the layout as it came
+PART_ECO := $(PART_DIR)/5_eco
+.PHONY: eco-part
+eco-part: route-part
+	$(call stage,$(PART_ECO).odb,flow/common.tcl flow/part/eco.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb $(PART_ROUTE).def,\
+	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_ROUTE).odb STAGE_OUT=$(PART_ECO) \
+	  $(call pnr_run,flow/part/eco.tcl,$(PART_DIR)/logs/5_eco.log) && \
+	  $(log_check) layout $(PART_DIR)/logs/5_eco.log)
+
+final-part-layout: eco-part
+	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ECO).odb,\
+	  $(part_env) DB_IN=$(PART_ECO).odb STAGE_OUT=$(PART_FINAL) \
 	  $(call pnr_run,flow/part/finish.tcl,$(PART_DIR)/logs/6_final.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/6_final.log)
 	$(call stage,$(PART_FINAL).gds,$(PART_FINAL).odb tools/gds.tcl tools/tools.mk,\
@@ -120,7 +130,7 @@ final-part-layout: route-part
 
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
-TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top final-top signoff picture-top-final antenna-strict
+TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -244,9 +254,17 @@ route-top: cts-top
 	  $(call pnr_run,flow/top/route.tcl,$(TOP_DIR)/logs/5_route.log) && \
 	  $(log_check) layout $(TOP_DIR)/logs/5_route.log)
 
-final-top: route-top
-	$(call stage,$(TOP_FINAL).odb,flow/top/finish.tcl $(TOP_STAGE_INPUTS) $(TOP_ROUTE).odb,\
-	  $(top_env) DB_IN=$(TOP_ROUTE).odb STAGE_OUT=$(TOP_FINAL) \
+TOP_ECO := $(TOP_DIR)/5_eco
+.PHONY: eco-top
+eco-top: route-top
+	$(call stage,$(TOP_ECO).odb,flow/top/eco.tcl $(TOP_STAGE_INPUTS) $(TOP_ROUTE).odb $(TOP_ROUTE).def,\
+	  $(top_env) $(top_repair_env) DB_IN=$(TOP_ROUTE).odb STAGE_OUT=$(TOP_ECO) \
+	  $(call pnr_run,flow/top/eco.tcl,$(TOP_DIR)/logs/5_eco.log) && \
+	  $(log_check) layout $(TOP_DIR)/logs/5_eco.log)
+
+final-top: eco-top
+	$(call stage,$(TOP_FINAL).odb,flow/top/finish.tcl $(TOP_STAGE_INPUTS) $(TOP_ECO).odb,\
+	  $(top_env) DB_IN=$(TOP_ECO).odb STAGE_OUT=$(TOP_FINAL) \
 	  $(call pnr_run,flow/top/finish.tcl,$(TOP_DIR)/logs/6_final.log) && \
 	  $(log_check) layout $(TOP_DIR)/logs/6_final.log)
 	$(call stage,$(TOP_FINAL).gds,$(TOP_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\

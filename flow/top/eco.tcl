@@ -1,0 +1,102 @@
+# Top ECO
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common.tcl
+file delete [report_file eco.txt]
+set spef $::env(STAGE_OUT).spef
+
+# Time the routed wires at both corners against the inputs' further hold
+# margin. The final stage reports against the constraints as sign-off reads them.
+set ::env(SDC_PORT_HOLD_MARGIN) $port_hold_margin
+read_constraints
+set_propagated_clock [all_clocks]
+extract_corner_parasitics $spef
+report_stage_timing eco_before
+set misses_before [count_misses $eco_setup_margin $eco_hold_margin]
+eco_note "misses before: [misses_text $misses_before]"
+
+set changes [dict create added {} resized {} moved {} removed {}]
+set rerouted {}
+if {[total_misses $misses_before] > 0} {
+  set cells_before [cell_snapshot]
+
+  # Take out the fill, so that new and larger cells find room
+  remove_fillers
+
+  # Repair slew and load, then setup, then hold, by sizing and buffering
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Legalize only the cells that the repairs added, resized or moved
+  set changes [cell_changes $cells_before [cell_snapshot]]
+  set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+  set locked [lock_cells_except $changed]
+  detailed_placement
+  unlock_cells $locked
+
+  # Route the nets of those cells again, from their pins
+  set rerouted [nets_of_cells [concat $changed [dict get $changes removed]] $cells_before]
+  foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+
+  # Repair what the new wires break of the antenna rules
+  if {[check_antennas] > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+  }
+
+  # Fill the rows again
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose -report_file_name [report_file eco_legality.rpt]
+  check_antennas -report_file [report_file eco_antenna.rpt]
+
+  # Time the new wires
+  extract_corner_parasitics $spef
+}
+report_stage_timing eco
+report_placement_figures eco
+set misses_after [count_misses $eco_setup_margin $eco_hold_margin]
+
+# Record what changed and the slack after
+foreach kind {added resized moved removed} {
+  eco_note "cells $kind: [llength [dict get $changes $kind]]"
+}
+eco_note "nets rerouted: [llength $rerouted]"
+set markers 0
+if {[llength $rerouted] > 0} {
+  set markers [count_route_markers [report_file eco_drc.rpt]]
+  eco_note "router markers: $markers"
+}
+eco_note "misses after: [misses_text $misses_after]"
+foreach name [env_list CORNERS] {
+  eco_note [format "slack after at %s: setup %.3f ns, hold %.3f ns" $name \
+    [sta::worst_slack -max -corner $name] [sta::worst_slack -min -corner $name]]
+}
+
+save_stage
+
+# Fail on router markers, and on a layout that changed though nothing missed
+if {$markers > 0} {
+  error "the ECO left $markers router markers, see [report_file eco_drc.rpt]"
+}
+set unchanged [same_file_content $::env(STAGE_OUT).def [file rootname $::env(DB_IN)].def]
+if {[total_misses $misses_before] == 0} {
+  if {!$unchanged} {
+    error "nothing missed, but the layout differs from [file rootname $::env(DB_IN)].def"
+  }
+  eco_note "nothing missed: the layout equals the input's"
+} else {
+  eco_note "layout changed: [expr {$unchanged ? "no" : "yes"}]"
+}
