@@ -386,16 +386,21 @@ proc cell_snapshot {} {
   return $cells
 }
 
-# Sort the cells into added, resized, moved or reconnected, and removed
+# Sort the cells into added, resized, moved, reconnected and removed
 proc cell_changes {before after} {
-  set changes [dict create added {} resized {} moved {} removed {}]
+  set changes [dict create added {} resized {} moved {} reconnected {} removed {}]
   dict for {name state} $after {
     if {![dict exists $before $name]} {
       dict lappend changes added $name
-    } elseif {[lindex $state 0] ne [lindex [dict get $before $name] 0]} {
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $state 0] ne [lindex $old 0]} {
       dict lappend changes resized $name
-    } elseif {$state ne [dict get $before $name]} {
+    } elseif {[lrange $state 1 2] ne [lrange $old 1 2]} {
       dict lappend changes moved $name
+    } elseif {[lindex $state 3] ne [lindex $old 3]} {
+      dict lappend changes reconnected $name
     }
   }
   dict for {name state} $before {
@@ -404,6 +409,25 @@ proc cell_changes {before after} {
     }
   }
   return $changes
+}
+
+# List every changed cell with its master, or its old and new master
+proc write_cell_changes {changes before} {
+  set block [ord::get_db_block]
+  set handle [open [report_file eco_cells.txt] w]
+  dict for {kind names} $changes {
+    foreach name $names {
+      set inst [$block findInst $name]
+      set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+      if {$kind eq "resized"} {
+        set master "[lindex [dict get $before $name] 0] $master"
+      } elseif {$kind eq "removed"} {
+        set master [lindex [dict get $before $name] 0]
+      }
+      puts $handle "$kind $name $master"
+    }
+  }
+  close $handle
 }
 
 # Lock every placed cell that is not named, and return the locked cells
@@ -428,36 +452,116 @@ proc unlock_cells {insts} {
   }
 }
 
-# Signal nets that the named cells touch now or touched in a snapshot
-proc nets_of_cells {names snapshot} {
+# Signal nets whose wires must be routed again: every net of an added,
+# resized or moved cell, the old nets of a removed one, and the nets that a
+# reconnected cell changed
+proc changed_nets {changes before} {
   set block [ord::get_db_block]
-  set nets [dict create]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set nets [$net getName] 1
+  set names [dict create]
+  foreach kind {added resized moved reconnected removed} {
+    foreach name [dict get $changes $kind] {
+      set old {}
+      if {[dict exists $before $name]} {
+        set old [lindex [dict get $before $name] 3]
+      }
+      set new {}
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          lappend new [expr {$net eq "NULL" ? "" : [$net getName]}]
         }
       }
-    }
-    if {[dict exists $snapshot $name]} {
-      foreach net_name [lindex [dict get $snapshot $name] 3] {
-        if {$net_name ne ""} {
-          dict set nets $net_name 1
+      if {$kind eq "reconnected"} {
+        foreach old_name $old new_name $new {
+          if {$old_name ne $new_name} {
+            dict set names $old_name 1
+            dict set names $new_name 1
+          }
+        }
+      } else {
+        foreach net_name [concat $old $new] {
+          dict set names $net_name 1
         }
       }
     }
   }
-  set found {}
-  foreach net_name [dict keys $nets] {
+  set nets {}
+  foreach net_name [dict keys $names] {
+    if {$net_name eq ""} {
+      continue
+    }
     set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Signal nets with wire more than margin inside an instance whose name matches
+# pattern, such as the top's wires over the partitions
+proc nets_over_instances {pattern margin} {
+  set block [ord::get_db_block]
+  set inset [expr {round($margin * [$block getDefUnits])}]
+  set areas {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set over 0
+    $shapes begin $wire
+    while {!$over && [$shapes next $shape]} {
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
       lappend found $net
     }
   }
   return $found
+}
+
+# Mark the nets and the cells on them dont_touch, and return what this marked,
+# so that release_kept can put the database back as it was
+proc keep_nets {nets} {
+  set marked {}
+  foreach net $nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend marked $inst
+      }
+    }
+  }
+  return $marked
+}
+
+proc release_kept {objects} {
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
 }
 
 # Count the markers in a report of the detailed router
@@ -471,6 +575,20 @@ proc count_route_markers {file} {
   set markers [regexp -all -line {^\s*violation type:} $text]
   if {$markers == 0 && [string trim $text] ne ""} {
     error "router report $file has no marker that can be read"
+  }
+  return $markers
+}
+
+# Route in detail, and call the router again on the wires it left while
+# markers remain, at most passes calls in all; return the markers left
+proc route_until_clean {report passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    detailed_route -output_drc $report -verbose 1
+    set markers [count_route_markers $report]
+    puts "route: pass $pass left $markers markers"
+    if {$markers == 0} {
+      break
+    }
   }
   return $markers
 }

@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/../common.tcl
 set_propagated_clock [all_clocks]
-file delete [report_file eco.txt]
+file delete [report_file eco.txt] [report_file eco_cells.txt] [report_file eco_drc.rpt]
 set spef $::env(STAGE_OUT).spef
 
 # Time the routed wires at both corners
@@ -12,8 +12,9 @@ report_stage_timing eco_before
 set misses_before [count_misses $eco_setup_margin $eco_hold_margin]
 eco_note "misses before: [misses_text $misses_before]"
 
-set changes [dict create added {} resized {} moved {} removed {}]
+set changes [dict create added {} resized {} moved {} reconnected {} removed {}]
 set rerouted {}
+set markers 0
 if {[total_misses $misses_before] > 0} {
   set cells_before [cell_snapshot]
 
@@ -31,13 +32,14 @@ if {[total_misses $misses_before] > 0} {
 
   # Legalize only the cells that the repairs added, resized or moved
   set changes [cell_changes $cells_before [cell_snapshot]]
+  write_cell_changes $changes $cells_before
   set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
   set locked [lock_cells_except $changed]
   detailed_placement
   unlock_cells $locked
 
-  # Route the nets of those cells again, from their pins
-  set rerouted [nets_of_cells [concat $changed [dict get $changes removed]] $cells_before]
+  # Route the nets of every changed cell again, from their pins
+  set rerouted [changed_nets $changes $cells_before]
   foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -45,12 +47,18 @@ if {[total_misses $misses_before] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+  set markers [route_until_clean [report_file eco_drc.rpt] $eco_route_passes]
 
   # Repair what the new wires break of the antenna rules
   if {[check_antennas] > 0} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+    set markers [route_until_clean [report_file eco_drc.rpt] $eco_route_passes]
+  }
+
+  # Stop on markers that the router could not clear, with the layout saved to look at
+  if {$markers > 0} {
+    save_stage
+    error "the ECO left $markers router markers, see [report_file eco_drc.rpt]"
   }
 
   # Fill the rows again
@@ -67,13 +75,11 @@ report_placement_figures eco
 set misses_after [count_misses $eco_setup_margin $eco_hold_margin]
 
 # Record what changed and the slack after
-foreach kind {added resized moved removed} {
+foreach kind {added resized moved reconnected removed} {
   eco_note "cells $kind: [llength [dict get $changes $kind]]"
 }
 eco_note "nets rerouted: [llength $rerouted]"
-set markers 0
 if {[llength $rerouted] > 0} {
-  set markers [count_route_markers [report_file eco_drc.rpt]]
   eco_note "router markers: $markers"
 }
 eco_note "misses after: [misses_text $misses_after]"
@@ -84,10 +90,7 @@ foreach name [env_list CORNERS] {
 
 save_stage
 
-# Fail on router markers, and on a layout that changed though nothing missed
-if {$markers > 0} {
-  error "the ECO left $markers router markers, see [report_file eco_drc.rpt]"
-}
+# Fail on a layout that changed though nothing missed
 set unchanged [same_file_content $::env(STAGE_OUT).def [file rootname $::env(DB_IN)].def]
 if {[total_misses $misses_before] == 0} {
   if {!$unchanged} {

@@ -2,11 +2,17 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/../common.tcl
-file delete [report_file eco.txt]
+source [file dirname [info script]]/settings.tcl
+file delete [report_file eco.txt] [report_file eco_cells.txt] [report_file eco_drc.rpt]
 set spef $::env(STAGE_OUT).spef
+
+# Read the settings again, because the constraints read at the open have set
+# their own port_hold_margin, which has the same name, to zero
+source $::env(SETTINGS)
 
 # Time the routed wires at both corners against the inputs' further hold
 # margin. The final stage reports against the constraints as sign-off reads them.
+eco_note "further hold margin on the clocked inputs: $port_hold_margin ns"
 set ::env(SDC_PORT_HOLD_MARGIN) $port_hold_margin
 read_constraints
 set_propagated_clock [all_clocks]
@@ -15,13 +21,22 @@ report_stage_timing eco_before
 set misses_before [count_misses $eco_setup_margin $eco_hold_margin]
 eco_note "misses before: [misses_text $misses_before]"
 
-set changes [dict create added {} resized {} moved {} removed {}]
+set changes [dict create added {} resized {} moved {} reconnected {} removed {}]
 set rerouted {}
+set markers 0
 if {[total_misses $misses_before] > 0} {
   set cells_before [cell_snapshot]
 
   # Take out the fill, so that new and larger cells find room
   remove_fillers
+
+  # Keep the wires over the partitions as they are routed. The router does not
+  # clear the corridor over the partitions again once a share of its nets is
+  # routed anew: a scratch run that repaired 21 hold misses with them free left
+  # 5,248 markers on TopMetal1.
+  set kept_nets [nets_over_instances $partition_pattern $eco_partition_inset]
+  set kept [keep_nets $kept_nets]
+  eco_note "nets kept as routed over the partitions: [llength $kept_nets]"
 
   # Repair slew and load, then setup, then hold, by sizing and buffering
   foreach {layer adjustment} $routing_adjustments {
@@ -31,16 +46,25 @@ if {[total_misses $misses_before] > 0} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
+  release_kept $kept
 
   # Legalize only the cells that the repairs added, resized or moved
   set changes [cell_changes $cells_before [cell_snapshot]]
+  write_cell_changes $changes $cells_before
   set changed [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
   set locked [lock_cells_except $changed]
   detailed_placement
   unlock_cells $locked
 
-  # Route the nets of those cells again, from their pins
-  set rerouted [nets_of_cells [concat $changed [dict get $changes removed]] $cells_before]
+  # Route the nets of every changed cell again, from their pins
+  set rerouted [changed_nets $changes $cells_before]
+  set kept_rerouted 0
+  foreach net $rerouted {
+    if {$net in $kept_nets} {
+      incr kept_rerouted
+    }
+  }
+  eco_note "kept nets routed again: $kept_rerouted"
   foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -48,12 +72,18 @@ if {[total_misses $misses_before] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+  set markers [route_until_clean [report_file eco_drc.rpt] $eco_route_passes]
 
   # Repair what the new wires break of the antenna rules
   if {[check_antennas] > 0} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+    set markers [route_until_clean [report_file eco_drc.rpt] $eco_route_passes]
+  }
+
+  # Stop on markers that the router could not clear, with the layout saved to look at
+  if {$markers > 0} {
+    save_stage
+    error "the ECO left $markers router markers, see [report_file eco_drc.rpt]"
   }
 
   # Fill the rows again
@@ -70,13 +100,11 @@ report_placement_figures eco
 set misses_after [count_misses $eco_setup_margin $eco_hold_margin]
 
 # Record what changed and the slack after
-foreach kind {added resized moved removed} {
+foreach kind {added resized moved reconnected removed} {
   eco_note "cells $kind: [llength [dict get $changes $kind]]"
 }
 eco_note "nets rerouted: [llength $rerouted]"
-set markers 0
 if {[llength $rerouted] > 0} {
-  set markers [count_route_markers [report_file eco_drc.rpt]]
   eco_note "router markers: $markers"
 }
 eco_note "misses after: [misses_text $misses_after]"
@@ -87,10 +115,7 @@ foreach name [env_list CORNERS] {
 
 save_stage
 
-# Fail on router markers, and on a layout that changed though nothing missed
-if {$markers > 0} {
-  error "the ECO left $markers router markers, see [report_file eco_drc.rpt]"
-}
+# Fail on a layout that changed though nothing missed
 set unchanged [same_file_content $::env(STAGE_OUT).def [file rootname $::env(DB_IN)].def]
 if {[total_misses $misses_before] == 0} {
   if {!$unchanged} {
