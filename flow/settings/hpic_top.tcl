@@ -52,6 +52,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set eco_route_passes 3
-# depth inside a partition's outline from which a top wire counts as running over it
-set eco_partition_inset 10.0
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

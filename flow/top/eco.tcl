@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/../common.tcl
-source [file dirname [info script]]/settings.tcl
 file delete [report_file eco.txt] [report_file eco_cells.txt] [report_file eco_drc.rpt]
 set spef $::env(STAGE_OUT).spef
 
@@ -30,14 +29,6 @@ if {[total_misses $misses_before] > 0} {
   # Take out the fill, so that new and larger cells find room
   remove_fillers
 
-  # Keep the wires over the partitions as they are routed. The router does not
-  # clear the corridor over the partitions again once a share of its nets is
-  # routed anew: a scratch run that repaired 21 hold misses with them free left
-  # 5,248 markers on TopMetal1.
-  set kept_nets [nets_over_instances $partition_pattern $eco_partition_inset]
-  set kept [keep_nets $kept_nets]
-  eco_note "nets kept as routed over the partitions: [llength $kept_nets]"
-
   # Repair slew and load, then setup, then hold, by sizing and buffering
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -46,7 +37,6 @@ if {[total_misses $misses_before] > 0} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
-  release_kept $kept
 
   # Legalize only the cells that the repairs added, resized or moved
   set changes [cell_changes $cells_before [cell_snapshot]]
@@ -58,13 +48,6 @@ if {[total_misses $misses_before] > 0} {
 
   # Route the nets of every changed cell again, from their pins
   set rerouted [changed_nets $changes $cells_before]
-  set kept_rerouted 0
-  foreach net $rerouted {
-    if {$net in $kept_nets} {
-      incr kept_rerouted
-    }
-  }
-  eco_note "kept nets routed again: $kept_rerouted"
   foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
