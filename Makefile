@@ -110,8 +110,8 @@ route-part: cts-part
 	  $(call pnr_run,flow/part/route.tcl,$(PART_DIR)/logs/5_route.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_route.log)
 
-# Repair on the extracted wires what still misses after routing; a stage that
-# finds nothing leaves the layout as it came
+# Repair on the extracted wires what still misses after routing. A stage that
+# finds nothing leaves the layout as it came.
 PART_ECO := $(PART_DIR)/5_eco
 .PHONY: eco-part
 eco-part: route-part
