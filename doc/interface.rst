@@ -125,7 +125,10 @@ only when all four partitions hold a credit for ``l``. A job's credit returns
 when its lane takes it from the queue, 3 cycles after the scheduler's job
 register launched it, and a probe's returns at the queue, 2 cycles after. The
 round trip to the next job that can use the credit is 6 cycles for a job and 5
-for a probe.
+for a probe. Jobs go to the lanes in turn (0, 1, 2), skipping a lane without a
+credit, and probes go to lanes 0, 1 and 2 in turn from the core reset. The
+specification's step timing gives the cycle in which each job of a step
+issues.
 
 Collisions and ordering
 -----------------------
@@ -139,7 +142,9 @@ Readout and update on one word         The readout has priority. An update for s
                                        least ``L_min`` chips before sample ``w``, so it always lands before
                                        the readout reads ``w``; the readout of ``w`` then clears the word
                                        for the next lap.
-Lanes on one bank                      Round robin between lanes; no effect on the result.
+Lanes on one bank                      Round robin between lanes, starting after the lane served last.
+                                       No effect on the result. No output waits more than three cycles,
+                                       so no lane is held back (Hyacinth-PIC specification, Step timing).
 APB write to the next table and        Host writes go only to the next table, and the scheduler reads only
 scheduler read of a path table         the current one, so they never meet. From a commit until the copy
                                        after the swap is finished, table writes end with PSLVERR.
@@ -189,7 +194,8 @@ Address    Name             Access  Fields
 0x048      LEAD_MIN         R       [7:0] smallest lead in chips since the last snapshot (signed),
                                     0x7F if no step started
 0x04C      PERF_JOBS        R       jobs issued since the core reset
-0x050      PERF_BUSY        R       cycles in which the scheduler worked on a step
+0x050      PERF_BUSY        R       cycles in which the scheduler worked on a step, from its start to
+                                    the issue of its last job
 0x100+16u  USER_CODE        RW      [23:0] scrambling code number of user u
 0x104+16u  USER_TIMING      RW      [7:0] frame-start block
 0x108+16u  USER_GAIN        RW      [5:0] ``beta_c``, [13:8] ``beta_hs``, [23:16] HS-DPCCH code,

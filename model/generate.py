@@ -29,6 +29,10 @@
 #   op 8 core reset: rst_n low from cycle T0 + 15*sample + aux for data cycles
 #   op 9 interrupt: apb_irq must equal data[0]
 # info.hex: number of samples, number of events, number of set-up events.
+#
+# steps/NAME.hex, one 32-bit word a line: the paths of users 0 to 7 in a list,
+# the jobs of a step, its busy cycles and the busy cycle (the first is 1) in
+# which each job issues, from the model's step timing.
 
 import argparse
 import math
@@ -645,6 +649,56 @@ CASE_BUILDERS = {
 }
 
 
+# step timing tables
+
+# the split of the status run's full table: users 0 to 3 with eight paths, 4 to 7 with one
+FULL_LOAD_SPLIT = [8, 8, 8, 8, 1, 1, 1, 1]
+
+
+def list_split(case, lead_max=hm.LEAD_MAX_DEFAULT):
+    table = [0] * hm.TABLE_WORDS
+    for index, path in case.paths.items():
+        table[2 * index] = hm.geometry_word(path["valid"], path["user"], path["delay"], path["phase"])
+    paths, _ = hm.build_list(table, lead_max)
+    counts = [0] * hm.USERS
+    for _, user, _, _ in paths:
+        counts[user] += 1
+    return counts
+
+
+STEP_SPLITS = {
+    "workload": lambda: list_split(case_workload()),
+    "full_load": lambda: FULL_LOAD_SPLIT,
+}
+
+
+def step_words(counts):
+    issues = hm.StepTiming(counts).run()
+    return counts + [len(issues), issues[-1]] + issues
+
+
+def write_steps(root, name):
+    folder = root / "steps"
+    folder.mkdir(parents=True, exist_ok=True)
+    counts = STEP_SPLITS[name]()
+    with open(folder / f"{name}.hex", "w") as out:
+        out.write(HEADER + "\n")
+        out.write(f"// paths per user {counts}: user counts[8], jobs, busy cycles, busy cycle of each issue\n")
+        for word in step_words(counts):
+            out.write(f"{word:08x}\n")
+    return counts
+
+
+def check_steps(root, name):
+    path = root / "steps" / f"{name}.hex"
+    if path.read_text().splitlines()[0] != HEADER:
+        raise SystemExit(f"steps/{name}.hex: missing generator line")
+    counts = STEP_SPLITS[name]()
+    if read_hex(path) != step_words(counts):
+        raise SystemExit(f"steps/{name}.hex does not match the model's step timing")
+    return counts
+
+
 # consistency check of written files
 
 def read_hex(path):
@@ -754,16 +808,23 @@ def main():
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     names = args.cases or list(CASE_BUILDERS)
+    steps = [] if args.cases else list(STEP_SPLITS)
     if args.check:
         for name in names:
             samples, events, checked = check_case(args.out / name)
             print(f"checked {name}: {samples} samples, {events} events, {checked} compared values agree")
+        for name in steps:
+            counts = check_steps(args.out, name)
+            print(f"checked steps/{name}: paths per user {counts}")
         return
     for name in names:
         print(f"building {name}", flush=True)
         case = CASE_BUILDERS[name]().build()
         case.write_files(args.out)
         print(summary(case), flush=True)
+    for name in steps:
+        counts = write_steps(args.out, name)
+        print(f"steps/{name}: paths per user {counts}, {hm.step_cycles(counts)} busy cycles a step", flush=True)
 
 
 if __name__ == "__main__":

@@ -310,6 +310,157 @@ def build_list(table, lead_max):
     return [(path, user, delay, phase) for user, path, delay, phase in candidates[:MAX_PATHS]], excluded
 
 
+# scheduler step timing
+
+LANES = 3
+LANE_CREDITS = 2
+WINDOWS = 3
+JOB_CYCLES = 4
+
+
+class StepTiming:
+    """Cycle model of one scheduler step, from its start to its last job.
+
+    It follows the issue rules of the specification: the window fetch order,
+    the order in which windows are served, one weight read per job, the credit
+    loop of every lane and a lane that takes its next job in the cycle that its
+    current one ends. The banks never hold a lane back, so the four partitions
+    return their credits in the same cycles and one stands for all."""
+
+    def __init__(self, user_counts, last_lane=LANES - 1):
+        self.counts = list(user_counts) + [0] * (USERS - len(user_counts))
+        self.jobs = sum(self.counts)
+        starts = []
+        total = 0
+        for count in self.counts:
+            starts.append(total)
+            total += count
+        self.starts = starts
+        self.last_lane = last_lane
+
+    def fetch_user(self, fetched):
+        best = None
+        for user in range(USERS):
+            if self.counts[user] and not fetched[user]:
+                if best is None or self.counts[user] > self.counts[best]:
+                    best = user
+        return best
+
+    def run(self):
+        """Return the busy cycle (1 for the first) of every job's issue."""
+        fetched = [False] * USERS
+        fetch_active = False
+        fetch_word = 0
+        fetch_window = 0
+        read = None
+        data_1 = None
+        data_2 = None
+        loading = [False] * WINDOWS
+        full = [False] * WINDOWS
+        unread = [0] * WINDOWS
+        held = None
+        issued = 0
+        issue_cycles = []
+
+        credits = [LANE_CREDITS] * LANES
+        last_lane = self.last_lane
+        credit_q = [False] * LANES
+        job_q = None
+        link_q = None
+        queue = [0] * LANES
+        lane_step = [None] * LANES
+        credit_out = [False] * LANES
+
+        cycle = 0
+        while issued < self.jobs:
+            cycle += 1
+            if cycle > 64 * (self.jobs + 8):
+                raise ModelError("step did not finish")
+
+            # window fetch
+            user = self.fetch_user(fetched)
+            free = [not loading[w] and not full[w] for w in range(WINDOWS)]
+            fill = free.index(True) if any(free) else None
+            fetch_go = not fetch_active and user is not None and fill is not None
+            arriving = [data_2 is not None and data_2 == (w, 2) for w in range(WINDOWS)]
+            eligible = [(full[w] or arriving[w]) and unread[w] > 0 for w in range(WINDOWS)]
+            source = None
+            for w in range(WINDOWS):
+                if eligible[w] and (source is None or unread[w] < unread[source]):
+                    source = w
+
+            # lane choice and issue
+            lane = None
+            for distance in range(LANES, 0, -1):
+                candidate = (last_lane + distance) % LANES
+                if credits[candidate]:
+                    lane = candidate
+            issue = held is not None and full[held] and lane is not None
+            weight_read = source is not None and (held is None or issue)
+            held_last = issue and unread[held] == 0
+
+            # partition: the lane takes a queued job when it is idle or ends its job
+            take = [queue[l] > 0 and (lane_step[l] is None or lane_step[l] == JOB_CYCLES - 1)
+                    for l in range(LANES)]
+
+            # registers
+            credit_back = list(credit_q)
+            credit_q = list(credit_out)
+            credit_out = list(take)
+            for l in range(LANES):
+                queue[l] -= int(take[l])
+                if take[l]:
+                    lane_step[l] = 0
+                elif lane_step[l] is not None:
+                    lane_step[l] = None if lane_step[l] == JOB_CYCLES - 1 else lane_step[l] + 1
+            if link_q is not None:
+                queue[link_q] += 1
+            link_q = job_q
+            job_q = lane if issue else None
+            for l in range(LANES):
+                credits[l] += int(credit_back[l]) - int(issue and lane == l)
+            if issue:
+                last_lane = lane
+                issued += 1
+                issue_cycles.append(cycle)
+
+            data_2 = data_1
+            data_1 = read
+            read = None
+            if fetch_go:
+                read = (fill, 0)
+                fetched[user] = True
+                fetch_active = True
+                fetch_word = 1
+                fetch_window = fill
+                loading[fill] = True
+                unread[fill] = self.counts[user]
+            elif fetch_active:
+                read = (fetch_window, fetch_word)
+                if fetch_word == 2:
+                    fetch_active = False
+                else:
+                    fetch_word += 1
+            if data_2 is not None and data_2[1] == 2:
+                loading[data_2[0]] = False
+                full[data_2[0]] = True
+            if weight_read:
+                unread[source] -= 1
+            if held_last:
+                full[held] = False
+            if weight_read:
+                held = source
+            elif issue:
+                held = None
+        self.last_lane = last_lane
+        return issue_cycles
+
+
+def step_cycles(user_counts):
+    """Busy cycles of a step that starts with every credit returned."""
+    return StepTiming(user_counts).run()[-1]
+
+
 # event records
 
 @dataclass

@@ -258,6 +258,16 @@ paths, excluded = hm.build_list(table, 48)
 check("list holds at most 36 paths, the rest counted", len(paths) == 36 and excluded == 1 + 6)
 check("word decode", hm.decode_word(hm.encode_word(149, 5, 1, 1, 0, 1))[0:2] == (149, 5))
 
+# step timing
+timing = hm.StepTiming([8, 8, 8, 8, 1, 1, 1, 1]).run()
+check(f"first job issues in the seventh busy cycle (got {timing[0]})", timing[0] == 7)
+splits = [[8, 8, 8, 8, 1, 1, 1, 1], [1, 1, 1, 1, 8, 8, 8, 8], [36], [12, 12, 12], [5, 5, 5, 5, 5, 5, 5, 1]]
+check("a step of 36 paths takes 51 cycles in every split tried",
+      all(hm.step_cycles(split) == 51 for split in splits))
+check(f"eight users with one path take 28 cycles (got {hm.step_cycles([1] * 8)})", hm.step_cycles([1] * 8) == 28)
+gaps = [later - earlier for earlier, later in zip(timing, timing[3:])]
+check("under full load a lane gets its third and later jobs four cycles apart", all(gap == 4 for gap in gaps[6:]))
+
 # end to end: one path, one step, by hand
 
 user = hm.UserSettings(code=0x123456, frame_start=1, beta_c=12, beta_hs=20, hs_code=33, hs_q=0, enable=1)

@@ -539,6 +539,59 @@ module hpic_tb;
   int lead_low = 8;
   int lead_high = 48;
 
+  // step timing of one list from the model: the busy cycle of each job's issue in a step
+  logic [31:0] step_words [48];
+  int step_paths [8];
+  int step_jobs = 0;
+  int step_cycles = 0;
+  int step_issue [36];
+
+  task automatic load_steps(string name);
+    string path;
+    int handle;
+    path = {"tests/cases/steps/", name, ".hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: step timing file %s is missing", path);
+      $fatal(1, "missing step timing");
+    end
+    $fclose(handle);
+    foreach (step_words[i]) step_words[i] = '1;
+    $readmemh(path, step_words);
+    step_jobs = int'(step_words[8]);
+    step_cycles = int'(step_words[9]);
+    if (step_jobs < 1 || step_jobs > 36 || $isunknown(step_words[9 + step_jobs]) ||
+        step_cycles != int'(step_words[9 + step_jobs])) begin
+      $display("BENCH FAIL: step timing file %s is short or inconsistent", path);
+      $fatal(1, "step timing file");
+    end
+    for (int u = 0; u < 8; u++) step_paths[u] = int'(step_words[u]);
+    for (int k = 0; k < 36; k++) step_issue[k] = (k < step_jobs) ? int'(step_words[10 + k]) : 0;
+    $display("step timing %s: %0d jobs in %0d busy cycles a step", name, step_jobs, step_cycles);
+  endtask
+
+  // Every step since the core reset ran the loaded list. The job count lags the busy
+  // count by one cycle, so a snapshot inside a step may miss the job of its last cycle.
+  task automatic check_step_busy(string what, logic [31:0] jobs, logic [31:0] busy);
+    longint steps;
+    int rest;
+    longint low;
+    longint high;
+    steps = longint'(jobs) / step_jobs;
+    rest = int'(longint'(jobs) % step_jobs);
+    low = steps * step_cycles + ((rest > 0) ? step_issue[rest - 1] : 0) - 1;
+    high = steps * step_cycles + step_issue[rest] + 1;
+    register_checks++;
+    if (step_jobs == 0) begin
+      fail($sformatf("%s: no step timing loaded", what));
+    end else if (longint'(busy) < low || longint'(busy) > high) begin
+      fail($sformatf("%s: %0d jobs in %0d busy cycles, the model gives %0d to %0d at %0d cycles a step",
+                     what, jobs, busy, low, high, step_cycles));
+    end else begin
+      $display("%s: %0d jobs in %0d busy cycles, as the model's %0d cycles a step", what, jobs, busy, step_cycles);
+    end
+  endtask
+
   task automatic bus(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                      output logic [31:0] rdata, output logic error, output logic done);
     wait (!bus_busy);
@@ -1006,6 +1059,13 @@ module hpic_tb;
     if (own_window) bench_snapshot("window end");
     stop_samples();
     drain();
+
+    // busy cycles of both window snapshots against the model
+    load_steps("workload");
+    if (figure_pairs >= 2) begin
+      check_step_busy("window start", first_jobs, first_busy);
+      check_step_busy("window end", last_jobs, last_busy);
+    end
 
     // figures
     $display("phase: figures");
@@ -1517,6 +1577,10 @@ module hpic_tb;
   // 36 paths, the first four users with eight each, so that the users with most paths come first
   task automatic full_table(string what);
     int row;
+    load_steps("full_load");
+    for (int u = 0; u < 8; u++) begin
+      if (step_paths[u] != ((u < 4) ? 8 : 1)) fail($sformatf("%s: step timing is for %0d paths of user %0d", what, step_paths[u], u));
+    end
     row = 0;
     for (int u = 0; u < 8; u++) begin
       for (int f = 0; f < ((u < 4) ? 8 : 1); f++) begin
@@ -1558,6 +1622,7 @@ module hpic_tb;
     read_value(REG_PERF_BUSY, what, busy);
     read_expect(REG_RTT, 32'h0505_0505, '1, 1'b0, {what, ": probe round trip of 5 cycles"}, value);
     $display("%s: %0d jobs in %0d busy cycles, smallest lead %0d chips", what, jobs, busy, lead);
+    check_step_busy(what, jobs, busy);
   endtask
 
   task automatic run_status();
