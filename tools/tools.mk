@@ -34,3 +34,8 @@ tool-versions:
 	@$(PNR_EXE) --version
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
+
+# Build a testbench as a two-state program for runs too long for the sign-off command's bench
+# $(call bench_build,FILE_LISTS,TOP,FOLDER,LOG)
+bench_build = $(SIM_EXE) verilate --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --top-module $(2) --Mdir $(3) -o bench $(foreach list,$(1),-f $(list)) > $(4) 2>&1
