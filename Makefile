@@ -290,7 +290,7 @@ signoff: final-part final-top
 	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
 	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
 	@status=0; $(MAKE) flat-timing || status=1; $(MAKE) targets-check || status=1; \
-	  $(MAKE) antenna-strict || status=1; exit $$status
+	  $(MAKE) antenna-strict || status=1; $(MAKE) bench-wrap || status=1; exit $$status
 
 # Flat timing across both levels and the targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-placed targets-check targets-check-bad
@@ -324,6 +324,37 @@ antenna-strict: final-top
 
 antenna-strict-bad:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
+
+# The radio frame's natural wrap at the ports, a run too long for the sign-off
+# command's testbench time. The bad input must fail on its planted sample.
+WRAP_DIR := build/checks/wrap
+WRAP_FILES = $(SRAM_MODEL_FILES) $(RTL) tb/cells/sg13g2_slgcp_1.sv tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv
+.PHONY: bench-wrap-build bench-wrap bench-wrap-bad
+
+bench-wrap-build:
+	@mkdir -p $(WRAP_DIR)
+	@printf '%s\n' $(WRAP_FILES) > $(WRAP_DIR)/files.f
+	@echo "bench-wrap: building the testbench, log in $(WRAP_DIR)/build.log"
+	@$(call bench_build,$(WRAP_DIR)/files.f,hpic_tb,$(WRAP_DIR)/obj,$(WRAP_DIR)/build.log) || \
+	  { tail -20 $(WRAP_DIR)/build.log; echo "bench-wrap: the testbench did not build"; exit 1; }
+
+bench-wrap: bench-wrap-build
+	@echo "bench-wrap: 155 blocks through the wrap, log in $(WRAP_DIR)/wrap.log"
+	@start=$$(date +%s); status=0; \
+	  $(WRAP_DIR)/obj/bench +test=wrap +period_ns=8.68 > $(WRAP_DIR)/wrap.log 2>&1 || status=$$?; \
+	  grep -E '^(case|phase|summary|BENCH)' $(WRAP_DIR)/wrap.log; \
+	  echo "bench-wrap: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(WRAP_DIR)/wrap.log | tail -1)" = "BENCH PASS" ]
+
+bench-wrap-bad: bench-wrap-build
+	$(PYTHON) tests/cases/wrap_bad/make_bad.py $(WRAP_DIR)/bad
+	@echo "bench-wrap-bad: the wrap run on a wrong expected sample, log in $(WRAP_DIR)/bad.log"
+	@if $(WRAP_DIR)/obj/bench +test=wrap +cases=$(WRAP_DIR)/bad/ +period_ns=8.68 > $(WRAP_DIR)/bad.log 2>&1; \
+	then grep -E '^BENCH' $(WRAP_DIR)/bad.log; echo "bench-wrap-bad: the run passed a wrong sample"; exit 1; fi
+	@grep -E '^BENCH' $(WRAP_DIR)/bad.log
+	@grep -E "^BENCH FAIL" $(WRAP_DIR)/bad.log | grep -qF -f $(WRAP_DIR)/bad/expected.txt || \
+	  { echo "bench-wrap-bad: missed '$$(cat $(WRAP_DIR)/bad/expected.txt)'"; exit 1; }
+	@echo "bench-wrap-bad: the planted sample was found"
 
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions

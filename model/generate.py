@@ -636,6 +636,26 @@ def case_reset_core():
     return case
 
 
+def case_wrap():
+    # Users start their frames on both sides of the wrap from block 149 to block 0,
+    # so that codes reload just before, at and after it.
+    blocks = hm.BLOCKS_PER_FRAME + 5
+    case = Case("wrap", blocks * hm.SAMPLES_PER_BLOCK, 10)
+    case.flags[hm.SAMPLES_PER_FRAME] |= hm.FLAG_FRAME
+    realistic_users(case, 8, [146, 148, 149, 0, 1, 2, 60, 120])
+    split = [2, 2, 2, 3, 2, 2, 2, 2]
+    delays = [case.rng.randint(0, 440) for _ in range(sum(split))]
+    place_paths(case, split, delays, 70)
+    case.configure(enable=1, scale=4)
+    case.plan_bits(0, blocks + 1, range(8))
+    case.send_bits()
+    case.snapshot(block_middle(hm.BLOCKS_PER_FRAME - 2), COUNTERS)
+    case.snapshot(block_middle(blocks - 1), COUNTERS)
+    case.read(block_middle(blocks - 1), hm.STATUS)
+    case.read(block_middle(blocks - 1), hm.IRQ_STATUS)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "frame": case_frame,
@@ -646,6 +666,7 @@ CASE_BUILDERS = {
     "saturate_enable": case_saturate_enable,
     "resync": case_resync,
     "reset_core": case_reset_core,
+    "wrap": case_wrap,
 }
 
 
