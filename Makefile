@@ -356,6 +356,29 @@ bench-wrap-bad: bench-wrap-build
 	  { echo "bench-wrap-bad: missed '$$(cat $(WRAP_DIR)/bad/expected.txt)'"; exit 1; }
 	@echo "bench-wrap-bad: the planted sample was found"
 
+# The path table's walk survivor against the RTL, by induction with the open proof
+# tools, since the equivalence checker left it undecided. The bad change must fail.
+WALK_DIR := build/checks/walk
+WALK_FILES := rtl/hpic_pkg.sv rtl/hpic_path_table.sv tb/formal/walk_miter.sv tb/formal/walk_proof.sby
+.PHONY: mutant-walk-proof mutant-walk-proof-bad
+
+mutant-walk-proof:
+	@rm -rf $(WALK_DIR) && mkdir -p $(WALK_DIR)
+	@cp $(WALK_FILES) $(WALK_DIR)/
+	$(PYTHON) tb/formal/walk_mutant.py $(WALK_DIR)/hpic_path_table_mutant.sv
+	@status=0; (cd $(WALK_DIR) && sby -f walk_proof.sby) > $(WALK_DIR)/proof.log 2>&1 || status=$$?; \
+	  grep -E 'summary|DONE' $(WALK_DIR)/proof.log; \
+	  [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(WALK_DIR)/proof.log
+
+mutant-walk-proof-bad:
+	@rm -rf $(WALK_DIR)_bad && mkdir -p $(WALK_DIR)_bad
+	@cp $(WALK_FILES) $(WALK_DIR)_bad/
+	$(PYTHON) tb/formal/walk_mutant.py --bad $(WALK_DIR)_bad/hpic_path_table_mutant.sv
+	@(cd $(WALK_DIR)_bad && sby -f walk_proof.sby) > $(WALK_DIR)_bad/proof.log 2>&1; \
+	  grep -E 'summary|DONE' $(WALK_DIR)_bad/proof.log; \
+	  grep -q 'DONE (FAIL' $(WALK_DIR)_bad/proof.log && grep -q 'failed assertion' $(WALK_DIR)_bad/proof.log && \
+	  echo "mutant-walk-proof-bad: the proof refuted the bad change"
+
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
 
