@@ -24,9 +24,11 @@ of the top-level testbench.
      - Frame timing from ``fe_frame_sync``, a block-in-frame counter, a
        frame-start block per user, reload of both generators there, advance by
        256 chips for every block, enable only at the frame-start block.
-     - ``+test=frame`` (users at different frame-start blocks, realignment).
-       The wrap from block 149 to 0 is exercised only by the model, because a
-       whole frame (1.15 million cycles) does not fit the testbench's time.
+     - ``+test=frame`` (users at different frame-start blocks, realignment)
+       and ``make bench-wrap`` (the natural wrap from block 149 to block 0,
+       155 blocks with frame-start blocks 146 to 2 on both sides of it,
+       compared sample by sample with the model; too long for the sign-off
+       command's testbench time, so ``make signoff`` runs it on its own)
    * - R2
      - The bits of block b+1 are needed before step 126 of block b, before its
        antenna samples can have been received, so every block was zeros.

@@ -49,27 +49,139 @@ dropped and a probe round trip of 5 cycles. It catches three more mutants:
 The credit check catches its mutant from the sign-off command's all-zeros
 and all-ones starts, but not from a random start.
 
-Six survivors remain, with no test yet. None was found to change a specified
-output, so no honest check of it was written:
+That run left six survivors. None of them changed a result that the
+specification stated, so no honest check of them could be written then.
+
+Step timing and the survivors (top-function-3)
+----------------------------------------------
+
+Four of the six survivors changed only performance or a choice that the
+specification left open: the order in which the scheduler fetches windows,
+the share of a bank between lanes, the lane that a probe measures and the
+rotation of jobs over the lanes. The specification now settles each of them
+as the RTL does it (Hyacinth-PIC specification, Step timing, and Bank arbiter
+and reconstruction buffer), and the model counts a step's busy cycles from
+those rules (``StepTiming``). A step of 36 paths takes 51 cycles in any split,
+and none takes longer. The arbiter gives every output a place within three
+cycles, so a lane is never held back and the lanes set the pace of a full
+step.
+
+The status run's full load and the workload run now check ``PERF_BUSY``
+against the model's table of issue cycles (``tests/cases/steps/``). With one
+mutant switched on at a time in the mutated design, the busy counts were:
+
+=================================  ======================  ===================
+Design                             status run, full load   workload window
+=================================  ======================  ===================
+RTL, and the model's 51 a step     10,506 (7,416 jobs)     19,586
+window-fill order mutant           10,918                  19,586
+arbiter wrap mutant in u_part1     10,711                  19,970
+=================================  ======================  ===================
+
+Both now fail the status run. The rerun of the sign-off command (``signoff
+run signoff/hpic_top.toml --only design,bench,mutants,coverage``, 285 s) gave:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 284 s
+  96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+  4,all,caught,test=status,rtl/hpic_sched.sv:264: 'user_count[u] > most' stuck at 1 ...
+  10,all,caught,test=status,rtl/hpic_bank_arbiter.sv:72: bit 0 of the value after 'candidate = ...' stuck at 0 ...
+
+==========================  =====================  =====================
+Figure                      top-function-2         top-function-3
+==========================  =====================  =====================
+Mutants over all modules    27 of 30 (bar 26)      29 of 30
+Mutants in control logic    17 of 20 (bar 14)      17 of 20
+Lines covered               99.1%                  99.1%
+Branches covered            96.9%                  96.9%
+==========================  =====================  =====================
+
+The 12 runs took 12.5 s of simulation together (``rtl_simulation_s``, limit
+40 s for all runs). The partition's run (``signoff run signoff/hpic_part.toml --only
+design,bench,coverage``, 36 s, part-function-1) passed its 12 runs with 100%
+of lines and branches.
+
+The path table's walk survivor is equal to the RTL. The equivalence checker
+found no pairing of registers within its 462 s search, because the mutant's
+walk counter differs in bit 10 in reachable states. A model checker's
+property-directed engine had no answer after 16 minutes and was stopped.
+``make mutant-walk-proof`` proves a miter of the path table and its mutant by
+k-induction (depth 4, z3), with invariants that tie the walk to the state and
+allow only bit 10 to differ, in 2 s. The path table's own assertion (no weight
+read during the copy or the clear) is taken as an assumption there, because
+the scheduler guarantees it. ``make mutant-walk-proof-bad`` runs the same proof
+on a mutant whose clear also skips every other word, and it fails at step 2.
+The sign-off command still lists the mutant as a survivor, since it counts only
+its own proofs.
+
+Three survivors stay, because no port shows them:
 
 ==========================================  ================================================================
-Survivor                                    What it changes, as far as simulation and reading showed
+Survivor                                    Why no port shows it, and what was tried
 ==========================================  ================================================================
-window-fill order of the scheduler          speed only: 10,918 busy cycles against 10,506 in the status
-                                            run, with no step dropped; the specification bounds a step only
-                                            as about 56 cycles
-bank arbiter's wrap in ``u_part1``          the share of a bank between lanes, which the interface specifies
-                                            as having no effect on the result
-inverted clock on one queue entry's gate    only timing in a zero-delay simulation: the entry is written half
-                                            a cycle early, and the lane's reservation never lets it be read
-                                            in that half cycle
-path table's walk after a swap              likely no effect: the copy reads only bits that end the same either
-                                            way (by reasoning, not proved)
-probe pointer that never advances           probes all go to lane 0 while idle; the round trip still reads 5
-                                            and jobs are unchanged
-one bit of the credit lane rotation         jobs and busy cycles unchanged in the workload and status runs; no
-                                            case was found in which lanes drain unevenly
+inverted clock on one queue entry's gate    the entry is written half a cycle early, and the lane's
+(``u_part3``, lane 0, bank 0, entry 2)      reservation never lets it be read in that half cycle, so every
+                                            output is the same in a zero-delay simulation; all 12 runs pass
+probe pointer that never advances           a probe is sent only while the scheduler is idle and its credit
+                                            is back 5 cycles later, before a step's first job in its
+                                            seventh cycle, and every lane has the same 6-cycle loop; the
+                                            probe therefore never moves a job and ``RTT`` reads 5 on any
+                                            lane; workload and status runs, with ``RTT`` checked on every
+                                            partition
+one bit of the credit lane rotation         the changed choice acts only when the lane after the last one
+                                            used has no credit and a later lane has one; jobs go round the
+                                            lanes in order, no lane is held back and every credit comes
+                                            back in the same 6 cycles, so the case does not arise: the
+                                            model with the change gave the same issue cycles for 3,000
+                                            random lists from each start lane; workload and status runs
+                                            with the busy check
 ==========================================  ================================================================
 
 Coverage, all runs together: 99.1% of lines and 96.9% of branches (bars
-90%). It runs in CI from now on.
+90%). It runs in CI.
+
+Radio frame wrap (bench-wrap-1)
+-------------------------------
+
+Until now the wrap from block 149 to block 0 ran only in the model, because a
+frame does not fit the testbench's 40 s. The ``wrap`` case runs 155 blocks
+(79,360 samples, 1.19 million cycles) from the first frame sync, with a second
+frame sync on the expected sample at the wrap. Its eight users have
+frame-start blocks 146, 148, 149, 0, 1, 2, 60 and 120, so codes reload just
+before the wrap, at it and in the three blocks after it, while others run
+through it. Seventeen paths with delays up to 440 chips carry updates across
+the wrap. Every sample of every antenna is compared with the model, and the
+counters are read at blocks 148 and 154. ``make bench-wrap`` builds the
+testbench with the simulator and runs ``+test=wrap``; ``make signoff`` runs it
+after its other own checks, and it fails when the run does not end in BENCH
+PASS.
+
+::
+
+  make bench-wrap THREADS=4                                    71 s
+  case wrap: 79360 samples, 1417 events
+  summary: 317440 sample comparisons, 168 register checks, 388 APB transfers, 1248 decoder words, 0 errors
+  BENCH PASS
+
+``make bench-wrap-bad`` (bench-wrap-bad-1) copies the case with the expected I
+of antenna 2 at sample 77,412 (block 151) raised by one and requires the run to
+fail on that sample:
+
+::
+
+  make bench-wrap-bad THREADS=4                                65 s
+  BENCH FAIL:        model sample 77412 antenna 2: expected I 2 (0x000002) Q 5 (0x000005), seen I 1 (0x000001) Q 5 (0x000005) (test wrap, cycle 1164180)
+  BENCH FAIL: test wrap, 1 errors
+  bench-wrap-bad: the planted sample was found
+
+To see that the case can tell the fault of review finding R1, the model was
+run once with codes that reload only at the first frame-start block and never
+at a frame. Its outputs then differ from the expected samples in 9,460
+compared values, all after the wrap, from sample 76,993 on. That variant was a
+change to a copy of the model for this measurement and is not kept.
+
+The wrap run is not part of the sign-off command's testbench, so the mutant
+check and the coverage figures above do not include it, and it did not run on
+netlists.
