@@ -578,14 +578,16 @@ module hpic_tb;
     int rest;
     longint low;
     longint high;
+    register_checks++;
+    if (step_jobs == 0) begin
+      fail($sformatf("%s: no step timing loaded", what));
+      return;
+    end
     steps = longint'(jobs) / step_jobs;
     rest = int'(longint'(jobs) % step_jobs);
     low = steps * step_cycles + ((rest > 0) ? step_issue[rest - 1] : 0) - 1;
     high = steps * step_cycles + step_issue[rest] + 1;
-    register_checks++;
-    if (step_jobs == 0) begin
-      fail($sformatf("%s: no step timing loaded", what));
-    end else if (longint'(busy) < low || longint'(busy) > high) begin
+    if (longint'(busy) < low || longint'(busy) > high) begin
       fail($sformatf("%s: %0d jobs in %0d busy cycles, the model gives %0d to %0d at %0d cycles a step",
                      what, jobs, busy, low, high, step_cycles));
     end else begin
