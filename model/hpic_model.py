@@ -321,11 +321,8 @@ JOB_CYCLES = 4
 class StepTiming:
     """Cycle model of one scheduler step, from its start to its last job.
 
-    It follows the issue rules of the specification: the window fetch order,
-    the order in which windows are served, one weight read per job, the credit
-    loop of every lane and a lane that takes its next job in the cycle that its
-    current one ends. The banks never hold a lane back, so the four partitions
-    return their credits in the same cycles and one stands for all."""
+    The banks never hold a lane back, so the four partitions return their
+    credits in the same cycles and one stands for all."""
 
     def __init__(self, user_counts, last_lane=LANES - 1):
         self.counts = list(user_counts) + [0] * (USERS - len(user_counts))
