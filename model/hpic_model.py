@@ -327,12 +327,6 @@ class StepTiming:
     def __init__(self, user_counts, last_lane=LANES - 1):
         self.counts = list(user_counts) + [0] * (USERS - len(user_counts))
         self.jobs = sum(self.counts)
-        starts = []
-        total = 0
-        for count in self.counts:
-            starts.append(total)
-            total += count
-        self.starts = starts
         self.last_lane = last_lane
 
     def fetch_user(self, fetched):
