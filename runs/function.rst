@@ -78,12 +78,13 @@ window-fill order mutant           10,918                  19,586
 arbiter wrap mutant in u_part1     10,711                  19,970
 =================================  ======================  ===================
 
-Both now fail the status run. The rerun of the sign-off command (``signoff
-run signoff/hpic_top.toml --only design,bench,mutants,coverage``, 285 s) gave:
+Both now fail the status run. The rerun of the sign-off command on the final
+testbench (``signoff run signoff/hpic_top.toml --only
+design,bench,mutants,coverage``, 256 s) gave:
 
 ::
 
-  PASS  mutants      2 of 2 items passed, 284 s
+  PASS  mutants      2 of 2 items passed, 255 s
   96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
   85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
   4,all,caught,test=status,rtl/hpic_sched.sv:264: 'user_count[u] > most' stuck at 1 ...
@@ -98,12 +99,14 @@ Lines covered               99.1%                  99.1%
 Branches covered            96.9%                  96.9%
 ==========================  =====================  =====================
 
-The 12 runs took 12.5 s of simulation together (``rtl_simulation_s``, limit
-40 s for all runs). The partition's run (``signoff run signoff/hpic_part.toml --only
-design,bench,coverage``, 36 s, part-function-1) passed its 12 runs with 100%
-of lines and branches.
+The 12 runs took 12.6 s of simulation together (``rtl_simulation_s``, limit
+40 s for all runs). The partition's run (``signoff run signoff/hpic_part.toml
+--only design,bench,coverage``, 45 s, part-function-1) passed its 12 runs with
+100% of lines and branches. The sign-off command's ``gatesim`` check of the
+top, on the synthesized and final netlists of the signed-off layouts, passed
+its 24 items in 72 s with the new testbench.
 
-The path table's walk survivor is equal to the RTL. The equivalence checker
+The path table's walk survivor is equal to the RTL (walk-proof-1). The equivalence checker
 found no pairing of registers within its 462 s search, because the mutant's
 walk counter differs in bit 10 in reachable states. A model checker's
 property-directed engine had no answer after 16 minutes and was stopped.
@@ -160,7 +163,7 @@ PASS.
 
 ::
 
-  make bench-wrap THREADS=4                                    71 s
+  make bench-wrap THREADS=4                                    71 s (96 s beside the sign-off runs)
   case wrap: 79360 samples, 1417 events
   summary: 317440 sample comparisons, 168 register checks, 388 APB transfers, 1248 decoder words, 0 errors
   BENCH PASS
