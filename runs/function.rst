@@ -67,13 +67,14 @@ cycles, so a lane is never held back and the lanes set the pace of a full
 step.
 
 The status run's full load and the workload run now check ``PERF_BUSY``
-against the model's table of issue cycles (``tests/cases/steps/``). With one
-mutant switched on at a time in the mutated design, the busy counts were:
+against the model's table of issue cycles (``tests/cases/steps/``). In runs of
+the sign-off command's mutated design, built with the new testbench and with
+one mutant switched on at a time, the busy counts were:
 
 =================================  ======================  ===================
 Design                             status run, full load   workload window
 =================================  ======================  ===================
-RTL, and the model's 51 a step     10,506 (7,416 jobs)     19,586
+RTL (model: 51 cycles a step)      10,506 (206 steps)      19,586
 window-fill order mutant           10,918                  19,586
 arbiter wrap mutant in u_part1     10,711                  19,970
 =================================  ======================  ===================
@@ -106,9 +107,9 @@ The 12 runs took 12.6 s of simulation together (``rtl_simulation_s``, limit
 top, on the synthesized and final netlists of the signed-off layouts, passed
 its 24 items in 72 s with the new testbench.
 
-The path table's walk survivor is equal to the RTL (walk-proof-1). The equivalence checker
-found no pairing of registers within its 462 s search, because the mutant's
-walk counter differs in bit 10 in reachable states. A model checker's
+The path table's walk survivor is equal to the RTL (walk-proof-1). The
+equivalence checker found no pairing of registers within its 462 s search,
+because the mutant's walk counter differs in bit 10 in reachable states. A model checker's
 property-directed engine had no answer after 16 minutes and was stopped.
 ``make mutant-walk-proof`` proves a miter of the path table and its mutant by
 k-induction (depth 4, z3), with invariants that tie the walk to the state and
@@ -135,8 +136,8 @@ probe pointer that never advances           a probe is sent only while the sched
                                             partition
 one bit of the credit lane rotation         the changed choice acts only when the lane after the last one
                                             used has no credit and a later lane has one; jobs go round the
-                                            lanes in order, no lane is held back and every credit comes
-                                            back in the same 6 cycles, so the case does not arise: the
+                                            lanes in order and no lane is held back, so credits come back
+                                            in the order of their jobs and the case does not arise: the
                                             model with the change gave the same issue cycles for 3,000
                                             random lists from each start lane; workload and status runs
                                             with the busy check
