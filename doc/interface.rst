@@ -127,8 +127,8 @@ register launched it, and a probe's returns at the queue, 2 cycles after. The
 round trip to the next job that can use the credit is 6 cycles for a job and 5
 for a probe. Jobs go to the lanes in turn (0, 1, 2), skipping a lane without a
 credit, and probes go to lanes 0, 1 and 2 in turn from the core reset. The
-specification's step timing gives the cycle in which each job of a step
-issues.
+cycle in which each job of a step issues follows from the rules of the
+specification (Hyacinth-PIC specification, Step timing).
 
 Collisions and ordering
 -----------------------
