@@ -284,6 +284,7 @@ run-pictures: place-part place-top
 # the project's own checks on the final netlists
 .PHONY: signoff
 signoff: final-part final-top
+	$(MAKE) views-build
 	signoff run signoff/$(PART).toml
 	signoff run signoff/$(TOP).toml
 	$(MAKE) xcheck
@@ -324,6 +325,79 @@ antenna-strict: final-top
 
 antenna-strict-bad:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
+
+# Hand-off views of both final layouts: GDS, netlist, LEF, Liberty and SPEF at
+# each corner, and each mode's constraints with the budgets' reference pin
+# resolved. views-build writes them to build/views; views also copies the LEF,
+# Liberty and constraints to views/, which is committed. Both read the final
+# layouts as they stand in build/ and never rebuild them.
+VIEWS_DIR := build/views
+VIEW_MODES := func shift
+VIEW_LEVELS := $(PART) $(TOP)
+view_final = $(if $(filter $(PART),$(1)),$(PART_FINAL),$(TOP_FINAL))
+view_part_lib = $(VIEWS_DIR)/$(PART)/$(PART)_$(1).lib
+view_extra_libs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),EXTRA_LIBS_$(corner)=$(call view_part_lib,$(corner))))
+view_extra_inputs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),$(call view_part_lib,$(corner))))
+view_env = DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=/dev/null REPORTS=$(VIEWS_DIR)/$(1)/reports \
+  THREADS=$(THREADS) DB_IN=$(call view_final,$(1)).odb VIEWS_OUT=$(VIEWS_DIR)/$(1)
+copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+# Drop the driving cells from a copy of the constraints for the timing views,
+# because write_timing_model counts a clock port's driver into every arc
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+# $(call view_corner,LEVEL,CORNER): parasitics, Liberty, and from the slow session the LEF
+define view_corner
+.PHONY: views-$(1)-$(2)
+views-$(1)-$(2): $(VIEWS_DIR)/constraints/$(1).func.sdc $(VIEWS_DIR)/constraints/$(1).sdc views-$(1)-layout \
+  $(if $(filter $(TOP),$(1)),views-$(PART)-$(2))
+	$$(call stage,$(VIEWS_DIR)/$(1)/$(1)_$(2).lib,flow/common.tcl flow/views.tcl flow/settings/$(1).tcl \
+	  $(VIEWS_DIR)/constraints/$(1).func.sdc $(VIEWS_DIR)/constraints/$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl \
+	  $(call view_final,$(1)).odb $(call view_extra_inputs,$(1),$(2)),\
+	  $(call view_env,$(1)) CORNER=$(2) $(call view_extra_libs,$(1),$(2)) \
+	  VIEWS_SDC=$(VIEWS_DIR)/constraints/$(1).func.sdc \
+	  $$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/$(1)/logs/views_$(2).log) && \
+	  $$(log_check) layout $(VIEWS_DIR)/$(1)/logs/views_$(2).log)
+endef
+
+# $(call view_mode,LEVEL,MODE): constraints, resolved with the slow and fast corners loaded
+define view_mode
+.PHONY: views-$(1)-$(2)
+views-$(1)-$(2): views-$(1)-layout $(if $(filter $(TOP),$(1)),$(foreach corner,$(REPAIR_CORNERS),views-$(PART)-$(corner)))
+	$$(call stage,$(VIEWS_DIR)/$(1)/$(1).$(2).sdc,flow/common.tcl flow/views.tcl flow/settings/$(1).tcl \
+	  constraints/$(1).$(2).sdc constraints/$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl \
+	  $(call view_final,$(1)).odb $(call view_extra_inputs,$(1),$(REPAIR_CORNERS)),\
+	  $(call view_env,$(1)) CORNERS="$(REPAIR_CORNERS)" $(call view_extra_libs,$(1),$(REPAIR_CORNERS)) \
+	  MODE=$(2) VIEWS_SDC=constraints/$(1).$(2).sdc \
+	  $$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/$(1)/logs/views_$(2).log) && \
+	  $$(log_check) layout $(VIEWS_DIR)/$(1)/logs/views_$(2).log)
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_corner,$(level),$(corner)))))
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(level),$(mode)))))
+
+.PHONY: views views-build $(foreach level,$(VIEW_LEVELS),views-$(level) views-$(level)-layout)
+
+# Stop when a final layout is missing, rather than build it here
+$(foreach level,$(VIEW_LEVELS),views-$(level)-layout):
+	@for file in $(foreach kind,odb gds v,$(call view_final,$(patsubst views-%-layout,%,$@)).$(kind)); do \
+	  test -f $$file || { echo "views: $$file is missing; build the final layouts first"; exit 1; }; \
+	done
+
+$(foreach level,$(VIEW_LEVELS),views-$(level)): views-%: $(foreach view,$(CORNERS) $(VIEW_MODES),views-%-$(view))
+	@$(call copy_changed,$(call view_final,$*).gds,$(VIEWS_DIR)/$*/$*.gds)
+	@$(call copy_changed,$(call view_final,$*).v,$(VIEWS_DIR)/$*/$*.v)
+
+views-build: $(foreach level,$(VIEW_LEVELS),views-$(level))
+	@echo "views: built in $(VIEWS_DIR)"
+
+views: views-build
+	@$(foreach level,$(VIEW_LEVELS),mkdir -p views/$(level) && \
+	  $(foreach file,$(level).lef $(foreach corner,$(CORNERS),$(level)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(level).$(mode).sdc),\
+	    $(call copy_changed,$(VIEWS_DIR)/$(level)/$(file),views/$(level)/$(file)) &&)) true
+	@echo "views: LEF, Liberty and constraints copied to views/"
 
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
