@@ -93,3 +93,28 @@ reason = "scan flops and their chains are inserted after synthesis; the RTL ties
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset synchronizer, so scan_mode has no load here; the port keeps the partition's test interface equal to the top's"
+
+# hand-off views, committed by make views from the final layout
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part.lef"
+built = "build/views/hpic_part/hpic_part.lef"
+
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part_slow.lib"
+built = "build/views/hpic_part/hpic_part_slow.lib"
+
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part_typ.lib"
+built = "build/views/hpic_part/hpic_part_typ.lib"
+
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part_fast.lib"
+built = "build/views/hpic_part/hpic_part_fast.lib"
+
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part.func.sdc"
+built = "build/views/hpic_part/hpic_part.func.sdc"
+
+[[rebuilt]]
+committed = "views/hpic_part/hpic_part.shift.sdc"
+built = "build/views/hpic_part/hpic_part.shift.sdc"
