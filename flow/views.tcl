@@ -12,22 +12,32 @@ set_propagated_clock [all_clocks]
 set out $::env(VIEWS_OUT)
 file mkdir $out
 
+# Rewrite a written view, line by line
+proc rewrite_view {file pattern replacement} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set handle [open $file w]
+  puts -nonewline $handle [regsub -all -line $pattern $text $replacement]
+  close $handle
+}
+
+# Drop the writer's stamp line, which names the tool and its build
+set stamp_line {^(#|/\*) generated-by: [^\n]*\n}
+
 # Write the constraints of one mode, with numbers and the resolved reference pin.
 # Name the driving cells without their library, which is the slow corner's, so
 # that the file reads at every corner.
 if {[info exists ::env(MODE)]} {
   set sdc_file $out/$design.$::env(MODE).sdc
   write_sdc -digits 4 $sdc_file
-  set handle [open $sdc_file]
-  set text [read $handle]
-  close $handle
-  set handle [open $sdc_file w]
-  puts -nonewline $handle [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
-  close $handle
+  rewrite_view $sdc_file $stamp_line {}
+  rewrite_view $sdc_file {^(set_driving_cell) -library \S+} {\1}
 } else {
   # Write this corner's parasitics and timing view
   write_spef $out/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+  rewrite_view $out/${design}_$corner.lib $stamp_line {}
 
   # Write the physical view once. A level that keeps its shapes apart for the
   # level above names its bloat factor; the others block each layer in use.
@@ -37,5 +47,6 @@ if {[info exists ::env(MODE)]} {
     } else {
       write_abstract_lef -bloat_occupied_layers $out/$design.lef
     }
+    rewrite_view $out/$design.lef $stamp_line {}
   }
 }

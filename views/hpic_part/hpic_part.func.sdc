@@ -1,4 +1,3 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 # libraries: sg13g2_stdcell_slow_1p08V_125C.lib -corner slow, RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib -corner slow, sg13g2_stdcell_fast_1p32V_m40C.lib -corner fast, RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib -corner fast
 ###############################################################################
 # Created by write_sdc
