@@ -291,7 +291,7 @@ signoff: final-part final-top
 	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
 	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
 	@status=0; $(MAKE) flat-timing || status=1; $(MAKE) targets-check || status=1; \
-	  $(MAKE) antenna-strict || status=1; exit $$status
+	  $(MAKE) antenna-strict || status=1; $(MAKE) liberty-check || status=1; exit $$status
 
 # Flat timing across both levels and the targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-placed targets-check targets-check-bad
@@ -343,7 +343,7 @@ view_env = DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=/dev/null REPORT
 copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 
 # Drop the driving cells from a copy of the constraints for the timing views,
-# because write_timing_model counts a clock port's driver into every arc
+# so that no arc of a view counts a driver's delay
 $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
@@ -399,6 +399,17 @@ views: views-build
 	    $(call copy_changed,$(VIEWS_DIR)/$(level)/$(file),views/$(level)/$(file)) &&)) true
 	@echo "views: LEF, Liberty and constraints copied to views/"
 
+# Each level's Liberty against the timing of its own routed layout
+.PHONY: liberty-check liberty-check-bad
+liberty-check: views-build
+	@mkdir -p build/liberty_check
+	$(PYTHON) scripts/liberty_check.py 2>&1 | tee build/liberty_check/check.log
+
+# The check must pass an excerpt of the partition's fast view and fail the same
+# excerpt with one arc edited, against a recorded excerpt of the layout's timing
+liberty-check-bad:
+	$(PYTHON) tests/cases/liberty_bad/run_bad.py
+
 # Continuous integration
 .PHONY: ci-part-place ci-part-equivalence ci-part-early ci-floorplan-check tool-versions
 
@@ -426,7 +437,7 @@ ci-function:
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
