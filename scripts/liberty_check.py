@@ -20,7 +20,7 @@ SRAM_CORNER = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_
 # layouts showed at most 2.0 ps, from the view's table steps and rounding.
 # A view may be pessimistic by up to 40 ps plus 2%, because the router's timer
 # and OpenSTA disagree on some complex gates (sg13g2_a22oi_1 in the APB
-# address decode by 18 ps), which leaves the top's view up to 40 ps
+# address decode by up to 22 ps), which leaves the top's view up to 40 ps
 # pessimistic for hold on figures near 1 ns. Pessimism only costs margin.
 OPTIMISTIC_PS = 3.0
 OPTIMISTIC_SHARE = 0.005
