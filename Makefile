@@ -429,7 +429,7 @@ synth-units-top: $(TOP_DIR)/rtl.f abstract-part
 # command's testbench time. The bad input must fail on its planted sample.
 WRAP_DIR := build/checks/wrap
 WRAP_FILES = $(SRAM_MODEL_FILES) $(RTL) tb/cells/sg13g2_slgcp_1.sv tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv
-.PHONY: bench-wrap-build bench-wrap bench-wrap-bad
+.PHONY: bench-wrap-build bench-wrap-case bench-wrap bench-wrap-bad
 
 bench-wrap-build:
 	@mkdir -p $(WRAP_DIR)
@@ -438,16 +438,22 @@ bench-wrap-build:
 	@$(call bench_build,$(WRAP_DIR)/files.f,hpic_tb,$(WRAP_DIR)/obj,$(WRAP_DIR)/build.log) || \
 	  { tail -20 $(WRAP_DIR)/build.log; echo "bench-wrap: the testbench did not build"; exit 1; }
 
-bench-wrap: bench-wrap-build
+# The case is 8 MB, so the model writes it here rather than into tests/cases
+bench-wrap-case:
+	@mkdir -p $(WRAP_DIR)/cases
+	$(PYTHON) model/generate.py --out $(WRAP_DIR)/cases wrap
+	$(PYTHON) model/generate.py --check --out $(WRAP_DIR)/cases wrap
+
+bench-wrap: bench-wrap-build bench-wrap-case
 	@echo "bench-wrap: 155 blocks through the wrap, log in $(WRAP_DIR)/wrap.log"
 	@start=$$(date +%s); status=0; \
-	  $(WRAP_DIR)/obj/bench +test=wrap +period_ns=8.68 > $(WRAP_DIR)/wrap.log 2>&1 || status=$$?; \
+	  $(WRAP_DIR)/obj/bench +test=wrap +cases=$(WRAP_DIR)/cases/ +period_ns=8.68 > $(WRAP_DIR)/wrap.log 2>&1 || status=$$?; \
 	  grep -E '^(case|phase|summary|BENCH)' $(WRAP_DIR)/wrap.log; \
 	  echo "bench-wrap: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(WRAP_DIR)/wrap.log | tail -1)" = "BENCH PASS" ]
 
-bench-wrap-bad: bench-wrap-build
-	$(PYTHON) tests/cases/wrap_bad/make_bad.py $(WRAP_DIR)/bad
+bench-wrap-bad: bench-wrap-build bench-wrap-case
+	$(PYTHON) tests/cases/wrap_bad/make_bad.py $(WRAP_DIR)/bad --case $(WRAP_DIR)/cases/wrap
 	@echo "bench-wrap-bad: the wrap run on a wrong expected sample, log in $(WRAP_DIR)/bad.log"
 	@if $(WRAP_DIR)/obj/bench +test=wrap +cases=$(WRAP_DIR)/bad/ +period_ns=8.68 > $(WRAP_DIR)/bad.log 2>&1; \
 	then grep -E '^BENCH' $(WRAP_DIR)/bad.log; echo "bench-wrap-bad: the run passed a wrong sample"; exit 1; fi
@@ -482,7 +488,9 @@ mutant-walk-proof-bad:
 # Hand-off views of both final layouts: GDS, netlist, LEF, Liberty and SPEF at
 # each corner, and each mode's constraints with the budgets' reference pin
 # resolved. views-build writes them to build/views; views also copies the LEF,
-# Liberty and constraints to views/, which is committed. Both read the final
+# Liberty and constraints to views/, which is committed; the partition's LEF,
+# which keeps every shape so that the top can route between its TopMetal1
+# straps, is 19 MB and stays in build/views. Both read the final
 # layouts as they stand in build/ and never rebuild them.
 VIEWS_DIR := build/views
 VIEW_MODES := func shift
@@ -548,7 +556,8 @@ views-build: $(foreach level,$(VIEW_LEVELS),views-$(level))
 
 views: views-build
 	@$(foreach level,$(VIEW_LEVELS),mkdir -p views/$(level) && \
-	  $(foreach file,$(level).lef $(foreach corner,$(CORNERS),$(level)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(level).$(mode).sdc),\
+	  $(foreach file,$(if $(filter $(TOP),$(level)),$(level).lef) $(foreach corner,$(CORNERS),$(level)_$(corner).lib) \
+	    $(foreach mode,$(VIEW_MODES),$(level).$(mode).sdc),\
 	    $(call copy_changed,$(VIEWS_DIR)/$(level)/$(file),views/$(level)/$(file)) &&)) true
 	@echo "views: LEF, Liberty and constraints copied to views/"
 

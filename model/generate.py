@@ -669,6 +669,9 @@ CASE_BUILDERS = {
     "wrap": case_wrap,
 }
 
+# Cases too large to commit, which the make target that runs them writes first
+BUILT_AT_RUN = {"wrap"}
+
 
 # step timing tables
 
@@ -828,7 +831,7 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
-    names = args.cases or list(CASE_BUILDERS)
+    names = args.cases or [name for name in CASE_BUILDERS if name not in BUILT_AT_RUN]
     steps = [] if args.cases else list(STEP_SPLITS)
     if args.check:
         for name in names:

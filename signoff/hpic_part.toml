@@ -96,10 +96,6 @@ reason = "the partition has no reset synchronizer, so scan_mode has no load here
 
 # hand-off views, committed by make views from the final layout
 [[rebuilt]]
-committed = "views/hpic_part/hpic_part.lef"
-built = "build/views/hpic_part/hpic_part.lef"
-
-[[rebuilt]]
 committed = "views/hpic_part/hpic_part_slow.lib"
 built = "build/views/hpic_part/hpic_part_slow.lib"
 

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-CASE = ROOT / "tests" / "cases" / "wrap"
+CASE = ROOT / "build" / "checks" / "wrap" / "cases" / "wrap"
 
 # block 151, where the user with frame-start block 1 has just reloaded its code
 SAMPLE = 151 * 512 + 100
@@ -17,13 +17,14 @@ ANTENNA = 2
 def main():
     parser = argparse.ArgumentParser(description="copy the wrap case with one expected sample changed")
     parser.add_argument("out", type=Path, help="folder that receives wrap/ and expected.txt")
+    parser.add_argument("--case", type=Path, default=CASE, help="the wrap case that the model wrote")
     args = parser.parse_args()
 
     # copy the case
     target = args.out / "wrap"
     if target.exists():
         shutil.rmtree(target)
-    shutil.copytree(CASE, target)
+    shutil.copytree(args.case, target)
 
     # find the sample's line, past the header and comment lines
     path = target / "expect.hex"
