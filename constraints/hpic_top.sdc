@@ -62,11 +62,12 @@ source /opt/signoff/sdc.tcl
 # The top's own mean arrival counts its registers alone; across both levels the partitions'
 # registers take part too, and at the fast corner that mean came out 70 ps earlier (run flat-1),
 # which moves every input's hold budget by as much.
-set port_hold_margin 0.0
+# The flow's settings hold the margin as port_hold_margin, so this file keeps its own name.
+set input_hold_margin 0.0
 if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
-  set port_hold_margin $::env(SDC_PORT_HOLD_MARGIN)
+  set input_hold_margin $::env(SDC_PORT_HOLD_MARGIN)
 }
-set input_min [expr {0.0 - $port_hold_margin}]
+set input_min [expr {0.0 - $input_hold_margin}]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 

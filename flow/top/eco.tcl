@@ -5,10 +5,6 @@ source [file dirname [info script]]/../common.tcl
 file delete [report_file eco.txt] [report_file eco_cells.txt] [report_file eco_drc.rpt]
 set spef $::env(STAGE_OUT).spef
 
-# Read the settings again, because the constraints read at the open have set
-# their own port_hold_margin, which has the same name, to zero
-source $::env(SETTINGS)
-
 # Time the routed wires at both corners against the inputs' further hold
 # margin. The final stage reports against the constraints as sign-off reads them.
 eco_note "further hold margin on the clocked inputs: $port_hold_margin ns"
