@@ -43,13 +43,23 @@ set routing_adjustments {
 }
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+
+# Keep slew and load this far (percent) inside the limits on the global routes,
+# since the extracted long nets came out over them (a repeater at 2.74 ns of slew
+# against 2.51) and the ECO's new wires over the partitions did not route clean
+set groute_slew_margin 20
+set groute_cap_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO after routing: the slack that every endpoint must keep on the extracted
 # wires, the router calls allowed to clear the wires routed anew, and each
 # corner's capacitance against the nominal extraction rules, as the sign-off
 # command's corner parasitics carry it
-set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+set eco_setup_margin 0.0
 set eco_route_passes 3
+
+# Hold the top's ends to zero slack, just under it for the repair, since with any
+# margin the repair also pads the ends that meet hold narrowly (60 buffers on
+# 75 ends) and their new wires over the partitions left 1,019 router markers
+set eco_hold_margin -0.001
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

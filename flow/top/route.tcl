@@ -25,6 +25,7 @@ report_clock_figures groute
 
 # Repair setup and hold on the global routes, then route the moved cells again
 global_route -start_incremental
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
