@@ -412,21 +412,27 @@ def main():
         over = layers - set(routing_layers[:routing_layers.index(supply_layer) + 1])
         check.expect(not over, f"supply net {net} has shapes on {sorted(over)}, above {supply_layer}")
 
-    # Corridor: no TopMetal1 in the middle of the core
+    # Corridor: no full-height TopMetal1 strap in the middle of the core. Short straps
+    # between the banks stand in it and take their tracks from it.
     straps = []
     for special in design["special"].values():
         for layer, width, x1, y1, x2, y2 in special["wires"]:
             if layer == "TopMetal1":
                 half = (width or 0) / 2
-                straps.append((min(x1, x2) - half, max(x1, x2) + half))
+                straps.append((min(x1, x2) - half, max(x1, x2) + half, abs(y2 - y1)))
+    full_height = 0.9 * (core[3] - core[1])
     centre = (core[0] + core[2]) / 2
-    left = max([strap[1] for strap in straps if strap[1] <= centre], default=core[0])
-    right = min([strap[0] for strap in straps if strap[0] >= centre], default=core[2])
-    crossing = [strap for strap in straps if strap[0] < centre < strap[1]]
+    full = [strap for strap in straps if strap[2] >= full_height]
+    left = max([strap[1] for strap in full if strap[1] <= centre], default=core[0])
+    right = min([strap[0] for strap in full if strap[0] >= centre], default=core[2])
+    crossing = [strap for strap in full if strap[0] < centre < strap[1]]
     corridor = right - left if not crossing else 0.0
     pitch = settings["pitch"]["TopMetal1"][0]
-    tracks = int(corridor / pitch)
-    check.note(f"TopMetal1 corridor {left:.2f} to {right:.2f} um, {corridor:.2f} um, {tracks} tracks at {pitch} um")
+    short = sorted({(x1, x2) for x1, x2, length in straps if x1 < right and x2 > left and length < full_height})
+    blocked = sum(int((min(x2, right) - max(x1, left)) / pitch) + 1 for x1, x2 in short)
+    tracks = int(corridor / pitch) - blocked
+    check.note(f"TopMetal1 corridor {left:.2f} to {right:.2f} um, {corridor:.2f} um, {tracks} free tracks at "
+               f"{pitch} um ({len(short)} short straps inside take {blocked})")
     check.expect(bool(straps), "no TopMetal1 straps")
     check.expect(corridor >= float(settings["corridor_min_width"]),
                  f"TopMetal1 corridor {corridor:.2f} um is under {settings['corridor_min_width']} um")
