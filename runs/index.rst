@@ -29,6 +29,16 @@ flat-2                          both       flat timing   +0.572     0          +
 top-drc-extra                   hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1                       both       make signoff  +0.572     0          +0.042     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 top-function-2                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+part-route-G2                   hpic_part  GDS           +1.076     0          +0.039     0         0      605,993      `Partition power grid without Metal4 straps <part-grid.rst>`_
+part-ir-G2                      hpic_part  IR drop       --         --         --         --        --     --           `Partition power grid without Metal4 straps <part-grid.rst>`_
+part-tree-D320                  hpic_part  GDS           +1.591     0          +0.070     0         0      --           `Partition clock tree <part-clock.rst>`_
+flat-C2                         both       flat timing   +1.150     0          +0.142     --        --     --           `Partition clock tree <part-clock.rst>`_
+budget-C2                       both       budget table  --         --         --         --        --     --           `Hyacinth-PIC integration <../doc/integration.rst>`_
+top-function-3                  hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+bench-wrap-1                    hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+eco-top-F                       hpic_top   ECO           +0.023     0          +0.053     --        0      --           `ECO stage after routing <eco.rst>`_
+part-signoff-F                  hpic_part  sign-off      +0.354     0          +0.047     0         0      604,210      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-F                   hpic_top   sign-off      +0.048     0          +0.050     0         --     604,920      `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

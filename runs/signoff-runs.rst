@@ -168,3 +168,30 @@ netlists and parasitics) gave setup +0.111 ns at the slow corner and hold
 both modes. The top's own run timed its worst hold at +0.065 ns, so the two
 sessions differ by about 70 ps on this input path; the cause has not been
 found yet.
+
+
+Whole runs on the closure layouts
+---------------------------------
+
+Runs part-signoff-F and top-signoff-F (``signoff run -j 6 signoff/hpic_part.toml
+--record`` and ``signoff run -j 8 signoff/hpic_top.toml --record``, side by
+side) judged the layouts of commit ``29f3bba``: the partition's grid without
+Metal4 straps, its tree with 320 um repeater spacing, the rebudgeted port
+constraints and the ECO stage at both levels. Neither ended in SIGNOFF PASS::
+
+  hpic_part  SIGNOFF FAIL: 29 passed; failed: electrical
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+    setup_slack_ns=0.3539 hold_slack_ns=0.046576 power_mw=34.623 width_to_height=1.9769
+  hpic_top   SIGNOFF FAIL: 28 passed; failed: drc, lvs, levels
+    drc   error run: klayout exited with -9 ... Read in polygons from layers (6,275 s)
+    lvs   error inside/hpic_part: nothing shows that this macro is clean
+    setup_slack_ns=0.048174 hold_slack_ns=0.049984 power_mw=37.468 height_to_width=2.4461
+
+The partition's scan inputs lost their port buffers: the rebudget raised the
+test inputs' minimum delay from -0.40 to +0.20 ns, so hold repair no longer
+buffered them, and nothing else puts a cell on an input port. The top's DRC
+deck was killed while the partition's run used the other cores; its LVS and
+levels checks need a passing partition run on the same GDS. The recorded
+figures in ``runs/signoff.csv`` come from these runs. Not run on these
+layouts: flat timing, the target checks, scan shift, the strict antenna check,
+the Liberty check and the top's extra DRC rules.

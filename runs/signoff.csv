@@ -3,32 +3,34 @@ hpic_part,bench_credit_rtt_cycles,5
 hpic_part,bench_latency_cycles,2
 hpic_part,bench_lead_min_chips,48
 hpic_part,bench_updates_per_chip,84
-hpic_part,cell_area_um2,607519
+hpic_part,cell_area_um2,604213
 hpic_part,core_area_um2,1.60481e+06
 hpic_part,die_area_um2,1.64064e+06
 hpic_part,excepted_endpoints,0
 hpic_part,exceptions,2
-hpic_part,hold_slack_ns,0.042172
+hpic_part,hold_slack_ns,0.046576
 hpic_part,period_ns,8.68
-hpic_part,power_mw,34.5602
-hpic_part,setup_slack_ns,1.4164
-hpic_part,synth_cells,24278
+hpic_part,power_mw,34.6227
+hpic_part,setup_slack_ns,0.353896
+hpic_part,synth_cells,24311
 hpic_part,timed_endpoints,22600
-hpic_part,wire_length_um,1.83957e+06
+hpic_part,width_to_height,1.97695
+hpic_part,wire_length_um,1.89372e+06
 hpic_top,bench_credit_rtt_cycles,5
 hpic_top,bench_latency_cycles,2
 hpic_top,bench_lead_min_chips,48
 hpic_top,bench_updates_per_chip,84
-hpic_top,cell_area_um2,596546
+hpic_top,cell_area_um2,604925
 hpic_top,core_area_um2,8.57898e+06
 hpic_top,die_area_um2,8.65143e+06
 hpic_top,excepted_endpoints,3856
 hpic_top,exceptions,10
-hpic_top,hold_slack_ns,0.074539
+hpic_top,height_to_width,2.44611
+hpic_top,hold_slack_ns,0.049984
 hpic_top,max_delays_ns,8.68
 hpic_top,period_ns,8.68
-hpic_top,power_mw,175.145
-hpic_top,setup_slack_ns,0.571757
-hpic_top,synth_cells,23690
+hpic_top,power_mw,37.4677
+hpic_top,setup_slack_ns,0.048174
+hpic_top,synth_cells,23280
 hpic_top,timed_endpoints,29966
-hpic_top,wire_length_um,3.61801e+06
+hpic_top,wire_length_um,3.93631e+06
