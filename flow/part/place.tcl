@@ -8,13 +8,11 @@ report_placement_figures global
 
 source [file dirname [info script]]/scan_stitch.tcl
 
-# Buffer the ports, then repair slew, load and fanout, which also buffers the
-# scan links and scan_en. The scan inputs stay unbuffered, so that each chain
-# starts on its port's own net; they are held in the functional mode.
+# Buffer every port, the scan inputs too, so that no port net meets logic
+# directly whatever its budget leaves to hold repair; then repair slew, load
+# and fanout, which also buffers the scan links and scan_en
 estimate_parasitics -placement
-set_dont_touch [get_nets {scan_in[*]}]
 buffer_ports
-unset_dont_touch [get_nets {scan_in[*]}]
 repair_design
 source [file dirname [info script]]/scan_enable_tree.tcl
 
