@@ -300,12 +300,14 @@ run-pictures: place-part place-top
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level, then
-# the project's own checks on the final netlists
+# the project's own checks on the final netlists. A release gives
+# SIGNOFF_FLAGS=--release, which also fails on any open item.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final-part final-top
 	$(MAKE) views-build
-	signoff run signoff/$(PART).toml
-	signoff run signoff/$(TOP).toml
+	signoff run $(SIGNOFF_FLAGS) signoff/$(PART).toml
+	signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 	$(MAKE) xcheck
 	$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v
 	$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v
