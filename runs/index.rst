@@ -39,6 +39,13 @@ bench-wrap-1                    hpic_top   bench         --         --         -
 eco-top-F                       hpic_top   ECO           +0.023     0          +0.053     --        0      --           `ECO stage after routing <eco.rst>`_
 part-signoff-F                  hpic_part  sign-off      +0.354     0          +0.047     0         0      604,210      `Sign-off runs <signoff-runs.rst>`_
 top-signoff-F                   hpic_top   sign-off      +0.048     0          +0.050     0         --     604,920      `Sign-off runs <signoff-runs.rst>`_
+eco-part-G                      hpic_part  ECO           +0.470     0          +0.049     --        --      --           `ECO stage after routing <eco.rst>`_
+eco-top-G                       hpic_top   ECO           +0.201     0          +0.083     --        --      --           `ECO stage after routing <eco.rst>`_
+part-signoff-G                  hpic_part  sign-off      +0.575     0          +0.040     0         0      597,979      `Sign-off runs <signoff-runs.rst>`_
+top-drc-G                       hpic_top   DRC           --         --         --         --        n/r    --           `Sign-off runs <signoff-runs.rst>`_
+top-signoff-G                   hpic_top   sign-off      +0.336     0          +0.081     0         0      603,270      `Sign-off runs <signoff-runs.rst>`_
+flat-G                          both       flat timing   +0.336     0          +0.040     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+budget-G                        both       budget table  --         --         --         --        --     --           `Hyacinth-PIC integration <../doc/integration.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -91,3 +91,42 @@ clock_tree``)::
 The four instances agree within 40 ps. Clock power, from the router's
 ``report_power`` at the typical corner with its default activity (an estimate,
 not the sign-off figure): 5.50 mW in the tree before and 5.25 mW after.
+
+On the signed-off layouts (run flat-G, after the scan inputs gained their port
+buffers) the target is missed at the fast corner::
+
+  slow u_part0: clock enters at 1.251 ns, registers 2.424 to 2.606 ns (skew 0.182, at most 0.2),
+                memories 2.363 to 2.425 ns, own insertion 1.355 ns
+  fast u_part0: clock enters at 0.541 ns, registers 1.039 to 1.144 ns (skew 0.105, at most 0.09),
+                memories 1.030 to 1.056 ns, own insertion 0.603 ns
+  targets_check clock_tree: FAIL fast u_part0: register skew 0.105 ns, over 0.09 ns
+
+All four instances read the same 0.105 ns. The latest 298 registers (over
+1.12 ns) are behind clock gates, 149 of them behind the gate of the link
+queue ``u_link.g_lane[1]`` entry 0, and the earliest are free-running
+registers of the banks.
+
+The partition's own tree is within its target when the flow's extraction
+times it, and over it when the sign-off command's parasitics do. The routed
+partition (the same GDS and DEF, rebuilt in a scratch worktree) was timed
+alone at the fast corner, one corner in the session, in two ways:
+
+==============================================  ==================  ==========
+Parasitics of the partition alone                Registers (ns)      Skew (ns)
+==============================================  ==================  ==========
+the router's extraction (as in the trials)       0.467 to 0.539      0.072
+the sign-off run's SPEF (part-signoff-G)         0.488 to 0.587      0.100
+flat timing, both levels (flat-G), from entry    0.498 to 0.603      0.105
+==============================================  ==================  ==========
+
+Through the gated branch to ``u_link.g_lane[1].u_queue.g_entry[0].value[124]``
+the two parasitics agree within 6 ps a stage down to the gate's tree, and
+differ in its last inverter (``clkbuf_leaf_5__00310_``, ``sg13g2_inv_8``):
+35 ps with the router's extraction and 61 ps with the sign-off SPEF, at a
+slightly lower load. The early registers' leaves differ much less, so the
+spread rises by 28 ps. The trials above and the tree builder read the router's
+extraction, which is why no trial showed a miss; flat-C2 (0.078 ns) happened to
+agree with its trial within 4 ps. Why the two extractions differ on that leaf
+net was not settled. Hold still holds (+0.040 ns at the fast corner in
+part-signoff-G and flat-G). The miss stays open; building or judging the tree
+against the sign-off parasitics, or splitting that gate's sinks, was not tried.

@@ -195,3 +195,78 @@ levels checks need a passing partition run on the same GDS. The recorded
 figures in ``runs/signoff.csv`` come from these runs. Not run on these
 layouts: flat timing, the target checks, scan shift, the strict antenna check,
 the Liberty check and the top's extra DRC rules.
+
+Passing runs on the closure layouts
+-----------------------------------
+
+The partition's flow now buffers every input port, the scan inputs too,
+before repair (commit ``473490f``). Both levels were rebuilt with
+``make final-part final-top THREADS=8``, the views regenerated (commit
+``0caca88``), and each level judged whole on its own: the partition first
+(part-signoff-G, ``signoff run -j 6 signoff/hpic_part.toml --record``, 21 min,
+beside the top's flow), then the top alone (top-signoff-G,
+``signoff run -j 12 signoff/hpic_top.toml --record``, 74 min). Both ended in
+SIGNOFF PASS and wrote their rows of ``runs/signoff.csv``::
+
+  hpic_part  SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 376 s
+    PASS  drc          3 of 3 items passed, 1282 s
+    figures: ... synth_cells=24311 die_area_um2=1.6406e+06 cell_area_um2=5.9798e+05
+             power_mw=34.135 setup_slack_ns=0.57538 hold_slack_ns=0.04041 width_to_height=1.9769
+  hpic_top   SIGNOFF PASS: 31 passed; not applicable: frozen, faults, record
+    PASS  lvs          12 of 12 items passed, 4058 s
+    PASS  drc          3 of 3 items passed, 4078 s
+            note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... synth_cells=23269 die_area_um2=8.6514e+06 power_mw=174.17
+             setup_slack_ns=0.33637 hold_slack_ns=0.080875 height_to_width=2.4461
+
+Static IR drop was 0.752% at the partition and 0.083% at the top (``VDD``).
+The top's power of 174.17 mW holds the four partitions' 4 x 34.13 mW; the
+37.468 mW of top-signoff-F is about the top's own share (174.17 - 136.54 =
+37.6 mW), read while the partition had no passing run. Why the command left
+the partitions out then was not read.
+
+**Why the top's DRC of top-signoff-F was killed.** The kernel's log holds an
+out-of-memory kill of the deck's KLayout process at 43.5 GB resident. At the
+top, DRC and LVS take the partition as a black box only on the strength of its
+passing run on the same GDS, and in top-signoff-F there was none, so the deck
+read all four partitions flat. A DRC-only run started before part-signoff-G
+had finished (top-drc-G, stopped after 25 minutes) spent its time in the same
+flat preparation. In top-signoff-G, with the partition passed, the
+preparation still took up to 20.6 GB in the sign-off command's own process for
+about a quarter of an hour before the decks started. The top is therefore
+judged only after the partition has passed, and alone on this machine.
+
+The project's own checks on these layouts, each run once in the main build
+folder:
+
+=========================  =====================================================  ======
+Check                      Result                                                 Status
+=========================  =====================================================  ======
+``make flat-timing``       flat-G: func setup +0.336 ns (slow), hold +0.040 ns    PASS
+                           (fast); shift setup +2.822 ns, hold +0.040 ns; every
+                           port group positive at all four instances
+``make targets-check``     insertion, channels, IR shares and utilization pass;   FAIL
+                           ``clock_tree`` fails at the fast corner: register
+                           skew 0.105 ns in each partition, target 0.09 ns
+                           (slow 0.182 ns, target 0.20 ns)
+scan shift                 partition 2 chains, top 10 chains, every flop          PASS
+``make antenna-strict``    31 rules read, 0 markers                               PASS
+``make bench-wrap``        155 blocks through the wrap, 317,440 values compared   PASS
+``make liberty-check``     every level and corner within tolerance                PASS
+``make budget-table-after``  budget-G: 279 ports, after columns filled             PASS
+=========================  =====================================================  ======
+
+The skew miss is in the partition's gated branches. At the fast corner the
+latest registers of ``u_part0`` are the 149 flops behind the clock gate of the
+link queue ``u_link.g_lane[1]`` entry 0 (up to 1.144 ns), and the earliest are
+free-running registers of the banks (from 1.039 ns). Timed alone with the
+router's own extraction, the same partition reads 0.072 ns; with the sign-off
+run's SPEF it reads 0.100 ns, the difference lying mostly in the gated
+branch's last inverter (``runs/part-clock.rst``). The tree builder and every
+trial read the router's extraction. Hold is met (+0.040 ns in the partition's
+sign-off and in flat timing at the fast corner), but the target that the
+specification derives from the hold budget is missed, and it stays open.
