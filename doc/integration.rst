@@ -9,13 +9,16 @@ block in a chip: its views, outline and pins, supply, clocks, resets,
 constraints and scan chains, the partition's port budgets, and the rules that
 the surrounding logic must keep.
 
-The figures come from the signed-off layouts of commit ``865b821`` (top route
-T7 and the partition as routed before it) and from the runs that the run
-table names. Both levels are to be rebuilt with a new partition grid and
-clock tree. Figures marked † change with the layouts and must be refreshed then.
-``make integration-figures`` prints every † figure of the outline, pin, supply,
-clock and scan sections from the built layouts and sign-off runs, and
-``make budget-table`` and ``make rebudget`` redo the budget tables.
+The figures come from the layouts of commit ``473490f``, whose hand-off
+views were regenerated in commit ``0caca88``. Both levels ended a whole
+sign-off run on them in SIGNOFF PASS (part-signoff-G and top-signoff-G).
+Flat timing of both levels on these runs is run flat-G, and the port budget
+table measured on them is run budget-G. A figure that still comes from an
+older run names it. Figures marked † change with the layouts and must be
+refreshed whenever either level is rebuilt. ``make integration-figures``
+prints every † figure of the outline, pin, supply, clock and scan sections
+from the built layouts and sign-off runs, and ``make budget-table``,
+``make budget-table-after`` and ``make rebudget`` redo the budget tables.
 
 Views and where they are built
 ------------------------------
@@ -29,41 +32,48 @@ View                            File
 Partition netlist               ``build/hpic_part/1_synth.v`` (synthesis),
                                 ``build/hpic_part/6_final.v`` (routed)
 Partition abstract              ``build/hpic_part/hpic_part.lef``
-Partition timing views          ``build/hpic_part/hpic_part_{slow,typ,fast}.lib``
+Partition timing views          ``build/hpic_part/hpic_part_{slow,typ,fast}.lib``,
+                                ``views/hpic_part/hpic_part_{slow,typ,fast}.lib``
 Partition layout                ``build/hpic_part/6_final.gds``
 Top netlist                     ``build/hpic_top/1_synth.v`` (synthesis),
                                 ``build/hpic_top/6_final.v`` (routed)
+Top abstract                    ``views/hpic_top/hpic_top.lef``
+Top timing views                ``views/hpic_top/hpic_top_{slow,typ,fast}.lib``
 Top layout                      ``build/hpic_top/6_final.gds`` (partitions merged),
                                 ``build/hpic_top/6_final.def``
-Constraints                     ``constraints/hpic_{part,top}.{func,shift}.sdc``
+Constraints                     ``constraints/hpic_{part,top}.{func,shift}.sdc``,
+                                ``views/hpic_{part,top}/*.{func,shift}.sdc``
 ==============================  ===========================================
 
 Each timing view of the partition is written in a session of its own, with
 one corner loaded and without the SDC's driving cells, so that the fast view
-keeps the fast clock-to-output of the partition's registers. The top has no
-LEF or timing view yet. Until it has, the top's pins below are read from its
-final DEF.
+keeps the fast clock-to-output of the partition's registers. ``make views``
+writes the hand-off views of both levels to ``build/views/`` and copies the
+top's LEF and the Liberty and constraints of both levels to ``views/``, which
+is committed. The partition's hand-off LEF keeps every shape of its layout and
+stays in ``build/views/``. The top's pins below are read from its LEF, which
+gives the same pins as its final DEF.
 
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (top-route-T7). The partitions are
-1,800.96 x 910.98 um† each (part-route-final) and are placed in R0, stacked
-from the south with channels of 39.90 um†.
+The block is 1,880.64 x 4,600.26 um† (top-signoff-G). The partitions are
+1,800.96 x 910.98 um† each (part-signoff-G) and are placed in R0, stacked
+from the south with channels of 39.90 um† (top-signoff-G).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
 ========  ==========================  ==========================
-u_part0   39.84, 802.20               1,840.80, 1,713.18
-u_part1   39.84, 1,753.08             1,840.80, 2,664.06
-u_part2   39.84, 2,703.96             1,840.80, 3,614.94
-u_part3   39.84, 3,654.84             1,840.80, 4,565.82
+u_part0   39.84, 804.30               1,840.80, 1,715.28
+u_part1   39.84, 1,755.18             1,840.80, 2,666.16
+u_part2   39.84, 2,706.06             1,840.80, 3,617.04
+u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 ========  ==========================  ==========================
 
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(top-route-T7).
+(top-signoff-G, from ``views/hpic_top/hpic_top.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -76,76 +86,76 @@ and east edges, x on the south edge. All figures in the table are †
    * - ``fe_ant0_*``
      - west
      - 50
-     - 1,236.90 to 1,560.30
+     - 1,404.06 to 1,561.98
      - Metal3, Metal5
    * - ``fe_ant1_*``
      - west
      - 50
-     - 2,187.78 to 2,511.18
+     - 2,354.94 to 2,512.86
      - Metal3
    * - ``fe_ant2_*``
      - west
      - 50
-     - 3,138.66 to 3,462.06
+     - 3,305.82 to 3,463.74
      - Metal3
    * - ``fe_ant3_*``
      - west
      - 50
-     - 4,089.54 to 4,412.94
+     - 4,256.70 to 4,414.62
      - Metal3
    * - ``fe_frame_sync``
      - west
      - 1
-     - 435.54
+     - 223.02
      - Metal3
    * - ``dm_ant0_*``
      - east
      - 50
-     - 1,227.66 to 1,560.30
-     - Metal3
+     - 1,399.02 to 1,561.98
+     - Metal3, Metal5
    * - ``dm_ant1_*``
      - east
      - 50
-     - 2,178.54 to 2,511.18
-     - Metal3
+     - 2,349.90 to 2,512.86
+     - Metal3, Metal5
    * - ``dm_ant2_*``
      - east
      - 50
-     - 3,129.42 to 3,462.06
-     - Metal3
+     - 3,300.78 to 3,463.74
+     - Metal3, Metal5
    * - ``dm_ant3_*``
      - east
      - 50
-     - 4,080.30 to 4,412.94
-     - Metal3
+     - 4,251.66 to 4,414.62
+     - Metal3, Metal5
    * - ``dec_*``
      - south
      - 34
-     - 801.12 to 1,046.88
+     - 963.36 to 1,065.12
      - Metal2, Metal4
    * - ``apb_*``
      - south
      - 82
-     - 800.16 to 1,080.48
+     - 807.84 to 1,080.48
      - Metal2, Metal4
    * - ``clk``, ``pclk``
      - south
      - 2
-     - 901.92, 1,028.64
-     - Metal2, Metal4
+     - 893.28, 1,075.68
+     - Metal2
    * - ``rst_n``, ``presetn``
      - south
      - 2
-     - 999.84, 1,038.24
+     - 817.44, 816.48
      - Metal2
    * - ``scan_*``
      - south
      - 22
-     - 801.12 to 1,037.28
+     - 800.16 to 1,066.08
      - Metal2, Metal4
 
-The partition's pins, from its LEF (part-route-final), are given for the
-partition's own outline. The antenna pins face the block's west and east
+The partition's pins, from its LEF (part-signoff-G), are given for the
+partition's own outline. All figures in the table are †. The antenna pins face the block's west and east
 edges, and everything else faces the top's logic to the south.
 
 .. list-table::
@@ -154,53 +164,57 @@ edges, and everything else faces the top's logic to the south.
    * - Interface
      - Edge
      - Pins
-     - Span (um)†
+     - Span (um)
      - Layers
    * - ``ant_in_*``
      - west
      - 50
-     - 434.70 to 758.10
+     - 599.34 to 758.10
      - Metal3
    * - ``ant_out_*``
      - east
      - 50
-     - 425.46 to 758.10
+     - 594.30 to 758.10
      - Metal3
    * - job link inputs
      - south
      - 161
-     - 712.80 to 1,078.56
+     - 712.80 to 1,087.20
      - Metal2, Metal4
    * - ``job_credit``
      - south
      - 3
-     - 1,086.24 to 1,087.20
+     - 722.40 to 725.28
      - Metal2, Metal4
    * - ``cfg_*``
      - south
      - 5
-     - 929.76 to 1,086.24
-     - Metal2
+     - 746.40 to 766.56
+     - Metal2, Metal4
    * - ``sts_*``
      - south
      - 2
-     - 1,063.20 to 1,085.28
+     - 770.40 to 808.80
      - Metal2
    * - ``clk``, ``rst_n``
      - south
      - 2
-     - 1,084.32
-     - Metal2, Metal4
+     - 802.08
+     - Metal4, Metal2
    * - ``scan_*``
      - south
      - 6
-     - 1,070.88 to 1,085.28
+     - 717.60 to 740.64
      - Metal2, Metal4
 
 Signals of the block use Metal1 to TopMetal1 and those of the partition
 Metal1 to Metal5. The partition keeps a corridor of 913.36 um† (x from
-441.80 to 1,355.16 um) free of its TopMetal1 supply straps, through which the
-top's job bus rises to the partitions above.
+441.80 to 1,355.16 um) free of its full-height TopMetal1 supply straps,
+through which the top's job bus rises to the partitions above. Two short
+straps stand in it between the banks, ``VDD`` at x = 884.92 um† and ``VSS``
+at x = 910.00 um†, each in two pieces of about 150 um at the partition's south
+and north edges. The widest span clear of every strap is therefore 443.12 um†
+(x from 441.80 to 884.92 um).
 
 Power
 -----
@@ -209,23 +223,25 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are
 horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
-4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um). TopMetal2 is the
-kit's highest metal, so you connect the chip's grid to these straps directly,
-at the same pitch or at their ends. Each partition takes its supply from 18
-TopMetal1 straps per net (4.0 um wide, 50 um pitch), which the top's
-TopMetal2 straps cross and join.
+4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
+LEF (top-signoff-G). TopMetal2 is the kit's highest metal, so you connect the
+chip's grid to these straps directly, at the same pitch or at their ends.
+Each partition takes its supply from 20 TopMetal1 pin shapes per net†
+(4.0 um wide, part-signoff-G): 18 full-height straps at a 50 um pitch and
+the two short pieces in the corridor. The top's TopMetal2 straps cross and
+join them.
 
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           175.1 mW† (top-signoff-2), of which
-                                              34.56 mW† per partition
-                                              (part-signoff-3)
-Average current per rail                      146 mA† (175.1 mW at 1.2 V)
-Static drop, ``VDD``                          0.191%† top + 0.132%† partition
-                                              = 0.323%†
-Static drop, ``VSS``                          0.188%† top + 0.129%† partition
-                                              = 0.318%†
+Power, typical corner, workload run           174.17 mW† (top-signoff-G), of which
+                                              34.13 mW† per partition
+                                              (part-signoff-G)
+Average current per rail                      145.1 mA† (174.17 mW at 1.2 V)
+Static drop, ``VDD``                          0.084%† top + 0.752%† partition
+                                              = 0.836%†
+Static drop, ``VSS``                          0.081%† top + 0.584%† partition
+                                              = 0.664%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
@@ -233,10 +249,11 @@ The power comes from the activity of the testbench's workload run (8 users,
 current was measured. The static drop was computed with every TopMetal2
 strap held at its ideal voltage, so it does not include any drop in your
 grid. The specification limits the drop to 3% per rail, 1.5% for each
-level, counted from the TopMetal2 straps. The present layouts use 0.32%†, so
-a chip that counts its own drop to the straps within the same 3% per rail
-has 2.68%† left. That share is not guaranteed, because each level may use up
-to its 1.5% when it is rebuilt.
+level, counted from the TopMetal2 straps. The present layouts use 0.84%† of
+it on ``VDD`` and 0.66%† on ``VSS`` (top-signoff-G and part-signoff-G), so a
+chip that counts its own drop to the straps within the same 3% per rail has
+2.16%† and 2.34%† left. That share is not guaranteed, because each level may
+use up to its 1.5% when it is rebuilt.
 
 Clocks
 ------
@@ -251,18 +268,20 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    3.635 ns†     2.188 ns†     1.353 ns†
-``pclk``, top's registers   0.786 ns†     0.494 ns†     0.327 ns†
-``clk``, partition alone    2.083 ns†     1.295 ns†     0.848 ns†
+``clk``, top's registers    2.555 ns†     1.614 ns†     1.087 ns†
+``pclk``, top's registers   0.777 ns†     0.502 ns†     0.353 ns†
+``clk``, partition alone    1.289 ns†     0.826 ns†     0.566 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from top-signoff-2, the partition's from
-part-signoff-3, counted from the partition's own ``clk`` pin. Across both
-levels (flat-2, slow corner), the latest register clock pin of ``clk`` is
-reached in 3.671 ns† at the top and in 3.229 to 3.464 ns† inside the
-partitions, 3.854 ns† with the late derate, against the limit of 5.1 ns. The
-latest of ``pclk`` is reached in 0.802 ns†. The insertion through the
-hierarchy was measured at the slow corner only.
+The top's figures are from top-signoff-G, the partition's from
+part-signoff-G, counted from the partition's own ``clk`` pin. Across both
+levels (flat-G, slow corner), the latest register clock pin of ``clk`` is
+reached in 2.598 ns† at the top and in 2.600 to 2.647 ns† inside the
+partitions, 2.780 ns† with the late derate, against the limit of 5.1 ns. The
+latest of ``pclk`` is reached in 0.791 ns†. At the fast corner (flat-G) the
+latest ``clk`` pin is reached in 1.102 ns† at the top and in 1.142 to
+1.159 ns† inside the partitions, and the latest ``pclk`` pin in 0.362 ns†.
+The typical corner was not timed across both levels.
 
 Resets
 ------
@@ -328,8 +347,8 @@ Scan
 Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
-measured by shifting a pattern through the final netlists of release-1
-(``make integration-figures``).
+measured by shifting a pattern through the final netlists of the layouts of
+part-signoff-G and top-signoff-G (``make integration-figures``).
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -356,23 +375,28 @@ Partition port budgets
 The partition is timed alone against budgets that stand for the top. A
 maximum is a setup budget at the slow corner, and a minimum a hold budget at
 the fast corner, both counted from the mean clock arrival at the partition's
-registers. The budgets in force were derived from the floorplan before the
-top was built, from the registers' clock-to-output with a port buffer
-(0.45 ns slow, 0.17 ns fast), about 0.75 ns per mm of buffered TopMetal1
-wire, the floorplan's distances and about 0.45 ns of clock variation on the
-branches that the top's registers and a partition do not share. The job link
-took its setup budget from the farthest instance (2.5 ns for about 2.7 mm)
-and its hold budget from the nearest (-0.20 ns), and the antenna ports took
-the top's 3.9 ns plus 0.3 ns.
+registers. The first budgets were derived from the floorplan before the top
+was built, from the registers' clock-to-output with a port buffer (0.45 ns
+slow, 0.17 ns fast), about 0.75 ns per mm of buffered TopMetal1 wire, the
+floorplan's distances and about 0.45 ns of clock variation on the branches
+that the top's registers and a partition do not share. The job link took its
+setup budget from the farthest instance (2.5 ns for about 2.7 mm) and its
+hold budget from the nearest (-0.20 ns), and the antenna ports took the top's
+3.9 ns plus 0.3 ns. They were replaced once by the rebudget below, and both
+levels were closed and signed off on the new budgets.
 
 Measuring the budgets
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``runs/budget-table.csv`` holds one row per partition port. It is generated
-by ``scripts/budget_table.py`` (``make budget-table``) from the partition's
-sign-off run part-signoff-3, the top's sign-off run top-signoff-2 and the
-flat run flat-2. For each port and mode it gives the budget, and these
-figures:
+by ``scripts/budget_table.py``. ``make budget-table`` writes the budget and
+the figures below from a timing run of the partition, one of the top and a
+flat run, and ``make budget-table-after`` writes the same figures into the
+``after_`` columns once both levels have been closed on new budgets. The
+table holds the runs part-timing-C2, top-timing-C2 and flat-C2 before the
+rebudget (run budget-C2) and the sign-off runs part-signoff-G and
+top-signoff-G with flat-G after it (run budget-G). For each port and mode it
+gives the budget, and these figures:
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +441,7 @@ The table below sums up ``runs/budget-table.csv`` by port group, as the
 worst figure over the group's ports and both modes, in ns. The worst port of
 one column need not be that of another.
 
-.. list-table:: Budgets against flat timing before the rebudget (part-signoff-3, top-signoff-2, flat-2)
+.. list-table:: Budgets against flat timing before the rebudget (budget-C2: part-timing-C2, top-timing-C2, flat-C2)
    :header-rows: 1
 
    * - Group
@@ -434,115 +458,115 @@ one column need not be that of another.
    * - ``ant_in_*``
      - in
      - 4.20 / 0.00
-     - 2.266
-     - 1.375
-     - 1.640 (``u_part3``)
-     - 4.925
-     - 0.122
-     - 0.207
-     - 0.149 (``u_part0``)
-     - -0.005
+     - 2.510
+     - 1.967
+     - 2.050 (``u_part0``)
+     - 4.770
+     - 0.108
+     - 0.167
+     - 0.142 (``u_part3``)
+     - -0.024
    * - ``ant_out_*``
      - out
      - 4.20 / 0.00
-     - 2.588
-     - 2.867
-     - 2.351 (``u_part0``)
-     - 4.522
-     - 0.177
-     - 0.261
-     - 0.302 (``u_part0``)
-     - -0.003
+     - 2.460
+     - 2.571
+     - 2.274 (``u_part0``)
+     - 4.628
+     - 0.149
+     - 0.224
+     - 0.239 (``u_part0``)
+     - 0.027
    * - job link inputs
      - in
      - 2.50 / -0.20
-     - 3.663
-     - 0.999
-     - 1.065 (``u_part3``)
-     - 5.756
-     - 0.079
-     - 0.505
-     - 0.484 (``u_part0``)
-     - 0.160
+     - 4.205
+     - 1.248
+     - 1.272 (``u_part3``)
+     - 5.609
+     - 0.097
+     - 0.528
+     - 0.517 (``u_part0``)
+     - 0.198
    * - ``job_credit``
      - out
      - 2.30 / -0.40
-     - 3.872
-     - 2.813
-     - 2.704 (``u_part2``)
-     - 3.468
-     - 0.327
-     - 0.686
-     - 0.663 (``u_part1``)
-     - -0.064
+     - 4.052
+     - 2.021
+     - 1.925 (``u_part2``)
+     - 4.490
+     - 0.255
+     - 0.671
+     - 0.671 (``u_part0``)
+     - -0.013
    * - ``cfg_*``
      - in
      - 3.10 / -0.20
-     - 3.498
-     - 2.008
-     - 1.945 (``u_part3``)
-     - 4.653
-     - 0.074
-     - 0.772
-     - 0.765 (``u_part0``)
-     - 0.450
+     - 3.480
+     - 1.496
+     - 1.478 (``u_part3``)
+     - 5.405
+     - 0.079
+     - 0.626
+     - 0.610 (``u_part0``)
+     - 0.300
    * - ``sts_*``
      - out
      - 3.00 / -0.40
-     - 2.843
-     - 2.019
-     - 1.903 (``u_part2``)
-     - 4.222
-     - 0.352
-     - 0.794
-     - 0.771 (``u_part0``)
-     - 0.018
+     - 3.142
+     - 1.990
+     - 1.861 (``u_part2``)
+     - 4.281
+     - 0.236
+     - 0.613
+     - 0.601 (``u_part1``)
+     - -0.036
    * - ``rst_n``
      - in
      - 3.10 / -0.20
-     - 2.445
-     - 2.662
-     - 2.634 (``u_part3``)
-     - 2.911
-     - 0.042
-     - 1.016
-     - 1.017 (``u_part0``)
-     - 0.775
+     - 2.470
+     - 1.176
+     - 1.150 (``u_part3``)
+     - 4.421
+     - 0.083
+     - 1.490
+     - 1.465 (``u_part0``)
+     - 1.182
    * - ``scan_in``
      - in
      - 4.80 / -0.40
-     - 1.449
-     - 0.972
-     - 1.365 (``u_part2``)
-     - 4.948
-     - 0.128
-     - 0.981
-     - 0.920 (``u_part0``)
-     - 0.375
+     - 1.595
+     - 1.350
+     - 1.520 (``u_part1``)
+     - 4.881
+     - 0.127
+     - 0.852
+     - 0.834 (``u_part0``)
+     - 0.292
    * - ``scan_out``
      - out
      - 4.80 / -0.40
-     - 1.616
-     - 2.829
-     - 2.394 (``u_part2``)
-     - 4.154
-     - 0.198
-     - 0.935
-     - 0.965 (``u_part0``)
-     - 0.367
+     - 1.783
+     - 1.993
+     - 1.808 (``u_part1``)
+     - 4.786
+     - 0.207
+     - 1.014
+     - 1.021 (``u_part0``)
+     - 0.407
 
-No port has negative slack in any of the three timings. The budgets in force
-were too kind to the top: in every group but the reset and the scan outputs,
-the top takes more of the setup path than its budget gives it, by up to
-3.26 ns on the job link, whose wire to ``u_part3`` is buffered only in the
-channels. The flat slack stays positive because the partition's own paths
-are short. At the fast corner the top gives the antenna ports 3 to 5 ps less
-delay than their minimum of 0 ns assumes, so that minimum was too kind to the
-partition. Every other group gets more delay from the top than its minimum,
-by 0.34 to 0.98 ns, which the partition has padded for in vain. ``scan_en`` is held by
-case analysis in both modes and ``scan_mode`` has no load in the partition,
-so neither has a timed path. In ``shift``, ``rst_n`` has none at the top,
-because ``scan_mode`` holds the top's reset synchronizer output inactive.
+No port has negative slack in any of the three timings. The floorplan's
+budgets were too kind to the top. In every group but the scan outputs, the
+top takes more of the setup path than its budget gives it, by up to 3.11 ns
+on the job link. The flat slack stays positive because the partition's own
+paths are short. At the fast corner the top gives the antenna inputs up to
+24 ps less delay than their minimum of 0 ns assumes, so that minimum was too
+kind to the partition. The antenna outputs get 27 ps more delay from the top
+than their minimum, and every other group 0.36 to 1.38 ns more, which the
+partition has padded for in vain. ``scan_en`` is held by case analysis in
+both modes and ``scan_mode`` has no load in the partition, so neither has a
+timed path. In ``shift``, ``rst_n`` has none at the top, because
+``scan_mode`` holds the top's reset synchronizer output inactive.
 
 Rebudget
 ~~~~~~~~
@@ -560,12 +584,13 @@ margin covers two things that the measured share does not.
   (antenna outputs). The margin takes 0.75 ns for setup and 0.05 ns for hold.
 * What the top's own timing does not see. The top is closed and signed off on
   the partition's timing views, not on its netlist and parasitics. Timed on
-  the views, the slack through a partition pin is up to 0.53 ns more than the
-  flat slack at the antenna outputs, 0.44 ns at the scan outputs and 0.19 ns
-  at the status outputs, and up to 0.08 ns more for hold at the antenna
-  inputs. A top change that its own run passes can take that much more of the
-  path than the run shows, so each group's margin adds the largest such
-  difference at its ports. Where the views are pessimistic, nothing is added.
+  the views (budget-C2), the slack through a partition pin is up to 0.302 ns
+  more than the flat slack at the antenna outputs, 0.205 ns at the scan
+  outputs, 0.188 ns at the status outputs and 0.112 ns at the credit outputs,
+  and up to 0.048 ns more for hold at the antenna inputs. A top change that its
+  own run passes can take that much more of the path than the run shows, so
+  each group's margin adds the largest such difference at its ports. Where
+  the views are pessimistic, nothing is added.
 
 The script keeps the front end's and the demodulators' 3.9 ns inside the
 antenna ports' maximum, and it writes one budget to both places that must
@@ -574,146 +599,263 @@ agree, ``constraints/hpic_part.sdc`` and the ``[[timing.port]]`` entries of
 SDC's minimum and maximum. The decoder link's 4.7 ns ends at the top's
 registers and crosses no partition port, so the rebudget does not touch it.
 
-The proposal below was derived from run flat-2 / part-signoff-3, with the
-views' figures from top-signoff-2. It is not applied yet. The last column of
-each side gives the partition's own worst slack at the group's ports under the
-new budget, from its slack in part-signoff-3.
+The budgets in force were derived from budget-C2 and written into both files.
+The table below gives each group's share and margin from budget-C2 and the
+partition's own worst slack at the group's ports under the new budgets, as
+the partition's sign-off run part-signoff-G measured it.
 
-.. list-table:: Proposed budgets, derived from run flat-2 / part-signoff-3 (ns)
+.. list-table:: Rebudget derived from budget-C2, with the partition's own slack in part-signoff-G (ns)
    :header-rows: 1
 
    * - Group
-     - Max now
+     - Max before
      - Setup share (instance)
      - Margin
-     - Max proposed
-     - Own setup then
-     - Min now
+     - Max now
+     - Own setup after
+     - Min before
      - Hold share (instance)
      - Margin
-     - Min proposed
-     - Own hold then
+     - Min now
+     - Own hold after
    * - ``ant_in_*``
      - 4.20
-     - 4.925 (``u_part3``)
+     - 4.770 (``u_part0``)
      - 0.750
-     - 5.70
-     - 0.766
+     - 5.55
+     - 1.272
      - 0.00
-     - -0.005 (``u_part0``)
-     - 0.133
+     - -0.024 (``u_part2``)
+     - 0.098
      - -0.15
-     - -0.027
+     - 0.068
    * - ``ant_out_*``
      - 4.20
-     - 4.522 (``u_part0``)
-     - 1.280
-     - 5.85
-     - 0.938
+     - 4.628 (``u_part2``)
+     - 1.052
+     - 5.70
+     - 0.902
      - 0.00
-     - -0.003 (``u_part3``)
-     - 0.050
-     - -0.10
-     - 0.077
+     - 0.027 (``u_part3``)
+     - 0.072
+     - -0.05
+     - 0.161
    * - job link inputs
      - 2.50
-     - 5.756 (``u_part3``)
-     - 0.774
-     - 6.55
-     - -0.387
+     - 5.609 (``u_part3``)
+     - 0.763
+     - 6.40
+     - 0.805
      - -0.20
-     - 0.160 (``u_part0``)
-     - 0.076
-     - 0.05
-     - 0.329
+     - 0.198 (``u_part0``)
+     - 0.074
+     - 0.10
+     - 0.132
    * - ``job_credit``
      - 2.30
-     - 3.468 (``u_part2``)
-     - 0.859
-     - 4.35
-     - 1.822
+     - 4.490 (``u_part2``)
+     - 0.862
+     - 5.40
+     - 2.021
      - -0.40
-     - -0.064 (``u_part1``)
-     - 0.073
-     - -0.15
-     - 0.577
+     - -0.013 (``u_part0``)
+     - 0.051
+     - -0.10
+     - 0.158
    * - ``cfg_*``
      - 3.10
-     - 4.653 (``u_part3``)
-     - 0.813
-     - 5.50
-     - 1.098
+     - 5.405 (``u_part3``)
+     - 0.790
+     - 6.20
+     - 1.334
      - -0.20
-     - 0.450 (``u_part0``)
-     - 0.063
-     - 0.35
-     - 0.625
+     - 0.300 (``u_part0``)
+     - 0.069
+     - 0.20
+     - 0.231
    * - ``sts_*``
      - 3.00
-     - 4.222 (``u_part2``)
+     - 4.281 (``u_part2``)
      - 0.938
-     - 5.20
-     - 0.643
+     - 5.25
+     - 1.729
      - -0.40
-     - 0.018 (``u_part0``)
-     - 0.078
-     - -0.10
-     - 0.652
+     - -0.036 (``u_part1``)
+     - 0.068
+     - -0.15
+     - 0.196
    * - ``rst_n``
      - 3.10
-     - 2.911 (``u_part3``)
+     - 4.421 (``u_part3``)
      - 0.777
-     - 3.70
-     - 1.845
+     - 5.20
+     - 1.361
      - -0.20
-     - 0.775 (``u_part0``)
-     - 0.050
-     - 0.70
-     - 0.942
+     - 1.182 (``u_part0``)
+     - 0.075
+     - 1.10
+     - 1.250
    * - ``scan_in``
      - 4.80
-     - 4.948 (``u_part2``)
+     - 4.881 (``u_part1``)
      - 0.750
-     - 5.70
-     - 0.549
+     - 5.65
+     - 1.722
      - -0.40
-     - 0.375 (``u_part0``)
-     - 0.110
-     - 0.25
-     - 0.778
+     - 0.292 (``u_part0``)
+     - 0.076
+     - 0.20
+     - 0.233
    * - ``scan_out``
      - 4.80
-     - 4.154 (``u_part2``)
-     - 1.185
-     - 5.35
-     - 1.066
+     - 4.786 (``u_part1``)
+     - 0.955
+     - 5.75
+     - 1.757
      - -0.40
-     - 0.367 (``u_part0``)
-     - 0.050
-     - 0.30
-     - 0.898
+     - 0.407 (``u_part0``)
+     - 0.051
+     - 0.35
+     - 0.523
 
 Every maximum grows, so the partition keeps less of each setup path. Every
 minimum but those of the antenna ports grows, so hold time goes back to the
-partition there, and its hold padding on the job link can shrink by 0.25 ns. Two figures fall short on the
-present partition layout, and its closure on the new budgets must recover
-them:
+partition there. The partition meets every new budget with at least
+0.805 ns of setup (job link inputs) and 0.068 ns of hold (antenna inputs).
 
-* ``job_valid`` misses setup by 0.387 ns. Its path ends at the enable of the
-  link's clock gate (``u_link.u_link_gate``), whose clock arrives ahead of the
-  link registers, and the group's maximum is set by the job data bits, whose
-  share is 5.756 ns against 3.016 ns for ``job_valid`` and 2.105 ns for
-  ``job_probe``. If the closure does not meet it, give ``job_valid`` and
-  ``job_probe`` a port group of their own in both the SDC and the
-  configuration, and derive it again.
-* Six antenna inputs miss hold by up to 0.027 ns (``ant_in_q[2]``), which the
-  flow's hold repair on the antenna inputs must cover.
+The table below repeats the measurement on the layouts that were closed on
+the new budgets.
 
-The partition of part-signoff-3, timed alone against a copy of its
-constraints with the proposed budgets written in, showed exactly these misses
-in both modes and no other negative slack.
+.. list-table:: Budgets against flat timing after the rebudget (budget-G: part-signoff-G, top-signoff-G, flat-G)
+   :header-rows: 1
 
-To apply the rebudget, rebuild both levels and run their sign-off and flat
+   * - Group
+     - Dir
+     - Budget max / min
+     - Own setup
+     - Views setup
+     - Flat setup
+     - Top setup share
+     - Own hold
+     - Views hold
+     - Flat hold
+     - Top hold share
+   * - ``ant_in_*``
+     - in
+     - 5.55 / -0.15
+     - 1.272
+     - 1.895
+     - 1.901 (``u_part0``)
+     - 4.921
+     - 0.068
+     - 0.268
+     - 0.233 (``u_part1``)
+     - -0.019
+   * - ``ant_out_*``
+     - out
+     - 5.70 / -0.05
+     - 0.902
+     - 2.366
+     - 2.115 (``u_part0``)
+     - 4.769
+     - 0.161
+     - 0.314
+     - 0.311 (``u_part1``)
+     - 0.033
+   * - job link inputs
+     - in
+     - 6.40 / 0.10
+     - 0.805
+     - 1.752
+     - 1.819 (``u_part3``)
+     - 5.975
+     - 0.132
+     - 0.239
+     - 0.208 (``u_part0``)
+     - 0.165
+   * - ``job_credit``
+     - out
+     - 5.40 / -0.10
+     - 2.021
+     - 3.650
+     - 3.552 (``u_part3``)
+     - 3.996
+     - 0.158
+     - 0.266
+     - 0.292 (``u_part0``)
+     - 0.031
+   * - ``cfg_*``
+     - in
+     - 6.20 / 0.20
+     - 1.334
+     - 2.128
+     - 2.200 (``u_part3``)
+     - 5.624
+     - 0.231
+     - 0.297
+     - 0.261 (``u_part0``)
+     - 0.230
+   * - ``sts_*``
+     - out
+     - 5.25 / -0.15
+     - 1.729
+     - 2.762
+     - 2.574 (``u_part2``)
+     - 4.405
+     - 0.196
+     - 0.331
+     - 0.350 (``u_part0``)
+     - 0.002
+   * - ``rst_n``
+     - in
+     - 5.20 / 1.10
+     - 1.361
+     - 1.769
+     - 1.760 (``u_part0``)
+     - 4.801
+     - 1.250
+     - 1.554
+     - 1.517 (``u_part1``)
+     - 1.367
+   * - ``scan_in``
+     - in
+     - 5.65 / 0.20
+     - 1.722
+     - 1.394
+     - 1.429 (``u_part3``)
+     - 5.963
+     - 0.233
+     - 0.265
+     - 0.244 (``u_part0``)
+     - 0.198
+   * - ``scan_out``
+     - out
+     - 5.75 / 0.35
+     - 1.757
+     - 2.064
+     - 1.949 (``u_part3``)
+     - 5.780
+     - 0.523
+     - 0.538
+     - 0.553 (``u_part0``)
+     - 0.380
+
+No port has negative slack in any of the three timings. The top's setup share
+fits inside the new maximum in every group but the scan ports. It exceeds the
+scan inputs' 5.65 ns by 0.31 ns (``scan_in[1]`` at ``u_part3``) and the scan
+outputs' 5.75 ns by 0.030 ns (``scan_out[0]`` at ``u_part2``), and the top
+gives ``scan_in[0]`` at ``u_part0`` 0.002 ns less hold delay than the scan
+inputs' minimum of 0.20 ns. The flat slack through these ports stays
+positive (setup +1.429 ns at the scan inputs and +1.949 ns at the scan
+outputs, hold +0.244 ns at the scan inputs), so no path fails, but the
+budgets do not cover the top's present share there. From budget-C2 to
+budget-G the largest setup share grew by 1.08 ns at the scan inputs and
+0.99 ns at the scan outputs, more than the 0.75 ns that the margin keeps for
+a later change, and the smallest hold share fell by 0.094 ns at the scan
+inputs and 0.070 ns at the settings inputs, more than the 0.05 ns kept for
+hold. At the other groups the changes stayed within the margin.
+
+To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
 
 ::
@@ -723,11 +865,12 @@ timing, then:
 
 ``--write`` edits the SDC and the configuration and reads both back, and it
 refuses to write while the partition would miss a new budget unless
-``--accept-short`` is given. After the partition and the top are closed and
-signed off on the new budgets and flat timing is run again,
-``make budget-table-after`` fills the table's ``after_`` columns, which are
-empty until then. ``make rebudget`` refuses a table whose budgets are no longer
-the SDC's.
+``--accept-short`` is given. ``make rebudget`` refuses a table whose budgets
+are no longer the SDC's. The present table holds the floorplan's budgets in
+its ``budget_`` columns, so ``make budget-table`` must be run on the present
+layouts first. After the partition and the top are closed and signed off on
+the new budgets and flat timing is run again, ``make budget-table-after``
+fills the table's ``after_`` columns.
 
 Rules for the surrounding logic
 -------------------------------
@@ -757,26 +900,37 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The top's sign-off ran the kit's main
-  rules with each partition as a black box on the strength of its own passing
-  run, and the extra rules in a run of their own (top-drc-extra). Run the
-  chip's deck on the merged GDS, which holds the partitions.
+* Design rules of the merged chip. The top's sign-off (top-signoff-G) ran
+  the kit's main rules with each partition as a black box on the strength of
+  its own passing run (part-signoff-G). The kit's extra rules were run at the
+  top only on the earlier layouts of commit ``865b821`` (top-drc-extra), not
+  on the present ones. Run the chip's deck on the merged GDS, which holds the
+  partitions.
 
 Open items
 ----------
 
-* The rebudget is proposed, not applied. The partition's constraints and its
-  sign-off configuration hold the floorplan's budgets, and the ``after_``
-  columns of ``runs/budget-table.csv`` are empty.
-* On the present partition layout the proposed budgets leave ``job_valid``
-  0.387 ns short of setup and six antenna inputs up to 0.027 ns short of
-  hold.
+* The partition's register skew at the fast corner is 0.105 ns† in all four
+  instances (flat-G), over its target of 0.09 ns, so the ``clock_tree``
+  target check fails there. At the slow corner it is 0.182 ns†, within
+  0.20 ns. The latest registers at the fast corner are the 157 behind the
+  clock gate of entry 0 of the link queue ``u_link.g_lane[1]``, at 1.117 to
+  1.144 ns† in ``u_part0``, and the earliest are free-running bank registers
+  at 1.039 ns†. The tree does not balance that gated branch with the free
+  leaves at the fast corner. Hold is still met, by +0.040 ns in the
+  partition's sign-off (part-signoff-G) and by +0.040 ns in flat timing at
+  the fast corner (flat-G).
+* The top's measured share exceeds the scan ports' budgets after the
+  rebudget (budget-G): setup by 0.31 ns at the scan inputs and 0.030 ns at
+  the scan outputs, and hold by 0.002 ns at the scan inputs. It grew more
+  than the rebudget's margin for a later change of the top. The flat slack
+  through these ports is positive, and the cause has not been looked for.
 * The partition's timing views overstate the flat slack at its outputs by up
-  to 0.53 ns at the slow corner. The cause has not been looked for. The
-  rebudget's margin covers it, but the top's own sign-off does not.
-* The top has no LEF or timing view yet. Its pins above are read from its
-  final DEF.
-* The clock insertion through the hierarchy was measured at the slow corner
-  only, and no peak supply current was measured.
-* Every † figure must be refreshed once both levels are rebuilt with the new
-  partition grid and clock tree.
+  to 0.25 ns at the slow corner (antenna outputs, budget-G), 0.19 ns at the
+  status outputs, 0.14 ns at the scan outputs and 0.11 ns at the credit
+  outputs. The cause has not been looked for. The rebudget's margin covers
+  it, but the top's own sign-off does not.
+* The kit's extra design rules were not run on the present top layout, and
+  density was not checked at either level.
+* The typical corner was not timed across both levels, and no peak supply
+  current was measured.
