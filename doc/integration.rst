@@ -155,8 +155,9 @@ and east edges, x on the south edge. All figures in the table are †
      - Metal2, Metal4
 
 The partition's pins, from its LEF (part-signoff-G), are given for the
-partition's own outline. All figures in the table are †. The antenna pins face the block's west and east
-edges, and everything else faces the top's logic to the south.
+partition's own outline. All figures in the table are †. The antenna pins
+face the block's west and east edges, and everything else faces the top's
+logic to the south.
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +212,10 @@ Signals of the block use Metal1 to TopMetal1 and those of the partition
 Metal1 to Metal5. The partition keeps a corridor of 913.36 um† (x from
 441.80 to 1,355.16 um) free of its full-height TopMetal1 supply straps,
 through which the top's job bus rises to the partitions above. Two short
-straps stand in it between the banks, ``VDD`` at x = 884.92 um† and ``VSS``
-at x = 910.00 um†, each in two pieces of about 150 um at the partition's south
-and north edges. The widest span clear of every strap is therefore 443.12 um†
-(x from 441.80 to 884.92 um).
+straps stand in it between the banks, ``VDD`` from x = 884.92 to 888.92 um†
+and ``VSS`` from 910.00 to 914.00 um†, each in two pieces of about 150 um at
+the partition's south and north edges. The widest span clear of every strap
+is therefore 443.12 um† (x from 441.80 to 884.92 um).
 
 Power
 -----
@@ -920,11 +921,12 @@ Open items
   leaves at the fast corner. Hold is still met, by +0.040 ns in the
   partition's sign-off (part-signoff-G) and by +0.040 ns in flat timing at
   the fast corner (flat-G).
-* The top's measured share exceeds the scan ports' budgets after the
-  rebudget (budget-G): setup by 0.31 ns at the scan inputs and 0.030 ns at
-  the scan outputs, and hold by 0.002 ns at the scan inputs. It grew more
-  than the rebudget's margin for a later change of the top. The flat slack
-  through these ports is positive, and the cause has not been looked for.
+* After the rebudget the top's measured share does not fit the scan ports'
+  budgets (budget-G). Its setup share is 0.31 ns over the scan inputs'
+  maximum and 0.030 ns over the scan outputs', and its hold share is
+  0.002 ns under the scan inputs' minimum. The share grew by more than the
+  rebudget's margin for a later change of the top. The flat slack through
+  these ports is positive, and the cause has not been looked for.
 * The partition's timing views overstate the flat slack at its outputs by up
   to 0.25 ns at the slow corner (antenna outputs, budget-G), 0.19 ns at the
   status outputs, 0.14 ns at the scan outputs and 0.11 ns at the credit
