@@ -101,9 +101,10 @@ buffers) the target is missed at the fast corner::
                 memories 1.030 to 1.056 ns, own insertion 0.603 ns
   targets_check clock_tree: FAIL fast u_part0: register skew 0.105 ns, over 0.09 ns
 
-All four instances read the same 0.105 ns. The latest 298 registers (over
-1.12 ns) are behind clock gates, 149 of them behind the gate of the link
-queue ``u_link.g_lane[1]`` entry 0, and the earliest are free-running
+All four instances read the same 0.105 ns. Of the 298 registers over
+1.12 ns, 149 are behind the clock gate of the link queue ``u_link.g_lane[1]``
+entry 0, which clocks 157 flops (1.117 to 1.144 ns in ``u_part0``); the next
+largest group is 55 of ``u_lane1.chips``. The earliest are free-running
 registers of the banks.
 
 The partition's own tree is within its target when the flow's extraction

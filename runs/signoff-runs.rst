@@ -261,7 +261,7 @@ scan shift                 partition 2 chains, top 10 chains, every flop        
 =========================  =====================================================  ======
 
 The skew miss is in the partition's gated branches. At the fast corner the
-latest registers of ``u_part0`` are the 149 flops behind the clock gate of the
+latest registers of ``u_part0`` are the 157 flops behind the clock gate of the
 link queue ``u_link.g_lane[1]`` entry 0 (up to 1.144 ns), and the earliest are
 free-running registers of the banks (from 1.039 ns). Timed alone with the
 router's own extraction, the same partition reads 0.072 ns; with the sign-off
