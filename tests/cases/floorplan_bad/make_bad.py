@@ -37,7 +37,8 @@ def main(argv):
                         lambda match: f"{match.group(1)}TopMetal1 4000 + SHAPE STRIPE ( {middle} 10000 ) "
                                       f"( {middle} {top - 10000} )\n      NEW ",
                         "TopMetal1 strap in the corridor")
-    text = replace_once(text, r"^(\s*- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ SCD \)", r"\1",
+    # the port drives its input buffer, or the first flop's scan input directly
+    text = replace_once(text, r"^(\s*- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ (?:A|SCD) \)", r"\1",
                         "first link of chain 0 cut")
     bad.write_text(text)
     return 0
