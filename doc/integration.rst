@@ -903,10 +903,10 @@ What the block leaves to the chip
   each strap is held at its ideal voltage along its whole length.
 * Design rules of the merged chip. The top's sign-off (top-signoff-G) ran
   the kit's main rules with each partition as a black box on the strength of
-  its own passing run (part-signoff-G). The kit's extra rules were run at the
-  top only on the earlier layouts of commit ``865b821`` (top-drc-extra), not
-  on the present ones. Run the chip's deck on the merged GDS, which holds the
-  partitions.
+  its own passing run (part-signoff-G). The kit's extra rules passed at the top
+  in a DRC run of their own on the same GDS (top-drc-extra-G, 77 minutes),
+  and inside the partition in its sign-off run. Run the chip's deck on the
+  merged GDS, which holds the partitions.
 
 Open items
 ----------
@@ -917,8 +917,10 @@ Open items
   0.20 ns. The latest registers at the fast corner are the 157 behind the
   clock gate of entry 0 of the link queue ``u_link.g_lane[1]``, at 1.117 to
   1.144 ns† in ``u_part0``, and the earliest are free-running bank registers
-  at 1.039 ns†. The tree does not balance that gated branch with the free
-  leaves at the fast corner. Hold is still met, by +0.040 ns in the
+  at 1.039 ns†. Timed alone, the partition reads 0.072 ns with the router's
+  own extraction and 0.100 ns with its sign-off parasitics, the difference
+  lying mostly in that gated branch's last inverter, so the tree was built
+  and judged in the flow on parasitics that hide the miss. Hold is still met, by +0.040 ns in the
   partition's sign-off (part-signoff-G) and by +0.040 ns in flat timing at
   the fast corner (flat-G).
 * After the rebudget the top's measured share does not fit the scan ports'
@@ -932,7 +934,6 @@ Open items
   status outputs, 0.14 ns at the scan outputs and 0.11 ns at the credit
   outputs. The cause has not been looked for. The rebudget's margin covers
   it, but the top's own sign-off does not.
-* The kit's extra design rules were not run on the present top layout, and
-  density was not checked at either level.
+* Density was not checked at either level.
 * The typical corner was not timed across both levels, and no peak supply
   current was measured.

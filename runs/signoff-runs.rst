@@ -240,6 +240,15 @@ preparation still took up to 20.6 GB in the sign-off command's own process for
 about a quarter of an hour before the decks started. The top is therefore
 judged only after the partition has passed, and alone on this machine.
 
+The kit's extra rules were then run once at the top on the same GDS
+(top-drc-extra-G), by the ``drc`` check alone on a copy of the top's
+configuration without ``extra_rules = false``, kept in the build folder, with
+its own output folder. It passed in 77 minutes, beside the release run below::
+
+  PASS  drc          3 of 3 items passed, 4596 s
+          note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
+          note: density was not checked
+
 The project's own checks on these layouts, each run once in the main build
 folder:
 
