@@ -47,6 +47,7 @@ top-signoff-G                   hpic_top   sign-off      +0.336     0          +
 flat-G                          both       flat timing   +0.336     0          +0.040     --        --     --           `Sign-off runs <signoff-runs.rst>`_
 budget-G                        both       budget table  --         --         --         --        --     --           `Hyacinth-PIC integration <../doc/integration.rst>`_
 top-drc-extra-G                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
+release-1.0                     both       make signoff  +0.336     0          +0.040     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -16,18 +16,18 @@ What set the skew and the cell count
 The tree was read level by level from the routed database (extracted, slow
 corner): cell, fanout, sinks, wire and arrival of every tree cell.
 
-=========================  =====================  =====================
-Tree                       Before (160 um)        After (320 um)
-=========================  =====================  =====================
-Tree cells (without gates) 1,609                  1,217
-Inverters / buffers        1,078 / 531            784 / 433
-Cells of fanout 1          364                    94
-Leaf drivers (of 8 sinks)  810 (364)              811 (328)
-Levels, root to register   20                     13
-Clock gates                57, each driving one   the same
-                           buffer
-Tree wire                  201,873 um             194,771 um
-=========================  =====================  =====================
+============================  =====================  =====================
+Tree                          Before (160 um)        After (320 um)
+============================  =====================  =====================
+Tree cells (without gates)    1,609                  1,217
+Inverters / buffers           1,078 / 531            784 / 433
+Cells of fanout 1             364                    94
+Leaf drivers (of 8 sinks)     810 (364)              811 (328)
+Levels, root to register      20                     13
+Clock gates                   57, each driving one   the same
+                              buffer
+Tree wire                     201,873 um             194,771 um
+============================  =====================  =====================
 
 Each of the 57 clock gates (sg13g2_slgcp_1) starts a branch of its own, and
 the gates sit at levels 9 to 13. The builder balances the free branches

@@ -252,22 +252,22 @@ its own output folder. It passed in 77 minutes, beside the release run below::
 The project's own checks on these layouts, each run once in the main build
 folder:
 
-=========================  =====================================================  ======
-Check                      Result                                                 Status
-=========================  =====================================================  ======
-``make flat-timing``       flat-G: func setup +0.336 ns (slow), hold +0.040 ns    PASS
-                           (fast); shift setup +2.822 ns, hold +0.040 ns; every
-                           port group positive at all four instances
-``make targets-check``     insertion, channels, IR shares and utilization pass;   FAIL
-                           ``clock_tree`` fails at the fast corner: register
-                           skew 0.105 ns in each partition, target 0.09 ns
-                           (slow 0.182 ns, target 0.20 ns)
-scan shift                 partition 2 chains, top 10 chains, every flop          PASS
-``make antenna-strict``    31 rules read, 0 markers                               PASS
-``make bench-wrap``        155 blocks through the wrap, 317,440 values compared   PASS
-``make liberty-check``     every level and corner within tolerance                PASS
-``make budget-table-after``  budget-G: 279 ports, after columns filled             PASS
-=========================  =====================================================  ======
+==============================  =====================================================  ======
+Check                           Result                                                 Status
+==============================  =====================================================  ======
+``make flat-timing``            flat-G: func setup +0.336 ns (slow), hold +0.040 ns    PASS
+                                (fast); shift setup +2.822 ns, hold +0.040 ns; every
+                                port group positive at all four instances
+``make targets-check``          insertion, channels, IR shares and utilization pass;   FAIL
+                                ``clock_tree`` fails at the fast corner: register
+                                skew 0.105 ns in each partition, target 0.09 ns
+                                (slow 0.182 ns, target 0.20 ns)
+scan shift                      partition 2 chains, top 10 chains, every flop          PASS
+``make antenna-strict``         31 rules read, 0 markers                               PASS
+``make bench-wrap``             155 blocks through the wrap, 317,440 values compared   PASS
+``make liberty-check``          every level and corner within tolerance                PASS
+``make budget-table-after``      budget-G: 279 ports, after columns filled              PASS
+==============================  =====================================================  ======
 
 The skew miss is in the partition's gated branches. At the fast corner the
 latest registers of ``u_part0`` are the 157 flops behind the clock gate of the
@@ -279,3 +279,41 @@ branch's last inverter (``runs/part-clock.rst``). The tree builder and every
 trial read the router's extraction. Hold is met (+0.040 ns in the partition's
 sign-off and in flat timing at the fast corner), but the target that the
 specification derives from the hold budget is missed, and it stays open.
+
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run once in a fresh clone of
+commit ``e355cfc``, beside the folder of the locked limits, with an empty
+build folder and an empty home (run release-1.0). It took 133 minutes 42
+seconds, with the top's extra-rules run (top-drc-extra-G) beside it for the
+first hour. The GDS, DEF and netlists of both levels and every committed view
+came out byte for byte equal to those of part-signoff-G and top-signoff-G (GDS
+SHA-256 ``4c7bc385...`` at the top, ``23984713...`` at the partition). Both
+whole runs applied the release bars and compared their figures with
+``runs/signoff.csv``::
+
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS hpic_top: 32 passed; not applicable: frozen, faults
+    PASS  lvs          12 of 12 items passed, 4405 s
+    PASS  drc          3 of 3 items passed, 4427 s
+    PASS  routing      6 of 6 items passed, 4802 s
+    PASS  record       20 of 20 items passed, 0 s
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops
+  SCAN PASS hpic_top: 10 chains hold all 26860 scan flops
+  flat timing PASS
+  targets_check clock_tree: FAIL, 4 findings
+  antenna_strict: PASS hpic_top: no antenna marker
+  BENCH PASS  (bench-wrap, 88 s)
+  liberty_check: PASS: 6 of 6 views within tolerance
+  make: *** [Makefile:314: signoff] Error 1
+
+The partition's run took about 6 minutes with the machine's cores to itself,
+the top's 80 minutes. The one failing check is the partition's register skew
+at the fast corner (0.105 ns against 0.09 ns), described above; every other
+target check passed. ``lock`` passed in both runs, since the clone lay beside
+the locked limits.
+
