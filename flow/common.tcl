@@ -108,6 +108,18 @@ proc read_constraints {} {
   global platform
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
+  if {[info exists ::clock_tree_built]} {
+    forecast_extraction
+  }
+}
+
+# Have the estimates forecast the extraction rules, where the level's settings
+# ask for it
+proc forecast_extraction {} {
+  global platform forecast_extraction
+  if {[info exists forecast_extraction] && $forecast_extraction} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+  }
 }
 
 # Limit routing to the level's layers, once the block has tracks

@@ -3,7 +3,9 @@
 source [file dirname [info script]]/../common.tcl
 
 # Build the tree within the cells' fanout limit of 8, with skew bounded so that
-# the tree does not spend it on data paths, and repeaters along the long runs
+# the tree does not spend it on data paths, and repeaters along the long runs;
+# balance it on wires estimated as the extraction rules give them
+forecast_extraction
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance \
   -max_skew $clock_max_skew -max_slew $clock_max_slew

@@ -72,6 +72,13 @@ set clock_cluster_size 8
 set clock_buffer_distance 320.0
 set clock_max_skew 0.15
 set clock_max_slew 0.15
+
+# Build the tree, and judge it until the end, on wire estimates that forecast
+# the extraction rules (via stacks included) rather than on the platform's
+# per-micron values. On the per-micron values the tree met its skew as the
+# router's estimate read it and missed it by 15 ps at the fast corner on the
+# extracted wires (run flat-G).
+set forecast_extraction 1
 set hold_margin 0.1
 set routed_hold_margin 0.03
 
