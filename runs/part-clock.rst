@@ -131,3 +131,69 @@ agree with its trial within 4 ps. Why the two extractions differ on that leaf
 net was not settled. Hold still holds (+0.040 ns at the fast corner in
 part-signoff-G and flat-G). The miss stays open; building or judging the tree
 against the sign-off parasitics, or splitting that gate's sinks, was not tried.
+
+Tree balanced on forecast extraction
+------------------------------------
+
+The platform's wire values give the estimates one resistance and capacitance
+per micron and leave out the via stacks (their cuts at a tenth of the kit's
+resistance); the extraction rules hold both. On the extracted wires of the
+signed-off partition the gated branch of ``u_link.g_lane[1]`` entry 0 spans
+about 480 um with its buffers 170 to 290 um from the leaves that they drive,
+and its nets carry 0.9 kOhm of wire and cuts; the compact leaves of the banks
+carry far less. The builder and every estimate after it balanced the tree on
+the per-micron values, so the gated branch came out late on the extracted
+wires.
+
+Each attempt below started from the routed partition of part-signoff-G (or
+rebuilt it from the clock tree on), and was timed on the flow's own extraction
+with the kit's cut resistances and the corners' capacitance scales, which read
+the signed-off partition within 1 ps of the sign-off SPEF (0.106 ns fast,
+0.188 ns slow). Skew is over the registers alone, midway between early and
+late arrival, as the ``clock_tree`` target check takes it.
+
+==================  ===============================================  ======  ======  =======  ======
+Run                 Change                                           Skew    Skew    Setup    Hold
+                                                                     slow    fast    (ns)     (ns)
+==================  ===============================================  ======  ======  =======  ======
+part-tree-G         signed-off partition (reference)                 0.188   0.106   +0.470   +0.049
+part-tree-RR        routed tree evened out by the router's tree      0.171   0.090   +0.485   +0.032
+                    repair, rerouted and extracted, both corners
+part-tree-RRF       the same, fast corner alone loaded               0.233   0.090   +0.555   +0.042
+part-tree-LS        leaf drivers of the part-tree-RR tree resized    0.171   0.094   --       --
+                    one step at a time towards the middle
+part-tree-CG        builder allowed to copy clock gates              0.188   0.106   +0.470   +0.049
+                    (it copied none)
+part-tree-FX        tree built, repaired and routed on estimates     0.166   0.083   +0.854   +0.055
+                    that forecast the extraction rules
+part-tree-FXA       the same from global placement on                0.151   0.086   +0.816   +0.052
+==================  ===============================================  ======  ======  =======  ======
+
+Part-tree-LS was judged on clock arrival alone, in the timer, and not routed
+or timed on its data paths. Evening out the routed tree (part-tree-RR) took 16 ps off the fast skew and
+stopped at 0.090 ns, since the same tree cannot be evened at both corners by
+sizing alone: the clock gates' share of a gated branch is larger at the fast
+corner. With the fast corner alone it reached the same figure and broke the
+slow target. Resizing leaf drivers moved single leaves but loaded their parents
+and made the spread wider. Building the tree on estimates that forecast the
+extraction (part-tree-FX) removed the cause: the builder then sees the gated
+branches' long nets as the extraction does. The flow now sets the extraction
+rules for the estimates from the clock tree on at the partition
+(``forecast_extraction`` in its settings). Forecasting from placement on
+(part-tree-FXA) gave a little less fast margin and was not kept.
+
+The tree of the signed-off layouts before and after, read from the routed
+databases; clock power from the router's ``report_power`` at the typical
+corner with its default activity (an estimate, not the sign-off figure):
+
+============================  ======================  ======================
+Tree                          Before (part-tree-G)    After (part-tree-FX)
+============================  ======================  ======================
+Tree cells (without gates)    1,093                   1,037
+Inverters / buffers           797 / 296               760 / 277
+Leaf drivers                  808                     755
+Clock gates                   57                      57
+Hold cells                    269                     260
+Tree wire                     188,604 um              190,746 um
+Clock power                   5.03 mW                 4.77 mW
+============================  ======================  ======================
