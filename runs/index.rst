@@ -48,6 +48,16 @@ flat-G                          both       flat timing   +0.336     0          +
 budget-G                        both       budget table  --         --         --         --        --     --           `Hyacinth-PIC integration <../doc/integration.rst>`_
 top-drc-extra-G                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.0                     both       make signoff  +0.336     0          +0.040     0         0      --           `Sign-off runs <signoff-runs.rst>`_
+part-tree-RR                    hpic_part  clock tree    +0.485     --         +0.032     --        --     --           `Partition clock tree <part-clock.rst>`_
+part-tree-RRF                   hpic_part  clock tree    +0.555     --         +0.042     --        --     --           `Partition clock tree <part-clock.rst>`_
+part-tree-LS                    hpic_part  clock tree    --         --         --         --        --     --           `Partition clock tree <part-clock.rst>`_
+part-tree-CG                    hpic_part  clock tree    +0.470     --         +0.049     --        --     --           `Partition clock tree <part-clock.rst>`_
+part-tree-FX                    hpic_part  clock tree    +0.854     --         +0.055     --        --     --           `Partition clock tree <part-clock.rst>`_
+part-tree-FXA                   hpic_part  clock tree    +0.816     --         +0.052     --        --     --           `Partition clock tree <part-clock.rst>`_
+part-signoff-H                  hpic_part  sign-off      +0.947     0          +0.050     0         0      596,125      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-H                   hpic_top   sign-off      +0.497     0          +0.058     0         0      606,677      `Sign-off runs <signoff-runs.rst>`_
+flat-H                          both       flat timing   +0.497     0          +0.050     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+budget-H                        both       budget table  --         --         --         --        --     --           `Hyacinth-PIC integration <../doc/integration.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

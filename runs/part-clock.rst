@@ -197,3 +197,18 @@ Hold cells                    269                     260
 Tree wire                     188,604 um              190,746 um
 Clock power                   5.03 mW                 4.77 mW
 ============================  ======================  ======================
+
+Both levels were then rebuilt on this tree and signed off (part-signoff-H and
+top-signoff-H). Flat timing of both levels (run flat-H, ``targets_check.py
+clock_tree``) meets both skew targets in all four instances::
+
+  slow u_part0: clock enters at 1.686 ns, registers 3.146 to 3.316 ns (skew 0.170, at most 0.2),
+                memories 3.088 to 3.200 ns, own insertion 1.630 ns
+  fast u_part0: clock enters at 0.668 ns, registers 1.253 to 1.337 ns (skew 0.084, at most 0.09),
+                memories 1.236 to 1.260 ns, own insertion 0.669 ns
+  targets_check clock_tree: PASS
+
+The tree's own insertion rose by 0.28 ns at the slow corner, within its
+2.5 ns target, because the builder now sees the via stacks that it used to
+leave out. Hold holds at +0.050 ns in the partition's sign-off and in flat
+timing at the fast corner.

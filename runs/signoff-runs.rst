@@ -317,3 +317,72 @@ at the fast corner (0.105 ns against 0.09 ns), described above; every other
 target check passed. ``lock`` passed in both runs, since the clone lay beside
 the locked limits.
 
+
+
+The partition's tree balanced on forecast extraction
+----------------------------------------------------
+
+The partition's clock tree is now built and judged on wire estimates that
+forecast the extraction rules (commit ``2fe1020``, ``runs/part-clock.rst``).
+Both levels were rebuilt with ``make final-part final-top THREADS=8``
+(107 s), the views regenerated (commit ``7c09f04``), and each level judged
+whole on its own with the machine's cores: the partition first
+(part-signoff-H, ``signoff run -j 14 signoff/hpic_part.toml --record``,
+20 min), then the top (top-signoff-H, ``signoff run -j 14
+signoff/hpic_top.toml --record``, 84 min). Both ended in SIGNOFF PASS and
+wrote their rows of ``runs/signoff.csv`` (commits ``09da101`` and
+``57b7c00``)::
+
+  hpic_part  SIGNOFF PASS: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 122 s
+    PASS  drc          3 of 3 items passed, 1201 s
+    figures: ... synth_cells=24311 die_area_um2=1.6406e+06 cell_area_um2=5.9612e+05
+             power_mw=33.872 setup_slack_ns=0.94725 hold_slack_ns=0.050109 width_to_height=1.9769
+  hpic_top   SIGNOFF PASS: 31 passed; not applicable: frozen, faults, record
+    PASS  lvs          12 of 12 items passed, 4642 s
+    PASS  drc          3 of 3 items passed, 4661 s
+            note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
+    figures: ... synth_cells=23347 die_area_um2=8.6514e+06 power_mw=172.41
+             setup_slack_ns=0.49661 hold_slack_ns=0.058123 height_to_width=2.4461
+
+Static IR drop was 0.606% at the partition and 0.051% at the top (``VDD``).
+The top's synthesis gave 23,347 cells against 23,269 before, since it reads
+the partition's new timing views. The top's preparation for DRC and LVS again
+peaked at 23.5 GB, for about half an hour of the run.
+
+The project's own checks on these layouts, each run once in the main build
+folder:
+
+==============================  =====================================================  ======
+Check                           Result                                                 Status
+==============================  =====================================================  ======
+``make flat-timing``            flat-H: func setup +0.497 ns (slow), hold +0.050 ns    PASS
+                                (fast); shift setup +2.674 ns, hold +0.050 ns; every
+                                port group positive at all four instances
+``make targets-check``          insertion, ``clock_tree``, channels, IR shares and     PASS
+                                utilization; register skew 0.170 ns slow and
+                                0.084 ns fast in each partition (targets 0.20 and
+                                0.09 ns)
+scan shift                      partition 2 chains, top 10 chains, every flop          PASS
+``make antenna-strict``         0 markers (1,459 s)                                    PASS
+``make liberty-check``          6 of 6 views within tolerance                          PASS
+``make xcheck``                 32,000 edges                                           PASS
+``make budget-table-after``     budget-H: 279 ports, after columns filled              PASS
+``make worst-paths``            both levels, every mode, corner and class read         PASS
+==============================  =====================================================  ======
+
+``make bench-wrap`` was not run again in the main build folder, since it runs
+the RTL alone and the RTL did not change. The clock tree target check now
+reads::
+
+  slow u_part0: clock enters at 1.686 ns, registers 3.146 to 3.316 ns (skew 0.170, at most 0.2),
+                memories 3.088 to 3.200 ns, own insertion 1.630 ns
+  fast u_part0: clock enters at 0.668 ns, registers 1.253 to 1.337 ns (skew 0.084, at most 0.09),
+                memories 1.236 to 1.260 ns, own insertion 0.669 ns
+  targets_check clock_tree: PASS
+
+The partition's own insertion rose from 1.355 to 1.630 ns at the slow corner
+(target 2.5 ns). The top balances its own registers to the partitions'
+arrival, so its latest register moved from 2.598 to 3.528 ns, within the
+5.1 ns through the hierarchy; the partitions' ``clk`` pins are reached in
+1.518 to 1.700 ns (target 2.6 ns).
