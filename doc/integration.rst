@@ -9,16 +9,21 @@ block in a chip: its views, outline and pins, supply, clocks, resets,
 constraints and scan chains, the partition's port budgets, and the rules that
 the surrounding logic must keep.
 
-The figures come from the layouts of commit ``473490f``, whose hand-off
-views were regenerated in commit ``0caca88``. Both levels ended a whole
-sign-off run on them in SIGNOFF PASS (part-signoff-G and top-signoff-G).
-Flat timing of both levels on these runs is run flat-G, and the port budget
-table measured on them is run budget-G. A figure that still comes from an
-older run names it. Figures marked † change with the layouts and must be
-refreshed whenever either level is rebuilt. ``make integration-figures``
-prints every † figure of the outline, pin, supply, clock and scan sections
-from the built layouts and sign-off runs, and ``make budget-table``,
-``make budget-table-after`` and ``make rebudget`` redo the budget tables.
+The figures come from the layouts of commit ``2fe1020``, in which the
+partition's clock tree is built and judged on wire estimates that forecast
+the extraction rules. Their hand-off views were committed in ``7c09f04``.
+Both levels ended a whole sign-off run on them in SIGNOFF PASS
+(part-signoff-H and top-signoff-H). Flat timing of both levels on these runs
+is run flat-H, and the port budget table measured on them is run budget-H. A
+figure that still comes from an older run names it. Figures marked † change
+with the layouts and must be refreshed whenever either level is rebuilt.
+``make integration-figures`` prints every † figure of the outline, pin,
+supply, clock and scan sections from the built layouts and sign-off runs,
+except two groups. The fast corner's latest clock pins are printed by
+``scripts/integration_figures.py --latency build/flat/final/func_fast/latency.tsv``,
+and the partition's register skew by the ``clock_tree`` check of
+``make targets-check``. ``make budget-table``, ``make budget-table-after``
+and ``make rebudget`` redo the budget tables.
 
 Views and where they are built
 ------------------------------
@@ -57,9 +62,9 @@ gives the same pins as its final DEF.
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (top-signoff-G). The partitions are
-1,800.96 x 910.98 um† each (part-signoff-G) and are placed in R0, stacked
-from the south with channels of 39.90 um† (top-signoff-G).
+The block is 1,880.64 x 4,600.26 um† (top-signoff-H). The partitions are
+1,800.96 x 910.98 um† each (part-signoff-H) and are placed in R0, stacked
+from the south with channels of 39.90 um† (top-signoff-H).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
@@ -73,7 +78,7 @@ u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(top-signoff-G, from ``views/hpic_top/hpic_top.lef``).
+(top-signoff-H, from ``views/hpic_top/hpic_top.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +111,7 @@ and east edges, x on the south edge. All figures in the table are †
    * - ``fe_frame_sync``
      - west
      - 1
-     - 223.02
+     - 310.38
      - Metal3
    * - ``dm_ant0_*``
      - east
@@ -131,30 +136,30 @@ and east edges, x on the south edge. All figures in the table are †
    * - ``dec_*``
      - south
      - 34
-     - 963.36 to 1,065.12
+     - 808.80 to 1,080.48
      - Metal2, Metal4
    * - ``apb_*``
      - south
      - 82
-     - 807.84 to 1,080.48
+     - 808.80 to 1,072.80
      - Metal2, Metal4
    * - ``clk``, ``pclk``
      - south
      - 2
-     - 893.28, 1,075.68
-     - Metal2
+     - 888.48, 1,065.12
+     - Metal2, Metal4
    * - ``rst_n``, ``presetn``
      - south
      - 2
-     - 817.44, 816.48
+     - 814.56, 832.80
      - Metal2
    * - ``scan_*``
      - south
      - 22
-     - 800.16 to 1,066.08
+     - 800.16 to 1,056.48
      - Metal2, Metal4
 
-The partition's pins, from its LEF (part-signoff-G), are given for the
+The partition's pins, from its LEF (part-signoff-H), are given for the
 partition's own outline. All figures in the table are †. The antenna pins
 face the block's west and east edges, and everything else faces the top's
 logic to the south.
@@ -225,24 +230,24 @@ horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
 4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
-LEF (top-signoff-G). TopMetal2 is the kit's highest metal, so you connect the
+LEF (top-signoff-H). TopMetal2 is the kit's highest metal, so you connect the
 chip's grid to these straps directly, at the same pitch or at their ends.
 Each partition takes its supply from 20 TopMetal1 pin shapes per net†
-(4.0 um wide, part-signoff-G): 18 full-height straps at a 50 um pitch and
+(4.0 um wide, part-signoff-H): 18 full-height straps at a 50 um pitch and
 the two short pieces in the corridor. The top's TopMetal2 straps cross and
 join them.
 
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           174.17 mW† (top-signoff-G), of which
-                                              34.13 mW† per partition
-                                              (part-signoff-G)
-Average current per rail                      145.1 mA† (174.17 mW at 1.2 V)
-Static drop, ``VDD``                          0.084%† top + 0.752%† partition
-                                              = 0.836%†
-Static drop, ``VSS``                          0.081%† top + 0.584%† partition
-                                              = 0.664%†
+Power, typical corner, workload run           172.41 mW† (top-signoff-H), of which
+                                              33.87 mW† per partition
+                                              (part-signoff-H)
+Average current per rail                      143.7 mA† (172.41 mW at 1.2 V)
+Static drop, ``VDD``                          0.051%† top + 0.606%† partition
+                                              = 0.657%†
+Static drop, ``VSS``                          0.061%† top + 0.498%† partition
+                                              = 0.559%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
@@ -250,10 +255,10 @@ The power comes from the activity of the testbench's workload run (8 users,
 current was measured. The static drop was computed with every TopMetal2
 strap held at its ideal voltage, so it does not include any drop in your
 grid. The specification limits the drop to 3% per rail, 1.5% for each
-level, counted from the TopMetal2 straps. The present layouts use 0.84%† of
-it on ``VDD`` and 0.66%† on ``VSS`` (top-signoff-G and part-signoff-G), so a
+level, counted from the TopMetal2 straps. The present layouts use 0.66%† of
+it on ``VDD`` and 0.56%† on ``VSS`` (top-signoff-H and part-signoff-H), so a
 chip that counts its own drop to the straps within the same 3% per rail has
-2.16%† and 2.34%† left. That share is not guaranteed, because each level may
+2.34%† and 2.44%† left. That share is not guaranteed, because each level may
 use up to its 1.5% when it is rebuilt.
 
 Clocks
@@ -269,20 +274,26 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    2.555 ns†     1.614 ns†     1.087 ns†
-``pclk``, top's registers   0.777 ns†     0.502 ns†     0.353 ns†
-``clk``, partition alone    1.289 ns†     0.826 ns†     0.566 ns†
+``clk``, top's registers    3.454 ns†     2.100 ns†     1.319 ns†
+``pclk``, top's registers   0.743 ns†     0.465 ns†     0.307 ns†
+``clk``, partition alone    1.570 ns†     0.973 ns†     0.635 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from top-signoff-G, the partition's from
-part-signoff-G, counted from the partition's own ``clk`` pin. Across both
-levels (flat-G, slow corner), the latest register clock pin of ``clk`` is
-reached in 2.598 ns† at the top and in 2.600 to 2.647 ns† inside the
-partitions, 2.780 ns† with the late derate, against the limit of 5.1 ns. The
-latest of ``pclk`` is reached in 0.791 ns†. At the fast corner (flat-G) the
-latest ``clk`` pin is reached in 1.102 ns† at the top and in 1.142 to
-1.159 ns† inside the partitions, and the latest ``pclk`` pin in 0.362 ns†.
+The top's figures are from top-signoff-H, the partition's from
+part-signoff-H, counted from the partition's own ``clk`` pin. Across both
+levels (flat-H, slow corner), the latest register clock pin of ``clk`` is
+reached in 3.528 ns† at the top, 3.704 ns† with the late derate, and in
+3.145 to 3.357 ns† inside the partitions, against the limit of 5.1 ns. The
+latest of ``pclk`` is reached in 0.767 ns†. At the fast corner (flat-H) the
+latest ``clk`` pin is reached in 1.346 ns† at the top and in 1.281 to
+1.337 ns† inside the partitions, and the latest ``pclk`` pin in 0.321 ns†.
 The typical corner was not timed across both levels.
+
+Inside every partition the register skew of ``clk`` is 0.170 ns† at the slow
+corner and 0.084 ns† at the fast corner (flat-H), within the targets of
+0.20 ns and 0.09 ns. The tree is balanced on wire estimates that forecast the
+extraction rules, because per-micron wire values leave out the via stacks and
+let the fast-corner skew reach 0.105 ns in flat-G.
 
 Resets
 ------
@@ -349,7 +360,7 @@ Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
 measured by shifting a pattern through the final netlists of the layouts of
-part-signoff-G and top-signoff-G (``make integration-figures``).
+part-signoff-H and top-signoff-H (``make integration-figures``).
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -395,8 +406,8 @@ the figures below from a timing run of the partition, one of the top and a
 flat run, and ``make budget-table-after`` writes the same figures into the
 ``after_`` columns once both levels have been closed on new budgets. The
 table holds the runs part-timing-C2, top-timing-C2 and flat-C2 before the
-rebudget (run budget-C2) and the sign-off runs part-signoff-G and
-top-signoff-G with flat-G after it (run budget-G). For each port and mode it
+rebudget (run budget-C2) and the sign-off runs part-signoff-H and
+top-signoff-H with flat-H after it (run budget-H). For each port and mode it
 gives the budget, and these figures:
 
 .. list-table::
@@ -602,10 +613,10 @@ registers and crosses no partition port, so the rebudget does not touch it.
 
 The budgets in force were derived from budget-C2 and written into both files.
 The table below gives each group's share and margin from budget-C2 and the
-partition's own worst slack at the group's ports under the new budgets, as
-the partition's sign-off run part-signoff-G measured it.
+partition's own worst slack at the group's ports under the new budgets,
+timed on the layout of part-signoff-H (budget-H).
 
-.. list-table:: Rebudget derived from budget-C2, with the partition's own slack in part-signoff-G (ns)
+.. list-table:: Rebudget derived from budget-C2, with the partition's own slack in part-signoff-H (ns)
    :header-rows: 1
 
    * - Group
@@ -624,110 +635,110 @@ the partition's sign-off run part-signoff-G measured it.
      - 4.770 (``u_part0``)
      - 0.750
      - 5.55
-     - 1.272
+     - 1.450
      - 0.00
      - -0.024 (``u_part2``)
      - 0.098
      - -0.15
-     - 0.068
+     - 0.090
    * - ``ant_out_*``
      - 4.20
      - 4.628 (``u_part2``)
      - 1.052
      - 5.70
-     - 0.902
+     - 1.202
      - 0.00
      - 0.027 (``u_part3``)
      - 0.072
      - -0.05
-     - 0.161
+     - 0.158
    * - job link inputs
      - 2.50
      - 5.609 (``u_part3``)
      - 0.763
      - 6.40
-     - 0.805
+     - 0.987
      - -0.20
      - 0.198 (``u_part0``)
      - 0.074
      - 0.10
-     - 0.132
+     - 0.080
    * - ``job_credit``
      - 2.30
      - 4.490 (``u_part2``)
      - 0.862
      - 5.40
-     - 2.021
+     - 2.047
      - -0.40
      - -0.013 (``u_part0``)
      - 0.051
      - -0.10
-     - 0.158
+     - 0.134
    * - ``cfg_*``
      - 3.10
      - 5.405 (``u_part3``)
      - 0.790
      - 6.20
-     - 1.334
+     - 1.304
      - -0.20
      - 0.300 (``u_part0``)
      - 0.069
      - 0.20
-     - 0.231
+     - 0.222
    * - ``sts_*``
      - 3.00
      - 4.281 (``u_part2``)
      - 0.938
      - 5.25
-     - 1.729
+     - 1.857
      - -0.40
      - -0.036 (``u_part1``)
      - 0.068
      - -0.15
-     - 0.196
+     - 0.170
    * - ``rst_n``
      - 3.10
      - 4.421 (``u_part3``)
      - 0.777
      - 5.20
-     - 1.361
+     - 1.248
      - -0.20
      - 1.182 (``u_part0``)
      - 0.075
      - 1.10
-     - 1.250
+     - 1.216
    * - ``scan_in``
      - 4.80
      - 4.881 (``u_part1``)
      - 0.750
      - 5.65
-     - 1.722
+     - 1.745
      - -0.40
      - 0.292 (``u_part0``)
      - 0.076
      - 0.20
-     - 0.233
+     - 0.176
    * - ``scan_out``
      - 4.80
      - 4.786 (``u_part1``)
      - 0.955
      - 5.75
-     - 1.757
+     - 1.929
      - -0.40
      - 0.407 (``u_part0``)
      - 0.051
      - 0.35
-     - 0.523
+     - 0.529
 
 Every maximum grows, so the partition keeps less of each setup path. Every
 minimum but those of the antenna ports grows, so hold time goes back to the
 partition there. The partition meets every new budget with at least
-0.805 ns of setup (job link inputs) and 0.068 ns of hold (antenna inputs).
+0.987 ns of setup and 0.080 ns of hold (both at the job link inputs).
 
 The table below repeats the measurement on the layouts that were closed on
 the new budgets.
 
-.. list-table:: Budgets against flat timing after the rebudget (budget-G: part-signoff-G, top-signoff-G, flat-G)
+.. list-table:: Budgets against flat timing after the rebudget (budget-H: part-signoff-H, top-signoff-H, flat-H)
    :header-rows: 1
 
    * - Group
@@ -744,117 +755,119 @@ the new budgets.
    * - ``ant_in_*``
      - in
      - 5.55 / -0.15
-     - 1.272
-     - 1.895
-     - 1.901 (``u_part0``)
-     - 4.921
-     - 0.068
-     - 0.268
-     - 0.233 (``u_part1``)
-     - -0.019
+     - 1.450
+     - 2.069
+     - 2.309 (``u_part0``)
+     - 4.691
+     - 0.090
+     - 0.260
+     - 0.215 (``u_part2``)
+     - -0.029
    * - ``ant_out_*``
      - out
      - 5.70 / -0.05
-     - 0.902
-     - 2.366
-     - 2.115 (``u_part0``)
-     - 4.769
-     - 0.161
-     - 0.314
-     - 0.311 (``u_part1``)
-     - 0.033
+     - 1.202
+     - 3.249
+     - 2.814 (``u_part2``)
+     - 4.458
+     - 0.158
+     - 0.216
+     - 0.241 (``u_part1``)
+     - -0.002
    * - job link inputs
      - in
      - 6.40 / 0.10
-     - 0.805
-     - 1.752
-     - 1.819 (``u_part3``)
-     - 5.975
-     - 0.132
-     - 0.239
-     - 0.208 (``u_part0``)
-     - 0.165
+     - 0.987
+     - 1.621
+     - 1.663 (``u_part3``)
+     - 5.953
+     - 0.080
+     - 0.229
+     - 0.212 (``u_part0``)
+     - 0.200
    * - ``job_credit``
      - out
      - 5.40 / -0.10
-     - 2.021
-     - 3.650
-     - 3.552 (``u_part3``)
-     - 3.996
-     - 0.158
-     - 0.266
-     - 0.292 (``u_part0``)
-     - 0.031
+     - 2.047
+     - 2.934
+     - 2.825 (``u_part2``)
+     - 4.671
+     - 0.134
+     - 0.283
+     - 0.271 (``u_part0``)
+     - 0.035
    * - ``cfg_*``
      - in
      - 6.20 / 0.20
-     - 1.334
-     - 2.128
-     - 2.200 (``u_part3``)
-     - 5.624
-     - 0.231
-     - 0.297
-     - 0.261 (``u_part0``)
-     - 0.230
+     - 1.304
+     - 3.246
+     - 3.336 (``u_part3``)
+     - 4.518
+     - 0.222
+     - 0.426
+     - 0.431 (``u_part0``)
+     - 0.407
    * - ``sts_*``
      - out
      - 5.25 / -0.15
-     - 1.729
-     - 2.762
-     - 2.574 (``u_part2``)
-     - 4.405
-     - 0.196
-     - 0.331
-     - 0.350 (``u_part0``)
-     - 0.002
+     - 1.857
+     - 2.667
+     - 2.477 (``u_part2``)
+     - 4.629
+     - 0.170
+     - 0.407
+     - 0.397 (``u_part0``)
+     - 0.072
    * - ``rst_n``
      - in
      - 5.20 / 1.10
-     - 1.361
-     - 1.769
-     - 1.760 (``u_part0``)
-     - 4.801
-     - 1.250
-     - 1.554
-     - 1.517 (``u_part1``)
-     - 1.367
+     - 1.248
+     - 2.825
+     - 2.825 (``u_part3``)
+     - 3.624
+     - 1.216
+     - 1.162
+     - 1.165 (``u_part0``)
+     - 1.049
    * - ``scan_in``
      - in
      - 5.65 / 0.20
-     - 1.722
-     - 1.394
-     - 1.429 (``u_part3``)
-     - 5.963
-     - 0.233
-     - 0.265
-     - 0.244 (``u_part0``)
-     - 0.198
+     - 1.745
+     - 1.644
+     - 1.944 (``u_part3``)
+     - 5.899
+     - 0.176
+     - 0.246
+     - 0.194 (``u_part0``)
+     - 0.134
    * - ``scan_out``
      - out
      - 5.75 / 0.35
-     - 1.757
-     - 2.064
-     - 1.949 (``u_part3``)
-     - 5.780
-     - 0.523
-     - 0.538
-     - 0.553 (``u_part0``)
-     - 0.380
+     - 1.929
+     - 2.351
+     - 2.038 (``u_part2``)
+     - 5.666
+     - 0.529
+     - 0.543
+     - 0.565 (``u_part0``)
+     - 0.382
 
 No port has negative slack in any of the three timings. The top's setup share
-fits inside the new maximum in every group but the scan ports. It exceeds the
-scan inputs' 5.65 ns by 0.31 ns (``scan_in[1]`` at ``u_part3``) and the scan
-outputs' 5.75 ns by 0.030 ns (``scan_out[0]`` at ``u_part2``), and the top
-gives ``scan_in[0]`` at ``u_part0`` 0.002 ns less hold delay than the scan
-inputs' minimum of 0.20 ns. The flat slack through these ports stays
-positive (setup +1.429 ns at the scan inputs and +1.949 ns at the scan
-outputs, hold +0.244 ns at the scan inputs), so no path fails, but the
-budgets do not cover the top's present share there. From budget-C2 to
-budget-G the largest setup share grew by 1.08 ns at the scan inputs and
-0.99 ns at the scan outputs, more than the 0.75 ns that the margin keeps for
-a later change, and the smallest hold share fell by 0.094 ns at the scan
-inputs and 0.070 ns at the settings inputs, more than the 0.05 ns kept for
-hold. At the other groups the changes stayed within the margin.
+fits inside the new maximum in every group but the scan inputs, whose 5.65 ns
+it exceeds by 0.25 ns (``scan_in[1]`` at ``u_part3``). Its hold share falls
+short of the minimum at two groups. The top gives ``scan_in[0]`` at
+``u_part0`` 0.066 ns less hold delay than the scan inputs' minimum of
+0.20 ns, and ``rst_n`` at ``u_part0`` 0.051 ns less than its minimum of
+1.10 ns. The flat slack through these ports stays positive (setup +1.944 ns
+at the scan inputs, hold +0.194 ns at the scan inputs and +1.165 ns at
+``rst_n``), so no path fails, but the budgets do not cover the top's present
+share there. From budget-C2 to budget-H the largest setup share grew by
+1.02 ns at the scan inputs and 0.88 ns at the scan outputs, more than the
+0.75 ns that the margin keeps for a later change. The scan outputs still fit,
+by 0.084 ns, because their margin also holds 0.205 ns for the views. The
+smallest hold share fell by 0.158 ns at the scan inputs and 0.133 ns at
+``rst_n``, more than the 0.05 ns kept for hold and more than either group's
+whole hold margin. At the other groups the changes stayed within the margin.
 
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
@@ -901,39 +914,38 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The top's sign-off (top-signoff-G) ran
+* Design rules of the merged chip. The top's sign-off (top-signoff-H) ran
   the kit's main rules with each partition as a black box on the strength of
-  its own passing run (part-signoff-G). The kit's extra rules passed at the top
-  in a DRC run of their own on the same GDS (top-drc-extra-G, 77 minutes),
-  and inside the partition in its sign-off run. Run the chip's deck on the
+  its own passing run (part-signoff-H). The kit's extra rules passed inside
+  the partition in its sign-off run. At the top they passed in a DRC run of
+  their own on the GDS of the previous layouts (top-drc-extra-G, 77 minutes)
+  and have no result yet on the present GDS. Run the chip's deck on the
   merged GDS, which holds the partitions.
 
 Open items
 ----------
 
-* The partition's register skew at the fast corner is 0.105 ns† in all four
-  instances (flat-G), over its target of 0.09 ns, so the ``clock_tree``
-  target check fails there. At the slow corner it is 0.182 ns†, within
-  0.20 ns. The latest registers at the fast corner are the 157 behind the
-  clock gate of entry 0 of the link queue ``u_link.g_lane[1]``, at 1.117 to
-  1.144 ns† in ``u_part0``, and the earliest are free-running bank registers
-  at 1.039 ns†. Timed alone, the partition reads 0.072 ns with the router's
-  own extraction and 0.100 ns with its sign-off parasitics, the difference
-  lying mostly in that gated branch's last inverter, so the tree was built
-  and judged in the flow on parasitics that hide the miss. Hold is still met, by +0.040 ns in the
-  partition's sign-off (part-signoff-G) and by +0.040 ns in flat timing at
-  the fast corner (flat-G).
-* After the rebudget the top's measured share does not fit the scan ports'
-  budgets (budget-G). Its setup share is 0.31 ns over the scan inputs'
-  maximum and 0.030 ns over the scan outputs', and its hold share is
-  0.002 ns under the scan inputs' minimum. The share grew by more than the
-  rebudget's margin for a later change of the top. The flat slack through
-  these ports is positive, and the cause has not been looked for.
+* After the rebudget the top's measured share does not fit the scan inputs'
+  budgets (budget-H). Its setup share is 0.25 ns over their maximum and its
+  hold share 0.066 ns under their minimum of 0.20 ns. The share grew by more
+  than the rebudget's margin for a later change of the top. The scan outputs,
+  0.030 ns over their maximum in budget-G, fit by 0.084 ns in budget-H. The
+  flat slack through these ports is positive, and the cause has not been
+  looked for.
+* The top's hold share at the partition's ``rst_n`` is 0.051 ns under its
+  minimum of 1.10 ns (budget-H, ``u_part0``). It was 1.367 ns in budget-G.
+  The flat hold slack there is +1.165 ns, and the cause has not been looked
+  for.
 * The partition's timing views overstate the flat slack at its outputs by up
-  to 0.25 ns at the slow corner (antenna outputs, budget-G), 0.19 ns at the
-  status outputs, 0.14 ns at the scan outputs and 0.11 ns at the credit
-  outputs. The cause has not been looked for. The rebudget's margin covers
-  it, but the top's own sign-off does not.
+  to 0.44 ns at the slow corner (antenna outputs, budget-H), 0.31 ns at the
+  scan outputs, 0.19 ns at the status outputs and 0.13 ns at the credit
+  outputs. They overstate the hold slack at the fast corner by up to
+  0.052 ns at the scan inputs and 0.050 ns at the antenna inputs. Each is
+  more than the rebudget's margin took for the views at that group from
+  budget-C2 (0.302, 0.205, 0.188 and 0.112 ns for setup, 0.026 and 0.048 ns
+  for hold). The cause has not been looked for, and the top's own sign-off
+  does not see it.
+* The kit's extra rules have no result yet on the top's present GDS.
 * Density was not checked at either level.
 * The typical corner was not timed across both levels, and no peak supply
   current was measured.
