@@ -930,8 +930,9 @@ Open items
   hold share 0.066 ns under their minimum of 0.20 ns. The share grew by more
   than the rebudget's margin for a later change of the top. The scan outputs,
   0.030 ns over their maximum in budget-G, fit by 0.084 ns in budget-H. The
-  flat slack through these ports is positive, and the cause has not been
-  looked for.
+  flat slack through these ports is positive. The top's worst scan input path
+  runs from the south edge to ``u_part3`` through 8 repeaters in 3.6 ns, but
+  why the share grew since budget-C2 was not traced.
 * The top's hold share at the partition's ``rst_n`` is 0.051 ns under its
   minimum of 1.10 ns (budget-H, ``u_part0``). It was 1.367 ns in budget-G.
   The flat hold slack there is +1.165 ns, and the cause has not been looked

@@ -9,17 +9,21 @@ the SRAMs and, at the top, without the four partitions.
 ===============================  ==============  ===============  ===============  ========
 Level                            Estimate        First synthesis  Synthesis now    Routed
 ===============================  ==============  ===============  ===============  ========
-Partition                        20,000          24,278           24,278           31,046
-Top's own logic                  10,000          24,101           23,690           31,237
-Unique, partition and top        30,000          48,379           47,968           62,283
-In all, four partitions and top  about 90,000    121,213          120,802          155,421
+Partition                        20,000          24,278           24,311           29,845
+Top's own logic                  10,000          24,101           23,347           31,745
+Unique, partition and top        30,000          48,379           47,658           61,590
+In all, four partitions and top  about 90,000    121,213          120,591          151,125
 ===============================  ==============  ===============  ===============  ========
 
 The first synthesis is that of commit ``cafc12b``, the first commit with a
 synthesis flow, whose RTL is already full size (``LANES`` = 3). The current
-counts are those of part-signoff-3 and top-signoff-2 (``synth_cells`` in
-their figures), and the routed counts those of the final partition and of T7.
-Against the estimates the partition is 21% larger, the top's own logic 2.4
+counts are those of part-signoff-H and top-signoff-H (``synth_cells`` in
+their figures), and the routed counts those that the flow's final stage reports
+for their layouts. The top's count moves a little with the partition's timing views,
+which its synthesis reads (23,690 in top-signoff-2, 23,269 in top-signoff-G).
+The breakdown by unit below was made on the synthesis of part-signoff-3 and
+top-signoff-2 (24,278 and 23,690 cells) and was not made again.
+Against the estimates the partition is 22% larger, the top's own logic 2.3
 times as large and the whole subsystem 34% larger. Nothing was padded or cut
 to close the gap. The locked ceilings of the sign-off configuration (40,000
 and 20,000 cells) are unchanged, and both synthesized levels stay within the
