@@ -917,9 +917,8 @@ What the block leaves to the chip
 * Design rules of the merged chip. The top's sign-off (top-signoff-H) ran
   the kit's main rules with each partition as a black box on the strength of
   its own passing run (part-signoff-H). The kit's extra rules passed inside
-  the partition in its sign-off run. At the top they passed in a DRC run of
-  their own on the GDS of the previous layouts (top-drc-extra-G, 77 minutes)
-  and have no result yet on the present GDS. Run the chip's deck on the
+  the partition in its sign-off run, and at the top in a DRC run of their own
+  on the same GDS (top-drc-extra-H, 76 minutes). Run the chip's deck on the
   merged GDS, which holds the partitions.
 
 Open items
@@ -946,7 +945,6 @@ Open items
   budget-C2 (0.302, 0.205, 0.188 and 0.112 ns for setup, 0.026 and 0.048 ns
   for hold). The cause has not been looked for, and the top's own sign-off
   does not see it.
-* The kit's extra rules have no result yet on the top's present GDS.
 * Density was not checked at either level.
 * The typical corner was not timed across both levels, and no peak supply
   current was measured.

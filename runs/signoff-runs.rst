@@ -386,3 +386,13 @@ The partition's own insertion rose from 1.355 to 1.630 ns at the slow corner
 arrival, so its latest register moved from 2.598 to 3.528 ns, within the
 5.1 ns through the hierarchy; the partitions' ``clk`` pins are reached in
 1.518 to 1.700 ns (target 2.6 ns).
+
+The kit's extra rules were run again at the top on the new GDS
+(top-drc-extra-H), by the ``drc`` check alone on the same copy of the top's
+configuration without ``extra_rules = false``, with its own output folder
+(``signoff run -j 8 ... --only drc --out build/signoff/hpic_top_extra``). It
+started as top-signoff-H ended and passed in 76 minutes::
+
+  PASS  drc          3 of 3 items passed, 4534 s
+          note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
+          note: density was not checked
