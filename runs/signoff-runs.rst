@@ -396,3 +396,39 @@ started as top-signoff-H ended and passed in 76 minutes::
   PASS  drc          3 of 3 items passed, 4534 s
           note: black boxes, not checked inside: hpic_part (passed in .../signoff/hpic_part/report.json)
           note: density was not checked
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run once in a fresh clone of
+commit ``57b7c00``, beside the folder of the locked limits, with an empty
+build folder and an empty home (run release-1.1). It took 128 minutes
+59 seconds, with top-drc-extra-H beside it for its first 70 minutes. The GDS, DEF
+and netlists of both levels came out byte for byte equal to those of
+part-signoff-H and top-signoff-H (GDS SHA-256 ``e455c8ae...`` at the top,
+``5f0fba4d...`` at the partition), and the ``rebuilt`` check found every
+committed view equal to its rebuilt copy. Both whole runs applied the release
+bars and compared their figures with ``runs/signoff.csv``::
+
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS hpic_top: 32 passed; not applicable: frozen, faults
+    PASS  record       20 of 20 items passed, 0 s
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops
+  SCAN PASS hpic_top: 10 chains hold all 26860 scan flops
+  flat timing PASS
+  targets_check insertion: PASS
+  targets_check clock_tree: PASS
+  targets_check channels: PASS
+  targets_check ir_share: PASS
+  targets_check utilization: PASS
+  antenna_strict: PASS hpic_top: no antenna marker
+  BENCH PASS
+  liberty_check: PASS: 6 of 6 views within tolerance
+
+``make signoff`` ended with exit status 0. The two runs side by side were
+watched for memory: during the release's top preparation the machine was seen
+at 33 GB in use, 21.5 GB of it in that preparation and about 7 GB in the
+extra-rules run with two KLayout decks. The preparation's peak was not
+recorded.
