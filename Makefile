@@ -143,7 +143,7 @@ define abstract_corner
 abstract-part-$(1): $(PART_ABSTRACT_STAGE)
 	$$(call stage,$(PART_DIR)/$(PART)_$(1).lib,flow/common.tcl flow/part/abstract.tcl $(PART_SETTINGS) \
 	  $(PART_SDC_FILES) $(PART_ABSTRACT_SOURCE).odb,\
-	  $(part_env) SDC_PORT_DRIVERS=0 CORNER=$(1) DB_IN=$(PART_ABSTRACT_SOURCE).odb STAGE_OUT=$(PART_DIR)/$(PART) \
+	  $(part_env) SDC_PORT_DRIVERS=0 SDC_SCAN_EXCEPTIONS=0 CORNER=$(1) DB_IN=$(PART_ABSTRACT_SOURCE).odb STAGE_OUT=$(PART_DIR)/$(PART) \
 	  $$(call pnr_run,flow/part/abstract.tcl,$(PART_DIR)/logs/4_abstract_$(1).log) && \
 	  $$(log_check) layout $(PART_DIR)/logs/4_abstract_$(1).log)
 endef
@@ -357,13 +357,17 @@ targets-check:
 targets-check-bad:
 	$(PYTHON) tests/cases/targets_bad/run_bad.py
 
-# The functional-mode exceptions on scan_in: it must reach only scan data pins, and every
-# scan enable must follow scan_en without inversion
+# The functional-mode exceptions on the partition's scan ports. scan_in must reach only scan data
+# pins, and every scan enable must follow scan_en without inversion; at the top, each partition's
+# scan_out must reach only scan data pins, partitions' scan_in pins and the top's scan outputs.
 SCAN_FUNC_NETLIST ?= $(PART_FINAL).v
+SCAN_FUNC_TOP_NETLIST ?= $(TOP_FINAL).v
 SCAN_FUNC_BAD := build/checks/scan_func_bad
 .PHONY: scan-func-check scan-func-check-bad
 scan-func-check:
 	$(PYTHON) scripts/scan_func_check.py --netlist $(SCAN_FUNC_NETLIST) --liberty $(CELL_LIB_SLOW)
+	$(PYTHON) scripts/scan_func_check.py --netlist $(SCAN_FUNC_TOP_NETLIST) --liberty $(CELL_LIB_SLOW) \
+	  --block-outputs $(PART):scan_out
 
 scan-func-check-bad:
 	@mkdir -p $(SCAN_FUNC_BAD)
@@ -374,6 +378,13 @@ scan-func-check-bad:
 	@grep -F 'FAIL' $(SCAN_FUNC_BAD)/check.log | head -3
 	@grep -qF 'comes from no buffer, inverter or scan_en' $(SCAN_FUNC_BAD)/check.log
 	@echo "scan-func-check-bad: the rewired scan enable was refused"
+	@sed -e '0,/\.D([^)]*)/s//.D(scan_out[0])/' $(SCAN_FUNC_TOP_NETLIST) > $(SCAN_FUNC_BAD)/top.v
+	@if $(PYTHON) scripts/scan_func_check.py --netlist $(SCAN_FUNC_BAD)/top.v --liberty $(CELL_LIB_SLOW) \
+	    --block-outputs $(PART):scan_out > $(SCAN_FUNC_BAD)/top.log 2>&1; \
+	then echo "scan-func-check-bad: a flop's D taken from a partition's scan_out passed"; exit 1; fi
+	@grep -F 'FAIL' $(SCAN_FUNC_BAD)/top.log | head -3
+	@grep -qE 'reaches \S+/D \(\S+\), which is no scan data pin' $(SCAN_FUNC_BAD)/top.log
+	@echo "scan-func-check-bad: the partition's scan_out taken into a flop's D was refused"
 
 # Slew at every clock network pin of the final layouts against the SDC's clock_path limit:
 # each level alone and both flat, in every mode and corner
@@ -699,7 +710,7 @@ views-$(1)-$(2): $(VIEWS_DIR)/constraints/$(1).func.sdc $(VIEWS_DIR)/constraints
 	$$(call stage,$(VIEWS_DIR)/$(1)/$(1)_$(2).lib,flow/common.tcl flow/views.tcl flow/settings/$(1).tcl \
 	  $(VIEWS_DIR)/constraints/$(1).func.sdc $(VIEWS_DIR)/constraints/$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl \
 	  $(call view_final,$(1)).odb $(call view_extra_inputs,$(1),$(2)),\
-	  $(call view_env,$(1)) CORNER=$(2) $(call view_extra_libs,$(1),$(2)) \
+	  $(call view_env,$(1)) CORNER=$(2) SDC_SCAN_EXCEPTIONS=0 $(call view_extra_libs,$(1),$(2)) \
 	  VIEWS_SDC=$(VIEWS_DIR)/constraints/$(1).func.sdc \
 	  $$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/$(1)/logs/views_$(2).log) && \
 	  $$(log_check) layout $(VIEWS_DIR)/$(1)/logs/views_$(2).log)
@@ -795,10 +806,11 @@ ci-function:
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
 
-# The functional-mode scan exceptions on the placed partition, whose chains are stitched
-ci-scan-func: place-part
-	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v
-	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v
+# The functional-mode scan exceptions on the placed partition, whose chains are stitched, and on
+# the synthesized top, whose partitions' scan outputs are wired to its ports
+ci-scan-func: place-part synth-top
+	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
+	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
 ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func xcheck
 	@echo "ci: every step passed"

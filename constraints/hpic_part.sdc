@@ -94,12 +94,19 @@ if {$hpic_mode eq "shift"} {
 
 # Functional mode, scan_en held low
 if {$hpic_mode eq "func"} {
-  # Bound scan_in to one core clock period instead of a clocked budget. With scan_en low every scan flop
-  # loads D, but the library's SCD setup and hold arcs carry no condition on SCE, so the case analysis
-  # leaves the path from scan_in to the first flop of each chain timed.
-  set_max_delay 8.68 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-  # Remove the hold checks on the same paths, because no register captures SCD while scan_en is low.
-  set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_output_delay {*}$outside -max 5.75 $test_outputs
-  set_output_delay {*}$outside -min 0.35 $test_outputs
+  # The views are written with SDC_SCAN_EXCEPTIONS=0, so that they carry every check and arc of the scan
+  # ports; the level that reads them applies the exceptions of its mode.
+  if {![info exists ::env(SDC_SCAN_EXCEPTIONS)] || $::env(SDC_SCAN_EXCEPTIONS)} {
+    # Bound scan_in to one core clock period instead of a clocked budget. With scan_en low every scan flop
+    # loads D, but the library's SCD setup and hold arcs carry no condition on SCE, so the case analysis
+    # leaves the path from scan_in to the first flop of each chain timed.
+    set_max_delay 8.68 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # Remove the hold checks on the same paths, because no register captures SCD while scan_en is low.
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # Bound scan_out the same way. The case analysis leaves the path from the chain's last flop to the
+    # port timed, but at the top the port reaches only the top's scan outputs, through buffers, which
+    # carry test data in shift only. The top's own timing still times the whole path to them.
+    set_max_delay 8.68 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+  }
 }

@@ -32,10 +32,8 @@ NO_PATH = {
     ("rst_n", "shift", "view flat", "*"): "in shift, scan_mode holds the top's reset synchronizer output inactive",
     ("scan_in*", "func", "part", "hold"): "in func, the partition removes scan_in's hold checks, since no flop "
                                              "captures SCD while scan_en is low",
-    # A known gap, listed as open: the views come from the functional constraints alone
-    ("scan_in*", "*", "view", "hold"): "the partition's views are written from the functional constraints, "
-                                        "which remove scan_in's hold checks, so the top on the views times "
-                                        "no hold into scan_in in either mode; flat timing does",
+    ("scan_out*", "func", "part", "hold"): "in func, the partition removes scan_out's hold checks, since the "
+                                              "pin reaches only the top's scan outputs",
 }
 LEVELS = ("part", "view", "flat")
 
@@ -48,7 +46,8 @@ MODE_REASONS = {
     },
     "test_outputs": {
         "shift": "half the 40 ns shift period to each level; hold from the nearest instance",
-        "func": "clocked budget kept, since scan_en does not gate the path from the chain's last flop",
+        "func": "scan_out bounded to one period without hold check, since it reaches only the top's scan "
+                "outputs, which carry test data in shift only",
     },
 }
 

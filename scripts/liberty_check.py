@@ -35,12 +35,6 @@ WAIVERS = {
     ("hpic_top", "presetn", "setup"): "the constraints bound the raw reset by set_max_delay -ignore_clock_latency "
                                       "up to its synchronizer, which a Liberty arc cannot hold, so the view gives "
                                       "the synchronizer's recovery against pclk instead",
-    ("hpic_part", "scan_in[0]", "setup"): "in functional mode the constraints bound scan_in by set_max_delay "
-                                          "-ignore_clock_latency, which a Liberty arc cannot hold, so the view "
-                                          "gives the first scan flop's clocked setup instead",
-    ("hpic_part", "scan_in[1]", "setup"): "in functional mode the constraints bound scan_in by set_max_delay "
-                                          "-ignore_clock_latency, which a Liberty arc cannot hold, so the view "
-                                          "gives the first scan flop's clocked setup instead",
 }
 
 # Timing types of the view, by what the layout's run calls them
@@ -248,7 +242,9 @@ def layout_figures(level, corner, args, out):
     libraries = corner_libraries(level, corner, views / "hpic_part" / f"hpic_part_{corner}.lib")
     table = out / f"{level}_{corner}.tsv"
     log = out / f"{level}_{corner}.log"
-    environment = dict(os.environ, CHECK_DESIGN=level, CHECK_NETLIST=str(netlist), CHECK_SPEF=str(spef),
+    # Time the layout as the views are written: without the functional scan exceptions, which the level
+    # that reads the views applies
+    environment = dict(os.environ, SDC_SCAN_EXCEPTIONS="0", CHECK_DESIGN=level, CHECK_NETLIST=str(netlist), CHECK_SPEF=str(spef),
                        CHECK_SDC=str(sdc), CHECK_LIBS=" ".join(libraries), CHECK_OUT=str(table))
     say(f"{level} {corner}: timing {netlist} with {spef}, log in {log}")
     start = time.time()

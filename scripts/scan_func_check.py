@@ -45,6 +45,9 @@ def read_liberty(path):
             scan_enable = [pin for pin in inputs if pins[pin]["nextstate"] == "scan_enable"]
             if len(scan_data) == 1 and len(scan_enable) == 1:
                 cell.update(kind="scan_flop", scan_data=scan_data[0], scan_enable=scan_enable[0])
+        elif inputs and not outputs:
+            # An antenna diode or another cell without outputs, which captures nothing
+            cell["kind"] = "diode"
         elif len(inputs) == 1 and len(outputs) == 1:
             function = pins[outputs[0]]["function"].replace(" ", "")
             if function in (inputs[0], f"({inputs[0]})"):
@@ -65,13 +68,14 @@ def read_netlist(path):
     if not module:
         raise Unreadable(f"{path} holds no module")
     body = module.group(3)
-    inputs = set()
-    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", body, re.M):
-        if match.group(1):
-            high, low = int(match.group(1)), int(match.group(2))
-            inputs.update(f"{match.group(3)}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+    ports = {"input": set(), "output": set()}
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", body, re.M):
+        direction, high, low, name = match.groups()
+        if high:
+            high, low = int(high), int(low)
+            ports[direction].update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
         else:
-            inputs.add(match.group(3))
+            ports[direction].add(name)
     if re.search(r"^\s*assign\b", body, re.M):
         raise Unreadable(f"{path} has assign statements, which this check does not follow")
     instances = {}
@@ -81,13 +85,19 @@ def read_netlist(path):
         if master in ("input", "output", "wire", "inout"):
             continue
         pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)", connections):
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s{}]+)?\s*\)", connections):
             if pin.group(2):
                 pins[pin.group(1)] = pin.group(2).strip()
+        # A block's bus pins are joined to a list of nets, the highest bit first
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*\{([^{}]*)\}\s*\)", connections):
+            nets = [net.strip() for net in pin.group(2).split(",")]
+            for index, net in enumerate(reversed(nets)):
+                if net:
+                    pins[f"{pin.group(1)}[{index}]"] = net
         instances[name] = (master, pins)
     if not instances:
         raise Unreadable(f"{path} holds no instances")
-    return module.group(1), inputs, instances
+    return module.group(1), ports, instances
 
 
 def independent_of(expression, variable, held, others):
@@ -111,22 +121,35 @@ def independent_of(expression, variable, held, others):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove that scan_in reaches only scan data pins that scan_en "
-                                                 "deselects when held low")
+    parser = argparse.ArgumentParser(description="Prove that scan_in, or a block's scan outputs, reach only scan "
+                                                 "data pins that scan_en deselects when held low")
     parser.add_argument("--netlist", default="build/hpic_part/6_final.v")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--inputs", default="scan_in")
+    parser.add_argument("--block-outputs", metavar="BLOCK:PIN",
+                        help="start instead at these output pins of every instance of BLOCK, such as "
+                             "hpic_part:scan_out; each may also end at BLOCK's pins named by --block-inputs "
+                             "and at the design's outputs named by --outputs")
+    parser.add_argument("--block-inputs", metavar="PIN", default="scan_in",
+                        help="the block's scan data inputs, which the block's own run of this check covers")
+    parser.add_argument("--outputs", default="scan_out", help="the design's scan outputs")
     args = parser.parse_args()
+
+    def named(pin, base):
+        return re.fullmatch(rf"{re.escape(base)}(\[\d+\])?", pin) is not None
 
     try:
         cells = read_liberty(args.liberty)
-        design, inputs, instances = read_netlist(args.netlist)
+        design, ports, instances = read_netlist(args.netlist)
         say(f"{args.netlist}: {design}, {len(instances)} instances; {args.liberty}: {len(cells)} cells")
         loads = {}
         drivers = {}
+        block_pins = {}
         for name, (master, pins) in instances.items():
             if master not in cells:
+                for pin, net in pins.items():
+                    block_pins.setdefault(net, []).append((name, pin, master))
                 continue
             for pin, net in pins.items():
                 info = cells[master]["pins"].get(pin)
@@ -140,15 +163,24 @@ def main():
         if missing:
             say(f"instances of {len(missing)} masters outside the library, such as {missing[0]}, are no scan flops")
 
-        # Trace each scan input forward through buffers and inverters
-        starts = sorted(port for port in inputs if re.fullmatch(rf"{re.escape(args.inputs)}(\[\d+\])?", port))
-        if not starts:
-            raise Unreadable(f"{args.netlist} has no input {args.inputs}")
+        # The starts: the design's scan inputs, or the scan outputs of each instance of a block
+        if args.block_outputs:
+            block, _, base = args.block_outputs.partition(":")
+            starts = sorted((f"{name}/{pin}", net) for name, (master, pins) in instances.items() if master == block
+                            for pin, net in pins.items() if named(pin, base))
+            if not starts:
+                raise Unreadable(f"{args.netlist} has no instance of {block} with pins {base}")
+        else:
+            starts = sorted((port, port) for port in ports["input"] if named(port, args.inputs))
+            if not starts:
+                raise Unreadable(f"{args.netlist} has no input {args.inputs}")
         faults = []
         heads = set()
-        for port in starts:
+        ends = {"block inputs": 0, "outputs": 0}
+        # Trace each start forward through buffers and inverters
+        for start, first in starts:
             reached = []
-            pending = [port]
+            pending = [first]
             seen = set()
             while pending:
                 net = pending.pop()
@@ -162,12 +194,28 @@ def main():
                         pending.append(instances[name][1][cell["outputs"][0]])
                     elif cell["kind"] == "scan_flop" and pin == cell["scan_data"]:
                         reached.append(name)
+                    elif cell["kind"] == "diode":
+                        continue
                     else:
-                        faults.append(f"{port} reaches {name}/{pin} ({master}), which is no scan data pin")
+                        faults.append(f"{start} reaches {name}/{pin} ({master}), which is no scan data pin")
+                for name, pin, master in block_pins.get(net, []):
+                    if f"{name}/{pin}" == start:
+                        continue
+                    if args.block_outputs and master == block and named(pin, args.block_inputs):
+                        reached.append(f"{name}/{pin}")
+                        ends["block inputs"] += 1
+                    else:
+                        faults.append(f"{start} reaches {name}/{pin} ({master}), which is no scan data pin")
+                if net in ports["output"]:
+                    if args.block_outputs and named(net, args.outputs):
+                        reached.append(net)
+                        ends["outputs"] += 1
+                    else:
+                        faults.append(f"{start} reaches the output {net}")
             if not reached:
-                faults.append(f"{port} reaches no scan flop")
+                faults.append(f"{start} reaches no scan flop")
             heads.update(reached)
-            say(f"{port}: reaches the scan data pin of {len(reached)} flop(s), "
+            say(f"{start}: reaches {len(reached)} scan data pin(s) or scan output(s), "
                 f"{', '.join(sorted(reached)[:3])}, through {len(seen) - 1} buffered net(s)")
 
         # Trace every scan flop's enable back to the port, counting inversions
@@ -217,8 +265,15 @@ def main():
     if faults:
         say(f"FAIL {len(faults)} faults in all")
         return 1
-    say(f"PASS with {args.enable} low, {', '.join(starts)} reach only the scan data pins of {len(heads)} flop(s), "
-        f"which then load D")
+    names = [start for start, _ in starts]
+    if args.block_outputs:
+        say(f"PASS with {args.enable} low, {', '.join(names)} reach only the scan data pins of "
+            f"{len(heads) - ends['block inputs'] - ends['outputs']} flop(s), which then load D, "
+            f"{ends['block inputs']} scan input(s) of {block}, whose own run of this check covers them, "
+            f"and {ends['outputs']} of the design's scan outputs")
+    else:
+        say(f"PASS with {args.enable} low, {', '.join(names)} reach only the scan data pins of {len(heads)} "
+            f"flop(s), which then load D")
     return 0
 
 

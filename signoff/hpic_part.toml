@@ -61,8 +61,8 @@ input_ns = [1.1, 5.2]
 driver = "sg13g2_buf_4"
 against = "mean"
 
-# scan ports by mode: half the 40 ns period to each level in the shift, and in functional mode
-# the scan outputs only, since scan_in is bounded and its hold checks removed while scan_en is low
+# scan ports by mode: half the 40 ns period to each level in the shift; in functional mode both
+# scan_in and scan_out are bounded to one period and their hold checks removed while scan_en is low
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
@@ -73,9 +73,7 @@ against = "mean"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.35, 5.75]
 load_ff = 40
-against = "mean"
 
 [[timing.port]]
 name = "scan_*"
