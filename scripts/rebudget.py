@@ -19,6 +19,14 @@ MODES = ("func", "shift")
 CHIP_DELAYS = {"antenna_inputs": 3.9, "antenna_outputs": 3.9}
 
 
+# The least that a margin keeps for the views, for their table and load model, which no measurement
+# of the budget table shows on its own: the writer's load points and a lumped load on each output
+# (view-trace-2 followed 14 ps on the clock-to-output of job_credit[1] at the slow corner, 9 ps of
+# interpolation between the writer's points 0.0234 and 0.18 pF, 6 ps of shielding by the top's wire
+# resistance and the 5% derate), rounded up to 0.02 ns
+VIEW_FLOOR = 0.02
+
+
 def say(text):
     print(f"rebudget: {text}", flush=True)
 
@@ -136,7 +144,7 @@ def derive(rows, groups, args):
             differences = [number(row, f"{mode}_view_{check}_ns") - number(row, f"{mode}_flat_{check}_ns")
                            for row in members for mode in MODES
                            if row[f"{mode}_view_{check}_ns"] != "" and row[f"{mode}_flat_{check}_ns"] != ""]
-            hidden[check] = max([0.0] + differences)
+            hidden[check] = max([VIEW_FLOOR] + differences)
         margin_setup = args.change_setup + hidden["setup"]
         margin_hold = args.change_hold + hidden["hold"]
         new_max = step_up(share_setup[0] + margin_setup, args.step)

@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from flat_timing import REFERENCE_VARIABLES, Unreadable, top_references  # noqa: E402
-from rebudget import number, read_table  # noqa: E402
+from rebudget import VIEW_FLOOR, number, read_table  # noqa: E402
 
 PART = "hpic_part"
 TOP = "hpic_top"
@@ -47,8 +47,9 @@ def say(text):
 
 
 def margins(table):
-    """Each group's margin for the views, as the rebudget took it: the largest amount by which the views
-    were optimistic against flat timing at the group's ports in the table's first measurement, else zero."""
+    """Each group's margin for the views, as the rebudget takes it: the largest amount by which the views
+    were optimistic against flat timing at the group's ports in the table's first measurement, and at
+    least the floor that the rebudget keeps for the views' table and load model."""
     rows = read_table(table)
     group_of = {row["port"]: row["group"] for row in rows}
     margin = {}
@@ -58,7 +59,7 @@ def margins(table):
                 view = number(row, f"{mode}_view_{check}_ns")
                 flat = number(row, f"{mode}_flat_{check}_ns")
                 key = (row["group"], check)
-                margin.setdefault(key, 0.0)
+                margin.setdefault(key, VIEW_FLOOR)
                 if view is not None and flat is not None:
                     margin[key] = max(margin[key], round(view - flat, 4))
     return group_of, margin
