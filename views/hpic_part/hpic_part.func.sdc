@@ -550,10 +550,6 @@ set_output_delay -0.1000 -clock [get_clocks {clk}] -min -add_delay -reference_pi
 set_output_delay 5.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {job_credit[1]}]
 set_output_delay -0.1000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {job_credit[2]}]
 set_output_delay 5.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {job_credit[2]}]
-set_output_delay 0.3500 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 5.7500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.3500 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 5.7500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
 set_output_delay -0.1500 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {sts_sat}]
 set_output_delay 5.2500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {sts_sat}]
 set_output_delay -0.1500 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane1.g_queue[3].u_queue.g_entry[2].value[38]$_DFF_P_/CLK}] [get_ports {sts_sync}]
@@ -561,9 +557,15 @@ set_output_delay 5.2500 -clock [get_clocks {clk}] -max -add_delay -reference_pin
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {scan_in[0]}]\
            [get_ports {scan_in[1]}]] 8.6800
+set_max_delay -ignore_clock_latency\
+    -to [list [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]] 8.6800
 set_false_path -hold\
     -from [list [get_ports {scan_in[0]}]\
            [get_ports {scan_in[1]}]]
+set_false_path -hold\
+    -to [list [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]]
 ###############################################################################
 # Environment
 ###############################################################################
