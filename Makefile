@@ -678,6 +678,37 @@ mutant-reset-proof-bad:
 	  grep -q 'DONE (FAIL' $$dir/proof.log && grep -q 'failed assertion' $$dir/proof.log && \
 	  echo "mutant-reset-proof-bad: the proof refuted the bad change"
 
+# The partition's arbiter survivor 97, a lane grant during the clear, against the
+# RTL: both arbiters serve one link and three lanes, with the clock gates as
+# enables. The bad change, a grant over the readout's request, must fail, and so
+# must the survivor itself when jobs come without a credit.
+ARBITER_DIR := build/checks/arbiter
+ARBITER_FILES := rtl/hpic_pkg.sv rtl/hpic_coeff_pkg.sv tb/formal/arbiter_miter.sv tb/formal/arbiter_proof.sby
+ARBITER_GATED := rtl/hpic_lane.sv rtl/hpic_bank_queue.sv rtl/hpic_part_link.sv
+.PHONY: mutant-arbiter-proof mutant-arbiter-proof-bad
+
+mutant-arbiter-proof:
+	@rm -rf $(ARBITER_DIR) && mkdir -p $(ARBITER_DIR)
+	@cp $(ARBITER_FILES) $(ARBITER_DIR)/
+	$(PYTHON) tb/formal/gate_enable.py $(ARBITER_DIR) $(ARBITER_GATED)
+	$(PYTHON) tb/formal/arbiter_mutant.py 97 $(ARBITER_DIR)
+	@status=0; (cd $(ARBITER_DIR) && timeout 600 sby -f arbiter_proof.sby prove) > $(ARBITER_DIR)/proof.log 2>&1 || status=$$?; \
+	  grep -E 'summary: (successful|engine)|DONE' $(ARBITER_DIR)/proof.log; \
+	  [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(ARBITER_DIR)/proof.log
+
+mutant-arbiter-proof-bad:
+	@status=0; for pair in bad:bad 97:free; do \
+	  change=$${pair%%:*}; task=$${pair##*:}; dir=$(ARBITER_DIR)_$$task; \
+	  rm -rf $$dir && mkdir -p $$dir && cp $(ARBITER_FILES) $$dir/ || exit 1; \
+	  $(PYTHON) tb/formal/gate_enable.py $$dir $(ARBITER_GATED) || exit 1; \
+	  $(PYTHON) tb/formal/arbiter_mutant.py $$change $$([ $$task = bad ] && echo --short-clear) $$dir || exit 1; \
+	  echo "mutant-arbiter-proof-bad: refuting '$$task'"; \
+	  (cd $$dir && timeout 600 sby -f arbiter_proof.sby $$task) > $$dir/proof.log 2>&1; \
+	  grep -E 'failed assertion|DONE' $$dir/proof.log; \
+	  if grep -q 'DONE (FAIL' $$dir/proof.log && grep -q 'failed assertion' $$dir/proof.log; \
+	  then echo "mutant-arbiter-proof-bad: the proof refuted '$$task'"; else status=1; fi; \
+	done; exit $$status
+
 # Hand-off views of both final layouts: GDS, netlist, LEF, Liberty and SPEF at
 # each corner, and each mode's constraints with the budgets' reference pin
 # resolved. views-build writes them to build/views; views also copies the LEF,
