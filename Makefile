@@ -678,6 +678,35 @@ mutant-reset-proof-bad:
 	  grep -q 'DONE (FAIL' $$dir/proof.log && grep -q 'failed assertion' $$dir/proof.log && \
 	  echo "mutant-reset-proof-bad: the proof refuted the bad change"
 
+# The partition's lane survivor 105, a step counter without its reset, against the
+# RTL. The miter's two lanes, with the clock gates as enables, share every
+# register but the step (tb/formal/lane_share.py), and each of the mutant's own
+# registers must equal the shared one. The bad change, a take that keeps the old
+# step, must fail.
+LANE_DIR := build/checks/lane
+LANE_FILES := rtl/hpic_pkg.sv rtl/hpic_coeff_pkg.sv tb/formal/lane_miter.sv tb/formal/lane_share.ys tb/formal/lane_proof.sby
+.PHONY: mutant-lane-proof mutant-lane-proof-bad
+
+# $(call lane_check,DIR,MUTANT OPTIONS,TASK)
+define lane_check
+rm -rf $(1) && mkdir -p $(1) && cp $(LANE_FILES) $(1)/
+$(PYTHON) tb/formal/gate_enable.py $(1) rtl/hpic_lane.sv rtl/hpic_bank_queue.sv
+$(PYTHON) tb/formal/lane_mutant.py $(2) $(1)/hpic_lane.sv $(1)/hpic_lane_mutant.sv
+cd $(1) && yosys -q -l share.log lane_share.ys
+$(PYTHON) tb/formal/lane_share.py $(1)/lane_miter.json $(1)/lane_shared.json
+@(cd $(1) && timeout 600 sby -f lane_proof.sby $(3)) > $(1)/proof.log 2>&1 || true
+@grep -E 'summary: (successful|engine|  failed)|DONE' $(1)/proof.log
+endef
+
+mutant-lane-proof:
+	$(call lane_check,$(LANE_DIR),,prove)
+	@grep -q 'DONE (PASS' $(LANE_DIR)/proof.log
+
+mutant-lane-proof-bad:
+	$(call lane_check,$(LANE_DIR)_bad,--bad,bad)
+	@grep -q 'DONE (FAIL' $(LANE_DIR)_bad/proof.log && grep -q 'failed assertion' $(LANE_DIR)_bad/proof.log && \
+	  echo "mutant-lane-proof-bad: the proof refuted the bad change"
+
 # The partition's arbiter survivor 97, a lane grant during the clear, against the
 # RTL: both arbiters serve one link and three lanes, with the clock gates as
 # enables. The bad change, a grant over the readout's request, must fail, and so
