@@ -678,6 +678,30 @@ mutant-reset-proof-bad:
 	  grep -q 'DONE (FAIL' $$dir/proof.log && grep -q 'failed assertion' $$dir/proof.log && \
 	  echo "mutant-reset-proof-bad: the proof refuted the bad change"
 
+# The clock gate cell's model against the enable that the lane, link, queue and
+# arbiter proofs put in its place: with the enable and the data from registers on
+# the core clock, the gated register holds the same value at every step, with
+# either clock phase. The bad change inverts the cell's clock pin, as the top's
+# survivor 19 does.
+GATE_DIR := build/checks/gate
+GATE_FILES := tb/cells/sg13g2_slgcp_1.sv tb/formal/gate_lemma.sv tb/formal/gate_proof.sby
+.PHONY: gate-enable-proof gate-enable-proof-bad
+
+gate-enable-proof:
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR) && cp $(GATE_FILES) $(GATE_DIR)/
+	@sed -i 's#^\.\./cells/##' $(GATE_DIR)/gate_proof.sby
+	@(cd $(GATE_DIR) && timeout 300 sby -f gate_proof.sby prove) > $(GATE_DIR)/proof.log 2>&1 || true
+	@grep -E 'summary: (successful|engine)|DONE' $(GATE_DIR)/proof.log
+	@grep -q 'DONE (PASS' $(GATE_DIR)/proof.log
+
+gate-enable-proof-bad:
+	@rm -rf $(GATE_DIR)_bad && mkdir -p $(GATE_DIR)_bad && cp $(GATE_FILES) $(GATE_DIR)_bad/
+	@sed -i 's#^\.\./cells/##' $(GATE_DIR)_bad/gate_proof.sby
+	@(cd $(GATE_DIR)_bad && timeout 300 sby -f gate_proof.sby bad) > $(GATE_DIR)_bad/proof.log 2>&1 || true
+	@grep -E 'failed assertion|DONE' $(GATE_DIR)_bad/proof.log
+	@grep -q 'DONE (FAIL' $(GATE_DIR)_bad/proof.log && grep -q 'failed assertion' $(GATE_DIR)_bad/proof.log && \
+	  echo "gate-enable-proof-bad: the proof refuted the inverted clock"
+
 # The partition's lane survivor 105, a step counter without its reset, against the
 # RTL. The miter's two lanes, with the clock gates as enables, share every
 # register but the step (tb/formal/lane_share.py), and each of the mutant's own
