@@ -680,19 +680,22 @@ mutant-reset-proof-bad:
 
 # The clock gate cell's model against the enable that the lane, link, queue and
 # arbiter proofs put in its place: with the enable and the data from registers on
-# the core clock, the gated register holds the same value at every step, with
-# either clock phase. The bad change inverts the cell's clock pin, as the top's
-# survivor 19 does.
+# the core clock, the gated register holds the same value at every step. With the
+# cell's clock pin inverted, as in the top's survivor 19, it takes that value at
+# the falling edge of the write cycle and agrees again while the clock is high
+# (early). The bad change, the inverted pin against the plain enable, must fail.
 GATE_DIR := build/checks/gate
 GATE_FILES := tb/cells/sg13g2_slgcp_1.sv tb/formal/gate_lemma.sv tb/formal/gate_proof.sby
 .PHONY: gate-enable-proof gate-enable-proof-bad
 
 gate-enable-proof:
-	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR) && cp $(GATE_FILES) $(GATE_DIR)/
-	@sed -i 's#^\.\./cells/##' $(GATE_DIR)/gate_proof.sby
-	@(cd $(GATE_DIR) && timeout 300 sby -f gate_proof.sby prove) > $(GATE_DIR)/proof.log 2>&1 || true
-	@grep -E 'summary: (successful|engine)|DONE' $(GATE_DIR)/proof.log
-	@grep -q 'DONE (PASS' $(GATE_DIR)/proof.log
+	@status=0; for task in prove early; do \
+	  dir=$(GATE_DIR)/$$task; rm -rf $$dir && mkdir -p $$dir && cp $(GATE_FILES) $$dir/ || exit 1; \
+	  sed -i 's#^\.\./cells/##' $$dir/gate_proof.sby; \
+	  (cd $$dir && timeout 300 sby -f gate_proof.sby $$task) > $$dir/proof.log 2>&1; \
+	  grep -E 'summary: (successful|engine)|DONE' $$dir/proof.log; \
+	  grep -q 'DONE (PASS' $$dir/proof.log || status=1; \
+	done; exit $$status
 
 gate-enable-proof-bad:
 	@rm -rf $(GATE_DIR)_bad && mkdir -p $(GATE_DIR)_bad && cp $(GATE_FILES) $(GATE_DIR)_bad/
@@ -701,6 +704,37 @@ gate-enable-proof-bad:
 	@grep -E 'failed assertion|DONE' $(GATE_DIR)_bad/proof.log
 	@grep -q 'DONE (FAIL' $(GATE_DIR)_bad/proof.log && grep -q 'failed assertion' $(GATE_DIR)_bad/proof.log && \
 	  echo "gate-enable-proof-bad: the proof refuted the inverted clock"
+
+# The rest of the top's survivor 19 after the queue proof: the arbiter gives a
+# bank the same operations when one lane's queue head differs while it is not
+# valid (head), and the bank gives the same outputs and memory writes when the
+# address and data differ outside the operations that use them (bank). The bad
+# changes let the head differ while valid, and let a clear or readout take the
+# lane's address.
+ENTRY_DIR := build/checks/entry
+ENTRY_FILES := rtl/hpic_pkg.sv rtl/hpic_bank_arbiter.sv rtl/hpic_sram_2p_256x32.sv rtl/hpic_bank.sv \
+  tb/formal/entry_miter.sv tb/formal/entry_proof.sby tb/formal/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+.PHONY: mutant-entry-proof mutant-entry-proof-bad
+
+# $(call entry_run,TASK,DIR)
+entry_run = rm -rf $(2) && mkdir -p $(2) && cp $(ENTRY_FILES) $(2)/ && \
+  sed -i 's\#^\.\./\.\./rtl/\#\#' $(2)/entry_proof.sby && \
+  (cd $(2) && timeout 300 sby -f entry_proof.sby $(1)) > $(2)/proof.log 2>&1
+
+mutant-entry-proof:
+	@status=0; for task in head prove; do \
+	  $(call entry_run,$$task,$(ENTRY_DIR)/$$task); \
+	  grep -E 'summary: (successful|engine)|DONE' $(ENTRY_DIR)/$$task/proof.log; \
+	  grep -q 'DONE (PASS' $(ENTRY_DIR)/$$task/proof.log || status=1; \
+	done; exit $$status
+
+mutant-entry-proof-bad:
+	@status=0; for task in head_bad bad; do \
+	  $(call entry_run,$$task,$(ENTRY_DIR)/$$task); \
+	  grep -E 'failed assertion|DONE' $(ENTRY_DIR)/$$task/proof.log; \
+	  if grep -q 'DONE (FAIL' $(ENTRY_DIR)/$$task/proof.log && grep -q 'failed assertion' $(ENTRY_DIR)/$$task/proof.log; \
+	  then echo "mutant-entry-proof-bad: the proof refuted '$$task'"; else status=1; fi; \
+	done; exit $$status
 
 # The partition's lane survivor 105, a step counter without its reset, against the
 # RTL. The miter's two lanes, with the clock gates as enables, share every

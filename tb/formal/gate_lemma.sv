@@ -45,10 +45,22 @@ module gate_lemma (
     end
   end
 
-  // start with the clock low and both registers equal
+  // start with the clock low and both registers as in the cycles that follow
   always @(posedge clk) started <= 1'b1;
+`ifdef EARLY
+  always @(*) if (!started) assume (!clk && gated == (enable ? data : enabled));
+`else
   always @(*) if (!started) assume (!clk && gated == enabled);
+`endif
 
+`ifdef EARLY
+  // With the clock pin inverted, the register takes its value at the falling
+  // edge of the write cycle, the value that the enable loads at the next rising
+  // edge, and agrees with it while the clock is high.
+  always @(*) if (started && clk) assert (gated == enabled);
+  always @(*) if (started && !clk) assert (gated == (enable ? data : enabled));
+`else
   always @(*) if (started) assert (gated == enabled);
+`endif
 
 endmodule
