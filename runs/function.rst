@@ -458,3 +458,345 @@ the command does not count. top-signoff-I caught 29 of 30 and 17 of 20, with
 the same four survivors as before (19, 95, 99 and 105), and its gate-level runs
 passed with the new testbench. Coverage stayed at 100% of lines and branches
 in the partition and 99.12% and 96.94% at the top.
+
+The last survivors by proof (survivor-proof-1)
+----------------------------------------------
+
+Three of the four survivors that no port showed are now proved equal to the
+RTL, and the fourth, 10, is not equal. Every proof has a make target and a bad
+change that must fail, and each run below took the time given on this
+machine.
+
+=========================================  ===========  ======================================  ==========
+Survivor                                   Outcome      Proof or trace                          Time
+=========================================  ===========  ======================================  ==========
+105, ``u_lane1.step`` not reset            equal        ``make mutant-lane-proof``,             2 s
+                                                        k-induction (depth 2, z3)
+97, bank 1 grants during the clear         equal        ``make mutant-arbiter-proof``,          3 s
+                                                        k-induction (depth 1, z3)
+19 (top), inverted clock of a queue entry  equal        ``make mutant-queue-proof``,            4 s in all
+                                                        ``gate-enable-proof`` and
+                                                        ``mutant-entry-proof``
+10, bank 3 withholds a grant               not equal    trace below, a cleaned sample differs   4 min
+=========================================  ===========  ======================================  ==========
+
+The bad changes each fail:
+
+::
+
+  make mutant-credit-proof-bad
+  SBY [credit_proof_bad_choice] summary:   failed assertion ... credit_miter.sv:137 step 8
+  SBY [credit_proof_bad_pointer] summary:   failed assertion ... credit_miter.sv:138 step 2054
+  make mutant-queue-proof-bad
+  SBY [queue_proof_bad] summary:   failed assertion ... queue_check.sv:67 step 14
+  mutant-queue-proof-bad: the proof refuted the bad change
+  make mutant-room-proof-bad
+  SBY [room_proof_bad] summary:   failed assertion ... room_check.sv:74 step 15
+
+``choice-bad`` puts the same stuck bit in the first candidate. ``pointer-bad``
+is the probe pointer's survivor with lane 1's probe credit returned a cycle
+late by the model, so that the second probe reads 6 in the RTL and 5 in the
+mutant. It needs two probes, over 2,000 cycles, and took 11 minutes.
+The queue's bad change is a lane that checks the space of three banks only.
+
+The sign-off command still counts the three as survivors, since it counts only
+its own proofs. Its run on this testbench (top-function-4, ``signoff run
+signoff/hpic_top.toml --only design,bench,coverage,mutants``) gave:
+
+::
+
+  PASS  bench        16 of 16 items passed, 109 s
+  PASS  coverage     3 of 3 items passed, 109 s
+  PASS  mutants      2 of 2 items passed, 634 s
+  96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+==========================  =====================  =====================
+Figure                      top-signoff-H          top-function-4
+==========================  =====================  =====================
+Mutants over all modules    29 of 30               29 of 30
+Mutants in control logic    17 of 20               17 of 20
+Survivors proved equal      1 (walk)               4 (walk, 99, 105, 19)
+Lines covered               99.1%                  99.1%
+Branches covered            96.9%                  96.9%
+==========================  =====================  =====================
+
+The 12 runs took 14.0 s of simulation (``rtl_simulation_s``). The partition's
+run (part-function-2, ``signoff run signoff/hpic_part.toml --only
+design,bench``) passed its 15 items in 33 s.
+
+Left open: the credit proof runs on a model of the partitions' link, queues
+and lane takes written from the specification, not on ``hpic_part_link``
+itself, and the equal timing of the four partitions rests on the broadcast job
+bus and the aligned antennas, not on a proof over the partition. The arbiter
+and bank step of the clock gate's case is read, not proved. None of these
+proofs runs in CI.
+=======
+Partition mutants (part-function-2, part-function-3)
+----------------------------------------------------
+
+The partition's own draw in part-signoff-H caught 27 of 30 mutants over all
+modules and 16 of 20 in control logic, and left seven survivors. Each one was
+run on the sign-off command's mutated netlist of that run, with the mutant
+switched on alone, through all 12 runs of the testbench. All seven passed
+every run.
+
+The arbiter survivors only delay an output. They withhold a grant from one
+lane of one bank until another lane's output for that bank arrives, and every
+update still lands while jobs keep coming. Two checks now see them:
+
+* The status run ends with a second full load (36 paths, lead window 8 to 12
+  chips) after a core reset, with a fixed table of delays whose mix of even and
+  odd positions orders the lanes' outputs at the banks differently from the
+  first. Under the bank 0 mutant a lane is held back and the steps are longer
+  than the model's step timing.
+* The swap run goes on with a new model case (``drain``). Seven paths of one
+  user are in force until the slot start at block 10, where a committed empty
+  table takes over. No job follows the swap, so an output that a bank never
+  grants is missing from its buffer word, and the samples after the swap
+  differ from the model. The delays' parities are chosen so that, in the last
+  step, bank 2 gets its last output from the lane that it served just before.
+
+The two registers without their reset in the link and in bank 0 change no
+output. ``make mutant-reset-proof`` (reset-proof-1) proves each module against a copy without
+that reset, in a miter that starts both from zeros and a reset (as the sign-off
+command's own proofs do) and compares every output in every cycle. The bank
+miter holds ``op_valid`` low during the reset, as the arbiter's register does,
+and its memory is a black box whose read data is shared by both copies, which
+the assertions on the write pins make sound. The bank proof is a k-induction
+(depth 6, z3) in under a second, and the link proof, whose queues sit behind
+clock gates, is a property-directed proof in 176 s. ``make
+mutant-reset-proof-bad`` runs the bank proof on a register that keeps its value
+through a reset, and it fails at step 4. The sign-off command still counts both
+as survivors.
+
+=====================================  ===================================  ==========================================
+Survivor                               Why no run saw it                    Now
+=====================================  ===================================  ==========================================
+10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    survives: none of 16 random and 28 chosen
+the grant from the lane two after the  so the next lane's output always     drain tables, nor the status run's full
+last one served while the next lane    follows and releases it within a     load with seeds 1 to 9, lost an update or
+is empty                               few cycles                           lengthened a step
+16, ``u_link.link_lane`` not reset     read only with the job or probe      proved equal (``make mutant-reset-proof``)
+                                       valid, which are reset, and loaded
+                                       in the same cycle as they are
+29, ``u_arbiter``: bank 0 looks at     a lane is skipped only until the     caught: ``test=status``, second full load
+the wrong lane at distance 2           lane after it is served              (also by 2 of 9 seeds of the first)
+90, ``u_arbiter``: bank 2 never        the lane waits only until another    caught: ``test=swap``, drain case
+grants the lane that it served last    lane's output arrives
+97, ``u_arbiter``: lanes granted       a lane holds an output during the    survives: no port input reaches it, and it
+during the clear                       clear only after a job sent without  is not proved
+                                       a credit, and no credit is granted
+                                       until the clear is done
+105, ``u_lane1.step`` not reset        read only while the lane is busy,    survives: equal by the same reasoning, but
+                                       and the take that sets busy also     the proof was undecided (see below)
+                                       loads the step with 0
+106, ``u_bank0.access_valid`` not      held low through a reset that spans  proved equal (``make mutant-reset-proof``)
+reset                                  a clock edge, since ``op_valid`` is
+                                       then low; a reset shorter than a
+                                       clock period would show it
+=====================================  ===================================  ==========================================
+
+The lane proof was tried with the same miter and the four clock gates of the
+lane. The k-induction failed on unreachable states of the gates' latches and
+of the gated registers, and two property-directed runs had no answer after 15
+and 25 minutes (the second had proved 42 of its outputs), so it is not kept. The sign-off command set mutant 105 aside in
+part-function-2 (drawing mutant 112 in its place, which was caught) and kept it
+as a survivor in part-function-3, so its verdict moves between runs.
+
+Both runs were ``signoff run signoff/hpic_part.toml --only
+design,bench,coverage,mutants -j 4``: part-function-2 with the second full load
+alone, part-function-3 with the drain case as well.
+
+::
+
+  PASS  mutants      2 of 2 items passed, 352 s
+  29,all,caught,test=status,rtl/hpic_bank_arbiter.sv:72: bit 0 of a constant inverted in 'candidate - (LANE_W + 1)'(LANES)' ...
+  90,control,caught,test=swap,rtl/hpic_bank_arbiter.sv:74: bit 2 of 'valid_slot[candidate[LANE_W-1:0]]' stuck at 0 ...
+
+==========================  ======================  ======================  ======================
+Figure                      part-signoff-H          part-function-2         part-function-3
+==========================  ======================  ======================  ======================
+Mutants over all modules    27 of 30                28 of 30                28 of 30
+Mutants in control logic    16 of 20                17 of 20                17 of 20
+Survivors                   10, 16, 29, 90, 97,     10, 16, 90, 97, 106     10, 16, 97, 105, 106
+                            105, 106
+Lines and branches covered  100%, 100%              100%, 100%              100%, 100%
+Simulation of the 12 runs   23.8 s                  13.6 s                  20.3 s
+==========================  ======================  ======================  ======================
+
+The swap run now takes 4.3 s and the status run 1.3 s. The top's testbench
+passed its runs with the new checks (``signoff run signoff/hpic_top.toml
+--only design,bench``, 16 of 16 items, 20.8 s of simulation). Neither the
+top's mutant draw nor the ``gatesim`` check was rerun.
+
+The drain case catches mutant 90 only because the last step before the swap
+orders the outputs so. That order follows from the lane that takes the first
+job of the step, which in turn follows from the number of steps since the
+alignment, so a change to the scheduler's lane order or to the slot length can
+move it. The second full load's table came from a random draw of the status
+run (seed 8) and is now fixed.
+
+Both draws in the whole runs of the I layouts
+---------------------------------------------
+
+The whole sign-off runs of the rebuilt layouts ran the new checks at both
+levels. part-signoff-I caught 28 of 30 over all modules and 18 of 20 in
+control logic (bars 85% and 70%). Its survivors were 10 and 16 over all
+modules and 97 and 106 in control logic, and the command set 105 and 109 aside
+by its own rule and drew others in their place, so 105 was not judged there.
+16 and 106 are proved equal to the RTL by ``make mutant-reset-proof``, which
+the command does not count. top-signoff-I caught 29 of 30 and 17 of 20, with
+the same four survivors as before (19, 95, 99 and 105), and its gate-level runs
+passed with the new testbench. Coverage stayed at 100% of lines and branches
+in the partition and 99.12% and 96.94% at the top.
+
+The last survivors by proof (survivor-proof-1)
+----------------------------------------------
+
+Three of the four survivors that no port showed are now proved equal to the
+RTL, and the fourth, 10, is not equal. Every proof has a make target and a bad
+change that must fail, and each run below took the time given on this
+machine.
+
+===========================================  ===========  ====================================  ==========
+Survivor                                     Outcome      Proof or trace                        Time
+===========================================  ===========  ====================================  ==========
+105, ``u_lane1.step`` not reset              equal        ``make mutant-lane-proof``,           2 s
+                                                          k-induction, depth 2, z3
+97, ``u_arbiter``: bank 1 grants lane        equal        ``make mutant-arbiter-proof``,        3 s
+``last + 1`` during the clear                             k-induction, depth 1, z3
+19 (top), inverted clock on entry 2 of       equal        ``make mutant-queue-proof``,          4 s in all
+lane 0's bank 0 queue in ``u_part3``                      ``gate-enable-proof``,
+                                                          ``mutant-entry-proof``
+10, ``u_arbiter``: bank 3 withholds the      not equal    trace below, a cleaned sample         4 min
+grant from lane ``last + 2``                              differs
+===========================================  ===========  ====================================  ==========
+
+The bad changes each fail: a take that keeps the old step (``make
+mutant-lane-proof-bad``, step 2), a lane grant over the readout's request in
+the same place with a four-word clear (``make mutant-arbiter-proof-bad``, step
+14, 26 s with the task below), an inverted clock pin against the plain enable (``make
+gate-enable-proof-bad``, step 1), and for 19 a queue head that differs while
+valid (step 1) and a clear that takes the lane's address (step 3, both ``make
+mutant-entry-proof-bad``).
+
+Clock gates as enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane, arbiter, queue and room proofs turn every clock gate into an enable
+(``tb/formal/gate_enable.py``). ``make gate-enable-proof`` now proves that
+this is sound in zero-delay simulation: in the cell model, with the enable and
+the data from registers on ``clk``, a register on the gated clock equals one
+loaded under the enable at every step of a free clock (k-induction, depth 8).
+Every gate enable and gated input of the partition is a function of such
+registers. With the cell's clock pin inverted, the same proof shows that the
+register takes its value at the falling edge of the write cycle, the value
+that the enable loads at the next rising edge, and agrees with it while the
+clock is high (task ``early``).
+
+Lane step (105)
+~~~~~~~~~~~~~~~
+
+The miter compares the lane with a copy whose step register has no reset and
+keeps loading through a reset. Earlier two-copy runs stalled: k-induction
+with invariants that hold every register equal but the step gave no answer in
+10 minutes on z3 and 5 minutes on Yices, and a property-directed run gave none
+in 5 minutes, because the solver had to match two copies of each of the lane's
+16 multipliers. ``tb/formal/lane_share.py`` now rewrites the flattened miter
+so that the mutant copy reads the RTL copy's registers, all but the step. Each
+of the mutant's own registers stays, is loaded from the shared state, and must
+equal the RTL register in every cycle. With the equal start, these 59
+assertions show by induction over the cycles that the two copies of the
+original miter keep every register but the step equal, so the miter's own
+assertions carry over: equal outputs in every cycle, and the step equal
+whenever the lane is busy. A change to a data register of the copy (the
+weight register's top bit inverted) was seen to fail one of the 59 assertions
+at step 1. The pops are free, and no input is assumed.
+
+Arbiter grant during the clear (97)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated netlist sets the ``!clear_busy`` term of bank 1 at distance 1 to
+1, so bank 1 grants lane ``last_lane + 1`` during the clear. The miter feeds
+one link and three lanes from the job pins and lets the RTL arbiter's pops
+drive the lanes. A second arbiter with the change sees the same heads and read
+requests, and its pops, operations and registers must equal the RTL's in
+every cycle, which makes the two partitions equal, since nothing else
+differs. The only assumption is the credit rule (Credits and jobs between the
+scheduler and a partition): a job or probe goes to lane ``l`` only while the
+scheduler, counting the ``job_credit`` pulses since the core reset, holds a
+credit for ``l``. The read requests are free. The induction needs the fact
+that nothing is in flight during the clear (no credit, no job, no lane
+output). Without the credit rule the survivor does differ, at step 8: a job
+sent during the clear is taken, and its output is granted into the clear and
+lost (task ``free``, which ``make mutant-arbiter-proof-bad`` also requires to
+fail).
+
+Clock gate of a queue entry (19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step that was only read from the RTL is now proved, and the case rests on
+four proofs. By the ``early`` task of ``make gate-enable-proof``, the entry
+differs from the RTL only as sampled at the rising edge that ends its write
+cycle. By ``make mutant-queue-proof``, the entry written is then never a valid
+head. By the ``head`` task of ``make mutant-entry-proof`` (k-induction, depth
+2, from any state the two arbiters share), an arbiter whose input from lane
+0's bank 0 head differs only while that head is not valid gives the same pops,
+the same operation flags, the same address in every valid operation and the
+same data in every valid operation that is not a clear or readout. By its
+bank task (k-induction, depth 6, memory as a shared black box as in the reset
+proof), a bank whose address and data differ only outside those operations
+gives the same outputs and the same memory writes. The chaining of the four
+is argued here and not checked by a tool.
+
+Arbiter grant withheld (10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated netlist sets the ``!clear_busy`` term of bank 3 at distance 2 to
+0. When lane ``last_lane + 2`` holds an output for bank 3 and lane
+``last_lane + 1`` holds none, bank 3 grants nobody until lane ``last_lane +
+1`` brings an output for bank 3, and an output of lane ``last_lane`` waits as
+well. A bounded search of the arbiter miter, with jobs in the scheduler's lane
+order, even positions, no probe, no read request and a four-word clear in both
+copies, found the difference at step 17. With the changed arbiter driving the
+lanes, the search found a bank 3 output that waited more than 16 cycles (231 s,
+Yices):
+
+* after the clear, lane 0 takes a job with ``pos`` 0 and lane 1 one with
+  ``pos`` 2 in the next cycle;
+* lane 1's bank 3 output comes first and is served, so ``last_lane[3]`` is 1;
+* lane 0's bank 3 output arrives a cycle later, lane 2 has none, and it waits
+  until lane 2 takes a job and brings one.
+
+A run of the whole partition in the simulator, RTL against the RTL with this
+change and the PDK's memory model, repeated it at the ports. With samples
+flowing and the credits in, jobs for lane 0 (``pos`` 200) and lane 1 (``pos``
+202) were sent in consecutive cycles and no job after them. In the RTL all
+eight updates were issued. With the change, lane 0's update for bank 3
+(address 50, sample 203) stayed in its queue to the end, and that cleaned
+sample differed:
+
+::
+
+  RTL:      sample 203 out I 1824 Q 1824
+  survivor: sample 203 out I 2912 Q 2912
+
+So the survivor changes what the specification states. An output waits for
+at most three cycles (Hyacinth-PIC specification, Bank arbiter and
+reconstruction buffer), and every update reaches its word before the readout
+(Readout subtractor). The inputs are within the specification: two paths whose
+positions differ by 2 modulo 4, issued in consecutive cycles to the lanes in
+turn, and no job after them, as at the end of the last step before a swap to
+an empty table. The testbench was not changed, so that the sign-off records of
+both levels stay as they are, and mutant 10 stays a survivor that a test can
+catch. The searches and the partition run were made in the build folder and
+are not part of the repository.
+
+Left open
+~~~~~~~~~
+
+Mutant 10 is not caught. The proofs hold in zero-delay simulation with the
+gate cell's model. The sign-off command still counts 97, 105 and 19 as
+survivors, since it counts only its own proofs, and none of these proofs runs
+in CI.
