@@ -572,6 +572,31 @@ def case_drain():
     return case
 
 
+# Two paths of one user, the first with an even and the second with an odd delay.
+# After a reset, step 256 sends them to lanes 0 and 1, and bank 3 gets the second
+# job's output first. A frame sync two samples later restarts the scheduler, so lane 2
+# gets no job until the new epoch's step 256, after the first job's word has been
+# read. A bank 3 output that waits for lane 2 then lands a lap late, in a checked sample.
+RESTART_PATHS = [(0, 20, 1), (0, 31, 2)]
+RESTART_SAMPLE = 418
+
+
+def case_restart_drain():
+    case = Case("restart_drain", 4 * hm.SAMPLES_PER_BLOCK, 11)
+    case.flags[RESTART_SAMPLE] |= hm.FLAG_FRAME
+    realistic_users(case, 1, [1])
+    for index, (user, delay, phase) in enumerate(RESTART_PATHS):
+        case.path(index, user, delay, phase, path_weights(case.rng, 90))
+    case.configure(enable=1, scale=4, irq_en=0x01)
+
+    # send no word for block 2 of the first epoch, which the restart abandons
+    case.plan_bits(0, 1, range(1))
+    case.plan_bits(RESTART_SAMPLE, 3, range(1))
+    case.send_bits()
+    case.snapshot(3 * hm.SAMPLES_PER_BLOCK + 128, [hm.CNT_REALIGN, hm.CNT_LATE_STEP])
+    return case
+
+
 def case_saturate_enable():
     case = Case("saturate_enable", 5 * hm.SAMPLES_PER_BLOCK, 7)
     case.input_shape = ["negate", "negate", "negate", 8000000]
@@ -691,6 +716,7 @@ CASE_BUILDERS = {
     "bounds": case_bounds,
     "swap": case_swap,
     "drain": case_drain,
+    "restart_drain": case_restart_drain,
     "saturate_enable": case_saturate_enable,
     "resync": case_resync,
     "reset_core": case_reset_core,
