@@ -1783,6 +1783,10 @@ module hpic_tb;
       // every update of the last steps before a swap to an empty table must land
       quiet_resets();
       run_model_case("drain");
+
+      // the first step after a reset must land too when a restart stops the jobs
+      quiet_resets();
+      run_model_case("restart_drain");
     end
     $display("phase: done at cycle %0d, %0d core resets, %0d APB resets", cycle, core_resets, apb_resets);
     finish_run();
