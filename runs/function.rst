@@ -381,10 +381,10 @@ as survivors.
 =====================================  ===================================  ==========================================
 Survivor                               Why no run saw it                    Now
 =====================================  ===================================  ==========================================
-10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    survives: none of 16 random and 28 chosen
-the grant from the lane two after the  so the next lane's output always     drain tables, nor the status run's full
-last one served while the next lane    follows and releases it within a     load with seeds 1 to 9, lost an update or
-is empty                               few cycles                           lengthened a step
+10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    caught: ``test=swap``, restart_drain case
+the grant from the lane two after the  so the next lane's output always     (part-function-5), after none of 16 random
+last one served while the next lane    follows and releases it within a     and 28 chosen drain tables lost an update
+is empty                               few cycles
 16, ``u_link.link_lane`` not reset     read only with the job or probe      proved equal (``make mutant-reset-proof``)
                                        valid, which are reset, and loaded
                                        in the same cycle as they are
@@ -458,3 +458,75 @@ the command does not count. top-signoff-I caught 29 of 30 and 17 of 20, with
 the same four survivors as before (19, 95, 99 and 105), and its gate-level runs
 passed with the new testbench. Coverage stayed at 100% of lines and branches
 in the partition and 99.12% and 96.94% at the top.
+
+Mutant 10 and the first step after a reset (part-function-4, part-function-5)
+-----------------------------------------------------------------------------
+
+Mutant 10 withholds bank 3's grant from the lane two after the one that it
+served last. After a reset every bank has served lane 0 last. In the first step
+after the alignment a path with an even delay goes to lane 0 and a path with an
+odd delay to lane 1, and bank 3 gets lane 1's output first (its second output,
+against lane 0's fourth). Lane 0's output then waits for lane 2. In normal
+traffic lane 2 takes a job of the next step 60 cycles later, long before the
+word is read, so no run saw the mutant.
+
+The new model case ``restart_drain`` holds two paths of user 0, with delays of
+20 and 31 chips. Step 256 starts at sample 416, and a frame sync on sample 418
+restarts the scheduler before step 258 can start. Lane 2 then gets no job until
+step 256 of the new epoch, at sample 834. Word 555, which takes lane 0's bank 3
+output, is read at sample 555. The model leaves that sample unchecked, because
+the step reaches over the restart. Under the mutant the held output lands after
+that read, so it shows at the next read of the word, sample 1579, which the
+model checks. The swap run plays the case after ``drain``, from its own quiet
+resets.
+
+Both testbench programs were built with ``make bench-wrap-build`` from the
+same file list, the mutant's with the arbiter replaced by its mutated copy, and
+each ran ``+test=swap``:
+
+==========  ===================  =============================================
+Program     Swap run             Seen
+==========  ===================  =============================================
+RTL         BENCH PASS, 12.4 s   ``restart_drain`` agrees in every checked
+                                 sample
+Mutant 10   BENCH FAIL, 13.8 s   sample 1579 differs on all four antennas
+==========  ===================  =============================================
+
+::
+
+  BENCH FAIL:        model sample 1579 antenna 0: expected I 2 (0x000002) Q 7 (0x000007), seen I 5730 (0x001662) Q -7417 (0xffe307) (test swap, cycle 208321)
+  BENCH FAIL: test swap, 4 errors
+
+part-function-4 (``signoff run signoff/hpic_part.toml --only design,bench``)
+passed 15 of 15 bench items, and the 12 runs took 15.6 s of simulation
+(``rtl_simulation_s``).
+
+part-function-5 (``signoff run signoff/hpic_part.toml --only
+design,bench,coverage,mutants -j 4``) caught mutant 10 in its own draw:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 286 s
+  10,all,caught,test=swap,"rtl/hpic_bank_arbiter.sv:76: '!clear_busy' stuck at 0 in '!clear_busy && !read_request[bank]', ...
+
+==========================  ======================  ======================
+Figure                      part-function-3         part-function-5
+==========================  ======================  ======================
+Mutants over all modules    28 of 30                29 of 30
+Mutants in control logic    17 of 20                18 of 20
+Survivors                   10, 16, 97, 105, 106    16, 97, 106
+Lines and branches covered  100%, 100%              100%, 100%
+Simulation of the 12 runs   20.3 s                  17.4 s
+==========================  ======================  ======================
+
+In part-function-5 the command set 105 and 109 aside by its own rule, so 105
+was not judged. The top's bench and mutant draw were not rerun with the new
+case.
+
+The case kills the mutant only while the first job after a reset goes to lane
+0, step 256 starts two samples before the frame sync (which follows from
+``L_max`` of 48), and the first path's bank 3 output is its last. A change to
+the scheduler's first lane, to the step start or to the lanes' output order can
+move the held output off bank 3 or give lane 2 a job before the read, and the
+case would then pass the mutant without any sign. The fix rests on a model
+case, not on a proof that bank 3's grants follow the lane order in every state.

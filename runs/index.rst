@@ -96,6 +96,8 @@ liberty-I                       both       Liberty       --         --         -
 antenna-strict-I                hpic_top   antennas      --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 top-drc-extra-I                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.2                     both       make signoff  +0.141     0          +0.040     0         0      --           `Sign-off runs <signoff-runs.rst>`_
+part-function-4                 hpic_part  bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+part-function-5                 hpic_part  bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
