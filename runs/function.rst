@@ -339,7 +339,7 @@ itself, and the equal timing of the four partitions rests on the broadcast job
 bus and the aligned antennas, not on a proof over the partition. The arbiter
 and bank step of the clock gate's case is read, not proved. None of these
 proofs runs in CI.
-=======
+
 Partition mutants (part-function-2, part-function-3)
 ----------------------------------------------------
 
@@ -381,202 +381,10 @@ as survivors.
 =====================================  ===================================  ==========================================
 Survivor                               Why no run saw it                    Now
 =====================================  ===================================  ==========================================
-10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    survives: none of 16 random and 28 chosen
-the grant from the lane two after the  so the next lane's output always     drain tables, nor the status run's full
-last one served while the next lane    follows and releases it within a     load with seeds 1 to 9, lost an update or
-is empty                               few cycles                           lengthened a step
-16, ``u_link.link_lane`` not reset     read only with the job or probe      proved equal (``make mutant-reset-proof``)
-                                       valid, which are reset, and loaded
-                                       in the same cycle as they are
-29, ``u_arbiter``: bank 0 looks at     a lane is skipped only until the     caught: ``test=status``, second full load
-the wrong lane at distance 2           lane after it is served              (also by 2 of 9 seeds of the first)
-90, ``u_arbiter``: bank 2 never        the lane waits only until another    caught: ``test=swap``, drain case
-grants the lane that it served last    lane's output arrives
-97, ``u_arbiter``: lanes granted       a lane holds an output during the    survives: no port input reaches it, and it
-during the clear                       clear only after a job sent without  is not proved
-                                       a credit, and no credit is granted
-                                       until the clear is done
-105, ``u_lane1.step`` not reset        read only while the lane is busy,    survives: equal by the same reasoning, but
-                                       and the take that sets busy also     the proof was undecided (see below)
-                                       loads the step with 0
-106, ``u_bank0.access_valid`` not      held low through a reset that spans  proved equal (``make mutant-reset-proof``)
-reset                                  a clock edge, since ``op_valid`` is
-                                       then low; a reset shorter than a
-                                       clock period would show it
-=====================================  ===================================  ==========================================
-
-The lane proof was tried with the same miter and the four clock gates of the
-lane. The k-induction failed on unreachable states of the gates' latches and
-of the gated registers, and two property-directed runs had no answer after 15
-and 25 minutes (the second had proved 42 of its outputs), so it is not kept. The sign-off command set mutant 105 aside in
-part-function-2 (drawing mutant 112 in its place, which was caught) and kept it
-as a survivor in part-function-3, so its verdict moves between runs.
-
-Both runs were ``signoff run signoff/hpic_part.toml --only
-design,bench,coverage,mutants -j 4``: part-function-2 with the second full load
-alone, part-function-3 with the drain case as well.
-
-::
-
-  PASS  mutants      2 of 2 items passed, 352 s
-  29,all,caught,test=status,rtl/hpic_bank_arbiter.sv:72: bit 0 of a constant inverted in 'candidate - (LANE_W + 1)'(LANES)' ...
-  90,control,caught,test=swap,rtl/hpic_bank_arbiter.sv:74: bit 2 of 'valid_slot[candidate[LANE_W-1:0]]' stuck at 0 ...
-
-==========================  ======================  ======================  ======================
-Figure                      part-signoff-H          part-function-2         part-function-3
-==========================  ======================  ======================  ======================
-Mutants over all modules    27 of 30                28 of 30                28 of 30
-Mutants in control logic    16 of 20                17 of 20                17 of 20
-Survivors                   10, 16, 29, 90, 97,     10, 16, 90, 97, 106     10, 16, 97, 105, 106
-                            105, 106
-Lines and branches covered  100%, 100%              100%, 100%              100%, 100%
-Simulation of the 12 runs   23.8 s                  13.6 s                  20.3 s
-==========================  ======================  ======================  ======================
-
-The swap run now takes 4.3 s and the status run 1.3 s. The top's testbench
-passed its runs with the new checks (``signoff run signoff/hpic_top.toml
---only design,bench``, 16 of 16 items, 20.8 s of simulation). Neither the
-top's mutant draw nor the ``gatesim`` check was rerun.
-
-The drain case catches mutant 90 only because the last step before the swap
-orders the outputs so. That order follows from the lane that takes the first
-job of the step, which in turn follows from the number of steps since the
-alignment, so a change to the scheduler's lane order or to the slot length can
-move it. The second full load's table came from a random draw of the status
-run (seed 8) and is now fixed.
-
-Both draws in the whole runs of the I layouts
----------------------------------------------
-
-The whole sign-off runs of the rebuilt layouts ran the new checks at both
-levels. part-signoff-I caught 28 of 30 over all modules and 18 of 20 in
-control logic (bars 85% and 70%). Its survivors were 10 and 16 over all
-modules and 97 and 106 in control logic, and the command set 105 and 109 aside
-by its own rule and drew others in their place, so 105 was not judged there.
-16 and 106 are proved equal to the RTL by ``make mutant-reset-proof``, which
-the command does not count. top-signoff-I caught 29 of 30 and 17 of 20, with
-the same four survivors as before (19, 95, 99 and 105), and its gate-level runs
-passed with the new testbench. Coverage stayed at 100% of lines and branches
-in the partition and 99.12% and 96.94% at the top.
-
-The last survivors by proof (survivor-proof-1)
-----------------------------------------------
-
-Three of the four survivors that no port showed are now proved equal to the
-RTL, and the fourth, 10, is not equal. Every proof has a make target and a bad
-change that must fail, and each run below took the time given on this
-machine.
-
-=========================================  ===========  ======================================  ==========
-Survivor                                   Outcome      Proof or trace                          Time
-=========================================  ===========  ======================================  ==========
-105, ``u_lane1.step`` not reset            equal        ``make mutant-lane-proof``,             2 s
-                                                        k-induction (depth 2, z3)
-97, bank 1 grants during the clear         equal        ``make mutant-arbiter-proof``,          3 s
-                                                        k-induction (depth 1, z3)
-19 (top), inverted clock of a queue entry  equal        ``make mutant-queue-proof``,            4 s in all
-                                                        ``gate-enable-proof`` and
-                                                        ``mutant-entry-proof``
-10, bank 3 withholds a grant               not equal    trace below, a cleaned sample differs   4 min
-=========================================  ===========  ======================================  ==========
-
-The bad changes each fail:
-
-::
-
-  make mutant-credit-proof-bad
-  SBY [credit_proof_bad_choice] summary:   failed assertion ... credit_miter.sv:137 step 8
-  SBY [credit_proof_bad_pointer] summary:   failed assertion ... credit_miter.sv:138 step 2054
-  make mutant-queue-proof-bad
-  SBY [queue_proof_bad] summary:   failed assertion ... queue_check.sv:67 step 14
-  mutant-queue-proof-bad: the proof refuted the bad change
-  make mutant-room-proof-bad
-  SBY [room_proof_bad] summary:   failed assertion ... room_check.sv:74 step 15
-
-``choice-bad`` puts the same stuck bit in the first candidate. ``pointer-bad``
-is the probe pointer's survivor with lane 1's probe credit returned a cycle
-late by the model, so that the second probe reads 6 in the RTL and 5 in the
-mutant. It needs two probes, over 2,000 cycles, and took 11 minutes.
-The queue's bad change is a lane that checks the space of three banks only.
-
-The sign-off command still counts the three as survivors, since it counts only
-its own proofs. Its run on this testbench (top-function-4, ``signoff run
-signoff/hpic_top.toml --only design,bench,coverage,mutants``) gave:
-
-::
-
-  PASS  bench        16 of 16 items passed, 109 s
-  PASS  coverage     3 of 3 items passed, 109 s
-  PASS  mutants      2 of 2 items passed, 634 s
-  96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
-  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
-
-==========================  =====================  =====================
-Figure                      top-signoff-H          top-function-4
-==========================  =====================  =====================
-Mutants over all modules    29 of 30               29 of 30
-Mutants in control logic    17 of 20               17 of 20
-Survivors proved equal      1 (walk)               4 (walk, 99, 105, 19)
-Lines covered               99.1%                  99.1%
-Branches covered            96.9%                  96.9%
-==========================  =====================  =====================
-
-The 12 runs took 14.0 s of simulation (``rtl_simulation_s``). The partition's
-run (part-function-2, ``signoff run signoff/hpic_part.toml --only
-design,bench``) passed its 15 items in 33 s.
-
-Left open: the credit proof runs on a model of the partitions' link, queues
-and lane takes written from the specification, not on ``hpic_part_link``
-itself, and the equal timing of the four partitions rests on the broadcast job
-bus and the aligned antennas, not on a proof over the partition. The arbiter
-and bank step of the clock gate's case is read, not proved. None of these
-proofs runs in CI.
-=======
-Partition mutants (part-function-2, part-function-3)
-----------------------------------------------------
-
-The partition's own draw in part-signoff-H caught 27 of 30 mutants over all
-modules and 16 of 20 in control logic, and left seven survivors. Each one was
-run on the sign-off command's mutated netlist of that run, with the mutant
-switched on alone, through all 12 runs of the testbench. All seven passed
-every run.
-
-The arbiter survivors only delay an output. They withhold a grant from one
-lane of one bank until another lane's output for that bank arrives, and every
-update still lands while jobs keep coming. Two checks now see them:
-
-* The status run ends with a second full load (36 paths, lead window 8 to 12
-  chips) after a core reset, with a fixed table of delays whose mix of even and
-  odd positions orders the lanes' outputs at the banks differently from the
-  first. Under the bank 0 mutant a lane is held back and the steps are longer
-  than the model's step timing.
-* The swap run goes on with a new model case (``drain``). Seven paths of one
-  user are in force until the slot start at block 10, where a committed empty
-  table takes over. No job follows the swap, so an output that a bank never
-  grants is missing from its buffer word, and the samples after the swap
-  differ from the model. The delays' parities are chosen so that, in the last
-  step, bank 2 gets its last output from the lane that it served just before.
-
-The two registers without their reset in the link and in bank 0 change no
-output. ``make mutant-reset-proof`` (reset-proof-1) proves each module against a copy without
-that reset, in a miter that starts both from zeros and a reset (as the sign-off
-command's own proofs do) and compares every output in every cycle. The bank
-miter holds ``op_valid`` low during the reset, as the arbiter's register does,
-and its memory is a black box whose read data is shared by both copies, which
-the assertions on the write pins make sound. The bank proof is a k-induction
-(depth 6, z3) in under a second, and the link proof, whose queues sit behind
-clock gates, is a property-directed proof in 176 s. ``make
-mutant-reset-proof-bad`` runs the bank proof on a register that keeps its value
-through a reset, and it fails at step 4. The sign-off command still counts both
-as survivors.
-
-=====================================  ===================================  ==========================================
-Survivor                               Why no run saw it                    Now
-=====================================  ===================================  ==========================================
-10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    survives: none of 16 random and 28 chosen
-the grant from the lane two after the  so the next lane's output always     drain tables, nor the status run's full
-last one served while the next lane    follows and releases it within a     load with seeds 1 to 9, lost an update or
-is empty                               few cycles                           lengthened a step
+10, ``u_arbiter``: bank 3 withholds    jobs go round the lanes in order,    caught: ``test=swap``, restart_drain case
+the grant from the lane two after the  so the next lane's output always     (part-function-5), after none of 16 random
+last one served while the next lane    follows and releases it within a     and 28 chosen drain tables lost an update
+is empty                               few cycles
 16, ``u_link.link_lane`` not reset     read only with the job or probe      proved equal (``make mutant-reset-proof``)
                                        valid, which are reset, and loaded
                                        in the same cycle as they are
@@ -800,3 +608,74 @@ Mutant 10 is not caught. The proofs hold in zero-delay simulation with the
 gate cell's model. The sign-off command still counts 97, 105 and 19 as
 survivors, since it counts only its own proofs, and none of these proofs runs
 in CI.
+Mutant 10 and the first step after a reset (part-function-4, part-function-5)
+-----------------------------------------------------------------------------
+
+Mutant 10 withholds bank 3's grant from the lane two after the one that it
+served last. After a reset every bank has served lane 0 last. In the first step
+after the alignment a path with an even delay goes to lane 0 and a path with an
+odd delay to lane 1, and bank 3 gets lane 1's output first (its second output,
+against lane 0's fourth). Lane 0's output then waits for lane 2. In normal
+traffic lane 2 takes a job of the next step 60 cycles later, long before the
+word is read, so no run saw the mutant.
+
+The new model case ``restart_drain`` holds two paths of user 0, with delays of
+20 and 31 chips. Step 256 starts at sample 416, and a frame sync on sample 418
+restarts the scheduler before step 258 can start. Lane 2 then gets no job until
+step 256 of the new epoch, at sample 834. Word 555, which takes lane 0's bank 3
+output, is read at sample 555. The model leaves that sample unchecked, because
+the step reaches over the restart. Under the mutant the held output lands after
+that read, so it shows at the next read of the word, sample 1579, which the
+model checks. The swap run plays the case after ``drain``, from its own quiet
+resets.
+
+Both testbench programs were built with ``make bench-wrap-build`` from the
+same file list, the mutant's with the arbiter replaced by its mutated copy, and
+each ran ``+test=swap``:
+
+==========  ===================  =============================================
+Program     Swap run             Seen
+==========  ===================  =============================================
+RTL         BENCH PASS, 12.4 s   ``restart_drain`` agrees in every checked
+                                 sample
+Mutant 10   BENCH FAIL, 13.8 s   sample 1579 differs on all four antennas
+==========  ===================  =============================================
+
+::
+
+  BENCH FAIL:        model sample 1579 antenna 0: expected I 2 (0x000002) Q 7 (0x000007), seen I 5730 (0x001662) Q -7417 (0xffe307) (test swap, cycle 208321)
+  BENCH FAIL: test swap, 4 errors
+
+part-function-4 (``signoff run signoff/hpic_part.toml --only design,bench``)
+passed 15 of 15 bench items, and the 12 runs took 15.6 s of simulation
+(``rtl_simulation_s``).
+
+part-function-5 (``signoff run signoff/hpic_part.toml --only
+design,bench,coverage,mutants -j 4``) caught mutant 10 in its own draw:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 286 s
+  10,all,caught,test=swap,"rtl/hpic_bank_arbiter.sv:76: '!clear_busy' stuck at 0 in '!clear_busy && !read_request[bank]', ...
+
+==========================  ======================  ======================
+Figure                      part-function-3         part-function-5
+==========================  ======================  ======================
+Mutants over all modules    28 of 30                29 of 30
+Mutants in control logic    17 of 20                18 of 20
+Survivors                   10, 16, 97, 105, 106    16, 97, 106
+Lines and branches covered  100%, 100%              100%, 100%
+Simulation of the 12 runs   20.3 s                  17.4 s
+==========================  ======================  ======================
+
+In part-function-5 the command set 105 and 109 aside by its own rule, so 105
+was not judged. The top's bench and mutant draw were not rerun with the new
+case.
+
+The case kills the mutant only while the first job after a reset goes to lane
+0, step 256 starts two samples before the frame sync (which follows from
+``L_max`` of 48), and the first path's bank 3 output is its last. A change to
+the scheduler's first lane, to the step start or to the lanes' output order can
+move the held output off bank 3 or give lane 2 a job before the read, and the
+case would then pass the mutant without any sign. The fix rests on a model
+case, not on a proof that bank 3's grants follow the lane order in every state.
