@@ -596,18 +596,17 @@ reconstruction buffer), and every update reaches its word before the readout
 (Readout subtractor). The inputs are within the specification: two paths whose
 positions differ by 2 modulo 4, issued in consecutive cycles to the lanes in
 turn, and no job after them, as at the end of the last step before a swap to
-an empty table. The testbench was not changed, so that the sign-off records of
-both levels stay as they are, and mutant 10 stays a survivor that a test can
-catch. The searches and the partition run were made in the build folder and
-are not part of the repository.
+an empty table. The searches and the partition run were made in the build
+folder and are not part of the repository. The next section gives the
+testbench case that now catches mutant 10.
 
 Left open
 ~~~~~~~~~
 
-Mutant 10 is not caught. The proofs hold in zero-delay simulation with the
-gate cell's model. The sign-off command still counts 97, 105 and 19 as
-survivors, since it counts only its own proofs, and none of these proofs runs
-in CI.
+The proofs hold in zero-delay simulation with the gate cell's model. The
+sign-off command still counts 97, 105 and 19 as survivors, since it counts only
+its own proofs, and none of these proofs runs in CI.
+
 Mutant 10 and the first step after a reset (part-function-4, part-function-5)
 -----------------------------------------------------------------------------
 
