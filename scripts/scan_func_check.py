@@ -267,10 +267,10 @@ def main():
         return 1
     names = [start for start, _ in starts]
     if args.block_outputs:
-        say(f"PASS with {args.enable} low, {', '.join(names)} reach only the scan data pins of "
-            f"{len(heads) - ends['block inputs'] - ends['outputs']} flop(s), which then load D, "
-            f"{ends['block inputs']} scan input(s) of {block}, whose own run of this check covers them, "
-            f"and {ends['outputs']} of the design's scan outputs")
+        say(f"PASS with {args.enable} low, {', '.join(names)} reach only {ends['outputs']} scan output(s) "
+            f"of the design, {ends['block inputs']} scan input(s) of {block}, which its own run of this "
+            f"check covers, and the scan data pins of {len(heads) - ends['block inputs'] - ends['outputs']} "
+            f"flop(s), which then load D")
     else:
         say(f"PASS with {args.enable} low, {', '.join(names)} reach only the scan data pins of {len(heads)} "
             f"flop(s), which then load D")
