@@ -682,8 +682,21 @@ margin covers two things that the measured share does not.
   outputs, 0.188 ns at the status outputs and 0.112 ns at the credit outputs,
   and up to 0.048 ns more for hold at the antenna inputs. A top change that its
   own run passes can take that much more of the path than the run shows, so
-  each group's margin adds the largest such difference at its ports. Where
-  the views are pessimistic, nothing is added.
+  each group's margin adds the largest such difference at its ports, and at
+  least 0.02 ns (below).
+
+The views' own accuracy is the second part's floor. A view is a table of
+each arc against the top's load and slew at a few points, and the top reads
+each output as a lumped load. On the clock-to-output of ``job_credit[1]`` at
+the slow corner this came to 14 ps (9 ps of interpolation between the
+writer's load points at 0.0234 and 0.18 pF, where the top's load is
+0.034 pF, and 6 ps of shielding by the top's wire resistance that a lumped
+load does not show, with the 5% derate; run record Hand-off views and the
+Liberty check, section Remaining terms). No measurement of the budget table
+separates it from the other terms, so the rebudget keeps at least 0.02 ns for
+the views in every group, which the budgets in force already hold: derived
+again from budget-C2 with the floor, every group with a budget in both modes
+gets the budget in force.
 
 ``make view-check`` holds the top on the views to these margins at every pin
 of every instance, in both modes. It judges setup at the slow corner and hold
@@ -696,9 +709,9 @@ a partition pin and a top port carried about 0.2 ns at slow and 0.03 ns at
 fast that was not in the views. That term is part of the setup margins of the
 antenna and scan outputs and of the hold margins of the antenna and scan
 inputs. Where it made the views pessimistic, the margins came out zero for
-the antenna and scan inputs' setup and 1.3 ps for the scan outputs' hold.
-Flat timing now counts from the top's own registers, and the margins stay as
-derived.
+the antenna and scan inputs' setup and 1.3 ps for the scan outputs' hold,
+and the floor takes them to 0.02 ns. Flat timing now counts from the top's
+own registers, and the margins stay as derived.
 
 The script keeps the front end's and the demodulators' 3.9 ns inside the
 antenna ports' maximum, and it writes one budget to both places that must
@@ -1022,31 +1035,43 @@ of hold at ``scan_in`` in the shift.
 In functional mode ``scan_en`` is held low, but the scan inputs stay timed,
 because the library's scan flops check ``SCD`` against the clock with no
 condition on ``SCE``. The partition therefore bounds ``scan_in`` to one core
-period and removes its hold checks in that mode. The scan outputs keep their
-clocked budget, because the path from a chain's last flop to ``scan_out``
-does not pass through anything that ``scan_en`` controls.
+period and removes its hold checks in that mode. The scan outputs are bounded
+the same way. The path from a chain's last flop to ``scan_out`` passes
+through nothing that ``scan_en`` controls, but at the top each partition's
+``scan_out`` reaches only one of the top's scan outputs through buffers, and
+those carry test data in the shift only. The top's own sign-off still times
+the whole path to them on the partition's views in both modes, with the
+top's 2.0 ns budget at its ports.
 
 ==============  ===============  ===============  ==========================================
 Port            Shift max / min  Func max / min   Func exception
 ==============  ===============  ===============  ==========================================
 ``scan_in``     20.00 / 0.10     none             ``set_max_delay 8.68 -ignore_clock_latency``,
                                                   ``set_false_path -hold``
-``scan_out``    20.00 / 0.30     5.75 / 0.35      none
+``scan_out``    20.00 / 0.30     none             ``set_max_delay 8.68 -ignore_clock_latency``,
+                                                  ``set_false_path -hold``
 ``scan_en``     20.00 / 0.10     none             held at 0 by case analysis
 ``scan_mode``   20.00 / 0.10     none             no load in the partition
 ==============  ===============  ===============  ==========================================
 
-The exception rests on three facts, which ``make scan-func-check`` proves on
-the layout netlist and which ``make signoff`` runs. Each ``scan_in`` reaches
+The exceptions rest on four facts, which ``make scan-func-check`` proves on
+the layout netlists and which ``make signoff`` runs. Each ``scan_in`` reaches
 only the ``SCD`` pin of its chain's head flop, every scan flop's ``SCE``
 follows ``scan_en`` through buffers and an even number of inverters, and the
 flops' next state, ``(SCE*SCD)+(SCE'*D)``, does not read ``SCD`` while
-``SCE`` is low. The sign-off command's rtl check adds less, because it
+``SCE`` is low. At the top, each partition's ``scan_out`` reaches only scan
+data pins, partitions' ``scan_in`` pins and the top's scan outputs, through
+buffers, inverters and antenna diodes (on the present netlist, one scan
+output each). The sign-off command's rtl check adds less, because it
 compares the netlist with the RTL at ``scan_en = 0`` but proves the next
-state of 5,238 of the 5,355 registers and leaves the rest to random runs
-(part-signoff-I). With the present figures both scan groups fit in the
-shift, and the scan outputs miss their functional budget (``make
-budget-fit``, budget-I).
+state of most registers and leaves the rest to random runs, and it does not
+compare ``scan_out``.
+
+The views are written without these exceptions (``SDC_SCAN_EXCEPTIONS=0``),
+so that they carry the hold check at ``scan_in`` and both clock-to-output
+arcs of ``scan_out``. A Liberty view cannot hold a mode's exception, so the
+level that reads it applies its own. The top applies none, and its sign-off
+on the views times the scan ports in both modes.
 
 Reset budget at the top
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -144,3 +144,64 @@ Still open
   differ until the row is refreshed from a full sign-off run.
 * The top still times the partitions' scan inputs in functional mode through
   its own constraints, so flat timing keeps those paths.
+
+Scan outputs in functional mode
+-------------------------------
+
+Budget-I left one group outside its budget: the scan outputs in functional
+mode, where the top's share was 6.220 ns against the 5.75 ns maximum at
+``u_part2/scan_out[1]`` and 0.346 ns against the 0.35 ns minimum at
+``u_part0/scan_out[1]``. On the top's netlist each partition's ``scan_out``
+runs through buffers to one of the top's scan outputs and nowhere else
+(``scan_out[2k]`` and ``scan_out[2k+1]`` from ``u_part<k>``), so the share was
+the top's route to its south-edge ports with their 2.0 ns budget. Those ports
+carry test data in the shift only, and no register of either level captures a
+partition's ``scan_out``. The functional budget therefore split a path that
+the chip does not use in that mode.
+
+The partition now bounds ``scan_out`` in functional mode as it bounds
+``scan_in``: ``set_max_delay 8.68 -ignore_clock_latency`` to the port and no
+hold check. The top applies no exception of its own, so its sign-off still
+times the whole path to its scan outputs in both modes, on the partition's
+views. ``make scan-func-check`` now also proves the premise on the top's
+netlist (run scan-func-J, on the netlist of top-signoff-J):
+
+::
+
+  scan_func_check: u_part0/scan_out[0]: reaches 1 scan data pin(s) or scan output(s), scan_out[0], through 2 buffered net(s)
+  scan_func_check: u_part2/scan_out[1]: reaches 1 scan data pin(s) or scan output(s), scan_out[5], through 7 buffered net(s)
+  scan_func_check: 5440 scan flops: every scan enable checked back to scan_en, 0 inverted
+  scan_func_check: PASS with scan_en low, u_part0/scan_out[0], ..., u_part3/scan_out[1] reach only 8 scan output(s) of the design, 0 scan input(s) of hpic_part, which its own run of this check covers, and the scan data pins of 0 flop(s), which then load D
+
+A load that no scan data pin, partition scan input or scan output accounts for
+fails the check. ``make scan-func-check-bad`` takes a flop's ``D`` from
+``scan_out[0]`` in a copy of the netlist, and the check refuses it (the
+antenna diodes on these nets are passed as loads that capture nothing). CI
+runs both cases on the synthesized top.
+
+The partition's flow reads the functional constraints, so both levels were
+rebuilt (the J layouts). The partition's synthesis came out byte for byte
+equal, and its routed layout changed where the flow no longer repairs for the
+old functional budget at ``scan_out``. ``make budget-table-after`` on
+part-signoff-J2, top-signoff-J and flat-J (run budget-J) and ``make
+budget-fit`` then find every group inside its budget in both modes:
+
+::
+
+  credit_outputs   func    5.40  -0.10     5.397     0.028  fits    u_part3/job_credit[2] / u_part0/job_credit[0]
+  reset_inputs     func    5.20   1.10     4.613     1.431  fits    u_part3/rst_n / u_part1/rst_n
+  test_inputs      func       -      -         -         -  none    - / -  (scan_in bounded to one period without hold check, ...)
+  test_inputs      shift  20.00   0.10     5.499     0.376  fits    u_part2/scan_in[1] / u_part0/scan_in[0]
+  test_outputs     func       -      -         -         -  none    - / -  (scan_out bounded to one period without hold check, ...)
+  test_outputs     shift  20.00   0.30     5.754     0.354  fits    u_part2/scan_out[1] / u_part0/scan_out[0]
+  budget_table: PASS every share fits its budget in both modes
+
+Note that the credit outputs' setup share is 3 ps inside its 5.40 ns maximum
+at ``u_part3/job_credit[2]``. In budget-I the worst share of the group was
+4.511 ns (``u_part2/job_credit[2]``), so the top's rebuild on the new views
+added 0.886 ns there, more than the 0.75 ns that the rebudget keeps for a later
+change of the top. The share is the top's route from the farthest partition to
+the scheduler, and its flat slack is +2.044 ns (flat-J), so no path fails, but
+the next change of the top can take it over the budget. The cause was not
+traced. The scan outputs' shift hold share is 0.354 ns against the 0.30 ns
+minimum.

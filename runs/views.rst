@@ -570,3 +570,67 @@ Not checked in view-check-2:
   only, and no stage of the flow was run again to compare its stamp.
   ``make ci`` was not run.
 * The clock slew check's flat sessions were run in ``func`` at slow only.
+
+View check on the J layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+view-check-I, on the layouts of release 1.2's first run, failed 462 of 13,344
+figures. Two causes were left. The views carried no hold check at
+``scan_in``, so 48 figures had a path in the flat session only, and the rest
+were a few picoseconds of view optimism where the margins were zero or about
+1 ps: setup at the antenna and scan inputs at slow, and hold at
+``job_credit`` and ``scan_out`` at fast.
+
+The first cause is in how the views are written. They came from the
+functional constraints, which bound ``scan_in`` by ``set_max_delay
+-ignore_clock_latency`` and remove its hold checks, and a Liberty arc can
+hold neither. The views are now written with ``SDC_SCAN_EXCEPTIONS=0``, which
+leaves out the functional scan exceptions (Hyacinth-PIC integration, Scan
+ports by mode), so each view carries the scan flops' clocked setup and hold
+checks at ``scan_in`` and both clock-to-output arcs of ``scan_out``. The
+level that reads a view applies the exceptions of its own mode, and the top
+applies none. The Liberty check times the layout in the same way, and its
+waiver of the partition's ``scan_in`` setup is gone.
+
+The second cause is the views' own accuracy, which the margins did not allow
+for. View-trace-2 followed the largest output term to the writer's load
+points and to the lumped load on the view's output (14 ps at
+``job_credit[1]``), and the input term is of the same size. The rebudget now
+keeps at least 0.02 ns for the views in every group, and the view check takes
+the same margins. Derived again from budget-C2 with that floor, every group
+with a budget in both modes gets the budget in force, so no budget changed
+(Hyacinth-PIC integration, Rebudget).
+
+Run view-check-J timed the J layouts (part-signoff-J2 and top-signoff-J, the
+views in ``build/hpic_part``) in 20 minutes with four sessions at a time. It
+passed every judged figure, and every pin had its paths in both sessions:
+
+::
+
+  view_check: func_slow          antenna_inputs   setup worst +0.0078 ns at u_part2/ant_in_i[5], margin 0.0200 ns
+  view_check: func_slow          setting_inputs   setup worst +0.0179 ns at u_part0/cfg_scale[1], margin 0.0401 ns
+  view_check: func_slow          job_inputs       setup worst +0.0118 ns at u_part0/job_chips[126], margin 0.0200 ns
+  view_check: func_fast          antenna_outputs  hold  worst +0.0069 ns at u_part2/ant_out_i[18], margin 0.0223 ns
+  view_check: func_fast          test_outputs     hold  worst +0.0047 ns at u_part1/scan_out[0], margin 0.0200 ns
+  view_check: func_fast          credit_outputs   hold  worst +0.0040 ns at u_part1/job_credit[1], margin 0.0200 ns
+  view_check: func_fast          test_inputs      hold  worst -0.0015 ns at u_part1/scan_in[0], margin 0.0265 ns
+  view_check: PASS 4408 figures within the margin and 8816 shown unjudged, results in build/view_check/comparison.tsv
+
+Held to the margins without the floor, the same figures would miss 418 times:
+up to 7.8 ps for setup at the antenna inputs and 4.1 ps at ``scan_in``
+(margins 0), and 4.0 ps for hold at ``job_credit`` and 4.7 ps at ``scan_out``
+(margins 0.9 and 1.3 ps). The largest optimism judged is 17.9 ps (setup at
+``cfg_scale[1]``, margin 40.1 ps). At the corners that are not judged the
+largest is 19.3 ps (hold at slow, ``u_part2/ant_out_sync``).
+
+The scan inputs' hold is now timed on the views: at the fast corner the view
+is 1.5 ps more pessimistic than flat timing at ``u_part1/scan_in[0]``. The top's
+sign-off on the new views (top-signoff-J) passed with its worst slack at
++0.217 ns (setup) and +0.075 ns (hold).
+
+Not checked in view-check-J:
+
+* The floor is one figure for every group, taken from one traced path. The
+  input term was not traced to its cause.
+* The typical corner, setup at fast and hold at slow are shown, not judged.
+
