@@ -12,6 +12,9 @@ import time
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from flat_timing import Unreadable as TimingUnreadable, top_references  # noqa: E402
+
 CLASSES = ["register", "port", "memory", "partition", "crossing", "named"]
 CLASS_TITLES = {
     "register": "Register to register",
@@ -463,6 +466,9 @@ def main():
                                    WORST_OUT=str(out / f"{mode['name']}_{role}"),
                                    WORST_MEMORIES=" ".join(memories), WORST_BLOCKS=" ".join(blocks),
                                    WORST_NAMED=" ".join(f"{{{start}}} {{{end}}}" for start, end in args.named))
+                # Count the top's port delays from the registers that its sign-off run picked
+                if args.level == "hpic_top" and not args.parse_only:
+                    environment.update(top_references(folder, mode["name"], role))
                 jobs.append({"label": f"{mode['name']} {role}", "mode": mode["name"], "role": role,
                              "check": check, "out": out / f"{mode['name']}_{role}", "env": environment})
         if not args.parse_only:
@@ -478,7 +484,7 @@ def main():
                     continue
                 worst = f"{chosen[0]['slack']:+.3f} ns, {chosen[0]['limit']}" if chosen else "no path"
                 say(f"{job['mode']:5} {job['check']:5} {name:9} {totals[name]:6} paths, worst {worst}")
-    except Unreadable as error:
+    except (Unreadable, TimingUnreadable) as error:
         say(f"FAIL {error}")
         return 1
     for warning in sorted(WARNINGS):
