@@ -98,6 +98,18 @@ top-drc-extra-I                 hpic_top   DRC           --         --         -
 release-1.2                     both       make signoff  +0.141     0          +0.040     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 part-function-4                 hpic_part  bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
 part-function-5                 hpic_part  bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+part-signoff-J                  hpic_part  sign-off      +0.881     0          +0.055     0         0      599,144      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-J                   hpic_top   sign-off      +0.217     0          +0.075     0         0      605,928      `Sign-off runs <signoff-runs.rst>`_
+part-signoff-J2                 hpic_part  sign-off      +0.881     0          +0.055     0         0      599,144      `Sign-off runs <signoff-runs.rst>`_
+top-signoff-J2                  hpic_top   sign-off      @J2ROW@
+flat-J                          both       flat timing   +0.217     0          +0.068     --        --     --           `Sign-off runs <signoff-runs.rst>`_
+clock-slew-J                    both       clock slew    --         --         --         --        --     --           `Sign-off runs <signoff-runs.rst>`_
+budget-J                        both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+view-check-J                    both       view check    +0.217     --         +0.075     --        --     --           `Hand-off views and the Liberty check <views.rst>`_
+scan-func-J                     both       scan check    --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+liberty-J                       both       Liberty       --         --         --         --        --     --           `Sign-off runs <signoff-runs.rst>`_
+antenna-strict-J                hpic_top   antennas      --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
+top-drc-extra-J                 hpic_top   DRC           --         --         --         --        @DRCN@      --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

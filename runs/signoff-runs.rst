@@ -489,8 +489,8 @@ scan shift, four-state run, frame       PASS
 wrap, functional scan exceptions
 ======================================  ============================================================
 
-Release 1.2
------------
+Release 1.2, first run
+----------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` was run once in a fresh clone of
 commit ``db162fd``, beside the folder of the locked limits, with an empty build
@@ -542,3 +542,57 @@ total                       7,478
 ==========================  =========
 
 top-drc-extra-I ran beside the first 39 minutes of this run.
+
+Scan exceptions by mode and views with every scan check (J runs)
+----------------------------------------------------------------
+
+The J layouts were rebuilt with the partition's scan outputs bounded in
+functional mode (``runs/budgets.rst``) and the views written without the
+functional scan exceptions (``runs/views.rst``). The partition's synthesis
+came out byte for byte equal, and both routed layouts changed. The flow took
+2 minutes 18 seconds for both levels at 8 threads, and the views 56 seconds.
+After the layouts, the testbench got the case that catches the partition's
+mutant 10 (``runs/function.rst``), so each level was judged twice on the same
+layout, and the second runs wrote ``runs/signoff.csv``:
+
+::
+
+  part-signoff-J   SIGNOFF PASS hpic_part: 29 passed   setup +0.881, hold +0.055 ns, 34.19 mW
+                   mutants: 28 of 30, 17 of 20 (survivors 10, 16 / 97, 105, 106)
+  top-signoff-J    SIGNOFF PASS hpic_top: 30 passed    setup +0.217, hold +0.075 ns, 173.91 mW
+  part-signoff-J2  SIGNOFF PASS hpic_part: 29 passed   the same figures, with the new case
+                   mutants: 29 of 30, 18 of 20 (survivors 16 / 97, 106; 105 set aside)
+  top-signoff-J2   @TOP_J2@
+
+The partition's runs took 18 and 15 minutes at 8 jobs and the top's first
+63 minutes. The top's worst setup path is the path memory's read into
+``u_sched.u_path_table.copy_data[33]`` (+0.217 ns), and its worst hold path
+the walk address into the same memory (+0.074 ns in the worst-path listing). IR drop is 0.677% in the partition and
+0.066% at the top (``VDD``).
+
+The project's checks on the same layouts, each run on its own (the timing
+sessions read part-signoff-J2 and top-signoff-J, whose layouts and
+parasitics are those of every J run):
+
+======================================  ============================================================
+Check                                   Result
+======================================  ============================================================
+flat-J (``make flat-timing``)           PASS: +0.217 / +0.068 ns, every port group positive in all
+                                        four instances, at three corners in both modes (5 min)
+``make targets-check``                  PASS: insertion, clock tree, channels, IR shares, utilization
+clock-slew-J (``make clock-slew``)      PASS, 18 of 18 sessions (3 min)
+budget-J (``make budget-table-after``)  written; ``make budget-fit`` PASS, every share fits in both
+                                        modes
+view-check-J (``make view-check``)      PASS, 4,408 judged figures within their margins (20 min)
+liberty-J (``make liberty-check``)      PASS, 6 of 6 views, no waiver at the partition (8 min)
+scan-func-J (``make scan-func-check``)  PASS at the partition (``scan_in``) and at the top (every
+                                        partition's ``scan_out``)
+antenna-strict-J                        PASS, 0 markers on the merged top (21 min)
+top-drc-extra-J (``drc`` alone, the     @DRC_EXTRA@
+kit's extra rules, own ``--out``)
+scan shift, four-state run, frame       PASS
+wrap
+worst paths of the top                  read, the port paths counted from the run's reference
+                                        registers (``runs/paths.rst``)
+======================================  ============================================================
+

@@ -544,8 +544,8 @@ scan inputs were not traced.
 
 A view written with a load point near the top's loads would remove most of
 the output term. The writer picks its own index points, and whether it can
-be given others was not looked into. The misses stay listed in
-``signoff/pending``.
+be given others was not looked into. The misses were listed as open until
+view-check-J below.
 
 ``make view-check-bad`` now also fails a session pair whose references
 differ, sessions whose reference is not the sign-off run's, a sign-off run
