@@ -9,14 +9,17 @@ block in a chip: its views, outline and pins, supply, clocks, resets,
 constraints and scan chains, the partition's port budgets, and the rules that
 the surrounding logic must keep.
 
-The figures come from the I layouts, whose clock trees at both levels are
+The figures come from the J layouts. Their clock trees at both levels are
 built to the clock-path slew limit, with the partition's tree balanced on
-wire estimates that forecast the extraction rules. Their hand-off views were
-committed in ``662d826``. Both levels ended a whole sign-off run on them in
-SIGNOFF PASS (part-signoff-I and top-signoff-I). Flat timing of both levels on
-these runs is run flat-I, the clock slew check is run clock-slew-I, and the
-port budget table measured on them is run budget-I. A figure that still comes
-from an older run names it. Figures marked † change with the layouts and
+wire estimates that forecast the extraction rules, and the partition's
+functional constraints bound ``scan_out`` as they bound ``scan_in``. Their
+hand-off views, which carry the hold check at ``scan_in``, were committed in
+``292aca5``. Both levels ended a whole sign-off run on them in SIGNOFF PASS
+(part-signoff-J2 and top-signoff-J). Flat timing of both levels on these runs
+is run flat-J, the clock slew check is run clock-slew-J, the port budget
+table measured on them is run budget-J, and the check of the views against
+flat timing is run view-check-J. A figure that still comes from an older run
+names it. Figures marked † change with the layouts and
 must be refreshed whenever either level is rebuilt.
 ``make integration-figures`` prints every † figure of the outline, pin,
 supply, clock and scan sections from the built layouts and sign-off runs,
@@ -24,11 +27,9 @@ except the latest clock pins at the typical and fast corners and the
 partition's register skew, which the summary of ``make flat-timing`` prints
 for every corner, and the clock slews, which ``make clock-slew`` prints.
 By default the script reads the partition's figures from
-``build/signoff/hpic_part``, which on the I layouts holds part-signoff-I0, a
-run on the same layout with the same figures as part-signoff-I. Given
-``--part-report`` of part-signoff-I it prints the same figures, and given
-``--latency`` of another corner's flat session it prints that corner's latest
-clock pins. ``make budget-table``, ``make budget-table-after`` and ``make
+``build/signoff/hpic_part``, which on the J layouts holds part-signoff-J2.
+Given ``--latency`` of another corner's flat session, it prints that corner's
+latest clock pins. ``make budget-table``, ``make budget-table-after`` and ``make
 rebudget`` redo the budget tables.
 
 Views and where they are built
@@ -73,9 +74,9 @@ positions.
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (top-signoff-I). The partitions are
-1,800.96 x 910.98 um† each (part-signoff-I) and are placed in R0, stacked
-from the south with channels of 39.90 um† (top-signoff-I).
+The block is 1,880.64 x 4,600.26 um† (top-signoff-J). The partitions are
+1,800.96 x 910.98 um† each (part-signoff-J2) and are placed in R0, stacked
+from the south with channels of 39.90 um† (top-signoff-J).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
@@ -89,7 +90,7 @@ u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(top-signoff-I, from ``build/hpic_top/6_final.def``).
+(top-signoff-J, from ``build/hpic_top/6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ and east edges, x on the south edge. All figures in the table are †
      - 824.16 to 1,080.48
      - Metal2, Metal4
 
-The partition's pins, from its LEF (part-signoff-I), are given for the
+The partition's pins, from its LEF (part-signoff-J2), are given for the
 partition's own outline. All figures in the table are †. The antenna pins
 face the block's west and east edges, and everything else faces the top's
 logic to the south.
@@ -241,24 +242,24 @@ horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
 4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
-final DEF (top-signoff-I). TopMetal2 is the kit's highest metal, so you connect the
+final DEF (top-signoff-J). TopMetal2 is the kit's highest metal, so you connect the
 chip's grid to these straps directly, at the same pitch or at their ends.
 Each partition takes its supply from 20 TopMetal1 pin shapes per net†
-(4.0 um wide, part-signoff-I): 18 full-height straps at a 50 um pitch and
+(4.0 um wide, part-signoff-J2): 18 full-height straps at a 50 um pitch and
 the two short pieces in the corridor. The top's TopMetal2 straps cross and
 join them.
 
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           173.77 mW† (top-signoff-I), of which
+Power, typical corner, workload run           173.91 mW† (top-signoff-J), of which
                                               34.19 mW† per partition
-                                              (part-signoff-I)
-Average current per rail                      144.8 mA† (173.77 mW at 1.2 V)
-Static drop, ``VDD``                          0.056%† top + 0.677%† partition
-                                              = 0.733%†
-Static drop, ``VSS``                          0.065%† top + 0.595%† partition
-                                              = 0.660%†
+                                              (part-signoff-J2)
+Average current per rail                      144.9 mA† (173.91 mW at 1.2 V)
+Static drop, ``VDD``                          0.066%† top + 0.677%† partition
+                                              = 0.743%†
+Static drop, ``VSS``                          0.062%† top + 0.595%† partition
+                                              = 0.657%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
@@ -266,10 +267,10 @@ The power comes from the activity of the testbench's workload run (8 users,
 current was measured. The static drop was computed with every TopMetal2
 strap held at its ideal voltage, so it does not include any drop in your
 grid. The specification limits the drop to 3% per rail, 1.5% for each
-level, counted from the TopMetal2 straps. The present layouts use 0.73%† of
-it on ``VDD`` and 0.66%† on ``VSS`` (top-signoff-I and part-signoff-I), so a
+level, counted from the TopMetal2 straps. The present layouts use 0.74%† of
+it on ``VDD`` and 0.66%† on ``VSS`` (top-signoff-J and part-signoff-J2), so a
 chip that counts its own drop to the straps within the same 3% per rail has
-2.27%† and 2.34%† left. That share is not guaranteed, because each level may
+2.26%† and 2.34%† left. That share is not guaranteed, because each level may
 use up to its 1.5% when it is rebuilt.
 
 Clocks
@@ -285,30 +286,30 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    3.172 ns†     1.996 ns†     1.352 ns†
-``pclk``, top's registers   0.759 ns†     0.485 ns†     0.324 ns†
+``clk``, top's registers    2.945 ns†     1.909 ns†     1.338 ns†
+``pclk``, top's registers   0.763 ns†     0.489 ns†     0.329 ns†
 ``clk``, partition alone    1.364 ns†     0.864 ns†     0.582 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from top-signoff-I, the partition's from
-part-signoff-I, counted from the partition's own ``clk`` pin. Across both
+The top's figures are from top-signoff-J, the partition's from
+part-signoff-J2, counted from the partition's own ``clk`` pin. Across both
 levels the latest clock pins and the partitions' register skew are as below.
-They come from flat timing of the I layouts at all three corners (run
-flat-I, ``make flat-timing``). The insertion limit of 5.1 ns applies at the
+They come from flat timing of the J layouts at all three corners (run
+flat-J, ``make flat-timing``). The insertion limit of 5.1 ns applies at the
 slow corner, and the skew targets are 0.20 ns (slow) and 0.09 ns (fast). The
 typical corner is reported and not judged.
 
 ==================================  ===================  ===================  ===================
 Across both levels                  slow                 typical              fast
 ==================================  ===================  ===================  ===================
-Latest ``clk``, top's registers     3.244 ns†            2.033 ns†            1.370 ns†
-Latest ``clk``, partitions          3.038 to 3.102 ns†   1.927 to 1.967 ns†   1.313 to 1.343 ns†
-Latest ``pclk``, top's registers    0.787 ns†            0.501 ns†            0.334 ns†
-Register skew, each partition       0.147 ns†            0.102 ns†            0.079 ns†
+Latest ``clk``, top's registers     3.004 ns†            1.940 ns†            1.364 ns†
+Latest ``clk``, partitions          2.892 to 2.916 ns†   1.860 to 1.901 ns†   1.295 to 1.349 ns†
+Latest ``pclk``, top's registers    0.789 ns†            0.506 ns†            0.343 ns†
+Register skew, each partition       0.146 ns†            0.102 ns†            0.079 ns†
 ==================================  ===================  ===================  ===================
 
 With the late derate the latest ``clk`` pin at the slow corner is reached in
-3.407 ns†. The skew is the same in all four instances. The partition's tree is
+3.155 ns†. The skew is the same in all four instances. The partition's tree is
 balanced on wire estimates that forecast the extraction rules, because
 per-micron wire values leave out the via stacks and let the fast-corner skew
 reach 0.105 ns in flat-G.
@@ -319,7 +320,7 @@ to that limit at the slow corner. ``make clock-slew``, which ``make signoff``
 runs, reads the slew at every pin of each clock network (buffers, inverters,
 clock gates and the clock pins of registers and SRAMs) at every corner and
 mode, for each level alone and across both levels, and it fails where a pin
-is over the limit. In clock-slew-I all 18 sessions passed
+is over the limit. In clock-slew-J all 18 sessions passed
 with no pin over the limit. The worst slews are as follows, and they are the
 same in both modes.
 
@@ -327,8 +328,8 @@ same in both modes.
 Timing             Worst pin at slow                   Slow        Typical     Fast
 =================  ==================================  ==========  ==========  ==========
 ``hpic_part``      ``clkbuf_leaf_32_clk/A``            0.224 ns†   0.137 ns†   0.090 ns†
-``hpic_top``       ``clkbuf_2_1_0_pclk/A``             0.216 ns†   0.149 ns†   0.110 ns†
-Both levels, flat  ``u_part0/clkbuf_leaf_32_clk/A``    0.224 ns†   0.149 ns†   0.110 ns†
+``hpic_top``       ``clkbuf_2_0_0_pclk/A``             0.220 ns†   0.154 ns†   0.115 ns†
+Both levels, flat  ``u_part0/clkbuf_leaf_32_clk/A``    0.224 ns†   0.154 ns†   0.115 ns†
 =================  ==================================  ==========  ==========  ==========
 
 Resets
@@ -397,16 +398,16 @@ whose arrival is nearest the mean clock arrival at the top's own registers.
 The top's timing picks it at each mode and corner, and a partition takes no
 part in the mean because the top sees it as a block. The top is signed off
 and handed off against these registers, so its port budgets are its contract
-at its own ports. On the I layouts (top-signoff-I) they are the same in both
+at its own ports. On the J layouts (top-signoff-J) they are the same in both
 modes:
 
-=======  ======================================================  ==============================================
-Corner   ``clk``                                                 ``pclk``
-=======  ======================================================  ==============================================
-slow     ``u_apb.u_core.user_cfg[245]$_DFFE_PP0P_/CLK``          ``u_apb.u_regs.table_low[11]$_DFFE_PP0P_/CLK``
-typical  ``u_sched.u_path_list.active[28][5]$_DFFE_PP0P_/CLK``   ``u_apb.u_regs.rdata[17]$_DFFE_PP0P_/CLK``
-fast     ``u_sched.u_path_list.pending[32][5]$_DFFE_PP0P_/CLK``  ``u_apb.u_regs.set_user[145]$_DFFE_PP0P_/CLK``
-=======  ======================================================  ==============================================
+=======  ==========================================================  ==============================================
+Corner   ``clk``                                                     ``pclk``
+=======  ==========================================================  ==============================================
+slow     ``u_sched.u_path_table.geometry_delay[3]$_DFFE_PP0P_/CLK``  ``u_apb.u_regs.set_user[105]$_DFFE_PP0P_/CLK``
+typical  ``u_sched.u_path_list.active[10][2]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[292]$_DFFE_PP0P_/CLK``
+fast     ``u_sched.u_path_list.active[15][5]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[2]$_DFFE_PP0P_/CLK``
+=======  ==========================================================  ==============================================
 
 When you time the top together with the partitions' netlists, the mean over
 both levels' registers falls on another register, which the clock reaches
@@ -431,7 +432,7 @@ Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
 measured by shifting a pattern through the final netlists of the layouts of
-part-signoff-I and top-signoff-I (``make integration-figures``).
+part-signoff-J2 and top-signoff-J (``make integration-figures``).
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -477,8 +478,8 @@ the figures below from a timing run of the partition, one of the top and a
 flat run, and ``make budget-table-after`` writes the same figures into the
 ``after_`` columns once both levels have been closed on new budgets. The
 table holds the runs part-timing-C2, top-timing-C2 and flat-C2 before the
-rebudget (run budget-C2) and the sign-off runs part-signoff-I and
-top-signoff-I with flat-I after it (run budget-I). For each port and mode it
+rebudget (run budget-C2) and the sign-off runs part-signoff-J2 and
+top-signoff-J with flat-J after it (run budget-J). For each port and mode it
 gives the budget, and these figures:
 
 .. list-table::
@@ -703,7 +704,9 @@ of every instance, in both modes. It judges setup at the slow corner and hold
 at the fast corner, because budget-C2 measured the margins there and no margin
 exists for the other corners. The typical corner, setup at fast and hold at
 slow are timed and shown, not judged, and a pin without its paths fails at
-every corner. Note that budget-C2's flat run counted the top's port delays
+every corner. On the J layouts every judged figure was within its margin and
+every pin had its paths in both sessions (view-check-J, 4,408 judged
+figures). Note that budget-C2's flat run counted the top's port delays
 from the mean over both levels (Port delay reference), so every path between
 a partition pin and a top port carried about 0.2 ns at slow and 0.03 ns at
 fast that was not in the views. That term is part of the setup margins of the
@@ -723,12 +726,12 @@ registers and crosses no partition port, so the rebudget does not touch it.
 The budgets in force were derived from budget-C2 and written into both files.
 The table below gives each group's share and margin from budget-C2 and the
 partition's own worst slack at the group's ports under the budgets now in
-force, timed on the layout of part-signoff-I (budget-I), as the worst over
+force, timed on the layout of part-signoff-J2 (budget-J), as the worst over
 the group's ports and both modes. The scan groups have since taken budgets
 by mode (Scan ports by mode), so their own slack is against those, and their
 "Max now" and "Min now" are no longer in force.
 
-.. list-table:: Rebudget derived from budget-C2, with the partition's own slack in part-signoff-I (ns)
+.. list-table:: Rebudget derived from budget-C2, with the partition's own slack in part-signoff-J2 (ns)
    :header-rows: 1
 
    * - Group
@@ -835,12 +838,12 @@ by mode (Scan ports by mode), so their own slack is against those, and their
      - 4.786 (``u_part1``)
      - 0.955
      - 5.75
-     - 1.824
+     - 7.827
      - -0.40
      - 0.407 (``u_part0``)
      - 0.051
      - 0.35
-     - 0.492
+     - 0.496
 
 Every maximum grows, so the partition keeps less of each setup path. Every
 minimum but those of the antenna ports grows, so hold time goes back to the
@@ -850,7 +853,7 @@ partition there. The partition meets every budget in force with at least
 The table below repeats the measurement on the layouts that were closed on
 the new budgets.
 
-.. list-table:: Budgets against flat timing after the rebudget (budget-I: part-signoff-I, top-signoff-I, flat-I)
+.. list-table:: Budgets against flat timing after the rebudget (budget-J: part-signoff-J2, top-signoff-J, flat-J)
    :header-rows: 1
 
    * - Group
@@ -868,131 +871,128 @@ the new budgets.
      - in
      - 5.55 / -0.15
      - 1.439
-     - 1.977
-     - 1.979 (``u_part0``)
-     - 5.010
+     - 2.039
+     - 2.042 (``u_part0``)
+     - 4.947
      - 0.055
-     - 0.246
-     - 0.249 (``u_part2``)
-     - 0.038
+     - 0.258
+     - 0.260 (``u_part3``)
+     - 0.034
    * - ``ant_out_*``
      - out
      - 5.70 / -0.05
      - 1.153
-     - 2.527
-     - 2.544 (``u_part0``)
-     - 4.462
+     - 2.550
+     - 2.570 (``u_part0``)
+     - 4.471
      - 0.172
-     - 0.285
-     - 0.280 (``u_part0``)
-     - -0.035
+     - 0.256
+     - 0.250 (``u_part1``)
+     - -0.037
    * - job link inputs
      - in
      - 6.40 / 0.10
      - 0.881
-     - 2.113
-     - 2.110 (``u_part3``)
-     - 5.683
+     - 1.690
+     - 1.691 (``u_part3``)
+     - 5.939
      - 0.138
-     - 0.279
-     - 0.280 (``u_part0``)
-     - 0.224
+     - 0.230
+     - 0.232 (``u_part0``)
+     - 0.168
    * - ``job_credit``
      - out
      - 5.40 / -0.10
      - 2.028
-     - 2.916
-     - 2.930 (``u_part2``)
-     - 4.511
+     - 2.029
+     - 2.044 (``u_part3``)
+     - 5.397
      - 0.136
-     - 0.292
-     - 0.288 (``u_part0``)
-     - 0.022
+     - 0.268
+     - 0.264 (``u_part0``)
+     - 0.028
    * - ``cfg_*``
      - in
      - 6.20 / 0.20
      - 1.221
-     - 2.410
-     - 2.400 (``u_part3``)
-     - 5.027
+     - 3.276
+     - 3.273 (``u_part3``)
+     - 4.160
      - 0.284
-     - 0.497
-     - 0.503 (``u_part0``)
-     - 0.419
+     - 0.495
+     - 0.500 (``u_part0``)
+     - 0.416
    * - ``sts_*``
      - out
      - 5.25 / -0.15
      - 1.869
-     - 2.851
-     - 2.840 (``u_part3``)
-     - 4.279
+     - 2.349
+     - 2.338 (``u_part3``)
+     - 4.781
      - 0.190
-     - 0.469
-     - 0.471 (``u_part0``)
-     - 0.131
+     - 0.470
+     - 0.472 (``u_part0``)
+     - 0.132
    * - ``rst_n``
      - in
      - 5.20 / 1.10
      - 1.083
-     - 1.586
-     - 1.589 (``u_part3``)
-     - 4.694
+     - 1.666
+     - 1.669 (``u_part3``)
+     - 4.613
      - 1.181
-     - 1.613
-     - 1.615 (``u_part1``)
-     - 1.534
+     - 1.509
+     - 1.511 (``u_part1``)
+     - 1.431
    * - ``scan_in``
      - in
      - func none, shift 20.00 / 0.10
      - 7.974
-     - 3.177
-     - 3.176 (``u_part3``)
-     - 4.391
+     - 2.278
+     - 2.275 (``u_part2``)
+     - 5.499
      - 0.153
-     - none
-     - 0.434 (``u_part0``)
-     - 0.382
+     - 0.429
+     - 0.432 (``u_part0``)
+     - 0.376
    * - ``scan_out``
      - out
-     - func 5.75 / 0.35, shift 20.00 / 0.30
-     - 1.824
-     - 1.343
-     - 1.354 (``u_part2``)
-     - 6.220
-     - 0.492
-     - 0.573
-     - 0.568 (``u_part0``)
-     - 0.346
+     - func none, shift 20.00 / 0.30
+     - 7.827
+     - 1.811
+     - 1.822 (``u_part2``)
+     - 5.754
+     - 0.496
+     - 0.554
+     - 0.550 (``u_part0``)
+     - 0.354
 
-The scan groups carry budgets by mode (Scan ports by mode), and the scan
-inputs have no functional budget, so their shares are judged against the
-shift budgets only. The views carry no hold check at ``scan_in``, because
-they are written from the functional constraints, which remove it.
+Both scan groups carry budgets by mode (Scan ports by mode) and have no
+functional budget. Their shares are therefore judged against the shift
+budgets only, and their own setup slack in the table is taken against the
+functional bound of one period. The views now carry the hold check at
+``scan_in``.
 
-No port has negative slack in any of the three timings. ``make budget-fit``
-finds the top's share within the budgets of every group and mode that has a
-budget and a timed path but one, the scan outputs in functional mode, which
-miss both of theirs. The top takes 6.220 ns of the setup path at
-``u_part2/scan_out[1]``, 0.470 ns more than the maximum of 5.75 ns, and gives
-``u_part0/scan_out[1]`` 0.346 ns of hold delay, 4 ps less than the minimum of
-0.35 ns. The flat slack through these ports
-stays positive (setup +1.354 ns and hold +0.568 ns), so no path fails, but
-the functional budget does not cover the top's present share there. The
-top's hold share at ``rst_n`` is now 1.534 ns (``u_part1``), above its
-minimum of 1.10 ns. The smallest margin left is at the antenna outputs,
-whose hold share of -0.035 ns is 15 ps above the minimum of -0.05 ns.
+No port has negative slack in any of the three timings, and ``make
+budget-fit`` finds the top's share within the budgets of every group and mode
+that has a budget and a timed path (budget-J). The smallest setup margin is
+at the credit outputs, where the top takes 5.397 ns of the path at
+``u_part3/job_credit[2]`` against the maximum of 5.40 ns, which leaves 3 ps.
+The smallest hold margin is at the antenna outputs, whose hold share of
+-0.037 ns is 13 ps above the minimum of -0.05 ns. The top's hold share at
+``rst_n`` is 1.431 ns (``u_part1``), above its minimum of 1.10 ns.
 
-From budget-H to budget-I the largest setup share grew by 1.070 ns at
-``rst_n``, 0.554 ns at the scan outputs, 0.509 ns at the settings and
-0.319 ns at the antenna inputs and 0.004 ns at the antenna outputs, and fell
-in the other groups. The smallest hold share fell by 0.036 ns at the scan outputs, 0.033 ns at the antenna
-outputs and 0.013 ns at ``job_credit``, and rose in the other groups. Only
-the rise at ``rst_n`` is more than the 0.75 ns that the margin keeps for a
-later change. Note that budget-H's flat run counted the top's port delays
-from the mean over both levels and flat-I counts them from the top's own
-registers (Port delay reference), so on the paths between a partition pin
-and a top port (antenna and scan ports) part of the change is that term,
-about 0.2 ns at slow and 0.03 ns at fast.
+From budget-I to budget-J the largest setup share grew by 1.108 ns at the
+scan inputs, 0.886 ns at ``job_credit``, 0.502 ns at the status outputs,
+0.256 ns at the job link inputs and 0.009 ns at the antenna outputs, and fell
+in the other groups. The smallest hold share fell by 0.103 ns at ``rst_n``,
+0.057 ns at the job link inputs and by at most 5 ps in four other groups, and
+rose in the rest. The rises at the scan inputs and at ``job_credit`` are more
+than the 0.75 ns that the margin keeps for a later change, and the falls at
+``rst_n`` and the job link inputs are more than the 0.05 ns that it keeps for
+hold. The scan inputs' share is still far below the shift maximum of
+20.00 ns, but the credit outputs' share has used up its margin. The cause of
+its rise has not been traced (Open items).
 
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
@@ -1027,8 +1027,8 @@ share and the partition 19.74 ns after the setup uncertainty. The hold
 minimum comes from the nearest instance, ``u_part0``, where the top's share
 is 0.134 ns at the scan inputs and 0.382 ns at the scan outputs (budget-H).
 The minimums sit below these shares and keep the partition's own hold slack
-positive. On the I layouts (budget-I) the top's shift shares are 4.391 ns
-for setup and 0.382 ns for hold at the scan inputs and 6.220 ns and 0.346 ns
+positive. On the J layouts (budget-J) the top's shift shares are 5.499 ns
+for setup and 0.376 ns for hold at the scan inputs and 5.754 ns and 0.354 ns
 at the scan outputs, and the partition keeps 18.887 ns of setup and 0.153 ns
 of hold at ``scan_in`` in the shift.
 
@@ -1100,10 +1100,10 @@ none of them. The minimum is derived as follows:
 * the top's further hold margin on its inputs, 0.1 ns.
 
 That gives 1.27 ns. The maximum is the budget's 5.20 ns less the same two
-terms, 5.03 ns. The top of the I layouts was built after the bounds were
-added, and its path from the synchronizer to ``u_part0/rst_n`` now holds
-4 hold delay cells (top-signoff-I, Worst paths by class). Its smallest share
-is 1.534 ns, at ``u_part1`` (budget-I), so the budget is met.
+terms, 5.03 ns. The top of the J layouts was built with the bounds, and in
+its final netlist (top-signoff-J) the path from the synchronizer to
+``u_part0/rst_n`` holds 3 delay cells (``sg13g2_dlygate4sd*``). Its smallest
+share is 1.431 ns, at ``u_part1`` (budget-J), so the budget is met.
 
 Rules for the surrounding logic
 -------------------------------
@@ -1133,36 +1133,25 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The top's sign-off (top-signoff-I) ran
+* Design rules of the merged chip. The top's sign-off (top-signoff-J) ran
   the kit's main rules with each partition as a black box on the strength of
-  the partition's own passing run on the same layout (part-signoff-I0). The
+  the partition's own passing run on the same layout (part-signoff-J2). The
   kit's extra rules passed inside the partition in its sign-off run. At the
   top they passed on the I layouts in a DRC run of their own
-  (top-drc-extra-I, 862 rules, 70 minutes). Run the
-  chip's deck on the merged GDS, which holds the partitions.
+  (top-drc-extra-I, 862 rules, 70 minutes), and they have not been run on
+  the top of the J layouts. Run the chip's deck on the merged GDS, which
+  holds the partitions.
 
 Open items
 ----------
 
-* The top's share of the scan outputs' path in functional mode does not fit
-  the functional budget of 5.75 / 0.35 ns. It is 6.220 ns for setup at
-  ``u_part2/scan_out[1]`` and 0.346 ns for hold at ``u_part0/scan_out[1]``
-  (budget-I), and ``make budget-fit`` fails on it. The flat slack through
-  these ports is +1.354 ns and +0.568 ns (flat-I), so no path fails.
-* The views are written from the functional constraints, so they carry no
-  hold check at ``scan_in``. The view check therefore finds the scan inputs'
-  hold in the flat sessions only (48 figures of view-check-I, every instance,
-  corner and mode). At the top only flat timing checks it (at least
-  +0.434 ns, flat-I).
-* On the I views, with flat timing counting from the top's own registers
-  (view-check-I), the views are more optimistic than flat timing by up to
-  7.7 ps for setup at the slow corner at the antenna inputs and 4.5 ps at
-  the scan inputs, whose margins are zero, and by up to 4.2 ps for hold at
-  the fast corner at ``job_credit`` and 4.4 ps at ``scan_out``, whose margins
-  are 0.9 and 1.3 ps. With the missing scan input holds, 462 of the check's
-  13,344 figures are over their margin or unmatched. Flat slack at these pins
-  is at least +0.288 ns (flat-I).
+* The credit outputs' setup share is 5.397 ns at ``u_part3/job_credit[2]``
+  against the maximum of 5.40 ns (budget-J), 0.886 ns more than the worst
+  share in budget-I (4.511 ns at ``u_part2/job_credit[2]``). The cause has
+  not been traced.
+* The kit's extra design rules have not been run at the top of the J
+  layouts (Design rules of the merged chip, above).
 * Density was not checked at either level.
-* Across both levels the typical corner is timed and reported (flat-I)
+* Across both levels the typical corner is timed and reported (flat-J)
   but not judged, and its partition ports are not timed. No peak supply
   current was measured.
