@@ -1138,9 +1138,9 @@ What the block leaves to the chip
   the partition's own passing run on the same layout (part-signoff-J2). The
   kit's extra rules passed inside the partition in its sign-off run. At the
   top they passed on the I layouts in a DRC run of their own
-  (top-drc-extra-I, 862 rules, 70 minutes), and they have not been run on
-  the top of the J layouts. Run the chip's deck on the merged GDS, which
-  holds the partitions.
+  (top-drc-extra-I, 862 rules, 70 minutes). No run of them on the top of
+  the J layouts has ended. Run the chip's deck on the merged GDS, which holds
+  the partitions.
 
 Open items
 ----------
@@ -1149,7 +1149,7 @@ Open items
   against the maximum of 5.40 ns (budget-J), 0.886 ns more than the worst
   share in budget-I (4.511 ns at ``u_part2/job_credit[2]``). The cause has
   not been traced.
-* The kit's extra design rules have not been run at the top of the J
+* The kit's extra design rules have not been checked at the top of the J
   layouts (Design rules of the merged chip, above).
 * Density was not checked at either level.
 * Across both levels the typical corner is timed and reported (flat-J)
