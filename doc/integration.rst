@@ -991,8 +991,9 @@ rose in the rest. The rises at the scan inputs and at ``job_credit`` are more
 than the 0.75 ns that the margin keeps for a later change, and the falls at
 ``rst_n`` and the job link inputs are more than the 0.05 ns that it keeps for
 hold. The scan inputs' share is still far below the shift maximum of
-20.00 ns, but the credit outputs' share has used up its margin. The cause of
-its rise has not been traced (Open items).
+20.00 ns, but the credit outputs' share has used up its margin, because the
+top's slew repair buffered the route from ``u_part3`` with weak repeaters
+(Open items).
 
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
@@ -1147,8 +1148,12 @@ Open items
 
 * The credit outputs' setup share is 5.397 ns at ``u_part3/job_credit[2]``
   against the maximum of 5.40 ns (budget-J), 0.886 ns more than the worst
-  share in budget-I (4.511 ns at ``u_part2/job_credit[2]``). The cause has
-  not been traced.
+  share in budget-I (4.511 ns at ``u_part2/job_credit[2]``). The top's slew
+  repair drives that route with seven repeaters, six of them sg13g2_buf_1,
+  where the I top had two sg13g2_inv_2 and an sg13g2_buf_2, and the top's own
+  timing, with 2 ns of slack there, gives its repair no reason to size them
+  up (run record Scan port budgets by mode and the reset budget at the top,
+  section Scan outputs in functional mode).
 * The kit's extra design rules have not been checked at the top of the J
   layouts (Design rules of the merged chip, above).
 * Density was not checked at either level.

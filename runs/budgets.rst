@@ -202,6 +202,14 @@ at ``u_part3/job_credit[2]``. In budget-I the worst share of the group was
 added 0.886 ns there, more than the 0.75 ns that the rebudget keeps for a later
 change of the top. The share is the top's route from the farthest partition to
 the scheduler, and its flat slack is +2.044 ns (flat-J), so no path fails, but
-the next change of the top can take it over the budget. The cause was not
-traced. The scan outputs' shift hold share is 0.354 ns against the 0.30 ns
+the next change of the top can take it over the budget. On the J top's
+netlist the route from ``u_part3/job_credit[2]`` to
+``u_sched.u_credit.credit_q[11]`` runs through seven repeaters, six of them
+sg13g2_buf_1 (``load_slew2520`` to ``load_slew2524`` from the slew repair and
+``rebuffer6421`` and ``rebuffer6422`` from the timing repair), where the I
+top had two sg13g2_inv_2 and an sg13g2_buf_2. The flat slack of this path
+fell from +4.435 ns (flat-I) to +2.044 ns. The top's own timing keeps 2 ns of
+slack there, so its repair has no reason to size the repeaters up, and
+nothing in the top's flow holds the path to the partition's budget, as a
+flow-only bound does for ``rst_n``. The scan outputs' shift hold share is 0.354 ns against the 0.30 ns
 minimum.
