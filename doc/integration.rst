@@ -1138,10 +1138,9 @@ What the block leaves to the chip
   the kit's main rules with each partition as a black box on the strength of
   the partition's own passing run on the same layout (part-signoff-J2). The
   kit's extra rules passed inside the partition in its sign-off run. At the
-  top they passed on the I layouts in a DRC run of their own
-  (top-drc-extra-I, 862 rules, 70 minutes). No run of them on the top of
-  the J layouts has ended. Run the chip's deck on the merged GDS, which holds
-  the partitions.
+  top they passed in a DRC run of their own on the same GDS
+  (top-drc-extra-J, 862 rules, 0 markers, 70 minutes). Run the chip's deck on
+  the merged GDS, which holds the partitions.
 
 Open items
 ----------
@@ -1154,8 +1153,6 @@ Open items
   timing, with 2 ns of slack there, gives its repair no reason to size them
   up (run record Scan port budgets by mode and the reset budget at the top,
   section Scan outputs in functional mode).
-* The kit's extra design rules have not been checked at the top of the J
-  layouts (Design rules of the merged chip, above).
 * Density was not checked at either level.
 * Across both levels the typical corner is timed and reported (flat-J)
   but not judged, and its partition ports are not timed. No peak supply

@@ -101,7 +101,7 @@ part-function-5                 hpic_part  bench         --         --         -
 part-signoff-J                  hpic_part  sign-off      +0.881     0          +0.055     0         0      599,144      `Sign-off runs <signoff-runs.rst>`_
 top-signoff-J                   hpic_top   sign-off      +0.217     0          +0.075     0         0      605,928      `Sign-off runs <signoff-runs.rst>`_
 part-signoff-J2                 hpic_part  sign-off      +0.881     0          +0.055     0         0      599,144      `Sign-off runs <signoff-runs.rst>`_
-top-signoff-J2                  hpic_top   sign-off      @J2ROW@
+top-signoff-J2                  hpic_top   sign-off      +0.217     0          +0.075     0         0      605,928      `Sign-off runs <signoff-runs.rst>`_
 flat-J                          both       flat timing   +0.217     0          +0.068     --        --     --           `Sign-off runs <signoff-runs.rst>`_
 clock-slew-J                    both       clock slew    --         --         --         --        --     --           `Sign-off runs <signoff-runs.rst>`_
 budget-J                        both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
@@ -109,7 +109,7 @@ view-check-J                    both       view check    +0.217     --         +
 scan-func-J                     both       scan check    --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
 liberty-J                       both       Liberty       --         --         --         --        --     --           `Sign-off runs <signoff-runs.rst>`_
 antenna-strict-J                hpic_top   antennas      --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
-top-drc-extra-J                 hpic_top   DRC           --         --         --         --        @DRCN@      --           `Sign-off runs <signoff-runs.rst>`_
+top-drc-extra-J                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -562,10 +562,12 @@ layout, and the second runs wrote ``runs/signoff.csv``:
   top-signoff-J    SIGNOFF PASS hpic_top: 30 passed    setup +0.217, hold +0.075 ns, 173.91 mW
   part-signoff-J2  SIGNOFF PASS hpic_part: 29 passed   the same figures, with the new case
                    mutants: 29 of 30, 18 of 20 (survivors 16 / 97, 106; 105 set aside)
-  top-signoff-J2   @TOP_J2@
+  top-signoff-J2   SIGNOFF PASS hpic_top: 30 passed    the same figures, with the new case
+                   mutants: 29 of 30, 17 of 20 (survivors 19 / 95, 99, 105); coverage 99.12% lines,
+                   96.94% branches
 
-The partition's runs took 18 and 15 minutes at 8 jobs and the top's first
-63 minutes. The top's worst setup path is the path memory's read into
+The partition's runs took 18 and 15 minutes at 8 jobs and the top's 63 and
+69 minutes (the second beside the top's extra DRC run). The top's worst setup path is the path memory's read into
 ``u_sched.u_path_table.copy_data[33]`` (+0.217 ns), and its worst hold path
 the walk address into the same memory (+0.074 ns in the worst-path listing). IR drop is 0.677% in the partition and
 0.066% at the top (``VDD``).
@@ -588,8 +590,8 @@ liberty-J (``make liberty-check``)      PASS, 6 of 6 views, no waiver at the par
 scan-func-J (``make scan-func-check``)  PASS at the partition (``scan_in``) and at the top (every
                                         partition's ``scan_out``)
 antenna-strict-J                        PASS, 0 markers on the merged top (21 min)
-top-drc-extra-J (``drc`` alone, the     @DRC_EXTRA@
-kit's extra rules, own ``--out``)
+top-drc-extra-J (``drc`` alone, the     PASS, 862 rules, 0 markers, the partitions as black boxes on
+kit's extra rules, own ``--out``)       part-signoff-J2 (70 minutes at 6 jobs)
 scan shift, four-state run, frame       PASS
 wrap
 worst paths of the top                  read, the port paths counted from the run's reference
