@@ -678,3 +678,20 @@ the scheduler's first lane, to the step start or to the lanes' output order can
 move the held output off bank 3 or give lane 2 a job before the read, and the
 case would then pass the mutant without any sign. The fix rests on a model
 case, not on a proof that bank 3's grants follow the lane order in every state.
+
+Both draws in the whole runs of the J layouts
+---------------------------------------------
+
+The whole sign-off runs of the J layouts ran the testbench with the
+``restart_drain`` case at both levels. part-signoff-J2 caught 29 of 30 over
+all modules and 18 of 20 in control logic, with mutant 10 caught by
+``test=swap`` and 16, 97 and 106 left, and the command set 105 and 109 aside
+by its own rule. top-signoff-J2 caught 29 of 30 and 17 of 20, with the same
+four survivors as before (19, 95, 99 and 105), and its bench (16 of 16 items)
+and gate-level runs passed with the new case. Coverage stayed at 100% of lines
+and branches in the partition and 99.12% and 96.94% at the top. Every
+survivor of both draws is proved equal to the RTL at the ports it reaches, by
+the proofs above, which the command does not count. The partition's run
+before the case was added (part-signoff-J) had left 10, 16 / 97, 105 and 106
+(28 of 30, 17 of 20).
+
