@@ -182,3 +182,15 @@ Final partition, limit lowered to 0.20 ns   pins over the limit (17 on the I lay
 Not checked: the test value is not the specification's limit, so no verdict
 of this run stands. The partition's own SDC limit is not applied inside the
 flat sessions, which take the top's SDC for every pin.
+
+J layouts (clock-slew-J)
+------------------------
+
+The J layouts were rebuilt with the same tree settings, and ``make
+clock-slew`` on part-signoff-J2 and top-signoff-J passed all 18 sessions in
+159 s. The worst pins are ``clkbuf_leaf_32_clk/A`` in the partition (0.224 ns
+slow, 0.137 ns typical, 0.090 ns fast) and ``clkbuf_2_0_0_pclk/A`` at the top
+(0.220, 0.154 and 0.115 ns). Flat timing of the same layouts (flat-J) gives an
+insertion delay of 3.004 ns at slow (1.940 ns typical, 1.364 ns fast) and a
+partition register skew of 0.146 ns (0.102 and 0.079 ns).
+
