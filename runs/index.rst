@@ -110,6 +110,7 @@ scan-func-J                     both       scan check    --         --         -
 liberty-J                       both       Liberty       --         --         --         --        --     --           `Sign-off runs <signoff-runs.rst>`_
 antenna-strict-J                hpic_top   antennas      --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 top-drc-extra-J                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
+release-1.2-J                   both       make signoff  +0.217     0          +0.075     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -598,3 +598,53 @@ worst paths of the top                  read, the port paths counted from the ru
                                         registers (``runs/paths.rst``)
 ======================================  ============================================================
 
+Release 1.2 on the J layouts
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``5cb8daa``, beside the folder of the locked limits, with an empty build
+folder and an empty home (run release-1.2-J), on 15 cores. The GDS, DEF and
+netlists of both levels came out byte for byte equal to those of the J runs
+(GDS SHA-256 ``30213b01...`` at the top, ``d67ccf2d...`` at the partition),
+and the ``rebuilt`` check found every committed view equal to its rebuilt
+copy::
+
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hpic_top: 32 passed; not applicable: frozen, faults
+    PASS  record       20 of 20 items passed, 0 s
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops
+  SCAN PASS hpic_top: 10 chains hold all 26860 scan flops
+  flat timing PASS
+  targets_check insertion, clock_tree, channels, ir_share, utilization: PASS
+  antenna_strict: PASS hpic_top: no antenna marker
+  BENCH PASS
+  liberty_check: PASS: 6 of 6 views within tolerance
+  scan_func_check: PASS (partition scan_in; every partition's scan_out at the top)
+  clock_slew: PASS, 18 of 18 sessions passed
+  view_check: PASS 4408 figures within the margin and 8816 shown unjudged
+
+``make signoff`` ended with exit status 0 after 138 minutes. Its step times, from ``build/signoff_times.txt``:
+
+==========================  =========
+Step                        Time (s)
+==========================  =========
+both layouts                126
+views                       53
+sign-off of hpic_part       397
+sign-off of hpic_top        4,528
+four-state run, scan shift  15
+flat timing                 304
+target checks               3
+strict antennas             1,314
+frame wrap                  115
+Liberty check               655
+functional scan exceptions  3
+clock slew                  103
+view check                  659
+total                       8,275
+==========================  =========
+
+top-drc-extra-J ran on the same GDS before this run, in a run of its own.
+
