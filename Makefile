@@ -299,6 +299,23 @@ run-pictures: place-part place-top
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
+# Release 1.3 ECO: the patches in eco/ applied to a copy of the sources, which
+# the frozen RTL, bench and model stay outside of
+ECO := hpic_top_eco
+ECO_DIR := build/$(ECO)
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(RTL) $(sort $(wildcard tb/*.sv tb/cells/*.sv model/*.py)) \
+  $(shell find tests/cases -type f -name '*.hex' 2>/dev/null | sort)
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+.PHONY: eco-sources
+
+eco-sources:
+	$(call stage,build/eco/applied.txt,$(ECO_PATCHES) $(ECO_COPIED),\
+	  rm -rf $(ECO_SRC) build/eco/applied.txt && mkdir -p $(ECO_SRC) && cp --parents $(ECO_COPIED) $(ECO_SRC) && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	    echo $$patch >> build/eco/applied.txt; done)
+
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level, then
 # the project's own checks on the final netlists. A release gives
 # SIGNOFF_FLAGS=--release, which also fails on any open item.
