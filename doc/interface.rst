@@ -46,7 +46,8 @@ appears on ``dm_antK_*`` exactly 2 cycles after the input's valid cycle,
 ``dm_antK_sync`` equal to the input's ``fe_antK_sync``. The value is
 ``sat(in - (held << scale), 24)`` on I and Q, where ``held`` is the
 reconstruction buffer word for the sample's index. The sample passes unchanged,
-with the same latency, while the canceller is disabled (``CTRL.enable`` = 0),
+with the same latency, while cancellation is off for its antenna (``CTRL[0]`` or
+``CTRL[8+K]`` clear, see Settings),
 during the partition's clear after a core reset, and for 1,024 samples after a
 slot-start resync.
 
@@ -173,7 +174,7 @@ reset. Unmapped addresses read 0 and ignore writes.
 =========  ===============  ======  ===============================================================
 Address    Name             Access  Fields
 =========  ===============  ======  ===============================================================
-0x000      CTRL             RW      [0] enable, [7:4] scale
+0x000      CTRL             RW      [0] enable, [7:4] scale, [11:8] antenna enables (reset 0xF)
 0x004      LEAD             RW      [5:0] ``L_min`` (default 8), [13:8] ``L_max`` (default 48)
 0x008      CMD              W       [0] commit settings, [1] commit table, [2] snapshot counters
 0x00C      STATUS           R       [0] core in reset, [1] settings commit pending, [2] table busy,
@@ -219,6 +220,34 @@ Settings
 commit (``CMD[0]``). While a commit is pending, writes to these registers end
 with PSLVERR. A write to ``LEAD`` with ``L_max`` above 56, ``L_min`` below 2 or
 ``L_min`` not below ``L_max`` ends with PSLVERR and changes nothing.
+
+Antenna ``K`` (partition ``u_partK``) is cancelled when the committed
+``CTRL[0]`` and ``CTRL[8+K]`` are both set. Clear ``CTRL[8+K]`` to pass that
+antenna's samples unchanged, with the same latency, while the other antennas
+keep cancelling, for example while the branch's weights are stale after a gain
+change. The scheduler, the path list, the jobs and the credits do not depend on
+the field, and the antenna's reconstruction buffer keeps being filled and read,
+so cancellation resumes with complete sums when the bit is set again. The field
+resets to 0xF, so that setting ``CTRL[0]`` alone cancels all four antennas. It
+was added in release 1.3; earlier releases read 0 in ``CTRL[11:8]`` and ignore
+writes to it.
+
+A committed ``CTRL`` value applies at every antenna from the first sample whose
+valid cycle follows the ``clk`` edge at which the core loads its shadow
+registers, and to no sample before it. The four antennas switch on samples
+presented in the same cycle. The core loads the shadows while the ``CMD[0]``
+write is stalled, so a sample presented before that write's setup phase gets
+the old setting and one presented after ``apb_pready`` has risen gets the new
+one. A commit in the middle of a slot switches at that sample; nothing else of
+the slot changes.
+
+A reset during a commit follows the rules for every setting. A core reset
+(``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF and
+ends the pending ``CMD[0]`` write with PSLVERR; commit again once ``STATUS[0]``
+is clear. An APB reset (``presetn``) returns the APB copy of ``CTRL`` to its
+defaults and abandons the write. Because the APB copy is reset while the core
+may be taking it, the shadows can then hold the old settings, the new ones or
+some of the defaults, so commit again after the reset.
 
 A user becomes active when the regenerator writes its frame-start block with
 its committed enable set, and inactive at the first block written with the
