@@ -227,27 +227,33 @@ antenna's samples unchanged, with the same latency, while the other antennas
 keep cancelling, for example while the branch's weights are stale after a gain
 change. The scheduler, the path list, the jobs and the credits do not depend on
 the field, and the antenna's reconstruction buffer keeps being filled and read,
-so cancellation resumes with complete sums when the bit is set again. The field
-resets to 0xF, so that setting ``CTRL[0]`` alone cancels all four antennas. It
-was added in release 1.3; earlier releases read 0 in ``CTRL[11:8]`` and ignore
-writes to it.
+so cancellation resumes with complete sums when the bit is set again. An
+antenna that passes its samples counts no saturation. The field was added in
+release 1.3 and resets to 0xF. Note that ``CTRL`` is written as a whole word, so
+a write of 0x00000001, as a release 1.2 driver makes it, turns every antenna
+off: write 0x00000F01 (with the scale in bits 7:4) to cancel all four.
 
-A committed ``CTRL`` value applies at every antenna from the first sample whose
-valid cycle follows the ``clk`` edge at which the core loads its shadow
-registers, and to no sample before it. The four antennas switch on samples
-presented in the same cycle. The core loads the shadows while the ``CMD[0]``
-write is stalled, so a sample presented before that write's setup phase gets
-the old setting and one presented after ``apb_pready`` has risen gets the new
-one. A commit in the middle of a slot switches at that sample; nothing else of
-the slot changes.
+``CTRL[0]`` and the antenna enables apply at every antenna from the first
+sample whose valid cycle follows the ``clk`` edge at which the core loads its
+shadow registers, and to no sample before it, so the four antennas switch on
+samples presented in the same cycle. The scale is taken when the word for a
+sample is read, ahead of the sample, so a sample presented within a few cycles
+of the load can get the new enables with the old scale. The core loads the
+shadows while the ``CMD[0]`` write is stalled, so a sample presented before
+that write's setup phase gets the old setting and one presented after
+``apb_pready`` has risen gets the new one. A commit in the middle of a slot
+switches at that sample, and nothing else of the slot changes.
 
 A reset during a commit follows the rules for every setting. A core reset
-(``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF and
-ends the pending ``CMD[0]`` write with PSLVERR; commit again once ``STATUS[0]``
-is clear. An APB reset (``presetn``) returns the APB copy of ``CTRL`` to its
-defaults and abandons the write. Because the APB copy is reset while the core
-may be taking it, the shadows can then hold the old settings, the new ones or
-some of the defaults, so commit again after the reset.
+(``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF. If
+it begins while the ``CMD[0]`` write is stalled, the write ends with PSLVERR; if
+it begins in the write's last cycle, after ``apb_pready`` has risen, the write
+ends without an error but the shadows are back at their defaults. Commit again
+once ``STATUS[0]`` is clear. An APB reset (``presetn``) returns the APB copy of
+``CTRL`` to its defaults and abandons the write. Because the APB copy is reset
+while the core may be taking it, each shadow bit can then hold its old value,
+its new value or its default, and a bit caught in the change can settle either
+way, so commit again after the reset.
 
 A user becomes active when the regenerator writes its frame-start block with
 its committed enable set, and inactive at the first block written with the
