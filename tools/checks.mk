@@ -20,11 +20,12 @@ XCHECK_PACKAGES = rtl/hpic_pkg.sv rtl/hpic_coeff_pkg.sv
 XCHECK_RTL ?= $(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_SEED ?= 1
+XCHECK_TB ?= tb/cells/sg13g2_slgcp_1.sv tb/hpic_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_RTL) $(SRAM_MODEL_FILES) \
-	  tb/cells/sg13g2_slgcp_1.sv tb/hpic_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	  $(XCHECK_TB) > $(XCHECK_DIR)/files.f
 	@echo "xcheck: four-state run of hpic_top, log in $(XCHECK_DIR)/xcheck.log"
 	@status=0; \
 	  $(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top hpic_xcheck_tb --seed $(XCHECK_SEED) --threads 4 \
