@@ -131,7 +131,8 @@ final-part-layout: eco-part
 
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
-TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict
+TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
+  synth-eco eco-patch eco-place final-eco
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -316,9 +317,69 @@ eco-sources:
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	    echo $$patch >> build/eco/applied.txt; done)
 
-# Sign-off: every level rebuilt to GDS, the sign-off command at each level, then
-# the project's own checks on the final netlists. A release gives
-# SIGNOFF_FLAGS=--release, which also fails on any open item.
+# Synthesis of the patched top, with the top's own script and constraints
+ECO_NETLIST := $(ECO_DIR)/1_synth.v
+eco_synth_env = $(subst SYNTH_FILE_LIST=$(TOP_DIR)/rtl.f,SYNTH_FILE_LIST=$(ECO_DIR)/rtl.f,\
+  $(subst SYNTH_STAGES=$(TOP_DIR)/synth_stages,SYNTH_STAGES=$(ECO_DIR)/synth_stages,\
+  $(subst SYNTH_NETLIST=$(TOP_NETLIST),SYNTH_NETLIST=$(ECO_NETLIST),\
+  $(subst SYNTH_REPORT=$(TOP_DIR)/reports/1_synth_cells.rpt,SYNTH_REPORT=$(ECO_DIR)/reports/1_synth_cells.rpt,$(top_synth_env)))))
+.PHONY: synth-eco
+
+synth-eco: eco-sources abstract-part
+	@mkdir -p $(ECO_DIR)/reports
+	@printf '%s\n' $(ECO_RTL) > $(ECO_DIR)/rtl.f
+	$(call stage,$(ECO_NETLIST),build/eco/applied.txt $(TOP_SDC_FILES) $(ECO_DIR)/rtl.f tools/synth.tcl tools/tools.mk \
+	  $(PART_VIEW_LEF) $(call PART_VIEW_LIB,slow),\
+	  $(eco_synth_env) $(call synth_run,$(ECO_DIR)/logs/1_synth.log) && $(log_check) synth $(ECO_DIR)/logs/1_synth.log)
+
+# The ECO on the top's signed-off final database: the patched netlist's cones
+# that differ in function, brought into the database and routed, then the
+# repairs of the top's own ECO stage, the final views and the GDS
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_PATCHED := $(ECO_DIR)/5_patch
+ECO_REPAIRED := $(ECO_DIR)/5_eco
+ECO_FINAL := $(ECO_DIR)/6_final
+ECO_LEFS := $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)
+eco_env = $(subst REPORTS=$(TOP_DIR)/reports,REPORTS=$(ECO_DIR)/reports,$(top_env))
+.PHONY: eco-patch eco-place final-eco
+
+eco-patch: synth-eco final-top
+	$(call stage,$(ECO_PATCH),scripts/eco_cones.py $(TOP_NETLIST) $(ECO_NETLIST) $(ECO_LEFS) $(CELL_LIB_SLOW),\
+	  $(PYTHON) scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \
+	    --liberty $(CELL_LIB_SLOW) --top $(TOP) --out $(ECO_PATCH) --summary $(ECO_DIR)/patch.json \
+	    > $(ECO_DIR)/logs/patch.log 2>&1)
+
+eco-place: eco-patch
+	$(call stage,$(ECO_PATCHED).odb,flow/top/eco_patch.tcl flow/top/settings.tcl $(TOP_STAGE_INPUTS) $(TOP_FINAL).odb $(ECO_PATCH),\
+	  $(eco_env) $(top_repair_env) DB_IN=$(TOP_FINAL).odb STAGE_OUT=$(ECO_PATCHED) ECO_PATCH=$(ECO_PATCH) \
+	  $(call pnr_run,flow/top/eco_patch.tcl,$(ECO_DIR)/logs/5_patch.log) && \
+	  $(log_check) layout $(ECO_DIR)/logs/5_patch.log)
+
+final-eco: eco-place
+	$(call stage,$(ECO_REPAIRED).odb,flow/top/eco.tcl $(TOP_STAGE_INPUTS) $(ECO_PATCHED).odb $(ECO_PATCHED).def,\
+	  $(eco_env) $(top_repair_env) DB_IN=$(ECO_PATCHED).odb STAGE_OUT=$(ECO_REPAIRED) \
+	  $(call pnr_run,flow/top/eco.tcl,$(ECO_DIR)/logs/5_eco.log) && \
+	  $(log_check) layout $(ECO_DIR)/logs/5_eco.log)
+	$(call stage,$(ECO_FINAL).odb,flow/top/finish.tcl $(TOP_STAGE_INPUTS) $(ECO_REPAIRED).odb,\
+	  $(eco_env) DB_IN=$(ECO_REPAIRED).odb STAGE_OUT=$(ECO_FINAL) \
+	  $(call pnr_run,flow/top/finish.tcl,$(ECO_DIR)/logs/6_final.log) && \
+	  $(log_check) layout $(ECO_DIR)/logs/6_final.log)
+	$(call stage,$(ECO_FINAL).gds,$(ECO_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\
+	  $(call gds_run,$(ECO_FINAL).odb,$(ECO_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
+	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(ECO_DIR)/logs/6_gds.log))
+
+# The project's own checks judge the layout that is handed over, the ECO'd top;
+# set these to build/hpic_top and build/signoff/hpic_top for release 1.2's
+export HPIC_TOP_LAYOUT ?= $(ECO_DIR)
+export HPIC_TOP_RUN ?= build/signoff/$(ECO)
+ECO_XCHECK_RTL = $(addprefix $(ECO_SRC)/,$(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv))))
+ECO_XCHECK_TB = $(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv $(ECO_SRC)/tb/hpic_xcheck_tb.sv
+
+# Sign-off: every level and the ECO rebuilt to GDS, the sign-off command on the
+# partition and on the ECO'd top, then the project's own checks on the layout
+# that is handed over. The release 1.2 top is rebuilt as the ECO's start and is
+# not signed off again here. A release gives SIGNOFF_FLAGS=--release, which also
+# fails on any open item.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TIMES := build/signoff_times.txt
 
@@ -331,18 +392,18 @@ timed = start=$$(date +%s); $(2); step_status=$$?; \
 .PHONY: signoff
 signoff:
 	@mkdir -p build && echo "signoff: started $$(date -u '+%F %T') UTC on $$(nproc) cores" | tee $(SIGNOFF_TIMES)
-	@$(call timed,layouts,$(MAKE) final-part final-top)
+	@$(call timed,layouts,$(MAKE) final-part final-top final-eco)
 	@$(call timed,views,$(MAKE) views-build)
 	@$(call timed,sign-off of $(PART),signoff run $(SIGNOFF_FLAGS) signoff/$(PART).toml)
-	@$(call timed,sign-off of $(TOP),signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml)
-	@$(call timed,four-state run,$(MAKE) xcheck)
+	@$(call timed,sign-off of $(ECO),signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml)
+	@$(call timed,four-state run,$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)")
 	@$(call timed,scan shift of $(PART),$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v)
-	@$(call timed,scan shift of $(TOP),$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v)
+	@$(call timed,scan shift of $(ECO),$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(ECO_FINAL).v)
 	@status=0; \
 	  $(call timed,flat timing,$(MAKE) flat-timing) || status=1; \
 	  $(call timed,target checks,$(MAKE) targets-check) || status=1; \
 	  $(call timed,strict antennas,$(MAKE) antenna-strict) || status=1; \
-	  $(call timed,frame wrap,$(MAKE) bench-wrap) || status=1; \
+	  $(call timed,frame wrap,$(MAKE) bench-wrap WRAP_SRC=$(ECO_SRC)) || status=1; \
 	  $(call timed,Liberty check,$(MAKE) liberty-check) || status=1; \
 	  $(call timed,functional scan exceptions,$(MAKE) scan-func-check) || status=1; \
 	  $(call timed,clock slew,$(MAKE) clock-slew) || status=1; \
@@ -378,7 +439,7 @@ targets-check-bad:
 # pins, and every scan enable must follow scan_en without inversion; at the top, each partition's
 # scan_out must reach only scan data pins, partitions' scan_in pins and the top's scan outputs.
 SCAN_FUNC_NETLIST ?= $(PART_FINAL).v
-SCAN_FUNC_TOP_NETLIST ?= $(TOP_FINAL).v
+SCAN_FUNC_TOP_NETLIST ?= $(ECO_FINAL).v
 SCAN_FUNC_BAD := build/checks/scan_func_bad
 .PHONY: scan-func-check scan-func-check-bad
 scan-func-check:
@@ -488,8 +549,8 @@ integration-figures:
 # Antennas of the merged top, partitions included, with no credit for a diode
 # that only a higher metal reaches
 .PHONY: antenna-strict antenna-strict-bad
-antenna-strict: final-top
-	$(PYTHON) scripts/antenna_strict.py --gds $(TOP_FINAL).gds --top $(TOP) --out build/antenna
+antenna-strict: final-eco
+	$(PYTHON) scripts/antenna_strict.py --gds $(ECO_FINAL).gds --top $(TOP) --out build/antenna
 
 antenna-strict-bad:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
@@ -524,7 +585,8 @@ synth-units-top: $(TOP_DIR)/rtl.f abstract-part
 # The radio frame's natural wrap at the ports, a run too long for the sign-off
 # command's testbench time. The bad input must fail on its planted sample.
 WRAP_DIR := build/checks/wrap
-WRAP_FILES = $(SRAM_MODEL_FILES) $(RTL) tb/cells/sg13g2_slgcp_1.sv tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv
+WRAP_SRC ?= .
+WRAP_FILES = $(SRAM_MODEL_FILES) $(addprefix $(WRAP_SRC)/,$(RTL) tb/cells/sg13g2_slgcp_1.sv tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv)
 .PHONY: bench-wrap-build bench-wrap-case bench-wrap bench-wrap-bad
 
 bench-wrap-build:
@@ -537,8 +599,8 @@ bench-wrap-build:
 # The case is 8 MB, so the model writes it here rather than into tests/cases
 bench-wrap-case:
 	@mkdir -p $(WRAP_DIR)/cases
-	$(PYTHON) model/generate.py --out $(WRAP_DIR)/cases wrap
-	$(PYTHON) model/generate.py --check --out $(WRAP_DIR)/cases wrap
+	$(PYTHON) $(WRAP_SRC)/model/generate.py --out $(WRAP_DIR)/cases wrap
+	$(PYTHON) $(WRAP_SRC)/model/generate.py --check --out $(WRAP_DIR)/cases wrap
 
 bench-wrap: bench-wrap-build bench-wrap-case
 	@echo "bench-wrap: 155 blocks through the wrap, log in $(WRAP_DIR)/wrap.log"
@@ -823,7 +885,7 @@ mutant-arbiter-proof-bad:
 VIEWS_DIR := build/views
 VIEW_MODES := func shift
 VIEW_LEVELS := $(PART) $(TOP)
-view_final = $(if $(filter $(PART),$(1)),$(PART_FINAL),$(TOP_FINAL))
+view_final = $(if $(filter $(PART),$(1)),$(PART_FINAL),$(ECO_FINAL))
 view_part_lib = $(VIEWS_DIR)/$(PART)/$(PART)_$(1).lib
 view_extra_libs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),EXTRA_LIBS_$(corner)=$(call view_part_lib,$(corner))))
 view_extra_inputs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),$(call view_part_lib,$(corner))))

@@ -14,7 +14,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flat_timing import REFERENCE_VARIABLES, Unreadable, group_of, read_budgets, top_references  # noqa: E402
+from flat_timing import REFERENCE_VARIABLES, Unreadable, group_of, read_budgets, run_dir, top_references  # noqa: E402
 
 PART = "hpic_part"
 TOP = "hpic_top"
@@ -521,7 +521,7 @@ def main():
                              "fit: hold the table's measured shares to the SDC's budgets of each mode")
     parser.add_argument("--sdc", default=f"constraints/{PART}.sdc")
     parser.add_argument("--part-run", default=f"build/signoff/{PART}", help="the partition's sign-off run folder")
-    parser.add_argument("--top-run", default=f"build/signoff/{TOP}", help="the top's sign-off run folder")
+    parser.add_argument("--top-run", default=str(run_dir(TOP)), help="the top's sign-off run folder")
     parser.add_argument("--flat", default="build/flat/final", help="the flat timing run folder")
     parser.add_argument("--part-name", help="the partition run's name in the run records")
     parser.add_argument("--top-name", help="the top run's name in the run records")

@@ -33,7 +33,7 @@ def level_inputs(level, corner, args):
         part, part_spefs, _ = flat_timing.level_inputs(flat_timing.PART, "final", None, {c: None for c in CORNERS})
         return {"SLEW_TOP_NETLIST": top, "SLEW_PART_NETLIST": part,
                 "SLEW_TOP_SPEF": top_spefs[corner], "SLEW_PART_SPEF": part_spefs[corner]}
-    run = Path(f"build/signoff/{level}")
+    run = flat_timing.run_dir(level)
     files = {"SLEW_ODB": Path(args.odb) if args.odb else run / "layout/final.odb",
              "SLEW_SPEF": Path(args.spef) if args.spef else run / f"parasitics/{CORNERS[corner]}.spef"}
     if args.netlist:
@@ -154,7 +154,7 @@ def main():
                     files = {} if args.tables_only else level_inputs(level, corner, args)
                     # Give flat sessions the top's own reference registers, as flat timing does
                     if level == "flat" and not args.tables_only:
-                        files.update(flat_timing.top_references(f"build/signoff/{flat_timing.TOP}", mode, corner))
+                        files.update(flat_timing.top_references(str(flat_timing.run_dir(flat_timing.TOP)), mode, corner))
                     sessions.append((level, mode, corner, sdc, files))
     except (OSError, ValueError, flat_timing.Unreadable, Unreadable) as error:
         say(f"FAIL cannot read the inputs: {error}")

@@ -46,10 +46,24 @@ def say(text):
     print(f"flat_timing: {text}", flush=True)
 
 
+def layout_dir(name):
+    """A level's flow folder; HPIC_TOP_LAYOUT names the top's where it is another, such as the ECO's."""
+    if name == TOP and os.environ.get("HPIC_TOP_LAYOUT"):
+        return Path(os.environ["HPIC_TOP_LAYOUT"])
+    return Path(f"build/{name}")
+
+
+def run_dir(name):
+    """A level's sign-off run folder; HPIC_TOP_RUN names the top's where it is another."""
+    if name == TOP and os.environ.get("HPIC_TOP_RUN"):
+        return Path(os.environ["HPIC_TOP_RUN"])
+    return Path(f"build/signoff/{name}")
+
+
 def level_inputs(name, stage, netlist, spefs):
     """The netlist and per-corner SPEF of one level, and where they came from."""
     if stage == "placed":
-        netlist = Path(netlist or f"build/{name}/3_place.v")
+        netlist = Path(netlist or layout_dir(name) / "3_place.v")
         if not netlist.is_file():
             raise Unreadable(f"no placed netlist {netlist}")
         return netlist, {corner: None for corner in CORNERS}, "placed database"
@@ -62,11 +76,11 @@ def level_inputs(name, stage, netlist, spefs):
         return Path(netlist), chosen, "given on the command line"
 
     # Take the sign-off run's layout first, then the flow's own final stage
-    signoff = Path(f"build/signoff/{name}")
+    signoff = run_dir(name)
     candidates = [(signoff / "layout/final.v",
                    {corner: signoff / f"parasitics/{full}.spef" for corner, full in CORNERS.items()},
                    "sign-off run")]
-    flow = Path(f"build/{name}")
+    flow = layout_dir(name)
     flow_spefs = {}
     for corner, full in CORNERS.items():
         found = sorted(path for path in flow.glob("6_final*.spef") if corner in path.name or full in path.name)
@@ -177,8 +191,8 @@ def estimate(out, defs):
 
 def provenance(name):
     """Whether the sign-off run's layout is the flow's present final layout, and in what words."""
-    report = Path(f"build/signoff/{name}/report.json")
-    layout = Path(f"build/{name}/6_final.def")
+    report = run_dir(name) / "report.json"
+    layout = layout_dir(name) / "6_final.def"
     if not report.is_file():
         return False, f"{report} is missing, so the layout that the run read is unknown"
     recorded = json.loads(report.read_text()).get("inputs", {}).get(str(layout))
@@ -335,7 +349,7 @@ def main():
     parser.add_argument("--accept-stale", action="store_true",
                         help="time a sign-off run's layout even where it is not the flow's present one")
     parser.add_argument("--tables-only", action="store_true", help="only rebuild the tables from an earlier run")
-    parser.add_argument("--top-run", default=f"build/signoff/{TOP}",
+    parser.add_argument("--top-run", default=str(run_dir(TOP)),
                         help="the top's sign-off run, whose resolved constraints give the port delays' reference")
     for level in ("top", "part"):
         parser.add_argument(f"--{level}-netlist")
@@ -390,7 +404,7 @@ def main():
     if args.stage == "placed" and not args.tables_only:
         try:
             names = {"top": TOP, "part": PART}
-            files = [inputs[level][0] for level in names] + [Path(f"build/{name}/3_place.def") for name in names.values()]
+            files = [inputs[level][0] for level in names] + [layout_dir(name) / "3_place.def" for name in names.values()]
             copies = snapshot(files, out / "inputs")
         except (OSError, Unreadable) as error:
             say(f"FAIL cannot copy the placed databases: {error}")

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flat_timing import Unreadable, group_of, read_budgets  # noqa: E402
+from flat_timing import Unreadable, group_of, layout_dir, read_budgets, run_dir  # noqa: E402
 from targets_check import ir_drops  # noqa: E402
 
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
@@ -217,10 +217,10 @@ def latency(path):
 def main():
     parser = argparse.ArgumentParser(description="Figures of the integration notes, read from the built layouts and runs")
     parser.add_argument("--part-lef", default="build/hpic_part/hpic_part.lef")
-    parser.add_argument("--top-def", default="build/hpic_top/6_final.def")
+    parser.add_argument("--top-def", default=str(layout_dir("hpic_top") / "6_final.def"))
     parser.add_argument("--part-sdc", default="constraints/hpic_part.sdc")
     parser.add_argument("--part-report", default="build/signoff/hpic_part/report.json")
-    parser.add_argument("--top-report", default="build/signoff/hpic_top/report.json")
+    parser.add_argument("--top-report", default=str(run_dir("hpic_top") / "report.json"))
     parser.add_argument("--latency", default="build/flat/final/func_slow/latency.tsv")
     parser.add_argument("--scan-part", default="build/integration/scan_part.log")
     parser.add_argument("--scan-top", default="build/integration/scan_top.log")

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -353,7 +354,7 @@ def main():
     command.set_defaults(run=clock_tree)
 
     command = commands.add_parser("channels", help="channels between the partitions and their order")
-    command.add_argument("--def", dest="def_file", default="build/hpic_top/6_final.def")
+    command.add_argument("--def", dest="def_file", default=os.environ.get("HPIC_TOP_LAYOUT", "build/hpic_top") + "/6_final.def")
     command.add_argument("--part-lef", default="build/hpic_part/hpic_part.lef")
     command.add_argument("--part", default="hpic_part")
     command.set_defaults(run=channels)
@@ -367,7 +368,7 @@ def main():
     command.set_defaults(run=utilization)
 
     command = commands.add_parser("ir_share", help="static IR drop of both levels on each rail")
-    command.add_argument("--top-report", default="build/signoff/hpic_top/report.json")
+    command.add_argument("--top-report", default=os.environ.get("HPIC_TOP_RUN", "build/signoff/hpic_top") + "/report.json")
     command.add_argument("--part-report", default="build/signoff/hpic_part/report.json")
     command.set_defaults(run=ir_share)
 

@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flat_timing import REFERENCE_VARIABLES, Unreadable, top_references  # noqa: E402
+from flat_timing import REFERENCE_VARIABLES, Unreadable, run_dir, top_references  # noqa: E402
 from rebudget import VIEW_FLOOR, number, read_table  # noqa: E402
 
 PART = "hpic_part"
@@ -260,7 +260,7 @@ def summarize(results):
 def main():
     parser = argparse.ArgumentParser(description="Top on the partition's views against flat timing, at every partition pin")
     parser.add_argument("--out", type=Path, default=Path("build/view_check"))
-    parser.add_argument("--top-run", type=Path, default=Path(f"build/signoff/{TOP}"))
+    parser.add_argument("--top-run", type=Path, default=run_dir(TOP))
     parser.add_argument("--part-run", type=Path, default=Path(f"build/signoff/{PART}"))
     parser.add_argument("--view-dir", type=Path, default=Path(f"build/{PART}"))
     parser.add_argument("--table", type=Path, default=Path("runs/budget-table.csv"))
