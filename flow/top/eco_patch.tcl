@@ -256,42 +256,47 @@ proc pin_point {iterm} {
   return [lrange [$inst getLocation] 0 1]
 }
 
-set placed [dict create]
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+proc pull_cells {cells passes} {
+  global placed
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
-        set point [pin_point $other]
-        if {$point ne ""} {
-          lappend xs [lindex $point 0]
-          lappend ys [lindex $point 1]
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} {
+            continue
+          }
+          set point [pin_point $other]
+          if {$point ne ""} {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend xs [$box xMin]
+          lappend ys [$box yMin]
         }
       }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
+      if {[llength $xs] == 0} {
+        continue
       }
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
     }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
   }
 }
+
+set placed [dict create]
+pull_cells $new_cells 4
 foreach inst $new_cells {
   if {![dict exists $placed [$inst getName]]} {
     error "eco: [$inst getName] has no placed connection to take a place from"
@@ -328,12 +333,25 @@ foreach inst $new_registers {
       error "eco: no net with room for [$inst getName]/$pin"
     }
     [$inst findITerm $pin] connect [[$chosen findITerm $pin] getNet]
+
+    # stand beside the register whose clock leaf it shares, so that the
+    # leaf's new wire stays short
     if {$pin eq "CLK"} {
       dict set clock_sibling [$inst getName] [$chosen getName]
+      $inst setLocation {*}[lrange [$chosen getLocation] 0 1]
     }
     eco_note "[$inst getName]/$pin shares [[[$chosen findITerm $pin] getNet] getName] with [$chosen getName]"
   }
 }
+
+# Pull the new logic toward the registers' new places
+set logic {}
+foreach inst $new_cells {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend logic $inst
+  }
+}
+pull_cells $logic 4
 
 # Legalize the new cells only
 set names [lmap inst $new_cells {$inst getName}]
