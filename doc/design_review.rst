@@ -158,3 +158,144 @@ of the top-level testbench.
      - Each word goes at once into a per-user store for the next two blocks;
        earlier words are discarded and counted as early.
      - ``+test=late`` (early word of one user ahead of an on-time word of another)
+
+Release 1.3 antenna enables
+---------------------------
+
+The per-antenna cancellation enable (``CTRL[11:8]``, an ECO on the release 1.2
+top) was reviewed from the requirements and from the specification, the
+interface and the RTL patch as changed. The frozen testbench and two short
+directed simulations of the patched RTL were run. No layout, timing or
+sign-off of the ECO exists yet. The fixes below are proposed and none has been
+applied. The runs in the last column are to be written, and rows marked none
+were found sound but still need their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - APB3 writes whole words, and a release 1.2 host writes 0 to the bits
+       that 1.2 ignored (``CTRL`` = 0x00000001, or enable and scale as the
+       model's cases write them). The commit then clears all four enables, so
+       nothing is cancelled and no error is given. The frozen testbench on the
+       patched RTL fails ``+test=saturate_enable`` and ``+test=reset_apb`` with
+       uncancelled samples, and both pass on the frozen RTL. The statement that
+       setting ``CTRL[0]`` alone cancels all four antennas is false.
+     - high
+     - Reverse the sense: ``CTRL[11:8]`` as per-antenna bypass bits, reset 0,
+       and ``cfg_enable & ~bypass[K]`` at each partition. The other choice is a
+       new register at an unmapped address.
+     - every model case on the ECO sources with the 1.2 writes unchanged;
+       ``+test=antenna_mask`` (all 16 masks)
+   * - E2
+     - ``CTRL`` now reads 0x00000F00 after either reset, where 1.2 read 0. The
+       register table states this, but the testbench's reset read-back checks
+       and 1.2 host diagnostics expect 0.
+     - low
+     - None needed once E1 makes the field reset to 0. Otherwise update the
+       expectations and the release notes.
+     - ``+test=reset_apb``, ``+test=reset_mix`` (read in the first cycle after
+       each reset)
+   * - E3
+     - After an APB reset alone ``CTRL`` reads 0xF00 while the core still uses
+       the committed mask, and after a core reset alone it reads the old copy
+       while all enables are off. A read-modify-write of one enable bit after an
+       APB reset commits ``CTRL[0]`` = 0 and the zeroed user table.
+     - low
+     - State in the interface (Settings) that after an APB reset ``CTRL``,
+       ``LEAD`` and the user table read their defaults and must all be written
+       before the next commit.
+     - ``+test=reset_apb`` (read-modify-write after an APB reset)
+   * - E4
+     - The readout registers the scale and then the shifted word, so a sample
+       in the first cycle after the shadow load gets the new enables with the
+       old scale. In simulation, enable 0 to 1 with scale 4 to 2 subtracted the
+       word shifted by 4. The interface's rule that the whole committed value
+       applies from that sample is false for ``CTRL[7:4]``.
+     - low
+     - In the interface, make the scale apply from the first sample whose valid
+       cycle starts one cycle after the load.
+     - ``+test=antenna_commit`` (load at -2 to +2 cycles around a sample)
+   * - E5
+     - Commits in mid-slot, in mid-block, during a resync suppression and
+       during the post-reset clear. All four partitions register the same
+       shadows at the same edge. Only the subtraction is gated, so buffer reads
+       and clears, credits, jobs and ``CNT_SYNC`` are unaffected. A disabled
+       antenna counts no saturation.
+     - none
+     - None needed. The interface should say that ``CNT_SAT`` stops for a
+       disabled antenna.
+     - ``+test=antenna_commit`` (per-antenna model comparison, same switching
+       sample, ``CNT_SAT``, ``PERF_JOBS``, ``RTT``)
+   * - E6
+     - A core reset ends a pending ``CMD[0]`` write with PSLVERR, except when
+       it is asserted in the last ``pclk`` cycle, after PREADY has risen. The
+       write then ends OKAY while the shadows are back at their defaults.
+     - low
+     - State the exception in the interface (Settings).
+     - ``+test=reset_mix`` (``rst_n`` in every cycle of a ``CMD[0]`` write)
+   * - E7
+     - An APB reset during a commit changes the held settings while the core
+       may be loading them. Each shadow bit can then take its old, new or
+       default value, or go metastable, where the interface names only old,
+       new or some defaults.
+     - low
+     - Describe the outcome as any mix bit by bit, and keep the rule to commit
+       again.
+     - ``+test=reset_mix`` (``presetn`` at every offset, then a new commit)
+   * - E8
+     - The crossing of the new field. ``set_antenna`` falls under the qualified
+       settings entry and ``cfg_antenna`` under the core side's bound. The field
+       is held by the stalled bus and loaded at the same edge as enable and
+       scale, and both copies reset to 0xF.
+     - none
+     - None needed, provided the ECO keeps the register names.
+     - crossing check of the ECO's sign-off run
+   * - E9
+     - The AND gate adds four new startpoints and splits the shared
+       ``cfg_enable`` net. In release 1.2 the top's hold share at ``u_part0``
+       was 0.416 ns against the 0.20 ns minimum, and a ``cfg_antenna`` flop or
+       AND placed near the pin can fall under it. Setup had 2.04 ns to spare.
+     - medium
+     - Place the AND gates beside the shadow flop or pad for hold, then measure.
+     - flat timing of the ECO layout over all four instances in both modes;
+       ``make budget-fit`` on it
+   * - E10
+     - The eight new flops must join chain 9 (``set_antenna``) and chain 8
+       (``cfg_antenna``) by hand. The floorplan check neither checks one clock
+       per chain nor counts a flop left unswapped. The functional scan check
+       needs a netlist without assign statements and every SCE driven from
+       ``scan_en``.
+     - low
+     - Splice each flop beside a placed neighbour of its own clock, and add a
+       clock-per-chain check.
+     - scan shift of the ECO netlist (chains 8 and 9 of 4,855 and 593 flops);
+       ``make scan-func-check`` on it
+   * - E11
+     - No sign-off configuration exists for the ECO, the design description
+       still lists the frozen sources, and the model has no antenna field. E8
+       to E10 therefore have no run, and no masked antenna has expected outputs.
+     - medium
+     - Add the ECO's configuration (same limits, a frozen table, the patched
+       sources), and a model patch in ``eco/``.
+     - the ECO's sign-off run
+   * - E12
+     - The interface gives the settings rule twice ("within a few cycles" under
+       Collisions and the exact rule under Settings), and the integration notes'
+       scan figures are those of release 1.2.
+     - low
+     - Keep the rule in Settings only, and update the figures from the ECO
+       build.
+     - scan shift of the ECO netlist
+   * - E13
+     - Unmapped bits and PSLVERR. ``CTRL[3:1]`` and ``[31:12]`` still read 0,
+       and every ``CTRL`` value is accepted, during a core reset too.
+     - none
+     - None needed.
+     - register run (all ones to ``CTRL`` reads 0x00000FF1)
