@@ -164,11 +164,11 @@ Release 1.3 antenna enables
 
 The per-antenna cancellation enable (``CTRL[11:8]``, an ECO on the release 1.2
 top) was reviewed from the requirements and from the specification, the
-interface and the RTL patch as changed. The frozen testbench and two short
-directed simulations of the patched RTL were run. No layout, timing or
-sign-off of the ECO exists yet. The fixes below are proposed and none has been
-applied. The runs in the last column are to be written, and rows marked none
-were found sound but still need their run.
+interface and the RTL patch as changed, before the testbench's new checks were
+written. The frozen testbench and two short directed simulations of the patched
+RTL were run for the review. Runs named ``+test=NAME`` are runs of the patched
+top-level testbench; ``antenna``, ``antenna_commit`` and ``antenna_reset``
+follow ``saturate_enable``, ``bounds`` and ``reset_apb`` in the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -181,47 +181,44 @@ were found sound but still need their run.
      - Covered by
    * - E1
      - APB3 writes whole words, and a release 1.2 host writes 0 to the bits
-       that 1.2 ignored (``CTRL`` = 0x00000001, or enable and scale as the
-       model's cases write them). The commit then clears all four enables, so
-       nothing is cancelled and no error is given. The frozen testbench on the
-       patched RTL fails ``+test=saturate_enable`` and ``+test=reset_apb`` with
-       uncancelled samples, and both pass on the frozen RTL. The statement that
-       setting ``CTRL[0]`` alone cancels all four antennas is false.
+       that 1.2 ignored (``CTRL`` = 0x00000001, or 0x00000041 as the model's
+       cases wrote it). The commit then clears all four enables, so nothing is
+       cancelled and no error is given. The release 1.2 testbench fails 11 of
+       its 12 runs on the patched RTL for this reason.
      - high
-     - Reverse the sense: ``CTRL[11:8]`` as per-antenna bypass bits, reset 0,
-       and ``cfg_enable & ~bypass[K]`` at each partition. The other choice is a
-       new register at an unmapped address.
-     - every model case on the ECO sources with the 1.2 writes unchanged;
-       ``+test=antenna_mask`` (all 16 masks)
+     - The field keeps the definition that the release asks for (enables,
+       reset 0xF), since bypass bits would change the register's meaning. The
+       interface (Settings) now states that a whole-word write must carry the
+       field and gives 0x00000F01; the cases write it. A release 1.2 driver
+       must be changed, which the README lists.
+     - ``+test=antenna`` (every value of the field with ``CTRL[0]`` set and
+       clear); every model case, with the field written
    * - E2
-     - ``CTRL`` now reads 0x00000F00 after either reset, where 1.2 read 0. The
-       register table states this, but the testbench's reset read-back checks
-       and 1.2 host diagnostics expect 0.
+     - ``CTRL`` now reads 0x00000F00 after either reset, where 1.2 read 0.
      - low
-     - None needed once E1 makes the field reset to 0. Otherwise update the
-       expectations and the release notes.
-     - ``+test=reset_apb``, ``+test=reset_mix`` (read in the first cycle after
-       each reset)
+     - The register table and Settings give the reset value; the testbench's
+       reset read-back expects it.
+     - ``+test=reset_apb``, ``+test=reset_mix``, ``+test=antenna_reset``
+       (read in the first ``pclk`` cycle after ``presetn``)
    * - E3
      - After an APB reset alone ``CTRL`` reads 0xF00 while the core still uses
-       the committed mask, and after a core reset alone it reads the old copy
-       while all enables are off. A read-modify-write of one enable bit after an
-       APB reset commits ``CTRL[0]`` = 0 and the zeroed user table.
+       the committed settings, so a read-modify-write of one enable bit commits
+       ``CTRL[0]`` = 0 and the zeroed user table.
      - low
-     - State in the interface (Settings) that after an APB reset ``CTRL``,
+     - The interface (Settings) states that after an APB reset ``CTRL``,
        ``LEAD`` and the user table read their defaults and must all be written
        before the next commit.
-     - ``+test=reset_apb`` (read-modify-write after an APB reset)
+     - ``+test=antenna_reset`` (the field and the other settings written on
+       the read-back value after ``presetn``, workload checked against the
+       model)
    * - E4
      - The readout registers the scale and then the shifted word, so a sample
-       in the first cycle after the shadow load gets the new enables with the
-       old scale. In simulation, enable 0 to 1 with scale 4 to 2 subtracted the
-       word shifted by 4. The interface's rule that the whole committed value
-       applies from that sample is false for ``CTRL[7:4]``.
+       in the first cycles after the shadow load gets the new enables with the
+       old scale.
      - low
-     - In the interface, make the scale apply from the first sample whose valid
-       cycle starts one cycle after the load.
-     - ``+test=antenna_commit`` (load at -2 to +2 cycles around a sample)
+     - The interface (Settings) says that the scale can apply one sample
+       later than the enables.
+     - not covered: no commit of the testbench changes the scale
    * - E5
      - Commits in mid-slot, in mid-block, during a resync suppression and
        during the post-reset clear. All four partitions register the same
@@ -229,73 +226,77 @@ were found sound but still need their run.
        and clears, credits, jobs and ``CNT_SYNC`` are unaffected. A disabled
        antenna counts no saturation.
      - none
-     - None needed. The interface should say that ``CNT_SAT`` stops for a
-       disabled antenna.
-     - ``+test=antenna_commit`` (per-antenna model comparison, same switching
-       sample, ``CNT_SAT``, ``PERF_JOBS``, ``RTT``)
+     - The interface (Settings) states that a passing antenna counts no
+       saturation.
+     - ``+test=antenna_commit`` (13 commits at random phases, every antenna
+       against the model with the old and new setting, one switching sample
+       for all four); ``+test=antenna`` (``CNT_SAT`` 0 while antenna 3 passes,
+       28 once it cancels)
    * - E6
      - A core reset ends a pending ``CMD[0]`` write with PSLVERR, except when
        it is asserted in the last ``pclk`` cycle, after PREADY has risen. The
        write then ends OKAY while the shadows are back at their defaults.
      - low
-     - State the exception in the interface (Settings).
-     - ``+test=reset_mix`` (``rst_n`` in every cycle of a ``CMD[0]`` write)
+     - The interface (Settings) states the exception.
+     - ``+test=antenna_reset`` (``rst_n`` at each of 22 cycles of a commit,
+       PSLVERR required before PREADY, then a commit once ``STATUS[0]`` clears)
    * - E7
      - An APB reset during a commit changes the held settings while the core
        may be loading them. Each shadow bit can then take its old, new or
-       default value, or go metastable, where the interface names only old,
-       new or some defaults.
+       default value, or settle either way.
      - low
-     - Describe the outcome as any mix bit by bit, and keep the rule to commit
-       again.
-     - ``+test=reset_mix`` (``presetn`` at every offset, then a new commit)
+     - The interface (Settings) describes the outcome bit by bit and keeps the
+       rule to commit again.
+     - ``+test=antenna_reset`` (``presetn`` at each of 22 cycles of a commit,
+       then a commit that must succeed); the outputs between the two are not
+       checked
    * - E8
      - The crossing of the new field. ``set_antenna`` falls under the qualified
        settings entry and ``cfg_antenna`` under the core side's bound. The field
        is held by the stalled bus and loaded at the same edge as enable and
        scale, and both copies reset to 0xF.
      - none
-     - None needed, provided the ECO keeps the register names.
-     - crossing check of the ECO's sign-off run
+     - None needed; the ECO keeps the register names of the resynthesized
+       netlist.
+     - crossings check of the ECO's sign-off run
    * - E9
      - The AND gate adds four new startpoints and splits the shared
-       ``cfg_enable`` net. In release 1.2 the top's hold share at ``u_part0``
-       was 0.416 ns against the 0.20 ns minimum, and a ``cfg_antenna`` flop or
-       AND placed near the pin can fall under it. Setup had 2.04 ns to spare.
+       ``cfg_enable`` net; a ``cfg_antenna`` flop or AND gate placed near a pin
+       could take hold below the partition's 0.20 ns minimum share.
      - medium
-     - Place the AND gates beside the shadow flop or pad for hold, then measure.
-     - flat timing of the ECO layout over all four instances in both modes;
-       ``make budget-fit`` on it
+     - The gates stand beside the shadow flops, and the ECO's repairs buffer
+       the long nets to the partitions.
+     - flat timing of the ECO'd top (setting inputs' worst hold slack 0.460 ns
+       at ``u_part0``, setup 3.268 ns at ``u_part3``); the ECO's shares in the
+       budget record
    * - E10
-     - The eight new flops must join chain 9 (``set_antenna``) and chain 8
-       (``cfg_antenna``) by hand. The floorplan check neither checks one clock
-       per chain nor counts a flop left unswapped. The functional scan check
-       needs a netlist without assign statements and every SCE driven from
-       ``scan_en``.
+     - The eight new flops must join the ``clk`` chain (``cfg_antenna``) and the
+       ``pclk`` chain (``set_antenna``), and no check counts one per chain.
      - low
-     - Splice each flop beside a placed neighbour of its own clock, and add a
-       clock-per-chain check.
-     - scan shift of the ECO netlist (chains 8 and 9 of 4,855 and 593 flops);
-       ``make scan-func-check`` on it
+     - The ECO stage puts each new register on the chain of its clock, ahead
+       of the nearest chained register that no synchronizer stage feeds. A
+       check of one clock per chain was not added.
+     - scan shift of the ECO'd netlist (chains 8 and 9 of 4,855 and 593
+       flops, all 26,868 scan flops on a chain); ``make scan-func-check`` on
+       it (5,448 scan flops, every register of the resynthesized netlist)
    * - E11
-     - No sign-off configuration exists for the ECO, the design description
-       still lists the frozen sources, and the model has no antenna field. E8
-       to E10 therefore have no run, and no masked antenna has expected outputs.
+     - No sign-off configuration existed for the ECO, the design description
+       listed the frozen sources, and the model had no antenna field.
      - medium
-     - Add the ECO's configuration (same limits, a frozen table, the patched
-       sources), and a model patch in ``eco/``.
+     - The ECO's own configuration (the top's limits, a frozen table, the
+       patched sources), ``eco/design.json`` and the model patch.
      - the ECO's sign-off run
    * - E12
-     - The interface gives the settings rule twice ("within a few cycles" under
-       Collisions and the exact rule under Settings), and the integration notes'
-       scan figures are those of release 1.2.
+     - The interface gives the settings rule twice, and the integration
+       notes' scan figures are those of release 1.2.
      - low
-     - Keep the rule in Settings only, and update the figures from the ECO
-       build.
-     - scan shift of the ECO netlist
+     - The exact rule stands in Settings; the integration notes take the
+       ECO's figures.
+     - scan shift of the ECO'd netlist
    * - E13
      - Unmapped bits and PSLVERR. ``CTRL[3:1]`` and ``[31:12]`` still read 0,
        and every ``CTRL`` value is accepted, during a core reset too.
      - none
      - None needed.
-     - register run (all ones to ``CTRL`` reads 0x00000FF1)
+     - not covered by a new test; ``+test=antenna`` writes every value of the
+       field but no other unmapped bit

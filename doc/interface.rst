@@ -255,6 +255,10 @@ while the core may be taking it, each shadow bit can then hold its old value,
 its new value or its default, and a bit caught in the change can settle either
 way, so commit again after the reset.
 
+After an APB reset alone, ``CTRL`` (0x00000F00), ``LEAD`` and the user table
+read their defaults while the core keeps the settings it last committed, so
+write all of them again before the next commit.
+
 A user becomes active when the regenerator writes its frame-start block with
 its committed enable set, and inactive at the first block written with the
 enable clear. Its scrambling code restarts at the frame-start block of every
