@@ -132,7 +132,7 @@ final-part-layout: eco-part
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
 TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
-  synth-eco eco-patch eco-place final-eco
+  synth-eco eco-patch eco-place final-eco picture-eco
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -290,6 +290,17 @@ picture-top-final: final-top
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
+# The ECO's changed region for its run record: added cells red, removed blue,
+# the read-data registers orange; the whole change and the top's region
+ECO_PICTURE_LEFS = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)
+.PHONY: picture-eco
+picture-eco: final-eco
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_FINAL).def --final $(ECO_FINAL).def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --select 'u_apb.u_regs.rdata*' --width 500 --out runs/hpic_top_eco.png
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_FINAL).def --final $(ECO_FINAL).def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --select 'u_apb.u_regs.rdata*' --width 900 --area 23 170 1140 740 \
+	  --out runs/hpic_top_eco_region.png
+
 # Small pictures of both placed levels for the run records
 .PHONY: run-pictures
 run-pictures: place-part place-top
@@ -328,7 +339,7 @@ eco_synth_env = $(subst SYNTH_FILE_LIST=$(TOP_DIR)/rtl.f,SYNTH_FILE_LIST=$(ECO_D
 synth-eco: eco-sources abstract-part
 	@mkdir -p $(ECO_DIR)/reports
 	@printf '%s\n' $(ECO_RTL) > $(ECO_DIR)/rtl.f
-	$(call stage,$(ECO_NETLIST),build/eco/applied.txt $(TOP_SDC_FILES) $(ECO_DIR)/rtl.f tools/synth.tcl tools/tools.mk \
+	$(call stage,$(ECO_NETLIST),$(ECO_RTL) $(TOP_SDC_FILES) $(ECO_DIR)/rtl.f tools/synth.tcl tools/tools.mk \
 	  $(PART_VIEW_LEF) $(call PART_VIEW_LIB,slow),\
 	  $(eco_synth_env) $(call synth_run,$(ECO_DIR)/logs/1_synth.log) && $(log_check) synth $(ECO_DIR)/logs/1_synth.log)
 
@@ -996,9 +1007,10 @@ ci-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate.py --check
 
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/$(PART).toml --only lock,design,bench,coverage
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage
 
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
