@@ -362,7 +362,7 @@ eco-patch: synth-eco final-top
 
 eco-place: eco-patch
 	$(call stage,$(ECO_PATCHED).odb,flow/top/eco_patch.tcl flow/top/settings.tcl $(TOP_STAGE_INPUTS) $(TOP_FINAL).odb $(ECO_PATCH),\
-	  $(eco_env) $(top_repair_env) DB_IN=$(TOP_FINAL).odb STAGE_OUT=$(ECO_PATCHED) ECO_PATCH=$(ECO_PATCH) \
+	  $(eco_env) REPORTS=$(ECO_DIR)/reports/patch $(top_repair_env) DB_IN=$(TOP_FINAL).odb STAGE_OUT=$(ECO_PATCHED) ECO_PATCH=$(ECO_PATCH) \
 	  $(call pnr_run,flow/top/eco_patch.tcl,$(ECO_DIR)/logs/5_patch.log) && \
 	  $(log_check) layout $(ECO_DIR)/logs/5_patch.log)
 
@@ -548,6 +548,20 @@ budget-table-bad:
 budget-fit:
 	@mkdir -p build/budget
 	$(PYTHON) scripts/budget_table.py fit 2>&1 | tee build/budget/fit.log; exit $${PIPESTATUS[0]}
+
+# The ECO'd top's shares in a copy of the budget table, whose own before and
+# after columns stay those of the rebudget, then held to each mode's budgets
+BUDGET_ECO_TABLE := runs/budget-table-eco.csv
+.PHONY: budget-eco
+budget-eco:
+	@mkdir -p build/budget_eco
+	cp runs/budget-table.csv build/budget_eco/budget-table.csv
+	$(PYTHON) scripts/budget_table.py after --table build/budget_eco/budget-table.csv --work build/budget_eco \
+	  --part-name $(BUDGET_PART_RUN) --top-name $(BUDGET_TOP_RUN) --flat-name $(BUDGET_FLAT_RUN) \
+	  --threads $(THREADS) 2>&1 | tee build/budget_eco/after.log; exit $${PIPESTATUS[0]}
+	$(PYTHON) scripts/budget_table.py fit --table build/budget_eco/budget-table.csv --work build/budget_eco \
+	  2>&1 | tee build/budget_eco/fit.log; status=$${PIPESTATUS[0]}; \
+	  cp build/budget_eco/budget-table.csv $(BUDGET_ECO_TABLE); exit $$status
 
 # Figures of the integration notes, from the final layouts and their runs
 .PHONY: integration-figures

@@ -226,10 +226,10 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "dec_data[11]", "dec_data[12]", "dec_da
 reason = "registers are word aligned, so the byte address bits are not decoded; the decoder word's bits 11 to 15 and 20 to 31 are reserved and ignored"
 
 # The ECO's own targets, derived from the patch's synthesized size in the run
-# record: 336 cone cells and 8 registers touching 502 nets
+# record: 350 cone cells and 8 registers touching 515 nets
 [[goal]]
 figure = "cells_added"
-max = 395
+max = 411
 
 [[goal]]
 figure = "cells_moved"
@@ -241,7 +241,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1506
+max = 1545
 
 [[goal]]
 figure = "cells_removed"
