@@ -291,7 +291,8 @@ picture-top-final: final-top
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
 # The ECO's changed region for its run record: added cells red, removed blue,
-# the read-data registers orange; the whole change and the top's region
+# the read-data registers orange; the whole change and the top's region. Then
+# the ECO'd top whole, as the README shows it
 ECO_PICTURE_LEFS = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)
 .PHONY: picture-eco
 picture-eco: final-eco
@@ -300,6 +301,9 @@ picture-eco: final-eco
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_FINAL).def --final $(ECO_FINAL).def \
 	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --select 'u_apb.u_regs.rdata*' --width 900 --area 23 170 1140 740 \
 	  --out runs/hpic_top_eco_region.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_IMAGE=runs/hpic_top_final.png \
+	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
+	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
 # Small pictures of both placed levels for the run records
 .PHONY: run-pictures
@@ -385,6 +389,9 @@ export HPIC_TOP_LAYOUT ?= $(ECO_DIR)
 export HPIC_TOP_RUN ?= build/signoff/$(ECO)
 ECO_XCHECK_RTL = $(addprefix $(ECO_SRC)/,$(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv))))
 ECO_XCHECK_TB = $(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv $(ECO_SRC)/tb/hpic_xcheck_tb.sv
+.PHONY: xcheck-eco
+xcheck-eco: eco-sources
+	$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)" XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco
 
 # Sign-off: every level and the ECO rebuilt to GDS, the sign-off command on the
 # partition and on the ECO'd top, then the project's own checks on the layout
@@ -407,7 +414,7 @@ signoff:
 	@$(call timed,views,$(MAKE) views-build)
 	@$(call timed,sign-off of $(PART),signoff run $(SIGNOFF_FLAGS) signoff/$(PART).toml)
 	@$(call timed,sign-off of $(ECO),signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml)
-	@$(call timed,four-state run,$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)")
+	@$(call timed,four-state run,$(MAKE) xcheck-eco)
 	@$(call timed,scan shift of $(PART),$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v)
 	@$(call timed,scan shift of $(ECO),$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(ECO_FINAL).v)
 	@status=0; \
