@@ -575,7 +575,7 @@ budget-eco:
 integration-figures:
 	@mkdir -p build/integration
 	$(MAKE) -s scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v > build/integration/scan_part.log
-	$(MAKE) -s scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v > build/integration/scan_top.log
+	$(MAKE) -s scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(ECO_FINAL).v > build/integration/scan_top.log
 	$(PYTHON) scripts/integration_figures.py 2>&1 | tee build/integration/figures.txt
 
 # Antennas of the merged top, partitions included, with no credit for a diode
