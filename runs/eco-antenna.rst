@@ -116,7 +116,7 @@ Coverage, lines / branches       99.12% / 96.94%       99.12% / 96.94%
 Clock slew, top's worst pin      0.220 ns              0.221 ns
 Insertion slow / typ / fast      3.004 / 1.940 /       3.004 / 1.947 /
                                  1.364 ns              1.368 ns
-DRC, LVS                         clean                 see below
+DRC, LVS                         clean                 clean
 ===============================  ====================  ====================
 
 The worst setup path is the chip memory's read into ``u_sched.chip_data``,
@@ -133,6 +133,33 @@ release 1.2's survivors 19, 95, 99 and 105, mutations of unchanged files
 renumbered by the patch, and the proofs listed in ``runs/function.rst``
 cover them. One mutant fell in the new logic (``cfg_enable`` stuck at 0 in
 partition 2's AND gate) and ``+test=antenna`` caught it.
+
+Checks of the ECO'd top
+-----------------------
+
+The sign-off command ran on the ECO's configuration in two runs on the same
+layout: every group but DRC and LVS (eco-signoff-1, SIGNOFF PARTIAL, 30
+passed, none failed, the record written), and DRC and LVS (eco-decks-1, 61
+minutes)::
+
+  PASS  frozen       7 of 7 items passed
+          note: placement: frozen.except allows 104 changes
+          note: clock_tree: frozen.except allows 8 changes
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  goals        10 of 10 items passed
+  PASS  lvs          12 of 12 items passed, 3672 s
+  PASS  drc          3 of 3 items passed, 3687 s
+
+The project's own checks passed on the ECO'd layout and the patched sources:
+the four-state run, scan shift through all ten chains (26,868 scan flops),
+flat timing (flat-eco-1), every target check, the clock slew at every clock
+pin (clock-slew-eco-1, 18 of 18 sessions, 0.221 ns at the top's worst pin),
+the view check (view-check-eco-1, 4,408 judged figures within their margins,
+17.7 ps at most against 40.1 ps), the Liberty check of the ECO'd top's
+views (6 of 6), the functional scan exceptions on the ECO'd netlist, the
+frame's natural wrap on the patched sources and the strict antenna check of
+the merged GDS (0 markers).
 
 What failed on the way
 ----------------------

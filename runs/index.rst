@@ -111,6 +111,15 @@ liberty-J                       both       Liberty       --         --         -
 antenna-strict-J                hpic_top   antennas      --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 top-drc-extra-J                 hpic_top   DRC           --         --         --         --        0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.2-J                   both       make signoff  +0.217     0          +0.075     0         0      --           `Sign-off runs <signoff-runs.rst>`_
+eco-13                          hpic_top   ECO           +0.134     0          +0.076     --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
+eco-signoff-1                   hpic_top   sign-off      +0.183     0          +0.077     0         --     608,613      `Release 1.3 ECO <eco-antenna.rst>`_
+eco-decks-1                     hpic_top   DRC, LVS      --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
+flat-eco-1                      both       flat timing   +0.183     0          +0.068     --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
+clock-slew-eco-1                both       clock slew    --         --         --         --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
+budget-eco-1                    both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+view-check-eco-1                both       view check    +0.183     --         +0.077     --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
+liberty-eco-1                   both       Liberty       --         --         --         --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
+antenna-strict-eco-1            hpic_top   antennas      --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
