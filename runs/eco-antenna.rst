@@ -85,6 +85,11 @@ crowded region.
 ahead of ``u_apb.u_regs.set_user[426]``, making the chains 4,855 and 593
 flops long.
 
+The frozen table of ``signoff/hpic_top_eco.toml`` starts from the release 1.2
+top's final DEF, which the final stage writes with its database. The sign-off
+command's OpenROAD stopped on the database itself ("incompatible database
+schema revision 0.139 > 0.129"), since the router writes a newer revision.
+
 Targets of the ECO
 ------------------
 
