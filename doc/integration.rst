@@ -9,28 +9,37 @@ block in a chip: its views, outline and pins, supply, clocks, resets,
 constraints and scan chains, the partition's port budgets, and the rules that
 the surrounding logic must keep.
 
-The figures come from the J layouts. Their clock trees at both levels are
-built to the clock-path slew limit, with the partition's tree balanced on
-wire estimates that forecast the extraction rules, and the partition's
-functional constraints bound ``scan_out`` as they bound ``scan_in``. Their
+The partition's figures come from its J layout and its sign-off run
+part-signoff-J2. The top's figures come from the ECO'd top of release 1.3,
+which adds the per-antenna cancellation enable (``CTRL[11:8]``) to the release
+1.2 top as a functional ECO and is built in ``build/hpic_top_eco``. The
+partition is unchanged by the ECO. The clock trees at both levels are built to
+the clock-path slew limit, with the partition's tree balanced on wire
+estimates that forecast the extraction rules, and the partition's functional
+constraints bound ``scan_out`` as they bound ``scan_in``. The partition's
 hand-off views, which carry the hold check at ``scan_in``, were committed in
-``292aca5``. Both levels ended a whole sign-off run on them in SIGNOFF PASS
-(part-signoff-J2 and top-signoff-J). Flat timing of both levels on these runs
-is run flat-J, the clock slew check is run clock-slew-J, the port budget
-table measured on them is run budget-J, and the check of the views against
-flat timing is run view-check-J. A figure that still comes from an older run
-names it. Figures marked † change with the layouts and
-must be refreshed whenever either level is rebuilt.
+``292aca5`` and the ECO'd top's in ``e88852c``. The partition ended a whole
+sign-off run in SIGNOFF PASS (part-signoff-J2). The ECO'd top's sign-off left
+out DRC and LVS and failed no check (eco-signoff-1), and DRC and LVS passed on
+the same GDS in a run of their own (eco-decks-1). Flat timing of both levels
+is run flat-eco-1, the clock slew check is run clock-slew-eco-1, the top's
+share of the partition's port budgets is run budget-eco-1, and the check of
+the views against flat timing is run view-check-eco-1. A figure that still
+comes from an older run names it, as the rebudget's measurement on the J
+layouts (budget-J) does. Figures marked † change with the layouts and must be
+refreshed whenever either level is rebuilt.
 ``make integration-figures`` prints every † figure of the outline, pin,
 supply, clock and scan sections from the built layouts and sign-off runs,
 except the latest clock pins at the typical and fast corners and the
 partition's register skew, which the summary of ``make flat-timing`` prints
 for every corner, and the clock slews, which ``make clock-slew`` prints.
 By default the script reads the partition's figures from
-``build/signoff/hpic_part``, which on the J layouts holds part-signoff-J2.
+``build/signoff/hpic_part``, which holds part-signoff-J2, and the top's from
+``build/signoff/hpic_top_eco``, which holds eco-signoff-1.
 Given ``--latency`` of another corner's flat session, it prints that corner's
 latest clock pins. ``make budget-table``, ``make budget-table-after`` and ``make
-rebudget`` redo the budget tables.
+rebudget`` redo the budget tables, and ``make budget-eco`` measures the ECO'd
+top's shares.
 
 Views and where they are built
 ------------------------------
@@ -47,12 +56,12 @@ Partition abstract              ``build/hpic_part/hpic_part.lef``
 Partition timing views          ``build/hpic_part/hpic_part_{slow,typ,fast}.lib``,
                                 ``views/hpic_part/hpic_part_{slow,typ,fast}.lib``
 Partition layout                ``build/hpic_part/6_final.gds``
-Top netlist                     ``build/hpic_top/1_synth.v`` (synthesis),
-                                ``build/hpic_top/6_final.v`` (routed)
+Top netlist                     ``build/hpic_top_eco/1_synth.v`` (synthesis),
+                                ``build/hpic_top_eco/6_final.v`` (routed)
 Top abstract                    ``views/hpic_top/hpic_top.lef``
 Top timing views                ``views/hpic_top/hpic_top_{slow,typ,fast}.lib``
-Top layout                      ``build/hpic_top/6_final.gds`` (partitions merged),
-                                ``build/hpic_top/6_final.def``
+Top layout                      ``build/hpic_top_eco/6_final.gds`` (partitions merged),
+                                ``build/hpic_top_eco/6_final.def``
 Constraints                     ``constraints/hpic_{part,top}.{func,shift}.sdc``,
                                 ``views/hpic_{part,top}/*.{func,shift}.sdc``
 ==============================  ===========================================
@@ -74,9 +83,9 @@ positions.
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (top-signoff-J). The partitions are
+The block is 1,880.64 x 4,600.26 um† (eco-signoff-1). The partitions are
 1,800.96 x 910.98 um† each (part-signoff-J2) and are placed in R0, stacked
-from the south with channels of 39.90 um† (top-signoff-J).
+from the south with channels of 39.90 um† (eco-signoff-1).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
@@ -90,7 +99,7 @@ u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(top-signoff-J, from ``build/hpic_top/6_final.def``).
+(eco-signoff-1, from ``build/hpic_top_eco/6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +251,7 @@ horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
 4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
-final DEF (top-signoff-J). TopMetal2 is the kit's highest metal, so you connect the
+final DEF (eco-signoff-1). TopMetal2 is the kit's highest metal, so you connect the
 chip's grid to these straps directly, at the same pitch or at their ends.
 Each partition takes its supply from 20 TopMetal1 pin shapes per net†
 (4.0 um wide, part-signoff-J2): 18 full-height straps at a 50 um pitch and
@@ -252,10 +261,10 @@ join them.
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           173.91 mW† (top-signoff-J), of which
+Power, typical corner, workload run           173.96 mW† (eco-signoff-1), of which
                                               34.19 mW† per partition
                                               (part-signoff-J2)
-Average current per rail                      144.9 mA† (173.91 mW at 1.2 V)
+Average current per rail                      145.0 mA† (173.96 mW at 1.2 V)
 Static drop, ``VDD``                          0.066%† top + 0.677%† partition
                                               = 0.743%†
 Static drop, ``VSS``                          0.062%† top + 0.595%† partition
@@ -268,7 +277,7 @@ current was measured. The static drop was computed with every TopMetal2
 strap held at its ideal voltage, so it does not include any drop in your
 grid. The specification limits the drop to 3% per rail, 1.5% for each
 level, counted from the TopMetal2 straps. The present layouts use 0.74%† of
-it on ``VDD`` and 0.66%† on ``VSS`` (top-signoff-J and part-signoff-J2), so a
+it on ``VDD`` and 0.66%† on ``VSS`` (eco-signoff-1 and part-signoff-J2), so a
 chip that counts its own drop to the straps within the same 3% per rail has
 2.26%† and 2.34%† left. That share is not guaranteed, because each level may
 use up to its 1.5% when it is rebuilt.
@@ -286,25 +295,25 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    2.945 ns†     1.909 ns†     1.338 ns†
-``pclk``, top's registers   0.763 ns†     0.489 ns†     0.329 ns†
+``clk``, top's registers    2.946 ns†     1.910 ns†     1.338 ns†
+``pclk``, top's registers   0.767 ns†     0.491 ns†     0.331 ns†
 ``clk``, partition alone    1.364 ns†     0.864 ns†     0.582 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from top-signoff-J, the partition's from
+The top's figures are from eco-signoff-1, the partition's from
 part-signoff-J2, counted from the partition's own ``clk`` pin. Across both
 levels the latest clock pins and the partitions' register skew are as below.
-They come from flat timing of the J layouts at all three corners (run
-flat-J, ``make flat-timing``). The insertion limit of 5.1 ns applies at the
-slow corner, and the skew targets are 0.20 ns (slow) and 0.09 ns (fast). The
+They come from flat timing of the ECO'd top with the partition's J layout at
+all three corners (run flat-eco-1, ``make flat-timing``). The insertion limit
+of 5.1 ns applies at the slow corner, and the skew targets are 0.20 ns (slow) and 0.09 ns (fast). The
 typical corner is reported and not judged.
 
 ==================================  ===================  ===================  ===================
 Across both levels                  slow                 typical              fast
 ==================================  ===================  ===================  ===================
-Latest ``clk``, top's registers     3.004 ns†            1.940 ns†            1.364 ns†
-Latest ``clk``, partitions          2.892 to 2.916 ns†   1.860 to 1.901 ns†   1.295 to 1.349 ns†
-Latest ``pclk``, top's registers    0.789 ns†            0.506 ns†            0.343 ns†
+Latest ``clk``, top's registers     3.004 ns†            1.947 ns†            1.368 ns†
+Latest ``clk``, partitions          2.892 to 2.917 ns†   1.860 to 1.901 ns†   1.295 to 1.349 ns†
+Latest ``pclk``, top's registers    0.815 ns†            0.519 ns†            0.347 ns†
 Register skew, each partition       0.146 ns†            0.102 ns†            0.079 ns†
 ==================================  ===================  ===================  ===================
 
@@ -320,7 +329,7 @@ to that limit at the slow corner. ``make clock-slew``, which ``make signoff``
 runs, reads the slew at every pin of each clock network (buffers, inverters,
 clock gates and the clock pins of registers and SRAMs) at every corner and
 mode, for each level alone and across both levels, and it fails where a pin
-is over the limit. In clock-slew-J all 18 sessions passed
+is over the limit. In clock-slew-eco-1 all 18 sessions passed
 with no pin over the limit. The worst slews are as follows, and they are the
 same in both modes.
 
@@ -328,7 +337,7 @@ same in both modes.
 Timing             Worst pin at slow                   Slow        Typical     Fast
 =================  ==================================  ==========  ==========  ==========
 ``hpic_part``      ``clkbuf_leaf_32_clk/A``            0.224 ns†   0.137 ns†   0.090 ns†
-``hpic_top``       ``clkbuf_2_0_0_pclk/A``             0.220 ns†   0.154 ns†   0.115 ns†
+``hpic_top``       ``clkbuf_2_0_0_pclk/A``             0.221 ns†   0.154 ns†   0.115 ns†
 Both levels, flat  ``u_part0/clkbuf_leaf_32_clk/A``    0.224 ns†   0.154 ns†   0.115 ns†
 =================  ==================================  ==========  ==========  ==========
 
@@ -398,16 +407,16 @@ whose arrival is nearest the mean clock arrival at the top's own registers.
 The top's timing picks it at each mode and corner, and a partition takes no
 part in the mean because the top sees it as a block. The top is signed off
 and handed off against these registers, so its port budgets are its contract
-at its own ports. On the J layouts (top-signoff-J) they are the same in both
+at its own ports. On the ECO'd top (eco-signoff-1) they are the same in both
 modes:
 
-=======  ==========================================================  ==============================================
-Corner   ``clk``                                                     ``pclk``
-=======  ==========================================================  ==============================================
-slow     ``u_sched.u_path_table.geometry_delay[3]$_DFFE_PP0P_/CLK``  ``u_apb.u_regs.set_user[105]$_DFFE_PP0P_/CLK``
-typical  ``u_sched.u_path_list.active[10][2]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[292]$_DFFE_PP0P_/CLK``
-fast     ``u_sched.u_path_list.active[15][5]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[2]$_DFFE_PP0P_/CLK``
-=======  ==========================================================  ==============================================
+=======  ========================================================  ==============================================
+Corner   ``clk``                                                   ``pclk``
+=======  ========================================================  ==============================================
+slow     ``u_regen.u_long_code.y_saved[1][24]$_DFFE_PP0P_/CLK``    ``u_apb.u_regs.rdata[20]$_DFFE_PP0P_/CLK``
+typical  ``u_regen.u_long_code.y_saved[1][6]$_DFFE_PP0P_/CLK``     ``u_apb.u_regs.set_user[430]$_DFFE_PP0P_/CLK``
+fast     ``u_regen.u_long_code.x_saved[5][0]$_DFFE_PP0P_/CLK``     ``u_apb.u_regs.set_user[276]$_DFFE_PP0P_/CLK``
+=======  ========================================================  ==============================================
 
 When you time the top together with the partitions' netlists, the mean over
 both levels' registers falls on another register, which the clock reaches
@@ -431,8 +440,9 @@ Scan
 Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
-measured by shifting a pattern through the final netlists of the layouts of
-part-signoff-J2 and top-signoff-J (``make integration-figures``).
+measured by shifting a pattern through the final netlists of the partition's
+layout of part-signoff-J2 and of the ECO'd top's layout of eco-signoff-1
+(``make integration-figures``).
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -445,12 +455,12 @@ Chain          Clock and contents     Length†    Shift time†
                                       2,677
 6, 7           ``clk``, ``u_part3``   2,678,     107.1 us
                                       2,677
-8              ``clk``, top           4,851      194.0 us
-9              ``pclk``, top          589        23.6 us
+8              ``clk``, top           4,855      194.2 us
+9              ``pclk``, top          593        23.7 us
 =============  =====================  =========  ==========
 
-The chains hold 26,860† scan flops. All chains shift together, so one
-pattern takes 4,851† cycles, 194.0 us† at 25 MHz, before its capture cycle.
+The chains hold 26,868† scan flops. All chains shift together, so one
+pattern takes 4,855† cycles, 194.2 us† at 25 MHz, before its capture cycle.
 The partition alone has two chains (2,678† and 2,677†), 107.1 us† a pattern.
 
 Partition port budgets
@@ -704,12 +714,13 @@ of every instance, in both modes. It judges setup at the slow corner and hold
 at the fast corner, because budget-C2 measured the margins there and no margin
 exists for the other corners. The typical corner, setup at fast and hold at
 slow are timed and shown, not judged, and a pin without its paths fails at
-every corner. On the J layouts every judged figure was within its margin and
-every pin had its paths in both sessions (view-check-J, 4,408 judged
-figures). Note that budget-C2's flat run counted the top's port delays
-from the mean over both levels (Port delay reference), so every path between
-a partition pin and a top port carried about 0.2 ns at slow and 0.03 ns at
-fast that was not in the views. That term is part of the setup margins of the
+every corner. On the J layouts (view-check-J) and on the ECO'd top
+(view-check-eco-1) every judged figure was within its margin and every pin had
+its paths in both sessions, 4,408 judged figures in each run. Note that
+budget-C2's flat run counted the top's port delays from the mean over both
+levels (Port delay reference), so every path between a partition pin and a
+top port carried about 0.2 ns at slow and 0.03 ns at fast that was not in the
+views. That term is part of the setup margins of the
 antenna and scan outputs and of the hold margins of the antenna and scan
 inputs. Where it made the views pessimistic, the margins came out zero for
 the antenna and scan inputs' setup and 1.3 ps for the scan outputs' hold,
@@ -995,6 +1006,17 @@ hold. The scan inputs' share is still far below the shift maximum of
 top's slew repair buffered the route from ``u_part3`` with weak repeaters
 (Open items).
 
+The ECO'd top's shares were measured again on eco-signoff-1 and flat-eco-1,
+with the partition's part-signoff-J2 (run budget-eco-1,
+``runs/budget-table-eco.csv``). They fit every group's budgets in both modes
+wherever a budget and a timed path exist. The closest figure is still the
+credit outputs' setup share, 5.390 ns at ``u_part3/job_credit[2]`` against
+the maximum of 5.40 ns. At the setting inputs, where the ECO reconnected each
+partition's ``cfg_enable``, the top takes 4.159 ns of setup against 6.20 ns
+and leaves 0.376 ns of hold against the minimum of 0.20 ns (run record Scan
+port budgets by mode and the reset budget at the top, section The ECO'd top's
+shares).
+
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
 
@@ -1134,13 +1156,14 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The top's sign-off (top-signoff-J) ran
+* Design rules of the merged chip. The ECO'd top's DRC run (eco-decks-1) ran
   the kit's main rules with each partition as a black box on the strength of
   the partition's own passing run on the same layout (part-signoff-J2). The
   kit's extra rules passed inside the partition in its sign-off run. At the
-  top they passed in a DRC run of their own on the same GDS
-  (top-drc-extra-J, 862 rules, 0 markers, 70 minutes). Run the chip's deck on
-  the merged GDS, which holds the partitions.
+  top they passed on the release 1.2 GDS in a DRC run of their own
+  (top-drc-extra-J, 862 rules, 0 markers, 70 minutes), but they were not
+  checked on the ECO'd top's GDS. Run the chip's deck on the merged GDS,
+  which holds the partitions.
 
 Open items
 ----------
@@ -1154,6 +1177,6 @@ Open items
   up (run record Scan port budgets by mode and the reset budget at the top,
   section Scan outputs in functional mode).
 * Density was not checked at either level.
-* Across both levels the typical corner is timed and reported (flat-J)
+* Across both levels the typical corner is timed and reported (flat-eco-1)
   but not judged, and its partition ports are not timed. No peak supply
   current was measured.

@@ -213,3 +213,65 @@ slack there, so its repair has no reason to size the repeaters up, and
 nothing in the top's flow holds the path to the partition's budget, as a
 flow-only bound does for ``rst_n``. The scan outputs' shift hold share is 0.354 ns against the 0.30 ns
 minimum.
+
+The ECO'd top's shares
+----------------------
+
+The release 1.3 ECO gives each partition's ``cfg_enable`` a register and a
+net of its own and leaves the partition unchanged, so the partition's budgets
+stay as they are and only the top's shares were measured again. ``make
+budget-eco`` ran on part-signoff-J2, eco-signoff-1 and flat-eco-1 (run
+budget-eco-1) and wrote ``runs/budget-table-eco.csv``. Its ``after_`` columns
+hold the ECO'd top, and its other measured columns repeat budget-C2. The
+partition's own slack came out as in budget-J (0.881 ns of setup and 0.055 ns
+of hold at its worst ports). The before and after columns of
+``runs/budget-table.csv`` stay those of the rebudget (budget-C2 and budget-J).
+
+Every group with a budget and a timed path fits in both modes. These lines of
+the fit's output give the closest groups and the setting inputs:
+
+::
+
+  antenna_outputs  func    5.70  -0.05     4.469    -0.038  fits    u_part3/ant_out_valid / u_part3/ant_out_i[3]
+  credit_outputs   func    5.40  -0.10     5.390     0.033  fits    u_part3/job_credit[2] / u_part0/job_credit[0]
+  setting_inputs   func    6.20   0.20     4.159     0.376  fits    u_part3/cfg_scale[2] / u_part0/cfg_enable
+  setting_inputs   shift   6.20   0.20     4.159     0.376  fits    u_part3/cfg_scale[2] / u_part0/cfg_enable
+  budget_table: PASS every share fits its budget in both modes
+
+The setting inputs' shares in budget-J and budget-eco-1 are as follows, in ns,
+as the tables write them. The setup share is taken at ``u_part3`` and the hold
+share at ``u_part0`` for every port in both runs, and the shift shares equal
+the functional ones to within 0.1 ps.
+
+================  =====================  =====================
+Port              Setup share, J / ECO   Hold share, J / ECO
+================  =====================  =====================
+``cfg_enable``    4.1602 / 2.9676        0.4161 / 0.3759
+``cfg_scale[0]``  3.1553 / 3.1607        0.4272 / 0.4277
+``cfg_scale[1]``  3.4701 / 3.5323        0.4929 / 0.4961
+``cfg_scale[2]``  4.1371 / 4.1586        0.5836 / 0.5895
+``cfg_scale[3]``  4.1561 / 4.1466        0.4593 / 0.4648
+Budget            6.20 at most           0.20 at least
+================  =====================  =====================
+
+The enable's setup share fell by 1.193 ns and its hold share by 0.040 ns, and
+the scale bits moved by at most 0.062 ns. The group's largest setup share is
+now at ``cfg_scale[2]`` and its smallest hold share is still at
+``cfg_enable``.
+
+The closest groups are the same in both modes, and in both they were the
+closest in budget-J as well:
+
+=====  ===========================================  ==========  ==========  ============
+Mode   Closest group and figure                     Budget      budget-J    budget-eco-1
+=====  ===========================================  ==========  ==========  ============
+func   credit outputs, setup (``job_credit[2]``)    5.40 max    5.397       5.390
+func   antenna outputs, hold                        -0.05 min   -0.037      -0.038
+shift  credit outputs, setup (``job_credit[2]``)    5.40 max    5.397       5.390
+shift  antenna outputs, hold                        -0.05 min   -0.037      -0.038
+=====  ===========================================  ==========  ==========  ============
+
+On the ECO'd top the credit outputs keep 10 ps and the antenna outputs 12 ps,
+both at ``u_part3``. As in budget-J, the scan groups have no functional budget
+and ``rst_n`` has no timed path in the shift, and the typical corner was not
+measured.
