@@ -166,6 +166,12 @@ views (6 of 6), the functional scan exceptions on the ECO'd netlist, the
 frame's natural wrap on the patched sources and the strict antenna check of
 the merged GDS (0 markers).
 
+The release run release-1.3-b (commit ``189a077``) rebuilt the ECO from a
+clean checkout to the same GDS and passed every check under the release bars:
+SIGNOFF PASS for the partition (31 passed) and the ECO'd top (33 passed,
+record 20 of 20), and every project check (run record "Sign-off runs",
+Release 1.3).
+
 What failed on the way
 ----------------------
 
@@ -184,6 +190,12 @@ What failed on the way
 * A first repair resized and moved three old cells (``load_slew5531``,
   ``rebuffer9390``, ``rebuffer9492``) to mend 3 slew and 6 capacitance misses
   on the new nets to the partitions. The repair now holds every old cell.
+* The first release run (release-1.3) failed the ``rebuilt`` check, 0 of 6:
+  the committed views of the top had been written from the layout before the
+  registers were moved beside their clock leaves, and eco-signoff-1 passed
+  ``rebuilt`` only because its build folder held the same old views. The
+  views were written again from the final layout and committed, and the
+  release was run again (release-1.3-b).
 * The release 1.2 testbench fails 11 of its 12 runs on the patched RTL: its
   cases write ``CTRL`` = 0x41 as whole words, which turns every antenna off
   (design review E1). The patched cases write the field.

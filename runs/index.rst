@@ -120,6 +120,8 @@ budget-eco-1                    both       budget table  --         --         -
 view-check-eco-1                both       view check    +0.183     --         +0.077     --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
 liberty-eco-1                   both       Liberty       --         --         --         --        --     --           `Release 1.3 ECO <eco-antenna.rst>`_
 antenna-strict-eco-1            hpic_top   antennas      --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
+release-1.3                     both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
+release-1.3-b                   both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -648,3 +648,68 @@ total                       8,275
 
 top-drc-extra-J ran on the same GDS before this run, in a run of its own.
 
+Release 1.3 with the ECO'd top
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``189a077``, beside the folder of the locked limits, with an empty build
+folder and an empty home (run release-1.3-b), on 15 cores. It rebuilt release
+1.2's levels byte for byte (GDS SHA-256 ``30213b01...`` at the top,
+``d67ccf2d...`` at the partition), built the ECO on the top's final database
+to the GDS of the recorded ECO runs (``c026ca8e...``), and signed off the
+partition and the ECO'd top (``signoff/hpic_top_eco.toml``); the release 1.2
+top is the ECO's frozen start and was not signed off again::
+
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hpic_top_eco: 33 passed; not applicable: faults
+    PASS  frozen       7 of 7 items passed, 432 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops
+  SCAN PASS hpic_top: 10 chains hold all 26868 scan flops
+  flat timing PASS
+  targets_check insertion, clock_tree, channels, ir_share, utilization: PASS
+  antenna_strict: PASS hpic_top: no antenna marker
+  BENCH PASS
+  liberty_check: PASS: 6 of 6 views within tolerance
+  scan_func_check: PASS (partition scan_in; every partition's scan_out at the top)
+  clock_slew: PASS, 18 of 18 sessions passed
+  view_check: PASS 4408 figures within the margin and 8816 shown unjudged
+
+``make signoff`` ended with exit status 0 after 114 minutes. Its step times,
+from ``build/signoff_times.txt``:
+
+==========================  =========
+Step                        Time (s)
+==========================  =========
+layouts and the ECO         166
+views                       43
+sign-off of hpic_part       316
+sign-off of hpic_top_eco    3,732
+four-state run, scan shift  15
+flat timing                 273
+target checks               2
+strict antennas             1,094
+frame wrap                  86
+Liberty check               471
+functional scan exceptions  3
+clock slew                  75
+view check                  549
+total                       6,825
+==========================  =========
+
+The first release run of 1.3 (release-1.3, commit ``c0553ee``) rebuilt the
+same layouts and passed the partition, and the ECO'd top failed only
+``rebuilt``, 0 of 6, in 3,797 s::
+
+  FAIL  rebuilt      0 of 6 items passed, 1 s
+          fail views/hpic_top/hpic_top.lef: differs from build/views/hpic_top/hpic_top.lef
+  SIGNOFF FAIL hpic_top_eco (not signed off): 32 passed; failed: rebuilt; not applicable: faults
+
+The committed views had been written from the ECO layout before its
+registers were moved beside their clock leaves. They were written again and
+committed in ``189a077``. The ECO's runs before the release (eco-signoff-1,
+eco-decks-1) are in the run record "Release 1.3 ECO".
+
