@@ -1160,10 +1160,9 @@ What the block leaves to the chip
   the kit's main rules with each partition as a black box on the strength of
   the partition's own passing run on the same layout (part-signoff-J2). The
   kit's extra rules passed inside the partition in its sign-off run. At the
-  top they passed on the release 1.2 GDS in a DRC run of their own
-  (top-drc-extra-J, 862 rules, 0 markers, 70 minutes), but they were not
-  checked on the ECO'd top's GDS. Run the chip's deck on the merged GDS,
-  which holds the partitions.
+  top they passed on the ECO'd top's GDS in a DRC run of their own
+  (top-drc-extra-eco, 862 rules, 0 markers, 61 minutes). Run the chip's deck
+  on the merged GDS, which holds the partitions.
 
 Open items
 ----------

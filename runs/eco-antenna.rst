@@ -164,7 +164,10 @@ the view check (view-check-eco-1, 4,408 judged figures within their margins,
 17.7 ps at most against 40.1 ps), the Liberty check of the ECO'd top's
 views (6 of 6), the functional scan exceptions on the ECO'd netlist, the
 frame's natural wrap on the patched sources and the strict antenna check of
-the merged GDS (0 markers).
+the merged GDS (0 markers). The kit's extra design rules passed on the same
+GDS in a run of their own (top-drc-extra-eco: a copy of the ECO's
+configuration with ``extra_rules = true``, ``--only drc``; 862 rules, 0
+markers, 3,671 s).
 
 The release run release-1.3-b (commit ``189a077``) rebuilt the ECO from a
 clean checkout to the same GDS and passed every check under the release bars:

@@ -122,6 +122,7 @@ liberty-eco-1                   both       Liberty       --         --         -
 antenna-strict-eco-1            hpic_top   antennas      --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
 release-1.3                     both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.3-b                   both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
+top-drc-extra-eco               hpic_top   DRC           --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
