@@ -315,8 +315,8 @@ run-pictures: place-part place-top
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
-# Release 1.3 ECO: the patches in eco/ applied to a copy of the sources, which
-# the frozen RTL, bench and model stay outside of
+# Functional ECO on the top's final layout: the patches in eco/ applied to a
+# copy of the sources, which the frozen RTL, bench and model stay outside of
 ECO := hpic_top_eco
 ECO_DIR := build/$(ECO)
 ECO_SRC := build/eco/src
@@ -383,21 +383,18 @@ final-eco: eco-place
 	  $(call gds_run,$(ECO_FINAL).odb,$(ECO_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
 	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(ECO_DIR)/logs/6_gds.log))
 
-# The project's own checks judge the layout that is handed over, the ECO'd top;
-# set these to build/hpic_top and build/signoff/hpic_top for release 1.2's
-export HPIC_TOP_LAYOUT ?= $(ECO_DIR)
-export HPIC_TOP_RUN ?= build/signoff/$(ECO)
+# The project's own checks judge the top's own layout unless these name an ECO's
+export HPIC_TOP_LAYOUT ?= $(TOP_DIR)
+export HPIC_TOP_RUN ?= build/signoff/$(TOP)
 ECO_XCHECK_RTL = $(addprefix $(ECO_SRC)/,$(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv))))
 ECO_XCHECK_TB = $(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv $(ECO_SRC)/tb/hpic_xcheck_tb.sv
 .PHONY: xcheck-eco
 xcheck-eco: eco-sources
 	$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)" XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco
 
-# Sign-off: every level and the ECO rebuilt to GDS, the sign-off command on the
-# partition and on the ECO'd top, then the project's own checks on the layout
-# that is handed over. The release 1.2 top is rebuilt as the ECO's start and is
-# not signed off again here. A release gives SIGNOFF_FLAGS=--release, which also
-# fails on any open item.
+# Sign-off: both levels rebuilt to GDS, the sign-off command on each, then the
+# project's own checks on the layouts that are handed over. A release gives
+# SIGNOFF_FLAGS=--release, which also fails on any open item.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TIMES := build/signoff_times.txt
 
@@ -410,18 +407,18 @@ timed = start=$$(date +%s); $(2); step_status=$$?; \
 .PHONY: signoff
 signoff:
 	@mkdir -p build && echo "signoff: started $$(date -u '+%F %T') UTC on $$(nproc) cores" | tee $(SIGNOFF_TIMES)
-	@$(call timed,layouts,$(MAKE) final-part final-top final-eco)
+	@$(call timed,layouts,$(MAKE) final-part final-top)
 	@$(call timed,views,$(MAKE) views-build)
 	@$(call timed,sign-off of $(PART),signoff run $(SIGNOFF_FLAGS) signoff/$(PART).toml)
-	@$(call timed,sign-off of $(ECO),signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml)
-	@$(call timed,four-state run,$(MAKE) xcheck-eco)
+	@$(call timed,sign-off of $(TOP),signoff run $(SIGNOFF_FLAGS) signoff/$(TOP).toml)
+	@$(call timed,four-state run,$(MAKE) xcheck)
 	@$(call timed,scan shift of $(PART),$(MAKE) scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v)
-	@$(call timed,scan shift of $(ECO),$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(ECO_FINAL).v)
+	@$(call timed,scan shift of $(TOP),$(MAKE) scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v)
 	@status=0; \
 	  $(call timed,flat timing,$(MAKE) flat-timing) || status=1; \
 	  $(call timed,target checks,$(MAKE) targets-check) || status=1; \
 	  $(call timed,strict antennas,$(MAKE) antenna-strict) || status=1; \
-	  $(call timed,frame wrap,$(MAKE) bench-wrap WRAP_SRC=$(ECO_SRC)) || status=1; \
+	  $(call timed,frame wrap,$(MAKE) bench-wrap) || status=1; \
 	  $(call timed,Liberty check,$(MAKE) liberty-check) || status=1; \
 	  $(call timed,functional scan exceptions,$(MAKE) scan-func-check) || status=1; \
 	  $(call timed,clock slew,$(MAKE) clock-slew) || status=1; \
@@ -457,7 +454,7 @@ targets-check-bad:
 # pins, and every scan enable must follow scan_en without inversion; at the top, each partition's
 # scan_out must reach only scan data pins, partitions' scan_in pins and the top's scan outputs.
 SCAN_FUNC_NETLIST ?= $(PART_FINAL).v
-SCAN_FUNC_TOP_NETLIST ?= $(ECO_FINAL).v
+SCAN_FUNC_TOP_NETLIST ?= $(TOP_FINAL).v
 SCAN_FUNC_BAD := build/checks/scan_func_bad
 .PHONY: scan-func-check scan-func-check-bad
 scan-func-check:
@@ -575,14 +572,14 @@ budget-eco:
 integration-figures:
 	@mkdir -p build/integration
 	$(MAKE) -s scan-shift-part PART_SCAN_NETLIST=$(PART_FINAL).v > build/integration/scan_part.log
-	$(MAKE) -s scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(ECO_FINAL).v > build/integration/scan_top.log
+	$(MAKE) -s scan-shift-top PART_SCAN_NETLIST=$(PART_FINAL).v TOP_SCAN_NETLIST=$(TOP_FINAL).v > build/integration/scan_top.log
 	$(PYTHON) scripts/integration_figures.py 2>&1 | tee build/integration/figures.txt
 
 # Antennas of the merged top, partitions included, with no credit for a diode
 # that only a higher metal reaches
 .PHONY: antenna-strict antenna-strict-bad
-antenna-strict: final-eco
-	$(PYTHON) scripts/antenna_strict.py --gds $(ECO_FINAL).gds --top $(TOP) --out build/antenna
+antenna-strict: final-top
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP_FINAL).gds --top $(TOP) --out build/antenna
 
 antenna-strict-bad:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/run_bad.py
@@ -917,7 +914,7 @@ mutant-arbiter-proof-bad:
 VIEWS_DIR := build/views
 VIEW_MODES := func shift
 VIEW_LEVELS := $(PART) $(TOP)
-view_final = $(if $(filter $(PART),$(1)),$(PART_FINAL),$(ECO_FINAL))
+view_final = $(if $(filter $(PART),$(1)),$(PART_FINAL),$(TOP_FINAL))
 view_part_lib = $(VIEWS_DIR)/$(PART)/$(PART)_$(1).lib
 view_extra_libs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),EXTRA_LIBS_$(corner)=$(call view_part_lib,$(corner))))
 view_extra_inputs = $(if $(filter $(TOP),$(1)),$(foreach corner,$(2),$(call view_part_lib,$(corner))))
@@ -1028,10 +1025,9 @@ ci-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate.py --check
 
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/$(PART).toml --only lock,design,bench,coverage
-	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage
 
 ci-top-early: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)

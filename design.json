@@ -72,12 +72,12 @@
       "+test=frame",
       "+test=late",
       "+test=collide",
-      "+test=bounds",
+      "+test=bounds +then=antenna_commit",
       "+test=swap",
-      "+test=saturate_enable",
+      "+test=saturate_enable +then=antenna",
       "+test=resync",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb +then=antenna_reset",
       "+test=reset_mix",
       "+test=status"
     ]

@@ -56,6 +56,10 @@ def user_address(user, offset):
     return hm.USER_BASE + 16 * user + offset
 
 
+def ctrl_word(enable, scale, antennas=hm.ANTENNAS_DEFAULT):
+    return (enable & 1) | ((scale & 0xF) << 4) | ((antennas & 0xF) << 8)
+
+
 def gain_word(beta_c, beta_hs, hs_code, hs_q):
     return (beta_c & 0x3F) | ((beta_hs & 0x3F) << 8) | ((hs_code & 0xFF) << 16) | ((hs_q & 1) << 24)
 
@@ -136,10 +140,10 @@ class Case:
             self.write(sample, hm.PT_DATA_LO, word & 0xFFFFFFFF, setup)
             self.write(sample, hm.PT_DATA_HI, word >> 32, setup)
 
-    def configure(self, enable=1, scale=4, lead=(8, 48), irq_en=0x3F):
+    def configure(self, enable=1, scale=4, lead=(8, 48), irq_en=0x3F, antennas=hm.ANTENNAS_DEFAULT):
         """Write the set-up sequence that precedes sample 0."""
         self.poll(0, hm.STATUS, hm.ST_CORE_RESET | hm.ST_BUSY, 0, setup=True)
-        self.write(0, hm.CTRL, enable | (scale << 4), setup=True)
+        self.write(0, hm.CTRL, ctrl_word(enable, scale, antennas), setup=True)
         self.write(0, hm.LEAD, lead[0] | (lead[1] << 8), setup=True)
         for index in sorted(self.users):
             self.write_user(0, index, setup=True)
@@ -613,9 +617,9 @@ def case_saturate_enable():
     case.send_bits()
 
     # canceller off for one block, then on with a smaller scale
-    case.write(block_middle(2), hm.CTRL, 0 | (9 << 4))
+    case.write(block_middle(2), hm.CTRL, ctrl_word(0, 9))
     case.commit(block_middle(2))
-    case.write(block_middle(3), hm.CTRL, 1 | (8 << 4))
+    case.write(block_middle(3), hm.CTRL, ctrl_word(1, 8))
     case.commit(block_middle(3))
     case.read(block_middle(3) + 16, hm.CTRL)
     case.snapshot(block_middle(4), [hm.CNT_SAT, hm.CNT_LATE_STEP, hm.CNT_LATE_USER])
@@ -639,6 +643,43 @@ def case_resync():
     case.snapshot(block_middle(1), [hm.CNT_SYNC])
     case.snapshot(block_middle(3), [hm.CNT_SYNC, hm.CNT_REALIGN])
     case.read(block_middle(3), hm.IRQ_STATUS)
+    return case
+
+
+# Antenna enables: each antenna alone for half a block, the other mixes with the
+# canceller on, every field value with it off, then all four again. Commits are
+# spaced beyond the pending span, and each is read back. Antenna 3 takes a large
+# constant input, which saturates only while that antenna cancels.
+ANTENNA_SINGLES = [0x1, 0x2, 0x4, 0x8]
+ANTENNA_MIXES = [0x3, 0x5, 0x6, 0x7, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0x0, 0xF]
+
+
+def case_antenna():
+    case = Case("antenna", 7 * hm.SAMPLES_PER_BLOCK, 12)
+    case.input_shape = ["copy", "copy", "copy", 8000000]
+    realistic_users(case, 4, [1, 1, 1, 1])
+    split = [3, 3, 3, 3]
+    delays = [case.rng.randint(0, 200) for _ in range(sum(split))]
+    place_paths(case, split, delays, 70)
+    case.configure(enable=1, scale=8, antennas=ANTENNA_SINGLES[0])
+    case.plan_bits(0, 8, range(4))
+    case.send_bits()
+
+    # one antenna at a time
+    sample = hm.SAMPLES_PER_BLOCK + hm.SAMPLES_PER_BLOCK // 2
+    plan = [(1, field, 256) for field in ANTENNA_SINGLES[1:]]
+    plan += [(1, field, 64) for field in ANTENNA_MIXES]
+    plan += [(0, field, 32) for field in range(16)]
+    plan += [(1, 0xF, 0)]
+    for enable, field, span in plan:
+        case.write(sample, hm.CTRL, ctrl_word(enable, 8, field))
+        case.commit(sample)
+        case.read(sample + 16, hm.CTRL)
+        if field == 0x8 and enable:
+            case.snapshot(sample - 16, [hm.CNT_SAT])
+            case.snapshot(sample + span - 16, [hm.CNT_SAT])
+        sample += span
+    case.snapshot(sample + 256, [hm.CNT_SAT, hm.CNT_LATE_STEP, hm.CNT_LATE_USER])
     return case
 
 
@@ -720,6 +761,7 @@ CASE_BUILDERS = {
     "saturate_enable": case_saturate_enable,
     "resync": case_resync,
     "reset_core": case_reset_core,
+    "antenna": case_antenna,
     "wrap": case_wrap,
 }
 

@@ -27,6 +27,7 @@ ALIAS_LIMIT = 508
 LEAD_MIN_DEFAULT = 8
 LEAD_MAX_DEFAULT = 48
 LEAD_MAX_LIMIT = 56
+ANTENNAS_DEFAULT = 0xF
 CYCLES_PER_SAMPLE = 15
 
 # register map
@@ -61,6 +62,8 @@ PT_DATA_HI = 0x208
 CMD_SETTINGS = 0x1
 CMD_TABLE = 0x2
 CMD_SNAPSHOT = 0x4
+
+CTRL_FIELDS = 0xFF1
 
 ST_CORE_RESET = 0x01
 ST_PENDING = 0x02
@@ -205,6 +208,7 @@ class UserSettings:
 class Settings:
     enable: int = 0
     scale: int = 0
+    antennas: int = ANTENNAS_DEFAULT
     lead_min: int = LEAD_MIN_DEFAULT
     lead_max: int = LEAD_MAX_DEFAULT
     users: list = field(default_factory=lambda: [UserSettings() for _ in range(USERS)])
@@ -491,9 +495,13 @@ class Epoch:
     realign_window: int = 0
 
 
-def readout_sample(value, held, settings, suppressed):
-    """Return ((I, Q), saturated) of the readout subtractor."""
-    if not settings.enable or suppressed:
+def cancelling(settings, antenna):
+    return bool(settings.enable and (settings.antennas >> antenna) & 1)
+
+
+def readout_sample(value, held, settings, suppressed, antenna):
+    """Return ((I, Q), saturated) of the readout subtractor of one antenna."""
+    if not cancelling(settings, antenna) or suppressed:
         return value, False
     limit = 1 << 23
     out_i = value[0] - (held[0] << settings.scale)
@@ -511,7 +519,7 @@ class Model:
         self.samples = len(self.flags)
 
         # APB side
-        self.apb = {CTRL: 0, LEAD: (LEAD_MAX_DEFAULT << 8) | LEAD_MIN_DEFAULT, IRQ_EN: 0,
+        self.apb = {CTRL: ANTENNAS_DEFAULT << 8, LEAD: (LEAD_MAX_DEFAULT << 8) | LEAD_MIN_DEFAULT, IRQ_EN: 0,
                     PT_ADDR: 0, PT_DATA_LO: 0, PT_DATA_HI: 0}
         for user in range(USERS):
             for offset in (USER_CODE, USER_TIMING, USER_GAIN, USER_ENABLE):
@@ -692,7 +700,7 @@ class Model:
                 else:
                     raise ModelError(f"settings write at {time} while a commit may be pending")
             elif addr == CTRL:
-                self.apb[CTRL] = data & 0xF1
+                self.apb[CTRL] = data & CTRL_FIELDS
             elif addr == LEAD:
                 lead_min = data & 0x3F
                 lead_max = (data >> 8) & 0x3F
@@ -724,6 +732,7 @@ class Model:
         ctrl = self.apb[CTRL]
         settings.enable = ctrl & 1
         settings.scale = (ctrl >> 4) & 0xF
+        settings.antennas = (ctrl >> 8) & 0xF
         settings.lead_min = self.apb[LEAD] & 0x3F
         settings.lead_max = (self.apb[LEAD] >> 8) & 0x3F
         for u in range(USERS):
@@ -756,7 +765,7 @@ class Model:
         old = self.settings
         new = self.apb_settings()
         users_changed = old.users != new.users
-        ctrl_changed = (old.enable, old.scale) != (new.enable, new.scale)
+        ctrl_changed = (old.enable, old.scale, old.antennas) != (new.enable, new.scale, new.antennas)
         if users_changed:
             self.check_quiet(time - CTRL_WINDOW, "user settings commit", 2 * CTRL_WINDOW)
         epoch = self.epoch
@@ -974,7 +983,7 @@ class Model:
             return [(0xFFFFFFFF, low & 0xFFFFFFFF, high & 0xFFFFFFFF)]
 
         if addr == CTRL:
-            return [(0xF1, state["value"], state["value"])]
+            return [(CTRL_FIELDS, state["value"], state["value"])]
         if addr == LEAD:
             return [(0x3F3F, state["value"], state["value"])]
         if addr == IRQ_EN:
@@ -1289,7 +1298,7 @@ class Model:
         """Return (settings, candidates) of the readout at sample k.
 
         candidates lists every setting that the sample may see when it lies
-        within CTRL_WINDOW of a change of enable or scale, else it is empty."""
+        within CTRL_WINDOW of a change of CTRL, else it is empty."""
         current = None
         candidates = []
         life_start = max(time for time, _ in self.lives if time < k)
@@ -1321,7 +1330,7 @@ class Model:
                 value = inputs[k][a]
                 known = self.held[a][k] or (0, 0)
                 suppressed = self.suppressed[a][k]
-                result, saturated = readout_sample(value, known, settings, suppressed)
+                result, saturated = readout_sample(value, known, settings, suppressed, a)
                 if self.dont_care[a][k]:
                     possible = not suppressed and (abs(value[0]) + reach > limit
                                                    or abs(value[1]) + reach > limit)
@@ -1329,7 +1338,7 @@ class Model:
                         self.counts[f"sat{a}"].append(Count(k, k + 1, 0, 1))
                     continue
                 if candidates:
-                    outcomes = [readout_sample(value, known, s, suppressed)[1] for s in candidates]
+                    outcomes = [readout_sample(value, known, s, suppressed, a)[1] for s in candidates]
                     if any(outcomes):
                         self.counts[f"sat{a}"].append(Count(k, k + 1, int(all(outcomes)), 1))
                     continue

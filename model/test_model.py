@@ -272,7 +272,7 @@ check("under full load a lane gets its third and later jobs four cycles apart", 
 
 user = hm.UserSettings(code=0x123456, frame_start=1, beta_c=12, beta_hs=20, hs_code=33, hs_q=0, enable=1)
 weights = [(40, -30), (-70, 5), (0, 90), (-128, 127)]
-events = [hm.Event(0, hm.OP_WRITE, hm.CTRL, 1 | (2 << 4)),
+events = [hm.Event(0, hm.OP_WRITE, hm.CTRL, 1 | (2 << 4) | (0xF << 8)),
           hm.Event(0, hm.OP_WRITE, hm.USER_BASE + 0x0, user.code),
           hm.Event(0, hm.OP_WRITE, hm.USER_BASE + 0x4, 1),
           hm.Event(0, hm.OP_WRITE, hm.USER_BASE + 0x8, 12 | (20 << 8) | (33 << 16)),
@@ -309,6 +309,37 @@ expected, masks = model.outputs(inputs)
 sample = 2 * (300 + 5)
 check("readout subtracts the word shifted by cfg_scale",
       expected[sample][1] == (1000 - (model.held[1][sample][0] << 2), -1000 - (model.held[1][sample][1] << 2)))
+
+
+# antenna enables
+
+check("CTRL resets to 0x00000F00 on the APB side and to all four antennas in the shadow",
+      hm.Model([0], []).apb[hm.CTRL] == 0xF00 and hm.Settings().antennas == 0xF)
+held = (50, -20)
+value = (1000, -1000)
+cancelled = (1000 - (50 << 2), -1000 + (20 << 2))
+alone = [[hm.readout_sample(value, held, hm.Settings(enable=1, scale=2, antennas=1 << b), 0, a)[0]
+          for a in range(4)] for b in range(4)]
+check("a single antenna bit cancels that antenna and passes the other three",
+      all(alone[b][a] == (cancelled if a == b else value) for a in range(4) for b in range(4)))
+check("with CTRL[0] clear no antenna cancels for any field value",
+      all(hm.readout_sample(value, held, hm.Settings(enable=0, scale=2, antennas=f), 0, a)[0] == value
+          for f in range(16) for a in range(4)))
+large = (8000000, 0)
+passed = hm.readout_sample(large, (-30000, 0), hm.Settings(enable=1, scale=8, antennas=0x7), 0, 3)
+cancelled = hm.readout_sample(large, (-30000, 0), hm.Settings(enable=1, scale=8, antennas=0xF), 0, 3)
+check("an antenna that passes its samples counts no saturation, the same sample cancelled saturates",
+      passed == (large, False) and cancelled == (((1 << 23) - 1, 0), True))
+
+# the same run with antenna 2 alone, the buffer words unchanged
+events[0] = hm.Event(0, hm.OP_WRITE, hm.CTRL, 1 | (2 << 4) | (0x4 << 8))
+single = hm.Model(flags, events).run()
+expected_single, _ = single.outputs(inputs)
+check("the buffer words do not depend on the antenna enables", single.held == model.held)
+check("antenna 2 alone: antenna 2 cancelled, antennas 0, 1 and 3 pass",
+      expected_single[sample][2] == expected[sample][2]
+      and all(expected_single[sample][a] == inputs[sample][a] for a in (0, 1, 3))
+      and expected[sample][0] != inputs[sample][0])
 
 print(f"{'FAILED' if failures else 'passed'}: {failures} failures")
 sys.exit(1 if failures else 0)

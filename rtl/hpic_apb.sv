@@ -21,6 +21,7 @@ module hpic_apb (
   // settings
   output logic                                       cfg_enable,
   output logic [3:0]                                 cfg_scale,
+  output logic [3:0]                                 cfg_antenna,
   output logic [5:0]                                 lead_min,
   output logic [5:0]                                 lead_max,
   output hpic_pkg::user_cfg_t [hpic_pkg::USERS-1:0]  user_cfg,
@@ -74,6 +75,7 @@ module hpic_apb (
   logic                                       op_read;
   logic                                       set_enable;
   logic [3:0]                                 set_scale;
+  logic [3:0]                                 set_antenna;
   logic [5:0]                                 set_lead_min;
   logic [5:0]                                 set_lead_max;
   hpic_pkg::user_cfg_t [hpic_pkg::USERS-1:0]  set_user;
@@ -135,6 +137,7 @@ module hpic_apb (
     .op_read       (op_read),
     .set_enable    (set_enable),
     .set_scale     (set_scale),
+    .set_antenna   (set_antenna),
     .set_lead_min  (set_lead_min),
     .set_lead_max  (set_lead_max),
     .set_user      (set_user),
@@ -206,6 +209,7 @@ module hpic_apb (
     .op_read        (op_read),
     .set_enable     (set_enable),
     .set_scale      (set_scale),
+    .set_antenna    (set_antenna),
     .set_lead_min   (set_lead_min),
     .set_lead_max   (set_lead_max),
     .set_user       (set_user),
@@ -219,6 +223,7 @@ module hpic_apb (
     .snapshot       (snapshot),
     .cfg_enable     (cfg_enable),
     .cfg_scale      (cfg_scale),
+    .cfg_antenna    (cfg_antenna),
     .lead_min       (lead_min),
     .lead_max       (lead_max),
     .user_cfg       (user_cfg),

@@ -26,6 +26,7 @@ module hpic_apb_regs (
   output logic                                       op_read,
   output logic                                       set_enable,
   output logic [3:0]                                 set_scale,
+  output logic [3:0]                                 set_antenna,
   output logic [5:0]                                 set_lead_min,
   output logic [5:0]                                 set_lead_max,
   output hpic_pkg::user_cfg_t [hpic_pkg::USERS-1:0]  set_user,
@@ -148,12 +149,14 @@ module hpic_apb_regs (
     if (!rst_n) begin
       set_enable <= 1'b0;
       set_scale <= '0;
+      set_antenna <= 4'hF;
       set_lead_min <= 6'(hpic_pkg::LEAD_MIN_DEFAULT);
       set_lead_max <= 6'(hpic_pkg::LEAD_MAX_DEFAULT);
     end else if (settings_write && !settings_refused) begin
       if (hit_ctrl) begin
         set_enable <= apb_pwdata[0];
         set_scale <= apb_pwdata[7:4];
+        set_antenna <= apb_pwdata[11:8];
       end
       if (hit_lead) begin
         set_lead_min <= apb_pwdata[5:0];
@@ -242,6 +245,7 @@ module hpic_apb_regs (
     if (hit_ctrl) begin
       read_value[0] = set_enable;
       read_value[7:4] = set_scale;
+      read_value[11:8] = set_antenna;
     end
     if (hit_lead) begin
       read_value[5:0] = set_lead_min;

@@ -15,6 +15,7 @@ module hpic_core_regs (
   input  logic                                       op_read,
   input  logic                                       set_enable,
   input  logic [3:0]                                 set_scale,
+  input  logic [3:0]                                 set_antenna,
   input  logic [5:0]                                 set_lead_min,
   input  logic [5:0]                                 set_lead_max,
   input  hpic_pkg::user_cfg_t [hpic_pkg::USERS-1:0]  set_user,
@@ -34,6 +35,7 @@ module hpic_core_regs (
   // shadows
   output logic                                       cfg_enable,
   output logic [3:0]                                 cfg_scale,
+  output logic [3:0]                                 cfg_antenna,
   output logic [5:0]                                 lead_min,
   output logic [5:0]                                 lead_max,
   output hpic_pkg::user_cfg_t [hpic_pkg::USERS-1:0]  user_cfg,
@@ -163,12 +165,14 @@ module hpic_core_regs (
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_scale <= '0;
+      cfg_antenna <= 4'hF;
       lead_min <= 6'(hpic_pkg::LEAD_MIN_DEFAULT);
       lead_max <= 6'(hpic_pkg::LEAD_MAX_DEFAULT);
       user_cfg <= '0;
     end else if (access_start && op_settings) begin
       cfg_enable <= set_enable;
       cfg_scale <= set_scale;
+      cfg_antenna <= set_antenna;
       lead_min <= set_lead_min;
       lead_max <= set_lead_max;
       user_cfg <= set_user;

@@ -83,6 +83,7 @@ module hpic_top
   // settings and status
   logic                        cfg_enable;
   logic [3:0]                  cfg_scale;
+  logic [NPART-1:0]            cfg_antenna;
   logic [5:0]                  lead_min;
   logic [5:0]                  lead_max;
   user_cfg_t [USERS-1:0]       user_cfg;
@@ -234,6 +235,7 @@ module hpic_top
     .apb_irq        (apb_irq),
     .cfg_enable     (cfg_enable),
     .cfg_scale      (cfg_scale),
+    .cfg_antenna    (cfg_antenna),
     .lead_min       (lead_min),
     .lead_max       (lead_max),
     .user_cfg       (user_cfg),
@@ -290,7 +292,7 @@ module hpic_top
     .job_chips    (job_chips),
     .job_weight   (job_weight[15:0]),
     .job_credit   (job_credit[0*LANES +: LANES]),
-    .cfg_enable   (cfg_enable),
+    .cfg_enable   (cfg_enable & cfg_antenna[0]),
     .cfg_scale    (cfg_scale),
     .sts_sat      (sts_sat[0]),
     .sts_sync     (sts_sync[0])
@@ -319,7 +321,7 @@ module hpic_top
     .job_chips    (job_chips),
     .job_weight   (job_weight[31:16]),
     .job_credit   (job_credit[1*LANES +: LANES]),
-    .cfg_enable   (cfg_enable),
+    .cfg_enable   (cfg_enable & cfg_antenna[1]),
     .cfg_scale    (cfg_scale),
     .sts_sat      (sts_sat[1]),
     .sts_sync     (sts_sync[1])
@@ -348,7 +350,7 @@ module hpic_top
     .job_chips    (job_chips),
     .job_weight   (job_weight[47:32]),
     .job_credit   (job_credit[2*LANES +: LANES]),
-    .cfg_enable   (cfg_enable),
+    .cfg_enable   (cfg_enable & cfg_antenna[2]),
     .cfg_scale    (cfg_scale),
     .sts_sat      (sts_sat[2]),
     .sts_sync     (sts_sync[2])
@@ -377,7 +379,7 @@ module hpic_top
     .job_chips    (job_chips),
     .job_weight   (job_weight[63:48]),
     .job_credit   (job_credit[3*LANES +: LANES]),
-    .cfg_enable   (cfg_enable),
+    .cfg_enable   (cfg_enable & cfg_antenna[3]),
     .cfg_scale    (cfg_scale),
     .sts_sat      (sts_sat[3]),
     .sts_sync     (sts_sync[3])

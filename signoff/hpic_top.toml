@@ -182,5 +182,27 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "dec_data[11]", "dec_data[12]", "dec_data[13]", "dec_data[14]", "dec_data[15]", "dec_data[20]", "dec_data[21]", "dec_data[22]", "dec_data[23]", "dec_data[24]", "dec_data[25]", "dec_data[26]", "dec_data[27]", "dec_data[28]", "dec_data[29]", "dec_data[30]", "dec_data[31]"]
 reason = "registers are word aligned, so the byte address bits are not decoded; the decoder word's bits 11 to 15 and 20 to 31 are reserved and ignored"
 
-# The hand-off views in views/hpic_top are those of the ECO'd top from release
-# 1.3 on, and signoff/hpic_top_eco.toml compares them with the views just built
+# Hand-off views, compared with those just built
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top.lef"
+built = "build/views/hpic_top/hpic_top.lef"
+
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top_slow.lib"
+built = "build/views/hpic_top/hpic_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top_typ.lib"
+built = "build/views/hpic_top/hpic_top_typ.lib"
+
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top_fast.lib"
+built = "build/views/hpic_top/hpic_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top.func.sdc"
+built = "build/views/hpic_top/hpic_top.func.sdc"
+
+[[rebuilt]]
+committed = "views/hpic_top/hpic_top.shift.sdc"
+built = "build/views/hpic_top/hpic_top.shift.sdc"

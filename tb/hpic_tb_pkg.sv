@@ -80,11 +80,20 @@ package hpic_tb_pkg;
   localparam int ST_ALIGNED = 4;
 
   // register defaults after an APB reset
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0F00;
   localparam logic [31:0] LEAD_DEFAULT = 32'h0000_3008;
+
+  // CTRL bits that read back
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_0FF1;
 
   // settings registers, which a settings commit carries to the core
   function automatic bit is_settings_register(logic [11:0] addr);
     return addr == REG_CTRL || addr == REG_LEAD || (addr >= 12'h100 && addr < 12'h180);
+  endfunction
+
+  // antennas that cancel under a committed CTRL value
+  function automatic logic [3:0] cancelling(logic [31:0] ctrl);
+    return ctrl[0] ? ctrl[11:8] : 4'h0;
   endfunction
 
   // next random value of a 32-bit xorshift sequence

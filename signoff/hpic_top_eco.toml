@@ -1,272 +1,0 @@
-include = "signoff/hpic_top.limits.toml"
-name = "hpic_top_eco"
-design = "eco/design.json"
-
-# Release 1.3: the per-antenna enable, made as an ECO on the signed-off release
-# 1.2 top. The patched RTL, its bench and model are built by make eco-sources,
-# the netlist by make synth-eco and the layout by make final-eco.
-# The die is 8.6 mm2 with 31,000 cells: give the tools three times their time
-patience = 3
-
-[decks]
-extra_rules = false
-
-[vars]
-top = "build/hpic_top_eco"
-part = "build/hpic_part"
-
-[files]
-synth = "$top/1_synth.v"
-def = "$top/6_final.def"
-gds = "$top/6_final.gds"
-
-[frozen]
-start = "build/hpic_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # placement: the old logic that the patch's cones replace, left without a load
-  # once the read data's bits 11:8 and the partitions' cfg_enable pins were taken
-  # over, and removed (the ECO stage's eco_removed.txt lists them with their cells)
-  "_22033_", "_22034_", "_22035_", "_22036_",
-  "_22037_", "_22038_", "_22039_", "_22040_",
-  "_22043_", "_22045_", "_22047_", "_22048_",
-  "_22049_", "_22050_", "_22051_", "_22052_",
-  "_22053_", "_22054_", "_22055_", "_22056_",
-  "_22057_", "_22060_", "_22061_", "_22062_",
-  "_22063_", "_22064_", "_22065_", "_22066_",
-  "_22067_", "_22068_", "_22069_", "_22070_",
-  "_22071_", "_22072_", "_22073_", "_22074_",
-  "_22075_", "_22076_", "_22077_", "_22078_",
-  "_22079_", "_22080_", "_22081_", "_22082_",
-  "_22084_", "_22085_", "_22086_", "_22087_",
-  "_22088_", "_22089_", "_22090_", "_22091_",
-  "_22092_", "_22093_", "_22094_", "_22096_",
-  "_22097_", "_22098_", "_22099_", "_22100_",
-  "_22101_", "_22102_", "_22103_", "_22104_",
-  "_22105_", "_22106_", "_22107_", "_22108_",
-  "_22109_", "_22110_", "_22111_", "_22112_",
-  "_22113_", "_22114_", "_22115_", "_22116_",
-  "_22117_", "_22118_", "_22120_", "_22121_",
-  "_22122_", "_22123_", "_22124_", "_22125_",
-  "_22126_", "_22127_", "_22128_", "_22129_",
-  "_22130_", "_22131_", "_22132_", "_22133_",
-  "_22134_", "_22135_", "load_slew11731", "load_slew2679",
-  "load_slew2680", "load_slew2681", "load_slew2682", "load_slew2683",
-  "rebuffer6844", "rebuffer6922", "rebuffer8530", "rebuffer8797",
-  # clock_tree: the new registers, each a new sink on a leaf net of its clock
-  "u_apb.u_core.cfg_antenna[0]$_DFFE_PP1P_", "u_apb.u_core.cfg_antenna[1]$_DFFE_PP1P_",
-  "u_apb.u_core.cfg_antenna[2]$_DFFE_PP1P_", "u_apb.u_core.cfg_antenna[3]$_DFFE_PP1P_",
-  "u_apb.u_regs.set_antenna[0]$_DFFE_PP1P_", "u_apb.u_regs.set_antenna[1]$_DFFE_PP1P_",
-  "u_apb.u_regs.set_antenna[2]$_DFFE_PP1P_", "u_apb.u_regs.set_antenna[3]$_DFFE_PP1P_",
-]
-reason = "the ECO removes the 104 cells of the replaced read-data and partition-enable logic, and adds its eight registers as sinks on existing leaf nets of the clk and pclk trees; no other start cell is moved, resized or removed and no tree cell changes"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hpic_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hpic_top.shift.sdc"]
-
-# drivers, loads and the scan budgets, which the specification leaves to the implementation
-[[timing.port]]
-name = "clk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "pclk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "rst_n"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "presetn"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "fe_*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "dm_*"
-load_ff = 10
-
-[[timing.port]]
-name = "dec_*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "apb_*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 2.0]
-load_ff = 20
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_en"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_mode"
-driver = "sg13g2_buf_4"
-
-# the specification's budgets, kept in the shift mode too
-[[timing.port]]
-name = "fe_*"
-modes = ["shift"]
-input_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = "dm_*"
-modes = ["shift"]
-output_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = "dec_*"
-modes = ["shift"]
-input_ns = [0.0, 4.7]
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# chip and path memories at the top, bank memories inside every partition
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the partition, hardened once and placed four times
-[[macro]]
-name = "hpic_part"
-lef = "$part/hpic_part.lef"
-gds = "$part/6_final.gds"
-lib = { slow = "$part/hpic_part_slow.lib", typical = "$part/hpic_part_typ.lib", fast = "$part/hpic_part_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and their chains are inserted after synthesis; the RTL ties the scan outputs that it does not drive low"
-
-# raw resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "outside pins, asserted asynchronously and released by u_core_reset_sync and u_apb_reset_sync in their own domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode holds both reset synchronizer outputs inactive during the shift, so the raw resets reach only the synchronizer flops"
-
-# each synchronized reset carried into the other domain
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.u_sync.q*", "u_apb_reset_sync.u_sync.q*"]
-modes = ["func"]
-reason = "the core reset reaches pclk only through u_apb.u_core_alive_sync and the APB reset reaches clk only through u_apb.u_apb_alive_sync, which release them in the receiving domain"
-
-# request and acknowledge toggles, status levels
-[[crossing]]
-scheme = "synchroniser"
-from = [
-  "u_apb.u_access_crossing.request*",
-  "u_apb.u_access_crossing.acknowledge*",
-  "u_apb.u_event_crossing.request*",
-  "u_apb.u_event_crossing.acknowledge*",
-  "u_sched.u_path_table.pt_busy*",
-  "u_timing.tg_aligned*",
-]
-reason = "toggles of the access and event handshakes and two slow status levels, each into a two-flop synchronizer of the receiving clock"
-
-# data held for the handshakes
-[[crossing]]
-scheme = "qualified"
-from = [
-  "u_apb.u_regs.op_*",
-  "u_apb.u_regs.set_*",
-  "u_apb.u_regs.table_*",
-  "u_apb.u_core.answer_err*",
-  "u_apb.u_core.pt_wr_data*",
-  "u_apb.u_core.event_sent*",
-]
-reason = "the access operation, settings and table word are held in pclk until u_apb.u_core loads them on the synchronized request; the answer and the event bits are held in clk until u_apb.u_regs takes them on the synchronized acknowledge or event"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb.u_core.snap_*"]
-reason = "the snapshot registers change only inside a snapshot access, while the APB bus is stalled, and are read by later APB accesses; the host cannot read them while they change"
-
-# inputs that the specification leaves unused
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "dec_data[11]", "dec_data[12]", "dec_data[13]", "dec_data[14]", "dec_data[15]", "dec_data[20]", "dec_data[21]", "dec_data[22]", "dec_data[23]", "dec_data[24]", "dec_data[25]", "dec_data[26]", "dec_data[27]", "dec_data[28]", "dec_data[29]", "dec_data[30]", "dec_data[31]"]
-reason = "registers are word aligned, so the byte address bits are not decoded; the decoder word's bits 11 to 15 and 20 to 31 are reserved and ignored"
-
-# The ECO's own targets, derived from the patch's synthesized size in the run
-# record: 350 cone cells and 8 registers touching 515 nets
-[[goal]]
-figure = "cells_added"
-max = 411
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1545
-
-[[goal]]
-figure = "cells_removed"
-
-# hand-off views of the top, committed by make views from the ECO's final layout
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top.lef"
-built = "build/views/hpic_top/hpic_top.lef"
-
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top_slow.lib"
-built = "build/views/hpic_top/hpic_top_slow.lib"
-
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top_typ.lib"
-built = "build/views/hpic_top/hpic_top_typ.lib"
-
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top_fast.lib"
-built = "build/views/hpic_top/hpic_top_fast.lib"
-
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top.func.sdc"
-built = "build/views/hpic_top/hpic_top.func.sdc"
-
-[[rebuilt]]
-committed = "views/hpic_top/hpic_top.shift.sdc"
-built = "build/views/hpic_top/hpic_top.shift.sdc"
