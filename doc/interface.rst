@@ -182,6 +182,7 @@ Address    Name             Access  Fields
 0x010      IRQ_EN           RW      interrupt enables, bits as IRQ_STATUS
 0x014      IRQ_STATUS       R/W1C   [0] swap done, [1] late step, [2] late user, [3] late or early
                                     word, [4] saturation, [5] sync error or realignment
+0x018      REVISION         R       [3:0] metal revision, [15:8] release (0x14 in release 1.4)
 0x020      CNT_LATE_STEP    R       steps dropped below ``L_min``
 0x024      CNT_LATE_USER    R       user blocks zeroed for missing bits
 0x028      CNT_LATE_WORD    R       decoder words for blocks already written
@@ -263,6 +264,27 @@ A user becomes active when the regenerator writes its frame-start block with
 its committed enable set, and inactive at the first block written with the
 enable clear. Its scrambling code restarts at the frame-start block of every
 frame.
+
+Revision
+~~~~~~~~
+
+``REVISION`` reads 0x00001400 in release 1.4. Bits 15:12 hold the release's
+major number and bits 11:8 its minor number, and bits 3:0 count metal-only
+changes made on the release's base layers, starting from 0. The other bits read
+0. The register is a constant of the layout, so it reads the same after either
+reset and during a core reset, and always ends with OKAY. Writes to it are
+ignored and end with OKAY.
+
+A driver uses it to find out whether ``CTRL[11:8]`` exists:
+
+* ``REVISION[15:8]`` of 0x14 or more: the antenna enables exist.
+* ``REVISION`` reads 0: the hardware is release 1.2 or 1.3, where the address
+  was unmapped. Write ``CTRL`` with bits 11:8 set to 0xF and the other fields as
+  wanted, then read ``CTRL`` back. Release 1.3 returns 0xF in bits 11:8 and
+  has the enables; release 1.2 returns 0 there and has none.
+
+The write in the second case is safe on both releases, because release 1.2
+ignores bits 11:8 of ``CTRL`` and release 1.3 then cancels every antenna.
 
 Path tables
 ~~~~~~~~~~~
