@@ -548,24 +548,67 @@ budget-table-bad:
 	@echo "budget-table-bad: both bad inputs were refused"
 
 # Hold the table's measured shares to each mode's budgets, group by group
+BUDGET_TABLE ?= runs/budget-table.csv
 .PHONY: budget-fit
 budget-fit:
 	@mkdir -p build/budget
-	$(PYTHON) scripts/budget_table.py fit 2>&1 | tee build/budget/fit.log; exit $${PIPESTATUS[0]}
+	$(PYTHON) scripts/budget_table.py fit --table $(BUDGET_TABLE) 2>&1 | tee build/budget/fit.log; exit $${PIPESTATUS[0]}
 
-# The ECO'd top's shares in a copy of the budget table, whose own before and
+# A later top's shares in a copy of the budget table, whose own before and
 # after columns stay those of the rebudget, then held to each mode's budgets
-BUDGET_ECO_TABLE := runs/budget-table-eco.csv
-.PHONY: budget-eco
-budget-eco:
-	@mkdir -p build/budget_eco
-	cp runs/budget-table.csv build/budget_eco/budget-table.csv
-	$(PYTHON) scripts/budget_table.py after --table build/budget_eco/budget-table.csv --work build/budget_eco \
+BUDGET_SHARE_TABLE ?= runs/budget-table-1.4.csv
+BUDGET_SHARE_DIR ?= build/budget_share
+BUDGET_FLAT_DIR ?= build/flat/final
+.PHONY: budget-share budget-eco
+budget-share:
+	@mkdir -p $(BUDGET_SHARE_DIR)
+	cp runs/budget-table.csv $(BUDGET_SHARE_DIR)/budget-table.csv
+	$(PYTHON) scripts/budget_table.py after --table $(BUDGET_SHARE_DIR)/budget-table.csv --work $(BUDGET_SHARE_DIR) \
+	  --top-run $(HPIC_TOP_RUN) --flat $(BUDGET_FLAT_DIR) \
 	  --part-name $(BUDGET_PART_RUN) --top-name $(BUDGET_TOP_RUN) --flat-name $(BUDGET_FLAT_RUN) \
-	  --threads $(THREADS) 2>&1 | tee build/budget_eco/after.log; exit $${PIPESTATUS[0]}
-	$(PYTHON) scripts/budget_table.py fit --table build/budget_eco/budget-table.csv --work build/budget_eco \
-	  2>&1 | tee build/budget_eco/fit.log; status=$${PIPESTATUS[0]}; \
-	  cp build/budget_eco/budget-table.csv $(BUDGET_ECO_TABLE); exit $$status
+	  --threads $(THREADS) 2>&1 | tee $(BUDGET_SHARE_DIR)/after.log; exit $${PIPESTATUS[0]}
+	$(PYTHON) scripts/budget_table.py fit --table $(BUDGET_SHARE_DIR)/budget-table.csv --work $(BUDGET_SHARE_DIR) \
+	  2>&1 | tee $(BUDGET_SHARE_DIR)/fit.log; status=$${PIPESTATUS[0]}; \
+	  cp $(BUDGET_SHARE_DIR)/budget-table.csv $(BUDGET_SHARE_TABLE); exit $$status
+
+# The top's flow-only bounds must take each pin group's largest own slack from
+# the budget table, and the check must refuse a bound that the table no longer gives
+BUDGET_BOUNDS_BAD := build/budget/bounds_bad
+.PHONY: budget-bounds budget-bounds-bad
+budget-bounds:
+	$(PYTHON) scripts/budget_bounds.py --sdc constraints/$(TOP).sdc --table runs/budget-table.csv
+
+budget-bounds-bad:
+	@mkdir -p $(BUDGET_BOUNDS_BAD)
+	@sed -e 's/- 2\.112 - (5\.40/- 2.012 - (5.40/' constraints/$(TOP).sdc > $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
+	@grep -qF -- '- 2.012 - (5.40' $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
+	@if $(PYTHON) scripts/budget_bounds.py --sdc $(BUDGET_BOUNDS_BAD)/$(TOP).sdc > $(BUDGET_BOUNDS_BAD)/check.log 2>&1; \
+	then echo "budget-bounds-bad: a stale credit bound passed"; exit 1; fi
+	@grep -F 'FAIL credit_outputs setup' $(BUDGET_BOUNDS_BAD)/check.log
+	@echo "budget-bounds-bad: the stale credit bound was refused"
+
+# Repeaters on the farthest credit route of a top's netlist
+CREDIT_ROUTE_NETLIST ?= $(TOP_FINAL).v
+.PHONY: credit-route budget-trial
+credit-route:
+	$(PYTHON) scripts/partition_route.py --netlist $(CREDIT_ROUTE_NETLIST) --liberty $(CELL_LIB_SLOW) \
+	  --pin 'u_part3/job_credit[2]' --end 'u_sched.u_credit.credit_q[11]'
+
+# The partition budgets on a routed top: the slack through each credit pin as
+# sign-off and as the repairs time it, then the ECO stage's setup repair on it,
+# with no legalization or routing after it
+BUDGET_TRIAL_DB ?= $(TOP_FINAL).odb
+BUDGET_TRIAL_DIR ?= build/budget_trial
+budget-trial:
+	@mkdir -p $(BUDGET_TRIAL_DIR)
+	$(top_env) $(top_repair_env) REPORTS=$(BUDGET_TRIAL_DIR) DB_IN=$(BUDGET_TRIAL_DB) \
+	  $(call pnr_run,scripts/budget_trial.tcl,$(BUDGET_TRIAL_DIR)/trial.log)
+	@grep '^trial ' $(BUDGET_TRIAL_DIR)/trial.log
+	$(MAKE) -s credit-route CREDIT_ROUTE_NETLIST=$(BUDGET_TRIAL_DIR)/trial.v
+
+# The ECO'd top's shares, as release 1.3 measured them
+budget-eco:
+	$(MAKE) budget-share BUDGET_SHARE_TABLE=runs/budget-table-eco.csv BUDGET_SHARE_DIR=build/budget_eco
 
 # Figures of the integration notes, from the final layouts and their runs
 .PHONY: integration-figures
@@ -1018,7 +1061,8 @@ ci-part-early: place-part
 ci-floorplan-check: check-floorplan-part
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
-# early sign-off of both levels, the floorplan check, the bad inputs of the own checks and the four-state run
+# early sign-off of both levels, the floorplan check, the bad inputs of the own checks, the top's budget
+# bounds against the budget table and the four-state run
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1038,7 +1082,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
