@@ -29,6 +29,11 @@
 #   op 8 core reset: rst_n low from cycle T0 + 15*sample + aux for data cycles
 #   op 9 interrupt: apb_irq must equal data[0]
 # info.hex: number of samples, number of events, number of set-up events.
+# held.hex, for the cases in HELD_CASES, one 132-bit word per sample k (33 hex digits):
+#   {mask[3:0], ant3_q[15:0], ant3_i[15:0], ..., ant0_q[15:0], ant0_i[15:0]}
+#   the buffer word that the readout subtracts from sample k, 0 where the
+#   subtraction is suppressed; mask as in expect.hex. A testbench that changes
+#   CTRL while the case runs computes each output from it with any setting.
 #
 # steps/NAME.hex, one 32-bit word a line: the paths of users 0 to 7 in a list,
 # the jobs of a step, its busy cycles and the busy cycle (the first is 1) in
@@ -259,6 +264,12 @@ class Case:
                       "7 deadline, 8 core reset, 9 interrupt level\n")
             for line in self.lines:
                 out.write(f"{event_word(line):036x}\n")
+        if self.name in HELD_CASES:
+            with open(folder / "held.hex", "w") as out:
+                out.write(HEADER + "\n")
+                out.write("// {mask[3:0], ant3_q, ant3_i, ant2_q, ant2_i, ant1_q, ant1_i, ant0_q, ant0_i}, 16 bits each\n")
+                for k, word in enumerate(held_words(self.model, self.masks)):
+                    out.write(f"{word:033x}\n")
         setup = next(i for i, line in enumerate(self.lines) if line.op == hm.OP_START)
         with open(folder / "info.hex", "w") as out:
             out.write(HEADER + "\n")
@@ -272,6 +283,19 @@ def sample_word(top, values):
         value_i, value_q = values[a]
         word = (word << 48) | ((value_q & 0xFFFFFF) << 24) | (value_i & 0xFFFFFF)
     return word
+
+
+def held_words(model, masks):
+    words = []
+    for k, mask in enumerate(masks):
+        word = mask
+        for a in reversed(range(hm.NPART)):
+            held = model.held[a][k] or (0, 0)
+            if not (mask >> a) & 1 or model.suppressed[a][k]:
+                held = (0, 0)
+            word = (word << 32) | ((held[1] & 0xFFFF) << 16) | (held[0] & 0xFFFF)
+        words.append(word)
+    return words
 
 
 def event_word(event):
@@ -768,6 +792,9 @@ CASE_BUILDERS = {
 # Cases too large to commit, which the make target that runs them writes first
 BUILT_AT_RUN = {"wrap"}
 
+# Cases that also carry the buffer word of every sample, for the scale commits
+HELD_CASES = {"workload"}
+
 
 # step timing tables
 
@@ -874,10 +901,38 @@ def check_case(folder):
     if any(flag & hm.FLAG_NONE and mask >> 192 for flag, mask in zip(flags, expect)):
         raise SystemExit(f"{folder.name}: a missing sample has a checked expectation")
     read_errors = check_reads(events)
+    mismatches += check_held(folder, model, inputs, expect)
     if mismatches or read_errors:
         raise SystemExit(f"{folder.name}: {mismatches} sample and {read_errors} read mismatches")
     checked = sum(bin(mask).count("1") for mask in masks)
     return len(samples), len(events), checked
+
+
+def check_held(folder, model, inputs, expect):
+    """Count the words of held.hex that differ from the model, or that do not give
+    the expected sample with the case's own setting."""
+    path = folder / "held.hex"
+    if folder.name not in HELD_CASES:
+        if path.exists():
+            raise SystemExit(f"{folder.name}: held.hex for a case outside HELD_CASES")
+        return 0
+    if path.read_text().splitlines()[0] != HEADER:
+        raise SystemExit(f"{folder.name}/held.hex: missing generator line")
+    words = read_hex(path)
+    masks = [word >> 192 for word in expect]
+    if len(words) != len(expect):
+        raise SystemExit(f"{folder.name}: held.hex has {len(words)} words for {len(expect)} samples")
+    mismatches = sum(1 for seen, want in zip(words, held_words(model, masks)) if seen != want)
+    for k, word in enumerate(words):
+        settings, _ = model.ctrl_at(k)
+        for a in range(hm.NPART):
+            if not (word >> (128 + a)) & 1:
+                continue
+            held = (hm.wrap((word >> (32 * a)) & 0xFFFF, 16), hm.wrap((word >> (32 * a + 16)) & 0xFFFF, 16))
+            result, _ = hm.readout_sample(inputs[k][a], held, settings, False, a)
+            if result != unpack_pair(expect[k] >> (48 * a)):
+                mismatches += 1
+    return mismatches
 
 
 def check_reads(events):
