@@ -70,12 +70,12 @@
     "plusargs": [
       "+test=workload",
       "+test=frame",
-      "+test=late",
-      "+test=collide",
+      "+test=late +then=scale_commit",
+      "+test=collide +then=revision",
       "+test=bounds +then=antenna_commit",
       "+test=swap",
       "+test=saturate_enable +then=antenna",
-      "+test=resync",
+      "+test=resync +then=first_commit",
       "+test=reset_core",
       "+test=reset_apb +then=antenna_reset",
       "+test=reset_mix",

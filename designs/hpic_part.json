@@ -59,12 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=frame",
-      "+test=late",
-      "+test=collide",
+      "+test=late +then=scale_commit",
+      "+test=collide +then=revision",
       "+test=bounds",
       "+test=swap",
       "+test=saturate_enable",
-      "+test=resync",
+      "+test=resync +then=first_commit",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_mix",

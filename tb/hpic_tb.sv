@@ -267,6 +267,27 @@ module hpic_tb;
     $display("case %s: %0d samples, %0d events", name, case_sample_count, case_event_count);
   endtask
 
+  // buffer word of every sample, for outputs under CTRL values that the case does not commit
+  logic [HELD_BITS-1:0] case_held [MAX_SAMPLES];
+
+  task automatic load_held(string name);
+    string path;
+    int handle;
+    path = {case_root, name, "/held.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: case file %s is missing", path);
+      $fatal(1, "missing held words");
+    end
+    $fclose(handle);
+    case_held[case_sample_count - 1] = '1;
+    $readmemh(path, case_held, 0, case_sample_count - 1);
+    if ($isunknown(case_held[case_sample_count - 1]) || case_held[case_sample_count - 1] == '1) begin
+      $display("BENCH FAIL: %s is shorter than the case", path);
+      $fatal(1, "held words");
+    end
+  endtask
+
   // sample driver and expectation queue
 
   bit drive_on = 1'b0;
@@ -316,6 +337,19 @@ module hpic_tb;
   logic [3:0] queue_old_seen [RING];
   logic [3:0] queue_new_seen [RING];
 
+  // Scale commits. A sample can show the old setting, the new enables with the old
+  // scale, or the new setting; bit 0, 1 and 2 of its states say which fit every antenna.
+  localparam int SCALE_WINDOW = 16;
+  bit scale_control = 1'b0;
+  logic [31:0] scale_start = '0;
+  logic [31:0] commit_ctrl [MAX_COMMITS];
+  int commit_seen [MAX_COMMITS];
+  logic [2:0] commit_states [MAX_COMMITS][SCALE_WINDOW];
+  int commit_sample [MAX_COMMITS][SCALE_WINDOW];
+  realtime commit_presented [MAX_COMMITS][SCALE_WINDOW];
+  logic [2:0] queue_states [RING];
+  bit queue_antenna_failed [RING];
+
   task automatic push_sample(int index, logic [1:0] mode, logic [191:0] data, logic [3:0] sync, logic frame);
     int slot;
     slot = queue_tail % RING;
@@ -335,6 +369,8 @@ module hpic_tb;
     queue_time[slot] = $realtime;
     queue_old_seen[slot] = 4'h0;
     queue_new_seen[slot] = 4'h0;
+    queue_states[slot] = 3'b111;
+    queue_antenna_failed[slot] = 1'b0;
     queue_tail = queue_tail + 1;
   endtask
 
@@ -481,6 +517,170 @@ module hpic_tb;
     if (queue_old_seen[slot] != 0 && index > commit_last_old[commit]) commit_last_old[commit] = index;
   endtask
 
+  function automatic logic [23:0] saturate(longint value);
+    if (value > 64'sd8388607) return 24'h7F_FFFF;
+    if (value < -64'sd8388608) return 24'h80_0000;
+    return value[23:0];
+  endfunction
+
+  // cleaned sample of one antenna, sat(in - (held << scale), 24), or the input where it passes
+  function automatic logic [47:0] readout(logic [47:0] sample, logic [31:0] held, bit cancel, logic [3:0] scale);
+    longint value_i;
+    longint value_q;
+    if (!cancel) return sample;
+    value_i = longint'($signed(sample[23:0])) - (longint'($signed(held[15:0])) <<< scale);
+    value_q = longint'($signed(sample[47:24])) - (longint'($signed(held[31:16])) <<< scale);
+    return {saturate(value_q), saturate(value_i)};
+  endfunction
+
+  function automatic logic [31:0] ctrl_before(int commit);
+    return (commit <= 0) ? scale_start : commit_ctrl[commit - 1];
+  endfunction
+
+  function automatic logic [31:0] ctrl_after(int commit);
+    return (commit < 0) ? scale_start : commit_ctrl[commit];
+  endfunction
+
+  // settings that one antenna's output fits, for the commit whose setup phase came last
+  task automatic judge_scale(int antenna, int slot);
+    logic [HELD_BITS-1:0] word;
+    logic [31:0] held;
+    logic [47:0] sample;
+    logic [47:0] seen;
+    logic [47:0] old_value;
+    logic [47:0] mixed_value;
+    logic [47:0] new_value;
+    logic [EXPECT_BITS-1:0] want;
+    logic [31:0] ctrl_old;
+    logic [31:0] ctrl_new;
+    logic [2:0] states;
+    int commit;
+    int index;
+    index = queue_index[slot];
+    word = case_held[index];
+    if (!word[128 + antenna]) return;
+    held = word[32*antenna +: 32];
+    sample = queue_data[slot][48*antenna +: 48];
+    seen = {dm_q[antenna], dm_i[antenna]};
+    commit = commit_at(queue_time[slot]);
+    ctrl_old = ctrl_before(commit);
+    ctrl_new = ctrl_after(commit);
+    old_value = readout(sample, held, cancelling(ctrl_old)[antenna], ctrl_old[7:4]);
+    mixed_value = readout(sample, held, cancelling(ctrl_new)[antenna], ctrl_old[7:4]);
+    new_value = readout(sample, held, cancelling(ctrl_new)[antenna], ctrl_new[7:4]);
+
+    // the buffer words must give the case's own expectation before the first commit
+    want = case_expect[index];
+    if (commit < 0 && want[192 + antenna] && want[48*antenna +: 48] !== old_value) begin
+      fail($sformatf("sample %0d antenna %0d: held.hex gives I %s Q %s, expect.hex I %s Q %s", index, antenna,
+                     signed_text(old_value[23:0]), signed_text(old_value[47:24]),
+                     signed_text(want[48*antenna +: 24]), signed_text(want[48*antenna+24 +: 24])));
+    end
+
+    sample_checks++;
+    states = {seen === new_value, seen === mixed_value, seen === old_value};
+    queue_states[slot] &= states;
+    if (states == 0) begin
+      queue_antenna_failed[slot] = 1'b1;
+      fail($sformatf("sample %0d antenna %0d after commit %0d: I %s Q %s, expected I %s Q %s (old setting), I %s (new enables, old scale) or I %s (new setting)",
+                     index, antenna, commit, signed_text(seen[23:0]), signed_text(seen[47:24]),
+                     signed_text(old_value[23:0]), signed_text(old_value[47:24]),
+                     signed_text(mixed_value[23:0]), signed_text(new_value[23:0])));
+    end
+  endtask
+
+  // one setting for every antenna; keep the first samples after each setup phase for the report
+  task automatic judge_scale_sample(int slot);
+    logic [2:0] states;
+    int commit;
+    int index;
+    int seen;
+    index = queue_index[slot];
+    states = queue_states[slot];
+    commit = commit_at(queue_time[slot]);
+    if (states == 0 && !queue_antenna_failed[slot]) begin
+      fail($sformatf("sample %0d after commit %0d: the antennas show different settings", index, commit));
+    end
+    if (commit < 0) begin
+      if (!states[0] && !queue_antenna_failed[slot]) fail($sformatf("sample %0d before the first commit is not on the start setting", index));
+      return;
+    end
+    seen = commit_seen[commit];
+    commit_seen[commit] = seen + 1;
+    if (seen < SCALE_WINDOW) begin
+      commit_states[commit][seen] = states;
+      commit_sample[commit][seen] = index;
+      commit_presented[commit][seen] = queue_time[slot];
+    end else if (!states[2] && states != 0) begin
+      fail($sformatf("sample %0d, %0d samples after the setup phase of commit %0d, is not on the new setting",
+                     index, seen, commit));
+    end
+  endtask
+
+  // The first sample with the new enables comes after the setup phase and no later than the
+  // first sample after PREADY. Only that sample may keep the old scale.
+  task automatic report_scale_commits();
+    int count;
+    int after_ready;
+    int fits;
+    int first_fit;
+    int last_fit;
+    int lagged;
+    int prompt;
+    bit ok;
+    string states_text;
+    string scale_text;
+    lagged = 0;
+    prompt = 0;
+    for (int c = 0; c < commit_count; c++) begin
+      register_checks++;
+      count = (commit_seen[c] < SCALE_WINDOW) ? commit_seen[c] : SCALE_WINDOW;
+      after_ready = count;
+      for (int j = count - 1; j >= 0; j--) if (commit_presented[c][j] > commit_ready[c]) after_ready = j;
+      if (after_ready >= count) begin
+        fail($sformatf("scale commit %0d: no sample presented after PREADY to judge", c));
+        continue;
+      end
+      states_text = "";
+      for (int j = 0; j < count && j <= after_ready + 2; j++) states_text = {states_text, $sformatf(" %03b", commit_states[c][j])};
+
+      // every first sample with the new enables that the states allow
+      fits = 0;
+      first_fit = -1;
+      last_fit = -1;
+      scale_text = "";
+      for (int f = 0; f <= after_ready; f++) begin
+        ok = commit_states[c][f][1] || commit_states[c][f][2];
+        for (int j = 0; j < f; j++) ok = ok && commit_states[c][j][0];
+        for (int j = f + 1; j < count; j++) ok = ok && commit_states[c][j][2];
+        if (ok) begin
+          fits++;
+          if (first_fit < 0) first_fit = f;
+          last_fit = f;
+        end
+      end
+      if (fits == 0) begin
+        fail($sformatf("scale commit %0d (CTRL 0x%03h to 0x%03h): no first sample with the new enables fits; states from the setup phase (new, new enables with old scale, old):%s",
+                       c, ctrl_before(c) & 32'hFFF, commit_ctrl[c] & 32'hFFF, states_text));
+        continue;
+      end
+      if (fits == 1 && commit_states[c][first_fit] == 3'b010) begin
+        scale_text = "old scale on it";
+        lagged++;
+      end else if (fits == 1 && commit_states[c][first_fit] == 3'b100) begin
+        scale_text = "new scale on it";
+        prompt++;
+      end else begin
+        scale_text = "scale not told apart";
+      end
+      $display("scale commit %0d: CTRL 0x%03h to 0x%03h, PREADY %0.1f clk cycles after the setup phase, first sample with the new enables %0d to %0d, presented %0.1f clk cycles after PREADY, %s; states:%s",
+               c, ctrl_before(c) & 32'hFFF, commit_ctrl[c] & 32'hFFF, (commit_ready[c] - commit_setup[c]) / clk_period,
+               commit_sample[c][first_fit], commit_sample[c][last_fit],
+               (commit_presented[c][first_fit] - commit_ready[c]) / clk_period, scale_text, states_text);
+    end
+    $display("scale commits: %0d, old scale on the first new sample in %0d, new scale on it in %0d", commit_count, lagged, prompt);
+  endtask
+
   // judge no output before the core reset has acted, since the design may start in any state
   bit core_reset_seen = 1'b0;
 
@@ -513,7 +713,10 @@ module hpic_tb;
             fail($sformatf("sample %0d antenna %0d: dm_sync %b, fe_sync was %b",
                            queue_index[slot], k, dm_sync[k], queue_sync[slot][k]));
           end
-          if (queue_mode[slot] == CHECK_MODEL && antenna_control) begin
+          if (queue_mode[slot] == CHECK_MODEL && scale_control) begin
+            judge_scale(k, slot);
+            if (k == 3) judge_scale_sample(slot);
+          end else if (queue_mode[slot] == CHECK_MODEL && antenna_control) begin
             judge_antenna(k, slot);
             if (k == 3) judge_switch(slot);
           end else if (queue_mode[slot] == CHECK_MODEL) begin
@@ -835,6 +1038,7 @@ module hpic_tb;
   localparam int PLAY_SKIP_SETTINGS = 2;
   localparam int PLAY_NO_COMMIT = 3;
   localparam int PLAY_KEEP_CTRL = 4;
+  localparam int PLAY_NO_READS = 5;
 
   int event_next = 0;
 
@@ -915,6 +1119,9 @@ module hpic_tb;
       return;
     end
     if (play == PLAY_KEEP_CTRL && number < case_setup_count && op == OP_WRITE && addr == REG_CTRL) return;
+
+    // Leave out the reads after the start, whose saturation counts assume the case's scale.
+    if (play == PLAY_NO_READS && number > case_setup_count && (op == OP_READ || op == OP_RANGE || op == OP_IRQ)) return;
 
     // Leave out settings commits and the model's reads, which assume the committed settings.
     if (play == PLAY_NO_COMMIT) begin
@@ -1895,6 +2102,8 @@ module hpic_tb;
     end
     commit_old[i] = (i == 0) ? antenna_start : commit_new[i - 1];
     commit_new[i] = cancelling(ctrl);
+    commit_ctrl[i] = ctrl;
+    commit_seen[i] = 0;
     commit_setup[i] = NEVER;
     commit_ready[i] = NEVER;
     commit_last_old[i] = -1;
@@ -2127,11 +2336,222 @@ module hpic_tb;
     antenna_control = 1'b0;
   endtask
 
-  task automatic run_antenna_test(string name);
+  // scale take-up, first commit after a core reset, revision register
+
+  // Commits of a new scale while the workload's samples flow: with one enable flipped,
+  // alone, with the canceller turned off, and with it turned on again.
+  task automatic run_scale_commit();
+    logic [31:0] ctrl;
+    logic [3:0] flip;
+    logic [3:0] scale;
+    int at;
+    load_case("workload");
+    load_held("workload");
+    arm_watchdog(60000 + 20 * case_sample_count + 4000 * case_setup_count);
+    $display("phase: set-up of workload");
+    start_case(PLAY_NO_READS);
+    ctrl = written_value[REG_CTRL >> 2];
+    register_checks++;
+    if (cancelling(ctrl) != 4'hF) fail($sformatf("workload set-up wrote CTRL 0x%08h, not cancelling at every antenna", ctrl));
+    scale_start = ctrl;
+    antenna_start = cancelling(ctrl);
+    commit_count = 0;
+    scale_control = 1'b1;
+
+    // Start once every user is active, so that most buffer words are nonzero, and step the
+    // commit's phase over the sample period. A commit that changes the scale alone cannot
+    // show the first sample with the new enables, so most commits flip an enable as well.
+    $display("phase: commits of CTRL[7:4] in mid-traffic");
+    for (int n = 0; 1100 + 48 * n < case_sample_count - 32; n++) begin
+      at = 1100 + 48 * n;
+      play_until(at, PLAY_NO_READS);
+      wait_cycles((8 * n) % SAMPLE_INTERVAL);
+      do scale = 4'(random_range(1, 7)); while (scale == ctrl[7:4]);
+      ctrl[7:4] = scale;
+      if (n % 4 == 2) begin
+        ctrl[0] = 1'b0;
+      end else if (n % 4 == 3) begin
+        ctrl[0] = 1'b1;
+        do ctrl[11:8] = 4'(random_range(3, 15)); while ($countones(ctrl[11:8]) < 2);
+      end else if (n % 8 != 0) begin
+        do flip = 4'(1 << random_range(0, 3)); while ($countones(ctrl[11:8] ^ flip) < 2);
+        ctrl[11:8] = ctrl[11:8] ^ flip;
+      end
+      $display("scale commit %0d at sample %0d: CTRL 0x%03h", n, presented, ctrl[11:0]);
+      logged_commit(ctrl, $sformatf("scale commit %0d", n));
+    end
+
+    play_until(case_sample_count, PLAY_NO_READS);
+    while (event_next < case_event_count) begin
+      run_event(event_next, PLAY_NO_READS);
+      event_next++;
+    end
+    stop_samples();
+    drain();
+    report_scale_commits();
+    scale_control = 1'b0;
+  endtask
+
+  // A settings commit whose setup phase follows the first STATUS read with bit 0 clear
+  // after a core reset of minimum length. STATUS is read back to back from the first
+  // pclk edge after the release. The enables differ from their reset value in the
+  // bits that are committed 0, so a shadow bit that kept its reset value would cancel.
+  task automatic run_first_commit();
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    logic [3:0] patterns [2];
+    logic error;
+    logic done;
+    int polls;
+    realtime released;
+    realtime setup_at;
+    string what;
+    patterns = '{4'h5, 4'hA};
+    load_case("workload");
+    arm_watchdog(100000 + 60 * case_sample_count + 8000 * case_setup_count);
+    $display("phase: set-up of workload");
+    event_next = 0;
+    while (event_next < case_setup_count) begin
+      run_event(event_next, PLAY_ALL);
+      event_next++;
+    end
+
+    // Replay the workload after the first two, and only require OKAY from the others,
+    // whose releases fall at other phases of pclk.
+    for (int trial = 0; trial < 8; trial++) begin
+      what = $sformatf("first commit %0d", trial);
+      ctrl = case_setup_ctrl();
+      ctrl[11:8] = patterns[trial % 2];
+      register_checks++;
+      if (!ctrl[0]) fail($sformatf("%s: workload set-up wrote CTRL 0x%08h with the canceller off", what, ctrl));
+      write_expect(REG_CTRL, ctrl, 1'b0, what);
+
+      $display("phase: %s, CTRL 0x%03h committed in the first cycle after the core reset", what, ctrl[11:0]);
+      pulse_core_reset(CORE_RESET_MIN);
+      released = $realtime;
+      wait (!bus_busy);
+      bus_busy = 1'b1;
+      host.poll_then_write(REG_STATUS, 32'h1, 32'h0, 400, REG_CMD, CMD_SETTINGS, polls, status, error, done, setup_at);
+      bus_busy = 1'b0;
+      register_checks++;
+      if (!done) fail($sformatf("%s: no answer, STATUS 0x%02h after %0d reads", what, status, polls));
+      else if (error !== 1'b0) fail($sformatf("%s: commit right after STATUS[0] read clear ended with PSLVERR", what));
+      $display("%s: STATUS[0] read set %0d times, setup phase %0.1f clk cycles after rst_n rose, PSLVERR %b",
+               what, polls - 1, (setup_at - released) / clk_period, error);
+      wait_settled(what);
+      wait_status(32'h2, 32'h0, 200, what);
+      if (trial >= 2) continue;
+
+      // replay the workload without a settings commit: the core must run on this one
+      $display("phase: %s, workload replayed without a commit, cancelling at antennas %b", what, cancelling(ctrl));
+      antenna_start = cancelling(ctrl);
+      commit_count = 0;
+      antenna_control = 1'b1;
+      start_case(PLAY_NO_COMMIT);
+      play_until(1024, PLAY_NO_COMMIT);
+      stop_samples();
+      drain();
+      antenna_control = 1'b0;
+    end
+  endtask
+
+  task automatic revision_read(string what);
+    logic [31:0] value;
+    read_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, 1'b0, what, value);
+  endtask
+
+  task automatic revision_write(logic [31:0] data, string what);
+    write_expect(REG_REVISION, data, 1'b0, what);
+  endtask
+
+  // REVISION at reset, after writes, during a core reset and from the first cycle after each reset
+  task automatic run_revision();
+    logic [31:0] ctrl;
+    logic [31:0] irq_enabled;
+    logic [31:0] value;
+    logic [31:0] writes [5];
+    arm_watchdog(100000);
+
+    $display("phase: REVISION after the first resets");
+    revision_read("REVISION after the first resets");
+
+    // writes are ignored and leave the neighbouring registers alone
+    $display("phase: writes to REVISION");
+    ctrl = random_ctrl(1'b1);
+    irq_enabled = 32'h15;
+    write_expect(REG_CTRL, ctrl, 1'b0, "CTRL before the REVISION writes");
+    write_expect(REG_IRQ_EN, irq_enabled, 1'b0, "IRQ_EN before the REVISION writes");
+    writes = '{32'hFFFF_FFFF, 32'h0, 32'h0000_1401, ~REVISION_VALUE, random_word()};
+    foreach (writes[i]) begin
+      revision_write(writes[i], $sformatf("REVISION write of 0x%08h", writes[i]));
+      revision_read($sformatf("REVISION after a write of 0x%08h", writes[i]));
+    end
+    read_expect(REG_CTRL, ctrl, CTRL_FIELDS, 1'b0, "CTRL after the REVISION writes", value);
+    read_expect(REG_IRQ_EN, irq_enabled, 32'hFFFF_FFFF, 1'b0, "IRQ_EN after the REVISION writes", value);
+    read_expect(12'h01C, 32'h0, 32'hFFFF_FFFF, 1'b0, "unmapped 0x01C beside REVISION", value);
+    write_expect(12'h01C, 32'hFFFF_FFFF, 1'b0, "write to unmapped 0x01C");
+    read_expect(12'h01C, 32'h0, 32'hFFFF_FFFF, 1'b0, "unmapped 0x01C after a write", value);
+    revision_read("REVISION after a write to 0x01C");
+
+    // APB reset alone, then REVISION in the first cycle after it
+    $display("phase: REVISION after APB resets alone");
+    for (int trial = 0; trial < 3; trial++) begin
+      pulse_apb_reset(APB_RESET_MIN);
+      revision_read($sformatf("REVISION in the first cycle after APB reset %0d", trial));
+      read_expect(REG_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF, 1'b0, "CTRL after the APB reset", value);
+    end
+    irq_enable = '0;
+
+    // REVISION answers OKAY in a core reset, where a core access is refused
+    $display("phase: REVISION during a core reset");
+    @(posedge clk);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    wait_status(32'h1, 32'h1, 200, "core in reset flag");
+    revision_read("REVISION during a core reset");
+    revision_write(32'hFFFF_FFFF, "REVISION write during a core reset");
+    revision_read("REVISION after a write during a core reset");
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b1, "snapshot beside the REVISION reads in the core reset");
+    read_expect(REG_STATUS, 32'h1, 32'h1, 1'b0, "STATUS after the REVISION reads in the core reset", value);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b1;
+    wait_settled("after the long core reset");
+    revision_read("REVISION after the long core reset");
+
+    // core reset alone at its minimum length, then REVISION in the first cycle after it
+    $display("phase: REVISION after core resets alone");
+    for (int trial = 0; trial < 3; trial++) begin
+      pulse_core_reset(CORE_RESET_MIN);
+      revision_read($sformatf("REVISION in the first cycle after core reset %0d", trial));
+      wait_settled($sformatf("after core reset %0d", trial));
+      revision_read($sformatf("REVISION after core reset %0d", trial));
+    end
+
+    // both resets together
+    $display("phase: REVISION after both resets");
+    fork
+      begin
+        #(real'(random_range(0, 200)));
+        pulse_core_reset(CORE_RESET_MIN);
+      end
+      begin
+        #(real'(random_range(0, 200)));
+        pulse_apb_reset(APB_RESET_MIN);
+      end
+    join
+    revision_read("REVISION in the first cycle after both resets");
+    wait_settled("after both resets");
+    revision_read("REVISION after both resets");
+  endtask
+
+  task automatic run_chained_test(string name);
     case (name)
       "antenna": run_model_case("antenna");
       "antenna_commit": run_antenna_commit();
       "antenna_reset": run_antenna_reset();
+      "scale_commit": run_scale_commit();
+      "first_commit": run_first_commit();
+      "revision": run_revision();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2160,7 +2580,7 @@ module hpic_tb;
       "reset_apb": run_reset_apb();
       "reset_mix": run_reset_mix();
       "status": run_status();
-      "antenna", "antenna_commit", "antenna_reset": run_antenna_test(test_name);
+      "antenna", "antenna_commit", "antenna_reset", "scale_commit", "first_commit", "revision": run_chained_test(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "status") run_bank_shares();
@@ -2178,7 +2598,7 @@ module hpic_tb;
     if ($value$plusargs("then=%s", test_name)) begin
       quiet_resets();
       $display("test %s after both resets", test_name);
-      run_antenna_test(test_name);
+      run_chained_test(test_name);
     end
     $display("phase: done at cycle %0d, %0d core resets, %0d APB resets", cycle, core_resets, apb_resets);
     finish_run();

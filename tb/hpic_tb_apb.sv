@@ -108,4 +108,100 @@ module hpic_tb_apb
     end
   endtask
 
+  // Read poll_addr in back-to-back transfers until (PRDATA & mask) == want, then start
+  // the write in the next cycle: its setup phase follows the matching read's access
+  // phase with no idle cycle. polls counts the reads; done = 0 when an APB reset or
+  // max_polls ended it first.
+  task automatic poll_then_write(input logic [11:0] poll_addr, input logic [31:0] mask, input logic [31:0] want,
+                                 input int max_polls, input logic [11:0] addr, input logic [31:0] wdata,
+                                 output int polls, output logic [31:0] last_read, output logic error,
+                                 output logic done, output realtime write_setup);
+    bit writing;
+    int unsigned waited;
+    polls = 0;
+    last_read = '0;
+    error = 1'b0;
+    done = 1'b0;
+    write_setup = 0.0;
+    writing = 1'b0;
+
+    // first setup phase
+    @(posedge pclk);
+    if (!presetn) begin
+      abandoned++;
+      return;
+    end
+    active = 1'b1;
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    paddr <= poll_addr;
+    pwdata <= '0;
+
+    forever begin
+      // access phase
+      @(posedge pclk or negedge presetn);
+      if (!presetn) break;
+      penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk or negedge presetn);
+        if (!presetn || pready === 1'b1) break;
+        if (pready !== 1'b0) begin
+          $display("BENCH FAIL: APB PREADY is %b during the access to 0x%03h", pready, paddr);
+          $fatal(1, "APB PREADY unknown");
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          $display("BENCH FAIL: APB access to 0x%03h got no PREADY in %0d cycles", paddr, APB_TIMEOUT);
+          $fatal(1, "APB hang");
+        end
+      end
+      if (!presetn) break;
+      transfers++;
+      if (waited > longest_wait) longest_wait = waited;
+
+      // the write has ended
+      if (writing) begin
+        error = pslverr;
+        done = 1'b1;
+        break;
+      end
+
+      // a poll read has ended: the next setup phase starts at this edge
+      last_read = prdata;
+      polls++;
+      if ($isunknown(prdata) || pslverr !== 1'b0) begin
+        $display("BENCH FAIL: poll read of 0x%03h returned %h with PSLVERR %b", poll_addr, prdata, pslverr);
+        $fatal(1, "poll read");
+      end
+      penable <= 1'b0;
+      if ((prdata & mask) == want) begin
+        writing = 1'b1;
+        pwrite <= 1'b1;
+        paddr <= addr;
+        pwdata <= wdata;
+        write_setup = $realtime;
+      end else if (polls >= max_polls) begin
+        break;
+      end
+    end
+
+    // idle
+    if (presetn) begin
+      psel <= 1'b0;
+      penable <= 1'b0;
+      pwrite <= 1'b0;
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+    active = 1'b0;
+    if (!done) abandoned++;
+    else if ($isunknown(error)) begin
+      $display("BENCH FAIL: APB PSLVERR unknown at 0x%03h", addr);
+      $fatal(1, "APB PSLVERR unknown");
+    end
+  endtask
+
 endmodule

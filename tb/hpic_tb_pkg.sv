@@ -11,6 +11,7 @@ package hpic_tb_pkg;
   localparam int SAMPLE_BITS = 200;
   localparam int EXPECT_BITS = 196;
   localparam int EVENT_BITS = 144;
+  localparam int HELD_BITS = 132;
 
   // stimulus timing
   localparam int SAMPLE_INTERVAL = 15;
@@ -46,6 +47,7 @@ package hpic_tb_pkg;
   localparam logic [11:0] REG_STATUS = 12'h00C;
   localparam logic [11:0] REG_IRQ_EN = 12'h010;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_REVISION = 12'h018;
   localparam logic [11:0] REG_CNT_LATE_STEP = 12'h020;
   localparam logic [11:0] REG_CNT_LATE_USER = 12'h024;
   localparam logic [11:0] REG_CNT_LATE_WORD = 12'h028;
@@ -82,6 +84,9 @@ package hpic_tb_pkg;
   // register defaults after an APB reset
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0F00;
   localparam logic [31:0] LEAD_DEFAULT = 32'h0000_3008;
+
+  // release 1.4, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1400;
 
   // CTRL bits that read back
   localparam logic [31:0] CTRL_FIELDS = 32'h0000_0FF1;
