@@ -300,3 +300,152 @@ follow ``saturate_enable``, ``bounds`` and ``reset_apb`` in the same runs.
      - None needed.
      - not covered by a new test; ``+test=antenna`` writes every value of the
        field but no other unmapped bit
+
+Release 1.4 revision register and spare cells
+---------------------------------------------
+
+The revision register and the spare-cell plan of release 1.4 were reviewed from
+the requirements and from the specification and the interface as changed,
+before their RTL and flow scripts were written. The review read the register
+block and the clock gate wrapper, the flow's scan swap, scan stitch, placement
+and clock tree scripts, the project's scan shift, scan function and floorplan
+checks, and the sign-off configurations. Four short probes were run outside
+the project and are not kept: a synthesis of a tie-pair wrapper that feeds a
+registered read multiplexer, a clock tree built over 32 flops and a spare
+group, an equivalence proof of a netlist with a spare group added, and a
+placement of groups by the specified lattice on the rows of release 1.3's
+floorplans. The reset pins of every flop were traced in the final netlists of
+the release 1.3 build (run release-1.3-b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every spare flop is on ``clk``, but the register block's own registers
+       are on ``pclk``. Add a read-write bit ``CTRL[12]`` in metal only: its
+       APB copy needs a ``pclk`` flop reset by the APB reset, a MUX2 for the
+       write enable and a gate ahead of the ``rdata[12]`` register for the read
+       value. Its shadow needs a ``clk`` flop and a MUX2 on the shadow load.
+       No spare ``pclk`` flop exists, so the first change that the mix is
+       chosen for cannot be made. Moving a spare flop's clock pin onto a
+       ``pclk`` leaf puts an unbalanced sink on that tree, and 37 of the 86
+       ``pclk`` leaf nets of the release 1.3 top already drive the fanout limit
+       of 8. A status bit read from the core needs two ``pclk`` flops for its
+       synchronizer and fails the same way.
+     - high
+     - Proposed: the top's groups within reach of the register block carry
+       one ``clk`` and one ``pclk`` spare flop, each on its own domain's
+       tree and reset. The specification lists what a metal-only change can't
+       do with the cells provided (a clock gate, a new port, a counter wider
+       than the nearby flops, a crossing without spare flops of both clocks).
+     - a rehearsal of the ``CTRL[12]`` change on the routed top, with its
+       bench run; spare flops counted by clock in the floorplan check
+   * - S2
+     - The project's own scan checks count every ``sg13g2_sdfrbp_1`` as a
+       scan flop, and the specification keeps the spare flops off the chains.
+       With 45 partition groups (S5), the scan shift script compares 5,355
+       chained flops with 5,445 scan flops and fails. The floorplan check
+       fails on 90 scan flops that stand on no chain, and the scan function
+       check faults each spare flop, whose ``SCE`` comes from a tie and not
+       from ``scan_en``. These outcomes are read from the scripts, not run. In the other order,
+       the partition's stitch takes every instance with ``SCD`` and ``SCE``,
+       and the top's every register of its clock, so spares placed before the
+       stitch are stitched with their ``D`` tied.
+     - high
+     - Proposed: the spares are added after the stitch. The three checks
+       count instances named ``spare_*`` apart, report their number, and
+       fail where a spare flop stands on a chain or one of its inputs is not
+       a tie.
+     - the scan shift, scan function and floorplan checks on the first layout
+       with spares, each seen to fail once on an unlisted spare flop
+   * - S3
+     - "Every register of the design has an asynchronous reset" does not
+       hold. In the release 1.3 partition, 5,087 of the 5,355 flops take
+       ``RESET_B`` from a tie-high tree and 268 from ``rst_n``, because the
+       datapath registers of the lanes, queues, banks, arbiter, readout and
+       link have no reset. 24% of
+       the partition's row area lies more than 150 um from a flop on
+       ``rst_n`` (up to 355 um). Joining a spare flop to the nearest
+       register's reset net therefore mostly gives it a tie, so the new
+       register has no reset. At the top, the nearest register can be on the
+       APB reset. A ``clk`` flop on it is cleared by an APB reset alone,
+       against the specification's Resets, and leaves reset asynchronously to
+       ``clk``, which the crossings check does not judge.
+     - medium
+     - Proposed: a new register takes the synchronized reset of its own clock
+       (``rst_n`` in the partition, the core or APB reset synchronizer's
+       output at the top), found by tracing a register of that domain back
+       to its synchronizer, with spare buffers on a long branch. The
+       specification drops the claim.
+     - the rehearsal of S1 with ``+test=reset_core`` and ``+test=reset_apb``
+       reading the new bit after each reset alone; the four-state simulation
+   * - S4
+     - Synthesis removes the tie of each revision pair that drives nothing.
+       With the project's register policy, a probe of four bits kept the four
+       driving ``sg13g2_tielo`` (each still on its bit's read multiplexer)
+       and dropped all four ``sg13g2_tiehi``. The equivalence checker proved
+       the result equal to the RTL that holds all eight, so no check sees the
+       loss, and a later metal revision could not set a bit to 1. Held against
+       changes by name, all eight stayed. The ties are named by the
+       wrapper, not ``spare_*``, so a metal revision's frozen table must name
+       them too.
+     - medium
+     - Proposed: the synthesis script and the layout hold the eight ties
+       against removal, and the placement script fixes each pair in adjacent
+       sites before legalization. The specification names the wrapper's ties
+       in the frozen table's exceptions of a metal revision.
+     - a count of the eight named ties and their adjacency in the floorplan
+       check on each final layout
+   * - S5
+     - The group counts are too low. On release 1.3's rows, the lattice with
+       every point moved to the rows and then the greedy fill gives 49 groups
+       in the partition and 150 at the top. Keeping only lattice points that
+       fall on rows gives 45 and 118, and the greedy fill alone 53 and 120,
+       against about 30 and 55. Of the top's groups, 71 to 101 stand in the
+       margins and channels, against about 25. The edge margins' rows are
+       about 30 um wide and 3,790 um long, and a group covers at most 300 um
+       of such a strip, so the two margins alone need 26. The top also has
+       four channels and a north margin, not three channels. Its spare flops
+       then number 236 to 300, and over 140 of them sit in the strips, where
+       the top has no register to share a tree branch or a reset.
+     - medium
+     - Proposed: the counts, area and spare flops are derived from the
+       floorplan. The groups in the margins and channels hold gates, buffers
+       and ties but no flops, since port buffers and job-bus repeaters there
+       need no state.
+     - the floorplan check, which reports the placed groups and flops of each
+       level and the worst distance from the rows to a group
+   * - S6
+     - The release number is a constant of the RTL, so the expected metal-only
+       release 1.5 reads ``REVISION`` = 0x00001401. The interface reads bits
+       11:8 as its minor number, 4, and a driver that tests ``REVISION[15:8]``
+       for a feature of release 1.5 never finds it.
+     - medium
+     - Proposed: bits 15:8 are defined as the release of the base layers, and
+       the interface gives a table of ``REVISION`` values and their releases,
+       which each metal revision extends. Otherwise bits 15:8 also come from
+       tie pairs.
+     - the testbench's read of ``REVISION`` after each reset
+   * - S7
+     - A group holds 31 inputs to tie low, not 30 (``D``, ``SCD`` and ``SCE``
+       of two flops, and 25 gate inputs). Four ``sg13g2_tielo`` at the fanout
+       limit of 8 still serve them, but leave one free low constant instead
+       of two.
+     - low
+     - Proposed: the count is corrected.
+     - the floorplan check, with each tie's load count against the limit
+   * - S8
+     - Spare flops held against sizing and buffering, as clock tree sinks. A
+       tree built over 32 flops and a group with both spare flops held took
+       34 sinks (6 ps of skew). An equivalence proof of a netlist with a spare
+       group added, flop included, passed. The lattice's farthest point is
+       190 um divided by the square root of 2, 134 um, as stated.
+     - none
+     - None needed.
+     - not covered by a project run; the probes alone
