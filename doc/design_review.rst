@@ -326,7 +326,7 @@ the release 1.3 build (run release-1.3-b).
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - M1
      - Every spare flop is on ``clk``, but the register block's own registers
        are on ``pclk``. Add a read-write bit ``CTRL[12]`` in metal only: its
        APB copy needs a ``pclk`` flop reset by the APB reset, a MUX2 for the
@@ -339,17 +339,16 @@ the release 1.3 build (run release-1.3-b).
        of 8. A status bit read from the core needs two ``pclk`` flops for its
        synchronizer and fails the same way.
      - high
-     - Proposed: the top's groups within reach of the register block carry
-       one ``clk`` and one ``pclk`` spare flop, each on its own domain's
-       tree and reset. The specification lists what a metal-only change can't
-       do with the cells provided (a clock gate, a new port, a counter wider
-       than the nearby flops, a crossing without spare flops of both clocks).
+     - Taken. Groups in the top region hold one ``clk`` and one ``pclk``
+       spare flop, each on its own clock's tree and reset. The specification
+       (Spare cells) lists what a metal-only change cannot do with the cells
+       provided.
      - a rehearsal of the ``CTRL[12]`` change on the routed top, with its
        bench run; spare flops counted by clock in the floorplan check
-   * - S2
+   * - M2
      - The project's own scan checks count every ``sg13g2_sdfrbp_1`` as a
        scan flop, and the specification keeps the spare flops off the chains.
-       With 45 partition groups (S5), the scan shift script compares 5,355
+       With 45 partition groups (M5), the scan shift script compares 5,355
        chained flops with 5,445 scan flops and fails. The floorplan check
        fails on 90 scan flops that stand on no chain, and the scan function
        check faults each spare flop, whose ``SCE`` comes from a tie and not
@@ -358,13 +357,13 @@ the release 1.3 build (run release-1.3-b).
        and the top's every register of its clock, so spares placed before the
        stitch are stitched with their ``D`` tied.
      - high
-     - Proposed: the spares are added after the stitch. The three checks
-       count instances named ``spare_*`` apart, report their number, and
-       fail where a spare flop stands on a chain or one of its inputs is not
-       a tie.
+     - Taken. The spares are added after the chains are stitched, and the
+       scan shift, scan function and floorplan checks count the ``spare_*``
+       instances apart and fail where a spare flop stands on a chain or has an
+       input that is not a tie.
      - the scan shift, scan function and floorplan checks on the first layout
        with spares, each seen to fail once on an unlisted spare flop
-   * - S3
+   * - M3
      - "Every register of the design has an asynchronous reset" does not
        hold. In the release 1.3 partition, 5,087 of the 5,355 flops take
        ``RESET_B`` from a tie-high tree and 268 from ``rst_n``, because the
@@ -378,14 +377,14 @@ the release 1.3 build (run release-1.3-b).
        against the specification's Resets, and leaves reset asynchronously to
        ``clk``, which the crossings check does not judge.
      - medium
-     - Proposed: a new register takes the synchronized reset of its own clock
-       (``rst_n`` in the partition, the core or APB reset synchronizer's
-       output at the top), found by tracing a register of that domain back
-       to its synchronizer, with spare buffers on a long branch. The
-       specification drops the claim.
-     - the rehearsal of S1 with ``+test=reset_core`` and ``+test=reset_apb``
+     - Taken, and further: each spare flop's ``RESET_B`` is joined to the
+       synchronized reset of its clock when it is added (the partition's
+       ``rst_n``, the top's core or APB reset synchronizer), so the reset is
+       routed to the group in the base layers. The claim is dropped from the
+       specification.
+     - the rehearsal of M1 with ``+test=reset_core`` and ``+test=reset_apb``
        reading the new bit after each reset alone; the four-state simulation
-   * - S4
+   * - M4
      - Synthesis removes the tie of each revision pair that drives nothing.
        With the project's register policy, a probe of four bits kept the four
        driving ``sg13g2_tielo`` (each still on its bit's read multiplexer)
@@ -396,13 +395,12 @@ the release 1.3 build (run release-1.3-b).
        wrapper, not ``spare_*``, so a metal revision's frozen table must name
        them too.
      - medium
-     - Proposed: the synthesis script and the layout hold the eight ties
-       against removal, and the placement script fixes each pair in adjacent
-       sites before legalization. The specification names the wrapper's ties
-       in the frozen table's exceptions of a metal revision.
+     - Taken. Both ties of each pair carry a keep attribute, the placement
+       script fixes each pair in adjacent sites, and the specification says
+       that a metal revision's frozen table names them.
      - a count of the eight named ties and their adjacency in the floorplan
        check on each final layout
-   * - S5
+   * - M5
      - The group counts are too low. On release 1.3's rows, the lattice with
        every point moved to the rows and then the greedy fill gives 49 groups
        in the partition and 150 at the top. Keeping only lattice points that
@@ -415,32 +413,30 @@ the release 1.3 build (run release-1.3-b).
        then number 236 to 300, and over 140 of them sit in the strips, where
        the top has no register to share a tree branch or a reset.
      - medium
-     - Proposed: the counts, area and spare flops are derived from the
-       floorplan. The groups in the margins and channels hold gates, buffers
-       and ties but no flops, since port buffers and job-bus repeaters there
-       need no state.
+     - Taken. The specification's estimates are derived again (about 50 and
+       120 groups) and the placed counts are reported. Groups in the margins
+       and channels hold no flops.
      - the floorplan check, which reports the placed groups and flops of each
        level and the worst distance from the rows to a group
-   * - S6
+   * - M6
      - The release number is a constant of the RTL, so the expected metal-only
        release 1.5 reads ``REVISION`` = 0x00001401. The interface reads bits
        11:8 as its minor number, 4, and a driver that tests ``REVISION[15:8]``
        for a feature of release 1.5 never finds it.
      - medium
-     - Proposed: bits 15:8 are defined as the release of the base layers, and
-       the interface gives a table of ``REVISION`` values and their releases,
-       which each metal revision extends. Otherwise bits 15:8 also come from
-       tie pairs.
+     - Taken. Bits 15:8 are the release of the base layers, and the
+       interface gives a table of ``REVISION`` values that each metal revision
+       extends.
      - the testbench's read of ``REVISION`` after each reset
-   * - S7
+   * - M7
      - A group holds 31 inputs to tie low, not 30 (``D``, ``SCD`` and ``SCE``
        of two flops, and 25 gate inputs). Four ``sg13g2_tielo`` at the fanout
        limit of 8 still serve them, but leave one free low constant instead
        of two.
      - low
-     - Proposed: the count is corrected.
+     - Taken. The count is corrected to 31.
      - the floorplan check, with each tie's load count against the limit
-   * - S8
+   * - M8
      - Spare flops held against sizing and buffering, as clock tree sinks. A
        tree built over 32 flops and a group with both spare flops held took
        34 sinks (6 ps of skew). An equivalence proof of a netlist with a spare

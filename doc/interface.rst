@@ -182,7 +182,7 @@ Address    Name             Access  Fields
 0x010      IRQ_EN           RW      interrupt enables, bits as IRQ_STATUS
 0x014      IRQ_STATUS       R/W1C   [0] swap done, [1] late step, [2] late user, [3] late or early
                                     word, [4] saturation, [5] sync error or realignment
-0x018      REVISION         R       [3:0] metal revision, [15:8] release (0x14 in release 1.4)
+0x018      REVISION         R       [3:0] metal revision, [15:8] base-layer release (0x14)
 0x020      CNT_LATE_STEP    R       steps dropped below ``L_min``
 0x024      CNT_LATE_USER    R       user blocks zeroed for missing bits
 0x028      CNT_LATE_WORD    R       decoder words for blocks already written
@@ -268,10 +268,19 @@ frame.
 Revision
 ~~~~~~~~
 
-``REVISION`` reads 0x00001400 in release 1.4. Bits 15:12 hold the release's
-major number and bits 11:8 its minor number, and bits 3:0 count metal-only
-changes made on the release's base layers, starting from 0. The other bits read
-0. The register is a constant of the layout, so it reads the same after either
+``REVISION`` gives the release of the chip's base layers in bits 15:8 (major
+number in bits 15:12, minor in bits 11:8) and, in bits 3:0, the number of
+metal-only revisions made on those base layers. The other bits read 0. A
+metal-only release keeps bits 15:8 and raises bits 3:0.
+
+==========  ===============================================
+REVISION    Release
+==========  ===============================================
+0x00000000  release 1.2 or 1.3 (the address is unmapped)
+0x00001400  release 1.4
+==========  ===============================================
+
+The register is a constant of the layout, so it reads the same after either
 reset and during a core reset, and always ends with OKAY. Writes to it are
 ignored and end with OKAY.
 
@@ -284,7 +293,7 @@ A driver uses it to find out whether ``CTRL[11:8]`` exists:
   has the enables; release 1.2 returns 0 there and has none.
 
 The write in the second case is safe on both releases, because release 1.2
-ignores bits 11:8 of ``CTRL`` and release 1.3 then cancels every antenna.
+ignores bits 11:8 of ``CTRL`` and release 1.3 then keeps every antenna enabled.
 
 Path tables
 ~~~~~~~~~~~
