@@ -387,7 +387,7 @@ final-eco: eco-place
 export HPIC_TOP_LAYOUT ?= $(TOP_DIR)
 export HPIC_TOP_RUN ?= build/signoff/$(TOP)
 ECO_XCHECK_RTL = $(addprefix $(ECO_SRC)/,$(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv))))
-ECO_XCHECK_TB = $(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv $(ECO_SRC)/tb/hpic_xcheck_tb.sv
+ECO_XCHECK_TB = $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/cells/*.sv))) $(ECO_SRC)/tb/hpic_xcheck_tb.sv
 .PHONY: xcheck-eco
 xcheck-eco: eco-sources
 	$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)" XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco
@@ -615,7 +615,7 @@ synth-units-top: $(TOP_DIR)/rtl.f abstract-part
 # command's testbench time. The bad input must fail on its planted sample.
 WRAP_DIR := build/checks/wrap
 WRAP_SRC ?= .
-WRAP_FILES = $(SRAM_MODEL_FILES) $(addprefix $(WRAP_SRC)/,$(RTL) tb/cells/sg13g2_slgcp_1.sv tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv)
+WRAP_FILES = $(SRAM_MODEL_FILES) $(addprefix $(WRAP_SRC)/,$(RTL) $(sort $(wildcard tb/cells/*.sv)) tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv)
 .PHONY: bench-wrap-build bench-wrap-case bench-wrap bench-wrap-bad
 
 bench-wrap-build:

@@ -15,6 +15,7 @@
     "rtl/hpic_dec_store.sv",
     "rtl/hpic_lane.sv",
     "rtl/hpic_long_code.sv",
+    "rtl/hpic_metal_revision.sv",
     "rtl/hpic_part.sv",
     "rtl/hpic_part_link.sv",
     "rtl/hpic_path_list.sv",

@@ -53,6 +53,7 @@ module hpic_apb_regs (
   localparam logic [9:0] ADDR_STATUS = 10'h003;
   localparam logic [9:0] ADDR_IRQ_EN = 10'h004;
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h005;
+  localparam logic [9:0] ADDR_REVISION = 10'h006;
   localparam logic [9:0] ADDR_COUNT_FIRST = 10'h008;
   localparam logic [9:0] ADDR_COUNT_LAST = 10'h014;
   localparam logic [9:0] ADDR_PT_ADDR = 10'h080;
@@ -61,6 +62,9 @@ module hpic_apb_regs (
   localparam logic [4:0] ADDR_USER_BLOCK = 5'h02;
 
   localparam int LEAD_MIN_LOWEST = 2;
+
+  // release of the base layers, major and minor number
+  localparam logic [7:0] BASE_RELEASE = 8'h14;
 
   localparam logic [1:0] FIELD_CODE = 2'd0;
   localparam logic [1:0] FIELD_TIMING = 2'd1;
@@ -79,6 +83,7 @@ module hpic_apb_regs (
   logic         hit_status;
   logic         hit_irq_en;
   logic         hit_irq_status;
+  logic         hit_revision;
   logic         hit_count;
   logic         hit_user;
   logic         hit_pt_addr;
@@ -98,6 +103,7 @@ module hpic_apb_regs (
   logic         core_access;
   logic         access_done;
   logic [31:0]  read_value;
+  logic [3:0]   metal_revision;
   logic [31:0]  user_value;
   logic [31:0]  table_high;
   logic [31:0]  table_low;
@@ -121,6 +127,7 @@ module hpic_apb_regs (
   assign hit_status = word == ADDR_STATUS;
   assign hit_irq_en = word == ADDR_IRQ_EN;
   assign hit_irq_status = word == ADDR_IRQ_STATUS;
+  assign hit_revision = word == ADDR_REVISION;
   assign hit_count = word >= ADDR_COUNT_FIRST && word <= ADDR_COUNT_LAST;
   assign hit_user = apb_paddr[11:7] == ADDR_USER_BLOCK;
   assign hit_pt_addr = word == ADDR_PT_ADDR;
@@ -214,6 +221,14 @@ module hpic_apb_regs (
 
   assign table_data = {table_high, table_low};
 
+  // metal revision from tie pairs
+  hpic_metal_revision #(
+    .WIDTH(4),
+    .VALUE(4'h0)
+  ) u_revision (
+    .revision(metal_revision)
+  );
+
   // pad the snapshot view to a power of two
   assign count_view = {96'd0, snapshot};
 
@@ -263,6 +278,10 @@ module hpic_apb_regs (
     end
     if (hit_irq_status) begin
       read_value[5:0] = irq_status;
+    end
+    if (hit_revision) begin
+      read_value[15:8] = BASE_RELEASE;
+      read_value[3:0] = metal_revision;
     end
     if (hit_count) begin
       read_value = count_view[count_index];
