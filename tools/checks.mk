@@ -20,7 +20,7 @@ XCHECK_PACKAGES = rtl/hpic_pkg.sv rtl/hpic_coeff_pkg.sv
 XCHECK_RTL ?= $(XCHECK_PACKAGES) $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_SEED ?= 1
-XCHECK_TB ?= tb/cells/sg13g2_slgcp_1.sv tb/hpic_xcheck_tb.sv
+XCHECK_TB ?= $(sort $(wildcard tb/cells/*.sv)) tb/hpic_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
