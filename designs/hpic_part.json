@@ -36,6 +36,7 @@
       "rtl/hpic_credit.sv",
       "rtl/hpic_dec_store.sv",
       "rtl/hpic_long_code.sv",
+      "rtl/hpic_metal_revision.sv",
       "rtl/hpic_path_list.sv",
       "rtl/hpic_path_table.sv",
       "rtl/hpic_regen.sv",
