@@ -218,7 +218,10 @@ follow ``saturate_enable``, ``bounds`` and ``reset_apb`` in the same runs.
      - low
      - The interface (Settings) says that the scale can apply one sample
        later than the enables.
-     - not covered: no commit of the testbench changes the scale
+     - ``+test=scale_commit`` (30 commits of a new scale at every phase of the
+       sample period, every sample against the old setting, the new enables
+       with the old scale and the new setting; the old scale seen on the first
+       new sample in 3 commits and never later, top-bench-1)
    * - E5
      - Commits in mid-slot, in mid-block, during a resync suppression and
        during the post-reset clear. All four partitions register the same
@@ -239,7 +242,9 @@ follow ``saturate_enable``, ``bounds`` and ``reset_apb`` in the same runs.
      - low
      - The interface (Settings) states the exception.
      - ``+test=antenna_reset`` (``rst_n`` at each of 22 cycles of a commit,
-       PSLVERR required before PREADY, then a commit once ``STATUS[0]`` clears)
+       PSLVERR required before PREADY, then a commit once ``STATUS[0]`` clears);
+       ``+test=first_commit`` (a commit in the cycle after ``STATUS[0]`` reads
+       clear, OKAY in 8 of 8, and the committed enables in force)
    * - E7
      - An APB reset during a commit changes the held settings while the core
        may be loading them. Each shadow bit can then take its old, new or
@@ -427,7 +432,9 @@ the release 1.3 build (run release-1.3-b).
      - Taken. Bits 15:8 are the release of the base layers, and the
        interface gives a table of ``REVISION`` values that each metal revision
        extends.
-     - the testbench's read of ``REVISION`` after each reset
+     - ``+test=revision`` (0x00001400 after the first resets, after writes,
+       during a core reset and in the first ``pclk`` cycle after each reset
+       alone and both together, top-bench-1)
    * - M7
      - A group holds 31 inputs to tie low, not 30 (``D``, ``SCD`` and ``SCE``
        of two flops, and 25 gate inputs). Four ``sg13g2_tielo`` at the fanout

@@ -123,6 +123,9 @@ antenna-strict-eco-1            hpic_top   antennas      --         --         -
 release-1.3                     both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.3-b                   both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 top-drc-extra-eco               hpic_top   DRC           --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
+top-bench-1                     hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+part-bench-1                    hpic_part  bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
+top-bench-2                     hpic_top   bench         --         --         --         --        --     --           `Testbench and mutants <function.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
