@@ -237,9 +237,9 @@ off: write 0x00000F01 (with the scale in bits 7:4) to cancel all four.
 ``CTRL[0]`` and the antenna enables apply at every antenna from the first
 sample whose valid cycle follows the ``clk`` edge at which the core loads its
 shadow registers, and to no sample before it, so the four antennas switch on
-samples presented in the same cycle. The scale is taken when the word for a
-sample is read, ahead of the sample, so a sample presented within a few cycles
-of the load can get the new enables with the old scale. The core loads the
+samples presented in the same cycle. The scale is taken a few cycles ahead of
+the enables, so the first sample that gets the new enables can keep the old
+scale, and every later sample gets the new scale. The core loads the
 shadows while the ``CMD[0]`` write is stalled, so a sample presented before
 that write's setup phase gets the old setting and one presented after
 ``apb_pready`` has risen gets the new one. A commit in the middle of a slot
@@ -318,7 +318,8 @@ current table into the next one is finished. Then ``STATUS[3]`` and
 and table commits end with PSLVERR, and reads return the next table.
 
 A core reset clears both tables (256 cycles), during which table accesses and
-commits end with PSLVERR. The list holds at most 36 valid paths in user order,
+table commits (``CMD[1]``) end with PSLVERR. A settings commit is accepted as
+soon as ``STATUS[0]`` reads clear. The list holds at most 36 valid paths in user order,
 then path order. A path with ``delay + L_max + 4`` of 508 or more is left out,
 as are valid paths beyond 36, and both count in ``CNT_EXCLUDED``.
 
