@@ -15,6 +15,7 @@
     "rtl/hpic_dec_store.sv",
     "rtl/hpic_lane.sv",
     "rtl/hpic_long_code.sv",
+    "rtl/hpic_metal_revision.sv",
     "rtl/hpic_part.sv",
     "rtl/hpic_part_link.sv",
     "rtl/hpic_path_list.sv",
@@ -70,12 +71,12 @@
     "plusargs": [
       "+test=workload",
       "+test=frame",
-      "+test=late",
-      "+test=collide",
+      "+test=late +then=scale_commit",
+      "+test=collide +then=revision",
       "+test=bounds +then=antenna_commit",
       "+test=swap",
       "+test=saturate_enable +then=antenna",
-      "+test=resync",
+      "+test=resync +then=first_commit",
       "+test=reset_core",
       "+test=reset_apb +then=antenna_reset",
       "+test=reset_mix",

@@ -36,6 +36,7 @@
       "rtl/hpic_credit.sv",
       "rtl/hpic_dec_store.sv",
       "rtl/hpic_long_code.sv",
+      "rtl/hpic_metal_revision.sv",
       "rtl/hpic_path_list.sv",
       "rtl/hpic_path_table.sv",
       "rtl/hpic_regen.sv",
@@ -59,12 +60,12 @@
     "plusargs": [
       "+test=workload",
       "+test=frame",
-      "+test=late",
-      "+test=collide",
+      "+test=late +then=scale_commit",
+      "+test=collide +then=revision",
       "+test=bounds",
       "+test=swap",
       "+test=saturate_enable",
-      "+test=resync",
+      "+test=resync +then=first_commit",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_mix",
