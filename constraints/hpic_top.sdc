@@ -167,9 +167,10 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   set_max_delay [expr {$hpic_clock_period - 1.418 - $budget_margin}] -through $partition_job_inputs
   set_min_delay [expr {0.229 + $budget_margin}] -through $partition_job_inputs
 
-  # Setting inputs, own setup slack 1.369 ns
+  # Setting inputs, own slack 1.369 and 0.334 ns
   set partition_setting_inputs [get_pins {u_part*/cfg_enable u_part*/cfg_scale[*]}]
   set_max_delay [expr {$hpic_clock_period - 1.369 - $budget_margin}] -through $partition_setting_inputs
+  set_min_delay [expr {0.334 + $budget_margin}] -through $partition_setting_inputs
 
   # Credit outputs, own setup slack 2.112 ns
   # Hold the setup share to 5.261 ns, 0.139 ns inside the 5.40 ns budget, so that the 0.75 ns that the

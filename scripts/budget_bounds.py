@@ -15,7 +15,7 @@ from flat_timing import Unreadable  # noqa: E402
 BOUNDS = {
     "antenna_inputs": {"setup": "$partition_antenna_inputs"},
     "job_inputs": {"setup": "$partition_job_inputs", "hold": "$partition_job_inputs"},
-    "setting_inputs": {"setup": "$partition_setting_inputs"},
+    "setting_inputs": {"setup": "$partition_setting_inputs", "hold": "$partition_setting_inputs"},
     "credit_outputs": {"setup": "$partition_credit_outputs"},
     "status_outputs": {"setup": "$partition_status_outputs"},
     "antenna_outputs": {"setup": "$demodulator_outputs"},
