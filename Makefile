@@ -84,7 +84,10 @@ floorplan-part: synth-part
 	  $(call pnr_run,flow/part/floorplan.tcl,$(PART_DIR)/logs/2_floorplan.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/2_floorplan.log)
 
-PART_PLACE_SCRIPTS := flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/scan_enable_tree.tcl
+# Spare cells: the settings that both levels source, and the check that every stage from placement runs
+SPARE_CHECK := flow/settings/spare_cells.tcl flow/spare_check.tcl
+PART_PLACE_SCRIPTS := flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/scan_enable_tree.tcl \
+  flow/spare_cells.tcl $(SPARE_CHECK)
 place-part: floorplan-part
 	$(call stage,$(PART_PLACE).odb,$(PART_PLACE_SCRIPTS) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_FLOORPLAN).odb,\
 	  $(part_env) DB_IN=$(PART_FLOORPLAN).odb STAGE_OUT=$(PART_PLACE) \
@@ -100,13 +103,13 @@ PART_FINAL := $(PART_DIR)/6_final
 .PHONY: cts-part route-part final-part final-part-layout
 
 cts-part: place-part
-	$(call stage,$(PART_CTS).odb,flow/common.tcl flow/part/cts.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_PLACE).odb,\
+	$(call stage,$(PART_CTS).odb,flow/common.tcl flow/part/cts.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_PLACE).odb,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_PLACE).odb STAGE_OUT=$(PART_CTS) \
 	  $(call pnr_run,flow/part/cts.tcl,$(PART_DIR)/logs/4_cts.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/4_cts.log)
 
 route-part: cts-part
-	$(call stage,$(PART_ROUTE).odb,flow/common.tcl flow/part/route.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_CTS).odb,\
+	$(call stage,$(PART_ROUTE).odb,flow/common.tcl flow/part/route.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_CTS).odb,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_CTS).odb STAGE_OUT=$(PART_ROUTE) \
 	  $(call pnr_run,flow/part/route.tcl,$(PART_DIR)/logs/5_route.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_route.log)
@@ -116,13 +119,13 @@ route-part: cts-part
 PART_ECO := $(PART_DIR)/5_eco
 .PHONY: eco-part
 eco-part: route-part
-	$(call stage,$(PART_ECO).odb,flow/common.tcl flow/part/eco.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb $(PART_ROUTE).def,\
+	$(call stage,$(PART_ECO).odb,flow/common.tcl flow/part/eco.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb $(PART_ROUTE).def,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_ROUTE).odb STAGE_OUT=$(PART_ECO) \
 	  $(call pnr_run,flow/part/eco.tcl,$(PART_DIR)/logs/5_eco.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_eco.log)
 
 final-part-layout: eco-part
-	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ECO).odb,\
+	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ECO).odb,\
 	  $(part_env) DB_IN=$(PART_ECO).odb STAGE_OUT=$(PART_FINAL) \
 	  $(call pnr_run,flow/part/finish.tcl,$(PART_DIR)/logs/6_final.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/6_final.log)
@@ -222,7 +225,8 @@ synth-top: $(TOP_DIR)/rtl.f abstract-part
 
 TOP_FLOORPLAN_SCRIPTS := flow/common.tcl flow/top/floorplan.tcl flow/top/settings.tcl flow/top/pdn.tcl \
   flow/part/scan_swap.tcl
-TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl
+TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl \
+  flow/spare_cells.tcl $(SPARE_CHECK)
 floorplan-top: synth-top
 	$(call stage,$(TOP_FLOORPLAN).odb,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_NETLIST) $(PART_VIEW_LEF),\
 	  $(top_env) NETLIST=$(TOP_NETLIST) DB_IN= STAGE_OUT=$(TOP_FLOORPLAN) \
@@ -239,7 +243,7 @@ TOP_CTS := $(TOP_DIR)/4_cts
 TOP_ROUTE := $(TOP_DIR)/5_route
 TOP_FINAL := $(TOP_DIR)/6_final
 top_repair_env = CORNERS="$(REPAIR_CORNERS)" $(foreach corner,$(REPAIR_CORNERS),EXTRA_LIBS_$(corner)=$(call PART_VIEW_LIB,$(corner)))
-TOP_STAGE_INPUTS = flow/common.tcl flow/top/settings.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(PART_VIEW_LEF) \
+TOP_STAGE_INPUTS = flow/common.tcl flow/top/settings.tcl $(TOP_SETTINGS) $(SPARE_CHECK) $(TOP_SDC_FILES) $(PART_VIEW_LEF) \
   $(foreach corner,$(REPAIR_CORNERS),$(call PART_VIEW_LIB,$(corner)))
 
 .PHONY: cts-top route-top final-top

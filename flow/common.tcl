@@ -568,6 +568,179 @@ proc route_until_clean {report passes} {
   return $markers
 }
 
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Pieces of the rows that the hard placement blockages leave, the
+# standard-cell area, as {x1 y1 x2 y2 row} in database units
+proc cell_area_segments {} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach blockage $blockages {
+      lassign $blockage bx1 by1 bx2 by2
+      if {$by2 <= $y1 || $by1 >= $y2} {
+        continue
+      }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece x1 x2
+        if {$bx2 <= $x1 || $bx1 >= $x2} {
+          lappend kept $piece
+          continue
+        }
+        if {$bx1 > $x1} {
+          lappend kept [list $x1 $bx1]
+        }
+        if {$bx2 < $x2} {
+          lappend kept [list $bx2 $x2]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lappend segments [list [lindex $piece 0] $y1 [lindex $piece 1] $y2 $row]
+    }
+  }
+  return $segments
+}
+
+# Points of the standard-cell area in microns, every step along each row
+# piece's centre line and at both its ends, as a flat list of x and y
+proc cell_area_samples {segments step} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set samples {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set x1 [expr {$x1 / double($dbu)}]
+    set x2 [expr {$x2 / double($dbu)}]
+    set y [expr {($y1 + $y2) / (2.0 * $dbu)}]
+    for {set x $x1} {$x < $x2} {set x [expr {$x + $step}]} {
+      lappend samples $x $y
+    }
+    lappend samples $x2 $y
+  }
+  return $samples
+}
+
+# Distance from each sample to the nearest centre. Centres are sorted into
+# square buckets of the given size, so that a sample searches its own and
+# the eight neighbouring buckets, and all centres only when none of those
+# lies within one bucket size.
+proc nearest_distances {samples centres size} {
+  set buckets [dict create]
+  foreach {x y} $centres {
+    dict lappend buckets "[expr {int(floor($x / $size))}] [expr {int(floor($y / $size))}]" $x $y
+  }
+  set distances {}
+  foreach {x y} $samples {
+    set column [expr {int(floor($x / $size))}]
+    set line [expr {int(floor($y / $size))}]
+    set best Inf
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$line + $dy}]"
+        if {[dict exists $buckets $key]} {
+          foreach {cx cy} [dict get $buckets $key] {
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $best} {
+              set best $distance
+            }
+          }
+        }
+      }
+    }
+    if {$best > $size} {
+      foreach {cx cy} $centres {
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best} {
+          set best $distance
+        }
+      }
+    }
+    lappend distances $best
+  }
+  return $distances
+}
+
+# Spare cells by group, from the number in their names
+proc spare_groups {} {
+  global spare_prefix
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# Centre of the box round a group's cells, in microns
+proc group_centre {insts} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x1 Inf
+  set y1 Inf
+  set x2 -Inf
+  set y2 -Inf
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [list [expr {($x1 + $x2) / (2.0 * $dbu)}] [expr {($y1 + $y2) / (2.0 * $dbu)}]]
+}
+
+# Location of every spare cell, by name
+proc spare_places {} {
+  set places [dict create]
+  dict for {group insts} [spare_groups] {
+    foreach inst $insts {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  return $places
+}
+
 # Compare two text files, such as the DEF of a stage and of its input
 proc same_file_content {first second} {
   foreach file [list $first $second] {
@@ -601,6 +774,7 @@ proc misses_text {misses} {
 }
 
 open_stage
+set spare_start [spare_places]
 read_constraints
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_layers

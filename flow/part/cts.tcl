@@ -33,4 +33,7 @@ report_stage_timing cts
 report_clock_figures cts
 report_placement_figures cts
 
+# Check the spare cells
+source [file dirname [info script]]/../spare_check.tcl
+
 save_stage

@@ -88,6 +88,9 @@ foreach name [env_list CORNERS] {
     [sta::worst_slack -max -corner $name] [sta::worst_slack -min -corner $name]]
 }
 
+# Check the spare cells
+source [file dirname [info script]]/../spare_check.tcl
+
 save_stage
 
 # Fail on a layout that changed though nothing missed

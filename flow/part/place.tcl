@@ -8,6 +8,9 @@ report_placement_figures global
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Add the spare cell groups, after the chains are stitched so that their flops stay off them
+source [file dirname [info script]]/../spare_cells.tcl
+
 # Buffer every port, the scan inputs too, so that no port net meets logic
 # directly whatever its budget leaves to hold repair; then repair slew, load
 # and fanout, which also buffers the scan links and scan_en
@@ -30,5 +33,8 @@ report_placement_figures detailed
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file place_grid_$net.rpt]
 }
+
+# Check the spare cells as legalized
+source [file dirname [info script]]/../spare_check.tcl
 
 save_stage

@@ -3,36 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Find the clock port behind a clock pin, through buffers and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set next "NULL"
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-        set next [$input getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-
 # Sort the scan flops of each clock domain; repairs may have resized some
 set domains {}
 foreach inst [$block getInsts] {

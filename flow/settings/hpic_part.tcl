@@ -122,3 +122,7 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # abstract for the top: shapes grown by one unit only, which keeps the gaps
 # between the TopMetal1 straps open
 set abstract_bloat_factor 1
+
+# spare cells, the same mix and spacing at both levels
+source [file dirname [info script]]/spare_cells.tcl
+set spare_groups 34

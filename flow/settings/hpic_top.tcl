@@ -74,3 +74,7 @@ set eco_route_passes 3
 # 75 ends) and their new wires over the partitions left 1,019 router markers
 set eco_hold_margin -0.001
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# spare cells, the same mix and spacing at both levels
+source [file dirname [info script]]/spare_cells.tcl
+set spare_groups 91

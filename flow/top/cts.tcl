@@ -39,4 +39,7 @@ report_clock_figures cts
 report_clock_latency -include_internal_latency -digits 3 > [report_file cts_clock_internal.rpt]
 report_placement_figures cts
 
+# Check the spare cells
+source [file dirname [info script]]/../spare_check.tcl
+
 save_stage

@@ -15,6 +15,9 @@ report_stage_timing final
 report_clock_figures final
 report_placement_figures final
 
+# Check the spare cells
+source [file dirname [info script]]/../spare_check.tcl
+
 # Write the final database, DEF, netlist, constraints as read and parasitics
 save_stage
 write_sdc $::env(STAGE_OUT).sdc

@@ -7,6 +7,9 @@ source [file dirname [info script]]/settings.tcl
 global_placement -density $placement_density
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Add the spare cell groups, after the chains are stitched so that their flops stay off them
+source [file dirname [info script]]/../spare_cells.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 buffer_ports
@@ -28,5 +31,8 @@ report_placement_figures detailed
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file place_grid_$net.rpt]
 }
+
+# Check the spare cells as legalized
+source [file dirname [info script]]/../spare_check.tcl
 
 save_stage

@@ -75,4 +75,7 @@ report_stage_timing route
 report_clock_figures route
 report_placement_figures route
 
+# Check the spare cells
+source [file dirname [info script]]/../spare_check.tcl
+
 save_stage
