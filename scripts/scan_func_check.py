@@ -48,6 +48,8 @@ def read_liberty(path):
         elif inputs and not outputs:
             # An antenna diode or another cell without outputs, which captures nothing
             cell["kind"] = "diode"
+        elif not inputs and len(outputs) == 1 and pins[outputs[0]]["function"].strip() in ("0", "1"):
+            cell["kind"] = "tie_low" if pins[outputs[0]]["function"].strip() == "0" else "tie_high"
         elif len(inputs) == 1 and len(outputs) == 1:
             function = pins[outputs[0]]["function"].replace(" ", "")
             if function in (inputs[0], f"({inputs[0]})"):
@@ -221,7 +223,9 @@ def main():
         # Trace every scan flop's enable back to the port, counting inversions
         flops = [name for name, (master, _) in instances.items()
                  if master in cells and cells[master]["kind"] == "scan_flop"]
+        # A spare flop's enable is tied low, which deselects its scan data in every mode
         inverted = []
+        tied_low = []
         for name in flops:
             master, pins = instances[name]
             net = pins.get(cells[master]["scan_enable"])
@@ -234,6 +238,12 @@ def main():
                     break
                 driver, _ = drivers[net]
                 cell = cells[instances[driver][0]]
+                if cell["kind"] in ("tie_low", "tie_high"):
+                    if (cell["kind"] == "tie_high") != bool(inversions % 2):
+                        faults.append(f"{name}: its scan enable is tied high through {driver}")
+                    else:
+                        tied_low.append(name)
+                    break
                 if cell["kind"] not in ("buffer", "inverter"):
                     faults.append(f"{name}: its scan enable passes through {driver} ({instances[driver][0]})")
                     break
@@ -245,7 +255,8 @@ def main():
                 inverted.append(name)
         for name in inverted[:5]:
             faults.append(f"{name}: its scan enable is {args.enable} inverted, so it is high in functional mode")
-        say(f"{len(flops)} scan flops: every scan enable checked back to {args.enable}, {len(inverted)} inverted")
+        say(f"{len(flops)} scan flops: every scan enable checked back to {args.enable} or a tie, "
+            f"{len(inverted)} inverted, {len(tied_low)} tied low")
 
         # Check the flops' own function with the enable low
         for master in sorted({instances[name][0] for name in flops}):

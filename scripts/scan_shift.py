@@ -36,6 +36,8 @@ def parse_args():
     parser.add_argument("--models", action="append", default=[], type=Path,
                         help="cell and macro model files, repeatable")
     parser.add_argument("--scan-cell", default=r"sg13g2_sdf\w*", help="pattern of scan flop cell names")
+    parser.add_argument("--unchained", default=r"spare_\w+",
+                        help="pattern of scan flop instance names that stand on no chain, the spare flops")
     parser.add_argument("--max-length", type=int, help="longest possible chain (default: every scan flop)")
     parser.add_argument("--period", type=float, default=40.0, help="shift clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
@@ -55,6 +57,7 @@ class Module:
         self.direction = {}
         self.width = {}
         self.instances = []
+        self.names = []
 
 
 def read_modules(paths):
@@ -109,6 +112,7 @@ def parse_module(name, body):
         instance = re.match(r"(\w+)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", statement, flags=re.S)
         if instance and instance.group(1) not in ("wire", "assign", "reg", "supply0", "supply1", "tri"):
             module.instances.append(instance.group(1))
+            module.names.append(instance.group(2))
 
     for port in module.ports:
         if port not in module.direction:
@@ -123,17 +127,23 @@ def add_port(module, port, direction, width):
     module.width[port] = width
 
 
-def count_cells(modules, name, pattern, cache):
+def count_cells(modules, name, pattern, unchained, cache):
+    """Cells of a pattern below a module: those that stand on a chain, and those whose names say they do not."""
     if name in cache:
         return cache[name]
-    total = 0
-    for cell in modules[name].instances:
+    chained = 0
+    spare = 0
+    for cell, instance in zip(modules[name].instances, modules[name].names):
         if cell in modules:
-            total += count_cells(modules, cell, pattern, cache)
+            below = count_cells(modules, cell, pattern, unchained, cache)
+            chained += below[0]
+            spare += below[1]
+        elif pattern.fullmatch(cell) and unchained.fullmatch(instance):
+            spare += 1
         elif pattern.fullmatch(cell):
-            total += 1
-    cache[name] = total
-    return total
+            chained += 1
+    cache[name] = (chained, spare)
+    return cache[name]
 
 
 def find_top(modules, first_path):
@@ -291,12 +301,12 @@ def main():
     for port in holds:
         if module.direction.get(port) != "input":
             fail(f"{top} has no input {port} to hold")
-    scan_flops = count_cells(modules, top, re.compile(args.scan_cell), {})
+    scan_flops, spare_flops = count_cells(modules, top, re.compile(args.scan_cell), re.compile(args.unchained), {})
     if scan_flops == 0:
         fail(f"no cell of {args.scan_cell} in {top}: the netlist is not scan-stitched")
     max_length = args.max_length or scan_flops
-    log(f"{top}: {chains} chains, {scan_flops} scan flops, clocks {' '.join(clocks)}, "
-        f"held {' '.join(f'{port}={value}' for port, value in holds.items())}")
+    log(f"{top}: {chains} chains, {scan_flops} scan flops and {spare_flops} spare flops that stand on no chain, "
+        f"clocks {' '.join(clocks)}, held {' '.join(f'{port}={value}' for port, value in holds.items())}")
 
     # write the bench and the pattern
     args.work.mkdir(parents=True, exist_ok=True)
@@ -365,8 +375,10 @@ def main():
     if failures:
         fail(f"chains {' '.join(str(chain) for chain in failures)} of {top}")
     if total != scan_flops:
-        fail(f"the chains of {top} hold {total} flops, and it has {scan_flops} scan flops")
-    print(f"SCAN PASS {top}: {chains} chains hold all {total} scan flops", flush=True)
+        fail(f"the chains of {top} hold {total} flops, and it has {scan_flops} scan flops besides "
+             f"{spare_flops} spare flops")
+    print(f"SCAN PASS {top}: {chains} chains hold all {total} scan flops; {spare_flops} spare flops stand on none",
+          flush=True)
 
 
 if __name__ == "__main__":
