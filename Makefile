@@ -158,9 +158,11 @@ abstract-part: $(foreach corner,$(CORNERS),abstract-part-$(corner))
 # Final layout, GDS and the views for the top
 final-part: final-part-layout abstract-part
 
+# The floorplan check runs on the placed layout unless FLOORPLAN_DEF names a later one
+FLOORPLAN_DEF ?= $(PART_PLACE).def
 check-floorplan-part: place-part
 	$(PYTHON) scripts/floorplan_check.py --settings $(PART_SETTINGS) --limits signoff/$(PART).limits.toml \
-	  --def $(PART_PLACE).def \
+	  --def $(FLOORPLAN_DEF) \
 	  --macro-lef $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))) --tech-lef $(TECH_LEF) \
 	  --cell-lef $(CELL_LEF)
 
@@ -276,6 +278,30 @@ final-top: eco-top
 	$(call stage,$(TOP_FINAL).gds,$(TOP_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\
 	  $(call gds_run,$(TOP_FINAL).odb,$(TOP_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
 	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(TOP_DIR)/logs/6_gds.log))
+
+# The top's chains, spare cells and routing layers; its outline, memories and pins are not planned in the settings
+FLOORPLAN_TOP_DEF ?= $(TOP_PLACE).def
+TOP_FLOORPLAN_LEFS = $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top: place-top
+	$(PYTHON) scripts/floorplan_check.py --settings $(TOP_SETTINGS) flow/top/settings.tcl \
+	  --limits signoff/$(TOP).limits.toml --def $(FLOORPLAN_TOP_DEF) \
+	  --macro-lef $(TOP_FLOORPLAN_LEFS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF)
+
+# The check must fail on a copy of the placed top with known faults
+check-floorplan-top-bad: place-top
+	@mkdir -p build/flow/floorplan_bad
+	$(PYTHON) tests/cases/floorplan_bad/make_bad.py --top $(TOP_PLACE).def build/flow/floorplan_bad/bad_top.def
+	@if $(PYTHON) scripts/floorplan_check.py --settings $(TOP_SETTINGS) flow/top/settings.tcl \
+	    --limits signoff/$(TOP).limits.toml --def build/flow/floorplan_bad/bad_top.def \
+	    --macro-lef $(TOP_FLOORPLAN_LEFS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	    > build/flow/floorplan_bad/check_top.log; \
+	then echo "check-floorplan-top-bad: the check passed a faulty layout"; exit 1; fi
+	@grep -F 'FAIL' build/flow/floorplan_bad/check_top.log
+	@while read -r line; do \
+	  grep -qF -- "$$line" build/flow/floorplan_bad/check_top.log || { echo "check-floorplan-top-bad: missed '$$line'"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected_top.txt
+	@echo "check-floorplan-top-bad: every planted fault was found"
 
 picture-top: place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=$(TOP_DIR)/reports/3_place.png \
@@ -1019,10 +1045,11 @@ ci-part-equivalence: equivalence-part
 ci-part-early: place-part
 	signoff run signoff/$(PART).toml --early $(PART_PLACE).def
 
-ci-floorplan-check: check-floorplan-part
+ci-floorplan-check: check-floorplan-part check-floorplan-top
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
-# early sign-off of both levels, the floorplan check, the bad inputs of the own checks and the four-state run
+# early sign-off of both levels, the floorplan check of both placed levels, the bad inputs of the own checks
+# and the four-state run
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1042,7 +1069,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE

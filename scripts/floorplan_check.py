@@ -5,9 +5,10 @@
                        --def build/hpic_part/3_place.def --tech-lef T --cell-lef C --macro-lef M..
 
 Checks utilization and outline, macro corners and orientations, keep-outs,
-pin sides and layers, the TopMetal1 corridor, the macros' supply vias,
-the scan chains and the routing layers. Exits 1 on any finding, and 2 when
-an input cannot be read.
+pin sides and layers, the TopMetal1 corridor and the macros' supply vias
+where the settings plan them (the partition), and at every level the routing
+layers, the scan chains with one clock each, and the spare cells' count,
+ties and spacing. Exits 1 on any finding, and 2 when an input cannot be read.
 """
 import argparse
 import math
@@ -19,17 +20,38 @@ from pathlib import Path
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SETTINGS_DUMP = r"""
-source [lindex $argv 0]
+foreach file $argv {
+  source $file
+}
 foreach name {utilization aspect_ratio first_synthesis_cell_area macro_halo corridor_width corridor_min_tracks
-              corridor_min_width placed_utilization_max top_signal_layer macro_pattern scan_flop} {
-  puts "value\t$name\t[set $name]"
+              corridor_min_width placed_utilization_max top_signal_layer macro_pattern scan_flop
+              spare_prefix spare_tie_low spare_tie_high spare_tie_fanout spare_clock spare_limit
+              spare_sample_step spare_groups} {
+  if {[info exists $name]} {
+    puts "value\t$name\t[set $name]"
+  }
 }
 puts "list\tsignal_layers\t[join $signal_layers { }]"
 puts "list\tpin_layers\t[join [concat $pin_layers_horizontal $pin_layers_vertical] { }]"
 puts "list\tsync_first_stage_patterns\t[join $sync_first_stage_patterns { }]"
-dict for {bank plan} $macro_plan { puts "macro\t$bank\t[join $plan { }]" }
-dict for {side patterns} $pin_sides { puts "side\t$side\t[join $patterns { }]" }
+foreach name {spare_high_pins spare_clock_pins} {
+  if {[info exists $name]} {
+    puts "list\t$name\t[join [set $name] { }]"
+  }
+}
+if {[info exists spare_mix]} {
+  foreach {master count} $spare_mix { puts "mix\t$master\t$count" }
+}
+if {[info exists macro_plan]} {
+  dict for {bank plan} $macro_plan { puts "macro\t$bank\t[join $plan { }]" }
+}
+if {[info exists pin_sides]} {
+  dict for {side patterns} $pin_sides { puts "side\t$side\t[join $patterns { }]" }
+}
 dict for {root chains} $scan_chains { puts "chains\t$root\t[join $chains { }]" }
+if {[info exists block_scan_chains]} {
+  dict for {root chains} $block_scan_chains { puts "block_chains\t$root\t[join $chains { }]" }
+}
 foreach {layer x y} $track_pitches { puts "pitch\t$layer\t$x $y" }
 """
 
@@ -38,12 +60,12 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
-    result = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, text=True,
+def read_settings(paths):
+    result = subprocess.run(["tclsh", "/dev/stdin"] + paths, input=SETTINGS_DUMP, text=True,
                             capture_output=True)
     if result.returncode != 0:
-        raise Unreadable(f"settings {path}: {result.stderr.strip()}")
-    settings = {"macro": {}, "side": {}, "chains": {}, "pitch": {}}
+        raise Unreadable(f"settings {' '.join(paths)}: {result.stderr.strip()}")
+    settings = {"macro": {}, "side": {}, "chains": {}, "block_chains": {}, "pitch": {}, "mix": {}}
     for line in result.stdout.splitlines():
         kind, name, value = line.split("\t")
         if kind == "value":
@@ -52,6 +74,8 @@ def read_settings(path):
             settings[name] = value.split()
         elif kind == "pitch":
             settings["pitch"][name] = [float(word) for word in value.split()]
+        elif kind == "mix":
+            settings["mix"][name] = int(value)
         else:
             settings[kind][name] = value.split()
     return settings
@@ -70,12 +94,16 @@ def read_lef_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "pins": {}}
+                macros[name] = {"size": None, "pins": {}, "direction": {}, "supply": set()}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
                 pin = words[1]
                 macros[name]["pins"][pin] = []
+            elif name and pin and words[0] == "DIRECTION":
+                macros[name]["direction"][pin] = words[1]
+            elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                macros[name]["supply"].add(pin)
             elif name and pin and words[0] == "LAYER":
                 layer = words[1]
             elif name and pin and words[0] == "RECT" and layer:
@@ -134,6 +162,8 @@ def read_def(path):
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, _, count_x, count_y, step_x, step_y = match.groups()
         design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+    heights = sorted({row[1] for row in design["rows"]})
+    design["row_height"] = min((high - low for low, high in zip(heights, heights[1:])), default=None)
 
     for entry in section("VIAS").split(";"):
         match = re.search(r"-\s+(\S+)", entry)
@@ -162,8 +192,10 @@ def read_def(path):
             continue
         layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
         design["pins"][unescape(match.group(1))] = {
             "net": unescape(match.group(2)),
+            "direction": direction.group(1) if direction else None,
             "special": "+ SPECIAL" in entry,
             "layers": [layer[0] for layer in layers],
             "shapes": [(layer[0],) + tuple(int(value) / scale for value in layer[1:]) for layer in layers],
@@ -203,9 +235,12 @@ def read_def(path):
             x1, y1, x2, y2 = (int(value) / scale for value in shape.groups()[1:])
             wires.append((layer, None, x1, y1, x2, y2))
         design["special"][name] = {"wires": wires, "vias": vias}
-    for match in re.finditer(r"- PLACEMENT(?: \+ \S+(?: \S+)?)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+    # Hard placement blockages only; a soft one lets legalization place cells under it
+    for match in re.finditer(r"- PLACEMENT((?: \+ \S+(?: \S+)?)*) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                              section("BLOCKAGES")):
-        design["blockages"].append(tuple(int(value) / scale for value in match.groups()))
+        if "+ SOFT" in match.group(1) or "+ PARTIAL" in match.group(1):
+            continue
+        design["blockages"].append(tuple(int(value) / scale for value in match.groups()[1:]))
     return design
 
 
@@ -245,39 +280,34 @@ class Check:
         print(f"floorplan_check: {message}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--cell-lef", required=True)
-    parser.add_argument("--macro-lef", nargs="+", required=True)
-    args = parser.parse_args()
+def check_layers(check, settings, limits, design, routing_layers):
+    """The settings, the limits and the layout agree on the routing layers."""
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    if "top_signal_layer" in settings:
+        check.expect(settings["top_signal_layer"] == top_layer,
+                     f"settings route signals up to {settings['top_signal_layer']}, the limits say {top_layer}")
+    check.expect(settings["signal_layers"][-1] == top_layer,
+                 f"signal layers {settings['signal_layers']} do not end on {top_layer}")
+    allowed = routing_layers[:routing_layers.index(top_layer) + 1]
+    check.expect(all(layer in allowed for layer in settings["signal_layers"] + settings["pin_layers"]),
+                 f"signal or pin layers above {top_layer}")
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            check.expect(set(pin["layers"]) == {supply_layer},
+                         f"supply pin {name} is on {sorted(set(pin['layers']))}, not {supply_layer}")
+    for net, special in design["special"].items():
+        layers = {wire[0] for wire in special["wires"]}
+        over = layers - set(routing_layers[:routing_layers.index(supply_layer) + 1])
+        check.expect(not over, f"supply net {net} has shapes on {sorted(over)}, above {supply_layer}")
 
-    try:
-        settings = read_settings(args.settings)
-        limits = tomllib.loads(Path(args.limits).read_text())
-        masters = read_lef_macros([args.cell_lef] + args.macro_lef)
-        routing_layers, tech_vias = read_tech(args.tech_lef)
-        design = read_def(args.def_file)
-    except (OSError, Unreadable, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"floorplan_check: cannot read the inputs: {error}")
-        return 2
-    check = Check()
-    check.note(f"reading {args.def_file}")
-    components = design["components"]
-    for name, component in components.items():
-        if component["master"] not in masters:
-            print(f"floorplan_check: no LEF view of {component['master']} ({name})")
-            return 2
 
+def check_plan(check, settings, design, masters, macro_masters, tech_vias):
+    """Outline, macros, keep-outs, pin sides, TopMetal1 corridor and supply vias of a planned floorplan."""
     # Outline and utilization
+    components = design["components"]
     die = design["die"]
     rows = design["rows"]
-    if not rows:
-        print("floorplan_check: the DEF has no rows")
-        return 2
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 3.78)
     core_from_die = None
@@ -286,7 +316,7 @@ def main():
     macro_area = 0.0
     for name, component in components.items():
         width, height = masters[component["master"]]["size"]
-        if component["master"] in [Path(path).stem for path in args.macro_lef]:
+        if component["master"] in macro_masters:
             macro_area += width * height
             macro_boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
         elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -393,25 +423,6 @@ def main():
     check.note(f"{len(assigned)} signal pins: " + ", ".join(
         f"{side} {sum(1 for value in assigned.values() if value == side)}" for side in settings["side"]))
 
-    # Routing layers: the settings, the limits and the layout agree
-    top_layer = limits["routing"]["top_layer"]
-    supply_layer = limits["routing"]["top_supply_layer"]
-    check.expect(settings["top_signal_layer"] == top_layer,
-                 f"settings route signals up to {settings['top_signal_layer']}, the limits say {top_layer}")
-    check.expect(settings["signal_layers"][-1] == top_layer,
-                 f"signal layers {settings['signal_layers']} do not end on {top_layer}")
-    allowed = routing_layers[:routing_layers.index(top_layer) + 1]
-    check.expect(all(layer in allowed for layer in settings["signal_layers"] + settings["pin_layers"]),
-                 f"signal or pin layers above {top_layer}")
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            check.expect(set(pin["layers"]) == {supply_layer},
-                         f"supply pin {name} is on {sorted(set(pin['layers']))}, not {supply_layer}")
-    for net, special in design["special"].items():
-        layers = {wire[0] for wire in special["wires"]}
-        over = layers - set(routing_layers[:routing_layers.index(supply_layer) + 1])
-        check.expect(not over, f"supply net {net} has shapes on {sorted(over)}, above {supply_layer}")
-
     # Corridor: no full-height TopMetal1 strap in the middle of the core. Short straps
     # between the banks stand in it and take their tracks from it.
     straps = []
@@ -459,25 +470,65 @@ def main():
                     if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for x, y in vias)]
             check.expect(not bare, f"{len(bare)} of {len(rects)} {pin} shapes of {name} have no via to Metal5")
 
-    # Scan: each chain runs from scan_in through flops, and buffers, to scan_out
-    loads = {}
-    drivers = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            loads.setdefault(net, []).append((instance, pin))
-    pin_net = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            pin_net[(instance, pin)] = net
+
+class Connections:
+    """Pins of every net, the net of every pin, and the driver of each net."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.loads = {}
+        self.pin_net = {}
+        self.drivers = {}
+        components = design["components"]
+        for net, pins in design["nets"].items():
+            for instance, pin in pins:
+                self.loads.setdefault(net, []).append((instance, pin))
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                        self.drivers[net] = (instance, pin)
+                elif masters[components[instance]["master"]]["direction"].get(pin) == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+
+    def master(self, instance):
+        return self.design["components"][instance]["master"]
+
+    def clock_root(self, instance, pin):
+        """The input port behind a clock pin, through buffers, inverters and clock gates, or ''."""
+        net = self.pin_net.get((instance, pin))
+        for _ in range(64):
+            if net is None or net not in self.drivers:
+                return ""
+            driver, driver_pin = self.drivers[net]
+            if driver == "PIN":
+                return driver_pin
+            inputs = [name for name in ("CLK", "A") if (driver, name) in self.pin_net]
+            if not inputs:
+                return ""
+            net = self.pin_net[(driver, inputs[0])]
+        return ""
+
+
+def check_chains(check, settings, design, masters, connections):
+    """Each chain runs from scan_in through flops, buffers and blocks to scan_out, on one clock."""
+    components = design["components"]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    loads = connections.loads
+    pin_net = connections.pin_net
+    blocks = {name for name, component in components.items() if component["master"] in masters
+              and not component["master"].startswith("sg13g2_") and masters[component["master"]]["direction"]}
+    prefix = settings.get("spare_prefix", "")
     scan_flops = {name for name, component in components.items()
                   if component["master"].startswith(settings["scan_flop"].rsplit("_", 1)[0])}
+    spare_flops = {name for name in scan_flops if prefix and name.startswith(prefix)}
 
     def next_scan_pins(net, depth=0):
         found = []
         for instance, pin in loads.get(net, []):
             if instance == "PIN":
                 found.append(("PIN", pin))
-            elif pin == "SCD":
+            elif pin == "SCD" or (instance in blocks and pin.startswith("scan_in[")):
                 found.append((instance, pin))
             elif depth < 16 and pin == "A" and re.match(r"sg13g2_(buf|dlygate)", components[instance]["master"]):
                 output = pin_net.get((instance, "X"))
@@ -487,42 +538,240 @@ def main():
 
     on_chain = set()
     patterns = settings["sync_first_stage_patterns"]
-    for root, indexes in settings["chains"].items():
-        for index in indexes:
-            start = f"scan_in[{index}]"
-            end = f"scan_out[{index}]"
-            if not check.expect(start in signal_pins and end in signal_pins, f"chain {index}: no {start} or {end}"):
-                continue
-            net = signal_pins[start]["net"]
-            members = []
-            ended = False
-            while True:
-                following = [item for item in next_scan_pins(net) if item != ("PIN", start)]
-                scan_pins = [item for item in following if item[1] == "SCD"]
-                outputs = [item for item in following if item == ("PIN", end)]
-                if outputs and not scan_pins:
-                    ended = True
-                    break
-                if len(scan_pins) != 1 or scan_pins[0][0] in on_chain:
-                    check.expect(False, f"chain {index}: after {len(members)} flops the link fans out to "
-                                        f"{len(scan_pins)} scan inputs")
-                    break
-                flop = scan_pins[0][0]
-                members.append(flop)
-                on_chain.add(flop)
-                net = pin_net.get((flop, "Q"))
-                if net is None:
-                    check.expect(False, f"chain {index}: {flop} has no Q net")
-                    break
-            check.expect(ended, f"chain {index} does not reach {end}")
-            if members:
-                last = members[-1]
-                check.expect(not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), last)
-                                     for pattern in patterns),
-                             f"chain {index} ends on a synchronizer's first stage, {last}")
-            check.note(f"chain {index} of clock {root}: {len(members)} flops, {start} to {end}")
-    loose = scan_flops - on_chain
+    chains = [(root, index, False) for root, indexes in settings["chains"].items() for index in indexes]
+    chains += [(root, index, True) for root, indexes in settings["block_chains"].items() for index in indexes]
+    for root, index, through_block in chains:
+        start = f"scan_in[{index}]"
+        end = f"scan_out[{index}]"
+        if not check.expect(start in signal_pins and end in signal_pins, f"chain {index}: no {start} or {end}"):
+            continue
+        net = signal_pins[start]["net"]
+        members = []
+        ended = False
+        while True:
+            following = [item for item in next_scan_pins(net) if item != ("PIN", start)]
+            scan_pins = [item for item in following if item[0] != "PIN"]
+            outputs = [item for item in following if item == ("PIN", end)]
+            if outputs and not scan_pins:
+                ended = True
+                break
+            if len(scan_pins) != 1 or scan_pins[0] in on_chain:
+                check.expect(False, f"chain {index}: after {len(members)} links the chain fans out to "
+                                    f"{len(scan_pins)} scan inputs")
+                break
+            member, pin = scan_pins[0]
+            members.append(scan_pins[0])
+            on_chain.add(scan_pins[0])
+            output = ("Q" if pin == "SCD" else pin.replace("scan_in", "scan_out"))
+            net = pin_net.get((member, output))
+            if net is None:
+                check.expect(False, f"chain {index}: {member} has no {output} net")
+                break
+        check.expect(ended, f"chain {index} does not reach {end}")
+        flops = [member for member, pin in members if pin == "SCD"]
+        if flops:
+            last = flops[-1]
+            check.expect(not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), last)
+                                 for pattern in patterns),
+                         f"chain {index} ends on a synchronizer's first stage, {last}")
+        crossed = [member for member, pin in members if pin != "SCD"]
+        check.expect(through_block == bool(crossed),
+                     f"chain {index} passes {len(crossed)} blocks, the settings say it {'does' if through_block else 'does not'}")
+
+        # One clock: every flop, and every block on the chain, clocked from the chain's own clock port
+        roots = {}
+        for member, pin in members:
+            clock_pin = "CLK" if pin == "SCD" else root
+            roots.setdefault(connections.clock_root(member, clock_pin), []).append(member)
+        for other, clocked in sorted(roots.items()):
+            check.expect(other == root, f"chain {index} of clock {root}: {len(clocked)} links are clocked from "
+                                        f"'{other}', such as {clocked[0]}")
+        through = f" through {', '.join(crossed)}" if crossed else ""
+        check.note(f"chain {index} of clock {root}: {len(flops)} flops{through}, {start} to {end}, "
+                   f"clocked from {', '.join(sorted(roots)) or 'nothing'}")
+    on_chain_flops = {member for member, pin in on_chain if pin == "SCD"}
+    loose = scan_flops - on_chain_flops - spare_flops
     check.expect(not loose, f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[:3]}")
+    chained_spares = spare_flops & on_chain_flops
+    check.expect(not chained_spares, f"{len(chained_spares)} spare flops stand on a chain, such as "
+                                     f"{sorted(chained_spares)[:3]}")
+
+
+def check_spares(check, settings, design, masters, connections):
+    """Every spare group complete, its inputs tied within the group or on the core clock, its outputs
+    open, and every point of the standard-cell area near a group."""
+    needed = ["spare_prefix", "spare_tie_low", "spare_tie_high", "spare_tie_fanout", "spare_clock", "spare_limit",
+              "spare_sample_step", "spare_groups", "spare_high_pins", "spare_clock_pins"]
+    missing = [name for name in needed if name not in settings]
+    if not check.expect(not missing and settings["mix"], f"the settings give no {', '.join(missing) or 'spare_mix'}"):
+        return
+    components = design["components"]
+    prefix = settings["spare_prefix"]
+    ties = {settings["spare_tie_low"]: "low", settings["spare_tie_high"]: "high"}
+    fanout = int(settings["spare_tie_fanout"])
+    groups = {}
+    for name, component in components.items():
+        if not name.startswith(prefix):
+            continue
+        match = re.match(re.escape(prefix) + r"(\d+)_", name)
+        if check.expect(match, f"{name} begins with {prefix} but names no group"):
+            groups.setdefault(int(match.group(1)), []).append(name)
+
+    # Count: the groups that the specification gives, each of the mix
+    expected = int(settings["spare_groups"])
+    check.expect(len(groups) == expected, f"spare groups: {len(groups)} in the layout, the specification gives "
+                                          f"{expected}")
+    for group, names in sorted(groups.items()):
+        found = {}
+        for name in names:
+            found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
+        check.expect(found == settings["mix"], f"spare group {group} holds {found}, not the mix")
+
+    # Ties, clock and open outputs
+    faults = []
+    for group, names in sorted(groups.items()):
+        own = set(names)
+        for name in names:
+            master = components[name]["master"]
+            lef = masters[master]
+            if components[name]["status"] not in ("FIXED", "PLACED", "FIRM"):
+                faults.append(f"{name} is not placed")
+            for pin, direction in lef["direction"].items():
+                if pin in lef["supply"]:
+                    continue
+                net = connections.pin_net.get((name, pin))
+                if direction == "OUTPUT":
+                    others = [item for item in connections.loads.get(net, []) if item != (name, pin)]
+                    if master in ties:
+                        outside = [item for item in others if item[0] not in own]
+                        if outside or len(others) > fanout:
+                            faults.append(f"{name} drives {len(others)} pins, {len(outside)} outside group {group}")
+                    elif others:
+                        faults.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+                    continue
+                if pin in settings["spare_clock_pins"]:
+                    root = connections.clock_root(name, pin)
+                    if root != settings["spare_clock"]:
+                        faults.append(f"{name}/{pin} is clocked from '{root}', not {settings['spare_clock']}")
+                    continue
+                want = settings["spare_tie_high"] if pin in settings["spare_high_pins"] else settings["spare_tie_low"]
+                driver = connections.drivers.get(net, (None, None))[0]
+                if driver not in own or components[driver]["master"] != want:
+                    faults.append(f"{name}/{pin} is not tied by a {want} of group {group}")
+    for fault in faults[:10]:
+        check.expect(False, fault)
+    check.expect(len(faults) <= 10, f"{len(faults) - 10} more faults in the spare cells' pins")
+
+    # Spacing: the distance from every point of the standard-cell area to the nearest group centre. A
+    # point lies within half a step and half a row of a sample, which the bound adds.
+    centres = []
+    for group, names in sorted(groups.items()):
+        boxes = []
+        for name in names:
+            component = components[name]
+            width, height = masters[component["master"]]["size"]
+            boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    step = float(settings["spare_sample_step"])
+    limit = float(settings["spare_limit"])
+    segments = cell_area_segments(design)
+    row_height = max(y2 - y1 for x1, y1, x2, y2 in segments)
+    bound = math.hypot(step / 2, row_height / 2)
+    buckets = {}
+    for x, y in centres:
+        buckets.setdefault((int(x // limit), int(y // limit)), []).append((x, y))
+    worst = (0.0, None)
+    samples = 0
+    for x1, y1, x2, y2 in segments:
+        y = (y1 + y2) / 2
+        count = int((x2 - x1) // step)
+        for x in [x1 + step * index for index in range(count + 1)] + [x2]:
+            samples += 1
+            column, line = int(x // limit), int(y // limit)
+            near = [centre for dx in (-1, 0, 1) for dy in (-1, 0, 1) for centre in buckets.get((column + dx, line + dy), [])]
+            distance = min((math.hypot(x - cx, y - cy) for cx, cy in near), default=math.inf)
+            if distance > limit:
+                distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+            if distance > worst[0]:
+                worst = (distance, (x, y))
+    area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in segments)
+    cells = sum(len(names) for names in groups.values())
+    check.note(f"spare cells: {len(groups)} groups, {cells} cells, standard-cell area {area / 1e6:.3f} mm2 in "
+               f"{len(segments)} row pieces, {samples} points sampled every {step:g} um")
+    if worst[1] is None:
+        check.expect(False, "the standard-cell area holds no point to sample")
+        return
+    check.note(f"spare cells: worst distance {worst[0]:.1f} um at ({worst[1][0]:.1f}, {worst[1][1]:.1f}), "
+               f"{worst[0] + bound:.1f} um with the sampling bound of {bound:.1f} um, limit {limit:g} um")
+    check.expect(worst[0] + bound <= limit,
+                 f"the point ({worst[1][0]:.1f}, {worst[1][1]:.1f}) lies {worst[0]:.1f} um from the nearest spare "
+                 f"group, over the {limit:g} um limit with the sampling bound")
+
+
+def cell_area_segments(design):
+    """Pieces of the rows that the hard placement blockages leave, as (x1, y1, x2, y2)."""
+    segments = []
+    for x, y, width in design["rows"]:
+        pieces = [(x, x + width)]
+        for bx1, by1, bx2, by2 in design["blockages"]:
+            if by2 <= y or by1 >= y + design["row_height"]:
+                continue
+            kept = []
+            for x1, x2 in pieces:
+                if bx2 <= x1 or bx1 >= x2:
+                    kept.append((x1, x2))
+                    continue
+                if bx1 > x1:
+                    kept.append((x1, bx1))
+                if bx2 < x2:
+                    kept.append((bx2, x2))
+            pieces = kept
+        segments += [(x1, y, x2, y + design["row_height"]) for x1, x2 in pieces]
+    return segments
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--macro-lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        limits = tomllib.loads(Path(args.limits).read_text())
+        masters = read_lef_macros([args.cell_lef] + args.macro_lef)
+        routing_layers, tech_vias = read_tech(args.tech_lef)
+        design = read_def(args.def_file)
+    except (OSError, Unreadable, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"floorplan_check: cannot read the inputs: {error}")
+        return 2
+    check = Check()
+    check.note(f"reading {args.def_file}")
+    components = design["components"]
+    for name, component in components.items():
+        if component["master"] not in masters:
+            print(f"floorplan_check: no LEF view of {component['master']} ({name})")
+            return 2
+
+    rows = design["rows"]
+    if not rows:
+        print("floorplan_check: the DEF has no rows")
+        return 2
+    macro_masters = {Path(path).stem for path in args.macro_lef}
+
+    if settings["macro"]:
+        check_plan(check, settings, design, masters, macro_masters, tech_vias)
+    else:
+        check.note("the settings plan no macro corners, pin sides or corridor for this level, so none are checked")
+    check_layers(check, settings, limits, design, routing_layers)
+    connections = Connections(design, masters)
+    check_chains(check, settings, design, masters, connections)
+    check_spares(check, settings, design, masters, connections)
 
     verdict = "PASS" if not check.findings else "FAIL"
     print(f"floorplan_check: {verdict}, {check.passes} checks passed, {len(check.findings)} failed")

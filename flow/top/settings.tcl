@@ -51,4 +51,6 @@ set placement_density 0.55
 # scan: the top's own chain of each clock, by scan port index
 set scan_flop sg13g2_sdfrbp_1
 set scan_chains {clk 8 pclk 9}
+# the partitions' chains, which pass through the top from scan_in[2k+1:2k] to partition k
+set block_scan_chains {clk {0 1 2 3 4 5 6 7}}
 set sync_first_stage_patterns {*sync.stage*}
