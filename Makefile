@@ -228,7 +228,7 @@ synth-top: $(TOP_DIR)/rtl.f abstract-part
 TOP_FLOORPLAN_SCRIPTS := flow/common.tcl flow/top/floorplan.tcl flow/top/settings.tcl flow/top/pdn.tcl \
   flow/part/scan_swap.tcl
 TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl \
-  flow/spare_cells.tcl $(SPARE_CHECK)
+  flow/spare_cells.tcl flow/top/revision_ties.tcl $(SPARE_CHECK)
 floorplan-top: synth-top
 	$(call stage,$(TOP_FLOORPLAN).odb,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_NETLIST) $(PART_VIEW_LEF),\
 	  $(top_env) NETLIST=$(TOP_NETLIST) DB_IN= STAGE_OUT=$(TOP_FLOORPLAN) \

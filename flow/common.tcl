@@ -701,6 +701,130 @@ proc nearest_distances {samples centres size} {
   return $distances
 }
 
+# Place of a run of cells of the given width, in database units: the legal
+# site nearest to a point from which the run fits in one piece of row, clear
+# of the runs already taken, a dict of {x1 x2} lists by row
+proc run_place {segments x y width {taken {}}} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best ""
+  set best_distance Inf
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2 row
+    if {$x2 - $x1 < $width || abs($y1 - $y * $dbu) > $best_distance} {
+      continue
+    }
+    set pieces [list [list $x1 $x2]]
+    if {[dict exists $taken $y1]} {
+      foreach run [dict get $taken $y1] {
+        lassign $run run_x1 run_x2
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece piece_x1 piece_x2
+          if {$run_x2 <= $piece_x1 || $run_x1 >= $piece_x2} {
+            lappend kept $piece
+            continue
+          }
+          if {$run_x1 > $piece_x1} {
+            lappend kept [list $piece_x1 $run_x1]
+          }
+          if {$run_x2 < $piece_x2} {
+            lappend kept [list $run_x2 $piece_x2]
+          }
+        }
+        set pieces $kept
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set want [expr {$origin + round(($x * $dbu - $origin) / double($site)) * $site}]
+    foreach piece $pieces {
+      lassign $piece piece_x1 piece_x2
+      set low [expr {$origin + int(ceil(($piece_x1 - $origin) / double($site))) * $site}]
+      set high [expr {$origin + int(floor(($piece_x2 - $width - $origin) / double($site))) * $site}]
+      if {$high < $low} {
+        continue
+      }
+      set place_x [expr {min(max($want, $low), $high)}]
+      set distance [expr {hypot($place_x - $x * $dbu, $y1 - $y * $dbu)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $place_x $y1 [$row getOrient]]
+      }
+    }
+  }
+  return $best
+}
+
+# Runs that the locked cells take, as run_place reads them
+proc locked_runs {} {
+  set taken [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $taken
+}
+
+# Ties of each metal revision bit by the bit's name, each as {low INST high INST}
+proc revision_pairs {} {
+  global revision_tie_pattern
+  set pairs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $revision_tie_pattern [$inst getName]]
+        && [regexp {^(.*)\.u_tie_(low|high)$} [$inst getName] -> bit kind]} {
+      dict set pairs $bit $kind $inst
+    }
+  }
+  return $pairs
+}
+
+# Driver of a net behind any buffers and inverters, as {port NAME} or
+# {cell INST}, or empty where nothing drives it
+proc driver_behind_buffers {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Source of a reset pin: the port, or the register that feeds the gate ahead
+# of the buffers and inverters
+proc reset_source {iterm} {
+  lassign [driver_behind_buffers [$iterm getNet]] kind gate
+  if {$kind ne "cell"} {
+    return $gate
+  }
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [driver_behind_buffers [$input getNet]] kind source
+    if {$kind eq "cell" && [$source findITerm CLK] ne "NULL"} {
+      return [$source getName]
+    }
+  }
+  return [$gate getName]
+}
+
 # Spare cells by group, from the number in their names
 proc spare_groups {} {
   global spare_prefix

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set stage [file tail $::env(STAGE_OUT)]
 set faults {}
+set group_clocks [dict create]
 set groups [spare_groups]
 if {[dict size $groups] == 0} {
   error "spare: the layout holds no cell named ${spare_prefix}*"
@@ -29,16 +30,29 @@ proc net_driver {net} {
   return "NULL"
 }
 
-# Every group complete, with no cell resized or removed
+# Every group complete, with no cell resized or removed: the gates and ties,
+# and the flops of a wide group or of a strip
 set masters [dict create]
 foreach {master_name count} $spare_mix {
   dict set masters $master_name $count
 }
+set strip_groups 0
 dict for {group insts} $groups {
   set found [dict create]
   foreach inst $insts {
     dict incr found [[$inst getMaster] getName]
   }
+  set flops [expr {[dict exists $found $spare_flop] ? [dict get $found $spare_flop] : 0}]
+  if {$flops == [llength $spare_flops]} {
+    dict set group_clocks $group $spare_flops
+  } elseif {$flops == [llength $spare_strip_flops]} {
+    dict set group_clocks $group $spare_strip_flops
+    incr strip_groups
+  } else {
+    lappend faults "group $group holds $flops $spare_flop"
+    dict set group_clocks $group {}
+  }
+  dict unset found $spare_flop
   foreach master_name [lsort -unique [concat [dict keys $masters] [dict keys $found]]] {
     set want [expr {[dict exists $masters $master_name] ? [dict get $masters $master_name] : 0}]
     set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
@@ -58,8 +72,8 @@ dict for {name location} $spare_start {
   }
 }
 
-# Inputs on the group's own ties or the core clock, outputs open, held cells
-# and nets still held
+# Inputs on the group's own low ties, each flop on its clock and that
+# clock's reset, outputs open; gates, ties and tie nets still held
 dict for {group insts} $groups {
   foreach inst $insts {
     set name [$inst getName]
@@ -67,10 +81,10 @@ dict for {group insts} $groups {
     if {[$inst getPlacementStatus] ne "LOCKED"} {
       lappend faults "$name is [$inst getPlacementStatus], not LOCKED"
     }
+    if {$master_name ne $spare_flop && ![$inst isDoNotTouch]} {
+      lappend faults "$name is not held"
+    }
     if {$master_name in [list $spare_tie_low $spare_tie_high]} {
-      if {![$inst isDoNotTouch]} {
-        lappend faults "$name is not held"
-      }
       set net [tie_net $inst]
       if {$net eq "NULL"} {
         continue
@@ -93,7 +107,11 @@ dict for {group insts} $groups {
       }
       continue
     }
-    set clocked 0
+    set clock ""
+    if {$master_name eq $spare_flop} {
+      regexp {_(\d+)$} $name -> copy
+      set clock [lindex [dict get $group_clocks $group] $copy]
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -107,22 +125,48 @@ dict for {group insts} $groups {
         continue
       }
       if {$pin in $spare_clock_pins} {
-        set clocked 1
         set root [clock_root $iterm]
-        if {$root ne $spare_clock} {
-          lappend faults "$name/$pin is clocked from '$root', not $spare_clock"
+        if {$clock eq "" || $root ne $clock} {
+          lappend faults "$name/$pin is clocked from '$root', not '$clock'"
         }
         continue
       }
-      set want [expr {$pin in $spare_high_pins ? $spare_tie_high : $spare_tie_low}]
+      if {$pin in $spare_reset_pins} {
+        set source [reset_source $iterm]
+        if {$clock eq "" || ![string match [dict get $spare_resets $clock] $source]} {
+          lappend faults "$name/$pin is reset from '$source', not by the reset of '$clock'"
+        }
+        continue
+      }
       set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
-      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $want
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare_tie_low
           || ![regexp "^${spare_prefix}${group}_" [$driver getName]]} {
-        lappend faults "$name/$pin is not tied by a $want of group $group"
+        lappend faults "$name/$pin is not tied by a $spare_tie_low of group $group"
       }
     }
-    if {!$clocked && ![$inst isDoNotTouch]} {
-      lappend faults "$name is not held"
+  }
+}
+
+# Revision ties: every bit's pair side by side in one row, locked and held
+set pairs [revision_pairs]
+if {[dict size $pairs] != $revision_bits} {
+  lappend faults "[dict size $pairs] revision tie pairs, the register has $revision_bits bits"
+}
+dict for {bit pair} $pairs {
+  if {![dict exists $pair low] || ![dict exists $pair high]} {
+    lappend faults "revision bit $bit lacks a tie"
+    continue
+  }
+  set low [dict get $pair low]
+  set high [dict get $pair high]
+  lassign [$low getLocation] low_x low_y
+  lassign [$high getLocation] high_x high_y
+  if {$low_y != $high_y || $high_x != $low_x + [[$low getMaster] getWidth]} {
+    lappend faults "revision bit $bit: its ties are not side by side"
+  }
+  foreach inst [list $low $high] {
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![$inst isDoNotTouch]} {
+      lappend faults "revision tie [$inst getName] is not locked and held"
     }
   }
 }
@@ -157,8 +201,8 @@ set cells 0
 dict for {group insts} $groups {
   incr cells [llength $insts]
 }
-set text [format "%s: %d groups, %d cells, worst distance %.1f um (%.1f um with the sampling bound) at (%.1f, %.1f), %d of %d moved since the stage began" \
-  $stage [dict size $groups] $cells $worst [expr {$worst + $bound}] $worst_x $worst_y $moved [dict size $spare_start]]
+set text [format "%s: %d groups (%d in strips), %d cells, %d revision tie pairs side by side, worst distance %.1f um (%.1f um with the sampling bound) at (%.1f, %.1f), %d of %d moved since the stage began" \
+  $stage [dict size $groups] $strip_groups $cells [dict size $pairs] $worst [expr {$worst + $bound}] $worst_x $worst_y $moved [dict size $spare_start]]
 puts "spare: $text"
 set handle [open [report_file spare_cells.txt] a]
 puts $handle $text

@@ -35,18 +35,18 @@ while {[llength $nets] > 0} {
   set widest [expr {max($widest, $loads)}]
 }
 set flops 0
-set spare_flops 0
+set unchained_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
     continue
   }
   if {[string match ${spare_prefix}* [$inst getName]]} {
-    incr spare_flops
+    incr unchained_flops
   } else {
     incr flops
   }
 }
-puts "scan: scan_en tree of $buffers buffers and inverters reaches $scan_enables scan enables ($inverted inverted) for $flops flops, widest net $widest loads; $spare_flops spare flops have their enable tied low"
+puts "scan: scan_en tree of $buffers buffers and inverters reaches $scan_enables scan enables ($inverted inverted) for $flops flops, widest net $widest loads; $unchained_flops spare flops have their enable tied low"
 if {$scan_enables < $flops || $inverted > 0 || $widest > $max_fanout} {
   error "scan: the scan_en tree misses flops or exceeds a fanout of $max_fanout"
 }

@@ -123,6 +123,9 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # between the TopMetal1 straps open
 set abstract_bloat_factor 1
 
-# spare cells, the same mix and spacing at both levels
+# spare cells, the same gates and spacing at both levels; two flops on clk, reset
+# by the partition's rst_n, and the groups that the specification gives
 source [file dirname [info script]]/spare_cells.tcl
-set spare_groups 34
+set spare_flops {clk clk}
+set spare_resets {clk rst_n}
+set spare_groups {wide 34 strip 0}

@@ -75,6 +75,12 @@ set eco_route_passes 3
 set eco_hold_margin -0.001
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
-# spare cells, the same mix and spacing at both levels
+# spare cells, the same gates and spacing at both levels; a flop on each clock in
+# the top region, reset by that clock's synchronizer, none in the margins and
+# channels, and the groups that the specification gives
 source [file dirname [info script]]/spare_cells.tcl
-set spare_groups 91
+set spare_flops {clk pclk}
+set spare_strip_flops {}
+set spare_resets {clk u_core_reset_sync.u_sync.q* pclk u_apb_reset_sync.u_sync.q*}
+set spare_groups {wide 24 strip 67}
+set revision_bits 4

@@ -10,6 +10,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Add the spare cell groups, after the chains are stitched so that their flops stay off them
 source [file dirname [info script]]/../spare_cells.tcl
 
+# Put the revision register's ties side by side
+source [file dirname [info script]]/revision_ties.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 buffer_ports
