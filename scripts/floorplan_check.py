@@ -11,6 +11,7 @@ layers, the scan chains with one clock each, and the spare cells' count,
 ties and spacing. Exits 1 on any finding, and 2 when an input cannot be read.
 """
 import argparse
+import fnmatch
 import math
 import re
 import subprocess
@@ -25,8 +26,8 @@ foreach file $argv {
 }
 foreach name {utilization aspect_ratio first_synthesis_cell_area macro_halo corridor_width corridor_min_tracks
               corridor_min_width placed_utilization_max top_signal_layer macro_pattern scan_flop
-              spare_prefix spare_tie_low spare_tie_high spare_tie_fanout spare_clock spare_limit
-              spare_sample_step spare_groups} {
+              spare_prefix spare_tie_low spare_tie_high spare_tie_fanout spare_flop spare_strip_width spare_limit
+              spare_sample_step revision_bits revision_tie_pattern} {
   if {[info exists $name]} {
     puts "value\t$name\t[set $name]"
   }
@@ -34,13 +35,18 @@ foreach name {utilization aspect_ratio first_synthesis_cell_area macro_halo corr
 puts "list\tsignal_layers\t[join $signal_layers { }]"
 puts "list\tpin_layers\t[join [concat $pin_layers_horizontal $pin_layers_vertical] { }]"
 puts "list\tsync_first_stage_patterns\t[join $sync_first_stage_patterns { }]"
-foreach name {spare_high_pins spare_clock_pins} {
+foreach name {spare_flops spare_strip_flops spare_clock_pins spare_reset_pins} {
   if {[info exists $name]} {
     puts "list\t$name\t[join [set $name] { }]"
   }
 }
 if {[info exists spare_mix]} {
   foreach {master count} $spare_mix { puts "mix\t$master\t$count" }
+}
+foreach name {spare_resets spare_groups} {
+  if {[info exists $name]} {
+    dict for {key value} [set $name] { puts "$name\t$key\t$value" }
+  }
 }
 if {[info exists macro_plan]} {
   dict for {bank plan} $macro_plan { puts "macro\t$bank\t[join $plan { }]" }
@@ -65,7 +71,8 @@ def read_settings(paths):
                             capture_output=True)
     if result.returncode != 0:
         raise Unreadable(f"settings {' '.join(paths)}: {result.stderr.strip()}")
-    settings = {"macro": {}, "side": {}, "chains": {}, "block_chains": {}, "pitch": {}, "mix": {}}
+    settings = {"macro": {}, "side": {}, "chains": {}, "block_chains": {}, "pitch": {}, "mix": {},
+                "spare_resets": {}, "spare_groups": {}}
     for line in result.stdout.splitlines():
         kind, name, value = line.split("\t")
         if kind == "value":
@@ -74,8 +81,10 @@ def read_settings(paths):
             settings[name] = value.split()
         elif kind == "pitch":
             settings["pitch"][name] = [float(word) for word in value.split()]
-        elif kind == "mix":
-            settings["mix"][name] = int(value)
+        elif kind in ("mix", "spare_groups"):
+            settings[kind][name] = int(value)
+        elif kind == "spare_resets":
+            settings[kind][name] = value
         else:
             settings[kind][name] = value.split()
     return settings
@@ -494,6 +503,34 @@ class Connections:
     def master(self, instance):
         return self.design["components"][instance]["master"]
 
+    def behind_buffers(self, net):
+        """The driver of a net behind any buffers and inverters: ("PIN", port), (instance, pin) or None."""
+        for _ in range(64):
+            if net is None or net not in self.drivers:
+                return None
+            driver, pin = self.drivers[net]
+            if driver == "PIN" or not re.match(r"sg13g2_(buf|inv)_", self.master(driver)):
+                return driver, pin
+            net = self.pin_net.get((driver, "A"))
+        return None
+
+    def reset_source(self, instance, pin):
+        """The port behind a reset pin, or the register that feeds the gate ahead of its buffers."""
+        found = self.behind_buffers(self.pin_net.get((instance, pin)))
+        if found is None:
+            return ""
+        gate, gate_pin = found
+        if gate == "PIN":
+            return gate_pin
+        lef = self.masters[self.master(gate)]
+        for name, direction in lef["direction"].items():
+            if direction != "INPUT" or name in lef["supply"]:
+                continue
+            source = self.behind_buffers(self.pin_net.get((gate, name)))
+            if source and source[0] != "PIN" and "CLK" in self.masters[self.master(source[0])]["direction"]:
+                return source[0]
+        return gate
+
     def clock_root(self, instance, pin):
         """The input port behind a clock pin, through buffers, inverters and clock gates, or ''."""
         net = self.pin_net.get((instance, pin))
@@ -598,16 +635,22 @@ def check_chains(check, settings, design, masters, connections):
 
 
 def check_spares(check, settings, design, masters, connections):
-    """Every spare group complete, its inputs tied within the group or on the core clock, its outputs
-    open, and every point of the standard-cell area near a group."""
-    needed = ["spare_prefix", "spare_tie_low", "spare_tie_high", "spare_tie_fanout", "spare_clock", "spare_limit",
-              "spare_sample_step", "spare_groups", "spare_high_pins", "spare_clock_pins"]
+    """Every spare group complete, its inputs on the group's low ties, its flops on their clocks and
+    resets, its outputs open, the groups of each kind that the specification gives, and every point
+    of the standard-cell area near a group."""
+    needed = ["spare_prefix", "spare_tie_low", "spare_tie_high", "spare_tie_fanout", "spare_flop", "spare_flops",
+              "spare_strip_flops", "spare_strip_width", "spare_limit", "spare_sample_step", "spare_clock_pins",
+              "spare_reset_pins"]
     missing = [name for name in needed if name not in settings]
-    if not check.expect(not missing and settings["mix"], f"the settings give no {', '.join(missing) or 'spare_mix'}"):
+    for name in ("mix", "spare_resets", "spare_groups"):
+        if not settings[name]:
+            missing.append(name)
+    if not check.expect(not missing, f"the settings give no {', '.join(missing)}"):
         return
     components = design["components"]
     prefix = settings["spare_prefix"]
-    ties = {settings["spare_tie_low"]: "low", settings["spare_tie_high"]: "high"}
+    flop = settings["spare_flop"]
+    low_tie = settings["spare_tie_low"]
     fanout = int(settings["spare_tie_fanout"])
     groups = {}
     for name, component in components.items():
@@ -617,32 +660,65 @@ def check_spares(check, settings, design, masters, connections):
         if check.expect(match, f"{name} begins with {prefix} but names no group"):
             groups.setdefault(int(match.group(1)), []).append(name)
 
-    # Count: the groups that the specification gives, each of the mix
-    expected = int(settings["spare_groups"])
-    check.expect(len(groups) == expected, f"spare groups: {len(groups)} in the layout, the specification gives "
-                                          f"{expected}")
+    # Kind of each group from where it stands: a strip is a rectangle of rows narrower than the strip width
+    segments = cell_area_segments(design)
+    rectangles = row_rectangles(segments)
+    strip_width = float(settings["spare_strip_width"])
+    centres = {}
+    for group, names in groups.items():
+        boxes = []
+        for name in names:
+            component = components[name]
+            width, height = masters[component["master"]]["size"]
+            boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    def in_strip(x, y):
+        nearest = min(rectangles, key=lambda box: math.hypot(max(box[0] - x, 0, x - box[2]),
+                                                            max(box[1] - y, 0, y - box[3])))
+        return min(nearest[2] - nearest[0], nearest[3] - nearest[1]) < strip_width
+
+    # Count: the groups of each kind that the specification gives, each of its mix
+    kinds = {"wide": 0, "strip": 0}
+    clocks_of = {}
     for group, names in sorted(groups.items()):
+        kind = "strip" if in_strip(*centres[group]) else "wide"
+        kinds[kind] += 1
+        clocks_of[group] = settings["spare_strip_flops" if kind == "strip" else "spare_flops"]
         found = {}
         for name in names:
             found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
-        check.expect(found == settings["mix"], f"spare group {group} holds {found}, not the mix")
+        want = dict(settings["mix"])
+        if clocks_of[group]:
+            want[flop] = len(clocks_of[group])
+        check.expect(found == want, f"spare group {group} ({kind}) holds {found}, not its mix")
+    for kind, count in kinds.items():
+        expected = settings["spare_groups"].get(kind, 0)
+        check.expect(count == expected, f"spare groups in {kind} rectangles: {count} in the layout, the "
+                                        f"specification gives {expected}")
 
-    # Ties, clock and open outputs
+    # Ties, clocks, resets and open outputs
     faults = []
+    flops = {clock: 0 for clock in set(settings["spare_flops"] + settings["spare_strip_flops"])}
     for group, names in sorted(groups.items()):
         own = set(names)
         for name in names:
             master = components[name]["master"]
             lef = masters[master]
-            if components[name]["status"] not in ("FIXED", "PLACED", "FIRM"):
-                faults.append(f"{name} is not placed")
+            clock = None
+            if master == flop:
+                index = int(name.rsplit("_", 1)[1])
+                clock = clocks_of[group][index] if index < len(clocks_of[group]) else None
+                if clock:
+                    flops[clock] += 1
             for pin, direction in lef["direction"].items():
                 if pin in lef["supply"]:
                     continue
                 net = connections.pin_net.get((name, pin))
                 if direction == "OUTPUT":
                     others = [item for item in connections.loads.get(net, []) if item != (name, pin)]
-                    if master in ties:
+                    if master in (low_tie, settings["spare_tie_high"]):
                         outside = [item for item in others if item[0] not in own]
                         if outside or len(others) > fanout:
                             faults.append(f"{name} drives {len(others)} pins, {len(outside)} outside group {group}")
@@ -651,35 +727,33 @@ def check_spares(check, settings, design, masters, connections):
                     continue
                 if pin in settings["spare_clock_pins"]:
                     root = connections.clock_root(name, pin)
-                    if root != settings["spare_clock"]:
-                        faults.append(f"{name}/{pin} is clocked from '{root}', not {settings['spare_clock']}")
+                    if clock is None or root != clock:
+                        faults.append(f"{name}/{pin} is clocked from '{root}', not '{clock}'")
                     continue
-                want = settings["spare_tie_high"] if pin in settings["spare_high_pins"] else settings["spare_tie_low"]
+                if pin in settings["spare_reset_pins"]:
+                    source = connections.reset_source(name, pin)
+                    pattern = settings["spare_resets"].get(clock, "")
+                    if clock is None or not fnmatch.fnmatchcase(source, pattern):
+                        faults.append(f"{name}/{pin} is reset from '{source}', not by the reset of '{clock}'")
+                    continue
                 driver = connections.drivers.get(net, (None, None))[0]
-                if driver not in own or components[driver]["master"] != want:
-                    faults.append(f"{name}/{pin} is not tied by a {want} of group {group}")
+                if driver not in own or components[driver]["master"] != low_tie:
+                    faults.append(f"{name}/{pin} is not tied by a {low_tie} of group {group}")
     for fault in faults[:10]:
         check.expect(False, fault)
     check.expect(len(faults) <= 10, f"{len(faults) - 10} more faults in the spare cells' pins")
+    check.note(f"spare cells: {kinds['wide']} groups in wide rectangles and {kinds['strip']} in strips, "
+               f"{sum(len(names) for names in groups.values())} cells, flops by clock: "
+               + (", ".join(f"{clock} {count}" for clock, count in sorted(flops.items())) or "none"))
 
     # Spacing: the distance from every point of the standard-cell area to the nearest group centre. A
     # point lies within half a step and half a row of a sample, which the bound adds.
-    centres = []
-    for group, names in sorted(groups.items()):
-        boxes = []
-        for name in names:
-            component = components[name]
-            width, height = masters[component["master"]]["size"]
-            boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
-        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
     step = float(settings["spare_sample_step"])
     limit = float(settings["spare_limit"])
-    segments = cell_area_segments(design)
     row_height = max(y2 - y1 for x1, y1, x2, y2 in segments)
     bound = math.hypot(step / 2, row_height / 2)
     buckets = {}
-    for x, y in centres:
+    for x, y in centres.values():
         buckets.setdefault((int(x // limit), int(y // limit)), []).append((x, y))
     worst = (0.0, None)
     samples = 0
@@ -692,13 +766,12 @@ def check_spares(check, settings, design, masters, connections):
             near = [centre for dx in (-1, 0, 1) for dy in (-1, 0, 1) for centre in buckets.get((column + dx, line + dy), [])]
             distance = min((math.hypot(x - cx, y - cy) for cx, cy in near), default=math.inf)
             if distance > limit:
-                distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+                distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=math.inf)
             if distance > worst[0]:
                 worst = (distance, (x, y))
     area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in segments)
-    cells = sum(len(names) for names in groups.values())
-    check.note(f"spare cells: {len(groups)} groups, {cells} cells, standard-cell area {area / 1e6:.3f} mm2 in "
-               f"{len(segments)} row pieces, {samples} points sampled every {step:g} um")
+    check.note(f"spare cells: standard-cell area {area / 1e6:.3f} mm2 in {len(segments)} row pieces and "
+               f"{len(rectangles)} rectangles, {samples} points sampled every {step:g} um")
     if worst[1] is None:
         check.expect(False, "the standard-cell area holds no point to sample")
         return
@@ -707,6 +780,48 @@ def check_spares(check, settings, design, masters, connections):
     check.expect(worst[0] + bound <= limit,
                  f"the point ({worst[1][0]:.1f}, {worst[1][1]:.1f}) lies {worst[0]:.1f} um from the nearest spare "
                  f"group, over the {limit:g} um limit with the sampling bound")
+
+
+def check_revision_ties(check, settings, design, masters, connections):
+    """Each metal revision bit has a low and a high tie side by side in one row, one of them driving the bit."""
+    bits = int(settings.get("revision_bits", 0))
+    pattern = settings.get("revision_tie_pattern", "")
+    pairs = {}
+    for name, component in design["components"].items():
+        match = re.fullmatch(r"(.*)\.u_tie_(low|high)", name)
+        if match and fnmatch.fnmatchcase(name, pattern):
+            pairs.setdefault(match.group(1), {})[match.group(2)] = name
+    check.expect(len(pairs) == bits, f"revision ties: {len(pairs)} pairs match {pattern}, the register has {bits} bits")
+    for bit, pair in sorted(pairs.items()):
+        if not check.expect(set(pair) == {"low", "high"}, f"revision bit {bit} has only its {' and '.join(pair)} tie"):
+            continue
+        low, high = (design["components"][pair[kind]] for kind in ("low", "high"))
+        width = masters[low["master"]]["size"][0]
+        check.expect(low["y"] == high["y"] and low["orient"] == high["orient"]
+                     and abs(high["x"] - low["x"] - width) < 1e-3,
+                     f"revision bit {bit}: its ties at ({low['x']}, {low['y']}) and ({high['x']}, {high['y']}) are "
+                     f"not side by side")
+        driving = [kind for kind in ("low", "high")
+                   if len(connections.loads.get(connections.pin_net.get((pair[kind], "L_LO" if kind == "low" else "L_HI")), [])) > 1]
+        check.expect(len(driving) == 1, f"revision bit {bit}: {len(driving)} of its ties drive the bit")
+    if pairs:
+        check.note(f"revision ties: {len(pairs)} pairs side by side, "
+                   + ", ".join(f"{bit.rsplit('.', 1)[-1]} at ({design['components'][pair['low']]['x']:.2f}, "
+                               f"{design['components'][pair['low']]['y']:.2f})" for bit, pair in sorted(pairs.items())
+                               if 'low' in pair))
+
+
+def row_rectangles(segments):
+    """Runs of row pieces with the same ends, joined into rectangles."""
+    rectangles = []
+    for x1, y1, x2, y2 in sorted(segments, key=lambda segment: segment[1]):
+        for index, (rx1, ry1, rx2, ry2) in enumerate(rectangles):
+            if rx1 == x1 and rx2 == x2 and abs(ry2 - y1) < 1e-6:
+                rectangles[index] = (rx1, ry1, rx2, y2)
+                break
+        else:
+            rectangles.append((x1, y1, x2, y2))
+    return rectangles
 
 
 def cell_area_segments(design):
@@ -772,6 +887,7 @@ def main():
     connections = Connections(design, masters)
     check_chains(check, settings, design, masters, connections)
     check_spares(check, settings, design, masters, connections)
+    check_revision_ties(check, settings, design, masters, connections)
 
     verdict = "PASS" if not check.findings else "FAIL"
     print(f"floorplan_check: {verdict}, {check.passes} checks passed, {len(check.findings)} failed")

@@ -9,7 +9,8 @@ the north edge, a TopMetal1 strap in the corridor, VDDARRAY! left off VDD, the
 first scan link of chain 0 cut, the spare group nearest the die's centre
 removed, and a flop of chain 1 clocked from rst_n. The top's faults: the spare
 group in the middle of the second channel removed, a flop of chain 8 clocked
-from pclk, and u_part2's scan_out[1] left open.
+from pclk, u_part2's scan_out[1] left open, a pclk spare flop on the core
+reset, and a revision tie one site off its partner.
 """
 import argparse
 import re
@@ -37,16 +38,16 @@ def spare_centres(text):
 
 
 def remove_group(text, group, where):
-    """Take a spare group's cells, tie nets and clock pins out of the DEF, and fix the section counts."""
+    """Take a spare group's cells, tie nets and its pins on other nets out of the DEF, and fix the section counts."""
     text, cells = re.subn(rf"^\s*- spare_{group}_\S+ sg13g2_\S+ \+ [^;]*;\n", "", text, flags=re.M)
     text, nets = re.subn(rf"^\s*- spare_{group}_(?:low|high)_\d+ [^;]*;\n", "", text, flags=re.M)
-    text, pins = re.subn(rf" \( spare_{group}_\S+ CLK \)", "", text)
-    if cells == 0 or nets == 0 or pins == 0:
+    text, pins = re.subn(rf" \( spare_{group}_\S+ \S+ \)", "", text)
+    if cells == 0 or nets == 0:
         raise SystemExit(f"make_bad: could not remove spare group {group}")
     for section, removed in (("COMPONENTS", cells), ("NETS", nets)):
         text = re.sub(rf"^{section} (\d+) ;", lambda match: f"{section} {int(match.group(1)) - removed} ;", text,
                       count=1, flags=re.M)
-    print(f"make_bad: spare group {group} {where} removed ({cells} cells, {nets} tie nets)")
+    print(f"make_bad: spare group {group} {where} removed ({cells} cells, {nets} tie nets, {pins} pins on other nets)")
     return text
 
 
@@ -123,7 +124,23 @@ def top_faults(text):
     text = remove_group(text, group, "in the middle of the second channel")
     flop = chain_flop(text, "scan_in[8]", 10)
     text = move_clock(text, flop, "pclk", "chain 8 on two clocks")
-    return replace_once(text, r" \( u_part2 scan_out\[1\] \)", "", "u_part2 scan_out[1] left open")
+    text = replace_once(text, r" \( u_part2 scan_out\[1\] \)", "", "u_part2 scan_out[1] left open")
+
+    # A pclk spare flop on the core reset: its RESET_B joins the net of the clk flop beside it
+    flop = re.search(r"^\s*- (spare_(\d+)_sdfrbp_1_1) ", text, re.M)
+    if not flop:
+        raise SystemExit("make_bad: no spare flop on pclk")
+    text = replace_once(text, rf" \( {flop.group(1)} RESET_B \)", "", f"{flop.group(1)} RESET_B taken off the APB reset")
+    text = replace_once(text, rf"^(\s*- \S+ (?:\( \S+ \S+ \) )*\( spare_{flop.group(2)}_sdfrbp_1_0 RESET_B \))",
+                        lambda match: f"{match.group(1)} ( {flop.group(1)} RESET_B )",
+                        f"{flop.group(1)} RESET_B joined to the core reset")
+
+    # A revision tie one site off its partner
+    tie = re.search(r"^(\s*- \S+g_bit\\\[1\\\]\.u_tie_high \S+ \+ \w+ \( )(-?\d+)", text, re.M)
+    if not tie:
+        raise SystemExit("make_bad: no revision tie of bit 1")
+    return replace_once(text, re.escape(tie.group(0)), lambda match: f"{tie.group(1)}{int(tie.group(2)) + 480}",
+                        "the high revision tie of bit 1 moved one site off its partner")
 
 
 def main():
