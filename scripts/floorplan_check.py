@@ -560,17 +560,20 @@ def check_chains(check, settings, design, masters, connections):
                   if component["master"].startswith(settings["scan_flop"].rsplit("_", 1)[0])}
     spare_flops = {name for name in scan_flops if prefix and name.startswith(prefix)}
 
-    def next_scan_pins(net, depth=0):
+    # Links run through buffers, delay cells and inverter pairs, which hold repair builds
+    inverted = []
+
+    def next_scan_pins(net, depth=0, parity=0):
         found = []
         for instance, pin in loads.get(net, []):
-            if instance == "PIN":
-                found.append(("PIN", pin))
-            elif pin == "SCD" or (instance in blocks and pin.startswith("scan_in[")):
+            if instance == "PIN" or pin == "SCD" or (instance in blocks and pin.startswith("scan_in[")):
                 found.append((instance, pin))
-            elif depth < 16 and pin == "A" and re.match(r"sg13g2_(buf|dlygate)", components[instance]["master"]):
-                output = pin_net.get((instance, "X"))
+                if parity:
+                    inverted.append(f"{instance}/{pin}")
+            elif depth < 16 and pin == "A" and re.match(r"sg13g2_(buf|dlygate|inv)", components[instance]["master"]):
+                output = pin_net.get((instance, "Y" if "_inv" in components[instance]["master"] else "X"))
                 if output:
-                    found += next_scan_pins(output, depth + 1)
+                    found += next_scan_pins(output, depth + 1, parity ^ ("_inv" in components[instance]["master"]))
         return found
 
     on_chain = set()
@@ -626,6 +629,7 @@ def check_chains(check, settings, design, masters, connections):
         through = f" through {', '.join(crossed)}" if crossed else ""
         check.note(f"chain {index} of clock {root}: {len(flops)} flops{through}, {start} to {end}, "
                    f"clocked from {', '.join(sorted(roots)) or 'nothing'}")
+    check.expect(not inverted, f"{len(inverted)} scan links invert, such as {inverted[:3]}")
     on_chain_flops = {member for member, pin in on_chain if pin == "SCD"}
     loose = scan_flops - on_chain_flops - spare_flops
     check.expect(not loose, f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[:3]}")
