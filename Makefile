@@ -345,6 +345,14 @@ run-pictures: place-part place-top
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
 
+# Both placed levels with the spare groups and the 150 um reach of each marked
+.PHONY: spare-pictures
+spare-pictures: place-part place-top
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(PART_PLACE).def --width 1000 --out runs/hpic_part_spares.png \
+	  $(addprefix --lef ,$(CELL_LEF) $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))))
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(TOP_PLACE).def --width 420 --out runs/hpic_top_spares.png \
+	  $(addprefix --lef ,$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF))
+
 # Functional ECO on the top's final layout: the patches in eco/ applied to a
 # copy of the sources, which the frozen RTL, bench and model stay outside of
 ECO := hpic_top_eco
