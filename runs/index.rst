@@ -123,6 +123,16 @@ antenna-strict-eco-1            hpic_top   antennas      --         --         -
 release-1.3                     both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 release-1.3-b                   both       make signoff  +0.183     0          +0.077     0         0      --           `Sign-off runs <signoff-runs.rst>`_
 top-drc-extra-eco               hpic_top   DRC           --         --         --         --        0      --           `Release 1.3 ECO <eco-antenna.rst>`_
+spare-0                         hpic_part  GDS           +0.901     0          +0.092     --        --     599,144      `Spare cells and revision ties <spare-cells.rst>`_
+spare-0                         hpic_top   GDS           +0.567     0          +0.092     --        --     604,682      `Spare cells and revision ties <spare-cells.rst>`_
+part-signoff-spare-0            hpic_part  sign-off      +0.881     0          +0.055     --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
+top-signoff-spare-0             hpic_top   sign-off      +0.507     0          +0.073     --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
+spare-place-1                   hpic_part  placement     +0.588     0          -0.392     not run   n/r    597,141      `Spare cells and revision ties <spare-cells.rst>`_
+spare-place-2                   hpic_top   placement     --         --         --         not run   n/r    --           `Spare cells and revision ties <spare-cells.rst>`_
+spare-1                         hpic_part  GDS           +1.002     0          +0.086     --        --     610,112      `Spare cells and revision ties <spare-cells.rst>`_
+spare-1                         hpic_top   GDS           +0.217     0          +0.094     --        --     629,194      `Spare cells and revision ties <spare-cells.rst>`_
+part-signoff-spare-a            hpic_part  sign-off      +0.951     0          +0.070     --        --     610,112      `Spare cells and revision ties <spare-cells.rst>`_
+top-signoff-spare-a             hpic_top   sign-off      +0.084     0          +0.084     --        --     629,194      `Spare cells and revision ties <spare-cells.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

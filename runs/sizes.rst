@@ -29,6 +29,32 @@ to close the gap. The locked ceilings of the sign-off configuration (40,000
 and 20,000 cells) are unchanged, and both synthesized levels stay within the
 1.5 times of them that the sign-off command's ``size`` check allows.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from the placement stage on (Hyacinth-PIC
+specification, Spare cells). Synthesis never sees them, so every synthesized
+count of this record leaves them out, and the sign-off command's ``size`` check
+reads the synthesized netlist. The revision register's eight ties are logic of
+the function and count with the top's synthesized cells (23,439 at commit
+``5ec69ea``). The table counts the spare cells apart in the layouts of commit
+``5ec69ea``, built with ``make final-part final-top``. The routed counts are
+those that the flow's final stage reports.
+
+===============================  ======  ======  =====  ==========  =======  ==============
+Level                            Groups  Cells   Flops  Area (um2)  Routed   Routed without
+                                                                    cells    spare cells
+===============================  ======  ======  =====  ==========  =======  ==============
+Partition                        34      646     68     10,611      30,697   30,051
+Top's own logic                  91      1,595   48     19,160      34,359   32,764
+In all, four partitions and top  227     4,179   320    61,603      157,147  152,968
+===============================  ======  ======  =====  ==========  =======  ==============
+
+The spare cells take 1.7% of the partition's standard-cell area and 3.0% of
+the top's. The top's share is the larger because 67 of its 91 groups stand in
+the narrow edge margins and channels, where a group serves a strip only about
+30 um wide.
+
 How the counts were made
 ------------------------
 
