@@ -61,6 +61,8 @@ dict for {group insts} $groups {
     }
   }
 }
+
+# No cell moved or removed since the stage began
 set moved 0
 dict for {name location} $spare_start {
   set inst [$block findInst $name]
