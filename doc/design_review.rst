@@ -366,8 +366,10 @@ the release 1.3 build (run release-1.3-b).
        scan shift, scan function and floorplan checks count the ``spare_*``
        instances apart and fail where a spare flop stands on a chain or has an
        input that is not a tie.
-     - the scan shift, scan function and floorplan checks on the first layout
-       with spares, each seen to fail once on an unlisted spare flop
+     - run spare-1: the scan shift, scan function and floorplan checks on
+       both levels; the scan shift and floorplan checks seen to fail on a
+       chain flop named as a spare flop, the scan function check on a spare
+       flop's ``SCE`` tied high
    * - M3
      - "Every register of the design has an asynchronous reset" does not
        hold. In the release 1.3 partition, 5,087 of the 5,355 flops take
@@ -403,8 +405,9 @@ the release 1.3 build (run release-1.3-b).
      - Taken. Both ties of each pair carry a keep attribute, the placement
        script fixes each pair in adjacent sites, and the specification says
        that a metal revision's frozen table names them.
-     - a count of the eight named ties and their adjacency in the floorplan
-       check on each final layout
+     - run spare-1: the eight named ties and their adjacency in every layout
+       stage's check and in the floorplan check of the placed and final top,
+       which fails on a tie one site off its partner
    * - M5
      - The group counts are too low. On release 1.3's rows, the lattice with
        every point moved to the rows and then the greedy fill gives 49 groups
@@ -420,9 +423,11 @@ the release 1.3 build (run release-1.3-b).
      - medium
      - Taken. The specification's estimates are derived again (about 50 and
        120 groups) and the placed counts are reported. Groups in the margins
-       and channels hold no flops.
-     - the floorplan check, which reports the placed groups and flops of each
-       level and the worst distance from the rows to a group
+       and channels hold no flops. The placement script then fits a grid to
+       each rectangle of rows in place of one lattice, which places 34 and 91
+       groups for the same spacing.
+     - run spare-1: the floorplan check, which holds each level to its placed
+       groups, flops by clock and a worst distance of 134.3 and 139.7 um
    * - M6
      - The release number is a constant of the RTL, so the expected metal-only
        release 1.5 reads ``REVISION`` = 0x00001401. The interface reads bits
@@ -442,7 +447,8 @@ the release 1.3 build (run release-1.3-b).
        of two.
      - low
      - Taken. The count is corrected to 31.
-     - the floorplan check, with each tie's load count against the limit
+     - run spare-1: every stage's spare check and the floorplan check, with
+       each tie's load count against the limit
    * - M8
      - Spare flops held against sizing and buffering, as clock tree sinks. A
        tree built over 32 flops and a group with both spare flops held took
