@@ -7,7 +7,8 @@
 The partition's faults: a south bank in R0 instead of MX, an antenna input on
 the north edge, a TopMetal1 strap in the corridor, VDDARRAY! left off VDD, the
 first scan link of chain 0 cut, the spare group nearest the die's centre
-removed, and a flop of chain 1 clocked from rst_n. The top's faults: the spare
+removed, a flop of chain 1 clocked from rst_n, and a flop of chain 1 named as a
+spare flop. The top's faults: the spare
 group in the middle of the second channel removed, a flop of chain 8 clocked
 from pclk, u_part2's scan_out[1] left open, a pclk spare flop on the core
 reset, and a revision tie one site off its partner.
@@ -107,7 +108,15 @@ def partition_faults(text):
                         "first link of chain 0 cut")
     centres = spare_centres(text)
     group = min(centres, key=lambda key: (centres[key][0] - middle) ** 2 + (centres[key][1] - centre_y) ** 2)
-    return remove_group(text, group, "nearest the die's centre")
+    text = remove_group(text, group, "nearest the die's centre")
+
+    # A flop of chain 1 that carries a spare flop's name, so that a spare flop stands on a chain
+    flop = chain_flop(text, "scan_in[1]", 20)
+    text, count = re.subn(rf"(?<=[ (]){re.escape(flop)}(?= )", "spare_extra_sdfrbp_1_0", text)
+    if count < 2:
+        raise SystemExit(f"make_bad: could not rename {flop}")
+    print(f"make_bad: {flop} of chain 1 renamed spare_extra_sdfrbp_1_0 ({count} places)")
+    return text
 
 
 def top_faults(text):
