@@ -136,6 +136,8 @@ spare-1                         hpic_part  GDS           +1.002     0          +
 spare-1                         hpic_top   GDS           +0.217     0          +0.094     --        --     629,194      `Spare cells and revision ties <spare-cells.rst>`_
 part-signoff-spare-a            hpic_part  sign-off      +0.951     0          +0.070     --        --     610,112      `Spare cells and revision ties <spare-cells.rst>`_
 top-signoff-spare-a             hpic_top   sign-off      +0.084     0          +0.084     --        --     629,194      `Spare cells and revision ties <spare-cells.rst>`_
+part-signoff-spare-b            hpic_part  sign-off      --         --         --         --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
+top-signoff-spare-b             hpic_top   sign-off      --         --         --         --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -130,8 +130,9 @@ Checks
   that hold repair had added on chain 8; the check now follows inverter pairs.
 * ``make check-floorplan-bad`` and ``make check-floorplan-top-bad`` found every
   planted fault, among them a removed group (179.1 um and 266.9 um from the
-  nearest group), a flop on a second clock, a pclk spare flop on the core
-  reset and a revision tie one site off its partner.
+  nearest group), a flop on a second clock, a chain flop named as a spare
+  flop, a pclk spare flop on the core reset and a revision tie one site off
+  its partner.
 * ``make scan-shift-part`` and ``make scan-shift-top`` passed on the placed and
   final netlists: 5,355 and 26,868 chained flops, 68 and 320 spare flops on no
   chain. A copy of the partition's netlist with a chain flop renamed
@@ -140,13 +141,17 @@ Checks
   enables tied low. A copy with one spare flop's ``SCE`` on a ``sg13g2_tiehi``
   failed.
 * ``make equivalence-part`` proved the placed partition equal to the RTL.
+* The sign-off command's grid, antenna, macros and routing checks passed on
+  both levels' final layouts (part-signoff-spare-b, top-signoff-spare-b), and
+  its LVS on the partition. None of the command's checks needed an entry for
+  the spare cells in the configuration.
 
 Not run
 -------
 
-The full sign-off of either level was not run, nor DRC, LVS, the power and
-IR checks, the gate-level bench, flat timing, the clock slew check, the view
-and Liberty checks or the budget table. The committed hand-off views in
+The full sign-off of either level was not run, nor DRC, the top's LVS, the
+power and IR checks, the gate-level bench, flat timing, the clock slew check,
+the view and Liberty checks or the budget table. The committed hand-off views in
 ``views/`` were not rebuilt and still describe the layouts without spare
 cells. Of ``make ci``, the model, bench, mutant and coverage steps were not
 run.
