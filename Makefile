@@ -84,7 +84,10 @@ floorplan-part: synth-part
 	  $(call pnr_run,flow/part/floorplan.tcl,$(PART_DIR)/logs/2_floorplan.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/2_floorplan.log)
 
-PART_PLACE_SCRIPTS := flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/scan_enable_tree.tcl
+# Spare cells: the settings that both levels source, and the check that every stage from placement runs
+SPARE_CHECK := flow/settings/spare_cells.tcl flow/spare_check.tcl
+PART_PLACE_SCRIPTS := flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/scan_enable_tree.tcl \
+  flow/spare_cells.tcl $(SPARE_CHECK)
 place-part: floorplan-part
 	$(call stage,$(PART_PLACE).odb,$(PART_PLACE_SCRIPTS) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_FLOORPLAN).odb,\
 	  $(part_env) DB_IN=$(PART_FLOORPLAN).odb STAGE_OUT=$(PART_PLACE) \
@@ -100,13 +103,13 @@ PART_FINAL := $(PART_DIR)/6_final
 .PHONY: cts-part route-part final-part final-part-layout
 
 cts-part: place-part
-	$(call stage,$(PART_CTS).odb,flow/common.tcl flow/part/cts.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_PLACE).odb,\
+	$(call stage,$(PART_CTS).odb,flow/common.tcl flow/part/cts.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_PLACE).odb,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_PLACE).odb STAGE_OUT=$(PART_CTS) \
 	  $(call pnr_run,flow/part/cts.tcl,$(PART_DIR)/logs/4_cts.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/4_cts.log)
 
 route-part: cts-part
-	$(call stage,$(PART_ROUTE).odb,flow/common.tcl flow/part/route.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_CTS).odb,\
+	$(call stage,$(PART_ROUTE).odb,flow/common.tcl flow/part/route.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_CTS).odb,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_CTS).odb STAGE_OUT=$(PART_ROUTE) \
 	  $(call pnr_run,flow/part/route.tcl,$(PART_DIR)/logs/5_route.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_route.log)
@@ -116,13 +119,13 @@ route-part: cts-part
 PART_ECO := $(PART_DIR)/5_eco
 .PHONY: eco-part
 eco-part: route-part
-	$(call stage,$(PART_ECO).odb,flow/common.tcl flow/part/eco.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb $(PART_ROUTE).def,\
+	$(call stage,$(PART_ECO).odb,flow/common.tcl flow/part/eco.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ROUTE).odb $(PART_ROUTE).def,\
 	  $(part_env) CORNERS="$(REPAIR_CORNERS)" DB_IN=$(PART_ROUTE).odb STAGE_OUT=$(PART_ECO) \
 	  $(call pnr_run,flow/part/eco.tcl,$(PART_DIR)/logs/5_eco.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/5_eco.log)
 
 final-part-layout: eco-part
-	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ECO).odb,\
+	$(call stage,$(PART_FINAL).odb,flow/common.tcl flow/part/finish.tcl $(SPARE_CHECK) $(PART_SETTINGS) $(PART_SDC_FILES) $(PART_ECO).odb,\
 	  $(part_env) DB_IN=$(PART_ECO).odb STAGE_OUT=$(PART_FINAL) \
 	  $(call pnr_run,flow/part/finish.tcl,$(PART_DIR)/logs/6_final.log) && \
 	  $(log_check) layout $(PART_DIR)/logs/6_final.log)
@@ -155,9 +158,11 @@ abstract-part: $(foreach corner,$(CORNERS),abstract-part-$(corner))
 # Final layout, GDS and the views for the top
 final-part: final-part-layout abstract-part
 
+# The floorplan check runs on the placed layout unless FLOORPLAN_DEF names a later one
+FLOORPLAN_DEF ?= $(PART_PLACE).def
 check-floorplan-part: place-part
 	$(PYTHON) scripts/floorplan_check.py --settings $(PART_SETTINGS) --limits signoff/$(PART).limits.toml \
-	  --def $(PART_PLACE).def \
+	  --def $(FLOORPLAN_DEF) \
 	  --macro-lef $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))) --tech-lef $(TECH_LEF) \
 	  --cell-lef $(CELL_LEF)
 
@@ -222,7 +227,8 @@ synth-top: $(TOP_DIR)/rtl.f abstract-part
 
 TOP_FLOORPLAN_SCRIPTS := flow/common.tcl flow/top/floorplan.tcl flow/top/settings.tcl flow/top/pdn.tcl \
   flow/part/scan_swap.tcl
-TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl
+TOP_PLACE_SCRIPTS := flow/common.tcl flow/top/place.tcl flow/top/settings.tcl flow/top/scan_stitch.tcl \
+  flow/spare_cells.tcl flow/top/revision_ties.tcl $(SPARE_CHECK)
 floorplan-top: synth-top
 	$(call stage,$(TOP_FLOORPLAN).odb,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_NETLIST) $(PART_VIEW_LEF),\
 	  $(top_env) NETLIST=$(TOP_NETLIST) DB_IN= STAGE_OUT=$(TOP_FLOORPLAN) \
@@ -239,7 +245,7 @@ TOP_CTS := $(TOP_DIR)/4_cts
 TOP_ROUTE := $(TOP_DIR)/5_route
 TOP_FINAL := $(TOP_DIR)/6_final
 top_repair_env = CORNERS="$(REPAIR_CORNERS)" $(foreach corner,$(REPAIR_CORNERS),EXTRA_LIBS_$(corner)=$(call PART_VIEW_LIB,$(corner)))
-TOP_STAGE_INPUTS = flow/common.tcl flow/top/settings.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(PART_VIEW_LEF) \
+TOP_STAGE_INPUTS = flow/common.tcl flow/top/settings.tcl $(TOP_SETTINGS) $(SPARE_CHECK) $(TOP_SDC_FILES) $(PART_VIEW_LEF) \
   $(foreach corner,$(REPAIR_CORNERS),$(call PART_VIEW_LIB,$(corner)))
 
 .PHONY: cts-top route-top final-top
@@ -272,6 +278,30 @@ final-top: eco-top
 	$(call stage,$(TOP_FINAL).gds,$(TOP_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\
 	  $(call gds_run,$(TOP_FINAL).odb,$(TOP_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
 	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(TOP_DIR)/logs/6_gds.log))
+
+# The top's chains, spare cells and routing layers; its outline, memories and pins are not planned in the settings
+FLOORPLAN_TOP_DEF ?= $(TOP_PLACE).def
+TOP_FLOORPLAN_LEFS = $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top: place-top
+	$(PYTHON) scripts/floorplan_check.py --settings $(TOP_SETTINGS) flow/top/settings.tcl \
+	  --limits signoff/$(TOP).limits.toml --def $(FLOORPLAN_TOP_DEF) \
+	  --macro-lef $(TOP_FLOORPLAN_LEFS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF)
+
+# The check must fail on a copy of the placed top with known faults
+check-floorplan-top-bad: place-top
+	@mkdir -p build/flow/floorplan_bad
+	$(PYTHON) tests/cases/floorplan_bad/make_bad.py --top $(TOP_PLACE).def build/flow/floorplan_bad/bad_top.def
+	@if $(PYTHON) scripts/floorplan_check.py --settings $(TOP_SETTINGS) flow/top/settings.tcl \
+	    --limits signoff/$(TOP).limits.toml --def build/flow/floorplan_bad/bad_top.def \
+	    --macro-lef $(TOP_FLOORPLAN_LEFS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	    > build/flow/floorplan_bad/check_top.log; \
+	then echo "check-floorplan-top-bad: the check passed a faulty layout"; exit 1; fi
+	@grep -F 'FAIL' build/flow/floorplan_bad/check_top.log
+	@while read -r line; do \
+	  grep -qF -- "$$line" build/flow/floorplan_bad/check_top.log || { echo "check-floorplan-top-bad: missed '$$line'"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected_top.txt
+	@echo "check-floorplan-top-bad: every planted fault was found"
 
 picture-top: place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=$(TOP_DIR)/reports/3_place.png \
@@ -314,6 +344,14 @@ run-pictures: place-part place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DEF=$(TOP_PLACE).def PICTURE_IMAGE=runs/hpic_top_place.png \
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Both placed levels with the spare groups and the 150 um reach of each marked
+.PHONY: spare-pictures
+spare-pictures: place-part place-top
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(PART_PLACE).def --width 1000 --out runs/hpic_part_spares.png \
+	  $(addprefix --lef ,$(CELL_LEF) $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro))))
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(TOP_PLACE).def --width 420 --out runs/hpic_top_spares.png \
+	  $(addprefix --lef ,$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF))
 
 # Functional ECO on the top's final layout: the patches in eco/ applied to a
 # copy of the sources, which the frozen RTL, bench and model stay outside of
@@ -1058,11 +1096,11 @@ ci-part-equivalence: equivalence-part
 ci-part-early: place-part
 	signoff run signoff/$(PART).toml --early $(PART_PLACE).def
 
-ci-floorplan-check: check-floorplan-part
+ci-floorplan-check: check-floorplan-part check-floorplan-top
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
-# early sign-off of both levels, the floorplan check, the bad inputs of the own checks, the top's budget
-# bounds against the budget table and the four-state run
+# early sign-off of both levels, the floorplan check of both placed levels, the bad inputs of the own checks,
+# the top's budget bounds against the budget table and the four-state run
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1082,7 +1120,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
 	@echo "ci: every step passed"
 
 .PHONY: FORCE

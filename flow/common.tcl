@@ -568,6 +568,303 @@ proc route_until_clean {report passes} {
   return $markers
 }
 
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Pieces of the rows that the hard placement blockages leave, the
+# standard-cell area, as {x1 y1 x2 y2 row} in database units
+proc cell_area_segments {} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach blockage $blockages {
+      lassign $blockage bx1 by1 bx2 by2
+      if {$by2 <= $y1 || $by1 >= $y2} {
+        continue
+      }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece x1 x2
+        if {$bx2 <= $x1 || $bx1 >= $x2} {
+          lappend kept $piece
+          continue
+        }
+        if {$bx1 > $x1} {
+          lappend kept [list $x1 $bx1]
+        }
+        if {$bx2 < $x2} {
+          lappend kept [list $bx2 $x2]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lappend segments [list [lindex $piece 0] $y1 [lindex $piece 1] $y2 $row]
+    }
+  }
+  return $segments
+}
+
+# Points of the standard-cell area in microns, every step along each row
+# piece's centre line and at both its ends, as a flat list of x and y
+proc cell_area_samples {segments step} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set samples {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set x1 [expr {$x1 / double($dbu)}]
+    set x2 [expr {$x2 / double($dbu)}]
+    set y [expr {($y1 + $y2) / (2.0 * $dbu)}]
+    for {set x $x1} {$x < $x2} {set x [expr {$x + $step}]} {
+      lappend samples $x $y
+    }
+    lappend samples $x2 $y
+  }
+  return $samples
+}
+
+# Distance from each sample to the nearest centre. Centres are sorted into
+# square buckets of the given size, so that a sample searches its own and
+# the eight neighbouring buckets, and all centres only when none of those
+# lies within one bucket size.
+proc nearest_distances {samples centres size} {
+  set buckets [dict create]
+  foreach {x y} $centres {
+    dict lappend buckets "[expr {int(floor($x / $size))}] [expr {int(floor($y / $size))}]" $x $y
+  }
+  set distances {}
+  foreach {x y} $samples {
+    set column [expr {int(floor($x / $size))}]
+    set line [expr {int(floor($y / $size))}]
+    set best Inf
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$line + $dy}]"
+        if {[dict exists $buckets $key]} {
+          foreach {cx cy} [dict get $buckets $key] {
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $best} {
+              set best $distance
+            }
+          }
+        }
+      }
+    }
+    if {$best > $size} {
+      foreach {cx cy} $centres {
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best} {
+          set best $distance
+        }
+      }
+    }
+    lappend distances $best
+  }
+  return $distances
+}
+
+# Place of a run of cells of the given width, in database units: the legal
+# site nearest to a point from which the run fits in one piece of row, clear
+# of the runs already taken, a dict of {x1 x2} lists by row
+proc run_place {segments x y width {taken {}}} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best ""
+  set best_distance Inf
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2 row
+    if {$x2 - $x1 < $width || abs($y1 - $y * $dbu) > $best_distance} {
+      continue
+    }
+    set pieces [list [list $x1 $x2]]
+    if {[dict exists $taken $y1]} {
+      foreach run [dict get $taken $y1] {
+        lassign $run run_x1 run_x2
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece piece_x1 piece_x2
+          if {$run_x2 <= $piece_x1 || $run_x1 >= $piece_x2} {
+            lappend kept $piece
+            continue
+          }
+          if {$run_x1 > $piece_x1} {
+            lappend kept [list $piece_x1 $run_x1]
+          }
+          if {$run_x2 < $piece_x2} {
+            lappend kept [list $run_x2 $piece_x2]
+          }
+        }
+        set pieces $kept
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set want [expr {$origin + round(($x * $dbu - $origin) / double($site)) * $site}]
+    foreach piece $pieces {
+      lassign $piece piece_x1 piece_x2
+      set low [expr {$origin + int(ceil(($piece_x1 - $origin) / double($site))) * $site}]
+      set high [expr {$origin + int(floor(($piece_x2 - $width - $origin) / double($site))) * $site}]
+      if {$high < $low} {
+        continue
+      }
+      set place_x [expr {min(max($want, $low), $high)}]
+      set distance [expr {hypot($place_x - $x * $dbu, $y1 - $y * $dbu)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $place_x $y1 [$row getOrient]]
+      }
+    }
+  }
+  return $best
+}
+
+# Runs that the locked cells take, as run_place reads them
+proc locked_runs {} {
+  set taken [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $taken
+}
+
+# Ties of each metal revision bit by the bit's name, each as {low INST high INST}
+proc revision_pairs {} {
+  global revision_tie_pattern
+  set pairs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $revision_tie_pattern [$inst getName]]
+        && [regexp {^(.*)\.u_tie_(low|high)$} [$inst getName] -> bit kind]} {
+      dict set pairs $bit $kind $inst
+    }
+  }
+  return $pairs
+}
+
+# Driver of a net behind any buffers and inverters, as {port NAME} or
+# {cell INST}, or empty where nothing drives it
+proc driver_behind_buffers {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Source of a reset pin: the port, or the register that feeds the gate ahead
+# of the buffers and inverters
+proc reset_source {iterm} {
+  lassign [driver_behind_buffers [$iterm getNet]] kind gate
+  if {$kind ne "cell"} {
+    return $gate
+  }
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [driver_behind_buffers [$input getNet]] kind source
+    if {$kind eq "cell" && [$source findITerm CLK] ne "NULL"} {
+      return [$source getName]
+    }
+  }
+  return [$gate getName]
+}
+
+# Spare cells by group, from the number in their names
+proc spare_groups {} {
+  global spare_prefix
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# Centre of the box round a group's cells, in microns
+proc group_centre {insts} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x1 Inf
+  set y1 Inf
+  set x2 -Inf
+  set y2 -Inf
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [list [expr {($x1 + $x2) / (2.0 * $dbu)}] [expr {($y1 + $y2) / (2.0 * $dbu)}]]
+}
+
+# Location of every spare cell, by name
+proc spare_places {} {
+  set places [dict create]
+  dict for {group insts} [spare_groups] {
+    foreach inst $insts {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  return $places
+}
+
 # Compare two text files, such as the DEF of a stage and of its input
 proc same_file_content {first second} {
   foreach file [list $first $second] {
@@ -601,6 +898,7 @@ proc misses_text {misses} {
 }
 
 open_stage
+set spare_start [spare_places]
 read_constraints
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_layers
