@@ -780,8 +780,9 @@ proc revision_pairs {} {
   return $pairs
 }
 
-# Driver of a net behind any buffers and inverters, as {port NAME} or
-# {cell INST}, or empty where nothing drives it
+# Driver of a net behind any buffers, inverters and delay cells, as {port NAME}
+# or {cell INST}, or empty where nothing drives it. Hold repair turns buffers on
+# the reset tree into delay cells, so those count as buffers too.
 proc driver_behind_buffers {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -798,7 +799,7 @@ proc driver_behind_buffers {net} {
     if {$driver eq ""} {
       return {}
     }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
       return [list cell $driver]
     }
     set net [[$driver findITerm A] getNet]

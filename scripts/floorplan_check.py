@@ -504,12 +504,12 @@ class Connections:
         return self.design["components"][instance]["master"]
 
     def behind_buffers(self, net):
-        """The driver of a net behind any buffers and inverters: ("PIN", port), (instance, pin) or None."""
+        """The driver of a net behind any buffers, inverters and delay cells: ("PIN", port), (instance, pin) or None."""
         for _ in range(64):
             if net is None or net not in self.drivers:
                 return None
             driver, pin = self.drivers[net]
-            if driver == "PIN" or not re.match(r"sg13g2_(buf|inv)_", self.master(driver)):
+            if driver == "PIN" or not re.match(r"sg13g2_(buf|inv|dlygate4sd[123])_", self.master(driver)):
                 return driver, pin
             net = self.pin_net.get((driver, "A"))
         return None
