@@ -609,18 +609,20 @@ budget-share:
 	  2>&1 | tee $(BUDGET_SHARE_DIR)/fit.log; status=$${PIPESTATUS[0]}; \
 	  cp $(BUDGET_SHARE_DIR)/budget-table.csv $(BUDGET_SHARE_TABLE); exit $$status
 
-# The top's flow-only bounds must take each pin group's largest own slack from
-# the budget table, and the check must refuse a bound that the table no longer gives
+# The top's flow-only bounds must take each pin group's largest own slack on the
+# partition's present layout, as the latest share table holds it, and the check
+# must refuse a bound that the table no longer gives
 BUDGET_BOUNDS_BAD := build/budget/bounds_bad
 .PHONY: budget-bounds budget-bounds-bad
 budget-bounds:
-	$(PYTHON) scripts/budget_bounds.py --sdc constraints/$(TOP).sdc --table runs/budget-table.csv
+	$(PYTHON) scripts/budget_bounds.py --sdc constraints/$(TOP).sdc --table $(BUDGET_SHARE_TABLE)
 
 budget-bounds-bad:
 	@mkdir -p $(BUDGET_BOUNDS_BAD)
-	@sed -e 's/- 2\.112 - (5\.40/- 2.012 - (5.40/' constraints/$(TOP).sdc > $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
-	@grep -qF -- '- 2.012 - (5.40' $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
-	@if $(PYTHON) scripts/budget_bounds.py --sdc $(BUDGET_BOUNDS_BAD)/$(TOP).sdc > $(BUDGET_BOUNDS_BAD)/check.log 2>&1; \
+	@sed -e 's/- 2\.182 - (5\.40/- 2.082 - (5.40/' constraints/$(TOP).sdc > $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
+	@grep -qF -- '- 2.082 - (5.40' $(BUDGET_BOUNDS_BAD)/$(TOP).sdc
+	@if $(PYTHON) scripts/budget_bounds.py --sdc $(BUDGET_BOUNDS_BAD)/$(TOP).sdc --table $(BUDGET_SHARE_TABLE) \
+	    > $(BUDGET_BOUNDS_BAD)/check.log 2>&1; \
 	then echo "budget-bounds-bad: a stale credit bound passed"; exit 1; fi
 	@grep -F 'FAIL credit_outputs setup' $(BUDGET_BOUNDS_BAD)/check.log
 	@echo "budget-bounds-bad: the stale credit bound was refused"

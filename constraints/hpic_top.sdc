@@ -148,8 +148,8 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
 # the top's slack through a pin but not the partition's budget there, and can spend the budget while the
 # whole path still meets timing. While the flow repairs, tighten the clocked paths through the partition
 # pins by the partition's own slack at each pin group, so that the top keeps its share within the budget.
-# Each group takes the largest own slack of its pins in part-signoff-J2, with 0.05 ns for the views' own
-# error and the flow's wires against extraction. Sign-off reads none of this.
+# Each group takes the largest own slack of its pins on the partition's present layout (part-budget), with
+# 0.05 ns for the views' own error and the flow's wires against extraction. Sign-off reads none of this.
 # Setup is tightened at every clocked group. Hold is tightened where the top's hold share has come within
 # 0.1 ns of the minimum, twice the margin that the rebudget keeps for later changes of the top, and where
 # the group's own slack is close enough at all its pins for one figure to serve. The others are left to
@@ -157,50 +157,50 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
 if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   set budget_margin 0.05
 
-  # Antenna inputs, own setup slack 1.684 ns
+  # Antenna inputs, own setup slack 1.631 ns
   set partition_antenna_inputs [get_pins {u_part*/ant_in_i[*] u_part*/ant_in_q[*] u_part*/ant_in_valid u_part*/ant_in_sync}]
-  set_max_delay [expr {$hpic_clock_period - 1.684 - $budget_margin}] -through $partition_antenna_inputs
+  set_max_delay [expr {$hpic_clock_period - 1.631 - $budget_margin}] -through $partition_antenna_inputs
 
-  # Job link inputs, own slack 1.418 and 0.229 ns
+  # Job link inputs, own slack 1.419 and 0.206 ns
   set partition_job_inputs [get_pins {u_part*/job_valid u_part*/job_probe u_part*/job_lane[*] u_part*/job_pos[*]
     u_part*/job_phase[*] u_part*/job_chips[*] u_part*/job_weight[*]}]
-  set_max_delay [expr {$hpic_clock_period - 1.418 - $budget_margin}] -through $partition_job_inputs
-  set_min_delay [expr {0.229 + $budget_margin}] -through $partition_job_inputs
+  set_max_delay [expr {$hpic_clock_period - 1.419 - $budget_margin}] -through $partition_job_inputs
+  set_min_delay [expr {0.206 + $budget_margin}] -through $partition_job_inputs
 
-  # Setting inputs, own slack 1.369 and 0.334 ns
+  # Setting inputs, own slack 1.348 and 0.352 ns
   set partition_setting_inputs [get_pins {u_part*/cfg_enable u_part*/cfg_scale[*]}]
-  set_max_delay [expr {$hpic_clock_period - 1.369 - $budget_margin}] -through $partition_setting_inputs
-  set_min_delay [expr {0.334 + $budget_margin}] -through $partition_setting_inputs
+  set_max_delay [expr {$hpic_clock_period - 1.348 - $budget_margin}] -through $partition_setting_inputs
+  set_min_delay [expr {0.352 + $budget_margin}] -through $partition_setting_inputs
 
-  # Credit outputs, own setup slack 2.112 ns
+  # Credit outputs, own setup slack 2.182 ns
   # Hold the setup share to 5.261 ns, 0.139 ns inside the 5.40 ns budget, so that the 0.75 ns that the
   # rebudget kept above the share it was derived from (4.511 ns) stays free for later changes of the top.
   # End the bound at the clocked registers, because the pins' antenna diodes would otherwise end paths too.
   set partition_credit_outputs [get_pins {u_part*/job_credit[*]}]
-  set_max_delay [expr {$hpic_clock_period - 2.112 - (5.40 - 5.261) - $budget_margin}] \
+  set_max_delay [expr {$hpic_clock_period - 2.182 - (5.40 - 5.261) - $budget_margin}] \
     -through $partition_credit_outputs -to [get_clocks clk]
 
-  # Status outputs, own setup slack 1.879 ns
+  # Status outputs, own setup slack 1.848 ns
   set partition_status_outputs [get_pins {u_part*/sts_sat u_part*/sts_sync}]
-  set_max_delay [expr {$hpic_clock_period - 1.879 - $budget_margin}] -through $partition_status_outputs -to [get_clocks clk]
+  set_max_delay [expr {$hpic_clock_period - 1.848 - $budget_margin}] -through $partition_status_outputs -to [get_clocks clk]
 
-  # Antenna outputs, own setup slack 1.765 ns
+  # Antenna outputs, own setup slack 1.795 ns
   # Tighten the demodulator ports' own delay instead of a path delay, because a path delay to an output
   # port drops the clock arrival at the port delays' reference register. The partitions alone drive them.
-  # Their own hold slack spreads from 0.17 to 0.41 ns over the pins, and one figure for all of them padded
+  # Their own hold slack spreads from 0.18 to 0.41 ns over the pins, and one figure for all of them padded
   # nearly every pin in a trial, so hold is left to the views.
-  set_output_delay {*}$core_outside -max [expr {3.90 + 1.765 + $budget_margin}] $demodulator_outputs
+  set_output_delay {*}$core_outside -max [expr {3.90 + 1.795 + $budget_margin}] $demodulator_outputs
 
-  # Scan inputs, own hold slack 0.190 ns in the shift
+  # Scan inputs, own hold slack 0.201 ns in the shift
   # The path is the same in both modes. Only hold is tightened, because the shift maximum of 20 ns lies far
   # beyond the top's own 2.0 ns at its scan ports.
   set partition_scan_inputs [get_pins {u_part*/scan_in[*]}]
-  set_min_delay [expr {0.190 + $budget_margin}] -through $partition_scan_inputs
+  set_min_delay [expr {0.201 + $budget_margin}] -through $partition_scan_inputs
 
-  # Scan outputs, own hold slack 0.533 ns in the shift, at the scan ports that the partitions drive
+  # Scan outputs, own hold slack 0.528 ns in the shift, at the scan ports that the partitions drive
   set partition_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     scan_out[6] scan_out[7]}]
-  set_output_delay {*}$core_outside -min [expr {0.00 - 0.533 - $budget_margin}] $partition_scan_outputs
+  set_output_delay {*}$core_outside -min [expr {0.00 - 0.528 - $budget_margin}] $partition_scan_outputs
 }
 
 # Crossings from pclk to clk
