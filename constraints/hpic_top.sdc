@@ -187,8 +187,8 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   # Antenna outputs, own setup slack 1.795 ns
   # Tighten the demodulator ports' own delay instead of a path delay, because a path delay to an output
   # port drops the clock arrival at the port delays' reference register. The partitions alone drive them.
-  # Their own hold slack spreads from 0.18 to 0.41 ns over the pins, and one figure for all of them padded
-  # nearly every pin in a trial, so hold is left to the views.
+  # Their own hold slack spreads from 0.18 to 0.41 ns over the pins. One figure for all of them padded
+  # most of these paths in a trial (budget-trial-1) and cost them setup, so hold is left to the views.
   set_output_delay {*}$core_outside -max [expr {3.90 + 1.795 + $budget_margin}] $demodulator_outputs
 
   # Scan inputs, own hold slack 0.201 ns in the shift
