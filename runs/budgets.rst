@@ -275,3 +275,225 @@ On the ECO'd top the credit outputs keep 10 ps and the antenna outputs 12 ps,
 both at ``u_part3``. As in budget-J, the scan groups have no functional budget
 and ``rst_n`` has no timed path in the shift, and the typical corner was not
 measured.
+
+Partition budgets in the top's flow
+-----------------------------------
+
+Release 1.4 asks for the credit outputs' setup share back within the margin
+that the rebudget kept, at most 5.261 ns (budget-I's 4.511 ns plus 0.75 ns),
+with every other group inside its budgets in both modes. In budget-eco-1 the
+share was 5.390 ns at ``u_part3/job_credit[2]``.
+
+Cause
+~~~~~
+
+The top's repairs time each partition pin path on the partition's views.
+Through a pin they see the whole path's slack, and the partition's own side
+is short, so the route from ``u_part3`` kept 2 ns of slack with seven weak
+repeaters and no repair had a reason to touch it. Only ``rst_n`` had a bound
+that the flow reads. The top of release 1.4, built from the present sources
+with no change to its flow (top-budget-0), repeats the J layout's route: seven
+repeaters, six of them sg13g2_buf_1, and a share of 5.010 ns.
+
+The share of a port fits a target exactly when the flat slack through the
+pin is at least the partition's own slack plus what the target takes off the
+budget:
+
+  ``share = budget + own - flat <= target``, that is
+  ``flat >= own + (budget - target)``
+
+The views give the flat slack through a pin to within 17 ps in every group
+(the view and flat columns of budget-J, budget-eco-1 and budget-trial-0), so
+the top's flow can hold the share by asking that much slack of the path.
+
+Fix
+~~~
+
+``constraints/hpic_top.sdc`` now tightens the clocked paths through the
+partition pins while the flow repairs (from the clock tree on, as for
+``rst_n``). A ``set_max_delay`` of the period less ``X``, given with
+``-through`` the pins and, for outputs, ``-to`` the clock, keeps the clocked
+path and its clock arrivals and only moves its requirement by ``X``, so the
+repair works to ``flat >= X``. ``set_min_delay Y`` does the same for hold.
+Two other forms were tried on the same layout and left out. A bound that
+starts or ends at the pin, as the reset's does, cuts every other path
+through the pin in the repairs' timer, so the top's own clocked check there
+is lost while the bound holds. A path delay to one of the top's output ports
+drops the clock arrival at the port delays' reference register (2.8 ns at
+the slow corner). The demodulator and scan output ports, which only the
+partitions drive, therefore take their tighter figures as port delays. Each
+figure is the group's largest own slack on the partition's present layout
+(part-budget), plus ``budget - target``, plus 0.05 ns for the views and for
+the flow's wires against extraction. ``make budget-bounds`` holds the SDC's
+figures to the share table's own slack and fails on a stale one (``make
+budget-bounds-bad``, both in CI).
+
+================  =========================  ===========================
+Group             Setup: own, tightened by   Hold: own, tightened by
+================  =========================  ===========================
+``ant_in_*``      1.631, 1.681               --
+``ant_out_*``     1.795, 1.845 (port delay)  --, spread 0.18 to 0.41
+job link inputs   1.419, 1.469               0.206, 0.256
+``cfg_*``         1.348, 1.398               0.352, 0.402
+``job_credit``    2.182, 2.371 (to 5.261)    --
+``sts_*``         1.848, 1.898               --
+``scan_in``       --                         0.201, 0.251 (shift)
+``scan_out``      --                         0.528, 0.578 (port delay)
+================  =========================  ===========================
+
+Setup is tightened at every clocked group and costs nothing where the share
+is far from its budget. Hold is tightened where a group's hold share came
+within 0.1 ns of its minimum in budget-J, budget-eco-1 or a top of this
+release, twice the 0.05 ns that the rebudget keeps for later changes. The
+antenna outputs qualify but are left out. Their own hold slack spreads by
+0.23 ns over the pins. budget-trial-1, which took one figure for each
+group's hold, had 430 delay cells against budget-trial-0's 116, 305 of them
+on the paths to the demodulator ports, and its ECO stage ended with 56
+endpoints inside its 0.1 ns setup margin, the worst at ``dm_ant3_q[17]`` at
+-0.018 ns against the antenna outputs' setup bound. The scan groups' setup
+budget is the shift's 20 ns, far beyond the top's own 2.0 ns at its scan
+ports, so only their hold is tightened. ``rst_n`` keeps its own bound.
+
+Results
+~~~~~~~
+
+Both levels were rebuilt from the present sources (``make final-part
+final-top``), the top once without the bounds (constraints of ``dbf904f``)
+and once with them. Each top was timed by ``signoff run signoff/hpic_top.toml
+--only timing`` (top-budget-0, top-budget-1), the partition by ``--only slack``
+(part-budget, +0.951 ns setup and +0.070 ns hold, with the spare cells), both
+flat by ``scripts/flat_timing.py`` (flat-budget-0, flat-budget-1), and the
+shares by ``make budget-share`` (budget-share-0, budget-share-1), which
+wrote ``runs/budget-table-1.4.csv`` from budget-share-1. ``make budget-fit``
+finds every group inside its budgets in both modes in both tables. Shares in
+ns at the worst instance, the same in both modes:
+
+================  ==============  ===============  ===============  ===============  ===============
+Group             Max / min       budget-eco-1     top-budget-0     top-budget-1     Instances, 1
+================  ==============  ===============  ===============  ===============  ===============
+``ant_in_*``      5.55 / -0.15    4.949 / 0.035    4.753 / -0.006   4.634 / -0.011   u_part0, u_part2
+``ant_out_*``     5.70 / -0.05    4.469 / -0.038   4.716 / 0.021    4.710 / 0.018    u_part1, u_part1
+job link inputs   6.40 / 0.10     5.763 / 0.168    5.971 / 0.174    5.170 / 0.264    u_part3, u_part0
+``job_credit``    5.40 / -0.10    5.390 / 0.033    5.010 / 0.109    3.448 / 0.066    u_part3, u_part0
+``cfg_*``         6.20 / 0.20     4.159 / 0.376    5.316 / 0.302    3.814 / 0.372    u_part3, u_part0
+``sts_*``         5.25 / -0.15    4.781 / 0.135    4.547 / 0.097    3.192 / 0.099    u_part1, u_part1
+``rst_n``         5.20 / 1.10     4.682 / 1.455    4.777 / 1.428    4.810 / 1.563    u_part3, u_part0
+``scan_in``       20.00 / 0.10    5.522 / 0.377    5.603 / 0.345    5.678 / 0.391    u_part3, u_part0
+``scan_out``      20.00 / 0.30    5.752 / 0.355    5.704 / 0.389    5.871 / 0.719    u_part2, u_part3
+================  ==============  ===============  ===============  ===============  ===============
+
+The scan figures are the shift's, where their budgets stand. The credit
+share is 1.813 ns inside the 5.261 ns target. The smallest hold margin is the
+antenna outputs' 0.068 ns, where no bound applies.
+
+The credit route from ``u_part3/job_credit[2]`` to
+``u_sched.u_credit.credit_q[11]``, as ``make credit-route`` lists it, with the
+flat setup slack of that path at the slow corner:
+
+================  ==========================================  ==========
+Top               Repeaters from the pin                      Flat slack
+================  ==========================================  ==========
+J and ECO'd top   ``load_slew2521``, ``2524``, ``2520``,      +2.044 ns
+                  ``2522`` sg13g2_buf_1, ``load_slew2523``    (flat-J)
+                  sg13g2_buf_2, ``rebuffer6421``, ``6422``
+                  sg13g2_buf_1
+top-budget-0      four sg13g2_buf_1, one sg13g2_buf_2, two    +2.611 ns
+                  sg13g2_buf_1 (seven)
+top-budget-1      ``rebuffer8528`` to ``8531`` sg13g2_inv_2,  +4.130 ns
+                  ``rebuffer6294`` sg13g2_buf_2 (five)
+================  ==========================================  ==========
+
+::
+
+  partition_route: u_part3/job_credit[2]: 7 repeaters (6 sg13g2_buf_1, 1 sg13g2_buf_2), 1 antenna diodes, 1 end(s)
+  partition_route: u_part3/job_credit[2]: 5 repeaters (1 sg13g2_buf_2, 4 sg13g2_inv_2), 1 antenna diodes, 1 end(s)
+
+The top's timing still closes. Slack in ns from the sign-off runs (slow
+corner setup, fast corner hold) and the flow's own reports:
+
+=====================================  ================  ================
+Figure                                 top-budget-0      top-budget-1
+=====================================  ================  ================
+Setup, func                            +0.084            +0.321
+Hold, func                             +0.084            +0.077
+Setup, shift                           +1.934            +2.350
+Hold, shift                            +0.084            +0.077
+Flow's final stage, setup / hold       +0.217 / +0.264   +0.558 / +0.241
+Flow's routed stage, fast hold         +0.094            +0.042
+ECO stage changes                      8 added, 14       5 added, 9
+                                       resized           resized
+Cells, cell area (um2)                 34,359, 629,194   33,960, 629,698
+Delay cells                            187               177
+=====================================  ================  ================
+
+The worst setup path moved from the chip memory's read into
+``u_sched.chip_data[42]`` to the path memory's read into
+``u_sched.job_weight[1]``. The worst hold path moved from
+``u_sched.chip_rd_mem`` to ``u_regen.stage3_data[42]``, both into a chip
+memory, 7 ps lower. Flat timing of both levels passed in both runs (setup
++0.084 and +0.321 ns, hold +0.070 ns in both).
+
+Sign-off reads none of the bounds. On the final layout the views built with
+the constraints of ``dbf904f`` and with the present ones (``make views-build``
+twice) are equal byte for byte, LEF, Liberty, netlist and both modes' SDC.
+The flow's ``6_final.sdc`` is the same in both runs, and the sign-off runs'
+resolved constraints differ only in the reference registers of the port
+delays, which follow the layout. Both runs count 10 exceptions and 3,872
+excepted endpoints.
+
+Trials
+~~~~~~
+
+The scheme was settled on earlier sources, the ones before the revision
+register (``dbf904f``) and the ones before the spare cells. Each trial is a
+full rebuild of the top, with the partition of part-signoff-J2 on the first
+sources:
+
+=================  ==========================================  =========  =========  ==========
+Run                Bounds                                      Credit     Job setup  Setup (ns)
+=================  ==========================================  =========  =========  ==========
+budget-trial-0     none                                        4.453      5.580      +0.616
+budget-trial-1     setup and hold at every group               --         --         +0.175 (1)
+budget-trial-2     as now, without the settings' hold          3.446      5.240      +0.111
+budget-trial-3     budget-trial-2 without the job link setup   3.538      6.263      +0.604
+budget-trial-4     none, revision register in                  5.245      5.494      +0.507
+budget-trial-5     as now, without the settings' hold          3.077      5.219      +0.194
+=================  ==========================================  =========  =========  ==========
+
+(1) The flow's final stage. budget-trial-1 was not timed by sign-off.
+
+budget-trial-3 shows that the job link needs its setup bound: without it the
+share came to 0.137 ns under its budget. The setup slack of the top moved by
+up to 0.5 ns between these builds, in either direction, on the memory read
+paths, as any change of the repairs moves it. budget-trial-5's settings
+inputs kept 0.062 ns of hold above their minimum, which brought their hold
+bound in.
+
+On the ECO'd top's own database (``make budget-trial``, run budget-trial-eco,
+with the bounds of part-signoff-J2), the path through
+``u_part3/job_credit[2]`` had +1.994 ns against the constraints as sign-off
+reads them and -0.307 ns against the bounds. The ECO stage's setup repair sized two of its
+sg13g2_buf_1 up to sg13g2_buf_2 and reached +0.203 ns, with no routing after
+it, so that figure is the repair's own estimate.
+
+With the bounds, the top first stopped at routing, where the spare-cell check
+found six spare flops reset through a delay cell. Hold repair for the
+``rst_n`` bound had turned a buffer of the core reset tree into
+sg13g2_dlygate4sd3_1, and the check traced a reset only through buffers and
+inverters. It now traces through delay cells as well, in the flow and in the
+floorplan check, and both pass on the final layout, as do their bad layouts.
+
+Still open
+~~~~~~~~~~
+
+* The antenna outputs' hold share is not bounded. It keeps 0.068 ns above
+  its minimum in top-budget-1 and kept 0.012 ns in budget-eco-1.
+* Each group takes its largest own slack, so pins with less own slack are
+  held tighter than their budget needs, by up to 0.54 ns at the job link's
+  setup. Bounds by pin were not tried.
+* The bounds apply from the clock tree on. The placement stage's repair does
+  not read them.
+* The top was timed by the sign-off command's timing checks only. Its whole
+  sign-off, DRC and LVS, the typical corner, the view and clock slew checks
+  and the committed views were not run or refreshed on these layouts, so
+  ``views/hpic_top`` still holds the ECO'd top's views.

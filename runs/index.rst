@@ -138,6 +138,20 @@ part-signoff-spare-a            hpic_part  sign-off      +0.951     0          +
 top-signoff-spare-a             hpic_top   sign-off      +0.084     0          +0.084     --        --     629,194      `Spare cells and revision ties <spare-cells.rst>`_
 part-signoff-spare-b            hpic_part  sign-off      --         --         --         --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
 top-signoff-spare-b             hpic_top   sign-off      --         --         --         --        --     --           `Spare cells and revision ties <spare-cells.rst>`_
+budget-trial-0                  hpic_top   sign-off      +0.616     0          +0.074     --        --     604,041      `Scan and reset budgets <budgets.rst>`_
+budget-trial-1                  hpic_top   GDS           +0.175     0          --         --        --     608,630      `Scan and reset budgets <budgets.rst>`_
+budget-trial-2                  hpic_top   sign-off      +0.111     0          +0.044     --        --     603,794      `Scan and reset budgets <budgets.rst>`_
+budget-trial-3                  hpic_top   sign-off      +0.604     0          +0.077     --        --     605,001      `Scan and reset budgets <budgets.rst>`_
+budget-trial-4                  hpic_top   sign-off      +0.507     0          +0.074     --        --     604,682      `Scan and reset budgets <budgets.rst>`_
+budget-trial-5                  hpic_top   sign-off      +0.194     0          +0.093     --        --     604,306      `Scan and reset budgets <budgets.rst>`_
+budget-trial-eco                hpic_top   setup repair  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+part-budget                     hpic_part  sign-off      +0.951     0          +0.070     --        --     --           `Scan and reset budgets <budgets.rst>`_
+top-budget-0                    hpic_top   sign-off      +0.084     0          +0.084     --        --     629,194      `Scan and reset budgets <budgets.rst>`_
+flat-budget-0                   both       flat timing   +0.084     0          +0.070     --        --     --           `Scan and reset budgets <budgets.rst>`_
+budget-share-0                  both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+top-budget-1                    hpic_top   sign-off      +0.321     0          +0.077     --        --     629,698      `Scan and reset budgets <budgets.rst>`_
+flat-budget-1                   both       flat timing   +0.321     0          +0.070     --        --     --           `Scan and reset budgets <budgets.rst>`_
+budget-share-1                  both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
