@@ -38,8 +38,8 @@ By default the script reads the partition's figures from
 ``build/signoff/hpic_top_eco``, which holds eco-signoff-1.
 Given ``--latency`` of another corner's flat session, it prints that corner's
 latest clock pins. ``make budget-table``, ``make budget-table-after`` and ``make
-rebudget`` redo the budget tables, and ``make budget-eco`` measures the ECO'd
-top's shares.
+rebudget`` redo the budget tables, ``make budget-eco`` measures the ECO'd
+top's shares, and ``make budget-share`` measures those of a later top.
 
 Views and where they are built
 ------------------------------
@@ -1128,6 +1128,72 @@ its final netlist (top-signoff-J) the path from the synchronizer to
 ``u_part0/rst_n`` holds 3 delay cells (``sg13g2_dlygate4sd*``). Its smallest
 share is 1.431 ns, at ``u_part1`` (budget-J), so the budget is met.
 
+Partition budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's repairs time every partition pin path on the views, so they see the
+whole path's slack and not the partition's budget at the pin. A port's share
+fits a target when the flat slack through the pin is at least the
+partition's own slack at the port plus the budget less the target, and the
+views give that slack to within 17 ps. While the top's flow repairs (from the
+clock tree on, as for ``rst_n``), ``constraints/hpic_top.sdc`` therefore
+tightens the clocked paths through the partition pins by that much. A path
+delay through the pins moves the path's requirement and keeps its clocks, and
+the demodulator and scan output ports, which only the partitions drive, take
+tighter port delays instead. Sign-off and the views read none of it.
+
+Each figure is the largest own slack of the group's pins on the partition's
+present layout, plus the budget less the target, plus 0.05 ns for the views
+and the flow's wires. The targets are the budgets, except that the credit
+outputs' setup share is held to 5.261 ns, so that the 0.75 ns that the
+rebudget kept above budget-I's 4.511 ns stays free for later changes of the
+top. Setup is tightened at every clocked group. Hold is tightened where a
+group's hold share has come within 0.1 ns of its minimum, except at the
+antenna outputs, whose own hold slack spreads too far over the pins for one
+figure.
+
+================  ===================  ==================
+Group             Setup tightened by   Hold tightened by
+================  ===================  ==================
+``ant_in_*``      1.681 ns             --
+``ant_out_*``     1.845 ns             --
+job link inputs   1.469 ns             0.256 ns
+``cfg_*``         1.398 ns             0.402 ns
+``job_credit``    2.371 ns             --
+``sts_*``         1.898 ns             --
+``scan_in``       --                   0.251 ns
+``scan_out``      --                   0.578 ns
+================  ===================  ==================
+
+On the top of release 1.4 with the spare cells (top-budget-1, budget-share-1,
+``runs/budget-table-1.4.csv``) every group fits its budgets in both modes at
+all four instances. The credit outputs' setup share is 3.448 ns, against
+5.010 ns without the bounds, and the route from ``u_part3`` carries five
+repeaters (four sg13g2_inv_2 and an sg13g2_buf_2) in place of seven, six of
+them sg13g2_buf_1. The smallest hold margin is the antenna outputs' 0.068 ns
+(run record Scan port budgets by mode and the reset budget at the top,
+section Partition budgets in the top's flow).
+
+The figures follow the partition's layout. When you rebuild the partition,
+run its sign-off and a top, flat timing and ``make budget-share``, then set
+each group's figure in the SDC to the new table's own slack. ``make
+budget-bounds`` compares the SDC with the table and fails on a figure that
+the table no longer gives.
+
+To measure a later top, run the top's sign-off timing into a folder of its
+own and flat timing on it, then:
+
+::
+
+  make budget-share HPIC_TOP_RUN=build/signoff/top_budget_1 BUDGET_FLAT_DIR=build/flat_budget_1/final \
+    BUDGET_PART_RUN=part-budget BUDGET_TOP_RUN=top-budget-1 BUDGET_FLAT_RUN=flat-budget-1
+
+It copies ``runs/budget-table.csv``, fills the copy's ``after_`` columns,
+writes ``runs/budget-table-1.4.csv`` (``BUDGET_SHARE_TABLE``) and holds the
+shares to each mode's budgets. The before and after columns of
+``runs/budget-table.csv`` stay those of the rebudget. ``make budget-fit
+BUDGET_TABLE=runs/budget-table-1.4.csv`` repeats the fit.
+
 Rules for the surrounding logic
 -------------------------------
 
@@ -1167,14 +1233,13 @@ What the block leaves to the chip
 Open items
 ----------
 
-* The credit outputs' setup share is 5.397 ns at ``u_part3/job_credit[2]``
-  against the maximum of 5.40 ns (budget-J), 0.886 ns more than the worst
-  share in budget-I (4.511 ns at ``u_part2/job_credit[2]``). The top's slew
-  repair drives that route with seven repeaters, six of them sg13g2_buf_1,
-  where the I top had two sg13g2_inv_2 and an sg13g2_buf_2, and the top's own
-  timing, with 2 ns of slack there, gives its repair no reason to size them
-  up (run record Scan port budgets by mode and the reset budget at the top,
-  section Scan outputs in functional mode).
+* On the handed-over ECO'd top the credit outputs' setup share is 5.390 ns
+  against the 5.40 ns maximum (budget-eco-1). The top of release 1.4 holds it
+  to 3.448 ns through the flow's partition budget bounds (Partition budgets
+  in the top's flow), but that top is not yet signed off.
+* The antenna outputs' hold share is not bounded in the top's flow. Each
+  bounded group takes its largest own slack, so pins with less own slack are
+  held tighter than their budget needs.
 * Density was not checked at either level.
 * Across both levels the typical corner is timed and reported (flat-eco-1)
   but not judged, and its partition ports are not timed. No peak supply
