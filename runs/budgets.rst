@@ -458,9 +458,15 @@ budget-trial-2     as now, without the settings' hold          3.446      5.240 
 budget-trial-3     budget-trial-2 without the job link setup   3.538      6.263      +0.604
 budget-trial-4     none, revision register in                  5.245      5.494      +0.507
 budget-trial-5     as now, without the settings' hold          3.077      5.219      +0.194
+budget-trial-6     as now, figures of part-signoff-J2          3.506      5.325      +0.134
 =================  ==========================================  =========  =========  ==========
 
 (1) The flow's final stage. budget-trial-1 was not timed by sign-off.
+
+budget-trial-4 to budget-trial-6 carry the revision register but not yet the
+spare cells. Commits ``1b1ec8b`` and ``475bc26`` name budget-trial-4 and
+budget-trial-6 top-budget-0 and top-budget-1, names that now belong to the
+runs on the spare-cell layouts.
 
 budget-trial-3 shows that the job link needs its setup bound: without it the
 share came to 0.137 ns under its budget. The setup slack of the top moved by

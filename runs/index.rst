@@ -144,6 +144,7 @@ budget-trial-2                  hpic_top   sign-off      +0.111     0          +
 budget-trial-3                  hpic_top   sign-off      +0.604     0          +0.077     --        --     605,001      `Scan and reset budgets <budgets.rst>`_
 budget-trial-4                  hpic_top   sign-off      +0.507     0          +0.074     --        --     604,682      `Scan and reset budgets <budgets.rst>`_
 budget-trial-5                  hpic_top   sign-off      +0.194     0          +0.093     --        --     604,306      `Scan and reset budgets <budgets.rst>`_
+budget-trial-6                  hpic_top   sign-off      +0.134     0          +0.082     --        --     604,417      `Scan and reset budgets <budgets.rst>`_
 budget-trial-eco                hpic_top   setup repair  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
 part-budget                     hpic_part  sign-off      +0.951     0          +0.070     --        --     --           `Scan and reset budgets <budgets.rst>`_
 top-budget-0                    hpic_top   sign-off      +0.084     0          +0.084     --        --     629,194      `Scan and reset budgets <budgets.rst>`_
