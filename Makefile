@@ -134,7 +134,7 @@ final-part-layout: eco-part
 
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
-TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
+TOP_ROUTED_GOALS := final-part picture-part-final final-pictures cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
   synth-eco eco-patch eco-place final-eco picture-eco
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
@@ -331,9 +331,15 @@ picture-eco: final-eco
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_FINAL).def --final $(ECO_FINAL).def \
 	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --select 'u_apb.u_regs.rdata*' --width 900 --area 23 170 1140 740 \
 	  --out runs/hpic_top_eco_region.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_IMAGE=runs/hpic_top_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_IMAGE=$(ECO_DIR)/reports/6_final.png \
 	  PICTURE_LEFS="$(foreach macro,$(TOP_MACROS),$(call macro_lef,$(macro))) $(PART_VIEW_LEF)" \
 	  openroad -no_splash -no_init -exit scripts/picture.tcl
+
+# Both final layouts, as the README and the run records show them
+.PHONY: final-pictures
+final-pictures: picture-part-final picture-top-final
+	cp $(PART_DIR)/reports/6_final.png runs/hpic_part_final.png
+	cp $(TOP_DIR)/reports/6_final.png runs/hpic_top_final.png
 
 # Small pictures of both placed levels for the run records
 .PHONY: run-pictures

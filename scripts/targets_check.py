@@ -211,7 +211,7 @@ def utilization(args, check):
     """The partition's starting utilization from its first synthesis and its floorplan."""
     check.say(f"reading {args.settings}, {args.netlist} and {args.def_file}")
     try:
-        settings = floorplan_check.read_settings(args.settings)
+        settings = floorplan_check.read_settings([args.settings])
     except floorplan_check.Unreadable as error:
         raise Unreadable(str(error))
     sizes = lef_sizes([args.cell_lef] + args.macro_lef)
