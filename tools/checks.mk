@@ -33,6 +33,10 @@ xcheck:
 	  grep -E 'xcheck:|XCHECK|[Ee]rror' $(XCHECK_DIR)/xcheck.log; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
+# Run the testbench in the four-state simulator without timing
+# $(call bench_sim,FILE_LIST,PLUSARGS,LOG)
+bench_sim = $(SIM_EXE) sim -nospecify --threads 4 -f $(1) --top hpic_tb $(2) > $(3) 2>&1
+
 # Scan shift through every chain of the placed netlists. The kit's cell models
 # run here without timing, so the netlist needs no SDF.
 SCAN_SIM ?= $(SIM_EXE) sim -nospecify --threads 4 +define+FUNCTIONAL -f {filelist} --top {top}
