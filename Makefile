@@ -135,7 +135,8 @@ final-part-layout: eco-part
 # The top's clock tree, routing and sign-off read the routed partition's views;
 # synthesis and placement of the top, and CI, read the placed partition's
 TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
-  synth-eco eco-patch eco-place final-eco picture-eco
+  synth-eco eco-patch eco-place final-eco picture-eco synth-metal metal-change metal-rehearsal \
+  metal-bench metal-bench-bad metal-change-bad
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -429,6 +430,121 @@ ECO_XCHECK_TB = $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/cells/*.sv))) $(ECO
 .PHONY: xcheck-eco
 xcheck-eco: eco-sources
 	$(MAKE) xcheck XCHECK_RTL="$(ECO_XCHECK_RTL)" XCHECK_TB="$(ECO_XCHECK_TB)" XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco
+
+# Metal revision rehearsal: REVISION[3:0] from 0 to METAL_REVISION on the top's
+# final layout, each changed bit moved to its other tie in the metal layers
+# alone. The RTL and bench change is a patch in tests/cases/metal_rehearsal,
+# applied to a copy of the sources; eco/ stays for functional changes.
+METAL := hpic_top_metal
+METAL_DIR := build/$(METAL)
+METAL_REVISION ?= 1
+METAL_CASE := tests/cases/metal_rehearsal
+METAL_SRC := build/metal_rehearsal/src
+METAL_PATCHES := $(sort $(wildcard $(METAL_CASE)/*.patch))
+METAL_COPIED := $(RTL) $(sort $(wildcard tb/*.sv tb/cells/*.sv))
+METAL_RTL = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+.PHONY: metal-sources synth-metal metal-change metal-rehearsal
+
+metal-sources:
+	$(call stage,build/metal_rehearsal/applied.txt,$(METAL_PATCHES) $(METAL_COPIED),\
+	  rm -rf $(METAL_SRC) build/metal_rehearsal/applied.txt && mkdir -p $(METAL_SRC) && \
+	  cp --parents $(METAL_COPIED) $(METAL_SRC) && \
+	  for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; \
+	    echo $$patch >> build/metal_rehearsal/applied.txt; done)
+
+# The patched top synthesized with the top's own script and constraints, as
+# the reference of the equivalence check
+METAL_NETLIST := $(METAL_DIR)/1_synth.v
+metal_synth_env = $(subst SYNTH_FILE_LIST=$(TOP_DIR)/rtl.f,SYNTH_FILE_LIST=$(METAL_DIR)/rtl.f,\
+  $(subst SYNTH_STAGES=$(TOP_DIR)/synth_stages,SYNTH_STAGES=$(METAL_DIR)/synth_stages,\
+  $(subst SYNTH_NETLIST=$(TOP_NETLIST),SYNTH_NETLIST=$(METAL_NETLIST),\
+  $(subst SYNTH_REPORT=$(TOP_DIR)/reports/1_synth_cells.rpt,SYNTH_REPORT=$(METAL_DIR)/reports/1_synth_cells.rpt,$(top_synth_env)))))
+
+synth-metal: metal-sources abstract-part
+	@mkdir -p $(METAL_DIR)/reports
+	@printf '%s\n' $(METAL_RTL) > $(METAL_DIR)/rtl.f
+	$(call stage,$(METAL_NETLIST),$(METAL_RTL) $(TOP_SDC_FILES) $(METAL_DIR)/rtl.f tools/synth.tcl tools/tools.mk \
+	  $(PART_VIEW_LEF) $(call PART_VIEW_LIB,slow),\
+	  $(metal_synth_env) $(call synth_run,$(METAL_DIR)/logs/1_synth.log) && $(log_check) synth $(METAL_DIR)/logs/1_synth.log)
+
+# The change on the top's final database, then the top's final stage and GDS
+METAL_CHANGED := $(METAL_DIR)/5_metal
+METAL_FINAL := $(METAL_DIR)/6_final
+metal_env = $(subst REPORTS=$(TOP_DIR)/reports,REPORTS=$(METAL_DIR)/reports,$(top_env))
+
+metal-change: final-top
+	$(call stage,$(METAL_CHANGED).odb,flow/top/metal_change.tcl $(TOP_STAGE_INPUTS) $(TOP_FINAL).odb,\
+	  $(metal_env) $(top_repair_env) DB_IN=$(TOP_FINAL).odb STAGE_OUT=$(METAL_CHANGED) METAL_REVISION=$(METAL_REVISION) \
+	  $(call pnr_run,flow/top/metal_change.tcl,$(METAL_DIR)/logs/5_metal.log) && \
+	  $(log_check) layout $(METAL_DIR)/logs/5_metal.log)
+
+metal-rehearsal: metal-change synth-metal
+	$(call stage,$(METAL_FINAL).odb,flow/top/finish.tcl $(TOP_STAGE_INPUTS) $(METAL_CHANGED).odb,\
+	  $(metal_env) DB_IN=$(METAL_CHANGED).odb STAGE_OUT=$(METAL_FINAL) \
+	  $(call pnr_run,flow/top/finish.tcl,$(METAL_DIR)/logs/6_final.log) && \
+	  $(log_check) layout $(METAL_DIR)/logs/6_final.log)
+	$(call stage,$(METAL_FINAL).gds,$(METAL_FINAL).odb $(PART_FINAL).gds tools/gds.tcl tools/tools.mk,\
+	  $(call gds_run,$(METAL_FINAL).odb,$(METAL_FINAL).gds,$(CELL_GDS) $(PART_FINAL).gds \
+	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(METAL_DIR)/logs/6_gds.log))
+
+# The change's own checks must fail on a fill cell moved, a buffer resized, a
+# diode added and a net unrouted far from the revision ties, all planted once
+# the router has run
+METAL_BAD_DIR := $(METAL_DIR)/bad
+.PHONY: metal-change-bad
+metal-change-bad: final-top
+	@mkdir -p $(METAL_BAD_DIR)
+	@echo "metal-change-bad: the change with planted faults, log in $(METAL_BAD_DIR)/5_metal.log"
+	@if $(subst REPORTS=$(METAL_DIR)/reports,REPORTS=$(METAL_BAD_DIR)/reports,$(metal_env)) $(top_repair_env) \
+	    DB_IN=$(TOP_FINAL).odb STAGE_OUT=$(METAL_BAD_DIR)/5_metal METAL_REVISION=$(METAL_REVISION) \
+	    $(call pnr_run,$(METAL_CASE)/plant_faults.tcl,$(METAL_BAD_DIR)/5_metal.log); then \
+	  echo "metal-change-bad: the change passed with planted faults"; exit 1; fi
+	@grep -E '^(planted|metal): ' $(METAL_BAD_DIR)/5_metal.log
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(METAL_BAD_DIR)/5_metal.log || { echo "metal-change-bad: missed '$$line'"; exit 1; }; \
+	done < $(METAL_CASE)/expected_faults.txt
+	@echo "metal-change-bad: every planted fault was found"
+
+# The bench's revision test on the patched RTL and on the changed layout's
+# netlist, which must read REVISION = 0x00001401. The patched bench must fail
+# on the release RTL and on the release top's netlist.
+METAL_BENCH_DIR := build/metal_rehearsal/bench
+METAL_BENCH_TB = $(addprefix $(METAL_SRC)/,tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv)
+METAL_GATE_MODELS = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODEL_FILES) $(PART_FINAL).v
+.PHONY: metal-bench metal-bench-bad
+
+# $(call metal_bench,NAME,FILES)
+define metal_bench
+	@mkdir -p $(METAL_BENCH_DIR)/$(1)
+	@printf '%s\n' +define+FUNCTIONAL $(2) > $(METAL_BENCH_DIR)/$(1)/files.f
+	@echo "metal-bench: +test=revision on the $(1), log in $(METAL_BENCH_DIR)/$(1)/revision.log"
+	@status=0; $(call bench_sim,$(METAL_BENCH_DIR)/$(1)/files.f,+test=revision,$(METAL_BENCH_DIR)/$(1)/revision.log) || \
+	  status=$$?; echo "exit $$status" >> $(METAL_BENCH_DIR)/$(1)/revision.log
+	@grep -E '^(summary|BENCH|exit)' $(METAL_BENCH_DIR)/$(1)/revision.log | head -4
+endef
+
+# Pass only where the run ended with exit 0 and its last verdict is BENCH PASS
+metal_bench_passed = grep -qx 'exit 0' $(METAL_BENCH_DIR)/$(1)/revision.log && \
+  [ "$$(grep -E '^BENCH' $(METAL_BENCH_DIR)/$(1)/revision.log | tail -1)" = "BENCH PASS" ]
+
+metal-bench: metal-rehearsal
+	$(call metal_bench,patched_rtl,$(SRAM_MODEL_FILES) $(addprefix $(METAL_SRC)/,$(RTL)) \
+	  $(addprefix $(METAL_SRC)/,$(sort $(wildcard tb/cells/*.sv))) $(METAL_BENCH_TB))
+	$(call metal_bench,changed_netlist,$(METAL_GATE_MODELS) $(METAL_FINAL).v $(METAL_BENCH_TB))
+	@status=0; for run in patched_rtl changed_netlist; do \
+	  $(call metal_bench_passed,$$run) || { echo "metal-bench: FAIL on the $$run"; status=1; }; \
+	done; exit $$status
+	@echo "metal-bench: the patched RTL and the changed netlist read REVISION as 0x00001401"
+
+metal-bench-bad: metal-sources final-top
+	$(call metal_bench,release_rtl,$(SRAM_MODEL_FILES) $(RTL) $(sort $(wildcard tb/cells/*.sv)) $(METAL_BENCH_TB))
+	$(call metal_bench,release_netlist,$(METAL_GATE_MODELS) $(TOP_FINAL).v $(METAL_BENCH_TB))
+	@status=0; for run in release_rtl release_netlist; do \
+	  if $(call metal_bench_passed,$$run); then echo "metal-bench-bad: the $$run passed"; status=1; \
+	  elif ! grep -qF 'gave 0x00001400, expected 0x00001401' $(METAL_BENCH_DIR)/$$run/revision.log; then \
+	    echo "metal-bench-bad: the $$run failed without reading 0x00001400"; status=1; fi; \
+	done; exit $$status
+	@echo "metal-bench-bad: the release RTL and netlist read 0x00001400 and failed"
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command on each, then the
 # project's own checks on the layouts that are handed over. A release gives
