@@ -46,6 +46,33 @@ proc wire_shapes {} {
   return $shapes
 }
 
+# Shapes of every supply net's special wires, as wire_shapes gives them
+proc supply_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set name [$via getName]
+        } else {
+          set name [[$box getTechLayer] getName]
+        }
+        lappend items [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$net getName] [lsort $items]
+  }
+  return $shapes
+}
+
 # Box round a list of shapes, empty for none
 proc shapes_box {items} {
   if {[llength $items] == 0} {
@@ -112,6 +139,7 @@ set antennas_before [check_antennas]
 set instances_before [instance_states]
 set cells_before [cell_snapshot]
 set wires_before [wire_shapes]
+set supplies_before [supply_shapes]
 
 # Check the revision asked for against the register's bits
 set revision $::env(METAL_REVISION)
@@ -279,6 +307,14 @@ eco_note "nets whose wiring changed: [llength $changed], [llength $strays] of th
 if {[llength $strays] > 0} {
   lappend metal_faults "[llength $strays] nets changed beyond the router's reach: [join [lrange $strays 0 9] {, }]"
 }
+
+# The supply grid must keep every shape
+dict for {name items} [supply_shapes] {
+  if {![dict exists $supplies_before $name] || [dict get $supplies_before $name] ne $items} {
+    lappend metal_faults "the special wires of $name changed"
+  }
+}
+eco_note "supply nets compared: [dict size $supplies_before]"
 
 # Report the faults before timing, which an open net stops
 foreach fault $metal_faults {

@@ -2,8 +2,8 @@
 
 # Once the router has run, move a fill cell, resize a buffer, swap the inputs
 # of a NAND, add a diode and take the wire off a net, each at least 100 um
-# from the revision ties, so that the change's checks of cells and wires each
-# have a fault to find
+# from the revision ties, and take one shape off the VDD grid, so that the
+# change's checks of cells and wires each have a fault to find
 set planted 0
 proc plant_faults {args} {
   global planted
@@ -46,6 +46,7 @@ proc plant_faults {args} {
   $input_a connect $net_b
   $input_b connect $net_a
   odb::dbInst_create $block [$db findMaster sg13g2_antennanp] planted_diode
+  odb::dbSBox_destroy [lindex [[lindex [[$block findNet VDD] getSWires] 0] getWires] 0]
 
   # take the wire off the first routed signal net far from the ties
   foreach net [$block getNets] {
@@ -55,7 +56,7 @@ proc plant_faults {args} {
     }
     set box [$wire getBBox]
     if {abs([$box xMin] - $tie_x) + abs([$box yMin] - $tie_y) > $far} {
-      puts "planted: [$fill getName] moved, [$buffer getName] resized, [$nand getName] inputs swapped, planted_diode added, [$net getName] unrouted"
+      puts "planted: [$fill getName] moved, [$buffer getName] resized, [$nand getName] inputs swapped, planted_diode added, a VDD shape removed, [$net getName] unrouted"
       odb::dbWire_destroy $wire
       return
     }
