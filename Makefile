@@ -136,7 +136,7 @@ final-part-layout: eco-part
 # synthesis and placement of the top, and CI, read the placed partition's
 TOP_ROUTED_GOALS := final-part picture-part-final cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
   synth-eco eco-patch eco-place final-eco picture-eco synth-metal metal-change metal-rehearsal \
-  metal-bench metal-bench-bad metal-change-bad
+  metal-bench metal-bench-bad metal-change-bad metal-gds-compare metal-gds-compare-bad
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -504,6 +504,27 @@ metal-change-bad: final-top
 	  grep -qF -- "$$line" $(METAL_BAD_DIR)/5_metal.log || { echo "metal-change-bad: missed '$$line'"; exit 1; }; \
 	done < $(METAL_CASE)/expected_faults.txt
 	@echo "metal-change-bad: every planted fault was found"
+
+# The changed GDS against the release top's, cell by cell and layer by layer:
+# only metal and via layers may differ. The check must fail on a copy of the
+# changed GDS with an Activ box and a cell added.
+GDS_LAYER_NAMES := $(PLATFORM)/sg13g2.lyp
+.PHONY: metal-gds-compare metal-gds-compare-bad
+metal-gds-compare: metal-rehearsal
+	@mkdir -p $(METAL_DIR)/reports
+	$(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(TOP_FINAL).gds --new $(METAL_FINAL).gds \
+	  --layers $(GDS_LAYER_NAMES) 2>&1 | tee $(METAL_DIR)/reports/gds_compare.txt; exit $${PIPESTATUS[0]}
+
+metal-gds-compare-bad: metal-rehearsal
+	@mkdir -p $(METAL_BAD_DIR)
+	$(KLAYOUT_PYTHON) $(METAL_CASE)/plant_gds.py $(METAL_FINAL).gds $(METAL_BAD_DIR)/planted.gds $(TOP)
+	@if $(KLAYOUT_PYTHON) scripts/gds_compare.py --old $(TOP_FINAL).gds --new $(METAL_BAD_DIR)/planted.gds \
+	    --layers $(GDS_LAYER_NAMES) > $(METAL_BAD_DIR)/gds_compare.txt 2>&1; \
+	then echo "metal-gds-compare-bad: the planted GDS passed"; exit 1; fi
+	@grep -F 'FAIL' $(METAL_BAD_DIR)/gds_compare.txt
+	@grep -qF 'base layer Activ.drawing differs' $(METAL_BAD_DIR)/gds_compare.txt
+	@grep -qF 'gained an instance of sg13g2_tiehi' $(METAL_BAD_DIR)/gds_compare.txt
+	@echo "metal-gds-compare-bad: the Activ box and the added tie were found"
 
 # The bench's revision test on the patched RTL and on the changed layout's
 # netlist, which must read REVISION = 0x00001401. The patched bench must fail
