@@ -404,10 +404,16 @@ the release 1.3 build (run release-1.3-b).
      - medium
      - Taken. Both ties of each pair carry a keep attribute, the placement
        script fixes each pair in adjacent sites, and the specification says
-       that a metal revision's frozen table names them.
+       what a metal revision's frozen table names.
      - run spare-1: the eight named ties and their adjacency in every layout
        stage's check and in the floorplan check of the placed and final top,
-       which fails on a tie one site off its partner
+       which fails on a tie one site off its partner; the metal revision
+       rehearsal (runs metal-rehearsal-1 and metal_rehearsal_2): bit 0 moved
+       to its high tie on the final top in the metal layers alone, no cell
+       added, removed, moved or resized, one net routed again, and
+       ``REVISION`` read as 0x00001401 on the patched RTL and on the changed
+       netlist. The frozen check reported the bit's load and ``rdata[0]``,
+       not the ties, which the specification now says.
    * - M5
      - The group counts are too low. On release 1.3's rows, the lattice with
        every point moved to the rows and then the greedy fill gives 49 groups
@@ -457,4 +463,6 @@ the release 1.3 build (run release-1.3-b).
        190 um divided by the square root of 2, 134 um, as stated.
      - none
      - None needed.
-     - not covered by a project run; the probes alone
+     - the probes; run metal_rehearsal_2, whose equivalence and clock checks
+       passed on the final top with its 48 spare flops on the ``clk`` and
+       ``pclk`` trees

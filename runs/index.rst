@@ -153,6 +153,13 @@ budget-share-0                  both       budget table  --         --         -
 top-budget-1                    hpic_top   sign-off      +0.321     0          +0.077     --        --     629,698      `Scan and reset budgets <budgets.rst>`_
 flat-budget-1                   both       flat timing   +0.321     0          +0.070     --        --     --           `Scan and reset budgets <budgets.rst>`_
 budget-share-1                  both       budget table  --         --         --         --        --     --           `Scan and reset budgets <budgets.rst>`_
+metal-rehearsal-1               hpic_top   metal change  +0.286     0          +0.078     --        0      629,698      `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal_rehearsal_0               hpic_top   sign-off      --         --         --         --        --     --           `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal_rehearsal_1               hpic_top   sign-off      +0.321     0          +0.077     --        n/r    629,698      `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal_rehearsal_2               hpic_top   sign-off      +0.321     0          +0.077     --        n/r    629,698      `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal_rehearsal_base            hpic_top   sign-off      +0.321     0          +0.077     --        n/r    --           `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal-bench-1                   hpic_top   bench         --         --         --         --        --     --           `Metal revision rehearsal <metal-rehearsal.rst>`_
+metal-gds-1                     hpic_top   GDS compare   --         --         --         --        --     --           `Metal revision rehearsal <metal-rehearsal.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
