@@ -434,7 +434,7 @@ xcheck-eco: eco-sources
 # Metal revision rehearsal: REVISION[3:0] from 0 to METAL_REVISION on the top's
 # final layout, each changed bit moved to its other tie in the metal layers
 # alone. The RTL and bench change is a patch in tests/cases/metal_rehearsal,
-# applied to a copy of the sources; eco/ stays for functional changes.
+# applied to a copy of the sources, since eco/ holds functional changes only.
 METAL := hpic_top_metal
 METAL_DIR := build/$(METAL)
 METAL_REVISION ?= 1
@@ -488,8 +488,8 @@ metal-rehearsal: metal-change synth-metal
 	    $(foreach macro,$(TOP_MACROS) $(PART_MACROS),$(call macro_gds,$(macro))),$(METAL_DIR)/logs/6_gds.log))
 
 # The change's own checks must fail on a fill cell moved, a buffer resized, a
-# diode added and a net unrouted far from the revision ties, all planted once
-# the router has run
+# NAND's inputs swapped, a diode added, a VDD shape removed and a net unrouted
+# far from the revision ties, all planted once the router has run
 METAL_BAD_DIR := $(METAL_DIR)/bad
 .PHONY: metal-change-bad
 metal-change-bad: final-top
