@@ -143,6 +143,15 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   set_max_delay [expr {5.20 - 0.07 - $input_hold_margin}] -ignore_clock_latency -from $core_reset_sync -to $partition_resets
 }
 
+# Data slew while the flow repairs
+# The router's timer and OpenSTA disagree on the output slew of some complex gates (sg13g2_a21oi_1 by
+# 0.11 ns), and a weak gate that takes such a slew into a long net carries the difference into the
+# top's Liberty view. Hold every data pin to 0.75 ns while the flow repairs, so that no weak gate drives a
+# long net. Sign-off reads none of this.
+if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
+  set_max_transition 0.75 [current_design]
+}
+
 # Partition pin budgets
 # The views time the partitions' side of each pin path from the partition's own layout, so the repairs see
 # the top's slack through a pin but not the partition's budget there, and can spend the budget while the
