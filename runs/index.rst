@@ -160,6 +160,18 @@ metal_rehearsal_2               hpic_top   sign-off      +0.321     0          +
 metal_rehearsal_base            hpic_top   sign-off      +0.321     0          +0.077     --        n/r    --           `Metal revision rehearsal <metal-rehearsal.rst>`_
 metal-bench-1                   hpic_top   bench         --         --         --         --        --     --           `Metal revision rehearsal <metal-rehearsal.rst>`_
 metal-gds-1                     hpic_top   GDS compare   --         --         --         --        --     --           `Metal revision rehearsal <metal-rehearsal.rst>`_
+part-signoff-14a                hpic_part  sign-off      +0.951     0          +0.070     --        0      610,112      `Release 1.4 respin <respin-1.4.rst>`_
+top-signoff-14a                 hpic_top   sign-off      +0.219     0          +0.089     --        n/r    627,060      `Release 1.4 respin <respin-1.4.rst>`_
+part-signoff-14b                hpic_part  sign-off      +0.951     0          +0.070     --        0      610,112      `Release 1.4 respin <respin-1.4.rst>`_
+top-signoff-14b                 hpic_top   sign-off      +0.321     0          +0.077     --        n/r    629,698      `Release 1.4 respin <respin-1.4.rst>`_
+flat-14b                        both       flat timing   +0.321     0          +0.070     --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
+liberty-14b                     both       Liberty       --         --         --         --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
+top-slew-0.5                    hpic_top   global route  --         --         --         GRT-0116  --     --           `Release 1.4 respin <respin-1.4.rst>`_
+top-signoff-14c                 hpic_top   sign-off      +0.121     0          +0.064     --        n/r    667,033      `Release 1.4 respin <respin-1.4.rst>`_
+liberty-14c                     hpic_top   Liberty       --         --         --         --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
+flat-14c                        both       flat timing   +0.121     0          +0.064     --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
+clock-slew-14c                  both       clock slew    --         --         --         --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
+budget-share-14c                both       budget table  --         --         --         --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above
