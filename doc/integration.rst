@@ -4,64 +4,92 @@ Hyacinth-PIC integration
 Hyacinth-PIC is delivered as one hard block, ``hpic_top``, which contains four
 copies of one hardened partition (``hpic_part``, instances ``u_part0`` to
 ``u_part3``, one per antenna). Every copy is built from one netlist, one
-layout and one constraint set. This guide gives what you need to place the
-block in a chip: its views, outline and pins, supply, clocks, resets,
-constraints and scan chains, the partition's port budgets, and the rules that
-the surrounding logic must keep.
+layout and one constraint set.
 
-The partition's figures come from its J layout and its sign-off run
-part-signoff-J2. The top's figures come from the ECO'd top of release 1.3,
-which adds the per-antenna cancellation enable (``CTRL[11:8]``) to the release
-1.2 top as a functional ECO and is built in ``build/hpic_top_eco``. The
-partition is unchanged by the ECO. The clock trees at both levels are built to
-the clock-path slew limit, with the partition's tree balanced on wire
-estimates that forecast the extraction rules, and the partition's functional
-constraints bound ``scan_out`` as they bound ``scan_in``. The partition's
-hand-off views, which carry the hold check at ``scan_in``, were committed in
-``292aca5`` and the ECO'd top's in ``e88852c``. The partition ended a whole
-sign-off run in SIGNOFF PASS (part-signoff-J2). The ECO'd top's sign-off left
-out DRC and LVS and failed no check (eco-signoff-1), and DRC and LVS passed on
-the same GDS in a run of their own (eco-decks-1). Flat timing of both levels
-is run flat-eco-1, the clock slew check is run clock-slew-eco-1, the top's
-share of the partition's port budgets is run budget-eco-1, and the check of
-the views against flat timing is run view-check-eco-1. A figure that still
-comes from an older run names it, as the rebudget's measurement on the J
-layouts (budget-J) does. Figures marked † change with the layouts and must be
-refreshed whenever either level is rebuilt.
+Release 1.4 builds both levels from one RTL, the partition in
+``build/hpic_part`` and the top in ``build/hpic_top``. The per-antenna
+cancellation enable (``CTRL[11:8]``), which release 1.3 added to the top as an
+ECO, is now part of the RTL. Release 1.4 also adds a revision register, spare
+cells at both levels, and bounds that the top's flow alone reads (Flow-only
+bounds). The figures below come from the runs in this table. A figure that
+still comes from an older run names it, as the rebudget's measurements do.
+
+==================  ==================================================  ==================================
+Run                 What was run                                        Result
+==================  ==================================================  ==================================
+part-signoff-14b    the partition's whole sign-off                      SIGNOFF PASS
+top-signoff-14c     the top's sign-off without DRC and LVS, on the      27 checks passed, levels failed
+                    final top of release 1.4                            (below)
+top-signoff-14b     the same on the top before its data slew bound      29 checks passed
+flat-14c            flat timing of both levels, every mode and corner   passed
+clock-slew-14c      slew at every clock pin, each level and flat        18 of 18 sessions passed
+view-check-14c      the top on the partition's views against flat       4,408 judged figures within their
+                    timing, at every partition pin                      margins
+targets-14c         the targets that sign-off does not measure          5 of 5 checks passed
+budget-share-14c    the top's share of the partition's port budgets     every group fits in both modes
+spare-1             scan shift through both levels' final netlists      passed
+release-1.4         DRC and LVS of the top                              pending
+top-drc-extra-14    the kit's extra DRC rules at the top                pending
+==================  ==================================================  ==================================
+
+The levels check of top-signoff-14c failed because the build that it ran in
+held no sign-off run of the partition at the time. part-signoff-14b had
+judged the same partition GDS in another build. For the same reason
+top-signoff-14c counted no power of the partitions, so the subsystem's power
+below is that of top-signoff-14b, on the same RTL and partition before the
+top was rebuilt with its data slew bound. top-signoff-14c also left out the
+comparison of the committed views with those built from its layout. The
+views in ``views/hpic_top`` (commit ``20232a4``) are equal byte for byte to
+those built from the layout that it judged.
+
+Figures marked † change with the layouts and must be refreshed whenever
+either level is rebuilt. Figures that rest on the partition's abstract in
+place of its layout, such as the top's static drop, are marked as estimates.
 ``make integration-figures`` prints every † figure of the outline, pin,
 supply, clock and scan sections from the built layouts and sign-off runs,
 except the latest clock pins at the typical and fast corners and the
 partition's register skew, which the summary of ``make flat-timing`` prints
 for every corner, and the clock slews, which ``make clock-slew`` prints.
 By default the script reads the partition's figures from
-``build/signoff/hpic_part``, which holds part-signoff-J2, and the top's from
-``build/signoff/hpic_top_eco``, which holds eco-signoff-1.
-Given ``--latency`` of another corner's flat session, it prints that corner's
-latest clock pins. ``make budget-table``, ``make budget-table-after`` and ``make
-rebudget`` redo the budget tables, ``make budget-eco`` measures the ECO'd
-top's shares, and ``make budget-share`` measures those of a later top.
+``build/signoff/hpic_part`` and the top's from ``build/signoff/hpic_top``
+(``HPIC_TOP_RUN``). Given ``--latency`` of another corner's flat session, it
+prints that corner's latest clock pins. ``make budget-table``, ``make
+budget-table-after`` and ``make rebudget`` redo the budget tables, and ``make
+budget-share`` measures the shares of a later top.
 
 Views and where they are built
 ------------------------------
 
 ``make`` builds every view from the repository and the installed tools. The
-outputs are written under ``build/``.
+outputs are written under ``build/``. ``make final-part final-top`` builds
+both layouts, and ``make views`` writes the hand-off views from them.
 
 ==============================  ===========================================
 View                            File
 ==============================  ===========================================
 Partition netlist               ``build/hpic_part/1_synth.v`` (synthesis),
-                                ``build/hpic_part/6_final.v`` (routed)
-Partition abstract              ``build/hpic_part/hpic_part.lef``
-Partition timing views          ``build/hpic_part/hpic_part_{slow,typ,fast}.lib``,
+                                ``build/hpic_part/6_final.v`` (routed),
+                                ``build/views/hpic_part/hpic_part.v``
+Partition abstract              ``build/hpic_part/hpic_part.lef`` (the
+                                top's flow and sign-off),
+                                ``build/views/hpic_part/hpic_part.lef``
+                                (every shape)
+Partition timing views          ``build/hpic_part/hpic_part_{slow,typ,fast}.lib``
+                                (the top's flow and sign-off),
+                                ``build/views/hpic_part/hpic_part_{slow,typ,fast}.lib``,
                                 ``views/hpic_part/hpic_part_{slow,typ,fast}.lib``
-Partition layout                ``build/hpic_part/6_final.gds``
-Top netlist                     ``build/hpic_top_eco/1_synth.v`` (synthesis),
-                                ``build/hpic_top_eco/6_final.v`` (routed)
+Partition parasitics            ``build/views/hpic_part/hpic_part_{slow,typ,fast}.spef``
+Partition layout                ``build/hpic_part/6_final.gds``,
+                                ``build/views/hpic_part/hpic_part.gds``
+Top netlist                     ``build/hpic_top/1_synth.v`` (synthesis),
+                                ``build/hpic_top/6_final.v`` (routed),
+                                ``build/views/hpic_top/hpic_top.v``
 Top abstract                    ``views/hpic_top/hpic_top.lef``
 Top timing views                ``views/hpic_top/hpic_top_{slow,typ,fast}.lib``
-Top layout                      ``build/hpic_top_eco/6_final.gds`` (partitions merged),
-                                ``build/hpic_top_eco/6_final.def``
+Top parasitics                  ``build/views/hpic_top/hpic_top_{slow,typ,fast}.spef``
+Top layout                      ``build/hpic_top/6_final.gds`` (partitions merged),
+                                ``build/hpic_top/6_final.def``,
+                                ``build/views/hpic_top/hpic_top.gds``
 Constraints                     ``constraints/hpic_{part,top}.{func,shift}.sdc``,
                                 ``views/hpic_{part,top}/*.{func,shift}.sdc``
 ==============================  ===========================================
@@ -72,20 +100,23 @@ keeps the fast clock-to-output of the partition's registers. Its wires are
 extracted as the sign-off command extracts that corner, with the technology
 LEF's cut resistance and a capacitance factor of 1.12 at slow and 0.88 at
 fast. Written on the nominal extraction, the views gave the top about
-0.22 ns of the partition's output paths too little at the slow corner. ``make views``
-writes the hand-off views of both levels to ``build/views/`` and copies the
-top's LEF and the Liberty and constraints of both levels to ``views/``, which
-is committed. The partition's hand-off LEF keeps every shape of its layout and
-stays in ``build/views/``. The top's pins below are read from its final DEF.
-The LEF in ``views/`` places ``clk`` and ``fe_frame_sync`` at the same
-positions.
+0.22 ns of the partition's output paths too little at the slow corner.
+``make views`` reads the final layouts in ``build/hpic_part`` and ``build/hpic_top``, which
+it never rebuilds, writes the hand-off views of both levels to
+``build/views/`` and copies the top's LEF and the Liberty and constraints of
+both levels to ``views/``, which is committed. The partition's hand-off LEF
+keeps every shape of its layout and stays in ``build/views/``. The committed
+views were written from the layouts of part-signoff-14b (commit ``bd2eca2``)
+and top-signoff-14c (commit ``20232a4``). The top's pins below are read
+from its final DEF, and the LEF in ``views/`` places every signal pin at the
+same position.
 
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (eco-signoff-1). The partitions are
-1,800.96 x 910.98 um† each (part-signoff-J2) and are placed in R0, stacked
-from the south with channels of 39.90 um† (eco-signoff-1).
+The block is 1,880.64 x 4,600.26 um† (top-signoff-14c). The partitions are
+1,800.96 x 910.98 um† each (part-signoff-14b) and are placed in R0, stacked
+from the south with channels of 39.90 um† (top-signoff-14c).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
@@ -99,7 +130,9 @@ u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(eco-signoff-1, from ``build/hpic_top_eco/6_final.def``).
+(top-signoff-14c, from ``build/hpic_top/6_final.def``). The pins on the south
+edge are not where release 1.3 placed them, so take their positions from
+this release's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +165,7 @@ and east edges, x on the south edge. All figures in the table are †
    * - ``fe_frame_sync``
      - west
      - 1
-     - 595.14
+     - 559.02
      - Metal3
    * - ``dm_ant0_*``
      - east
@@ -157,30 +190,30 @@ and east edges, x on the south edge. All figures in the table are †
    * - ``dec_*``
      - south
      - 34
-     - 815.52 to 1,079.52
+     - 838.56 to 1,079.52
      - Metal2, Metal4
    * - ``apb_*``
      - south
      - 82
-     - 800.16 to 888.48
+     - 800.16 to 1,071.84
      - Metal2, Metal4
    * - ``clk``, ``pclk``
      - south
      - 2
-     - 981.60, 835.68
+     - 976.80, 852.00
      - Metal2, Metal4
    * - ``rst_n``, ``presetn``
      - south
      - 2
-     - 889.44, 882.72
+     - 888.48, 860.64
      - Metal2
    * - ``scan_*``
      - south
      - 22
-     - 824.16 to 1,080.48
+     - 840.48 to 1,080.48
      - Metal2, Metal4
 
-The partition's pins, from its LEF (part-signoff-J2), are given for the
+The partition's pins, from its LEF (part-signoff-14b), are given for the
 partition's own outline. All figures in the table are †. The antenna pins
 face the block's west and east edges, and everything else faces the top's
 logic to the south.
@@ -251,36 +284,47 @@ horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
 4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
-final DEF (eco-signoff-1). TopMetal2 is the kit's highest metal, so you connect the
+final DEF (top-signoff-14c). TopMetal2 is the kit's highest metal, so you connect the
 chip's grid to these straps directly, at the same pitch or at their ends.
 Each partition takes its supply from 20 TopMetal1 pin shapes per net†
-(4.0 um wide, part-signoff-J2): 18 full-height straps at a 50 um pitch and
+(4.0 um wide, part-signoff-14b): 18 full-height straps at a 50 um pitch and
 the two short pieces in the corridor. The top's TopMetal2 straps cross and
 join them.
 
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           173.96 mW† (eco-signoff-1), of which
-                                              34.19 mW† per partition
-                                              (part-signoff-J2)
-Average current per rail                      145.0 mA† (173.96 mW at 1.2 V)
-Static drop, ``VDD``                          0.066%† top + 0.677%† partition
-                                              = 0.743%†
-Static drop, ``VSS``                          0.062%† top + 0.595%† partition
-                                              = 0.657%†
+Power, typical corner, workload run           176.30 mW† (top-signoff-14b), of which
+                                              34.74 mW† per partition
+                                              (part-signoff-14b)
+Average current per rail                      146.9 mA† (176.30 mW at 1.2 V,
+                                              top-signoff-14b)
+Static drop, ``VDD``                          0.083%† top (estimate) + 0.558%†
+                                              partition = 0.641%†
+Static drop, ``VSS``                          0.073%† top (estimate) + 0.544%†
+                                              partition = 0.617%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
 36 paths) without cell delays, so glitch power is left out, and no peak
-current was measured. The static drop was computed with every TopMetal2
-strap held at its ideal voltage, so it does not include any drop in your
-grid. The specification limits the drop to 3% per rail, 1.5% for each
-level, counted from the TopMetal2 straps. The present layouts use 0.74%† of
-it on ``VDD`` and 0.66%† on ``VSS`` (eco-signoff-1 and part-signoff-J2), so a
-chip that counts its own drop to the straps within the same 3% per rail has
-2.26%† and 2.34%† left. That share is not guaranteed, because each level may
-use up to its 1.5% when it is rebuilt.
+current was measured. It is the figure of top-signoff-14b, which counted each
+partition at the 34.74 mW of its own run. The final top of release 1.4 was
+built after that run with the data slew bound and has 5.9% more cell area
+(667,033 against 629,698 um2). top-signoff-14c gives 38.51 mW for the top's
+own cells and memories, but it counted no power of the partitions, so the
+subsystem's figure of the final top is still to be measured.
+
+The static drop was computed with every TopMetal2 strap held at its ideal
+voltage, so it does not include any drop in your grid. The top's figures are
+those of top-signoff-14c. They are estimates, because that run counted no
+current of the partitions. top-signoff-14b, which counted it, gave 0.062% on
+``VDD`` and 0.069% on ``VSS`` for the top before the slew bound. The
+specification limits the drop to 3% per rail, 1.5% for each level, counted
+from the TopMetal2 straps. The present layouts use 0.64%† of it on ``VDD``
+and 0.62%† on ``VSS`` (top-signoff-14c and part-signoff-14b), so a chip that
+counts its own drop to the straps within the same 3% per rail has 2.36%† and
+2.38%† left. That share is not guaranteed, because each level may use up to
+its 1.5% when it is rebuilt.
 
 Clocks
 ------
@@ -295,33 +339,35 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    2.946 ns†     1.910 ns†     1.338 ns†
-``pclk``, top's registers   0.767 ns†     0.491 ns†     0.331 ns†
-``clk``, partition alone    1.364 ns†     0.864 ns†     0.582 ns†
+``clk``, top's registers    3.063 ns†     1.980 ns†     1.388 ns†
+``pclk``, top's registers   0.828 ns†     0.525 ns†     0.356 ns†
+``clk``, partition alone    1.450 ns†     0.906 ns†     0.602 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from eco-signoff-1, the partition's from
-part-signoff-J2, counted from the partition's own ``clk`` pin. Across both
+The top's figures are from top-signoff-14c, the partition's from
+part-signoff-14b, counted from the partition's own ``clk`` pin. Across both
 levels the latest clock pins and the partitions' register skew are as below.
-They come from flat timing of the ECO'd top with the partition's J layout at
-all three corners (run flat-eco-1, ``make flat-timing``). The insertion limit
-of 5.1 ns applies at the slow corner, and the skew targets are 0.20 ns (slow) and 0.09 ns (fast). The
-typical corner is reported and not judged.
+They come from flat timing of the final top and partition of release 1.4 at
+all three corners (run flat-14c, ``make flat-timing``). The insertion limit
+of 5.1 ns applies at the slow corner, and the skew targets are 0.20 ns (slow)
+and 0.09 ns (fast). The typical corner is reported and not judged.
 
 ==================================  ===================  ===================  ===================
 Across both levels                  slow                 typical              fast
 ==================================  ===================  ===================  ===================
-Latest ``clk``, top's registers     3.004 ns†            1.947 ns†            1.368 ns†
-Latest ``clk``, partitions          2.892 to 2.917 ns†   1.860 to 1.901 ns†   1.295 to 1.349 ns†
-Latest ``pclk``, top's registers    0.815 ns†            0.519 ns†            0.347 ns†
-Register skew, each partition       0.146 ns†            0.102 ns†            0.079 ns†
+Latest ``clk``, top's registers     3.378 ns†            2.135 ns†            1.454 ns†
+Latest ``clk``, partitions          3.174 to 3.327 ns†   2.047 to 2.114 ns†   1.415 to 1.441 ns†
+Latest ``pclk``, top's registers    0.858 ns†            0.543 ns†            0.376 ns†
+Register skew, each partition       0.133 ns†            0.088 ns†            0.058 ns†
 ==================================  ===================  ===================  ===================
 
 With the late derate the latest ``clk`` pin at the slow corner is reached in
-3.155 ns†. The skew is the same in all four instances. The partition's tree is
+3.547 ns†. The skew is the same in all four instances. The partition's tree is
 balanced on wire estimates that forecast the extraction rules, because
 per-micron wire values leave out the via stacks and let the fast-corner skew
-reach 0.105 ns in flat-G.
+reach 0.105 ns in flat-G. The spare flops are sinks of their clock's tree
+like any other register, and at the slow corner the latest ``pclk`` pin is
+a spare flop's (``spare_21_sdfrbp_1_1``).
 
 Both levels' SDCs limit the slew on every clock path to 0.30 ns
 (``set_max_transition -clock_path`` on all clocks), and both trees are built
@@ -329,16 +375,16 @@ to that limit at the slow corner. ``make clock-slew``, which ``make signoff``
 runs, reads the slew at every pin of each clock network (buffers, inverters,
 clock gates and the clock pins of registers and SRAMs) at every corner and
 mode, for each level alone and across both levels, and it fails where a pin
-is over the limit. In clock-slew-eco-1 all 18 sessions passed
-with no pin over the limit. The worst slews are as follows, and they are the
+is over the limit. In clock-slew-14c all 18 sessions passed with no pin over
+the limit. Each figure below is the worst of its corner, and they are the
 same in both modes.
 
 =================  ==================================  ==========  ==========  ==========
 Timing             Worst pin at slow                   Slow        Typical     Fast
 =================  ==================================  ==========  ==========  ==========
-``hpic_part``      ``clkbuf_leaf_32_clk/A``            0.224 ns†   0.137 ns†   0.090 ns†
-``hpic_top``       ``clkbuf_2_0_0_pclk/A``             0.221 ns†   0.154 ns†   0.115 ns†
-Both levels, flat  ``u_part0/clkbuf_leaf_32_clk/A``    0.224 ns†   0.154 ns†   0.115 ns†
+``hpic_part``      ``clkbuf_2_0_0__00307_/A``          0.187 ns†   0.127 ns†   0.093 ns†
+``hpic_top``       ``u_part1/clk``                     0.255 ns†   0.154 ns†   0.094 ns†
+Both levels, flat  ``u_part1/clkbuf_0_clk/A``          0.259 ns†   0.158 ns†   0.098 ns†
 =================  ==================================  ==========  ==========  ==========
 
 Resets
@@ -399,6 +445,31 @@ and ``pclk`` are bounded by ``set_max_delay -ignore_clock_latency`` of one
 stage of a synchronizer and into the registers that capture held data under a
 synchronized enable.
 
+Flow-only bounds
+~~~~~~~~~~~~~~~~
+
+``constraints/hpic_top.sdc`` also holds bounds that apply only while the
+top's flow repairs, from the clock tree on, and only while
+``SDC_PORT_HOLD_MARGIN`` is set. Sign-off, flat timing and the hand-off views
+read none of them, so the constraints in ``views/`` hold none of them and you
+need not apply them in the chip. They are:
+
+* a further hold margin of 0.1 ns on the top's clocked inputs;
+* the path from the core reset synchronizer to each ``u_part*/rst_n``, held
+  between 1.27 and 5.03 ns (Reset budget at the top);
+* the partition's port budgets, as tightened path delays through each group
+  of partition pins (Partition budgets in the top's flow);
+* a slew of at most 0.75 ns at every data pin.
+
+The slew bound came with the final top of release 1.4. A weak gate had
+driven a long net on the APB read path with a slew that the router's timer
+and the sign-off timer see differently, and the top's Liberty view came out
+optimistic at ``apb_paddr``. With the bound no weak gate drives a long net. A
+bound of 0.5 ns overflowed global routing. The top built with the bound has
+0.20 ns less setup slack (+0.121 ns in top-signoff-14c against +0.321 ns in
+top-signoff-14b), 13 ps less hold slack (+0.064 against +0.077 ns) and 5.9%
+more cell area.
+
 Port delay reference
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -407,16 +478,16 @@ whose arrival is nearest the mean clock arrival at the top's own registers.
 The top's timing picks it at each mode and corner, and a partition takes no
 part in the mean because the top sees it as a block. The top is signed off
 and handed off against these registers, so its port budgets are its contract
-at its own ports. On the ECO'd top (eco-signoff-1) they are the same in both
-modes:
+at its own ports. On the final top (top-signoff-14c) they are the same in
+both modes:
 
-=======  ========================================================  ==============================================
-Corner   ``clk``                                                   ``pclk``
-=======  ========================================================  ==============================================
-slow     ``u_regen.u_long_code.y_saved[1][24]$_DFFE_PP0P_/CLK``    ``u_apb.u_regs.rdata[20]$_DFFE_PP0P_/CLK``
-typical  ``u_regen.u_long_code.y_saved[1][6]$_DFFE_PP0P_/CLK``     ``u_apb.u_regs.set_user[430]$_DFFE_PP0P_/CLK``
-fast     ``u_regen.u_long_code.x_saved[5][0]$_DFFE_PP0P_/CLK``     ``u_apb.u_regs.set_user[276]$_DFFE_PP0P_/CLK``
-=======  ========================================================  ==============================================
+=======  ==========================================================  ==============================================
+Corner   ``clk``                                                     ``pclk``
+=======  ==========================================================  ==============================================
+slow     ``u_sched.u_path_list.active[22][13]$_DFFE_PP0P_/CLK``      ``u_apb.u_regs.rdata[29]$_DFFE_PP0P_/CLK``
+typical  ``u_sched.u_path_list.active[19][9]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[430]$_DFFE_PP0P_/CLK``
+fast     ``u_sched.u_path_list.active[35][3]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[272]$_DFFE_PP0P_/CLK``
+=======  ==========================================================  ==============================================
 
 When you time the top together with the partitions' netlists, the mean over
 both levels' registers falls on another register, which the clock reaches
@@ -440,9 +511,11 @@ Scan
 Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
-measured by shifting a pattern through the final netlists of the partition's
-layout of part-signoff-J2 and of the ECO'd top's layout of eco-signoff-1
-(``make integration-figures``).
+measured by shifting a pattern through the final netlists of both levels in
+run spare-1 (``make scan-shift-part``, ``make scan-shift-top``). Each chain
+holds the flops of one clock and one level, so its length follows from the
+register count and not from the layout. The final netlists of
+part-signoff-14b and top-signoff-14c were not shifted for these notes.
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -462,6 +535,69 @@ Chain          Clock and contents     Length†    Shift time†
 The chains hold 26,868† scan flops. All chains shift together, so one
 pattern takes 4,855† cycles, 194.2 us† at 25 MHz, before its capture cycle.
 The partition alone has two chains (2,678† and 2,677†), 107.1 us† a pattern.
+The 320 spare flops, 68 in each partition and 48 in the top, stand on no
+chain (Spare cells). The shift run counts them apart by name and fails if one
+stands on a chain.
+
+Revision register
+-----------------
+
+``REVISION`` (APB address 0x018) tells the chip's software which release it
+runs on. Bits 15:8 hold the release of the base layers, 0x14 in release 1.4,
+and bits 3:0 count the metal-only revisions made on those base layers, 0 in
+release 1.4, so the register reads 0x00001400. A metal-only release keeps
+bits 15:8 and raises bits 3:0. The value is a constant of the layout, so it
+reads the same after either reset and during a core reset, and writes are
+ignored. Releases 1.2 and 1.3 did not map the address and read 0 there.
+
+A driver reads ``REVISION`` to learn whether ``CTRL[11:8]`` exists before it
+writes ``CTRL``. A release 1.2 driver that writes ``CTRL`` as a whole word
+writes 0 to those bits and turns every antenna off on later hardware. The
+interface gives the value of every release and how a driver tells release
+1.2 from 1.3 (Hyacinth-PIC interface, Revision).
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change
+can be made in the metal layers alone. They stand in groups of 19 cells
+(gates, buffers, a multiplexer, ties and two scan flops), or of 17 without
+the flops in the top's edge margins and channels, and every point of either
+level's standard-cell area lies within 150 um of a group (Hyacinth-PIC
+specification, Spare cells). Every spare cell's instance name begins with
+``spare_`` and holds its group's number.
+
+=========  ======  =====  ======================================
+Level      Groups  Cells  Flops
+=========  ======  =====  ======================================
+Partition  34      646    68 on ``clk``
+Top        91      1,595  24 on ``clk`` and 24 on ``pclk``, all
+                          in the top region
+Block      227     4,179  320
+=========  ======  =====  ======================================
+
+Every input of a spare gate is tied and every output is open. Each spare
+flop is clocked by its ungated clock, so it is a sink of that clock's tree,
+and is reset by its clock's synchronized reset (``rst_n`` in the partition,
+the core or APB reset synchronizer's output at the top). Its ``D``, ``SCE``
+and ``SCD`` are tied low, so it holds 0, and it stands on no scan chain. Keep
+the spare cells when you process the block's netlist or layout, even though
+they drive nothing, and expect your chip's checks to see them as unused
+logic. The equivalence proof of the placed partition, for one, lists its 68
+spare flops as registers without a partner.
+
+A metal-only change must keep every base layer. It takes its cells from the
+spare groups, moves only wires and vias, and stitches a spare flop that it
+takes into use into a chain by metal, between two neighbours of its chain,
+or the new state is untested. It then raises the metal revision. Each bit of
+``REVISION[3:0]`` is driven by one of a pair of ties (``sg13g2_tielo`` and
+``sg13g2_tiehi``) in adjacent sites of one row,
+``u_apb.u_regs.u_revision.g_bit[N].u_tie_low`` and ``u_tie_high``, and the
+change moves the bit's connection from one tie of its pair to the other. The
+ties are not named ``spare_*``. On release 1.4's top before the data slew
+bound, moving bit 0 changed one net and five masks (Metal1, Via1, Metal2,
+Via2 and Metal3), with no cell added, removed, moved or resized (run
+metal-rehearsal-1, run record Metal revision rehearsal).
 
 Partition port budgets
 ----------------------
@@ -714,9 +850,10 @@ of every instance, in both modes. It judges setup at the slow corner and hold
 at the fast corner, because budget-C2 measured the margins there and no margin
 exists for the other corners. The typical corner, setup at fast and hold at
 slow are timed and shown, not judged, and a pin without its paths fails at
-every corner. On the J layouts (view-check-J) and on the ECO'd top
-(view-check-eco-1) every judged figure was within its margin and every pin had
-its paths in both sessions, 4,408 judged figures in each run. Note that
+every corner. On the J layouts (view-check-J), on the ECO'd top
+(view-check-eco-1) and on the final top of release 1.4 (view-check-14c) every
+judged figure was within its margin and every pin had its paths in both
+sessions, 4,408 judged figures in each run. Note that
 budget-C2's flat run counted the top's port delays from the mean over both
 levels (Port delay reference), so every path between a partition pin and a
 top port carried about 0.2 ns at slow and 0.03 ns at fast that was not in the
@@ -1004,18 +1141,12 @@ than the 0.75 ns that the margin keeps for a later change, and the falls at
 hold. The scan inputs' share is still far below the shift maximum of
 20.00 ns, but the credit outputs' share has used up its margin, because the
 top's slew repair buffered the route from ``u_part3`` with weak repeaters
-(Open items).
+(Partition budgets in the top's flow).
 
-The ECO'd top's shares were measured again on eco-signoff-1 and flat-eco-1,
-with the partition's part-signoff-J2 (run budget-eco-1,
-``runs/budget-table-eco.csv``). They fit every group's budgets in both modes
-wherever a budget and a timed path exist. The closest figure is still the
-credit outputs' setup share, 5.390 ns at ``u_part3/job_credit[2]`` against
-the maximum of 5.40 ns. At the setting inputs, where the ECO reconnected each
-partition's ``cfg_enable``, the top takes 4.159 ns of setup against 6.20 ns
-and leaves 0.376 ns of hold against the minimum of 0.20 ns (run record Scan
-port budgets by mode and the reset budget at the top, section The ECO'd top's
-shares).
+On release 1.3's ECO'd top the credit outputs' setup share was 5.390 ns,
+10 ps under the maximum (budget-eco-1). The top of release 1.4 holds the
+shares within the budgets through bounds in its flow, and its shares are
+given there (Partition budgets in the top's flow).
 
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
@@ -1126,7 +1257,9 @@ That gives 1.27 ns. The maximum is the budget's 5.20 ns less the same two
 terms, 5.03 ns. The top of the J layouts was built with the bounds, and in
 its final netlist (top-signoff-J) the path from the synchronizer to
 ``u_part0/rst_n`` holds 3 delay cells (``sg13g2_dlygate4sd*``). Its smallest
-share is 1.431 ns, at ``u_part1`` (budget-J), so the budget is met.
+share is 1.431 ns, at ``u_part1`` (budget-J), so the budget is met. On the
+final top of release 1.4 it is 1.422 ns, also at ``u_part1``
+(budget-share-14c).
 
 Partition budgets in the top's flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,14 +1298,38 @@ job link inputs   1.469 ns             0.256 ns
 ``scan_out``      --                   0.578 ns
 ================  ===================  ==================
 
-On the top of release 1.4 with the spare cells (top-budget-1, budget-share-1,
-``runs/budget-table-1.4.csv``) every group fits its budgets in both modes at
-all four instances. The credit outputs' setup share is 3.448 ns, against
-5.010 ns without the bounds, and the route from ``u_part3`` carries five
-repeaters (four sg13g2_inv_2 and an sg13g2_buf_2) in place of seven, six of
-them sg13g2_buf_1. The smallest hold margin is the antenna outputs' 0.068 ns
-(run record Scan port budgets by mode and the reset budget at the top,
-section Partition budgets in the top's flow).
+On the final top of release 1.4 (budget-share-14c, on part-signoff-14b,
+top-signoff-14c and flat-14c, ``runs/budget-table-1.4.csv``) every group fits
+its budgets in both modes at all four instances. The shares in ns, at the
+worst instance, are the same in both modes. The scan groups' shares are the
+shift's, where their budgets stand.
+
+================  ==============  ===================  ===================
+Group             Max / min       Setup share          Hold share
+================  ==============  ===================  ===================
+``ant_in_*``      5.55 / -0.15    4.998 (``u_part0``)  -0.061 (``u_part0``)
+``ant_out_*``     5.70 / -0.05    4.806 (``u_part2``)  0.052 (``u_part1``)
+job link inputs   6.40 / 0.10     5.131 (``u_part3``)  0.248 (``u_part0``)
+``job_credit``    5.40 / -0.10    3.664 (``u_part3``)  0.061 (``u_part0``)
+``cfg_*``         6.20 / 0.20     5.448 (``u_part3``)  0.326 (``u_part0``)
+``sts_*``         5.25 / -0.15    2.841 (``u_part3``)  0.131 (``u_part0``)
+``rst_n``         5.20 / 1.10     4.793 (``u_part3``)  1.422 (``u_part1``)
+``scan_in``       20.00 / 0.10    6.429 (``u_part3``)  0.326 (``u_part0``)
+``scan_out``      20.00 / 0.30    6.000 (``u_part2``)  0.823 (``u_part2``)
+================  ==============  ===================  ===================
+
+The credit outputs' setup share is 3.664 ns, 1.597 ns inside the 5.261 ns
+target, against 5.010 ns on the top built without the bounds
+(top-budget-0). The smallest setup margin is at ``rst_n`` (0.407 ns) and the
+smallest hold margin at the antenna inputs (0.089 ns). The antenna outputs,
+whose hold is not bounded, keep 0.102 ns. The setting inputs' setup share
+rose from 3.814 ns on the top before the data slew bound (top-budget-1) to
+5.448 ns and leaves 0.752 ns. ``make budget-bounds`` passes against this
+table. On the top before the slew bound the route from ``u_part3`` carried
+five repeaters (four sg13g2_inv_2 and an sg13g2_buf_2) in place of seven, six
+of them sg13g2_buf_1 (top-budget-1, run record Scan port budgets by mode and
+the reset budget at the top, section Partition budgets in the top's flow).
+The route of the final top was not listed.
 
 The figures follow the partition's layout. When you rebuild the partition,
 run its sign-off and a top, flat timing and ``make budget-share``, then set
@@ -1185,8 +1342,8 @@ own and flat timing on it, then:
 
 ::
 
-  make budget-share HPIC_TOP_RUN=build/signoff/top_budget_1 BUDGET_FLAT_DIR=build/flat_budget_1/final \
-    BUDGET_PART_RUN=part-budget BUDGET_TOP_RUN=top-budget-1 BUDGET_FLAT_RUN=flat-budget-1
+  make budget-share HPIC_TOP_RUN=build/signoff/top14c BUDGET_FLAT_DIR=build/flat/final \
+    BUDGET_PART_RUN=part-signoff-14b BUDGET_TOP_RUN=top-signoff-14c BUDGET_FLAT_RUN=flat-14c
 
 It copies ``runs/budget-table.csv``, fills the copy's ``after_`` columns,
 writes ``runs/budget-table-1.4.csv`` (``BUDGET_SHARE_TABLE``) and holds the
@@ -1212,6 +1369,8 @@ Rules for the surrounding logic
   ``pclk`` cycles. After a core reset, commit the settings and write the path
   tables again.
 * Tie ``scan_mode`` and ``scan_en`` low in mission mode.
+* Have the chip's software read ``REVISION`` before its first write of
+  ``CTRL`` (Revision register).
 
 What the block leaves to the chip
 ---------------------------------
@@ -1222,25 +1381,35 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The ECO'd top's DRC run (eco-decks-1) ran
-  the kit's main rules with each partition as a black box on the strength of
-  the partition's own passing run on the same layout (part-signoff-J2). The
-  kit's extra rules passed inside the partition in its sign-off run. At the
-  top they passed on the ECO'd top's GDS in a DRC run of their own
-  (top-drc-extra-eco, 862 rules, 0 markers, 61 minutes). Run the chip's deck
-  on the merged GDS, which holds the partitions.
+* Design rules of the merged chip. The partition's DRC, with the kit's main
+  and extra rules (862 rules), and its LVS passed in part-signoff-14b, with
+  the kit's memories as black boxes. The top's figures come from the release
+  run and the extra rules' own run, which had not ended when these notes were
+  written. DRC and LVS: release-1.4. The kit's extra rules at the top:
+  top-drc-extra-14. Run the chip's deck on the merged GDS, which holds the
+  partitions.
+
+  **Pending.** The results of release-1.4 (DRC and LVS of the top) and of
+  top-drc-extra-14 are to be entered here when those runs end.
 
 Open items
 ----------
 
-* On the handed-over ECO'd top the credit outputs' setup share is 5.390 ns
-  against the 5.40 ns maximum (budget-eco-1). The top of release 1.4 holds it
-  to 3.448 ns through the flow's partition budget bounds (Partition budgets
-  in the top's flow), but that top is not yet signed off.
+* The top of release 1.4 has no whole sign-off run yet. top-signoff-14c left
+  out DRC, LVS and the comparison of the committed views, its levels check
+  failed, and it counted no power of the partitions, so the subsystem's power
+  is still that of top-signoff-14b. The top's DRC and LVS (release-1.4) and
+  the kit's extra rules at the top (top-drc-extra-14) are pending.
 * The antenna outputs' hold share is not bounded in the top's flow. Each
   bounded group takes its largest own slack, so pins with less own slack are
   held tighter than their budget needs.
+* The metal revision rehearsal ran on the top before the data slew bound
+  and was not repeated on the final top.
 * Density was not checked at either level.
-* Across both levels the typical corner is timed and reported (flat-eco-1)
+* Across both levels the typical corner is timed and reported (flat-14c)
   but not judged, and its partition ports are not timed. No peak supply
   current was measured.
+* ``make integration-figures`` stops at the scan chains, because the scan
+  shift now ends its verdict line with the count of spare flops, which the
+  script does not read. The scan figures above were read from the shift logs
+  of spare-1.
