@@ -191,7 +191,7 @@ def scan_chains(path):
         raise Unreadable(f"{path} is missing; run make integration-figures")
     text = Path(path).read_text()
     lengths = [int(length) for length in re.findall(r"^scan: chain \d+: length (\d+), \d+ bits checked$", text, re.M)]
-    verdict = re.search(r"^SCAN PASS (\S+): (\d+) chains hold all (\d+) scan flops$", text, re.M)
+    verdict = re.search(r"^SCAN PASS (\S+): (\d+) chains hold all (\d+) scan flops(?:; \d+ spare flops stand on none)?$", text, re.M)
     if not verdict or len(lengths) != int(verdict.group(2)) or sum(lengths) != int(verdict.group(3)):
         raise Unreadable(f"{path} does not end in a passing scan shift with every chain's length")
     return verdict.group(1), lengths
