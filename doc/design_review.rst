@@ -348,8 +348,9 @@ the release 1.3 build (run release-1.3-b).
        spare flop, each on its own clock's tree and reset. The specification
        (Spare cells) lists what a metal-only change cannot do with the cells
        provided.
-     - a rehearsal of the ``CTRL[12]`` change on the routed top, with its
-       bench run; spare flops counted by clock in the floorplan check
+     - run spare-1: the floorplan check, which counts each group's flops by
+       clock and reset and fails on a ``pclk`` spare flop on the core reset.
+       No rehearsal of the ``CTRL[12]`` change was run (open)
    * - M2
      - The project's own scan checks count every ``sg13g2_sdfrbp_1`` as a
        scan flop, and the specification keeps the spare flops off the chains.
@@ -389,8 +390,9 @@ the release 1.3 build (run release-1.3-b).
        ``rst_n``, the top's core or APB reset synchronizer), so the reset is
        routed to the group in the base layers. The claim is dropped from the
        specification.
-     - the rehearsal of M1 with ``+test=reset_core`` and ``+test=reset_apb``
-       reading the new bit after each reset alone; the four-state simulation
+     - run spare-1: every layout stage's spare check, which fails on a flop
+       reset by another clock's reset (seen once on the crossings' reset).
+       No rehearsal with a new register and its resets was run (open)
    * - M4
      - Synthesis removes the tie of each revision pair that drives nothing.
        With the project's register policy, a probe of four bits kept the four
@@ -408,8 +410,9 @@ the release 1.3 build (run release-1.3-b).
      - run spare-1: the eight named ties and their adjacency in every layout
        stage's check and in the floorplan check of the placed and final top,
        which fails on a tie one site off its partner; the metal revision
-       rehearsal (runs metal-rehearsal-1 and metal_rehearsal_2): bit 0 moved
-       to its high tie on the final top in the metal layers alone, no cell
+       rehearsal (runs metal-rehearsal-1 and metal_rehearsal_2 on the first
+       top of the respin, metal_rehearsal_final on the final top): bit 0 moved
+       to its high tie in the metal layers alone, no cell
        added, removed, moved or resized, one net routed again, and
        ``REVISION`` read as 0x00001401 on the patched RTL and on the changed
        netlist. The frozen check reported the bit's load and ``rdata[0]``,
@@ -463,6 +466,6 @@ the release 1.3 build (run release-1.3-b).
        190 um divided by the square root of 2, 134 um, as stated.
      - none
      - None needed.
-     - the probes; run metal_rehearsal_2, whose equivalence and clock checks
-       passed on the final top with its 48 spare flops on the ``clk`` and
-       ``pclk`` trees
+     - the probes; runs metal_rehearsal_2 and metal_rehearsal_final, whose
+       equivalence and clock checks passed with the top's 48 spare flops on
+       the ``clk`` and ``pclk`` trees

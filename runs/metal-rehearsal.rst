@@ -11,8 +11,11 @@ its master and place. The rehearsal is not a release, so the interface's table
 of ``REVISION`` values is unchanged.
 
 Both levels were built with ``make final-part final-top THREADS=4`` at commit
-``bd2eca2``. The top's GDS (SHA-256 ``0011730b...``) and the partition's
-(``c15de736...``) are those of release 1.4.
+``bd2eca2`` (top GDS SHA-256 ``0011730b...``, partition ``c15de736...``). The
+partition is release 1.4's. The top is the first top of the respin, before its
+flow held the data pins to 0.75 ns of slew (``runs/respin-1.4.rst``). The
+figures below are from that top. The rehearsal was then run again on release
+1.4's final top (see On the final top).
 
 How the change is made
 ----------------------
@@ -234,3 +237,23 @@ Findings
 * The frozen table's exception for ``_22022_`` would also pass a change to
   its other input. The change stage's own check covers that case, because it
   fails on any cell other than the moved ties whose pins change nets.
+
+On the final top
+----------------
+
+The same targets were run on release 1.4's final top (GDS SHA-256
+``180401b7...``, commit ``9d4ba04``): ``make metal-rehearsal``, ``make
+metal-gds-compare``, ``make metal-bench`` and the sign-off command with the
+groups of metal_rehearsal_2 (run metal_rehearsal_final). All passed:
+
+::
+
+  gds_compare: only metal and via layers differ
+  PASS  frozen       12 of 12 items passed, 114 s
+  PASS  goals        11 of 11 items passed, 0 s
+  SIGNOFF PARTIAL hpic_top_metal_rehearsal (not signed off): 15 passed
+
+No cell was added, removed, moved or resized, one net was routed again, and
+the slack is that of the final top (+0.121 ns setup, +0.064 ns hold). DRC and
+LVS of the changed GDS were not run here either.
+
