@@ -28,19 +28,16 @@ view-check-14c      the top on the partition's views against flat       4,408 ju
 targets-14c         the targets that sign-off does not measure          5 of 5 checks passed
 budget-share-14c    the top's share of the partition's port budgets     every group fits in both modes
 spare-1             scan shift through both levels' final netlists      passed
-release-1.4         DRC and LVS of the top                              pending
-top-drc-extra-14    the kit's extra DRC rules at the top                pending
+release-1.4         whole sign-off of both levels from a clean          SIGNOFF PASS at both levels; top
+                    checkout                                            DRC (590 rules) and LVS clean
+top-drc-extra-14    the kit's extra DRC rules at the top                862 rules, 0 markers
 ==================  ==================================================  ==================================
 
-The levels check of top-signoff-14c failed because the build that it ran in
-held no sign-off run of the partition at the time. part-signoff-14b had
-judged the same partition GDS in another build. For the same reason
-top-signoff-14c counted no power of the partitions, so the subsystem's power
-below is that of top-signoff-14b, on the same RTL and partition before the
-top was rebuilt with its data slew bound. top-signoff-14c also left out the
-comparison of the committed views with those built from its layout. The
-views in ``views/hpic_top`` (commit ``20232a4``) are equal byte for byte to
-those built from the layout that it judged.
+The top's whole sign-off run is the release run (release-1.4), on the same
+layouts as top-signoff-14c. top-signoff-14c left out DRC, LVS and the
+comparison of the committed views, and its levels check failed because the
+build that it ran in held no sign-off run of the partition at the time, so it
+counted no power of the partitions. The release run counted them.
 
 Figures marked † change with the layouts and must be refreshed whenever
 either level is rebuilt. Figures that rest on the partition's abstract in
@@ -294,34 +291,31 @@ join them.
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           176.30 mW† (top-signoff-14b), of which
+Power, typical corner, workload run           177.46 mW† (release-1.4), of which
                                               34.74 mW† per partition
                                               (part-signoff-14b)
-Average current per rail                      146.9 mA† (176.30 mW at 1.2 V,
-                                              top-signoff-14b)
-Static drop, ``VDD``                          0.083%† top (estimate) + 0.558%†
+Average current per rail                      147.9 mA† (177.46 mW at 1.2 V,
+                                              release-1.4)
+Static drop, ``VDD``                          0.083%† top + 0.558%†
                                               partition = 0.641%†
-Static drop, ``VSS``                          0.073%† top (estimate) + 0.544%†
+Static drop, ``VSS``                          0.073%† top + 0.544%†
                                               partition = 0.617%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
 36 paths) without cell delays, so glitch power is left out, and no peak
-current was measured. It is the figure of top-signoff-14b, which counted each
-partition at the 34.74 mW of its own run. The final top of release 1.4 was
-built after that run with the data slew bound and has 5.9% more cell area
-(667,033 against 629,698 um2). top-signoff-14c gives 38.51 mW for the top's
-own cells and memories, but it counted no power of the partitions, so the
-subsystem's figure of the final top is still to be measured.
+current was measured. The release run counted each partition at the 34.74 mW
+of its own run. The top before its data slew bound gave 176.30 mW
+(top-signoff-14b).
 
 The static drop was computed with every TopMetal2 strap held at its ideal
 voltage, so it does not include any drop in your grid. The top's figures are
-those of top-signoff-14c. They are estimates, because that run counted no
-current of the partitions. top-signoff-14b, which counted it, gave 0.062% on
-``VDD`` and 0.069% on ``VSS`` for the top before the slew bound. The
+those of the release run, which counted the partitions' current, and equal
+those of top-signoff-14c. The top before the slew bound gave 0.062% on
+``VDD`` and 0.069% on ``VSS`` (top-signoff-14b). The
 specification limits the drop to 3% per rail, 1.5% for each level, counted
 from the TopMetal2 straps. The present layouts use 0.64%† of it on ``VDD``
-and 0.62%† on ``VSS`` (top-signoff-14c and part-signoff-14b), so a chip that
+and 0.62%† on ``VSS`` (release-1.4 and part-signoff-14b), so a chip that
 counts its own drop to the straps within the same 3% per rail has 2.36%† and
 2.38%† left. That share is not guaranteed, because each level may use up to
 its 1.5% when it is rebuilt.
@@ -1383,23 +1377,15 @@ What the block leaves to the chip
   each strap is held at its ideal voltage along its whole length.
 * Design rules of the merged chip. The partition's DRC, with the kit's main
   and extra rules (862 rules), and its LVS passed in part-signoff-14b, with
-  the kit's memories as black boxes. The top's figures come from the release
-  run and the extra rules' own run, which had not ended when these notes were
-  written. DRC and LVS: release-1.4. The kit's extra rules at the top:
-  top-drc-extra-14. Run the chip's deck on the merged GDS, which holds the
-  partitions.
-
-  **Pending.** The results of release-1.4 (DRC and LVS of the top) and of
-  top-drc-extra-14 are to be entered here when those runs end.
+  the kit's memories as black boxes. At the top, DRC with the kit's main
+  rules (590) and LVS passed in the release run (release-1.4), and the
+  extra rules (862) in a run of their own (top-drc-extra-14, 0 markers), each
+  with the partitions and the memories as black boxes. Run the chip's deck on
+  the merged GDS, which holds the partitions.
 
 Open items
 ----------
 
-* The top of release 1.4 has no whole sign-off run yet. top-signoff-14c left
-  out DRC, LVS and the comparison of the committed views, its levels check
-  failed, and it counted no power of the partitions, so the subsystem's power
-  is still that of top-signoff-14b. The top's DRC and LVS (release-1.4) and
-  the kit's extra rules at the top (top-drc-extra-14) are pending.
 * The antenna outputs' hold share is not bounded in the top's flow. Each
   bounded group takes its largest own slack, so pins with less own slack are
   held tighter than their budget needs.
