@@ -45,7 +45,9 @@ Sign-off figures of the partition (part-signoff-14b) and of the top's runs of
 every check but DRC and LVS, on the first top of the respin (top-signoff-14b)
 and on the final top with the slew bound (top-signoff-14c), against release
 1.3. Slack is in ns at the slow corner (setup) and the fast corner (hold), in
-``func``. The top's power includes the four partitions.
+``func``. The top's power includes the four partitions; the final top's is
+that of the release run (release-1.4), since top-signoff-14c counted no
+partition.
 
 =========================  ==========  ==========  ==========  ==========  ==========
 Figure                     Partition,  Partition,  Top,        Top,        Top,
@@ -53,7 +55,7 @@ Figure                     Partition,  Partition,  Top,        Top,        Top,
 =========================  ==========  ==========  ==========  ==========  ==========
 Setup slack                +0.881      +0.951      +0.183      +0.321      +0.121
 Hold slack                 +0.055      +0.070      +0.077      +0.077      +0.064
-Power (mW, workload)       34.19       34.74       173.96      176.30      @POWER@
+Power (mW, workload)       34.19       34.74       173.96      176.30      177.46
 Clock power, own (mW)      --          4.59        8.42        8.53        8.67
 Cells at synthesis         24,311      24,311      23,489      23,439      23,439
 Cells placed, spares in    30,000      30,697      32,373      33,960      35,714
@@ -129,4 +131,7 @@ Failed and unchecked
   +0.084 ns in the first build with spare cells (top-signoff-spare-a,
   ``runs/spare-cells.rst``), +0.321 ns with the budget bounds and +0.121 ns
   with the slew bound as well.
-* The top's DRC and LVS are judged in the release run only.
+* The top's DRC and LVS were judged in the release run only (release-1.4,
+  590 rules, clean), and the kit's extra rules in a run of their own on the
+  same GDS (top-drc-extra-14, 862 rules, 0 markers, 65 minutes, with the
+  release run going on beside it).
