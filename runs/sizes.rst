@@ -39,15 +39,17 @@ reads the synthesized netlist. The revision register's eight ties are logic of
 the function and count with the top's synthesized cells (23,439 at commit
 ``5ec69ea``). The table counts the spare cells apart in the layouts of commit
 ``5ec69ea``, built with ``make final-part final-top``. The routed counts are
-those that the flow's final stage reports.
+those that the flow's final stage reports, the top's from release 1.4's final
+top (commit ``e8572d0``, 35,714 cells), whose flow holds the data pins to
+0.75 ns of slew and which has the same spare cells in the same places.
 
 ===============================  ======  ======  =====  ==========  =======  ==============
 Level                            Groups  Cells   Flops  Area (um2)  Routed   Routed without
                                                                     cells    spare cells
 ===============================  ======  ======  =====  ==========  =======  ==============
 Partition                        34      646     68     10,611      30,697   30,051
-Top's own logic                  91      1,595   48     19,160      34,359   32,764
-In all, four partitions and top  227     4,179   320    61,603      157,147  152,968
+Top's own logic                  91      1,595   48     19,160      35,714   34,119
+In all, four partitions and top  227     4,179   320    61,603      158,502  154,323
 ===============================  ======  ======  =====  ==========  =======  ==============
 
 The spare cells take 1.7% of the partition's standard-cell area and 3.0% of
