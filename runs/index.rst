@@ -174,6 +174,7 @@ clock-slew-14c                  both       clock slew    --         --         -
 budget-share-14c                both       budget table  --         --         --         --        --     --           `Release 1.4 respin <respin-1.4.rst>`_
 metal_rehearsal_final           hpic_top   sign-off      +0.121     0          +0.064     --        n/r    667,033      `Metal revision rehearsal <metal-rehearsal.rst>`_
 top-drc-extra-14                hpic_top   DRC, extra    --         --         --         --        0      --           `Release 1.4 respin <respin-1.4.rst>`_
+release-1.4                     both       release       +0.121     0          +0.064     0         0      667,033      `Sign-off runs, Release 1.4 <signoff-runs.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -713,3 +713,74 @@ registers were moved beside their clock leaves. They were written again and
 committed in ``189a077``. The ECO's runs before the release (eco-signoff-1,
 eco-decks-1) are in the run record "Release 1.3 ECO".
 
+Release 1.4, an all-layer respin
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``e8572d0``, beside the folder of the locked limits, with an empty build
+folder and an empty home (run release-1.4), on 15 cores, while the kit's
+extra rules ran at the top in a run of their own (top-drc-extra-14). It
+rebuilt both levels to the GDS of the working build (top SHA-256
+``180401b7...``, partition ``c15de736...``) and signed off both, their
+figures within 2% of ``runs/signoff.csv`` (``record`` 20 of 20 at each
+level; the top's recorded power was top-signoff-14b's 176.30 mW, and the run
+measured 177.46 mW)::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hpic_top: 32 passed; not applicable: frozen, faults
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops; 68 spare flops stand on none
+  SCAN PASS hpic_top: 10 chains hold all 26868 scan flops; 320 spare flops stand on none
+  flat timing PASS
+  targets_check insertion: PASS
+  targets_check clock_tree: PASS
+  targets_check channels: PASS
+  targets_check ir_share: PASS
+  targets_check utilization: PASS
+  antenna_strict: 31 rules read, 0 markers
+  antenna_strict: PASS hpic_top: no antenna marker
+  BENCH PASS
+  liberty_check: PASS: 6 of 6 views within tolerance
+  scan_func_check: PASS with scan_en low, scan_in[0], scan_in[1] reach only the scan data pins of 2 flop(s), which then load D
+  scan_func_check: PASS with scan_en low, u_part0/scan_out[0], u_part0/scan_out[1], u_part1/scan_out[0], u_part1/scan_out[1], u_part2/scan_out[0], u_part2/scan_out[1], u_part3/scan_out[0], u_part3/scan_out[1] reach only 8 scan output(s) of the design, 0 scan input(s) of hpic_part, which its own run of this check covers, and the scan data pins of 0 flop(s), which then load D
+  clock_slew: PASS, 18 of 18 sessions passed
+  view_check: PASS 4408 figures within the margin and 8816 shown unjudged, results in build/view_check/comparison.tsv
+
+``make signoff`` ended with exit status 0 after 129 minutes (7,745 s). Its
+step times, from ``build/signoff_times.txt``, were longer than when the
+machine was quiet, since the extra rules, a rehearsal of the metal change and
+the integration checks of the working build ran beside it:
+
+============================  =========
+Step                          Time (s)
+============================  =========
+layouts                             914
+views                                46
+sign-off of hpic_part               346
+sign-off of hpic_top              3,854
+four-state run                        0
+scan shift of hpic_part               2
+scan shift of hpic_top               12
+flat timing                         268
+target checks                         2
+strict antennas                   1,123
+frame wrap                           83
+Liberty check                       485
+functional scan exceptions            2
+clock slew                           74
+view check                          534
+total                             7,745
+============================  =========
+
+Three earlier release runs of 1.4 were stopped: at ``bd2eca2`` after a minute,
+because ``runs/signoff.csv`` still held release 1.3's figures; at ``8ea8a00``
+after five minutes, because the target check could not read the partition's
+settings; and at ``f894866`` in the top's sign-off, because the Liberty check
+had failed on the same layout in the working build (``runs/respin-1.4.rst``).
+
+The kit's extra rules passed at the top in top-drc-extra-14: 862 rules, 0
+markers, 3,894 s, on the same GDS (a scratch copy of ``signoff/hpic_top.toml``
+with ``extra_rules = true``, ``signoff run -j 6 ... --only drc``), with the
+partitions and the memories as black boxes and density not checked.
