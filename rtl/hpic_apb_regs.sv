@@ -61,8 +61,6 @@ module hpic_apb_regs (
   localparam logic [9:0] ADDR_PT_DATA_HI = 10'h082;
   localparam logic [4:0] ADDR_USER_BLOCK = 5'h02;
 
-  localparam int LEAD_MIN_LOWEST = 2;
-
   // release of the base layers, major and minor number
   localparam logic [7:0] BASE_RELEASE = 8'h14;
 
@@ -141,7 +139,7 @@ module hpic_apb_regs (
 
   assign settings_pending = waiting & op_settings;
   assign lead_invalid = apb_pwdata[13:8] > 6'(hpic_pkg::LEAD_MAX_LIMIT)
-                      || apb_pwdata[5:0] < 6'(LEAD_MIN_LOWEST)
+                      || apb_pwdata[5:0] < 6'(hpic_pkg::LEAD_MIN_LOWEST)
                       || apb_pwdata[5:0] >= apb_pwdata[13:8];
   assign settings_write = write & (hit_ctrl | hit_lead | hit_user);
   assign settings_refused = settings_write & hit_lead & lead_invalid;

@@ -8,7 +8,6 @@ module hpic_path_list
 
   // list build from the next table
   input  logic       build_start,
-  input  logic [5:0] lead_max,
   input  logic       build_valid,
   input  logic [6:0] build_path,
   input  logic [2:0] build_user,
@@ -48,7 +47,6 @@ module hpic_path_list
   logic [USERS-1:0][5:0] pending_user_count;
   logic [USERS-1:0][5:0] pending_user_start;
   logic [7:0] excluded_count;
-  logic [8:0] delay_limit;
   logic       too_late;
   logic       list_full;
   logic       keep;
@@ -56,7 +54,7 @@ module hpic_path_list
   entry_t     selected;
 
   // Classify the candidate
-  assign too_late = build_delay >= delay_limit;
+  assign too_late = build_delay >= 9'(DELAY_LIMIT);
   assign list_full = pending_count == 6'(MAX_PATHS);
   assign keep = build_valid && !too_late && !list_full;
 
@@ -67,7 +65,6 @@ module hpic_path_list
   // Build bookkeeping
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_limit <= '0;
       pending_count <= '0;
       pending_mask <= '0;
       pending_user_count <= '0;
@@ -76,7 +73,6 @@ module hpic_path_list
       sts_excluded <= '0;
     end else begin
       if (build_start) begin
-        delay_limit <= 9'(ALIAS_LIMIT - 4) - 9'(lead_max);
         pending_count <= '0;
         pending_mask <= '0;
         pending_user_count <= '0;

@@ -27,10 +27,15 @@ package hpic_pkg;
   localparam int WINDOW_CHIPS = 8;
 
   // lead limits in chips
+  localparam int LEAD_MIN_LOWEST = 7;
   localparam int LEAD_MIN_DEFAULT = 8;
   localparam int LEAD_MAX_DEFAULT = 48;
   localparam int LEAD_MAX_LIMIT = 56;
   localparam int ALIAS_LIMIT = 508;
+
+  // Leave out every path that could alias at the largest lead, so that a later L_max raise
+  // needs no list build
+  localparam int DELAY_LIMIT = ALIAS_LIMIT - 4 - LEAD_MAX_LIMIT;
 
   // scan chains
   localparam int PART_CHAINS = 2;

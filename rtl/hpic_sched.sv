@@ -505,7 +505,6 @@ module hpic_sched
     .clk          (clk),
     .rst_n        (rst_n),
     .build_start  (build_start),
-    .lead_max     (lead_max),
     .build_valid  (build_valid),
     .build_path   (build_path),
     .build_user   (build_user),
