@@ -5,7 +5,6 @@ module hpic_apb (
   input  logic                                       apb_rst_n,
   input  logic                                       clk,
   input  logic                                       core_rst_n,
-  input  logic                                       scan_mode,
 
   // APB slave
   input  logic                                       apb_psel,
@@ -58,11 +57,8 @@ module hpic_apb (
   input  logic [3:0]                                 sts_sync
 );
 
-  logic                                       core_alive;
-  logic                                       apb_alive;
+  logic                                       core_running;
   logic                                       core_in_reset;
-  logic                                       pclk_crossing_rst_n;
-  logic                                       clk_crossing_rst_n;
 
   logic                                       access_start;
   logic                                       access_busy;
@@ -95,25 +91,16 @@ module hpic_apb (
   logic                                       table_idle;
   logic                                       aligned;
 
-  // carry each reset into the other domain
-  hpic_reset_sync u_core_alive_sync (
-    .clk        (pclk),
-    .rst_n      (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (core_alive)
+  // Carry the core reset into pclk as a level. Neither reset clears this synchronizer, because an APB
+  // reset must not make the register block drop its half of a handshake that the core may still answer.
+  hpic_sync u_core_state_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_running)
   );
 
-  hpic_reset_sync u_apb_alive_sync (
-    .clk        (clk),
-    .rst_n      (apb_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (apb_alive)
-  );
-
-  // reset both halves of every crossing by either reset
-  assign core_in_reset = ~core_alive;
-  assign pclk_crossing_rst_n = apb_rst_n & core_alive;
-  assign clk_crossing_rst_n = core_rst_n & apb_alive;
+  assign core_in_reset = ~core_running;
 
   hpic_apb_regs u_regs (
     .pclk          (pclk),
@@ -153,26 +140,38 @@ module hpic_apb (
     .aligned       (aligned)
   );
 
-  // core accesses from pclk to clk
-  hpic_cdc_handshake u_access_crossing (
+  // Cross core accesses from pclk to clk. The pclk half is cleared while the core is in reset, and its
+  // acknowledge synchronizer is one stage longer than the core state's, so that an acknowledge undone by a
+  // core reset is never seen before the reset itself.
+  hpic_cdc_handshake #(
+    .SRC_STAGES(3),
+    .DST_STAGES(2)
+  ) u_access_crossing (
     .src_clk     (pclk),
-    .src_rst_n   (pclk_crossing_rst_n),
+    .src_rst_n   (1'b1),
+    .src_clear   (core_in_reset),
     .src_start   (access_start),
     .src_busy    (access_busy),
     .dst_clk     (clk),
-    .dst_rst_n   (clk_crossing_rst_n),
+    .dst_rst_n   (core_rst_n),
+    .dst_clear   (1'b0),
     .dst_pending (access_pending),
     .dst_ack     (access_ack)
   );
 
-  // interrupt events from clk to pclk
-  hpic_cdc_handshake u_event_crossing (
+  // Cross interrupt events from clk to pclk, with the pclk half cleared as above
+  hpic_cdc_handshake #(
+    .SRC_STAGES(2),
+    .DST_STAGES(3)
+  ) u_event_crossing (
     .src_clk     (clk),
-    .src_rst_n   (clk_crossing_rst_n),
+    .src_rst_n   (core_rst_n),
+    .src_clear   (1'b0),
     .src_start   (event_start),
     .src_busy    (event_busy),
     .dst_clk     (pclk),
-    .dst_rst_n   (pclk_crossing_rst_n),
+    .dst_rst_n   (1'b1),
+    .dst_clear   (core_in_reset),
     .dst_pending (event_pending),
     .dst_ack     (event_ack)
   );
@@ -182,7 +181,7 @@ module hpic_apb (
   // host never sees an idle table between a core reset and the start of the table clear.
   hpic_sync u_table_idle_sync (
     .clk   (pclk),
-    .rst_n (pclk_crossing_rst_n),
+    .rst_n (apb_rst_n),
     .d     (~pt_busy),
     .q     (table_idle)
   );
@@ -191,7 +190,7 @@ module hpic_apb (
 
   hpic_sync u_aligned_sync (
     .clk   (pclk),
-    .rst_n (pclk_crossing_rst_n),
+    .rst_n (apb_rst_n),
     .d     (tg_aligned),
     .q     (aligned)
   );
@@ -199,7 +198,6 @@ module hpic_apb (
   hpic_core_regs u_core (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .crossing_rst_n (clk_crossing_rst_n),
     .access_pending (access_pending),
     .access_ack     (access_ack),
     .op_settings    (op_settings),

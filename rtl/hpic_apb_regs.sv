@@ -100,6 +100,8 @@ module hpic_apb_regs (
   logic         settings_refused;
   logic         core_access;
   logic         access_done;
+  logic         settings_free;
+  logic         snapshot_void;
   logic [31:0]  read_value;
   logic [3:0]   metal_revision;
   logic [31:0]  user_value;
@@ -132,8 +134,9 @@ module hpic_apb_regs (
   assign hit_pt_data_lo = word == ADDR_PT_DATA_LO;
   assign hit_pt_data_hi = word == ADDR_PT_DATA_HI;
 
-  // take a transfer in its setup phase, or in its access phase when the setup fell into reset
-  assign accept = apb_psel & ~ready & ~waiting;
+  // Take a transfer in its setup phase, or in its access phase when the setup fell into reset or met an
+  // access that an APB reset left in flight. Such an access still holds the settings that the core reads.
+  assign accept = apb_psel & ~ready & ~waiting & (~access_busy | core_in_reset);
   assign write = accept & apb_pwrite;
   assign read = accept & ~apb_pwrite;
 
@@ -146,17 +149,22 @@ module hpic_apb_regs (
 
   assign core_access = (write & hit_cmd & (|apb_pwdata[2:0])) | (write & hit_pt_data_hi) | (read & hit_pt_data_lo);
   assign access_start = core_access & ~core_in_reset;
-  // a core reset clears the crossing too, so busy falls and the flag gives the error
-  assign access_done = waiting & ~access_busy;
+  assign access_done = waiting & (core_in_reset | ~access_busy);
+
+  // Return the settings and the table word to their defaults only once no access holds them, because the
+  // core may be loading them when the APB reset begins
+  assign settings_free = ~access_busy | core_in_reset;
 
   // write settings, which the stalled bus holds during a commit
-  always_ff @(posedge pclk or negedge rst_n) begin
+  always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      set_enable <= 1'b0;
-      set_scale <= '0;
-      set_antenna <= 4'hF;
-      set_lead_min <= 6'(hpic_pkg::LEAD_MIN_DEFAULT);
-      set_lead_max <= 6'(hpic_pkg::LEAD_MAX_DEFAULT);
+      if (settings_free) begin
+        set_enable <= 1'b0;
+        set_scale <= '0;
+        set_antenna <= 4'hF;
+        set_lead_min <= 6'(hpic_pkg::LEAD_MIN_DEFAULT);
+        set_lead_max <= 6'(hpic_pkg::LEAD_MAX_DEFAULT);
+      end
     end else if (settings_write && !settings_refused) begin
       if (hit_ctrl) begin
         set_enable <= apb_pwdata[0];
@@ -171,9 +179,11 @@ module hpic_apb_regs (
   end
 
   for (genvar index = 0; index < hpic_pkg::USERS; index++) begin : g_user
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge pclk) begin
       if (!rst_n) begin
-        set_user[index] <= '0;
+        if (settings_free) begin
+          set_user[index] <= '0;
+        end
       end else if (settings_write && !settings_refused && hit_user && user == index) begin
         case (field)
           FIELD_CODE: begin
@@ -197,11 +207,13 @@ module hpic_apb_regs (
   end
 
   // latch the table word, high half also from a table read
-  always_ff @(posedge pclk or negedge rst_n) begin
+  always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      table_addr <= '0;
-      table_low <= '0;
-      table_high <= '0;
+      if (settings_free) begin
+        table_addr <= '0;
+        table_low <= '0;
+        table_high <= '0;
+      end
     end else begin
       if (write && hit_pt_addr) begin
         table_addr <= apb_pwdata[7:0];
@@ -227,8 +239,24 @@ module hpic_apb_regs (
     .revision(metal_revision)
   );
 
+  // Void the snapshots from a core reset until the next snapshot, because the core's copies keep their
+  // values through the reset
+  always_ff @(posedge pclk) begin
+    if (core_in_reset) begin
+      snapshot_void <= 1'b1;
+    end else if (access_done && op_snapshot) begin
+      snapshot_void <= 1'b0;
+    end
+  end
+
   // pad the snapshot view to a power of two
-  assign count_view = {96'd0, snapshot};
+  always_comb begin
+    count_view = {96'd0, snapshot};
+    if (snapshot_void) begin
+      count_view = '0;
+      count_view[10] = 32'h0000007F;
+    end
+  end
 
   // select the user field
   always_comb begin
@@ -323,14 +351,8 @@ module hpic_apb_regs (
   assign apb_prdata = rdata;
 
   // hold the operation for the core side
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_settings <= 1'b0;
-      op_commit <= 1'b0;
-      op_snapshot <= 1'b0;
-      op_write <= 1'b0;
-      op_read <= 1'b0;
-    end else if (access_start) begin
+  always_ff @(posedge pclk) begin
+    if (access_start) begin
       op_settings <= hit_cmd & apb_pwdata[0];
       op_commit <= hit_cmd & apb_pwdata[1];
       op_snapshot <= hit_cmd & apb_pwdata[2];
@@ -340,8 +362,8 @@ module hpic_apb_regs (
   end
 
   // take events, clear on write of one
-  assign event_ack = event_pending;
-  assign irq_set = event_pending ? event_sent : 6'd0;
+  assign event_ack = event_pending & ~core_in_reset;
+  assign irq_set = event_ack ? event_sent : 6'd0;
   assign irq_clear = (write && hit_irq_status) ? apb_pwdata[5:0] : 6'd0;
 
   always_ff @(posedge pclk or negedge rst_n) begin

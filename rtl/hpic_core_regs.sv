@@ -3,7 +3,6 @@
 module hpic_core_regs (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic                                       crossing_rst_n,
 
   // core access crossing, destination side
   input  logic                                       access_pending,
@@ -125,24 +124,31 @@ module hpic_core_regs (
   assign snapshot_take = access_start & op_snapshot;
 
   // pulse the table request, then wait for its answer
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       table_request <= 1'b0;
       pt_wr_req <= 1'b0;
       pt_rd_req <= 1'b0;
       pt_commit_req <= 1'b0;
-      answer_err <= 1'b0;
     end else begin
       pt_wr_req <= access_start & op_write;
       pt_rd_req <= access_start & op_read;
       pt_commit_req <= access_start & op_commit;
       if (access_start) begin
         table_request <= op_write | op_read | op_commit;
-        answer_err <= 1'b0;
       end else if (table_answer) begin
         table_request <= 1'b0;
-        answer_err <= op_commit ? pt_commit_err : pt_err;
       end
+    end
+  end
+
+  // Keep the answer out of the core reset, because the register block may be taking it when the reset
+  // begins
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      answer_err <= 1'b0;
+    end else if (table_answer) begin
+      answer_err <= op_commit ? pt_commit_err : pt_err;
     end
   end
 
@@ -267,23 +273,10 @@ module hpic_core_regs (
     end
   end
 
-  // copy the counters on a snapshot request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_late_step <= '0;
-      snap_late_user <= '0;
-      snap_late_word <= '0;
-      snap_early_word <= '0;
-      snap_excluded <= '0;
-      snap_list <= '0;
-      snap_sat <= '0;
-      snap_sync <= '0;
-      snap_realign <= '0;
-      snap_rtt <= '0;
-      snap_lead_min <= LEAD_NONE;
-      snap_jobs <= '0;
-      snap_busy <= '0;
-    end else if (snapshot_take) begin
+  // Copy the counters on a snapshot request. The copies take no reset, because the register block reads
+  // them at any time, and it voids them itself from a core reset until the next snapshot.
+  always_ff @(posedge clk) begin
+    if (snapshot_take) begin
       snap_late_step <= count_late_step;
       snap_late_user <= count_late_user;
       snap_late_word <= count_late_word;
@@ -325,15 +318,20 @@ module hpic_core_regs (
   // send pending events whenever the crossing is free
   assign event_start = (|event_pending) & ~event_busy;
 
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_pending <= '0;
-      event_sent <= '0;
     end else if (event_start) begin
       event_pending <= events;
-      event_sent <= event_pending;
     end else begin
       event_pending <= event_pending | events;
+    end
+  end
+
+  // hold the sent events for the register block, out of the core reset like the answer
+  always_ff @(posedge clk) begin
+    if (event_start) begin
+      event_sent <= event_pending;
     end
   end
 

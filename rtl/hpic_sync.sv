@@ -1,7 +1,8 @@
-// Two-flop synchronizer
+// Flip-flop synchronizer
 
 module hpic_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,7 +10,7 @@ module hpic_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage;
+  logic [STAGES-2:0][WIDTH-1:0] stage;
 
   // sample and resolve
   always_ff @(posedge clk or negedge rst_n) begin
@@ -17,8 +18,11 @@ module hpic_sync #(
       stage <= '0;
       q <= '0;
     end else begin
-      stage <= d;
-      q <= stage;
+      stage[0] <= d;
+      for (int index = 1; index < STAGES - 1; index++) begin
+        stage[index] <= stage[index - 1];
+      end
+      q <= stage[STAGES - 2];
     end
   end
 

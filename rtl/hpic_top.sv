@@ -223,7 +223,6 @@ module hpic_top
     .apb_rst_n      (apb_rst_n),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
-    .scan_mode      (scan_mode),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
