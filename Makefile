@@ -533,7 +533,7 @@ metal-gds-compare-bad: metal-rehearsal
 	@echo "metal-gds-compare-bad: the Activ box and the added tie were found"
 
 # The bench's revision test on the patched RTL and on the changed layout's
-# netlist, which must read REVISION = 0x00001401. The patched bench must fail
+# netlist, which must read REVISION = 0x00001501. The patched bench must fail
 # on the release RTL and on the release top's netlist.
 METAL_BENCH_DIR := build/metal_rehearsal/bench
 METAL_BENCH_TB = $(addprefix $(METAL_SRC)/,tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv)
@@ -561,17 +561,17 @@ metal-bench: metal-rehearsal
 	@status=0; for run in patched_rtl changed_netlist; do \
 	  $(call metal_bench_passed,$$run) || { echo "metal-bench: FAIL on the $$run"; status=1; }; \
 	done; exit $$status
-	@echo "metal-bench: the patched RTL and the changed netlist read REVISION as 0x00001401"
+	@echo "metal-bench: the patched RTL and the changed netlist read REVISION as 0x00001501"
 
 metal-bench-bad: metal-sources final-top
 	$(call metal_bench,release_rtl,$(SRAM_MODEL_FILES) $(RTL) $(sort $(wildcard tb/cells/*.sv)) $(METAL_BENCH_TB))
 	$(call metal_bench,release_netlist,$(METAL_GATE_MODELS) $(TOP_FINAL).v $(METAL_BENCH_TB))
 	@status=0; for run in release_rtl release_netlist; do \
 	  if $(call metal_bench_passed,$$run); then echo "metal-bench-bad: the $$run passed"; status=1; \
-	  elif ! grep -qF 'gave 0x00001400, expected 0x00001401' $(METAL_BENCH_DIR)/$$run/revision.log; then \
-	    echo "metal-bench-bad: the $$run failed without reading 0x00001400"; status=1; fi; \
+	  elif ! grep -qF 'gave 0x00001500, expected 0x00001501' $(METAL_BENCH_DIR)/$$run/revision.log; then \
+	    echo "metal-bench-bad: the $$run failed without reading 0x00001500"; status=1; fi; \
 	done; exit $$status
-	@echo "metal-bench-bad: the release RTL and netlist read 0x00001400 and failed"
+	@echo "metal-bench-bad: the release RTL and netlist read 0x00001500 and failed"
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command on each, then the
 # project's own checks on the layouts that are handed over. A release gives

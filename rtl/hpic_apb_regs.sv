@@ -62,7 +62,7 @@ module hpic_apb_regs (
   localparam logic [4:0] ADDR_USER_BLOCK = 5'h02;
 
   // release of the base layers, major and minor number
-  localparam logic [7:0] BASE_RELEASE = 8'h14;
+  localparam logic [7:0] BASE_RELEASE = 8'h15;
 
   localparam logic [1:0] FIELD_CODE = 2'd0;
   localparam logic [1:0] FIELD_TIMING = 2'd1;

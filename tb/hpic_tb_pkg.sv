@@ -85,8 +85,8 @@ package hpic_tb_pkg;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0F00;
   localparam logic [31:0] LEAD_DEFAULT = 32'h0000_3008;
 
-  // release 1.4, metal revision 0
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1400;
+  // release 1.5, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1500;
 
   // CTRL bits that read back
   localparam logic [31:0] CTRL_FIELDS = 32'h0000_0FF1;
