@@ -217,11 +217,9 @@ set core_side_crossings [get_cells {
   u_apb.u_access_crossing.u_request_sync.stage*
   u_apb.u_access_crossing.acknowledge*
   u_apb.u_event_crossing.u_acknowledge_sync.stage*
-  u_apb.u_apb_alive_sync.u_sync.*
   u_apb.u_core.*
 }]
-# Bound the request and acknowledge synchronizers, the APB reset carried into clk, the access acknowledge toggle
-# and the access and settings data, which the clk side reads only on a synchronized request, to one core clock period. The two clocks are
+# Bound the request and acknowledge synchronizers, the access acknowledge toggle and the access and settings data, which the clk side reads only on a synchronized request, to one core clock period. The two clocks are
 # unrelated, and the held data is stable for at least two clk cycles before it is loaded.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to $core_side_crossings
 # Remove the hold checks on the same paths, because their first stages resolve or ignore a late change.
@@ -233,7 +231,7 @@ set apb_side_crossings [get_cells {
   u_apb.u_event_crossing.u_request_sync.stage*
   u_apb.u_table_idle_sync.stage*
   u_apb.u_aligned_sync.stage*
-  u_apb.u_core_alive_sync.u_sync.*
+  u_apb.u_core_state_sync.stage*
   u_apb.u_regs.*
 }]
 # Bound the acknowledge, event and status synchronizers, the core reset carried into pclk, and the answer,
