@@ -158,9 +158,9 @@ reason = "scan_mode holds both reset synchronizer outputs inactive during the sh
 # each synchronized reset carried into the other domain
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.u_sync.q*", "u_apb_reset_sync.u_sync.q*"]
+from = ["u_core_reset_sync.u_sync.q*"]
 modes = ["func"]
-reason = "the core reset reaches pclk only through u_apb.u_core_alive_sync and the APB reset reaches clk only through u_apb.u_apb_alive_sync, which release them in the receiving domain"
+reason = "the core reset reaches pclk only as the input of u_apb.u_core_state_sync, a two-flop synchronizer that no reset clears, and the APB reset reaches no clk flop, because each handshake half is reset by its own domain only"
 
 # request and acknowledge toggles, status levels
 [[crossing]]
@@ -191,7 +191,7 @@ reason = "the access operation, settings and table word are held in pclk until u
 [[crossing]]
 scheme = "other"
 from = ["u_apb.u_core.snap_*"]
-reason = "the snapshot registers change only inside a snapshot access, while the APB bus is stalled, and are read by later APB accesses; the host cannot read them while they change"
+reason = "the snapshot registers take no reset and change only inside a snapshot access, while the APB bus is stalled, and are read by later APB accesses; from a core reset until the next snapshot the register block reads them as their defaults"
 
 # inputs that the specification leaves unused
 [[allow]]
