@@ -39,8 +39,9 @@ Port                          Dir     Width  Meaning
 Antenna streams
 ---------------
 
-Each antenna presents one sample per 15 cycles of ``clk`` (two per chip); the
-design requires at least 8 cycles between samples. The four antennas are aligned
+Each antenna presents one sample per 15 cycles of ``clk`` (two per chip) on
+average. Samples must be at least 8 cycles apart, and each must lie within 30
+cycles of a fixed grid of one sample every 15 cycles. The four antennas are aligned
 and present their samples in the same cycle. The cleaned sample of an input
 appears on ``dm_antK_*`` exactly 2 cycles after the input's valid cycle,
 ``dm_antK_sync`` equal to the input's ``fe_antK_sync``. The value is
@@ -83,12 +84,15 @@ others   ignored
 =======  =================================================
 
 Let ``W`` be the block that the regenerator writes next (or is writing) and
-``delta = (block - W) mod 150``. A word with ``delta`` of 0 or 1 is stored for
+``delta = (block - W) mod 150``. A word with ``delta`` of 1, or of 0 while the
+regenerator has not yet written its user's part of block ``W``, is stored for
 its user and block. A second word for the same user and block replaces the
 first. A word with ``delta`` from 2 to 74 is discarded and counted in
-``CNT_EARLY_WORD``, and one with ``delta`` from 75 to 149 is discarded and
-counted in ``CNT_LATE_WORD``, because its block is already written. Words of
-different users are independent, so the order between users is free.
+``CNT_EARLY_WORD``. A ``delta``-0 word for a user already written, and one with
+``delta`` from 75 to 149, is discarded and counted in ``CNT_LATE_WORD``. A word
+accepted before the first frame sync after a core reset is discarded and may
+count in ``CNT_EARLY_WORD`` or ``CNT_LATE_WORD``. Words of different users are
+independent, so the order between users is free.
 
 The regenerator writes block ``B`` while the scheduler works on block ``B-1``,
 starting after its step 1. Send the bits of block ``B`` after the antenna
@@ -139,10 +143,11 @@ Requests that meet                     Outcome
 =====================================  ===================================================================
 Lanes updating one buffer word         Order is free: the adders wrap, so the word is the two's
                                        complement sum of all updates in any order.
-Readout and update on one word         The readout has priority. An update for sample ``w`` is issued at
-                                       least ``L_min`` chips before sample ``w``, so it always lands before
-                                       the readout reads ``w``; the readout of ``w`` then clears the word
-                                       for the next lap.
+Readout and update on one word         The readout has priority. Every update of a step that is not dropped
+                                       lands before the readout reads its word, for every ``LEAD`` that the
+                                       register accepts and every sample timing that the antenna streams
+                                       allow (Hyacinth-PIC specification, Sizes and margins); the readout
+                                       of ``w`` then clears the word for the next lap.
 Lanes on one bank                      Round robin between lanes, starting after the lane served last.
                                        No effect on the result. No output waits more than three cycles,
                                        so no lane is held back (Hyacinth-PIC specification, Step timing).
@@ -151,38 +156,47 @@ scheduler read of a path table         the current one, so they never meet. From
                                        after the swap is finished, table writes end with PSLVERR.
 Table commit and slot boundary         The swap happens at the first slot-start step after the list of
                                        the committed table is complete (the list takes at most 2,048
-                                       cycles). A commit closer than that to a slot start swaps at the
-                                       next one. Steps are counted in the scheduler, which runs up to
+                                       cycles). A commit less than 2,048 cycles before a slot-start step
+                                       swaps at that step or at the next one. Steps are counted in the scheduler, which runs up to
                                        ``L_max`` chips ahead of the antenna samples.
 Decoder word for a written block       Discarded and counted as late, ``dec_ready`` stays high.
 Decoder word two or more blocks ahead  Discarded and counted as early.
-Settings commit and the datapath       Gains, codes, frame-start blocks and enables are latched by the
-                                       regenerator at the start of each block; a commit in the middle of
-                                       block ``m`` applies from block ``m+2``. ``CTRL`` and ``LEAD`` apply
-                                       within a few cycles of the commit.
+Settings commit and the datapath       Each user's gains, code, frame-start block and enable are latched
+                                       when the regenerator starts that user's part of a block; a commit in
+                                       the middle of block ``m`` applies from block ``m+2``. ``CTRL`` and
+                                       ``LEAD`` apply within a few cycles of the commit.
 =====================================  ===================================================================
 
 Registers
 ---------
 
 The register block is an APB3 slave with 12-bit byte addresses and 32-bit data.
-Accesses that reach the ``clk`` domain (the commands and the path-table data
-registers) hold ``apb_pready`` low until the core answers. Every access to a
-core-side resource ends with PSLVERR, without waiting, while the core is in
-reset. Unmapped addresses read 0 and ignore writes.
+Accesses that reach the ``clk`` domain (the commands, ``PT_DATA_HI`` writes
+and ``PT_DATA_LO`` reads) hold ``apb_pready`` low until the core answers, and
+end with PSLVERR, without waiting, while the core is in reset. All other
+accesses end without wait states, with OKAY unless they are refused as stated
+below. ``PT_ADDR``, ``PT_DATA_LO`` writes and ``PT_DATA_HI`` reads are among
+them and end with OKAY during a core reset too. After an APB reset, an access
+that starts in the first two ``pclk`` cycles after ``presetn`` rises waits until
+the register block leaves reset (at most two wait states), and any access waits
+until one that the reset left in flight has finished in the core. Unmapped
+addresses read 0 and ignore writes.
 
 =========  ===============  ======  ===============================================================
 Address    Name             Access  Fields
 =========  ===============  ======  ===============================================================
 0x000      CTRL             RW      [0] enable, [7:4] scale, [11:8] antenna enables (reset 0xF)
 0x004      LEAD             RW      [5:0] ``L_min`` (default 8), [13:8] ``L_max`` (default 48)
-0x008      CMD              W       [0] commit settings, [1] commit table, [2] snapshot counters
+0x008      CMD              W       [0] commit settings, [1] commit table, [2] snapshot counters.
+                                    Reads 0. Each bit set acts on its own, and a write of 0 does
+                                    nothing. A write whose table commit is refused ends with PSLVERR,
+                                    but its settings commit and snapshot still take place.
 0x00C      STATUS           R       [0] core in reset, [1] settings commit pending, [2] table busy,
                                     [3] swap done (write 1 to clear), [4] aligned
 0x010      IRQ_EN           RW      interrupt enables, bits as IRQ_STATUS
 0x014      IRQ_STATUS       R/W1C   [0] swap done, [1] late step, [2] late user, [3] late or early
                                     word, [4] saturation, [5] sync error or realignment
-0x018      REVISION         R       [3:0] metal revision, [15:8] base-layer release (0x14)
+0x018      REVISION         R       [3:0] metal revision, [15:8] base-layer release (0x15)
 0x020      CNT_LATE_STEP    R       steps dropped below ``L_min``
 0x024      CNT_LATE_USER    R       user blocks zeroed for missing bits
 0x028      CNT_LATE_WORD    R       decoder words for blocks already written
@@ -195,7 +209,8 @@ Address    Name             Access  Fields
 0x044      RTT              R       last probe round trip in cycles, one byte per partition
 0x048      LEAD_MIN         R       [7:0] smallest lead in chips since the last snapshot (signed),
                                     0x7F if no step started
-0x04C      PERF_JOBS        R       jobs issued since the core reset
+0x04C      PERF_JOBS        R       jobs issued since the core reset, each counted one cycle after the
+                                    busy cycle in which it issues
 0x050      PERF_BUSY        R       cycles in which the scheduler worked on a step, from its start to
                                     the issue of its last job
 0x100+16u  USER_CODE        RW      [23:0] scrambling code number of user u
@@ -212,15 +227,21 @@ Address    Name             Access  Fields
 
 The counters at 0x020 to 0x050 are snapshots: write ``CMD[2]`` and read them
 once the write has completed. Counters are 32 bits and wrap, except the bytes
-of ``CNT_SAT`` and ``CNT_SYNC``. All count from the last core reset.
+of ``CNT_SAT`` and ``CNT_SYNC``. All count from the last core reset. A core
+reset clears every snapshot (``LEAD_MIN`` reads 0x7F) until the next
+``CMD[2]``. Snapshot reads never wait and end with OKAY, during a core reset
+too. Because ``PERF_JOBS`` counts a job one cycle after it issues, a snapshot
+can hold a step's last busy cycle in ``PERF_BUSY`` without its last job.
 
 Settings
 ~~~~~~~~
 
 ``CTRL``, ``LEAD`` and the user table are copied into the core by a settings
 commit (``CMD[0]``). While a commit is pending, writes to these registers end
-with PSLVERR. A write to ``LEAD`` with ``L_max`` above 56, ``L_min`` below 2 or
-``L_min`` not below ``L_max`` ends with PSLVERR and changes nothing.
+with PSLVERR. A write to ``LEAD`` with ``L_max`` above 56, ``L_min`` below 7 or
+``L_min`` not below ``L_max`` ends with PSLVERR and changes nothing. The lowest
+``L_min`` is the smallest lead at which every update of a step lands before its
+word is read (Hyacinth-PIC specification, Sizes and margins).
 
 Antenna ``K`` (partition ``u_partK``) is cancelled when the committed
 ``CTRL[0]`` and ``CTRL[8+K]`` are both set. Clear ``CTRL[8+K]`` to pass that
@@ -247,14 +268,16 @@ switches at that sample, and nothing else of the slot changes.
 
 A reset during a commit follows the rules for every setting. A core reset
 (``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF. If
-it begins while the ``CMD[0]`` write is stalled, the write ends with PSLVERR; if
-it begins in the write's last cycle, after ``apb_pready`` has risen, the write
-ends without an error but the shadows are back at their defaults. Commit again
-once ``STATUS[0]`` is clear. An APB reset (``presetn``) returns the APB copy of
-``CTRL`` to its defaults and abandons the write. Because the APB copy is reset
-while the core may be taking it, each shadow bit can then hold its old value,
-its new value or its default, and a bit caught in the change can settle either
-way, so commit again after the reset.
+it begins before the core has loaded the shadows, the ``CMD[0]`` write ends with
+PSLVERR. If it begins after, the write ends without an error, because the core
+answered it, but the shadows are back at their defaults. The answer crosses to
+``pclk`` in three cycles, so such a write can end without an error up to three
+``pclk`` cycles after the reset began. Commit again once ``STATUS[0]`` is
+clear. An APB reset (``presetn``) abandons the write. A write accepted before
+the reset has reached the core, which completes the commit with the values
+written, and the APB copy returns to its defaults only after that, so the
+shadows hold either all of the old settings or all of the new ones. Commit
+again after the reset.
 
 After an APB reset alone, ``CTRL`` (0x00000F00), ``LEAD`` and the user table
 read their defaults while the core keeps the settings it last committed, so
@@ -278,6 +301,7 @@ REVISION    Release
 ==========  ===============================================
 0x00000000  release 1.2 or 1.3 (the address is unmapped)
 0x00001400  release 1.4
+0x00001500  release 1.5
 ==========  ===============================================
 
 The register is a constant of the layout, so it reads the same after either
@@ -313,15 +337,20 @@ Bits         Geometry word
 Bits [16k+15:16k] of the weight word are the weight of antenna k, I in the
 upper byte. The host writes the next table and commits it with ``CMD[1]``.
 ``STATUS[2]`` (table busy) is set from the commit until the copy of the new
-current table into the next one is finished. Then ``STATUS[3]`` and
+current table into the next one is finished, and during a core reset and the
+table clear after it. Then ``STATUS[3]`` and
 ``IRQ_STATUS[0]`` are set. While the table is busy, writes to ``PT_DATA_HI``
 and table commits end with PSLVERR, and reads return the next table.
 
 A core reset clears both tables (256 cycles), during which table accesses and
 table commits (``CMD[1]``) end with PSLVERR. A settings commit is accepted as
 soon as ``STATUS[0]`` reads clear. The list holds at most 36 valid paths in user order,
-then path order. A path with ``delay + L_max + 4`` of 508 or more is left out,
-as are valid paths beyond 36, and both count in ``CNT_EXCLUDED``.
+then path order. A path with a delay of 448 chips or more is left out and takes
+no place in the list, whatever ``L_max`` is, as are valid paths beyond the 36th
+kept one, and both count in ``CNT_EXCLUDED``. With the largest ``L_max``,
+447 + 56 + 4 = 507 chips, so no update of a kept path reaches a buffer word of
+the next lap at any ``LEAD`` that the register accepts, in whatever order the
+table and the settings are committed.
 
 Resets
 ------
@@ -331,12 +360,16 @@ Event                      What you see
 =========================  ===================================================================
 ``rst_n`` asserted         ``dec_ready`` low; ``dm_antK_*`` carry the inputs unchanged once the
                            reset is released and until the clear is done; ``STATUS[0]`` set
-                           after synchronization; core accesses end with PSLVERR
+                           after synchronization (at most three ``pclk`` cycles); a core access
+                           that the core answered before the reset ends with OKAY and its
+                           answer, every other one ends with PSLVERR
 ``rst_n`` released         shadows at defaults, tables cleared, counters zero, users inactive,
                            timing generator unaligned until the next ``fe_frame_sync``; you
                            must commit the settings and tables again
 ``presetn`` asserted       APB registers to defaults; a transfer in flight ends without an
-                           answer, but a table write that has reached the core completes there
-                           with its own data; the core runs on with its settings
+                           answer, but an access that has reached the core (a table write, a
+                           commit, a snapshot) completes there with its own data, and the
+                           next transfer waits until it has; the core runs on with its settings
 Minimum length             ``rst_n`` 16 ``clk`` cycles, ``presetn`` 16 ``pclk`` cycles
+Power-up                   assert both resets
 =========================  ===================================================================
