@@ -660,6 +660,23 @@ scan-func-check-bad:
 	@grep -qE 'reaches \S+/D \(\S+\), which is no scan data pin' $(SCAN_FUNC_BAD)/top.log
 	@echo "scan-func-check-bad: the partition's scan_out taken into a flop's D was refused"
 
+# Reset-domain crossings of the synthesized top. A flop that a reset of one domain clears
+# asynchronously may reach the other domain only through a synchronizer first stage, which the
+# sign-off command's crossing check does not judge.
+RESET_CROSSING_NETLIST ?= $(TOP_NETLIST)
+RESET_CROSSING_DIR := build/checks/reset_crossing
+RESET_CROSSING_DOMAINS := --reset rst_n=clk --reset presetn=pclk --static scan_mode,scan_en \
+  --black-box '$(PART)=clk:rst_n' --black-box 'RM_IHPSG13_*=clk:'
+.PHONY: reset-crossing
+reset-crossing: synth-top
+	@mkdir -p $(RESET_CROSSING_DIR)
+	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_DOMAINS) \
+	  --liberty $(CELL_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(call PART_VIEW_LIB,slow) \
+	  > $(RESET_CROSSING_DIR)/top.log 2>&1 || status=$$?; \
+	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/top.log; \
+	echo "reset-crossing: exit $$status, every violation in $(RESET_CROSSING_DIR)/top.log"; \
+	exit $$status
+
 # Slew at every clock network pin of the final layouts against the SDC's clock_path limit:
 # each level alone and both flat, in every mode and corner
 .PHONY: clock-slew clock-slew-bad clock-slew-bad-final
