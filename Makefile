@@ -667,7 +667,7 @@ RESET_CROSSING_NETLIST ?= $(TOP_NETLIST)
 RESET_CROSSING_DIR := build/checks/reset_crossing
 RESET_CROSSING_DOMAINS := --reset rst_n=clk --reset presetn=pclk --static scan_mode,scan_en \
   --black-box '$(PART)=clk:rst_n' --black-box 'RM_IHPSG13_*=clk:'
-.PHONY: reset-crossing
+.PHONY: reset-crossing reset-crossing-bad
 reset-crossing: synth-top
 	@mkdir -p $(RESET_CROSSING_DIR)
 	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_DOMAINS) \
@@ -676,6 +676,10 @@ reset-crossing: synth-top
 	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/top.log; \
 	echo "reset-crossing: exit $$status, every violation in $(RESET_CROSSING_DIR)/top.log"; \
 	exit $$status
+
+reset-crossing-bad:
+	$(PYTHON) tests/cases/reset_crossing_bad/run_bad.py \
+	  --liberty $(CELL_LIB_SLOW) $(call macro_lib,RM_IHPSG13_1P_256x64_c2_bm_bist)
 
 # Slew at every clock network pin of the final layouts against the SDC's clock_path limit:
 # each level alone and both flat, in every mode and corner
