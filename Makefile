@@ -1266,7 +1266,8 @@ ci-floorplan-check: check-floorplan-part check-floorplan-top
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
 # early sign-off of both levels, the floorplan check of both placed levels, the bad inputs of the own checks,
-# the top's budget bounds against the budget table and the four-state run
+# the top's budget bounds against the budget table, the four-state run and the reset-domain crossings of the
+# synthesized top, which come last since they fail until the RTL's reset crossings are mended
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1286,7 +1287,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck reset-crossing-bad reset-crossing
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
