@@ -660,6 +660,27 @@ scan-func-check-bad:
 	@grep -qE 'reaches \S+/D \(\S+\), which is no scan data pin' $(SCAN_FUNC_BAD)/top.log
 	@echo "scan-func-check-bad: the partition's scan_out taken into a flop's D was refused"
 
+# Reset-domain crossings of the synthesized top. A flop that a reset of one domain clears
+# asynchronously may reach the other domain only through a synchronizer first stage, which the
+# sign-off command's crossing check does not judge.
+RESET_CROSSING_NETLIST ?= $(TOP_NETLIST)
+RESET_CROSSING_DIR := build/checks/reset_crossing
+RESET_CROSSING_DOMAINS := --reset rst_n=clk --reset presetn=pclk --static scan_mode,scan_en \
+  --black-box '$(PART)=clk:rst_n' --black-box 'RM_IHPSG13_*=clk:'
+.PHONY: reset-crossing reset-crossing-bad
+reset-crossing: synth-top
+	@mkdir -p $(RESET_CROSSING_DIR)
+	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_DOMAINS) \
+	  --liberty $(CELL_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(call PART_VIEW_LIB,slow) \
+	  > $(RESET_CROSSING_DIR)/top.log 2>&1 || status=$$?; \
+	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/top.log; \
+	echo "reset-crossing: exit $$status, every violation in $(RESET_CROSSING_DIR)/top.log"; \
+	exit $$status
+
+reset-crossing-bad:
+	$(PYTHON) tests/cases/reset_crossing_bad/run_bad.py \
+	  --liberty $(CELL_LIB_SLOW) $(call macro_lib,RM_IHPSG13_1P_256x64_c2_bm_bist)
+
 # Slew at every clock network pin of the final layouts against the SDC's clock_path limit:
 # each level alone and both flat, in every mode and corner
 .PHONY: clock-slew clock-slew-bad clock-slew-bad-final
@@ -1245,7 +1266,8 @@ ci-floorplan-check: check-floorplan-part check-floorplan-top
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
 # early sign-off of both levels, the floorplan check of both placed levels, the bad inputs of the own checks,
-# the top's budget bounds against the budget table and the four-state run
+# the top's budget bounds against the budget table, the four-state run and the reset-domain crossings of the
+# synthesized top, which come last since they fail until the RTL's reset crossings are mended
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1265,7 +1287,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck reset-crossing-bad reset-crossing
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
