@@ -670,12 +670,37 @@ class Design:
                 return net
             net = self.pin_net(driver[1], self.models[driver[1]]["inputs"][0], "input")
 
+    def through_one_signal(self, net):
+        """Back through buffers, inverters and gates whose other inputs are static ports or constants."""
+        while True:
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] != "cell":
+                return net
+            name, pin = driver[1], driver[2]
+            model = self.models[name]
+            if model["kind"] in ("buffer", "inverter"):
+                net = self.pin_net(name, model["inputs"][0], "input")
+                continue
+            if model["kind"] != "logic":
+                return net
+            live = []
+            for used in model["depends"][pin]:
+                each = self.pin_net(name, used, "input")
+                source = self.drivers.get(each)
+                if source is not None and (source[0] == "constant"
+                                           or (source[0] == "port" and source[1] in self.static)):
+                    continue
+                live.append(each)
+            if len(live) != 1:
+                return net
+            net = live[0]
+
     def first_stage(self, name, domains):
-        """A flop whose D comes from its source through buffers alone and feeds one flop's D alone."""
+        """A flop whose D comes from one signal, gated at most by static ports, and feeds one flop's D alone."""
         model = self.models[name]
         if model["kind"] != "flop" or len(model["data"]) != 1:
             return False
-        origin = self.through_buffers(self.pin_net(name, model["data"][0], "data"))
+        origin = self.through_one_signal(self.pin_net(name, model["data"][0], "data"))
         driver = self.drivers.get(origin)
         if driver is None or driver[0] == "constant":
             return False

@@ -1,6 +1,6 @@
 // Two domains with their synchronizers
 
-module clean (clk, pclk, rst_n, presetn, scan_mode, scan_en, scan_in, din, pdin, dout, pdout);
+module clean (clk, pclk, rst_n, presetn, scan_mode, scan_en, scan_in, din, pdin, dout, pdout, pstate);
   input clk;
   input pclk;
   input rst_n;
@@ -12,6 +12,9 @@ module clean (clk, pclk, rst_n, presetn, scan_mode, scan_en, scan_in, din, pdin,
   input pdin;
   output dout;
   output pdout;
+  output pstate;
+  wire core_state_n;
+  wire state_first;
   wire one;
   wire core_first;
   wire core_released;
@@ -221,4 +224,22 @@ module clean (clk, pclk, rst_n, presetn, scan_mode, scan_en, scan_in, din, pdin,
     .RESET_B(core_rst_n),
     .Q(word)
   );
+  // core state into pclk, through the scan gate and an inverter
+  sg13g2_inv_1 u_core_state_inv (
+    .A(core_rst_n),
+    .Y(core_state_n)
+  );
+  sg13g2_dfrbp_1 \u_core_state_sync.stage  (
+    .CLK(pclk),
+    .D(core_state_n),
+    .RESET_B(one),
+    .Q(state_first)
+  );
+  sg13g2_dfrbp_1 \u_core_state_sync.q  (
+    .CLK(pclk),
+    .D(state_first),
+    .RESET_B(one),
+    .Q(pstate)
+  );
+
 endmodule

@@ -14,6 +14,7 @@ CASES = [
     ("clean.v", 0, 0,
      ["synchronizer first stage u_count_sync.stage (pclk) takes rst_n from u_core.count$_DFF_PN0_",
       "synchronizer first stage u_request_sync.stage (clk) takes presetn from u_apb.request",
+      "synchronizer first stage u_core_state_sync.stage (pclk) takes rst_n from u_core_reset_sync.q",
       "reset roots {presetn, rst_n}: 1 register",
       "PASS"]),
     ("core_into_apb.v", 1, 1,
