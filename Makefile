@@ -604,6 +604,7 @@ signoff:
 	  $(call timed,functional scan exceptions,$(MAKE) scan-func-check) || status=1; \
 	  $(call timed,clock slew,$(MAKE) clock-slew) || status=1; \
 	  $(call timed,view check,$(MAKE) view-check) || status=1; \
+	  $(call timed,reset crossings,$(MAKE) reset-crossing RESET_CROSSING_NETLIST=$(TOP_FINAL).v) || status=1; \
 	  echo "signoff: ended $$(date -u '+%F %T') UTC, own checks exit $$status" | tee -a $(SIGNOFF_TIMES); \
 	  exit $$status
 

@@ -176,7 +176,7 @@ proc reset_net {source} {
       lappend nets [[$inst findITerm Q] getNet]
     }
   }
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
     set best "NULL"
     set most 0
     foreach net $nets {
