@@ -136,7 +136,7 @@ final-part-layout: eco-part
 # synthesis and placement of the top, and CI, read the placed partition's
 TOP_ROUTED_GOALS := final-part picture-part-final final-pictures cts-top route-top eco-top final-top signoff picture-top-final antenna-strict \
   synth-eco eco-patch eco-place final-eco picture-eco synth-metal metal-change metal-rehearsal \
-  metal-bench metal-bench-bad metal-change-bad metal-gds-compare metal-gds-compare-bad
+  metal-bench metal-bench-bad metal-change-bad metal-gds-compare metal-gds-compare-bad reset-crossing-final
 PART_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 PART_ABSTRACT_SOURCE := $(if $(filter final,$(PART_VIEWS)),$(PART_FINAL),$(PART_PLACE))
 PART_ABSTRACT_STAGE := $(if $(filter final,$(PART_VIEWS)),final-part-layout,place-part)
@@ -604,7 +604,7 @@ signoff:
 	  $(call timed,functional scan exceptions,$(MAKE) scan-func-check) || status=1; \
 	  $(call timed,clock slew,$(MAKE) clock-slew) || status=1; \
 	  $(call timed,view check,$(MAKE) view-check) || status=1; \
-	  $(call timed,reset crossings,$(MAKE) reset-crossing RESET_CROSSING_NETLIST=$(TOP_FINAL).v) || status=1; \
+	  $(call timed,reset crossings,$(MAKE) reset-crossing-final) || status=1; \
 	  echo "signoff: ended $$(date -u '+%F %T') UTC, own checks exit $$status" | tee -a $(SIGNOFF_TIMES); \
 	  exit $$status
 
@@ -668,15 +668,22 @@ RESET_CROSSING_NETLIST ?= $(TOP_NETLIST)
 RESET_CROSSING_DIR := build/checks/reset_crossing
 RESET_CROSSING_DOMAINS := --reset rst_n=clk --reset presetn=pclk --static scan_mode,scan_en \
   --black-box '$(PART)=clk:rst_n' --black-box 'RM_IHPSG13_*=clk:'
-.PHONY: reset-crossing reset-crossing-bad
-reset-crossing: synth-top
+define reset_crossing_run
 	@mkdir -p $(RESET_CROSSING_DIR)
-	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_DOMAINS) \
+	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(1) $(RESET_CROSSING_DOMAINS) \
 	  --liberty $(CELL_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(call PART_VIEW_LIB,slow) \
-	  > $(RESET_CROSSING_DIR)/top.log 2>&1 || status=$$?; \
-	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/top.log; \
-	echo "reset-crossing: exit $$status, every violation in $(RESET_CROSSING_DIR)/top.log"; \
-	exit $$status
+	  > $(RESET_CROSSING_DIR)/$(2).log 2>&1 || status=$$$$?; \
+	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/$(2).log; \
+	echo "reset-crossing: exit $$$$status, every violation in $(RESET_CROSSING_DIR)/$(2).log"; \
+	exit $$$$status
+endef
+.PHONY: reset-crossing reset-crossing-final reset-crossing-bad
+reset-crossing: synth-top
+	$(call reset_crossing_run,$(RESET_CROSSING_NETLIST),top)
+
+# The final netlist on the routed partition's views, for make signoff
+reset-crossing-final: final-top
+	$(call reset_crossing_run,$(TOP_FINAL).v,final)
 
 reset-crossing-bad:
 	$(PYTHON) tests/cases/reset_crossing_bad/run_bad.py \
