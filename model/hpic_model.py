@@ -24,11 +24,20 @@ SAMPLES_PER_SLOT = SAMPLES_PER_BLOCK * BLOCKS_PER_SLOT
 SAMPLES_PER_FRAME = SAMPLES_PER_BLOCK * BLOCKS_PER_FRAME
 BUFFER_WORDS = 1024
 ALIAS_LIMIT = 508
+LEAD_MIN_LOWEST = 7
 LEAD_MIN_DEFAULT = 8
 LEAD_MAX_DEFAULT = 48
 LEAD_MAX_LIMIT = 56
 ANTENNAS_DEFAULT = 0xF
 CYCLES_PER_SAMPLE = 15
+
+# The list leaves out every delay that could alias at the largest L_max, so that a
+# later L_max raise needs no list build (447 + 56 + 4 = 507).
+DELAY_LIMIT = ALIAS_LIMIT - 4 - LEAD_MAX_LIMIT
+
+# sample timing at the antenna ports
+SAMPLE_GAP_MIN = 8
+GRID_SPREAD_MAX = 60
 
 # register map
 CTRL = 0x000
@@ -294,7 +303,7 @@ def unpack_weights(word):
             for k in range(NPART)]
 
 
-def build_list(table, lead_max):
+def build_list(table):
     """Return the scheduler list [(path, user, delay, phase)] and the excluded count."""
     candidates = []
     excluded = 0
@@ -305,13 +314,38 @@ def build_list(table, lead_max):
         user = (word >> 16) & 7
         delay = (word >> 3) & 0x1FF
         phase = word & 7
-        if delay + lead_max + 4 >= ALIAS_LIMIT:
+        if delay >= DELAY_LIMIT:
             excluded += 1
             continue
         candidates.append((user, path, delay, phase))
     candidates.sort()
     excluded += max(0, len(candidates) - MAX_PATHS)
     return [(path, user, delay, phase) for user, path, delay, phase in candidates[:MAX_PATHS]], excluded
+
+
+def timing_fault(gaps, flags):
+    """Return why a case's sample timing breaks the antenna streams' rules, or None.
+
+    gaps[k] is the number of cycles from slot k-1 to slot k. A slot that carries
+    no sample keeps its place on the grid."""
+    time = 0
+    last = None
+    low = None
+    high = None
+    for k, gap in enumerate(gaps):
+        time += gap if k else 0
+        if flags[k] & FLAG_NONE:
+            continue
+        if last is not None and time - last < SAMPLE_GAP_MIN:
+            return f"sample {k} follows the previous one after {time - last} cycles, under {SAMPLE_GAP_MIN}"
+        last = time
+        offset = time - CYCLES_PER_SAMPLE * k
+        low = offset if low is None else min(low, offset)
+        high = offset if high is None else max(high, offset)
+        if high - low > GRID_SPREAD_MAX:
+            return (f"sample {k} takes the offsets from the {CYCLES_PER_SAMPLE}-cycle grid to {low}..{high}, "
+                    f"a spread over {GRID_SPREAD_MAX} cycles")
+    return None
 
 
 # scheduler step timing
@@ -704,7 +738,7 @@ class Model:
             elif addr == LEAD:
                 lead_min = data & 0x3F
                 lead_max = (data >> 8) & 0x3F
-                if lead_max > LEAD_MAX_LIMIT or lead_min < 2 or lead_min >= lead_max:
+                if lead_max > LEAD_MAX_LIMIT or lead_min < LEAD_MIN_LOWEST or lead_min >= lead_max:
                     error = 1
                 else:
                     self.apb[LEAD] = data & 0x3F3F
@@ -800,8 +834,7 @@ class Model:
         self.count("late_step", time - CTRL_WINDOW, time + CTRL_WINDOW + 8, sure, maybe)
 
     def commit_table(self, time):
-        settings = self.settings
-        paths, excluded = build_list(self.next_table, settings.lead_max)
+        paths, excluded = build_list(self.next_table)
         self.excluded_history.append((time, time + LIST_BUILD_SPAN, excluded, False))
         table = list(self.next_table)
         epoch = self.epoch

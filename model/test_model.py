@@ -249,14 +249,45 @@ table[0] = hm.geometry_word(1, 3, 100, 0)
 table[2] = hm.geometry_word(1, 1, 460, 0)
 table[4] = hm.geometry_word(1, 1, 5, 2)
 table[6] = hm.geometry_word(0, 0, 5, 2)
-paths, excluded = hm.build_list(table, 48)
+paths, excluded = hm.build_list(table)
 check("list is in user order, over-bound path excluded, invalid skipped",
       [p[0] for p in paths] == [2, 0] and excluded == 1)
 for p in range(40):
     table[8 + 2 * p] = hm.geometry_word(1, 7, 10, 0)
-paths, excluded = hm.build_list(table, 48)
+paths, excluded = hm.build_list(table)
 check("list holds at most 36 paths, the rest counted", len(paths) == 36 and excluded == 1 + 6)
+table = [0] * 256
+table[0] = hm.geometry_word(1, 0, 447, 7)
+table[2] = hm.geometry_word(1, 0, 448, 0)
+paths, excluded = hm.build_list(table)
+check("delay 447 is kept and 448 left out, whatever L_max is", [p[2] for p in paths] == [447] and excluded == 1)
 check("word decode", hm.decode_word(hm.encode_word(149, 5, 1, 1, 0, 1))[0:2] == (149, 5))
+
+# LEAD writes: L_min from 7, L_max at most 56 and above L_min
+lead_model = hm.Model([0], [])
+outcomes = {value: lead_model.apb_write(hm.Event(0, hm.OP_WRITE, hm.LEAD, value), 0.0)
+            for value in (0x302, 0x403, 0x806, 0x807, 0x3807, 0x3907, 0x0707)}
+refused = sorted(f"{value:#06x}" for value, error in outcomes.items() if error)
+check(f"LEAD refuses L_min below 7 and accepts 0x807 (refused {', '.join(refused)})",
+      outcomes == {0x302: 1, 0x403: 1, 0x806: 1, 0x807: 0, 0x3807: 0, 0x3907: 1, 0x0707: 1})
+check("a refused LEAD write leaves LEAD unchanged", lead_model.apb[hm.LEAD] == 0x3807)
+
+# sample timing of the antenna streams
+flat = [0] + [15] * 99
+none = [0] * 100
+burst = [0] + ([22] * 8 + [19] + [8] * 8 + [11] + [15] * 22) * 2 + [15] * 19
+check("the 15-cycle grid and a burst that spreads the offsets over exactly 60 cycles pass",
+      hm.timing_fault(flat, none) is None and hm.timing_fault(burst, none) is None)
+short = list(flat)
+short[10], short[11] = 7, 23
+wide = list(burst)
+wide[18], wide[19] = 10, 16
+check("a gap of 7 cycles and a spread of 61 cycles are refused",
+      "after 7 cycles" in (hm.timing_fault(short, none) or "") and "spread" in (hm.timing_fault(wide, none) or ""))
+skipped = list(none)
+for k in range(20, 30):
+    skipped[k] = hm.FLAG_NONE
+check("slots without a sample keep the grid, so ten of them in a row pass", hm.timing_fault(flat, skipped) is None)
 
 # step timing
 timing = hm.StepTiming([8, 8, 8, 8, 1, 1, 1, 1]).run()
