@@ -9,7 +9,7 @@
 #   flags[0] slot sync on every antenna, flags[1] frame sync, flags[2] no sample
 #   (all valids low, no output expected), flags[3] zero, flags[4+K] slot sync on
 #   antenna K only. fe_antK_sync = flags[0] | flags[4+K]. Sample k is presented
-#   at cycle T0 + 15k.
+#   at cycle T0 + 15k, or as gaps.hex gives.
 # expect.hex, one 196-bit word per sample k (49 hex digits):
 #   {mask[3:0], ant3_q[23:0], ant3_i[23:0], ..., ant0_q[23:0], ant0_i[23:0]}
 #   mask bit K set: dm_antK of sample k must equal the value.
@@ -34,6 +34,10 @@
 #   the buffer word that the readout subtracts from sample k, 0 where the
 #   subtraction is suppressed; mask as in expect.hex. A testbench that changes
 #   CTRL while the case runs computes each output from it with any setting.
+#
+# gaps.hex, for cases with their own sample timing, one 8-bit word per sample k:
+#   the cycles from sample k-1 to sample k (0 for sample 0). At least 8, and every
+#   sample within 30 cycles of a 15-cycle grid (a spread of at most 60 cycles).
 #
 # steps/NAME.hex, one 32-bit word a line: the paths of users 0 to 7 in a list,
 # the jobs of a step, its busy cycles and the busy cycle (the first is 1) in
@@ -78,6 +82,7 @@ class Case:
         self.setup = []
         self.timed = []
         self.noise = 3.0
+        self.gaps = None
         self.input_shape = "copy"
         self.epochs = [0]
         self.users = {}
@@ -205,6 +210,10 @@ class Case:
         return self.setup + [Event(0, hm.OP_START)] + timed
 
     def build(self):
+        if self.gaps is not None:
+            fault = hm.timing_fault(self.gaps, self.flags)
+            if fault:
+                raise SystemExit(f"{self.name}: {fault}")
         events = self.events()
         model = hm.Model(self.flags, events).run()
         inputs = self.make_inputs(model)
@@ -264,6 +273,14 @@ class Case:
                       "7 deadline, 8 core reset, 9 interrupt level\n")
             for line in self.lines:
                 out.write(f"{event_word(line):036x}\n")
+        if self.gaps is None:
+            folder.joinpath("gaps.hex").unlink(missing_ok=True)
+        else:
+            with open(folder / "gaps.hex", "w") as out:
+                out.write(HEADER + "\n")
+                out.write("// cycles from the previous sample\n")
+                for gap in self.gaps:
+                    out.write(f"{gap:02x}\n")
         if self.name in HELD_CASES:
             with open(folder / "held.hex", "w") as out:
                 out.write(HEADER + "\n")
@@ -479,7 +496,7 @@ def case_collide():
 def case_bounds():
     case = Case("bounds", 5 * hm.SAMPLES_PER_BLOCK, 5)
     realistic_users(case, 2, [1, 1])
-    geometry = [(0, 0, 0), (0, 447, 7), (1, 0, 7), (1, 447, 0), (0, 460, 0), (1, 200, 4)]
+    geometry = [(0, 0, 0), (0, 447, 7), (1, 0, 7), (1, 447, 0), (0, 460, 0), (1, 200, 4), (1, 448, 3)]
     for index, (user, delay, phase) in enumerate(geometry):
         case.path(index, user, delay, phase, path_weights(case.rng, 90))
     case.configure(enable=1, scale=4)
@@ -491,7 +508,7 @@ def case_bounds():
     case.read(0, hm.LEAD, setup=True)
 
     # refused lead values
-    for value in (8 | (57 << 8), 1 | (40 << 8), 20 | (20 << 8)):
+    for value in (8 | (57 << 8), 1 | (40 << 8), 6 | (40 << 8), 20 | (20 << 8)):
         case.write(block_middle(1), hm.LEAD, value)
     case.read(block_middle(1), hm.LEAD)
 
@@ -773,6 +790,81 @@ def case_wrap():
     return case
 
 
+# Sample timing at the bounds of the antenna streams. Eight gaps of 22 cycles and one of
+# 19 move the samples 60 cycles late against the grid, and eight of 8 and one of 11 bring
+# them back in one burst, so the whole spread is spent at once. The period of 41 samples
+# shifts the burst by one sample against the four-sample step pattern each time, so the
+# burst starts at every phase of a step.
+BURST_PERIOD = [22] * 8 + [19] + [8] * 8 + [11] + [15] * 23
+
+
+def burst_gaps(samples, first=1):
+    gaps = [0] + [hm.CYCLES_PER_SAMPLE] * (samples - 1)
+    for k in range(first, samples):
+        gaps[k] = BURST_PERIOD[(k - first) % len(BURST_PERIOD)]
+    return gaps
+
+
+# Release 1.4 kept a delay of 495 chips in a list built at L_max 8, and a settings commit
+# that raised L_max to 56 let the path's updates reach the word of the next lap. The list
+# now leaves the path out whatever L_max is. LEAD 0x302, which release 1.4 took, is
+# refused first.
+ALIAS_RAISE_SAMPLE = 1540
+
+
+def case_alias_raise():
+    case = Case("alias_raise", 5 * hm.SAMPLES_PER_BLOCK, 13)
+    for user in range(2):
+        case.user(user, random_code(case.rng), 2, 63, 0, 0, 0)
+    case.path(0, 0, 495, 5, [(127, 127)] * hm.NPART)
+    case.path(1, 1, 191, 5, path_weights(case.rng, 90))
+    case.write(0, hm.LEAD, 2 | (3 << 8), setup=True)
+    case.read(0, hm.LEAD, setup=True)
+    case.configure(enable=1, scale=3, lead=(7, 8))
+    case.plan_bits(0, 7, range(2))
+    case.send_bits()
+    case.snapshot(block_middle(1), [hm.CNT_EXCLUDED, hm.CNT_LIST])
+
+    # raise L_max without a table commit
+    case.write(ALIAS_RAISE_SAMPLE, hm.LEAD, 8 | (56 << 8))
+    case.commit(ALIAS_RAISE_SAMPLE)
+    case.read(ALIAS_RAISE_SAMPLE + 16, hm.LEAD)
+    case.snapshot(block_middle(4), COUNTERS)
+    return case
+
+
+# Release 1.4 took L_min 3 and 4, at which the last update of a step, issued 51 cycles
+# after its start, could land after the readout had read its word once samples came
+# 8 cycles apart. User 7's single path has delay 0 and the fewest paths, so its job
+# issues last in every step, onto the word that the readout reads first. LEAD 0x302,
+# 0x403 and an L_min of 6 are refused, and the run holds the smallest leads accepted.
+def case_lead_floor(name, lead, seed):
+    case = Case(name, 3 * hm.SAMPLES_PER_BLOCK, seed)
+    realistic_users(case, 8, [1] * 8)
+    split = [5] * 7
+    delays = [case.rng.randint(0, 400) for _ in range(sum(split))]
+    place_paths(case, split, delays, 45)
+    case.path(36, 7, 0, case.rng.randrange(8), [(127, 127)] * hm.NPART)
+    case.configure(enable=1, scale=2, lead=lead)
+    for refused in (2 | (3 << 8), 3 | (4 << 8), (hm.LEAD_MIN_LOWEST - 1) | (lead[1] << 8)):
+        case.write(0, hm.LEAD, refused, setup=True)
+    case.read(0, hm.LEAD, setup=True)
+    case.gaps = burst_gaps(case.samples)
+    case.plan_bits(0, 5, range(8))
+    case.send_bits()
+    case.snapshot(block_middle(1), COUNTERS + FIGURES)
+    case.snapshot(block_middle(2), COUNTERS + FIGURES)
+    return case
+
+
+def case_lead_seven():
+    return case_lead_floor("lead_seven", (7, 8), 14)
+
+
+def case_lead_eight():
+    return case_lead_floor("lead_eight", (8, 9), 15)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "frame": case_frame,
@@ -787,6 +879,9 @@ CASE_BUILDERS = {
     "reset_core": case_reset_core,
     "antenna": case_antenna,
     "wrap": case_wrap,
+    "alias_raise": case_alias_raise,
+    "lead_seven": case_lead_seven,
+    "lead_eight": case_lead_eight,
 }
 
 # Cases too large to commit, which the make target that runs them writes first
@@ -802,11 +897,11 @@ HELD_CASES = {"workload"}
 FULL_LOAD_SPLIT = [8, 8, 8, 8, 1, 1, 1, 1]
 
 
-def list_split(case, lead_max=hm.LEAD_MAX_DEFAULT):
+def list_split(case):
     table = [0] * hm.TABLE_WORDS
     for index, path in case.paths.items():
         table[2 * index] = hm.geometry_word(path["valid"], path["user"], path["delay"], path["phase"])
-    paths, _ = hm.build_list(table, lead_max)
+    paths, _ = hm.build_list(table)
     counts = [0] * hm.USERS
     for _, user, _, _ in paths:
         counts[user] += 1
@@ -902,6 +997,7 @@ def check_case(folder):
         raise SystemExit(f"{folder.name}: a missing sample has a checked expectation")
     read_errors = check_reads(events)
     mismatches += check_held(folder, model, inputs, expect)
+    check_gaps(folder, flags)
     if mismatches or read_errors:
         raise SystemExit(f"{folder.name}: {mismatches} sample and {read_errors} read mismatches")
     checked = sum(bin(mask).count("1") for mask in masks)
@@ -933,6 +1029,20 @@ def check_held(folder, model, inputs, expect):
             if result != unpack_pair(expect[k] >> (48 * a)):
                 mismatches += 1
     return mismatches
+
+
+def check_gaps(folder, flags):
+    path = folder / "gaps.hex"
+    if not path.exists():
+        return
+    if path.read_text().splitlines()[0] != HEADER:
+        raise SystemExit(f"{folder.name}/gaps.hex: missing generator line")
+    gaps = read_hex(path)
+    if len(gaps) != len(flags) or gaps[0] != 0:
+        raise SystemExit(f"{folder.name}: gaps.hex has {len(gaps)} words for {len(flags)} samples")
+    fault = hm.timing_fault(gaps, flags)
+    if fault:
+        raise SystemExit(f"{folder.name}/gaps.hex: {fault}")
 
 
 def check_reads(events):
