@@ -146,6 +146,9 @@ module hpic_tb;
   int unsigned register_checks = 0;
   int unsigned decoder_words = 0;
   int unsigned watchdog_cycles = 0;
+  int unsigned timing_samples = 0;
+  int timing_gap_min = 0;
+  int timing_spread_max = 0;
 
   function automatic logic [31:0] random_word();
     random_state = next_random(random_state);
@@ -162,6 +165,10 @@ module hpic_tb;
   task automatic finish_run();
     $display("summary: %0d sample comparisons, %0d register checks, %0d APB transfers, %0d decoder words, %0d errors",
              sample_checks, register_checks, host.transfers, decoder_words, errors);
+    if (timing_samples > 0) begin
+      $display("sample timing: %0d samples, smallest gap %0d cycles, widest spread from the %0d-cycle grid %0d cycles",
+               timing_samples, timing_gap_min, SAMPLE_INTERVAL, timing_spread_max);
+    end
     if (errors == 0 && sample_checks + register_checks == 0) begin
       $display("BENCH FAIL: test %s made no comparison", test_name);
       errors++;
@@ -225,6 +232,10 @@ module hpic_tb;
   string case_name = "";
   string case_root = "tests/cases/";
 
+  // sample timing of a case, one sample every 15 cycles where it gives none
+  logic [7:0] case_gaps [MAX_SAMPLES];
+  bit case_timed = 1'b0;
+
   task automatic load_case(string name);
     string folder;
     int handle;
@@ -264,8 +275,76 @@ module hpic_tb;
       $display("BENCH FAIL: case %s has no start event after its %0d set-up events", name, case_setup_count);
       $fatal(1, "case start");
     end
-    $display("case %s: %0d samples, %0d events", name, case_sample_count, case_event_count);
+    load_gaps(folder);
+    $display("case %s: %0d samples, %0d events%s", name, case_sample_count, case_event_count,
+             case_timed ? ", own sample timing" : "");
   endtask
+
+  task automatic load_gaps(string folder);
+    int handle;
+    string fault;
+    handle = $fopen({folder, "gaps.hex"}, "r");
+    case_timed = handle != 0;
+    if (!case_timed) return;
+    $fclose(handle);
+
+    // no gap is 255 cycles, so a short file keeps the marker
+    case_gaps[case_sample_count - 1] = 8'hFF;
+    $readmemh({folder, "gaps.hex"}, case_gaps, 0, case_sample_count - 1);
+    if (case_gaps[case_sample_count - 1] == 8'hFF || case_gaps[0] != 8'h00) begin
+      $display("BENCH FAIL: case %s: gaps.hex is shorter than the case or does not start with 0", case_name);
+      $fatal(1, "case gaps");
+    end
+
+    // refuse a case whose timing the interface does not allow
+    fault = case_timing_fault();
+    if (fault != "") begin
+      $display("BENCH FAIL: case %s breaks the sample timing: %s", case_name, fault);
+      $fatal(1, "case timing");
+    end
+  endtask
+
+  // the first sample that breaks the rules of the antenna streams, or ""
+  function automatic string case_timing_fault();
+    int unsigned time_now;
+    int unsigned last;
+    bit seen;
+    int offset;
+    int low;
+    int high;
+    time_now = 0;
+    seen = 1'b0;
+    low = 0;
+    high = 0;
+    for (int k = 0; k < case_sample_count; k++) begin
+      time_now += int'(case_gaps[k]);
+      if (case_samples[k][194]) continue;
+      offset = int'(time_now) - SAMPLE_INTERVAL * k;
+      if (!seen) begin
+        low = offset;
+        high = offset;
+      end else if (time_now - last < SAMPLE_GAP_MIN) begin
+        return $sformatf("sample %0d comes %0d cycles after the previous one", k, time_now - last);
+      end
+      seen = 1'b1;
+      last = time_now;
+      if (offset < low) low = offset;
+      if (offset > high) high = offset;
+      if (high - low > GRID_SPREAD_MAX) begin
+        return $sformatf("sample %0d spreads the offsets from the grid to %0d..%0d cycles", k, low, high);
+      end
+    end
+    return "";
+  endfunction
+
+  // cycles from sample 0 to the slot of a sample
+  function automatic int unsigned slot_cycles(int sample);
+    int unsigned total;
+    if (!case_timed) return SAMPLE_INTERVAL * sample;
+    total = 0;
+    for (int k = 1; k <= sample && k < case_sample_count; k++) total += int'(case_gaps[k]);
+    return total;
+  endfunction
 
   // buffer word of every sample, for outputs under CTRL values that the case does not commit
   logic [HELD_BITS-1:0] case_held [MAX_SAMPLES];
@@ -350,8 +429,71 @@ module hpic_tb;
   logic [2:0] queue_states [RING];
   bit queue_antenna_failed [RING];
 
+  // Random samples in a pattern of 40 gaps: a run of slow gaps and one of 15 + extra,
+  // a run as long of fast gaps and one of 15 - extra, then gaps of 15. The offsets from
+  // the grid then spread over count (15 - fast) + extra cycles.
+  bit timing_pattern = 1'b0;
+  int timing_fast = 8;
+  int timing_count = 8;
+  int timing_extra = 4;
+
+  function automatic int pattern_gap(int serial);
+    int position;
+    position = (serial - 1) % 40;
+    if (position < timing_count) return 2 * SAMPLE_INTERVAL - timing_fast;
+    if (position == timing_count) return SAMPLE_INTERVAL + timing_extra;
+    if (position < 2 * timing_count + 1) return timing_fast;
+    if (position == 2 * timing_count + 1) return SAMPLE_INTERVAL - timing_extra;
+    return SAMPLE_INTERVAL;
+  endfunction
+
+  // Each stream of samples is held to the interface's timing: at least 8 cycles between
+  // samples, and every sample within 30 cycles of a 15-cycle grid. The grid is anchored
+  // where the stream starts, so the offsets may spread over at most 60 cycles.
+  bit stream_open = 1'b0;
+  bit stream_random = 1'b0;
+  int stream_first_slot = 0;
+  int unsigned stream_first_cycle = 0;
+  int unsigned stream_last_cycle = 0;
+  int stream_low = 0;
+  int stream_high = 0;
+
+  task automatic note_sample_time(int slot, bit from_random);
+    int offset;
+    int gap;
+    timing_samples++;
+    if (!stream_open || stream_random != from_random) begin
+      stream_open = 1'b1;
+      stream_random = from_random;
+      stream_first_slot = slot;
+      stream_first_cycle = cycle;
+      stream_last_cycle = cycle;
+      stream_low = 0;
+      stream_high = 0;
+      return;
+    end
+    gap = int'(cycle - stream_last_cycle);
+    stream_last_cycle = cycle;
+    if (timing_gap_min == 0 || gap < timing_gap_min) timing_gap_min = gap;
+    offset = int'(cycle - stream_first_cycle) - SAMPLE_INTERVAL * (slot - stream_first_slot);
+    if (offset < stream_low) stream_low = offset;
+    if (offset > stream_high) stream_high = offset;
+    if (stream_high - stream_low > timing_spread_max) timing_spread_max = stream_high - stream_low;
+    if (gap < SAMPLE_GAP_MIN) begin
+      fail($sformatf("sample timing: sample %0d follows the previous one after %0d cycles, under %0d",
+                     slot, gap, SAMPLE_GAP_MIN));
+      $fatal(1, "sample timing");
+    end
+    if (stream_high - stream_low > GRID_SPREAD_MAX) begin
+      fail($sformatf("sample timing: sample %0d spreads the offsets from the grid to %0d..%0d cycles, over %0d",
+                     slot, stream_low, stream_high, GRID_SPREAD_MAX));
+      $fatal(1, "sample timing");
+    end
+  endtask
+
   task automatic push_sample(int index, logic [1:0] mode, logic [191:0] data, logic [3:0] sync, logic frame);
     int slot;
+    note_sample_time(index, drive_random);
     slot = queue_tail % RING;
     for (int k = 0; k < 4; k++) begin
       fe_i[k] <= data[48*k +: 24];
@@ -381,6 +523,7 @@ module hpic_tb;
     fe_valid <= 4'h0;
     fe_sync <= 4'h0;
     fe_frame_sync <= 1'b0;
+    if (!drive_on) stream_open = 1'b0;
     if (drive_on) begin
       if (drive_gap == 0) begin
         drive_gap = SAMPLE_INTERVAL - 1;
@@ -398,6 +541,7 @@ module hpic_tb;
             push_sample(random_serial, random_mode, data, sync, random_frame_sync);
             random_frame_sync = 1'b0;
             random_serial = random_serial + 1;
+            if (timing_pattern) drive_gap = pattern_gap(random_serial) - 1;
           end
         end else if (drive_next < drive_end) begin
           line = case_samples[drive_next];
@@ -411,6 +555,7 @@ module hpic_tb;
           end
           drive_next = drive_next + 1;
           presented = drive_next;
+          if (case_timed && drive_next < drive_end) drive_gap = int'(case_gaps[drive_next]) - 1;
         end
       end else begin
         drive_gap = drive_gap - 1;
@@ -1168,7 +1313,7 @@ module hpic_tb;
         if (presented > sample) fail($sformatf("%s: the bench reached the deadline after sample %0d", what, sample));
       end
       OP_CORE_RESET: begin
-        target = t0_cycle + SAMPLE_INTERVAL * sample + aux;
+        target = t0_cycle + slot_cycles(sample) + aux;
         if (!t0_valid || cycle > target) fail($sformatf("%s: core reset at cycle %0d is already past", what, target));
         wait_edge(target);
         rst_n = 1'b0;
@@ -2544,8 +2689,58 @@ module hpic_tb;
     revision_read("REVISION after both resets");
   endtask
 
+  // the bench's own timing rule on random samples in the pattern that the plusargs give
+  task automatic run_sample_timing();
+    int spread;
+    void'($value$plusargs("timing_fast=%d", timing_fast));
+    void'($value$plusargs("timing_count=%d", timing_count));
+    void'($value$plusargs("timing_extra=%d", timing_extra));
+    spread = timing_count * (SAMPLE_INTERVAL - timing_fast) + timing_extra;
+    arm_watchdog(40000);
+    $display("phase: random samples, %0d gaps of %0d cycles after %0d of %0d, a spread of %0d cycles",
+             timing_count, timing_fast, timing_count, 2 * SAMPLE_INTERVAL - timing_fast, spread);
+    timing_spread_max = 0;
+    timing_pattern = 1'b1;
+    pass_samples();
+    random_end = 400;
+    wait (random_serial >= random_end);
+    stop_samples();
+    drain();
+    timing_pattern = 1'b0;
+    register_checks++;
+    if (timing_spread_max != spread) fail($sformatf("sample timing: spread of %0d cycles seen, %0d driven", timing_spread_max, spread));
+  endtask
+
+  // a case at the smallest leads, then the dropped steps since its last snapshot
+  task automatic run_lead_case(string name);
+    logic [31:0] late;
+    logic [31:0] lead;
+    logic [31:0] excluded;
+    run_model_case(name);
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, {name, " end"});
+    read_value(REG_CNT_LATE_STEP, {name, " end"}, late);
+    read_value(REG_LEAD_MIN, {name, " end"}, lead);
+    read_value(REG_CNT_EXCLUDED, {name, " end"}, excluded);
+    $display("%s: %0d steps dropped, smallest lead %0d chips since the case's last snapshot, %0d paths left out of the list",
+             name, late, $signed(lead[7:0]), excluded);
+
+    // The model gives alias_raise's count as a range after its L_min raise, which the case's own reads judge.
+    if (name == "alias_raise") return;
+    register_checks++;
+    if (late != 0) fail($sformatf("%s: %0d steps dropped, the model drops none", name, late));
+
+    // the run must have reached the bounds of the sample timing
+    register_checks++;
+    if (!case_timed || timing_gap_min != SAMPLE_GAP_MIN || timing_spread_max != GRID_SPREAD_MAX) begin
+      fail($sformatf("%s: sample timing with gaps from %0d cycles and a spread of %0d cycles, not at the bounds",
+                     name, timing_gap_min, timing_spread_max));
+    end
+  endtask
+
   task automatic run_chained_test(string name);
     case (name)
+      "alias_raise", "lead_seven", "lead_eight": run_lead_case(name);
+      "sample_timing": run_sample_timing();
       "antenna": run_model_case("antenna");
       "antenna_commit": run_antenna_commit();
       "antenna_reset": run_antenna_reset();
@@ -2580,7 +2775,8 @@ module hpic_tb;
       "reset_apb": run_reset_apb();
       "reset_mix": run_reset_mix();
       "status": run_status();
-      "antenna", "antenna_commit", "antenna_reset", "scale_commit", "first_commit", "revision": run_chained_test(test_name);
+      "antenna", "antenna_commit", "antenna_reset", "scale_commit", "first_commit", "revision", "alias_raise", "lead_seven",
+      "lead_eight", "sample_timing": run_chained_test(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "status") run_bank_shares();

@@ -15,6 +15,8 @@ package hpic_tb_pkg;
 
   // stimulus timing
   localparam int SAMPLE_INTERVAL = 15;
+  localparam int SAMPLE_GAP_MIN = 8;
+  localparam int GRID_SPREAD_MAX = 60;
   localparam int CORE_RESET_MIN = 16;
   localparam int APB_RESET_MIN = 16;
 
