@@ -875,6 +875,57 @@ bench-wrap-bad: bench-wrap-build bench-wrap-case
 	  { echo "bench-wrap-bad: missed '$$(cat $(WRAP_DIR)/bad/expected.txt)'"; exit 1; }
 	@echo "bench-wrap-bad: the planted sample was found"
 
+# The readout's margin over the last update of each word, from a probe bound into every
+# partition, in the runs at the smallest leads. Any late update fails. MARGIN_SRC can
+# name an exported copy of another release's rtl/ folder, MARGIN_CASES other cases.
+MARGIN_DIR := build/checks/margin
+MARGIN_SRC ?= .
+MARGIN_CASES ?= tests/cases/
+MARGIN_TESTS ?= lead_seven lead_eight
+MARGIN_FILES = $(SRAM_MODEL_FILES) $(addprefix $(MARGIN_SRC)/,$(RTL)) $(sort $(wildcard tb/cells/*.sv)) \
+  tb/hpic_tb_pkg.sv tb/hpic_tb_apb.sv tb/hpic_tb.sv tb/hpic_tb_margin.sv
+.PHONY: bench-margin-build bench-margin bench-timing-bad
+
+bench-margin-build:
+	@mkdir -p $(MARGIN_DIR)
+	@printf '%s\n' $(MARGIN_FILES) > $(MARGIN_DIR)/files.f
+	@echo "bench-margin: building the testbench with the margin probe, log in $(MARGIN_DIR)/build.log"
+	@$(call bench_build,$(MARGIN_DIR)/files.f,hpic_tb,$(MARGIN_DIR)/obj,$(MARGIN_DIR)/build.log) || \
+	  { tail -20 $(MARGIN_DIR)/build.log; echo "bench-margin: the testbench did not build"; exit 1; }
+
+bench-margin: bench-margin-build
+	@status=0; for test in $(MARGIN_TESTS); do \
+	  log=$(MARGIN_DIR)/$$test.log; \
+	  echo "bench-margin: +test=$$test, log in $$log"; \
+	  $(MARGIN_DIR)/obj/bench +test=$$test +cases=$(MARGIN_CASES) +period_ns=8.68 > $$log 2>&1 || status=1; \
+	  grep -E '^(case|summary|sample timing|BENCH)|^margin: .* reads|steps dropped' $$log; \
+	  grep -q '^margin: .* reads' $$log || { echo "bench-margin: $$test reported no margin"; status=1; }; \
+	  if grep -q '^BENCH FAIL' $$log; then status=1; fi; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	done; \
+	echo "bench-margin: exit $$status"; exit $$status
+
+# The bench must refuse sample timing that the antenna streams do not allow: a gap under
+# 8 cycles and a spread over 60 cycles, in a case's gaps.hex and from its own driver.
+# The random driver's pattern at a spread of exactly 60 must pass.
+TIMING_BAD_DIR := build/checks/timing_bad
+
+bench-timing-bad: bench-margin-build
+	@mkdir -p $(TIMING_BAD_DIR)
+	$(PYTHON) tests/cases/timing_bad/make_bad.py $(TIMING_BAD_DIR)
+	@status=0; \
+	  run() { name=$$1; want=$$2; shift 2; log=$(TIMING_BAD_DIR)/$$name.log; \
+	    $(MARGIN_DIR)/obj/bench "$$@" +period_ns=8.68 > $$log 2>&1; \
+	    last=$$(grep -E '^BENCH' $$log | tail -1); echo "bench-timing-bad: $$name: $$last"; \
+	    if [ "$$want" = pass ]; then [ "$$last" = "BENCH PASS" ] || status=1; \
+	    else grep -E '^BENCH FAIL' $$log | grep -qF "$$want" || { echo "bench-timing-bad: $$name did not fail on '$$want'"; status=1; }; fi; }; \
+	  run spread_60 pass +test=sample_timing; \
+	  run spread_61 'spreads the offsets' +test=sample_timing +timing_extra=5; \
+	  run gap_7 'under 8' +test=sample_timing +timing_fast=7 +timing_count=1 +timing_extra=0; \
+	  run case_gap_7 'breaks the sample timing' +test=lead_seven +cases=$(TIMING_BAD_DIR)/short_gap/; \
+	  run case_spread_61 'breaks the sample timing' +test=lead_seven +cases=$(TIMING_BAD_DIR)/wide_spread/; \
+	  exit $$status
+
 # The path table's walk survivor against the RTL, by induction with the open proof
 # tools, since the equivalence checker left it undecided. The bad change must fail.
 WALK_DIR := build/checks/walk
