@@ -276,8 +276,8 @@ module hpic_tb;
       $fatal(1, "case start");
     end
     load_gaps(folder);
-    $display("case %s: %0d samples, %0d events%s", name, case_sample_count, case_event_count,
-             case_timed ? ", own sample timing" : "");
+    if (case_timed) $display("case %s: %0d samples, %0d events, own sample timing", name, case_sample_count, case_event_count);
+    else $display("case %s: %0d samples, %0d events", name, case_sample_count, case_event_count);
   endtask
 
   task automatic load_gaps(string folder);
