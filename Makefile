@@ -1296,7 +1296,8 @@ ci-floorplan-check: check-floorplan-part check-floorplan-top
 
 # The test command: model, testbench, mutants and coverage, the partition through placement, equivalence,
 # early sign-off of both levels, the floorplan check of both placed levels, the bad inputs of the own checks,
-# the top's budget bounds against the budget table and the four-state run
+# the top's budget bounds against the budget table, the four-state run, the bench's sample timing rule on
+# its bad inputs and the readout margin at the smallest leads
 .PHONY: ci ci-model ci-function ci-top-early ci-scan-func
 
 ci-model:
@@ -1316,7 +1317,7 @@ ci-scan-func: place-part synth-top
 	$(MAKE) scan-func-check SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 	$(MAKE) scan-func-check-bad SCAN_FUNC_NETLIST=$(PART_PLACE).v SCAN_FUNC_TOP_NETLIST=$(TOP_NETLIST)
 
-ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck
+ci: ci-model ci-function ci-part-place ci-part-equivalence ci-part-early ci-top-early ci-floorplan-check check-floorplan-bad check-floorplan-top-bad targets-check-bad antenna-strict-bad liberty-check-bad clock-slew-bad ci-scan-func budget-bounds budget-bounds-bad xcheck bench-timing-bad bench-margin
 	@echo "ci: every step passed"
 
 .PHONY: FORCE
