@@ -672,10 +672,10 @@ define reset_crossing_run
 	@mkdir -p $(RESET_CROSSING_DIR)
 	@status=0; $(PYTHON) scripts/reset_crossing.py --netlist $(1) $(RESET_CROSSING_DOMAINS) \
 	  --liberty $(CELL_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(call PART_VIEW_LIB,slow) \
-	  > $(RESET_CROSSING_DIR)/$(2).log 2>&1 || status=$$$$?; \
+	  > $(RESET_CROSSING_DIR)/$(2).log 2>&1 || status=$$?; \
 	grep -v '^reset_crossing: VIOLATION' $(RESET_CROSSING_DIR)/$(2).log; \
-	echo "reset-crossing: exit $$$$status, every violation in $(RESET_CROSSING_DIR)/$(2).log"; \
-	exit $$$$status
+	echo "reset-crossing: exit $$status, every violation in $(RESET_CROSSING_DIR)/$(2).log"; \
+	exit $$status
 endef
 .PHONY: reset-crossing reset-crossing-final reset-crossing-bad
 reset-crossing: synth-top

@@ -1,7 +1,7 @@
 include = "signoff/hpic_top.limits.toml"
 design = "tests/cases/metal_rehearsal/design.json"
 
-# Metal revision 1 on release 1.4's base layers: bit 0 of REVISION moved from
+# Metal revision 1 on release 1.5's base layers: bit 0 of REVISION moved from
 # its low tie to its high tie on the top's final layout. make metal-rehearsal
 # builds the patched sources, their synthesis and the changed layout.
 
@@ -26,9 +26,9 @@ start = "build/hpic_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers", "netlist", "logic"]
 layers = ["TopMetal2", "TopVia2"]
 except = [
-  # netlist: the NAND of rdata[0]'s read multiplexer, whose input A now comes
+  # netlist: the AOI of rdata[0]'s read multiplexer, whose input A2 now comes
   # from g_bit[0].u_tie_high in place of g_bit[0].u_tie_low
-  "_22022_",
+  "_21507_",
   # logic: the register that the bit reaches, whose next state reads 1 in
   # place of 0 at the revision register's address
   "u_apb.u_regs.rdata[0]",
