@@ -397,12 +397,17 @@ Reset         Clock     Minimum length
 ============  ========  =================================================
 
 Each minimum is longer than three cycles of the other clock, which the other
-domain's synchronizer needs to see it. After a core reset each partition
+domain's synchronizer needs to see it. Assert both at power-up, because the
+APB side's halves of the crossings are cleared only while the core is in reset.
+Neither reset reaches the other domain except through a synchronizer
+(Hyacinth-PIC specification, APB register block), and ``make reset-crossing``
+checks this on the top's netlist. After a core reset each partition
 clears its buffer in 256 cycles (2.22 us), passes samples unchanged and
 grants no credit until the clear is done. The APB registers keep their
 values through a core reset, so you must commit the settings again and
 rewrite the path tables. During a core reset every APB access to a core-side
-resource ends with PSLVERR.
+resource ends with PSLVERR, apart from one that the core answered before the
+reset began.
 
 Constraints
 -----------
