@@ -406,8 +406,8 @@ clears its buffer in 256 cycles (2.22 us), passes samples unchanged and
 grants no credit until the clear is done. The APB registers keep their
 values through a core reset, so you must commit the settings again and
 rewrite the path tables. During a core reset every APB access to a core-side
-resource ends with PSLVERR, apart from one that the core answered before the
-reset began.
+resource ends with PSLVERR, apart from one whose answer reached ``pclk``
+before the reset was seen there.
 
 Constraints
 -----------

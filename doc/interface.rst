@@ -267,13 +267,14 @@ that write's setup phase gets the old setting and one presented after
 switches at that sample, and nothing else of the slot changes.
 
 A reset during a commit follows the rules for every setting. A core reset
-(``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF. If
-it begins before the core has loaded the shadows, the ``CMD[0]`` write ends with
-PSLVERR. If it begins after, the write ends without an error, because the core
-answered it, but the shadows are back at their defaults. The answer crosses to
-``pclk`` in three cycles, so such a write can end without an error up to three
-``pclk`` cycles after the reset began. Commit again once ``STATUS[0]`` is
-clear. An APB reset (``presetn``) abandons the write. A write accepted before
+(``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF. The
+core answers a ``CMD[0]`` write in the cycle in which it loads the shadows, and
+the answer takes up to three ``pclk`` cycles to reach the register block. A
+reset that begins before the core has answered ends the write with PSLVERR. One
+that begins three ``pclk`` cycles (60 ns) or more after the answer lets the
+write end without an error, and one in between can end it either way. In every
+case the shadows are back at their defaults, so commit again once ``STATUS[0]``
+is clear. An APB reset (``presetn``) abandons the write. A write accepted before
 the reset has reached the core, which completes the commit with the values
 written, and the APB copy returns to its defaults only after that, so the
 shadows hold either all of the old settings or all of the new ones. Commit
@@ -361,8 +362,9 @@ Event                      What you see
 ``rst_n`` asserted         ``dec_ready`` low; ``dm_antK_*`` carry the inputs unchanged once the
                            reset is released and until the clear is done; ``STATUS[0]`` set
                            after synchronization (at most three ``pclk`` cycles); a core access
-                           that the core answered before the reset ends with OKAY and its
-                           answer, every other one ends with PSLVERR
+                           that the core answered three ``pclk`` cycles or more before the
+                           reset began ends with OKAY and its answer, one that it had not
+                           answered ends with PSLVERR, and one in between either way
 ``rst_n`` released         shadows at defaults, tables cleared, counters zero, users inactive,
                            timing generator unaligned until the next ``fe_frame_sync``; you
                            must commit the settings and tables again
