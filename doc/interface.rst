@@ -269,9 +269,9 @@ switches at that sample, and nothing else of the slot changes.
 A reset during a commit follows the rules for every setting. A core reset
 (``rst_n``) returns the shadows to ``CTRL[0]`` = 0 and ``CTRL[11:8]`` = 0xF. The
 core answers a ``CMD[0]`` write in the cycle in which it loads the shadows, and
-the answer takes up to three ``pclk`` cycles to reach the register block. A
+the answer takes up to four ``pclk`` cycles to reach the register block. A
 reset that begins before the core has answered ends the write with PSLVERR. One
-that begins three ``pclk`` cycles (60 ns) or more after the answer lets the
+that begins four ``pclk`` cycles (80 ns) or more after the answer lets the
 write end without an error, and one in between can end it either way. In every
 case the shadows are back at their defaults, so commit again once ``STATUS[0]``
 is clear. An APB reset (``presetn``) abandons the write. A write accepted before
@@ -362,7 +362,7 @@ Event                      What you see
 ``rst_n`` asserted         ``dec_ready`` low; ``dm_antK_*`` carry the inputs unchanged once the
                            reset is released and until the clear is done; ``STATUS[0]`` set
                            after synchronization (at most three ``pclk`` cycles); a core access
-                           that the core answered three ``pclk`` cycles or more before the
+                           that the core answered four ``pclk`` cycles or more before the
                            reset began ends with OKAY and its answer, one that it had not
                            answered ends with PSLVERR, and one in between either way
 ``rst_n`` released         shadows at defaults, tables cleared, counters zero, users inactive,
