@@ -177,8 +177,8 @@ end with PSLVERR, without waiting, while the core is in reset. All other
 accesses end without wait states, with OKAY unless they are refused as stated
 below. ``PT_ADDR``, ``PT_DATA_LO`` writes and ``PT_DATA_HI`` reads are among
 them and end with OKAY during a core reset too. After an APB reset, an access
-that starts in the first two ``pclk`` cycles after ``presetn`` rises waits until
-the register block leaves reset (at most two wait states), and any access waits
+that starts in the first four ``pclk`` cycles after ``presetn`` rises waits until
+the register block leaves reset (at most four wait states), and any access waits
 until one that the reset left in flight has finished in the core. Unmapped
 addresses read 0 and ignore writes.
 

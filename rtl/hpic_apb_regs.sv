@@ -102,6 +102,7 @@ module hpic_apb_regs (
   logic         access_done;
   logic         settings_free;
   logic         snapshot_void;
+  logic         running;
   logic [31:0]  read_value;
   logic [3:0]   metal_revision;
   logic [31:0]  user_value;
@@ -134,9 +135,18 @@ module hpic_apb_regs (
   assign hit_pt_data_lo = word == ADDR_PT_DATA_LO;
   assign hit_pt_data_hi = word == ADDR_PT_DATA_HI;
 
+  // Follow the APB reset through a synchronizer for the flops that take no reset, so that its assertion
+  // never catches an access half started or a setting half written
+  hpic_sync u_running_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (running)
+  );
+
   // Take a transfer in its setup phase, or in its access phase when the setup fell into reset or met an
   // access that an APB reset left in flight. Such an access still holds the settings that the core reads.
-  assign accept = apb_psel & ~ready & ~waiting & (~access_busy | core_in_reset);
+  assign accept = running & apb_psel & ~ready & ~waiting & (~access_busy | core_in_reset);
   assign write = accept & apb_pwrite;
   assign read = accept & ~apb_pwrite;
 
@@ -157,7 +167,7 @@ module hpic_apb_regs (
 
   // write settings, which the stalled bus holds during a commit
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!running) begin
       if (settings_free) begin
         set_enable <= 1'b0;
         set_scale <= '0;
@@ -180,7 +190,7 @@ module hpic_apb_regs (
 
   for (genvar index = 0; index < hpic_pkg::USERS; index++) begin : g_user
     always_ff @(posedge pclk) begin
-      if (!rst_n) begin
+      if (!running) begin
         if (settings_free) begin
           set_user[index] <= '0;
         end
@@ -208,7 +218,7 @@ module hpic_apb_regs (
 
   // latch the table word, high half also from a table read
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!running) begin
       if (settings_free) begin
         table_addr <= '0;
         table_low <= '0;
