@@ -69,6 +69,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.1
 set eco_route_passes 3
 
+# Clock sinks keep 0.20 ns of slew at the slow corner. The SDC's clock path limit
+# is 0.30 ns there, but the sign-off command holds 150 ps at the typical corner,
+# which is about 0.65 of the slow figure: three leaf sinks at 0.245 to 0.264 ns
+# slow read 159 to 172 ps typical behind sg13g2_buf_2 drivers on long wires.
+set eco_clock_sink_slew 0.20
+set eco_clock_driver_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Hold the top's ends to zero slack, just under it for the repair, since with any
 # margin the repair also pads the ends that meet hold narrowly (60 buffers on
 # 75 ends) and their new wires over the partitions left 1,019 router markers

@@ -34,6 +34,23 @@ if {[total_misses $misses_before] > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
 
+  # Size up each clock driver whose sinks see more slew than the bound, in steps
+  # of the tree's own buffer sizes, so that the typical corner's limit holds too
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $eco_clock_sink_slew} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    foreach size $eco_clock_driver_sizes {
+      if {[get_property $pin slew_max] <= $eco_clock_sink_slew} {
+        break
+      }
+      replace_cell $driver $size
+      eco_note "clock driver [get_full_name $driver] of [get_full_name $pin] now $size, sink slew [format %.3f [get_property $pin slew_max]] ns"
+    }
+  }
+
   # Legalize only the cells that the repairs added, resized or moved
   set changes [cell_changes $cells_before [cell_snapshot]]
   write_cell_changes $changes $cells_before
