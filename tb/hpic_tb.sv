@@ -401,6 +401,10 @@ module hpic_tb;
   // cancels and with its input where it passes.
   localparam int MAX_COMMITS = 64;
   localparam realtime NEVER = 1.0e18;
+
+  // The core's answer takes up to four pclk cycles to reach the register block, so a commit
+  // that the core answered just before a core reset can still end without an error.
+  localparam realtime ANSWER_CROSSING = 80.0;
   bit antenna_control = 1'b0;
   logic [3:0] antenna_start = 4'hF;
   int commit_count = 0;
@@ -2430,7 +2434,9 @@ module hpic_tb;
       join
       register_checks++;
       if (!done) fail($sformatf("%s: commit got no answer", what));
-      else if (!error && core_reset_at < ready_at) fail($sformatf("%s: reset before PREADY, commit ended without PSLVERR", what));
+      else if (!error && core_reset_at < ready_at - ANSWER_CROSSING) begin
+        fail($sformatf("%s: reset %0.1f ns before PREADY, commit ended without PSLVERR", what, ready_at - core_reset_at));
+      end
       if (error) refused++;
       $display("%s: reset %0.1f clk cycles after the setup phase, PSLVERR %b", what, (core_reset_at - setup_at) / clk_period, error);
       read_expect(REG_CTRL, ctrl, CTRL_FIELDS, 1'b0, {what, ": CTRL on the APB side"}, value);
