@@ -175,6 +175,12 @@ budget-share-14c                both       budget table  --         --         -
 metal_rehearsal_final           hpic_top   sign-off      +0.121     0          +0.064     --        n/r    667,033      `Metal revision rehearsal <metal-rehearsal.rst>`_
 top-drc-extra-14                hpic_top   DRC, extra    --         --         --         --        0      --           `Release 1.4 respin <respin-1.4.rst>`_
 release-1.4                     both       release       +0.121     0          +0.064     0         0      667,033      `Sign-off runs, Release 1.4 <signoff-runs.rst>`_
+part-signoff-15                 hpic_part  sign-off      +0.951     0          +0.070     0         0      610,112      `Release 1.5 <release-1.5.rst>`_
+top-signoff-15a                 hpic_top   sign-off      --         --         --         --        n/r    --           `Release 1.5 <release-1.5.rst>`_
+top-signoff-15b                 hpic_top   sign-off      +0.108     0          +0.087     0         0      665,682      `Release 1.5 <release-1.5.rst>`_
+part-signoff-15b                hpic_part  sign-off      +0.951     0          +0.070     0         0      610,112      `Release 1.5 <release-1.5.rst>`_
+top-signoff-15c                 hpic_top   sign-off      +0.108     0          +0.075     0         n/r    665,682      `Release 1.5 <release-1.5.rst>`_
+top-function-15                 hpic_top   bench         --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

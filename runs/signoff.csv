@@ -21,17 +21,17 @@ hpic_top,bench_credit_rtt_cycles,5
 hpic_top,bench_latency_cycles,2
 hpic_top,bench_lead_min_chips,48
 hpic_top,bench_updates_per_chip,84
-hpic_top,cell_area_um2,667033
+hpic_top,cell_area_um2,665682
 hpic_top,core_area_um2,8.57898e+06
 hpic_top,die_area_um2,8.65143e+06
-hpic_top,excepted_endpoints,3872
+hpic_top,excepted_endpoints,3866
 hpic_top,exceptions,10
 hpic_top,height_to_width,2.44611
-hpic_top,hold_slack_ns,0.06395
+hpic_top,hold_slack_ns,0.087404
 hpic_top,max_delays_ns,8.68
 hpic_top,period_ns,8.68
-hpic_top,power_mw,176.304
-hpic_top,setup_slack_ns,0.121335
-hpic_top,synth_cells,23439
-hpic_top,timed_endpoints,30054
-hpic_top,wire_length_um,4.24418e+06
+hpic_top,power_mw,174.733
+hpic_top,setup_slack_ns,0.107957
+hpic_top,synth_cells,23447
+hpic_top,timed_endpoints,29132
+hpic_top,wire_length_um,4.36251e+06

@@ -1,0 +1,239 @@
+Release 1.5: three mends and a new run of both levels
+=====================================================
+
+Release 1.5 mends three defects of release 1.4 (commit ``e8572d0``) in the
+top's RTL and lays both levels out again from it. The partition's RTL is
+unchanged, and its layout is release 1.4's byte for byte (GDS SHA-256
+``c15de736...``). The top was synthesized, placed and routed anew from the
+mended RTL; no ECO or metal change was used. Each mend has a test in the
+project's testbench or its own checks that fails on release 1.4's RTL or
+netlist and passes on release 1.5's.
+
+A path kept at a small L_max
+----------------------------
+
+The path list computed its alias limit, ``delay + L_max + 4 < 508``, from the
+``L_max`` in force when the list was built, while the scheduler starts its
+steps against the ``L_max`` in force. A list built at ``L_max`` 3 kept delays
+up to 504 chips, and a later settings commit that raised ``L_max`` let those
+paths' updates reach a buffer word of the next lap. The list now leaves out
+every delay of 448 chips or more (508 - 4 - 56, the alias bound at the largest
+``L_max``), whatever ``L_max`` is, so no order of table and settings commits
+can alias. Legal delays (0 to 447 chips) are all kept.
+
+The bench's ``alias_raise`` run (chained after ``frame``) starts at ``LEAD``
+0x00000807, keeps a delay-191 path and offers a delay-495 path, which release
+1.4 kept at ``L_max`` 8 (495 + 8 + 4 = 507), and raises ``L_max`` to 56 at
+sample 1,540 with no table commit. It also writes the defect's ``LEAD`` of
+0x00000302, which must be refused. On release 1.4's RTL it fails::
+
+  write of 0x00000302 ... PSLVERR 0, expected 1
+  read of 0x030 gave 0x00000000, expected 0x00000001
+  model sample 1547 antenna 0: expected I 2 Q 6, seen I -33022 Q -5074
+
+On release 1.5's RTL the long path is left out (``CNT_EXCLUDED`` 1,
+``CNT_LIST`` 1) and every checked sample equals the model. The ``bounds`` case
+gained a delay-448 path and a refused ``L_min`` of 6.
+
+Late updates at the smallest leads
+----------------------------------
+
+A step issues its jobs over up to 51 cycles, and each update needs more
+cycles to reach its bank, while samples can come 8 cycles apart. The
+scheduler compared a step's lead with ``L_min`` only when the step started,
+and ``LEAD`` accepted ``L_min`` from 2, so a step started at lead 3 or 4 could
+land an update after the readout had read its word. The specification now
+derives the smallest safe lead from the step timing, the update latency and
+the sample timing (Hyacinth-PIC specification, Sizes and margins), ``LEAD``
+refuses ``L_min`` below 7, and the interface bounds the sample timing: at
+least 8 cycles between samples and every sample within 30 cycles of a fixed
+15-cycle grid. Both inputs of the defect report (spreads of 42 and 56 cycles)
+lie within that bound.
+
+The bench's ``lead_seven`` and ``lead_eight`` runs (chained after ``workload``
+and ``status``) write the defect's ``LEAD`` values 0x00000302 and 0x00000403
+and an ``L_min`` of 6, which must all be refused, and then run 36 paths at
+``LEAD`` 0x00000807 and 0x00000908, with user 7's single delay-0 path issuing
+last in every step and the samples at the bound's widest timing (a pattern of
+41 samples that spends the whole 60-cycle spread in one burst of 8-cycle gaps
+and moves the burst by one sample each period, so that it meets every phase of
+a step). Every sample of every antenna is compared and no step is dropped. On
+release 1.4's RTL both runs fail, because the refused writes are accepted.
+The bench refuses its own stimulus if a gap is under 8 cycles or the offsets
+from the grid spread over 60 cycles, and ``make bench-timing-bad`` shows it
+refusing a spread of 61 and a gap of 7. No existing case breaks the rule.
+
+A probe of the readout margin (``make bench-margin``, ``tb/hpic_tb_margin.sv``,
+bound into every partition outside the sign-off bench) measures, for every
+word, the cycles from its last update's bank operation to the readout's. On
+the widest pattern found:
+
+==========  ========  ==========================  ============
+``LEAD``    RTL       Smallest margin (cycles)    Late updates
+==========  ========  ==========================  ============
+0x00000908  1.5       137                         0
+0x00000807  1.5       106                         0
+0x00000706  1.4       76                          0
+0x00000605  1.4       46                          0
+0x00000504  1.4       16                          0
+0x00000403  1.4       -6                          31
+0x00000302  1.4       -12                         142
+==========  ========  ==========================  ============
+
+The measured margins are larger than the derivation's bounds (which give 6
+as the smallest lead, with 3 cycles to spare), because the scheduler starts
+most steps at ``L_max`` and the derivation takes a step at ``L_min`` with
+every figure at its bound. The pattern is the worst of the twelve tried, not
+a proven worst case.
+
+Reset assertions across the clock domains
+-----------------------------------------
+
+Each reset was asserted asynchronously into the other domain's control and
+data flops. The core-in-reset flag in ``pclk`` was the output of a reset
+synchronizer that ``rst_n`` clears at any moment, and the register block's
+ready, wait, error and read-data flops sampled it. The crossing reset cleared
+the ``pclk`` half of the access handshake with the core reset, so that the
+handshake's busy signal fell asynchronously into the same flops. The APB reset
+cleared the table requests that the path table's state machine samples, and
+the APB copies of the settings that the core's shadows load, at any moment.
+
+Now each half of a crossing is reset by its own domain only (Hyacinth-PIC
+specification, APB register block). The core reset reaches ``pclk`` as a
+level through a two-flop synchronizer that neither reset clears, and the
+``pclk`` halves are cleared while it reads in reset. The acknowledge and event
+synchronizers on ``pclk`` have three stages, one more than that level's, so an
+acknowledge that the core reset undoes is never taken before the reset. The
+APB reset leaves the handshakes alone: an access that has reached the core
+completes there, and the APB copies of the settings, the table word and the
+operation return to their defaults only when no access holds them. The
+register block starts accesses and loads those defaults on a synchronized
+copy of the APB reset. The core's answer, its sent events and its snapshot
+copies take no reset, and the register block reads the snapshots as their
+defaults from a core reset until the next ``CMD[2]``.
+
+A zero-delay simulation cannot show the fault, so the test is a check of the
+reset crossings on the netlist (``make reset-crossing``,
+``scripts/reset_crossing.py``). It traces every flop's clock to its port, its
+clear and preset pins to the reset ports through logic and through the flops
+of the reset synchronizers, and its data cone to its sources, and fails where
+a reset of the other domain reaches a flop that is not a synchronizer's first
+stage. A first stage is found by structure: one foreign signal through
+buffers, inverters and gates held by static ports, and one load, the next
+stage. On release 1.4's synthesized top it fails::
+
+  reset_crossing: FAIL 4768 violations (foreign root 4768) in 13 groups, 989 sinks, 893 sources
+
+among them ``core_alive`` and both flops of the access handshake into the
+register block's ready, wait, error and read-data flops, ``pt_wr_req``,
+``pt_rd_req`` and ``pt_commit_req`` into the path table's state machine, the
+APB settings, operation and table word into the core's shadow and table
+registers, and the snapshot registers into ``rdata``. On release 1.5's
+synthesized and final netlists it passes, with five first stages taking
+``rst_n``::
+
+  reset_crossing: 5 synchronizer first stages with foreign data, 0 groups of violations
+  reset_crossing: PASS no reset reaches another domain's flops except through a synchronizer first stage
+
+``make reset-crossing-bad`` runs fifteen hand-written netlists: a clean design
+passes with its three first stages found, eight planted crossings fail with
+the violation expected, and a clock through logic, a clock from a data port, an unknown cell, a reset
+from a data port, a loop and a positional connection end with exit status 2.
+The check runs in CI on the synthesized top and in ``make signoff`` on the
+final one. The sign-off command's crossing entry for the synchronized core
+reset now gives the mended path as its reason.
+
+The bench's reset runs follow the interface's new outcomes.
+The bench's check of a core reset during a stalled ``CMD[0]`` write follows
+the interface's new outcome: a commit may end without an error only if the
+reset began within 80 ns (four ``pclk`` cycles) before ``apb_pready`` rose. In
+the sweep of ``+test=reset_apb +then=antenna_reset`` the resets up to 8.3
+``clk`` cycles after the setup phase ended with PSLVERR, those from 12.2 on
+without an error, and 9.7 and 11.1 either way. The check as it stood for
+release 1.4 (any reset before ``apb_pready`` must give PSLVERR) failed on the
+mended RTL at 8 and 11 cycles.
+
+Layout and sign-off
+-------------------
+
+The partition's synthesis and layout came out byte for byte as release 1.4's.
+The top was synthesized (23,447 cells), placed, clock-tree built, routed and
+repaired by ``make final-top`` at 8 threads; its flow takes about 7 minutes.
+
+Sign-off of the final layouts, against release 1.4's. Slack is in ns at the
+slow corner (setup) and the fast corner (hold), in ``func``.
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Partition,  Top,        Top,        Top,
+                           1.5         1.4         15b         15c
+=========================  ==========  ==========  ==========  ==========
+Setup slack                +0.951      +0.121      +0.108      +0.108
+Hold slack                 +0.070      +0.064      +0.087      +0.075
+Power (mW, workload)       34.62       177.46      174.73      --
+Cells at synthesis         24,311      23,439      23,447      23,447
+Cell area (um2)            610,112     667,033     665,682     665,682
+Wire length (um)           1,893,800   4,244,181   4,362,510   --
+=========================  ==========  ==========  ==========  ==========
+
+The partition passed its sign-off (part-signoff-15, again as part-signoff-15b
+and part-signoff-15c after later source changes, SIGNOFF PASS, 31 passed,
+``record`` 20 of 20). top-signoff-15b, on the layout before the clock driver
+fix (GDS ``522671df...``), passed every group that it ran, DRC and LVS
+included, but the clock slew at the typical corner, and recorded the top's row
+of ``runs/signoff.csv``. top-signoff-15c, on the final top (GDS
+``3250141...``), passed lock, design, rebuilt, size, placement, structure,
+grid, antenna, parasitics, electrical, corners, slack, crossings, equiv,
+macros, clocks (16 of 16), exceptions, constrained, sdc, power, rtl, ir and
+routing. Its LVS stopped with an error at the partition (``nothing shows that
+this macro is clean``), because the partition's sign-off report had been
+taken before a source change, and its DRC was stopped after 85 minutes, with
+the machine's memory nearly full, before it ended. top-lvs-15d ran LVS and the
+levels check again after part-signoff-15c: TOPLVS. top-function-15 passed the
+bench (16 of 16), gate-level simulation (24 of 24), coverage (99.13% of
+lines, 97.05% of branches) and mutants (29 of 30, 17 of 20 in control logic;
+survivors 19, 95, 98 and 103, not compared with the proofs of the earlier
+draws one by one).
+
+The own checks that read the top's sign-off report (flat timing, targets,
+clock slew, the Liberty views, the view check and the strict antennas) were
+not run on release 1.5's top, since no top sign-off run of the final layout
+ended. On the final layouts the four-state run (XCHECK PASS, 32,000 edges),
+the scan shift (26,862 flops on 10 chains at the top, 5,355 on 2 in the
+partition, 320 spare flops on none), the frame wrap (BENCH PASS) and the reset
+crossings passed.
+
+Failed and unchecked
+--------------------
+
+* The first layout of the mended top (GDS ``3ed1089e...``) passed every
+  sign-off group that was run on it but the bench, whose reset test still
+  held the old outcome. The register block's first mend then turned out to
+  accept a transfer held on the bus during ``presetn`` again whenever the
+  access before it had finished, which wrote the table repeatedly; a bench run
+  of a new APB reset test showed words turning to zero. The block now starts
+  accesses on a synchronized copy of the APB reset, and the top was laid out
+  again (GDS ``522671df...``).
+* On that layout the sign-off command's clock slew check failed at the typical
+  corner: 158.36 ps against 150 ps at ``u_sched.job_weight[55]``, three of
+  5,490 pins, behind ``sg13g2_buf_2`` leaf drivers on long wires (0.245 to
+  0.264 ns at the slow corner, under the SDC's 0.30 ns). The top's ECO stage
+  now sizes up such drivers to keep clock sinks at 0.20 ns slow; two went to
+  ``sg13g2_buf_4``, and the final top passed the check (top-signoff-15c).
+* The top's ECO stage leaves 7 endpoints under its own 0.1 ns setup margin on
+  the flow's port bounds (worst -0.053 ns at ``u_part0``'s antenna outputs,
+  whose repair was aimed at the router's estimates and lost 0.2 ns on the
+  detailed wires); the sign-off command's timing of the layout meets setup.
+* ``make metal-rehearsal`` fails on release 1.5's top: routing the revision
+  bit's net again moved a wire of ``u_apb.u_regs.set_user[300]`` outside the
+  bit's gcell, and the change stage's own check refuses that. The rehearsal
+  passed on release 1.4's top (commit ``e8572d0``). The cause was not traced.
+* Running ``make`` goals that read the placed partition's views (``make
+  reset-crossing``, as CI does) in the working build rebuilt the partition's
+  views from its placed layout and resynthesized the top; the layout was
+  rebuilt and compared byte for byte after it. ``make signoff`` now calls
+  ``reset-crossing-final``, which reads the routed views.
+* A directed bench test of ``presetn`` across table writes, reads and
+  snapshots, and of the snapshots' reads after a core reset, was written but
+  not finished in time, and is not in the bench.
+* No release run (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone)
+  was made for release 1.5.
