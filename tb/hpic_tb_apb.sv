@@ -17,6 +17,11 @@ module hpic_tb_apb
   input  logic        pslverr
 );
 
+  // Drive the bus half a nanosecond after the clock edge. Verilator lets a flop sample, at the
+  // same edge, a value that a task assigns right after its event control, so an undelayed
+  // assignment would reach the register block one cycle early.
+  localparam realtime DRIVE_DELAY = 0.5;
+
   int unsigned transfers;
   int unsigned abandoned;
   int unsigned longest_wait;
@@ -46,21 +51,23 @@ module hpic_tb_apb
 
     // setup phase
     @(posedge pclk);
+    if (presetn) #(DRIVE_DELAY);
     if (!presetn) begin
       abandoned++;
       return;
     end
     active = 1'b1;
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= addr;
-    pwdata <= wdata;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = wdata;
 
     // access phase
     @(posedge pclk or negedge presetn);
+    if (presetn) #(DRIVE_DELAY);
     if (presetn) begin
-      penable <= 1'b1;
+      penable = 1'b1;
       forever begin
         @(posedge pclk or negedge presetn);
         if (!presetn) break;
@@ -84,13 +91,9 @@ module hpic_tb_apb
     end
 
     // idle
-    if (presetn) begin
-      psel <= 1'b0;
-      penable <= 1'b0;
-    end else begin
-      psel = 1'b0;
-      penable = 1'b0;
-    end
+    if (presetn) #(DRIVE_DELAY);
+    psel = 1'b0;
+    penable = 1'b0;
     active = 1'b0;
     if (done) begin
       transfers++;
@@ -127,22 +130,24 @@ module hpic_tb_apb
 
     // first setup phase
     @(posedge pclk);
+    if (presetn) #(DRIVE_DELAY);
     if (!presetn) begin
       abandoned++;
       return;
     end
     active = 1'b1;
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= 1'b0;
-    paddr <= poll_addr;
-    pwdata <= '0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = poll_addr;
+    pwdata = '0;
 
     forever begin
       // access phase
       @(posedge pclk or negedge presetn);
+      if (presetn) #(DRIVE_DELAY);
       if (!presetn) break;
-      penable <= 1'b1;
+      penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk or negedge presetn);
@@ -175,27 +180,27 @@ module hpic_tb_apb
         $display("BENCH FAIL: poll read of 0x%03h returned %h with PSLVERR %b", poll_addr, prdata, pslverr);
         $fatal(1, "poll read");
       end
-      penable <= 1'b0;
       if ((prdata & mask) == want) begin
         writing = 1'b1;
-        pwrite <= 1'b1;
-        paddr <= addr;
-        pwdata <= wdata;
         write_setup = $realtime;
       end else if (polls >= max_polls) begin
         break;
       end
+      #(DRIVE_DELAY);
+      if (!presetn) break;
+      penable = 1'b0;
+      if (writing) begin
+        pwrite = 1'b1;
+        paddr = addr;
+        pwdata = wdata;
+      end
     end
 
     // idle
-    if (presetn) begin
-      psel <= 1'b0;
-      penable <= 1'b0;
-      pwrite <= 1'b0;
-    end else begin
-      psel = 1'b0;
-      penable = 1'b0;
-    end
+    if (presetn) #(DRIVE_DELAY);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
     active = 1'b0;
     if (!done) abandoned++;
     else if ($isunknown(error)) begin
