@@ -2285,7 +2285,7 @@ module hpic_tb;
       join
       register_checks++;
       if (!done) fail($sformatf("%s: commit got no answer", what));
-      else if (!error && core_reset_at < ready_at) fail($sformatf("%s: reset before PREADY, commit ended without PSLVERR", what));
+      else note_core_reset_commit(what, setup_at, error);
       if (error) refused++;
       $display("%s: reset %0.1f clk cycles after the setup phase, PSLVERR %b", what, (core_reset_at - setup_at) / clk_period, error);
       read_expect(REG_CTRL, ctrl, CTRL_FIELDS, 1'b0, {what, ": CTRL on the APB side"}, value);
@@ -2294,6 +2294,7 @@ module hpic_tb;
       wait_status(32'h2, 32'h0, 200, what);
     end
     $display("core reset across a commit: %0d of %0d commits refused", refused, offsets);
+    judge_core_reset_commits();
 
     // CTRL read in the first cycle after a core reset, which leaves the APB copy
     $display("phase: accesses in the first cycle after a core reset");
@@ -2542,6 +2543,192 @@ module hpic_tb;
     revision_read("REVISION in the first cycle after both resets");
     wait_settled("after both resets");
     revision_read("REVISION after both resets");
+  endtask
+
+  // commits, table accesses and snapshots across resets
+
+  // recent clk and pclk edges
+  localparam int EDGE_RING = 256;
+  realtime clk_edge_time [EDGE_RING];
+  realtime pclk_edge_time [EDGE_RING];
+  int unsigned clk_edge_count = 0;
+  int unsigned pclk_edge_count = 0;
+
+  always @(posedge clk) begin
+    clk_edge_time[clk_edge_count % EDGE_RING] = $realtime;
+    clk_edge_count++;
+  end
+
+  // time of the k-th clk edge after t, or NEVER when it has not passed or has left the ring
+  function automatic realtime clk_edge_after(realtime t, int k);
+    int unsigned oldest;
+    oldest = (clk_edge_count > EDGE_RING) ? clk_edge_count - EDGE_RING : 0;
+    for (int unsigned n = oldest; n < clk_edge_count; n++) begin
+      if (clk_edge_time[n % EDGE_RING] > t + 0.001) begin
+        if (n + k - 1 < clk_edge_count) return clk_edge_time[(n + k - 1) % EDGE_RING];
+        return NEVER;
+      end
+    end
+    return NEVER;
+  endfunction
+
+  // pclk edges in (from, to]
+  function automatic int pclk_edges_between(realtime from, realtime to);
+    int count;
+    int unsigned oldest;
+    count = 0;
+    oldest = (pclk_edge_count > EDGE_RING) ? pclk_edge_count - EDGE_RING : 0;
+    for (int unsigned n = oldest; n < pclk_edge_count; n++) begin
+      if (pclk_edge_time[n % EDGE_RING] > from + 0.001 && pclk_edge_time[n % EDGE_RING] <= to + 0.001) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic realtime pclk_edge_after(realtime t);
+    int unsigned oldest;
+    oldest = (pclk_edge_count > EDGE_RING) ? pclk_edge_count - EDGE_RING : 0;
+    for (int unsigned n = oldest; n < pclk_edge_count; n++) begin
+      if (pclk_edge_time[n % EDGE_RING] > t + 0.001) return pclk_edge_time[n % EDGE_RING];
+    end
+    return NEVER;
+  endfunction
+
+  // The bench cannot see the shadow load, so it places the load a fixed number of clk edges
+  // after the pclk edge that takes the setup phase. Every undisturbed commit of the run fits
+  // that number, together with the pclk edges from the load to the end of the write. A count
+  // that some commit contradicts is dropped.
+  localparam int LOAD_EDGES_MAX = 8;
+  realtime access_accept_at = NEVER;
+  logic [11:0] access_accept_addr = '0;
+  logic [31:0] access_accept_data = '0;
+  bit access_disturbed = 1'b0;
+  int load_fits [LOAD_EDGES_MAX + 1];
+  bit load_fit_ok [LOAD_EDGES_MAX + 1];
+  int load_fit_commits = 0;
+
+  initial begin
+    foreach (load_fit_ok[k]) load_fit_ok[k] = 1'b1;
+  end
+
+  always @(negedge rst_n or negedge presetn) access_disturbed = 1'b1;
+
+  always @(posedge pclk) begin
+    realtime load;
+    int edges;
+    pclk_edge_time[pclk_edge_count % EDGE_RING] = $realtime;
+    pclk_edge_count++;
+
+    // setup phase taken at this edge
+    if (apb_psel === 1'b1 && apb_penable === 1'b0 && presetn) begin
+      access_accept_at = $realtime;
+      access_accept_addr = apb_paddr;
+      access_accept_data = apb_pwdata;
+      access_disturbed = 1'b0;
+    end
+
+    // an undisturbed settings commit ends
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pslverr === 1'b0 &&
+        apb_pwrite === 1'b1 && apb_paddr == REG_CMD && access_accept_addr == REG_CMD &&
+        access_accept_data[2:0] == 3'b001 && !access_disturbed && rst_n && presetn) begin
+      for (int k = 1; k <= LOAD_EDGES_MAX; k++) begin
+        load = clk_edge_after(access_accept_at, k);
+        edges = (load < $realtime) ? pclk_edges_between(load, $realtime) : -1;
+        if (load_fit_commits == 0) load_fits[k] = edges;
+        else if (load_fits[k] != edges) load_fit_ok[k] = 1'b0;
+      end
+      load_fit_commits++;
+    end
+  end
+
+  // core resets across settings commits, judged once the whole sweep has run
+  localparam int MAX_RESET_COMMITS = 64;
+  localparam realtime ANSWER_CROSSING = 4.0 * 20.0;
+  int reset_commit_count = 0;
+  realtime reset_commit_load [MAX_RESET_COMMITS][LOAD_EDGES_MAX + 1];
+  realtime reset_commit_reset [MAX_RESET_COMMITS];
+  logic reset_commit_error [MAX_RESET_COMMITS];
+  string reset_commit_what [MAX_RESET_COMMITS];
+
+  task automatic note_core_reset_commit(string what, realtime setup_at, logic error);
+    int i;
+    bit accepted;
+    i = reset_commit_count;
+    if (i >= MAX_RESET_COMMITS) begin
+      fail($sformatf("%s: more than %0d commits across a core reset", what, MAX_RESET_COMMITS));
+      return;
+    end
+    accepted = access_accept_at > setup_at && access_accept_addr == REG_CMD;
+    for (int k = 1; k <= LOAD_EDGES_MAX; k++) begin
+      reset_commit_load[i][k] = accepted ? clk_edge_after(access_accept_at, k) : NEVER;
+    end
+    reset_commit_reset[i] = core_reset_at;
+    reset_commit_error[i] = error;
+    reset_commit_what[i] = what;
+    reset_commit_count = i + 1;
+  endtask
+
+  // A commit that the core had not answered when rst_n fell ends with PSLVERR, and one answered
+  // four pclk cycles or more before it ends with OKAY. The core answers as it loads the shadows.
+  task automatic judge_core_reset_commits();
+    int fitting;
+    int loaded_count;
+    int either;
+    int okay;
+    realtime load;
+    bit loaded;
+    bit first;
+    string fits;
+
+    fits = "";
+    fitting = 0;
+    for (int k = 1; k <= LOAD_EDGES_MAX; k++) begin
+      if (load_fit_ok[k] && load_fits[k] > 0) begin
+        fitting++;
+        fits = {fits, $sformatf(" %0d+%0d", k, load_fits[k])};
+      end
+    end
+    register_checks++;
+    $display("shadow load placed from %0d undisturbed commits, clk and pclk edge counts that fit:%s", load_fit_commits, fits);
+    if (load_fit_commits < 8 || fitting == 0) begin
+      fail($sformatf("shadow load cannot be placed: %0d undisturbed commits, %0d fitting edge counts", load_fit_commits, fitting));
+      return;
+    end
+
+    okay = 0;
+    either = 0;
+    loaded_count = 0;
+    for (int i = 0; i < reset_commit_count; i++) begin
+      register_checks++;
+      first = 1'b1;
+      loaded = 1'b0;
+      load = NEVER;
+      for (int k = 1; k <= LOAD_EDGES_MAX; k++) begin
+        if (!(load_fit_ok[k] && load_fits[k] > 0)) continue;
+        if (first) begin
+          load = reset_commit_load[i][k];
+          loaded = load < reset_commit_reset[i];
+          first = 1'b0;
+        end else if ((reset_commit_load[i][k] < reset_commit_reset[i]) != loaded) begin
+          fail($sformatf("%s: the fitting edge counts disagree on whether the core loaded the shadows before the reset",
+                         reset_commit_what[i]));
+        end
+      end
+      if (loaded) loaded_count++;
+      if (!reset_commit_error[i]) okay++;
+      if (loaded && reset_commit_reset[i] - load < ANSWER_CROSSING) begin
+        either++;
+        $display("%s: rst_n fell %0.1f ns after the shadow load, PSLVERR %b", reset_commit_what[i],
+                 reset_commit_reset[i] - load, reset_commit_error[i]);
+      end
+      if (loaded && reset_commit_reset[i] - load >= ANSWER_CROSSING && reset_commit_error[i]) begin
+        fail($sformatf("%s: rst_n fell %0.1f ns after the shadow load, commit ended with PSLVERR instead of OKAY",
+                       reset_commit_what[i], reset_commit_reset[i] - load));
+      end else if (!loaded && !reset_commit_error[i]) begin
+        fail($sformatf("%s: rst_n fell before the shadow load, commit ended without PSLVERR", reset_commit_what[i]));
+      end
+    end
+    $display("core reset across a commit: %0d of %0d resets after the shadow load, %0d of them within %0.0f ns, %0d commits ended OKAY",
+             loaded_count, reset_commit_count, either, ANSWER_CROSSING, okay);
   endtask
 
   task automatic run_chained_test(string name);
