@@ -70,17 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=frame",
+      "+test=frame +then=apb_reset_commit",
       "+test=late +then=scale_commit",
       "+test=collide +then=revision",
       "+test=bounds +then=antenna_commit",
       "+test=swap",
       "+test=saturate_enable +then=antenna",
       "+test=resync +then=first_commit",
-      "+test=reset_core",
+      "+test=reset_core +then=snapshot_void",
       "+test=reset_apb +then=antenna_reset",
       "+test=reset_mix",
-      "+test=status"
+      "+test=status +then=apb_reset_table"
     ]
   },
   "spec": "doc/specification.rst",

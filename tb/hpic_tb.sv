@@ -2731,6 +2731,570 @@ module hpic_tb;
              loaded_count, reset_commit_count, either, ANSWER_CROSSING, okay);
   endtask
 
+  // APB reset at a swept time after the setup phase of the transfer in flight, then
+  // presetn held for its minimum length and a random part of a cycle
+  localparam realtime SWEEP_STEP = 8.0;
+  realtime apb_reset_at = 0.0;
+
+  always @(negedge presetn) apb_reset_at = $realtime;
+
+  task automatic apb_reset_into_transfer(int offset, output realtime setup_at);
+    wait (apb_psel === 1'b1);
+    setup_at = $realtime;
+    #(SWEEP_STEP * (real'(offset) + real'(random_range(2, 98)) / 100.0));
+    presetn = 1'b0;
+    #(20.0 * (real'(APB_RESET_MIN) + real'(random_range(2, 98)) / 100.0));
+    presetn = 1'b1;
+  endtask
+
+  // read in the first pclk cycle after presetn rises, with at most max_waits wait states
+  task automatic read_after_reset(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, int max_waits,
+                                  string what, output logic [31:0] value);
+    realtime called;
+    realtime setup_edge;
+    int waits;
+    called = $realtime;
+    read_expect(addr, want, mask, 1'b0, what, value);
+    setup_edge = pclk_edge_after(called);
+    waits = int'($floor(($realtime - setup_edge) / 20.0 + 0.01)) - 2;
+    register_checks++;
+    if (waits > max_waits) fail($sformatf("%s: read of 0x%03h took %0d wait states, at most %0d allowed", what, addr, waits, max_waits));
+  endtask
+
+  // the two sets of settings that the sweep alternates between
+  localparam logic [31:0] SWEEP_CTRL [2] = '{32'h0000_0711, 32'h0000_0B21};
+  localparam logic [31:0] SWEEP_LEAD [2] = '{32'h0000_280A, 32'h0000_200C};
+  localparam logic [31:0] SWEEP_CODE [2][3] = '{'{32'h0012_3456, 32'h0022_2222, 32'h0044_4444},
+                                                '{32'h0056_7890, 32'h0033_3333, 32'h0044_4444}};
+  localparam logic [31:0] SWEEP_GAIN [2][3] = '{'{32'h0003_0015, 32'h0006_0000, 32'h0000_0013},
+                                                '{32'h0105_0000, 32'h0007_001B, 32'h0000_0013}};
+
+  // Each user's path has a weight at its own antennas only: user 0 at antenna 0, user 1 at
+  // antenna 1 and user 2, whose gain never changes, at antennas 2 and 3. An antenna that
+  // cancels then shows whether its user's chips are zero, and antennas 2 and 3 show the
+  // enables and the scale.
+  task automatic sweep_table(string what);
+    table_write(8'd0, geometry_word(0, 3, 1), what);
+    table_write(8'd1, 64'h0000_0000_0000_64C4, what);
+    table_write(8'd2, geometry_word(1, 5, 4), what);
+    table_write(8'd3, 64'h0000_0000_A646_0000, what);
+    table_write(8'd4, geometry_word(2, 7, 6), what);
+    table_write(8'd5, 64'hBA28_5032_0000_0000, what);
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, what);
+    wait_idle(what);
+  endtask
+
+  task automatic sweep_write_settings(int set, string what);
+    write_expect(REG_CTRL, SWEEP_CTRL[set], 1'b0, what);
+    write_expect(REG_LEAD, SWEEP_LEAD[set], 1'b0, what);
+    for (int u = 0; u < 3; u++) begin
+      write_expect(REG_USER_CODE + 12'(16 * u), SWEEP_CODE[set][u], 1'b0, what);
+      write_expect(REG_USER_TIMING + 12'(16 * u), 32'h1, 1'b0, what);
+      write_expect(REG_USER_GAIN + 12'(16 * u), SWEEP_GAIN[set][u], 1'b0, what);
+      write_expect(REG_USER_ENABLE + 12'(16 * u), 32'h1, 1'b0, what);
+    end
+  endtask
+
+  // outputs against inputs, per sample block and antenna
+  localparam int SAMPLES_PER_BLOCK = 512;
+  localparam int SWEEP_BLOCKS = 32;
+  localparam int WINDOW_FIRST = 160;
+  localparam int WINDOW_LAST = 480;
+  bit sweep_monitor = 1'b0;
+  int sweep_index = -1;
+  int sweep_out_index [4] = '{-1, -1, -1, -1};
+  logic [47:0] sweep_input [RING][4];
+  int sweep_input_index [RING];
+  int sweep_tail = 0;
+  int sweep_head [4] = '{0, 0, 0, 0};
+  int block_samples [SWEEP_BLOCKS][4];
+  int block_differ [SWEEP_BLOCKS][4];
+  int block_low_zeros [SWEEP_BLOCKS][4];
+
+  function automatic int trailing_zeros_24(logic [23:0] value);
+    for (int b = 0; b < 24; b++) if (value[b]) return b;
+    return 24;
+  endfunction
+
+  task automatic clear_block_stats();
+    for (int b = 0; b < SWEEP_BLOCKS; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        block_samples[b][k] = 0;
+        block_differ[b][k] = 0;
+        block_low_zeros[b][k] = 24;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int slot;
+    int block;
+    int offset;
+    logic [23:0] diff_i;
+    logic [23:0] diff_q;
+    logic [47:0] in;
+    if (sweep_monitor) begin
+
+      // sample taken at this edge
+      if (fe_valid[0] === 1'b1) begin
+        if (fe_frame_sync === 1'b1) sweep_index = 0;
+        else if (sweep_index >= 0) sweep_index++;
+        slot = sweep_tail % RING;
+        for (int k = 0; k < 4; k++) sweep_input[slot][k] = {fe_q[k], fe_i[k]};
+        sweep_input_index[slot] = sweep_index;
+        sweep_tail++;
+      end
+
+      // cleaned samples
+      for (int k = 0; k < 4; k++) begin
+        if (dm_valid[k] === 1'b1 && sweep_head[k] != sweep_tail) begin
+          slot = sweep_head[k] % RING;
+          sweep_head[k]++;
+          sweep_out_index[k] = sweep_input_index[slot];
+          if (sweep_input_index[slot] < 0) continue;
+          block = sweep_input_index[slot] / SAMPLES_PER_BLOCK;
+          offset = sweep_input_index[slot] % SAMPLES_PER_BLOCK;
+          if (block >= SWEEP_BLOCKS || offset < WINDOW_FIRST || offset >= WINDOW_LAST) continue;
+          in = sweep_input[slot][k];
+          diff_i = in[23:0] - dm_i[k];
+          diff_q = in[47:24] - dm_q[k];
+          block_samples[block][k]++;
+          if (diff_i != 0 || diff_q != 0) block_differ[block][k]++;
+          if (dm_i[k] != 24'h7F_FFFF && dm_i[k] != 24'h80_0000 && diff_i != 0 &&
+              trailing_zeros_24(diff_i) < block_low_zeros[block][k]) block_low_zeros[block][k] = trailing_zeros_24(diff_i);
+          if (dm_q[k] != 24'h7F_FFFF && dm_q[k] != 24'h80_0000 && diff_q != 0 &&
+              trailing_zeros_24(diff_q) < block_low_zeros[block][k]) block_low_zeros[block][k] = trailing_zeros_24(diff_q);
+        end
+      end
+    end
+  end
+
+  // decoder words of users 0 to 2 for every block from block 2, early in block B-2
+  bit feeder_on = 1'b0;
+
+  initial begin
+    int block;
+    logic [31:0] bits;
+    forever begin
+      wait (feeder_on);
+      block = 2;
+      while (feeder_on) begin
+        wait (!feeder_on || sweep_index >= SAMPLES_PER_BLOCK * (block - 2) + 32);
+        if (!feeder_on) break;
+        bits = random_word();
+        for (int u = 0; u < 3; u++) dec_send({12'h0, 2'b00, 1'b1, bits[u], 5'h0, 3'(u), 8'(block % 150)});
+        block++;
+      end
+    end
+  end
+
+  // an antenna that passes, or cancels a nonzero word with the given scale
+  task automatic judge_antenna_block(int block, int antenna, bit cancel, int scale, string what);
+    register_checks++;
+    if (block_samples[block][antenna] < WINDOW_LAST - WINDOW_FIRST - 8) begin
+      fail($sformatf("%s: block %0d antenna %0d has only %0d judged samples", what, block, antenna, block_samples[block][antenna]));
+    end else if (!cancel && block_differ[block][antenna] != 0) begin
+      fail($sformatf("%s: block %0d antenna %0d should pass or subtract nothing, %0d of %0d samples changed",
+                     what, block, antenna, block_differ[block][antenna], block_samples[block][antenna]));
+    end else if (cancel && block_differ[block][antenna] * 4 < block_samples[block][antenna]) begin
+      fail($sformatf("%s: block %0d antenna %0d should cancel a nonzero word, %0d of %0d samples changed",
+                     what, block, antenna, block_differ[block][antenna], block_samples[block][antenna]));
+    end else if (cancel && scale >= 0 && block_low_zeros[block][antenna] != scale) begin
+      fail($sformatf("%s: block %0d antenna %0d subtracts with scale %0d, expected %0d",
+                     what, block, antenna, block_low_zeros[block][antenna], scale));
+    end
+  endtask
+
+  task automatic wait_outputs(int index);
+    wait (sweep_out_index[0] >= index && sweep_out_index[1] >= index && sweep_out_index[2] >= index &&
+          sweep_out_index[3] >= index);
+  endtask
+
+  localparam int SWEEP_FIRST_BLOCK = 3;
+  localparam int SWEEP_OFFSETS = 16;
+
+  // APB reset across a stalled settings commit, with the core cancelling
+  task automatic run_apb_reset_commit();
+    int current;
+    int next;
+    int block;
+    int held [SWEEP_BLOCKS];
+    int lead;
+    realtime setup_at;
+    logic [31:0] value;
+    logic error;
+    logic done;
+    bit accepted;
+    string what;
+    int kept;
+
+    arm_watchdog(40000 + SAMPLE_INTERVAL * SAMPLES_PER_BLOCK * (SWEEP_FIRST_BLOCK + SWEEP_OFFSETS + 4));
+    $display("phase: table of three users with their own antennas, first settings committed");
+    wait_settled("before the APB reset sweep");
+    sweep_table("sweep table");
+    current = 0;
+    sweep_write_settings(current, "first settings");
+    write_expect(REG_CMD, CMD_SETTINGS, 1'b0, "first settings");
+    wait_status(32'h2, 32'h0, 200, "first settings");
+    foreach (held[b]) held[b] = (b < SWEEP_FIRST_BLOCK) ? current : -1;
+    clear_block_stats();
+    sweep_index = -1;
+    sweep_tail = 0;
+    sweep_head = '{0, 0, 0, 0};
+    sweep_out_index = '{-1, -1, -1, -1};
+    sweep_monitor = 1'b1;
+    random_mode = CHECK_NONE;
+    random_end = 0;
+    random_serial = 0;
+    random_frame_sync = 1'b1;
+    drive_random = 1'b1;
+    drive_gap = 0;
+    drive_on = 1'b1;
+    feeder_on = 1'b1;
+
+    kept = 0;
+    $display("phase: APB reset across a settings commit, %0d offsets of %0.1f ns", SWEEP_OFFSETS, SWEEP_STEP);
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      block = SWEEP_FIRST_BLOCK + offset;
+      what = $sformatf("APB reset %0.0f ns into a commit", SWEEP_STEP * offset);
+      next = 1 - current;
+      sweep_write_settings(next, what);
+
+      // commit in the middle of the block, so that the users' gains apply from block + 2
+      wait (sweep_index >= SAMPLES_PER_BLOCK * block + 64);
+      fork
+        bus(1'b1, REG_CMD, CMD_SETTINGS, value, error, done);
+        apb_reset_into_transfer(offset, setup_at);
+      join
+      accepted = access_accept_at > setup_at && access_accept_addr == REG_CMD;
+      register_checks++;
+      if (done && error) fail($sformatf("%s: commit ended with PSLVERR with the core running", what));
+      if (accepted) current = next;
+      else kept++;
+      held[block] = current;
+      $display("%s: presetn fell %0.1f ns after the setup phase, %s, settings %0d expected",
+               what, (apb_reset_at - setup_at), accepted ? "after the setup phase was taken" : "before the setup phase was taken",
+               current);
+
+      // the APB side at its defaults
+      read_after_reset(REG_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF, 4, {what, ": CTRL in the first cycle after it"}, value);
+      check_apb_defaults({what, ": APB registers after it"});
+
+      // the scheduler on the committed L_max
+      wait (sweep_index >= SAMPLES_PER_BLOCK * block + WINDOW_FIRST);
+      write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+      wait (sweep_index >= SAMPLES_PER_BLOCK * block + WINDOW_LAST - 64);
+      write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+      read_value(REG_LEAD_MIN, what, value);
+      lead = int'($signed(value[7:0]));
+      register_checks++;
+      if (lead != int'(SWEEP_LEAD[current][13:8])) begin
+        fail($sformatf("%s: smallest lead %0d chips, settings %0d have L_max %0d", what, lead, current, SWEEP_LEAD[current][13:8]));
+      end
+
+      // enables and scale at antennas 2 and 3, users' gains of the commit two blocks back
+      wait_outputs(SAMPLES_PER_BLOCK * block + WINDOW_LAST);
+      judge_antenna_block(block, 2, SWEEP_CTRL[current][10], int'(SWEEP_CTRL[current][7:4]), {what, ": CTRL"});
+      judge_antenna_block(block, 3, SWEEP_CTRL[current][11], int'(SWEEP_CTRL[current][7:4]), {what, ": CTRL"});
+      if (held[block - 2] >= 0) begin
+        judge_antenna_block(block, 0, SWEEP_GAIN[held[block - 2]][0][5:0] != 0, -1, $sformatf("user gains of block %0d", block - 2));
+        judge_antenna_block(block, 1, SWEEP_GAIN[held[block - 2]][1][5:0] != 0, -1, $sformatf("user gains of block %0d", block - 2));
+      end
+    end
+
+    // users' gains of the last two commits
+    for (block = SWEEP_FIRST_BLOCK + SWEEP_OFFSETS; block < SWEEP_FIRST_BLOCK + SWEEP_OFFSETS + 2; block++) begin
+      wait_outputs(SAMPLES_PER_BLOCK * block + WINDOW_LAST);
+      judge_antenna_block(block, 0, SWEEP_GAIN[held[block - 2]][0][5:0] != 0, -1, $sformatf("user gains of block %0d", block - 2));
+      judge_antenna_block(block, 1, SWEEP_GAIN[held[block - 2]][1][5:0] != 0, -1, $sformatf("user gains of block %0d", block - 2));
+    end
+    $display("APB reset across a commit: %0d of %0d commits kept the old settings", kept, SWEEP_OFFSETS);
+    feeder_on = 1'b0;
+    sweep_monitor = 1'b0;
+    stop_samples();
+    drain();
+  endtask
+
+  localparam int TABLE_OFFSETS = 18;
+
+  // APB reset across table writes, table reads and snapshots, with the core running
+  task automatic run_apb_reset_table();
+    logic [63:0] word_zero;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] taken;
+    logic [31:0] pending;
+    logic error;
+    logic done;
+    realtime setup_at;
+    bit accepted;
+    int counts [4];
+    int more [4];
+    int total [4];
+    int applied;
+    string what;
+
+    arm_watchdog(400000);
+    wait_settled("before the APB reset sweep");
+    pass_samples();
+    word_zero = {random_word(), random_word() | 32'h1};
+    table_write(8'd0, word_zero, "table word 0");
+
+    // the write completes once with its own data, and the default address keeps its word
+    $display("phase: APB reset across a table write, %0d offsets of %0.1f ns", TABLE_OFFSETS, SWEEP_STEP);
+    applied = 0;
+    for (int offset = 0; offset < TABLE_OFFSETS; offset++) begin
+      what = $sformatf("APB reset %0.0f ns into a table write", SWEEP_STEP * offset);
+      address = 8'(16 + offset);
+      old_word = {random_word(), random_word()};
+      do new_word = {random_word(), random_word()}; while (new_word[63:32] == old_word[63:32]);
+      table_write(address, old_word, what);
+      write_expect(REG_PT_ADDR, {24'h0, address}, 1'b0, what);
+      write_expect(REG_PT_DATA_LO, new_word[31:0], 1'b0, what);
+      fork
+        bus(1'b1, REG_PT_DATA_HI, new_word[63:32], value, error, done);
+        apb_reset_into_transfer(offset, setup_at);
+      join
+      accepted = access_accept_at > setup_at && access_accept_addr == REG_PT_DATA_HI;
+      register_checks++;
+      if (done && error) fail($sformatf("%s: table write ended with PSLVERR with the core running", what));
+      if (accepted) applied++;
+      read_after_reset(REG_PT_ADDR, 32'h0, 32'hFFFF_FFFF, 4, {what, ": PT_ADDR in the first cycle after it"}, value);
+      read_expect(REG_PT_DATA_LO, word_zero[31:0], 32'hFFFF_FFFF, 1'b0, {what, ": word 0 after it"}, value);
+      read_expect(REG_PT_DATA_HI, word_zero[63:32], 32'hFFFF_FFFF, 1'b0, {what, ": word 0 after it"}, value);
+      table_read_expect(address, accepted ? new_word : old_word,
+                        {what, accepted ? ": word written once with its own data" : ": word left as it was"});
+    end
+    $display("APB reset across a table write: %0d of %0d writes taken before the reset", applied, TABLE_OFFSETS);
+
+    // the read leaves the table alone, and PT_DATA_HI reads its default until the next read
+    $display("phase: APB reset across a table read, %0d offsets of %0.1f ns", TABLE_OFFSETS, SWEEP_STEP);
+    applied = 0;
+    for (int offset = 0; offset < TABLE_OFFSETS; offset++) begin
+      what = $sformatf("APB reset %0.0f ns into a table read", SWEEP_STEP * offset);
+      address = 8'(16 + offset);
+      old_word = {random_word(), random_word() | 32'h1};
+      table_write(address, old_word, what);
+      write_expect(REG_PT_ADDR, {24'h0, address}, 1'b0, what);
+      fork
+        bus(1'b0, REG_PT_DATA_LO, '0, value, error, done);
+        apb_reset_into_transfer(offset, setup_at);
+      join
+      accepted = access_accept_at > setup_at && access_accept_addr == REG_PT_DATA_LO;
+      register_checks++;
+      if (done && (error || value != old_word[31:0])) begin
+        fail($sformatf("%s: read ended with PSLVERR %b and 0x%08h, expected OKAY and 0x%08h", what, error, value, old_word[31:0]));
+      end
+      if (accepted) applied++;
+      read_after_reset(REG_PT_DATA_HI, 32'h0, 32'hFFFF_FFFF, 4, {what, ": PT_DATA_HI in the first cycle after it"}, value);
+      read_expect(REG_PT_DATA_LO, word_zero[31:0], 32'hFFFF_FFFF, 1'b0, {what, ": word 0 after it"}, value);
+      read_expect(REG_PT_DATA_HI, word_zero[63:32], 32'hFFFF_FFFF, 1'b0, {what, ": word 0 after it"}, value);
+      table_read_expect(address, old_word, {what, ": word after it"});
+    end
+    $display("APB reset across a table read: %0d of %0d reads taken before the reset", applied, TABLE_OFFSETS);
+
+    // the snapshot is taken once: CNT_SYNC holds the counts of the request, or of the one before
+    $display("phase: APB reset across a snapshot, %0d offsets of %0.1f ns", TABLE_OFFSETS, SWEEP_STEP);
+    counts = '{2, 1, 3, 1};
+    inject_sync_errors(counts);
+    total = counts;
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, "snapshot before the sweep");
+    taken = count_bytes(total);
+    read_expect(REG_CNT_SYNC, taken, '1, 1'b0, "CNT_SYNC before the sweep", value);
+    applied = 0;
+    for (int offset = 0; offset < TABLE_OFFSETS; offset++) begin
+      what = $sformatf("APB reset %0.0f ns into a snapshot", SWEEP_STEP * offset);
+      more = '{1, 0, 1, 2};
+      if (offset % 2 == 1) more = '{0, 1, 0, 1};
+      inject_sync_errors(more);
+      for (int k = 0; k < 4; k++) total[k] += more[k];
+      pending = count_bytes(total);
+      fork
+        bus(1'b1, REG_CMD, CMD_SNAPSHOT, value, error, done);
+        apb_reset_into_transfer(offset, setup_at);
+      join
+      accepted = access_accept_at > setup_at && access_accept_addr == REG_CMD;
+      register_checks++;
+      if (done && error) fail($sformatf("%s: snapshot ended with PSLVERR with the core running", what));
+      if (accepted) begin
+        taken = pending;
+        applied++;
+      end
+      read_after_reset(REG_CNT_SYNC, taken, '1, 4, {what, accepted ? ": counts of the request" : ": counts of the snapshot before"}, value);
+
+      // no second snapshot after the reset
+      more = '{1, 1, 1, 1};
+      inject_sync_errors(more);
+      for (int k = 0; k < 4; k++) total[k] += more[k];
+      read_expect(REG_CNT_SYNC, taken, '1, 1'b0, {what, ": counts kept until the next request"}, value);
+      write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, what);
+      taken = count_bytes(total);
+      read_expect(REG_CNT_SYNC, taken, '1, 1'b0, {what, ": counts of the next request"}, value);
+    end
+    $display("APB reset across a snapshot: %0d of %0d snapshots taken before the reset", applied, TABLE_OFFSETS);
+    stop_samples();
+    drain();
+  endtask
+
+  // snapshot registers, CNT_LATE_STEP to PERF_BUSY
+  localparam int SNAPSHOT_REGISTERS = 13;
+
+  function automatic logic [11:0] snapshot_address(int n);
+    return REG_CNT_LATE_STEP + 12'(4 * n);
+  endfunction
+
+  function automatic logic [31:0] snapshot_void_value(int n);
+    return (snapshot_address(n) == REG_LEAD_MIN) ? 32'h7F : 32'h0;
+  endfunction
+
+  // every snapshot register reads its void value with OKAY and without a wait state
+  task automatic expect_snapshots_void(string what);
+    logic [31:0] value;
+    realtime called;
+    for (int n = 0; n < SNAPSHOT_REGISTERS; n++) begin
+      called = $realtime;
+      read_expect(snapshot_address(n), snapshot_void_value(n), 32'hFFFF_FFFF, 1'b0, what, value);
+      register_checks++;
+      if ($realtime - pclk_edge_after(called) > 2.0 * 20.0 + 0.5) begin
+        fail($sformatf("%s: snapshot read of 0x%03h waited", what, snapshot_address(n)));
+      end
+    end
+  endtask
+
+  // A core reset voids the snapshots until the next CMD[2], including copies that hold nonzero counts
+  task automatic run_snapshot_void();
+    logic [31:0] stale [SNAPSHOT_REGISTERS];
+    logic [31:0] value;
+    logic error;
+    logic done;
+    int counts [4];
+    int differing;
+
+    arm_watchdog(40000 + SAMPLE_INTERVAL * SAMPLES_PER_BLOCK * 6);
+    wait_settled("before the snapshot void");
+
+    // counts in every copy that the bench can drive
+    $display("phase: snapshot of nonzero counts");
+    sweep_table("snapshot void table");
+    table_write(8'd6, geometry_word(3, 470, 0), "path beyond the buffer");
+    table_write(8'd7, 64'h0000_0000_0000_0000, "path beyond the buffer");
+    write_expect(REG_CMD, CMD_TABLE, 1'b0, "path beyond the buffer");
+    wait_idle("path beyond the buffer");
+    sweep_write_settings(0, "snapshot void settings");
+    write_expect(REG_CTRL, 32'h0000_0FF1, 1'b0, "scale 15 at every antenna, so that outputs saturate");
+    write_expect(REG_USER_TIMING + 12'(16 * 3), 32'h1, 1'b0, "user 3 without decoder words");
+    write_expect(REG_USER_ENABLE + 12'(16 * 3), 32'h1, 1'b0, "user 3 without decoder words");
+    write_expect(REG_CMD, CMD_SETTINGS, 1'b0, "snapshot void settings");
+    wait_status(32'h2, 32'h0, 200, "snapshot void settings");
+    sweep_index = -1;
+    sweep_tail = 0;
+    sweep_head = '{0, 0, 0, 0};
+    sweep_monitor = 1'b1;
+    clear_block_stats();
+    random_mode = CHECK_NONE;
+    random_end = 0;
+    random_serial = 0;
+    random_frame_sync = 1'b1;
+    drive_random = 1'b1;
+    drive_gap = 0;
+    drive_on = 1'b1;
+    feeder_on = 1'b1;
+    wait (sweep_index >= 2 * SAMPLES_PER_BLOCK + 300);
+    dec_send({12'h0, 4'b0010, 5'h0, 3'd4, 8'd100});
+    dec_send({12'h0, 4'b0010, 5'h0, 3'd5, 8'd20});
+    counts = '{3, 1, 4, 1};
+    inject_sync_errors(counts);
+
+    // a frame sync off the expected sample realigns the timing generator
+    random_frame_sync = 1'b1;
+    wait (sweep_index >= 0 && sweep_index < 8);
+    feeder_on = 1'b0;
+    wait_cycles(2000);
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, "snapshot of nonzero counts");
+    differing = 0;
+    for (int n = 0; n < SNAPSHOT_REGISTERS; n++) begin
+      read_value(snapshot_address(n), "snapshot of nonzero counts", stale[n]);
+      if (stale[n] != snapshot_void_value(n)) differing++;
+      $display("snapshot 0x%03h before the core reset: 0x%08h", snapshot_address(n), stale[n]);
+    end
+    // CNT_LATE_STEP is the one copy that this stimulus leaves at 0
+    register_checks++;
+    if (differing < SNAPSHOT_REGISTERS - 1) begin
+      fail($sformatf("only %0d snapshot registers hold a value other than their void value", differing));
+    end
+
+    // during the core reset, from the first STATUS read with bit 0 set
+    $display("phase: snapshot registers during a core reset");
+    stop_samples();
+    drain();
+    sweep_monitor = 1'b0;
+    @(posedge clk);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    wait_status(32'h1, 32'h1, 200, "core in reset flag");
+    expect_snapshots_void("snapshot registers in the core reset");
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b1, "snapshot request in the core reset");
+    expect_snapshots_void("snapshot registers after a refused request");
+    wait_cycles(CORE_RESET_MIN);
+    #(clk_period * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b1;
+
+    // after the reset, until a request completes
+    $display("phase: snapshot registers after the core reset");
+    expect_snapshots_void("snapshot registers in the first cycle after the core reset");
+    wait_settled("after the core reset");
+    pass_samples();
+    counts = '{2, 5, 1, 3};
+    inject_sync_errors(counts);
+    wait_cycles(1200);
+    expect_snapshots_void("snapshot registers before the next request");
+
+    // a request brings real values again
+    $display("phase: snapshot after the core reset");
+    write_expect(REG_CMD, CMD_SNAPSHOT, 1'b0, "snapshot after the core reset");
+    read_expect(REG_CNT_SYNC, count_bytes(counts), '1, 1'b0, "CNT_SYNC of the new snapshot", value);
+    read_expect(REG_RTT, 32'h0505_0505, '1, 1'b0, "RTT of the new snapshot", value);
+    read_expect(REG_CNT_LIST, 32'h0, '1, 1'b0, "CNT_LIST of the new snapshot", value);
+    read_expect(REG_PERF_JOBS, 32'h0, '1, 1'b0, "PERF_JOBS of the new snapshot", value);
+    read_expect(REG_LEAD_MIN, 32'h7F, 32'hFF, 1'b0, "LEAD_MIN of the new snapshot", value);
+    stop_samples();
+    drain();
+  endtask
+
+  // Each sweep runs in a process of its own. Inlined into the main process, it made that
+  // process too large for the C++ compiler to build in reasonable time.
+  localparam int SWEEP_COMMIT = 1;
+  localparam int SWEEP_TABLE = 2;
+  localparam int SWEEP_SNAPSHOT = 3;
+  int sweep_request = 0;
+  bit sweep_done = 1'b0;
+
+  initial begin
+    wait (sweep_request == SWEEP_COMMIT);
+    run_apb_reset_commit();
+    sweep_done = 1'b1;
+  end
+
+  initial begin
+    wait (sweep_request == SWEEP_TABLE);
+    run_apb_reset_table();
+    sweep_done = 1'b1;
+  end
+
+  initial begin
+    wait (sweep_request == SWEEP_SNAPSHOT);
+    run_snapshot_void();
+    sweep_done = 1'b1;
+  end
+
+  task automatic run_reset_sweep(int request);
+    sweep_done = 1'b0;
+    sweep_request = request;
+    wait (sweep_done);
+  endtask
+
   task automatic run_chained_test(string name);
     case (name)
       "antenna": run_model_case("antenna");
@@ -2739,6 +3303,9 @@ module hpic_tb;
       "scale_commit": run_scale_commit();
       "first_commit": run_first_commit();
       "revision": run_revision();
+      "apb_reset_commit": run_reset_sweep(SWEEP_COMMIT);
+      "apb_reset_table": run_reset_sweep(SWEEP_TABLE);
+      "snapshot_void": run_reset_sweep(SWEEP_SNAPSHOT);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2767,7 +3334,8 @@ module hpic_tb;
       "reset_apb": run_reset_apb();
       "reset_mix": run_reset_mix();
       "status": run_status();
-      "antenna", "antenna_commit", "antenna_reset", "scale_commit", "first_commit", "revision": run_chained_test(test_name);
+      "antenna", "antenna_commit", "antenna_reset", "scale_commit", "first_commit", "revision",
+        "apb_reset_commit", "apb_reset_table", "snapshot_void": run_chained_test(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "status") run_bank_shares();
