@@ -17,10 +17,25 @@ module hpic_tb_apb
   input  logic        pslverr
 );
 
-  // Drive the bus half a nanosecond after the clock edge. Verilator lets a flop sample, at the
-  // same edge, a value that a task assigns right after its event control, so an undelayed
-  // assignment would reach the register block one cycle early.
+  // The tasks request bus values at a clock edge or as presetn falls, and the bus takes them
+  // half a nanosecond later. Verilator lets a flop sample, at the same edge, a value that a
+  // task assigns right after its event control, so a direct assignment would reach the
+  // register block one cycle early.
   localparam realtime DRIVE_DELAY = 0.5;
+  logic        psel_next = 1'b0;
+  logic        penable_next = 1'b0;
+  logic        pwrite_next = 1'b0;
+  logic [11:0] paddr_next = '0;
+  logic [31:0] pwdata_next = '0;
+
+  always @(psel_next or penable_next or pwrite_next or paddr_next or pwdata_next) begin
+    #(DRIVE_DELAY);
+    psel = psel_next;
+    penable = penable_next;
+    pwrite = pwrite_next;
+    paddr = paddr_next;
+    pwdata = pwdata_next;
+  end
 
   int unsigned transfers;
   int unsigned abandoned;
@@ -51,23 +66,21 @@ module hpic_tb_apb
 
     // setup phase
     @(posedge pclk);
-    if (presetn) #(DRIVE_DELAY);
     if (!presetn) begin
       abandoned++;
       return;
     end
     active = 1'b1;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = wdata;
+    psel_next = 1'b1;
+    penable_next = 1'b0;
+    pwrite_next = write;
+    paddr_next = addr;
+    pwdata_next = wdata;
 
     // access phase
     @(posedge pclk or negedge presetn);
-    if (presetn) #(DRIVE_DELAY);
     if (presetn) begin
-      penable = 1'b1;
+      penable_next = 1'b1;
       forever begin
         @(posedge pclk or negedge presetn);
         if (!presetn) break;
@@ -90,10 +103,10 @@ module hpic_tb_apb
       end
     end
 
-    // idle
-    if (presetn) #(DRIVE_DELAY);
-    psel = 1'b0;
-    penable = 1'b0;
+    // idle, returning once the select has fallen
+    psel_next = 1'b0;
+    penable_next = 1'b0;
+    wait (psel === 1'b0);
     active = 1'b0;
     if (done) begin
       transfers++;
@@ -130,24 +143,22 @@ module hpic_tb_apb
 
     // first setup phase
     @(posedge pclk);
-    if (presetn) #(DRIVE_DELAY);
     if (!presetn) begin
       abandoned++;
       return;
     end
     active = 1'b1;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b0;
-    paddr = poll_addr;
-    pwdata = '0;
+    psel_next = 1'b1;
+    penable_next = 1'b0;
+    pwrite_next = 1'b0;
+    paddr_next = poll_addr;
+    pwdata_next = '0;
 
     forever begin
       // access phase
       @(posedge pclk or negedge presetn);
-      if (presetn) #(DRIVE_DELAY);
       if (!presetn) break;
-      penable = 1'b1;
+      penable_next = 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk or negedge presetn);
@@ -180,27 +191,23 @@ module hpic_tb_apb
         $display("BENCH FAIL: poll read of 0x%03h returned %h with PSLVERR %b", poll_addr, prdata, pslverr);
         $fatal(1, "poll read");
       end
+      penable_next = 1'b0;
       if ((prdata & mask) == want) begin
         writing = 1'b1;
+        pwrite_next = 1'b1;
+        paddr_next = addr;
+        pwdata_next = wdata;
         write_setup = $realtime;
       end else if (polls >= max_polls) begin
         break;
       end
-      #(DRIVE_DELAY);
-      if (!presetn) break;
-      penable = 1'b0;
-      if (writing) begin
-        pwrite = 1'b1;
-        paddr = addr;
-        pwdata = wdata;
-      end
     end
 
     // idle
-    if (presetn) #(DRIVE_DELAY);
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
+    psel_next = 1'b0;
+    penable_next = 1'b0;
+    pwrite_next = 1'b0;
+    wait (psel === 1'b0);
     active = 1'b0;
     if (!done) abandoned++;
     else if ($isunknown(error)) begin
