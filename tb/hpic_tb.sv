@@ -3167,8 +3167,6 @@ module hpic_tb;
   task automatic run_snapshot_void();
     logic [31:0] stale [SNAPSHOT_REGISTERS];
     logic [31:0] value;
-    logic error;
-    logic done;
     int counts [4];
     int differing;
 
