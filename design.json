@@ -77,9 +77,9 @@
       "+test=swap +then=sample_timing",
       "+test=saturate_enable +then=antenna",
       "+test=resync +then=first_commit",
-      "+test=reset_core",
+      "+test=reset_core +then=snapshot_void",
       "+test=reset_apb +then=antenna_reset",
-      "+test=reset_mix",
+      "+test=reset_mix +then=apb_reset_table,apb_reset_commit",
       "+test=status +then=lead_eight"
     ]
   },
