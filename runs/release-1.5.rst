@@ -144,14 +144,31 @@ final one. The sign-off command's crossing entry for the synchronized core
 reset now gives the mended path as its reason.
 
 The bench's reset runs follow the interface's new outcomes.
-The bench's check of a core reset during a stalled ``CMD[0]`` write follows
-the interface's new outcome: a commit may end without an error only if the
-reset began within 80 ns (four ``pclk`` cycles) before ``apb_pready`` rose. In
-the sweep of ``+test=reset_apb +then=antenna_reset`` the resets up to 8.3
-``clk`` cycles after the setup phase ended with PSLVERR, those from 12.2 on
-without an error, and 9.7 and 11.1 either way. The check as it stood for
-release 1.4 (any reset before ``apb_pready`` must give PSLVERR) failed on the
-mended RTL at 8 and 11 cycles.
+The bench's reset runs follow the interface's new outcomes:
+
+* ``antenna_reset``: a core reset during a stalled ``CMD[0]`` write must end it
+  with PSLVERR if it began before the core's shadow load, and without an error
+  if it began 80 ns or more after it. The bench cannot see the load, so it
+  places it from the timing of the undisturbed commits of the run (3 ``clk``
+  edges after the ``pclk`` edge that takes the setup phase, fitted from 72
+  commits). The check as it stood for release 1.4 (any reset before
+  ``apb_pready`` must give PSLVERR) failed on the mended RTL.
+* ``apb_reset_commit``: ``presetn`` at 16 times across a stalled ``CMD[0]``
+  write, with ``CTRL``, ``LEAD`` and two users' gains changed; the core must
+  hold all of the old settings or all of the new ones, the new ones whenever
+  the write was accepted, and the APB registers read their defaults. It fails
+  on release 1.4 (the old settings kept after an accepted write).
+* ``apb_reset_table``: ``presetn`` at 18 times across a ``PT_DATA_HI`` write, a
+  ``PT_DATA_LO`` read and a ``CMD[2]``; each access completes once with its own
+  data and no other word changes. It fails on release 1.4 (a write accepted
+  before the reset lost). A bench run of it on the first mend found the
+  repeated table writes during ``presetn`` described below.
+* ``snapshot_void``: every snapshot reads its default with OKAY and no wait
+  state during and after a core reset until a ``CMD[2]`` completes. It passes
+  on release 1.4 too, where the core reset cleared the copies.
+
+The bench's APB master now drives the bus half a nanosecond after each edge,
+since under the simulator the register block saw its outputs one cycle early.
 
 Layout and sign-off
 -------------------
@@ -232,8 +249,11 @@ Failed and unchecked
   views from its placed layout and resynthesized the top; the layout was
   rebuilt and compared byte for byte after it. ``make signoff`` now calls
   ``reset-crossing-final``, which reads the routed views.
-* A directed bench test of ``presetn`` across table writes, reads and
-  snapshots, and of the snapshots' reads after a core reset, was written but
-  not finished in time, and is not in the bench.
+* top-function-15's bench, mutants and coverage ran before the APB reset
+  tests were merged. The merged bench passed 16 of 16 (top-bench-15e); its
+  mutant and coverage figures with those tests (29 of 30, 17 of 20, 99.13% and
+  97.05%) come from a run on the bench's own branch with the same RTL. The
+  bench's runs take 43 s against the command's 40 s guide, which slows the
+  mutant and gate-level runs.
 * No release run (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone)
   was made for release 1.5.

@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=frame",
+      "+test=workload +then=lead_seven",
+      "+test=frame +then=alias_raise",
       "+test=late +then=scale_commit",
       "+test=collide +then=revision",
       "+test=bounds +then=antenna_commit",
-      "+test=swap",
+      "+test=swap +then=sample_timing",
       "+test=saturate_enable +then=antenna",
       "+test=resync +then=first_commit",
-      "+test=reset_core",
+      "+test=reset_core +then=snapshot_void",
       "+test=reset_apb +then=antenna_reset",
-      "+test=reset_mix",
-      "+test=status"
+      "+test=reset_mix +then=apb_reset_table,apb_reset_commit",
+      "+test=status +then=lead_eight"
     ]
   },
   "spec": "doc/specification.rst",
