@@ -205,7 +205,7 @@ routing. Its LVS stopped with an error at the partition (``nothing shows that
 this macro is clean``), because the partition's sign-off report had been
 taken before a source change, and its DRC was stopped after 85 minutes, with
 the machine's memory nearly full, before it ended. top-lvs-15d ran LVS and the
-levels check again after part-signoff-15c: TOPLVS. top-function-15 passed the
+levels check again after part-signoff-15c: LVS 12 of 12 and levels 1 of 1 passed. top-function-15 passed the
 bench (16 of 16), gate-level simulation (24 of 24), coverage (99.13% of
 lines, 97.05% of branches) and mutants (29 of 30, 17 of 20 in control logic;
 survivors 19, 95, 98 and 103, not compared with the proofs of the earlier
