@@ -241,9 +241,15 @@ Failed and unchecked
   whose repair was aimed at the router's estimates and lost 0.2 ns on the
   detailed wires); the sign-off command's timing of the layout meets setup.
 * ``make metal-rehearsal`` fails on release 1.5's top: routing the revision
-  bit's net again moved a wire of ``u_apb.u_regs.set_user[300]`` outside the
-  bit's gcell, and the change stage's own check refuses that. The rehearsal
-  passed on release 1.4's top (commit ``e8572d0``). The cause was not traced.
+  bit's net ``_01849_`` again changed a wire of ``u_apb.u_regs.set_user[300]``,
+  and the change stage's own check calls that net changed beyond the router's
+  reach. A dump of both nets' wires in the final and the changed databases
+  shows the Metal2 segment at x 432.38 um shortened from y 446.14 to 441.52 um
+  and its Metal3 jog moved from y 446.04 to 441.42 um, inside the touched
+  wires' region grown by one gcell (y from 432.82 um); the check takes the
+  whole old segment, from y 421.16 um, as changed. The rehearsal passed on
+  release 1.4's top (commit ``e8572d0``), and it stays outside the build and
+  CI, to run at that commit.
 * Running ``make`` goals that read the placed partition's views (``make
   reset-crossing``, as CI does) in the working build rebuilt the partition's
   views from its placed layout and resynthesized the top; the layout was
