@@ -766,7 +766,7 @@ budget-fit:
 
 # A later top's shares in a copy of the budget table, whose own before and
 # after columns stay those of the rebudget, then held to each mode's budgets
-BUDGET_SHARE_TABLE ?= runs/budget-table-1.4.csv
+BUDGET_SHARE_TABLE ?= runs/budget-table-1.5.csv
 BUDGET_SHARE_DIR ?= build/budget_share
 BUDGET_FLAT_DIR ?= build/flat/final
 .PHONY: budget-share budget-eco

@@ -64,7 +64,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the top's flow-only partition budget bounds to the partition's "
                                                  "own slack in the budget table")
     parser.add_argument("--sdc", default="constraints/hpic_top.sdc")
-    parser.add_argument("--table", default="runs/budget-table-1.4.csv",
+    parser.add_argument("--table", default="runs/budget-table-1.5.csv",
                         help="a share table whose after columns hold the partition's present layout")
     args = parser.parse_args()
 
