@@ -6,38 +6,38 @@ copies of one hardened partition (``hpic_part``, instances ``u_part0`` to
 ``u_part3``, one per antenna). Every copy is built from one netlist, one
 layout and one constraint set.
 
-Release 1.4 builds both levels from one RTL, the partition in
-``build/hpic_part`` and the top in ``build/hpic_top``. The per-antenna
-cancellation enable (``CTRL[11:8]``), which release 1.3 added to the top as an
-ECO, is now part of the RTL. Release 1.4 also adds a revision register, spare
-cells at both levels, and bounds that the top's flow alone reads (Flow-only
-bounds). The figures below come from the runs in this table. A figure that
-still comes from an older run names it, as the rebudget's measurements do.
+Release 1.5 builds both levels from one RTL, the partition in
+``build/hpic_part`` and the top in ``build/hpic_top``. It mends three defects
+of release 1.4 in the top's RTL (the path list's alias bound after an
+``L_max`` raise, late updates at the smallest leads, and resets that reached
+the other clock domain), and the top was laid out again from it. The
+partition's RTL is unchanged, and its layout is release 1.4's byte for byte
+(run record Release 1.5: three mends and a new run of both levels). The
+per-antenna cancellation enable (``CTRL[11:8]``), which release 1.3 added to
+the top as an ECO, is part of the RTL, and release 1.4 added a revision
+register, spare cells at both levels, and bounds that the top's flow alone
+reads (Flow-only bounds). The figures below come from the runs in this table.
+A figure that still comes from an older run names it, as the rebudget's
+measurements do.
 
 ==================  ==================================================  ==================================
 Run                 What was run                                        Result
 ==================  ==================================================  ==================================
-part-signoff-14b    the partition's whole sign-off                      SIGNOFF PASS
-top-signoff-14c     the top's sign-off without DRC and LVS, on the      27 checks passed, levels failed
-                    final top of release 1.4                            (below)
-top-signoff-14b     the same on the top before its data slew bound      29 checks passed
-flat-14c            flat timing of both levels, every mode and corner   passed
-clock-slew-14c      slew at every clock pin, each level and flat        18 of 18 sessions passed
-view-check-14c      the top on the partition's views against flat       4,408 judged figures within their
-                    timing, at every partition pin                      margins
-targets-14c         the targets that sign-off does not measure          5 of 5 checks passed
-budget-share-14c    the top's share of the partition's port budgets     every group fits in both modes
-spare-1             scan shift through both levels' final netlists      passed
-release-1.4         whole sign-off of both levels from a clean          SIGNOFF PASS at both levels; top
-                    checkout                                            DRC (590 rules) and LVS clean
-top-drc-extra-14    the kit's extra DRC rules at the top                862 rules, 0 markers
+release-1.5         ``make signoff SIGNOFF_FLAGS=--release`` in a       SIGNOFF PASS at both levels
+                    fresh clone, with an empty build folder and home:   (hpic_part 31 passed, hpic_top 32
+                    both layouts, the sign-off of both levels and       passed), top DRC (590 rules) and
+                    every project check                                 LVS clean, every project check
+                                                                        passed
+budget-share-15     the top's share of the partition's port budgets     every group fits in both modes
+top-drc-extra-15    the kit's extra DRC rules at the top                not ended when written
 ==================  ==================================================  ==================================
 
-The top's whole sign-off run is the release run (release-1.4), on the same
-layouts as top-signoff-14c. top-signoff-14c left out DRC, LVS and the
-comparison of the committed views, and its levels check failed because the
-build that it ran in held no sign-off run of the partition at the time, so it
-counted no power of the partitions. The release run counted them.
+The release run rebuilt both layouts byte for byte (GDS SHA-256
+``c15de736...`` for the partition and ``3250141...`` for the top). After
+the sign-off of both levels it ran the project's own checks on the same
+layouts: flat timing, the targets, clock slew, the view check, the Liberty
+views, strict antennas, scan shift, the four-state run, frame wrap, the
+functional scan exceptions and the reset crossings.
 
 Figures marked † change with the layouts and must be refreshed whenever
 either level is rebuilt. Figures that rest on the partition's abstract in
@@ -103,17 +103,18 @@ it never rebuilds, writes the hand-off views of both levels to
 ``build/views/`` and copies the top's LEF and the Liberty and constraints of
 both levels to ``views/``, which is committed. The partition's hand-off LEF
 keeps every shape of its layout and stays in ``build/views/``. The committed
-views were written from the layouts of part-signoff-14b (commit ``bd2eca2``)
-and top-signoff-14c (commit ``20232a4``). The top's pins below are read
-from its final DEF, and the LEF in ``views/`` places every signal pin at the
-same position.
+views of the partition were written from its present layout (commit
+``bd2eca2``) and those of the top from the final top of release 1.5 (commit
+``4a41618``). The release run found them equal to the views that it wrote
+from its own layouts. The top's pins below are read from its final DEF, and
+the LEF in ``views/`` places every signal pin at the same position.
 
 Outline and pins
 ----------------
 
-The block is 1,880.64 x 4,600.26 um† (top-signoff-14c). The partitions are
-1,800.96 x 910.98 um† each (part-signoff-14b) and are placed in R0, stacked
-from the south with channels of 39.90 um† (top-signoff-14c).
+The block is 1,880.64 x 4,600.26 um† and the partitions are
+1,800.96 x 910.98 um† each (release-1.5). They are placed in R0, stacked
+from the south with channels of 39.90 um† (release-1.5).
 
 ========  ==========================  ==========================
 Instance  Lower left corner (um)†     Upper right corner (um)†
@@ -127,9 +128,11 @@ u_part3   39.84, 3,656.94             1,840.80, 4,567.92
 The block's pins lie on three edges. The span is the range of pin centres
 along the edge, measured from the block's lower left corner: y on the west
 and east edges, x on the south edge. All figures in the table are †
-(top-signoff-14c, from ``build/hpic_top/6_final.def``). The pins on the south
-edge are not where release 1.3 placed them, so take their positions from
-this release's LEF.
+(release-1.5, from ``build/hpic_top/6_final.def``). 112 pins are not where
+release 1.4 placed them, by up to 85.44 um: 111 of the 142 pins on the south
+edge (all but ``apb_irq``, 11 of ``apb_paddr``, 17 of ``dec_data`` and 2 of
+``scan_in``) and ``fe_frame_sync``. Take their positions from this release's
+LEF. The antenna pins on the west and east edges have not moved.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +165,7 @@ this release's LEF.
    * - ``fe_frame_sync``
      - west
      - 1
-     - 559.02
+     - 569.10
      - Metal3
    * - ``dm_ant0_*``
      - east
@@ -187,7 +190,7 @@ this release's LEF.
    * - ``dec_*``
      - south
      - 34
-     - 838.56 to 1,079.52
+     - 823.20 to 1,079.52
      - Metal2, Metal4
    * - ``apb_*``
      - south
@@ -197,20 +200,20 @@ this release's LEF.
    * - ``clk``, ``pclk``
      - south
      - 2
-     - 976.80, 852.00
-     - Metal2, Metal4
+     - 985.44, 863.52
+     - Metal2
    * - ``rst_n``, ``presetn``
      - south
      - 2
-     - 888.48, 860.64
-     - Metal2
+     - 885.60, 881.76
+     - Metal2, Metal4
    * - ``scan_*``
      - south
      - 22
-     - 840.48 to 1,080.48
+     - 833.76 to 1,080.48
      - Metal2, Metal4
 
-The partition's pins, from its LEF (part-signoff-14b), are given for the
+The partition's pins, from its LEF (release-1.5), are given for the
 partition's own outline. All figures in the table are †. The antenna pins
 face the block's west and east edges, and everything else faces the top's
 logic to the south.
@@ -267,11 +270,12 @@ logic to the south.
 Signals of the block use Metal1 to TopMetal1 and those of the partition
 Metal1 to Metal5. The partition keeps a corridor of 913.36 um† (x from
 441.80 to 1,355.16 um) free of its full-height TopMetal1 supply straps,
-through which the top's job bus rises to the partitions above. Two short
-straps stand in it between the banks, ``VDD`` from x = 884.92 to 888.92 um†
-and ``VSS`` from 910.00 to 914.00 um†, each in two pieces of about 150 um at
-the partition's south and north edges. The widest span clear of every strap
-is therefore 443.12 um† (x from 441.80 to 884.92 um).
+through which the top's job bus rises to the partitions above (release-1.5,
+from its LEF). Two short straps stand in it between the banks, ``VDD`` from
+x = 884.92 to 888.92 um† and ``VSS`` from 910.00 to 914.00 um†, each in two
+pieces of about 150 um at the partition's south and north edges. The widest
+span clear of every strap is therefore 443.12 um† (x from 441.80 to
+884.92 um).
 
 Power
 -----
@@ -281,44 +285,40 @@ horizontal TopMetal2 straps across the whole width (x from 4.80 to
 1,875.84 um†), 4.0 um wide at a pitch of 50 um per net, the two nets
 interleaved 25 um apart: 91 ``VDD`` straps† (centres at y = 52.56 to
 4,552.56 um) and 92 ``VSS`` straps† (27.56 to 4,577.56 um), from the top's
-final DEF (top-signoff-14c). TopMetal2 is the kit's highest metal, so you connect the
-chip's grid to these straps directly, at the same pitch or at their ends.
+final DEF (release-1.5). TopMetal2 is the kit's highest metal, so you connect
+the chip's grid to these straps directly, at the same pitch or at their ends.
 Each partition takes its supply from 20 TopMetal1 pin shapes per net†
-(4.0 um wide, part-signoff-14b): 18 full-height straps at a 50 um pitch and
+(4.0 um wide, release-1.5): 18 full-height straps at a 50 um pitch and
 the two short pieces in the corridor. The top's TopMetal2 straps cross and
 join them.
 
 ============================================  ====================================
 Figure                                        Value
 ============================================  ====================================
-Power, typical corner, workload run           177.46 mW† (release-1.4), of which
-                                              34.74 mW† per partition
-                                              (part-signoff-14b)
-Average current per rail                      147.9 mA† (177.46 mW at 1.2 V,
-                                              release-1.4)
-Static drop, ``VDD``                          0.083%† top + 0.558%†
-                                              partition = 0.641%†
-Static drop, ``VSS``                          0.073%† top + 0.544%†
-                                              partition = 0.617%†
+Power, typical corner, workload run           176.47 mW† (release-1.5), of which
+                                              35.04 mW† per partition
+Average current per rail                      147.1 mA† (176.47 mW at 1.2 V,
+                                              release-1.5)
+Static drop, ``VDD``                          0.078%† top + 0.561%†
+                                              partition = 0.639%†
+Static drop, ``VSS``                          0.068%† top + 0.547%†
+                                              partition = 0.614%†
 ============================================  ====================================
 
 The power comes from the activity of the testbench's workload run (8 users,
-36 paths) without cell delays, so glitch power is left out, and no peak
-current was measured. The release run counted each partition at the 34.74 mW
-of its own run. The top before its data slew bound gave 176.30 mW
-(top-signoff-14b).
+36 paths, at the top followed by the ``lead_seven`` run) without cell delays,
+so glitch power is left out, and no peak current was measured. The top's
+figure counts each partition at the 35.04 mW of the partition's own sign-off
+in the same run.
 
 The static drop was computed with every TopMetal2 strap held at its ideal
-voltage, so it does not include any drop in your grid. The top's figures are
-those of the release run, which counted the partitions' current, and equal
-those of top-signoff-14c. The top before the slew bound gave 0.062% on
-``VDD`` and 0.069% on ``VSS`` (top-signoff-14b). The
-specification limits the drop to 3% per rail, 1.5% for each level, counted
-from the TopMetal2 straps. The present layouts use 0.64%† of it on ``VDD``
-and 0.62%† on ``VSS`` (release-1.4 and part-signoff-14b), so a chip that
-counts its own drop to the straps within the same 3% per rail has 2.36%† and
-2.38%† left. That share is not guaranteed, because each level may use up to
-its 1.5% when it is rebuilt.
+voltage, so it does not include any drop in your grid. The top's figures
+count the partitions' current. The specification limits the drop to 3% per
+rail, 1.5% for each level, counted from the TopMetal2 straps. The present
+layouts use 0.64%† of it on ``VDD`` and 0.61%† on ``VSS`` (release-1.5), so
+a chip that counts its own drop to the straps within the same 3% per rail
+has 2.36%† and 2.39%† left. That share is not guaranteed, because each level
+may use up to its 1.5% when it is rebuilt.
 
 Clocks
 ------
@@ -333,35 +333,37 @@ below, and the block's port budgets then hold against the chip's registers.
 ==========================  ============  ============  ============
 Mean arrival from the pin   slow          typical       fast
 ==========================  ============  ============  ============
-``clk``, top's registers    3.063 ns†     1.980 ns†     1.388 ns†
-``pclk``, top's registers   0.828 ns†     0.525 ns†     0.356 ns†
+``clk``, top's registers    2.961 ns†     1.948 ns†     1.389 ns†
+``pclk``, top's registers   0.757 ns†     0.487 ns†     0.336 ns†
 ``clk``, partition alone    1.450 ns†     0.906 ns†     0.602 ns†
 ==========================  ============  ============  ============
 
-The top's figures are from top-signoff-14c, the partition's from
-part-signoff-14b, counted from the partition's own ``clk`` pin. Across both
-levels the latest clock pins and the partitions' register skew are as below.
-They come from flat timing of the final top and partition of release 1.4 at
-all three corners (run flat-14c, ``make flat-timing``). The insertion limit
-of 5.1 ns applies at the slow corner, and the skew targets are 0.20 ns (slow)
-and 0.09 ns (fast). The typical corner is reported and not judged.
+The figures are those of the release run (release-1.5), the partition's
+counted from its own ``clk`` pin. Across both levels the latest clock pins
+and the partitions' register skew are as below, from the release run's flat
+timing at all three corners (``make flat-timing``). The slow corner's latest
+pins are printed by ``make integration-figures``, those of the typical and
+fast corners were read from the flat sessions' ``latency.tsv``
+(``build/flat/final/func_typ`` and ``func_fast``), and the skew comes from
+the flat timing summary. The insertion limit of 5.1 ns applies at the slow
+corner, and the skew targets are 0.20 ns (slow) and 0.09 ns (fast). The
+typical corner is reported and not judged.
 
 ==================================  ===================  ===================  ===================
 Across both levels                  slow                 typical              fast
 ==================================  ===================  ===================  ===================
-Latest ``clk``, top's registers     3.378 ns†            2.135 ns†            1.454 ns†
-Latest ``clk``, partitions          3.174 to 3.327 ns†   2.047 to 2.114 ns†   1.415 to 1.441 ns†
-Latest ``pclk``, top's registers    0.858 ns†            0.543 ns†            0.376 ns†
+Latest ``clk``, top's registers     3.480 ns†            2.212 ns†            1.515 ns†
+Latest ``clk``, partitions          3.100 to 3.416 ns†   2.037 to 2.191 ns†   1.440 to 1.504 ns†
+Latest ``pclk``, top's registers    0.786 ns†            0.500 ns†            0.351 ns†
 Register skew, each partition       0.133 ns†            0.088 ns†            0.058 ns†
 ==================================  ===================  ===================  ===================
 
 With the late derate the latest ``clk`` pin at the slow corner is reached in
-3.547 ns†. The skew is the same in all four instances. The partition's tree is
+3.654 ns†. The skew is the same in all four instances. The partition's tree is
 balanced on wire estimates that forecast the extraction rules, because
 per-micron wire values leave out the via stacks and let the fast-corner skew
 reach 0.105 ns in flat-G. The spare flops are sinks of their clock's tree
-like any other register, and at the slow corner the latest ``pclk`` pin is
-a spare flop's (``spare_21_sdfrbp_1_1``).
+like any other register.
 
 Both levels' SDCs limit the slew on every clock path to 0.30 ns
 (``set_max_transition -clock_path`` on all clocks), and both trees are built
@@ -369,16 +371,16 @@ to that limit at the slow corner. ``make clock-slew``, which ``make signoff``
 runs, reads the slew at every pin of each clock network (buffers, inverters,
 clock gates and the clock pins of registers and SRAMs) at every corner and
 mode, for each level alone and across both levels, and it fails where a pin
-is over the limit. In clock-slew-14c all 18 sessions passed with no pin over
-the limit. Each figure below is the worst of its corner, and they are the
-same in both modes.
+is over the limit. In the release run (release-1.5) all 18 sessions passed
+with no pin over the limit. Each figure below is the worst of its corner, and
+they are the same in both modes.
 
 =================  ==================================  ==========  ==========  ==========
 Timing             Worst pin at slow                   Slow        Typical     Fast
 =================  ==================================  ==========  ==========  ==========
 ``hpic_part``      ``clkbuf_2_0_0__00307_/A``          0.187 ns†   0.127 ns†   0.093 ns†
-``hpic_top``       ``u_part1/clk``                     0.255 ns†   0.154 ns†   0.094 ns†
-Both levels, flat  ``u_part1/clkbuf_0_clk/A``          0.259 ns†   0.158 ns†   0.098 ns†
+``hpic_top``       ``u_part2/clk``                     0.256 ns†   0.154 ns†   0.093 ns†
+Both levels, flat  ``u_part2/clkbuf_0_clk/A``          0.259 ns†   0.157 ns†   0.097 ns†
 =================  ==================================  ==========  ==========  ==========
 
 Resets
@@ -464,9 +466,9 @@ The slew bound came with the final top of release 1.4. A weak gate had
 driven a long net on the APB read path with a slew that the router's timer
 and the sign-off timer see differently, and the top's Liberty view came out
 optimistic at ``apb_paddr``. With the bound no weak gate drives a long net. A
-bound of 0.5 ns overflowed global routing. The top built with the bound has
-0.20 ns less setup slack (+0.121 ns in top-signoff-14c against +0.321 ns in
-top-signoff-14b), 13 ps less hold slack (+0.064 against +0.077 ns) and 5.9%
+bound of 0.5 ns overflowed global routing. On release 1.4's top the bound
+cost 0.20 ns of setup slack (+0.121 ns in top-signoff-14c against +0.321 ns
+in top-signoff-14b), 13 ps of hold slack (+0.064 against +0.077 ns) and 5.9%
 more cell area.
 
 Port delay reference
@@ -477,15 +479,15 @@ whose arrival is nearest the mean clock arrival at the top's own registers.
 The top's timing picks it at each mode and corner, and a partition takes no
 part in the mean because the top sees it as a block. The top is signed off
 and handed off against these registers, so its port budgets are its contract
-at its own ports. On the final top (top-signoff-14c) they are the same in
+at its own ports. On the present top (release-1.5) they are the same in
 both modes:
 
 =======  ==========================================================  ==============================================
 Corner   ``clk``                                                     ``pclk``
 =======  ==========================================================  ==============================================
-slow     ``u_sched.u_path_list.active[22][13]$_DFFE_PP0P_/CLK``      ``u_apb.u_regs.rdata[29]$_DFFE_PP0P_/CLK``
-typical  ``u_sched.u_path_list.active[19][9]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[430]$_DFFE_PP0P_/CLK``
-fast     ``u_sched.u_path_list.active[35][3]$_DFFE_PP0P_/CLK``       ``u_apb.u_regs.set_user[272]$_DFFE_PP0P_/CLK``
+slow     ``u_regen.u_long_code.x_saved[5][24]$_DFFE_PP0P_/CLK``      ``u_apb.u_regs.set_user[248]$_DFFE_PP_/CLK``
+typical  ``u_regen.hold_data[31]$_DFFE_PP0P_/CLK``                   ``spare_6_sdfrbp_1_1/CLK``
+fast     ``u_sched.chip_data[1]$_DFF_PP0_/CLK``                      ``u_apb.u_regs.set_user[250]$_DFFE_PP_/CLK``
 =======  ==========================================================  ==============================================
 
 When you time the top together with the partitions' netlists, the mean over
@@ -510,11 +512,11 @@ Scan
 Scan flops (sg13g2_sdfrbp_1) are stitched into ten chains, one chain per bit
 of ``scan_in`` and ``scan_out``. Shift them in ``shift`` mode with
 ``scan_en`` and ``scan_mode`` at 1, at 25 MHz. The lengths below were
-measured by shifting a pattern through the final netlists of both levels in
-run spare-1 (``make scan-shift-part``, ``make scan-shift-top``). Each chain
-holds the flops of one clock and one level, so its length follows from the
-register count and not from the layout. The final netlists of
-part-signoff-14b and top-signoff-14c were not shifted for these notes.
+measured by shifting a pattern through the final netlists of both levels, the
+netlists that the release run signed off (release-1.5, ``make
+scan-shift-part``, ``make scan-shift-top``). Each chain holds the flops of
+one clock and one level, so its length follows from the register count and
+not from the layout.
 
 =============  =====================  =========  ==========
 Chain          Clock and contents     Length†    Shift time†
@@ -527,12 +529,12 @@ Chain          Clock and contents     Length†    Shift time†
                                       2,677
 6, 7           ``clk``, ``u_part3``   2,678,     107.1 us
                                       2,677
-8              ``clk``, top           4,855      194.2 us
-9              ``pclk``, top          593        23.7 us
+8              ``clk``, top           4,844      193.8 us
+9              ``pclk``, top          598        23.9 us
 =============  =====================  =========  ==========
 
-The chains hold 26,868† scan flops. All chains shift together, so one
-pattern takes 4,855† cycles, 194.2 us† at 25 MHz, before its capture cycle.
+The chains hold 26,862† scan flops. All chains shift together, so one
+pattern takes 4,844† cycles, 193.8 us† at 25 MHz, before its capture cycle.
 The partition alone has two chains (2,678† and 2,677†), 107.1 us† a pattern.
 The 320 spare flops, 68 in each partition and 48 in the top, stand on no
 chain (Spare cells). The shift run counts them apart by name and fails if one
@@ -542,12 +544,13 @@ Revision register
 -----------------
 
 ``REVISION`` (APB address 0x018) tells the chip's software which release it
-runs on. Bits 15:8 hold the release of the base layers, 0x14 in release 1.4,
+runs on. Bits 15:8 hold the release of the base layers, 0x15 in release 1.5,
 and bits 3:0 count the metal-only revisions made on those base layers, 0 in
-release 1.4, so the register reads 0x00001400. A metal-only release keeps
+release 1.5, so the register reads 0x00001500. A metal-only release keeps
 bits 15:8 and raises bits 3:0. The value is a constant of the layout, so it
 reads the same after either reset and during a core reset, and writes are
-ignored. Releases 1.2 and 1.3 did not map the address and read 0 there.
+ignored. Release 1.4 reads 0x00001400, and releases 1.2 and 1.3 did not map
+the address and read 0 there.
 
 A driver reads ``REVISION`` to learn whether ``CTRL[11:8]`` exists before it
 writes ``CTRL``. A release 1.2 driver that writes ``CTRL`` as a whole word
@@ -850,7 +853,7 @@ at the fast corner, because budget-C2 measured the margins there and no margin
 exists for the other corners. The typical corner, setup at fast and hold at
 slow are timed and shown, not judged, and a pin without its paths fails at
 every corner. On the J layouts (view-check-J), on the ECO'd top
-(view-check-eco-1) and on the final top of release 1.4 (view-check-14c) every
+(view-check-eco-1) and on the present layouts (release-1.5) every
 judged figure was within its margin and every pin had its paths in both
 sessions, 4,408 judged figures in each run. Note that
 budget-C2's flat run counted the top's port delays from the mean over both
@@ -1143,9 +1146,9 @@ top's slew repair buffered the route from ``u_part3`` with weak repeaters
 (Partition budgets in the top's flow).
 
 On release 1.3's ECO'd top the credit outputs' setup share was 5.390 ns,
-10 ps under the maximum (budget-eco-1). The top of release 1.4 holds the
-shares within the budgets through bounds in its flow, and its shares are
-given there (Partition budgets in the top's flow).
+10 ps under the maximum (budget-eco-1). Since release 1.4 the top's flow
+holds the shares within the budgets through bounds, and the present top's
+shares are given with them (Partition budgets in the top's flow).
 
 To rebudget again, rebuild both levels and run their sign-off and flat
 timing, then:
@@ -1257,8 +1260,7 @@ terms, 5.03 ns. The top of the J layouts was built with the bounds, and in
 its final netlist (top-signoff-J) the path from the synchronizer to
 ``u_part0/rst_n`` holds 3 delay cells (``sg13g2_dlygate4sd*``). Its smallest
 share is 1.431 ns, at ``u_part1`` (budget-J), so the budget is met. On the
-final top of release 1.4 it is 1.422 ns, also at ``u_part1``
-(budget-share-14c).
+present top it is 1.396 ns, also at ``u_part1`` (budget-share-15).
 
 Partition budgets in the top's flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1297,38 +1299,36 @@ job link inputs   1.469 ns             0.256 ns
 ``scan_out``      --                   0.578 ns
 ================  ===================  ==================
 
-On the final top of release 1.4 (budget-share-14c, on part-signoff-14b,
-top-signoff-14c and flat-14c, ``runs/budget-table-1.4.csv``) every group fits
-its budgets in both modes at all four instances. The shares in ns, at the
+On the present top (budget-share-15, on the layouts, sign-off runs and flat
+timing of release-1.5, ``runs/budget-table-1.5.csv``) every group fits its
+budgets in both modes at all four instances. The shares in ns, at the
 worst instance, are the same in both modes. The scan groups' shares are the
 shift's, where their budgets stand.
 
 ================  ==============  ===================  ===================
 Group             Max / min       Setup share          Hold share
 ================  ==============  ===================  ===================
-``ant_in_*``      5.55 / -0.15    4.998 (``u_part0``)  -0.061 (``u_part0``)
-``ant_out_*``     5.70 / -0.05    4.806 (``u_part2``)  0.052 (``u_part1``)
-job link inputs   6.40 / 0.10     5.131 (``u_part3``)  0.248 (``u_part0``)
-``job_credit``    5.40 / -0.10    3.664 (``u_part3``)  0.061 (``u_part0``)
-``cfg_*``         6.20 / 0.20     5.448 (``u_part3``)  0.326 (``u_part0``)
-``sts_*``         5.25 / -0.15    2.841 (``u_part3``)  0.131 (``u_part0``)
-``rst_n``         5.20 / 1.10     4.793 (``u_part3``)  1.422 (``u_part1``)
-``scan_in``       20.00 / 0.10    6.429 (``u_part3``)  0.326 (``u_part0``)
-``scan_out``      20.00 / 0.30    6.000 (``u_part2``)  0.823 (``u_part2``)
+``ant_in_*``      5.55 / -0.15    5.325 (``u_part0``)  -0.001 (``u_part3``)
+``ant_out_*``     5.70 / -0.05    5.149 (``u_part0``)  0.097 (``u_part3``)
+job link inputs   6.40 / 0.10     5.769 (``u_part3``)  0.246 (``u_part0``)
+``job_credit``    5.40 / -0.10    4.536 (``u_part3``)  0.166 (``u_part0``)
+``cfg_*``         6.20 / 0.20     5.206 (``u_part3``)  0.344 (``u_part0``)
+``sts_*``         5.25 / -0.15    4.419 (``u_part3``)  0.073 (``u_part2``)
+``rst_n``         5.20 / 1.10     4.423 (``u_part0``)  1.396 (``u_part1``)
+``scan_in``       20.00 / 0.10    5.957 (``u_part2``)  0.453 (``u_part0``)
+``scan_out``      20.00 / 0.30    6.914 (``u_part2``)  0.769 (``u_part0``)
 ================  ==============  ===================  ===================
 
-The credit outputs' setup share is 3.664 ns, 1.597 ns inside the 5.261 ns
-target, against 5.010 ns on the top built without the bounds
-(top-budget-0). The smallest setup margin is at ``rst_n`` (0.407 ns) and the
-smallest hold margin at the antenna inputs (0.089 ns). The antenna outputs,
-whose hold is not bounded, keep 0.102 ns. The setting inputs' setup share
-rose from 3.814 ns on the top before the data slew bound (top-budget-1) to
-5.448 ns and leaves 0.752 ns. ``make budget-bounds`` passes against this
-table. On the top before the slew bound the route from ``u_part3`` carried
-five repeaters (four sg13g2_inv_2 and an sg13g2_buf_2) in place of seven, six
-of them sg13g2_buf_1 (top-budget-1, run record Scan port budgets by mode and
-the reset budget at the top, section Partition budgets in the top's flow).
-The route of the final top was not listed.
+The credit outputs' setup share is 4.536 ns against the 5.40 ns maximum,
+0.725 ns inside the 5.261 ns target. The smallest setup margin is at the
+antenna inputs (0.225 ns) and the smallest hold margin at the setting inputs
+(0.144 ns). The antenna outputs, whose hold is not bounded, keep 0.147 ns.
+``make budget-bounds`` passes against this table. On the top of release 1.4
+before the slew bound the credit route from ``u_part3`` carried five
+repeaters (four sg13g2_inv_2 and an sg13g2_buf_2) in place of seven, six of
+them sg13g2_buf_1 (top-budget-1, run record Scan port budgets by mode and the
+reset budget at the top, section Partition budgets in the top's flow). The
+route of the present top was not listed.
 
 The figures follow the partition's layout. When you rebuild the partition,
 run its sign-off and a top, flat timing and ``make budget-share``, then set
@@ -1337,24 +1337,27 @@ budget-bounds`` compares the SDC with the table and fails on a figure that
 the table no longer gives.
 
 To measure a later top, run the top's sign-off timing into a folder of its
-own and flat timing on it, then:
+own and flat timing on it, then name the folders and the runs. On the release
+run's build, budget-share-15 reads:
 
 ::
 
-  make budget-share HPIC_TOP_RUN=build/signoff/top14c BUDGET_FLAT_DIR=build/flat/final \
-    BUDGET_PART_RUN=part-signoff-14b BUDGET_TOP_RUN=top-signoff-14c BUDGET_FLAT_RUN=flat-14c
+  make budget-share HPIC_TOP_RUN=build/signoff/hpic_top BUDGET_FLAT_DIR=build/flat/final \
+    BUDGET_PART_RUN=release-1.5 BUDGET_TOP_RUN=release-1.5 BUDGET_FLAT_RUN=release-1.5 \
+    BUDGET_SHARE_TABLE=runs/budget-table-1.5.csv
 
 It copies ``runs/budget-table.csv``, fills the copy's ``after_`` columns,
-writes ``runs/budget-table-1.4.csv`` (``BUDGET_SHARE_TABLE``) and holds the
-shares to each mode's budgets. The before and after columns of
+writes the table that ``BUDGET_SHARE_TABLE`` names and holds the shares to
+each mode's budgets. The before and after columns of
 ``runs/budget-table.csv`` stay those of the rebudget. ``make budget-fit
-BUDGET_TABLE=runs/budget-table-1.4.csv`` repeats the fit.
+BUDGET_TABLE=runs/budget-table-1.5.csv`` repeats the fit.
 
 Rules for the surrounding logic
 -------------------------------
 
 * Present the four antenna streams aligned, in the same cycle, one sample per
-  15 cycles and never closer than 8 cycles, with ``fe_antK_sync`` on the first
+  15 cycles on average, at least 8 cycles apart and each within 30 cycles of a
+  fixed 15-cycle grid (Hyacinth-PIC interface, Antenna streams), with ``fe_antK_sync`` on the first
   sample of every slot and ``fe_frame_sync`` on the first sample of every
   radio frame. The cleaned sample leaves on ``dm_antK_*`` exactly 2 cycles
   after its input.
@@ -1380,13 +1383,13 @@ What the block leaves to the chip
 * Seal ring and pads. The block has neither.
 * Supply. Connect every TopMetal2 strap. The block's drop figures assume that
   each strap is held at its ideal voltage along its whole length.
-* Design rules of the merged chip. The partition's DRC, with the kit's main
-  and extra rules (862 rules), and its LVS passed in part-signoff-14b, with
-  the kit's memories as black boxes. At the top, DRC with the kit's main
-  rules (590) and LVS passed in the release run (release-1.4), and the
-  extra rules (862) in a run of their own (top-drc-extra-14, 0 markers), each
-  with the partitions and the memories as black boxes. Run the chip's deck on
-  the merged GDS, which holds the partitions.
+* Design rules of the merged chip. At both levels, DRC with the kit's main
+  rules (590) and LVS passed in the release run (release-1.5), with the
+  kit's memories as black boxes and, at the top, the partitions as well. The
+  partition's layout, which is release 1.4's byte for byte, also passed the
+  kit's extra rules (862 rules) in part-signoff-14b. The extra rules at the
+  top are run on their own (top-drc-extra-15). Run the chip's deck on the
+  merged GDS, which holds the partitions.
 
 Open items
 ----------
@@ -1394,13 +1397,12 @@ Open items
 * The antenna outputs' hold share is not bounded in the top's flow. Each
   bounded group takes its largest own slack, so pins with less own slack are
   held tighter than their budget needs.
-* The metal revision rehearsal ran on the top before the data slew bound
-  and was not repeated on the final top.
+* The metal revision rehearsal passes on release 1.4's top (commit
+  ``e8572d0``) and fails on release 1.5's top, where the change stage's own
+  check counts the whole old segment of a net that the new route shortened
+  as changed (run record Release 1.5: three mends and a new run of both
+  levels, section Failed and unchecked).
 * Density was not checked at either level.
-* Across both levels the typical corner is timed and reported (flat-14c)
-  but not judged, and its partition ports are not timed. No peak supply
-  current was measured.
-* ``make integration-figures`` stops at the scan chains, because the scan
-  shift now ends its verdict line with the count of spare flops, which the
-  script does not read. The scan figures above were read from the shift logs
-  of spare-1.
+* Across both levels the typical corner is timed and reported
+  (release-1.5) but not judged, and its partition ports are not timed. No
+  peak supply current was measured.
