@@ -179,10 +179,12 @@ part-signoff-15                 hpic_part  sign-off      +0.951     0          +
 top-signoff-15a                 hpic_top   sign-off      --         --         --         --        n/r    --           `Release 1.5 <release-1.5.rst>`_
 top-signoff-15b                 hpic_top   sign-off      +0.108     0          +0.087     0         0      665,682      `Release 1.5 <release-1.5.rst>`_
 part-signoff-15b                hpic_part  sign-off      +0.951     0          +0.070     0         0      610,112      `Release 1.5 <release-1.5.rst>`_
-top-signoff-15c                 hpic_top   sign-off      +0.108     0          +0.075     0         n/r    665,682      `Release 1.5 <release-1.5.rst>`_
+top-signoff-15c                 hpic_top   sign-off      +0.108     0          +0.075     0         n/r    --           `Release 1.5 <release-1.5.rst>`_
 top-function-15                 hpic_top   bench         --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
 top-lvs-15d                     hpic_top   LVS           --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
 top-bench-15e                   hpic_top   bench         --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
+release-1.5                     both       release       +0.108     0          +0.075     0         0      665,692      `Sign-off runs, Release 1.5 <signoff-runs.rst>`_
+budget-share-15                 both       budget table  --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -143,7 +143,6 @@ The check runs in CI on the synthesized top and in ``make signoff`` on the
 final one. The sign-off command's crossing entry for the synchronized core
 reset now gives the mended path as its reason.
 
-The bench's reset runs follow the interface's new outcomes.
 The bench's reset runs follow the interface's new outcomes:
 
 * ``antenna_reset``: a core reset during a stalled ``CMD[0]`` write must end it
@@ -180,44 +179,69 @@ repaired by ``make final-top`` at 8 threads; its flow takes about 7 minutes.
 Sign-off of the final layouts, against release 1.4's. Slack is in ns at the
 slow corner (setup) and the fast corner (hold), in ``func``.
 
-=========================  ==========  ==========  ==========  ==========
-Figure                     Partition,  Top,        Top,        Top,
-                           1.5         1.4         15b         15c
-=========================  ==========  ==========  ==========  ==========
-Setup slack                +0.951      +0.121      +0.108      +0.108
-Hold slack                 +0.070      +0.064      +0.087      +0.075
-Power (mW, workload)       34.62       177.46      174.73      --
-Cells at synthesis         24,311      23,439      23,447      23,447
-Cell area (um2)            610,112     667,033     665,682     665,682
-Wire length (um)           1,893,800   4,244,181   4,362,510   --
-=========================  ==========  ==========  ==========  ==========
+=========================  ============  ============  ============  ============
+Figure                     Partition,    Top,          Top,          Top,
+                           release-1.5   release-1.4   15b           release-1.5
+=========================  ============  ============  ============  ============
+Setup slack                +0.951        +0.121        +0.108        +0.108
+Hold slack                 +0.070        +0.064        +0.087        +0.075
+Power (mW, workload)       35.04         177.46        174.73        176.47
+Cells at synthesis         24,311        23,439        23,447        23,447
+Cell area (um2)            610,112       667,033       665,682       665,692
+Wire length (um)           1,893,800     4,244,181     4,362,510     4,362,815
+=========================  ============  ============  ============  ============
 
-The partition passed its sign-off (part-signoff-15, again as part-signoff-15b
-and part-signoff-15c after later source changes, SIGNOFF PASS, 31 passed,
-``record`` 20 of 20). top-signoff-15b, on the layout before the clock driver
-fix (GDS ``522671df...``), passed every group that it ran, DRC and LVS
-included, but the clock slew at the typical corner, and recorded the top's row
-of ``runs/signoff.csv``. top-signoff-15c, on the final top (GDS
-``3250141...``), passed lock, design, rebuilt, size, placement, structure,
-grid, antenna, parasitics, electrical, corners, slack, crossings, equiv,
-macros, clocks (16 of 16), exceptions, constrained, sdc, power, rtl, ir and
-routing. Its LVS stopped with an error at the partition (``nothing shows that
-this macro is clean``), because the partition's sign-off report had been
-taken before a source change, and its DRC was stopped after 85 minutes, with
-the machine's memory nearly full, before it ended. top-lvs-15d ran LVS and the
-levels check again after part-signoff-15c: LVS 12 of 12 and levels 1 of 1 passed. top-function-15 passed the
-bench (16 of 16), gate-level simulation (24 of 24), coverage (99.13% of
-lines, 97.05% of branches) and mutants (29 of 30, 17 of 20 in control logic;
-survivors 19, 95, 98 and 103, not compared with the proofs of the earlier
-draws one by one).
+Both levels are signed off by the release run (release-1.5, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of ``9e19f0e``, empty build folder
+and home): hpic_part SIGNOFF PASS with 31 passed and hpic_top SIGNOFF PASS
+with 32 passed, the top's DRC (590 rules) and LVS clean, and every project
+check passed on the same layouts (``runs/signoff-runs.rst``). It rebuilt the
+GDS of both levels byte for byte. Its top mutants caught 29 of 30 and 17 of
+20 in control logic (survivors 19, 95, 98 and 103, not compared with the
+proofs of the earlier draws one by one), and coverage was 99.13% of lines and
+97.05% of branches.
 
-The own checks that read the top's sign-off report (flat timing, targets,
-clock slew, the Liberty views, the view check and the strict antennas) were
-not run on release 1.5's top, since no top sign-off run of the final layout
-ended. On the final layouts the four-state run (XCHECK PASS, 32,000 edges),
-the scan shift (26,862 flops on 10 chains at the top, 5,355 on 2 in the
-partition, 320 spare flops on none), the frame wrap (BENCH PASS) and the reset
-crossings passed.
+The project's checks on the final layouts, from the same run:
+
+==============================  ================================================
+Check                           Result
+==============================  ================================================
+Flat timing, both levels        setup +0.108 ns (slow), hold +0.070 ns (fast)
+Clock insertion (slow)          3.480 ns (at most 5.1), partition skew 0.133 /
+                                0.088 / 0.058 ns (slow / typical / fast)
+Clock slew, every clock pin     18 of 18 sessions; worst 0.187 ns in the
+                                partition, 0.256 ns at the top, 0.259 ns flat
+                                (slow, limit 0.30 ns)
+View check                      4,408 judged figures within their margins
+Liberty views                   6 of 6 within tolerance
+Strict antennas, merged top     0 markers
+Static IR drop, both levels     ``VDD`` 0.639%, ``VSS`` 0.614% (at most 3%)
+Scan shift                      26,862 flops on 10 chains at the top, 5,355 on
+                                2 in the partition, 320 spare flops on none
+Four-state run                  32,000 edges, no unknown sample
+Frame wrap, reset crossings     passed
+==============================  ================================================
+
+The top's measured shares of the partition's port budgets were taken again on
+the release run's layouts and its flat timing (budget-share-15, ``make
+budget-share``, ``runs/budget-table-1.5.csv``): every group fits in both
+modes. The credit outputs' setup share is 4.536 ns against 5.40 ns (3.664 ns
+on release 1.4's top), the antenna inputs' 5.325 ns against 5.55 ns, and the
+antenna outputs' hold share 0.097 ns against their minimum of -0.05 ns.
+``make budget-bounds`` passes on the new table, since the partition and its
+own slacks are unchanged.
+
+Earlier runs of the final layouts: the partition passed its sign-off three
+times (part-signoff-15, -15b and -15c, after later source changes).
+top-signoff-15b, on the layout before the clock driver fix (GDS
+``522671df...``), passed every group that it ran, DRC and LVS included, but
+the clock slew at the typical corner, and recorded the top's row of
+``runs/signoff.csv``. top-signoff-15c, on the final top, passed every group
+that ended, but its LVS stopped at the partition, whose sign-off report had
+been taken before a source change, and its DRC was stopped after 85 minutes
+with the machine's memory nearly full. top-lvs-15d and top-function-15 ran
+LVS and the levels check, and the bench, gate-level simulation, mutants and
+coverage, on the final top.
 
 Failed and unchecked
 --------------------
@@ -258,8 +282,13 @@ Failed and unchecked
 * top-function-15's bench, mutants and coverage ran before the APB reset
   tests were merged. The merged bench passed 16 of 16 (top-bench-15e); its
   mutant and coverage figures with those tests (29 of 30, 17 of 20, 99.13% and
-  97.05%) come from a run on the bench's own branch with the same RTL. The
-  bench's runs take 43 s against the command's 40 s guide, which slows the
-  mutant and gate-level runs.
-* No release run (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone)
-  was made for release 1.5.
+  97.05%) come from a run on the bench's own branch with the same RTL; the
+  release run measured the same figures with the merged bench. The bench's
+  twelve runs took 50 s in the release run against the sign-off command's
+  40 s guide, which slows the mutant and gate-level runs.
+* ``runs/signoff.csv`` keeps top-signoff-15b's row for the top, which the
+  release run matched within the record's bars (hold +0.075 against +0.087
+  ns, 176.47 against 174.73 mW); it was not recorded again.
+* The kit's extra DRC rules at the top (top-drc-extra-15, a scratch copy of
+  ``signoff/hpic_top.toml`` with ``extra_rules = true``, ``--only drc``) had
+  not ended when this was written.

@@ -784,3 +784,71 @@ The kit's extra rules passed at the top in top-drc-extra-14: 862 rules, 0
 markers, 3,894 s, on the same GDS (a scratch copy of ``signoff/hpic_top.toml``
 with ``extra_rules = true``, ``signoff run -j 6 ... --only drc``), with the
 partitions and the memories as black boxes and density not checked.
+
+Release 1.5, a new run of the top
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``9e19f0e``, beside the folder of the locked limits, with an empty build
+folder and an empty home (run release-1.5), on 15 cores, with nothing else
+running on the machine. It rebuilt both levels to the GDS of the working
+build (top SHA-256 ``32501411...``, partition ``c15de736...``, release 1.4's)
+and signed off both, their figures within 2% of ``runs/signoff.csv``
+(``record`` 20 of 20 at each level). The top's recorded row is
+top-signoff-15b's, on the layout before the clock-driver fix; the release run
+measured hold +0.075 ns against the row's +0.087 ns and 176.47 mW against
+174.73 mW, both inside the record's bars::
+
+  PASS  record       20 of 20 items passed, 0 s
+  figures: ... power_mw=35.045 period_ns=8.68 setup_slack_ns=0.95127 hold_slack_ns=0.069506 ...
+  SIGNOFF PASS hpic_part: 31 passed; not applicable: frozen, levels, faults
+  PASS  lvs          12 of 12 items passed, 4309 s
+  PASS  drc          3 of 3 items passed, 4337 s
+  PASS  routing      6 of 6 items passed, 4662 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  figures: ... cell_area_um2=6.6569e+05 ... power_mw=176.47 period_ns=8.68 setup_slack_ns=0.10796 hold_slack_ns=0.075134 ...
+  SIGNOFF PASS hpic_top: 32 passed; not applicable: frozen, faults
+  XCHECK PASS 32000 edges
+  SCAN PASS hpic_part: 2 chains hold all 5355 scan flops; 68 spare flops stand on none
+  SCAN PASS hpic_top: 10 chains hold all 26862 scan flops; 320 spare flops stand on none
+  flat timing PASS
+  targets_check insertion: PASS
+  targets_check clock_tree: PASS
+  targets_check channels: PASS
+  targets_check ir_share: PASS
+  targets_check utilization: PASS
+  antenna_strict: 31 rules read, 0 markers
+  BENCH PASS
+  liberty_check: PASS: 6 of 6 views within tolerance
+  clock_slew: PASS, 18 of 18 sessions passed
+  view_check: PASS 4408 figures within the margin and 8816 shown unjudged, results in build/view_check/comparison.tsv
+  reset_crossing: PASS no reset reaches another domain's flops except through a synchronizer first stage, 4.9 s
+
+The top's mutants caught 29 of 30 and 17 of 20 (survivors 19, 95, 98 and
+103), its coverage was 99.13% of lines and 97.05% of branches, and its
+bench's twelve runs took 50 s, over the command's 40 s guide. ``make
+signoff`` ended with exit status 0 after 167 minutes (10,021 s):
+
+============================  =========
+Step                          Time (s)
+============================  =========
+layouts                             413
+views                                67
+sign-off of hpic_part               486
+sign-off of hpic_top              4,670
+four-state run                        1
+scan shift of hpic_part               3
+scan shift of hpic_top               15
+flat timing                         393
+target checks                         3
+strict antennas                   2,156
+frame wrap                          119
+Liberty check                       738
+functional scan exceptions            4
+clock slew                          105
+view check                          836
+reset crossings                      12
+total                            10,021
+============================  =========
