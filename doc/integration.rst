@@ -29,7 +29,7 @@ release-1.5         ``make signoff SIGNOFF_FLAGS=--release`` in a       SIGNOFF 
                     every project check                                 LVS clean, every project check
                                                                         passed
 budget-share-15     the top's share of the partition's port budgets     every group fits in both modes
-top-drc-extra-15    the kit's extra DRC rules at the top                not ended when written
+top-drc-extra-15    the kit's extra DRC rules at the top                862 rules, 0 markers
 ==================  ==================================================  ==================================
 
 The release run rebuilt both layouts byte for byte (GDS SHA-256
@@ -1388,7 +1388,7 @@ What the block leaves to the chip
   kit's memories as black boxes and, at the top, the partitions as well. The
   partition's layout, which is release 1.4's byte for byte, also passed the
   kit's extra rules (862 rules) in part-signoff-14b. The extra rules at the
-  top are run on their own (top-drc-extra-15). Run the chip's deck on the
+  top passed in a run of their own (top-drc-extra-15, 862 rules, 0 markers). Run the chip's deck on the
   merged GDS, which holds the partitions.
 
 Open items

@@ -185,6 +185,7 @@ top-lvs-15d                     hpic_top   LVS           --         --         -
 top-bench-15e                   hpic_top   bench         --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
 release-1.5                     both       release       +0.108     0          +0.075     0         0      665,692      `Sign-off runs, Release 1.5 <signoff-runs.rst>`_
 budget-share-15                 both       budget table  --         --         --         --        --     --           `Release 1.5 <release-1.5.rst>`_
+top-drc-extra-15                hpic_top   DRC, extra    --         --         --         --        0      --           `Release 1.5 <release-1.5.rst>`_
 ==============================  =========  ============  =========  =========  =========  ========  =====  ===========  ====================================
 
 Hold is not repaired before the clock tree, so the negative hold figures above

@@ -289,6 +289,9 @@ Failed and unchecked
 * ``runs/signoff.csv`` keeps top-signoff-15b's row for the top, which the
   release run matched within the record's bars (hold +0.075 against +0.087
   ns, 176.47 against 174.73 mW); it was not recorded again.
-* The kit's extra DRC rules at the top (top-drc-extra-15, a scratch copy of
-  ``signoff/hpic_top.toml`` with ``extra_rules = true``, ``--only drc``) had
-  not ended when this was written.
+* The kit's extra DRC rules passed at the top in top-drc-extra-15: 862 rules,
+  0 markers, 6,092 s, on the release run's GDS (a scratch copy of
+  ``signoff/hpic_top.toml`` with ``extra_rules = true``, ``signoff run -j 8
+  ... --only drc``, after the release run had ended), with the partitions and
+  the memories as black boxes and density not checked. The partition's
+  layout passed the extra rules in part-signoff-14b.

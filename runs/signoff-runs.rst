@@ -852,3 +852,9 @@ view check                          836
 reset crossings                      12
 total                            10,021
 ============================  =========
+
+The kit's extra rules passed at the top in top-drc-extra-15: 862 rules, 0
+markers, 6,092 s, on the same GDS (a scratch copy of ``signoff/hpic_top.toml``
+with ``extra_rules = true``, ``signoff run -j 8 ... --only drc``, run after
+the release run), with the partitions and the memories as black boxes and
+density not checked.
